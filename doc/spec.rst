@@ -1,0 +1,444 @@
+izar-dem specification
+======================
+
+izar-dem demodulates two GSM/EDGE downlink carriers at once. Each carrier's
+samples are written into a burst buffer on the front-end clock. Four
+identical equalizer lanes, two for each carrier on alternate bursts, estimate
+the channel, derotate, run an 8-state reduced-state trellis and emit 6-bit
+max-log soft bits. The incremental-redundancy (IR) combiner at the top
+de-punctures the soft bits, adds them with saturation into eight interleaved
+1024x64 banks and streams combined RLC blocks to the channel decoder.
+Production test is part of the design: full scan with clock gating, March
+memory BIST on all 18 SRAMs, and an IEEE 1149.1 TAP that sets test mode and
+starts and reads the BIST.
+
+The kit is IHP SG13G2. Setup is signed off at the slow corner
+(1.08 V, 125 C), hold at the slow and fast corners, and power at the typical
+corner. Ports and registers are specified in ``interface.rst``. This document
+gives the data formats, the algorithms that the reference model in
+``model/`` implements bit for bit, the floorplan and the clocking.
+
+Levels
+------
+
+============== =========== ================================ =======================
+Level          Module      Placed                           Sign-off configuration
+============== =========== ================================ =======================
+top            izar_dem    once, L-shaped                   signoff/izar_dem.toml
+lane partition eq_lane     four times (u_lane0 to u_lane3)  signoff/eq_lane.toml
+============== =========== ================================ =======================
+
+Lanes 0 and 1 serve carrier 0 and sit in the north arm. Lanes 2 and 3 serve
+carrier 1 and sit in the east arm.
+
+Memories
+--------
+
+================== ================================== ===== ========================================
+Instance           Macro                              Count Use
+================== ================================== ===== ========================================
+u_buf0, u_buf1     RM_IHPSG13_2P_512x32_c2_bm_bist    2     burst buffer, three slots of 170 samples
+u_lane*/u_surv     RM_IHPSG13_1P_256x32_c2_bm_bist    4     survivor decisions and traceback results
+u_lane*/u_mdiff    RM_IHPSG13_1P_256x64_c2_bm_bist    4     metric differences, 8 states x 8 bits
+u_bank0..u_bank7   RM_IHPSG13_1P_1024x64_c2_bm_bist   8     IR store, ten 6-bit values a word
+================== ================================== ===== ========================================
+
+Every macro sits behind a wrapper. The wrapper ties ``*_DLY`` to 1, connects
+the BIST port to its engine, registers ``DOUT`` at the macro pins and, in
+test mode, replaces the registered read data with a value built from the
+macro's registered inputs, so that no unknown reaches a scan cell.
+
+The slow-corner clock-to-output of the 1024x64 is 7.35 ns. Against
+9.434 ns less 3% uncertainty and a 5% late derate, about 1.4 ns is left for
+wire, skew and setup, so the bank's capture register sits at its pins and
+nothing else shares that cycle. The 2P 512x32 (6.62 ns) leaves 2.2 ns and
+the 256-word macros (5.2 ns) leave 3.7 ns. BIST compares are made one cycle
+after the capture.
+
+Clocks, modes and resets
+------------------------
+
+============ ====================== ================ ==========================================
+Clock        func, bist, tap        shift, capture   Relation
+============ ====================== ================ ==========================================
+clk_core     9.434 ns (106 MHz)     40 ns            reference
+clk_axi      18.868 ns (53 MHz)     40 ns            synchronous half of clk_core, rising edges
+                                                     aligned at the block pins
+clk_fe       19.231 ns (52 MHz)     40 ns            asynchronous
+tck          50 ns (20 MHz)         50 ns            asynchronous
+============ ====================== ================ ==========================================
+
+Setup uncertainty is 3% of each clock's period and hold uncertainty 50 ps.
+In shift and capture the tester drives one 25 MHz clock into ``clk_core``,
+``clk_axi`` and ``clk_fe``. There is no clock mux in the block.
+
+========= =========================================== ==============================
+Mode      Case analysis                               Purpose
+========= =========================================== ==============================
+func      test_mode = 0, scan_en = 0, bist_en = 0     normal operation
+shift     test_mode = 1, scan_en = 1                  scan load and unload at 25 MHz
+capture   test_mode = 1, scan_en = 0                  scan capture at 25 MHz
+bist      bist_en = 1, test_mode = 0, scan_en = 0     March test at 106 MHz
+tap       scan_en = 0                                 TAP at 20 MHz
+========= =========================================== ==============================
+
+At the top, ``test_mode`` and ``bist_en`` are TAP register outputs, so their
+case analysis is set on those register pins. The lane has them as ports and
+has the modes func, shift, capture and bist.
+
+``rst_core_n``, ``rst_axi_n`` and ``rst_fe_n`` are asserted asynchronously
+and released through a two-flop synchronizer in their own domain. The lanes
+get the synchronized core reset. In test mode each synchronizer is bypassed,
+so the port drives the flops directly. ``trst_n`` resets only the TAP.
+
+What each reset does alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========== ================================================================================
+Reset       Effect
+=========== ================================================================================
+rst_core_n  Resets the lanes, the scheduler, both combiners, the bank pipelines, the stream
+            output, the BIST engines and the core side of both slot handshakes. The
+            front-end side of the handshakes is reset through a synchronized copy, so both
+            buffers empty and burst numbers restart at 0. Queued descriptors are flushed.
+            Bank contents are kept but undefined: software starts every IR slot again with
+            a new-block descriptor. The AXI ready outputs stay low and ``dec_valid`` stays
+            low while it is asserted.
+rst_axi_n   Resets the AXI slave, the configuration and interrupt registers. Both carriers
+            are disabled by the reset, so new bursts are dropped and counted until software
+            enables them again. Jobs and blocks already accepted complete.
+rst_fe_n    Resets both ``fe_wr`` units. A synchronized copy in the core domain cancels
+            every lane job (``job_abort``), discards the soft bits of the cancelled bursts,
+            flushes both descriptor queues and restarts burst numbers on both sides.
+            ``fe_wr`` accepts samples again only after the core reports both carriers idle,
+            and then only from the next first-sample marker.
+trst_n      Resets the TAP. ``test_mode`` and ``bist_en`` fall, which stops a running BIST.
+=========== ================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. Samples
+that arrive while the ``clk_fe`` or ``clk_core`` logic is in reset, or before
+``fe_wr`` is re-armed, are dropped. A burst cut short by a reset is not
+handed to a lane.
+
+Sample input and burst framing
+------------------------------
+
+Each carrier's stream carries 24-bit samples (I in [23:12], Q in [11:0],
+two's complement) with ``fe*_valid`` and a first-sample marker
+``fe*_first``. A burst is the sample marked first and the ``win - 1`` valid
+samples that follow it, where ``win`` is the carrier's ``WIN`` register
+(148 to 170). Valid samples after the burst's last and before the next marker
+are ignored. A marker that arrives before ``win`` samples are written cuts
+the burst short: that burst is dropped and counted, and a new burst starts at
+the marker. After any reset ``fe_wr`` discards samples until a marker arrives.
+This realigns framing at the next burst whatever happened before.
+
+``fe_wr`` writes a burst into the next free slot (slot ``s`` holds word
+addresses ``170 s`` to ``170 s + 169``). When the last sample is written it
+sends the slot's full event, with the burst's 4-bit number, to the core. A
+burst that finds no free slot, or whose carrier is disabled, is dropped: its
+number still advances, the drop is sent to the core with its number, the
+carrier's drop counter counts it and the drop interrupt is raised.
+
+Slot handshake
+~~~~~~~~~~~~~~
+
+Each slot has a four-phase handshake between ``clk_fe`` and ``clk_core``
+made of levels, each through a two-flop synchronizer: ``fe_wr`` raises
+``full[s]`` when the slot is written, the core raises ``busy[s]`` when it
+has taken the slot, ``fe_wr`` then lowers ``full[s]``, and the core lowers
+``busy[s]`` when the slot's lane has released it. ``fe_wr`` writes into slot
+``s`` only while both ``full[s]`` and the synchronized ``busy[s]`` are low.
+The burst number and drop events travel as data held stable while their
+level is up. A reset of either domain clears both sides, because each side
+also takes the other side's reset through a synchronizer.
+
+Descriptors and scheduling
+--------------------------
+
+Software writes one 32-bit descriptor for each burst, in reception order,
+into the carrier's descriptor queue (16 entries, in the core domain).
+
+======== ====== ===============================================================
+Bits     Field  Meaning
+======== ====== ===============================================================
+2:0      tsc    training sequence code 0 to 7
+4:3      mod    0 detect, 1 force GMSK, 2 force 8PSK, 3 detect
+8:5      mcs    modulation and coding scheme, passed to the decoder in the header
+10:9     ps     puncturing scheme 1 to 3 (0 is taken as 1)
+16:11    slot_a IR slot of the first RLC block, 0 to 43
+22:17    slot_b IR slot of the second RLC block, 0 to 43
+23       newblk the burst starts a new radio block: clear both IR slots first
+25:24    pos    position of the burst in its radio block, 0 to 3
+29:26    num    burst number, equal to fe_wr's count modulo 16
+31:30    -      written as 0, read as 0
+======== ====== ===============================================================
+
+The scheduler (``sched``) pairs each full slot (burst number ``b``) with the
+head descriptor of its carrier. If the head's ``num`` equals ``b`` the burst
+goes to the carrier's next lane in turn (lanes 0, 1 for carrier 0 and 2, 3 for
+carrier 1, alternating). If it differs, the mismatch interrupt is raised and
+the head descriptor is passed to the combiner marked empty, and the next head
+is tried. If the queue is empty the slot waits for a descriptor. A drop event
+with number ``b`` passes the head descriptor with ``num = b`` to the combiner
+marked empty, so pairing never slips. A slot is freed when its lane releases
+it (``smp_release``) or its job is aborted.
+
+The combiner of a carrier takes descriptors and bursts strictly in reception
+order. A descriptor marked empty still clears its slots if ``newblk`` is set,
+advances the block's position and, at position 3, starts the stream-out,
+but adds nothing.
+
+Lane
+----
+
+The lane takes one job at a time. It reads the burst's samples from its
+carrier's buffer, estimates six complex taps with a timing search, decides
+the modulation, derotates, equalizes the right half forward and the left half
+backward from the midamble, and emits soft bits in symbol order.
+
+Burst layout
+~~~~~~~~~~~~
+
+Symbols ``k = 0`` to ``147`` of a normal burst: tail 0 to 2, data 3 to 60,
+training 61 to 86, data 87 to 144, tail 145 to 147. Symbol ``k`` is received
+in sample ``tau + k`` of the slot, where ``tau`` is the timing offset found by
+the search. The search covers ``tau = 0`` to ``T - 1`` with ``T = win - 147``.
+
+Training sequences
+~~~~~~~~~~~~~~~~~~
+
+The eight normal-burst training sequence codes of 3GPP TS 45.002 (Multiplexing
+and multiple access on the radio path), subclause 5.2.3, written as 26 bits
+with bit 0 first in the most significant position:
+
+=== ==========
+TSC Bits (hex)
+=== ==========
+0   0970897
+1   0B778B7
+2   10EE90E
+3   11ED11E
+4   06B906B
+5   13AC13A
+6   29F629F
+7   3BC4BBC
+=== ==========
+
+Training bit ``b_k`` (k = 0 to 25) gives the symbol ``t_k = +1`` for 0 and
+``-1`` for 1, for both modulations. In the trellis, +1 is 8PSK point 0 and -1
+is point 4.
+
+Derotation
+~~~~~~~~~~
+
+Sample ``n`` of the slot (``r = rI + j rQ``) is derotated by the angle
+``-2 pi m / 16`` with ``m = (4 n) mod 16`` for GMSK and ``m = (3 n) mod 16``
+for 8PSK. With ``C_m = round(1024 cos(2 pi m / 16))`` and
+``S_m = round(1024 sin(2 pi m / 16))``::
+
+    yI = sat12((rI * C_m + rQ * S_m + 512) >>> 10)
+    yQ = sat12((rQ * C_m - rI * S_m + 512) >>> 10)
+
+``>>>`` is an arithmetic shift and ``sat12`` clamps to -2048 .. 2047.
+
+Channel estimate and timing search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each modulation the correlation over the 16 central training symbols is::
+
+    g(u) = sum over k = 5..20 of y(61 + u + k) * t_k,      u = 0 .. T + 4
+    h(u) = g(u) >>> 4              (each component)
+    e(u) = hI(u)^2 + hQ(u)^2
+    E(tau) = e(tau) + e(tau+1) + ... + e(tau+5)
+
+``tau*`` is the first ``tau`` with the largest ``E``, and the taps are
+``h_i = h(tau* + i)`` for ``i = 0..5``. The modulation is 8PSK if the job
+forces it, GMSK if the job forces it, and otherwise 8PSK when the largest
+8PSK ``E`` is strictly greater than the largest GMSK ``E``. The lane then uses
+that modulation's ``tau*``, taps and derotation.
+
+Trellis
+~~~~~~~
+
+The 8PSK point ``l`` (0 to 7) is ``exp(j 2 pi l / 8)``. ``ROT(h, l)`` is the tap
+``h`` times point ``l``: for even ``l`` an exact rotation by ``l/2`` quarter
+turns; for odd ``l`` a rotation by ``(l-1)/2`` quarter turns to ``(a, b)`` and
+then ``((a - b) * 181 + 128) >>> 8``, ``((a + b) * 181 + 128) >>> 8``.
+
+The state is the previous symbol. Each state ``p`` keeps its survivor's four
+earlier symbols. In the right half, step ``k`` (87 to 147) uses sample
+``y(tau* + k)`` and the taps ``h_0 .. h_5``. In the left half, step ``k``
+(60 down to 0) uses sample ``y(tau* + k + 5)`` and the taps in reverse order,
+``h_5 .. h_0``. With ``c_i`` the taps of the half, the prediction for the
+branch from state ``p`` to symbol ``x`` is::
+
+    pred(p, x) = ROT(c_0, x) + ROT(c_1, p) + sum over i = 2..5 of ROT(c_i, s_(i-1)(p))
+    BM(p, x)   = |yI - predI| + |yQ - predQ|
+
+where ``s_1(p)`` .. ``s_4(p)`` are the survivor's symbols one to four steps
+before ``p``. The new metric of state ``x`` is the least
+``PM(p) + BM(p, x)`` over ``p``, the lowest ``p`` winning a tie; that ``p`` is
+the decision. The metric difference of ``x`` is the second least sum minus the
+least, shifted right by 3 and limited to 255. After each step the least new
+metric is subtracted from all, and metrics saturate at 2^20 - 1.
+
+In GMSK only the points 0 and 4 are symbols: other new states get the metric
+2^20 - 1 and are never a best predecessor.
+
+The right half starts in state ``x_86 = t_25`` with metric 0 (others
+2^20 - 1) and survivor ``t_21 .. t_24``. The left half starts in state
+``x_61 = t_0`` with survivor ``t_1 .. t_4``. At the end of each half the
+state with the least metric (lowest index on a tie) is traced back.
+
+Soft bits
+~~~~~~~~~
+
+The reliability of symbol ``k`` is the metric difference stored at the next
+step of its half (``k + 1`` in the right half, ``k - 1`` in the left half) for
+the traced-back state there. The soft magnitude is
+``min(D >>> 2, 31)``. 8PSK symbol ``l`` carries three bits by the Gray map of
+3GPP TS 45.004 (Modulation), subclause on 8PSK symbol mapping:
+
+== ===== == =====
+l  bits  l  bits
+== ===== == =====
+0  111   4  001
+1  011   5  101
+2  010   6  100
+3  000   7  110
+== ===== == =====
+
+A GMSK symbol carries one bit: 0 for point 0 and 1 for point 4. A bit of 0
+gives ``+magnitude`` and a bit of 1 gives ``-magnitude``, so soft values lie in
+-31 .. 31. The lane emits the data symbols 3 to 60 and then 87 to 144, bits of
+a symbol in the order listed, so a burst gives 348 values in 8PSK and 116 in
+GMSK. ``soft_last`` marks the burst's last value and ``soft_mod`` is 1 for
+8PSK throughout the burst.
+
+Throughput
+~~~~~~~~~~
+
+``BMU_COUNT`` (N, planned 4, accepted 2 to 8) branch-metric units each
+compute one branch metric a cycle. A burst takes at most
+``1100 + 10000 / N`` cycles from job acceptance to the last soft bit. The
+testbench prints ``FIGURE burst_cycles`` (the worst burst) and
+``FIGURE bmu_units``.
+
+Combiner
+--------
+
+De-puncturing
+~~~~~~~~~~~~~
+
+The sizes follow MCS-9 of 3GPP TS 45.003 (Channel coding): a radio block of
+four bursts carries two RLC data blocks, each a rate-1/3 mother code of 1,836
+values sent in one of three puncturing schemes of 612 values each. The
+position rule below is the block's own regular rule, not the standard's
+table. GMSK bursts use the same rule at one third of the size.
+
+For a burst with ``S`` values (348 in 8PSK, 116 in GMSK), ``H = S * 42 / 348``
+header values and ``D = S - H`` data values, value ``v`` of the burst at
+position ``pos``:
+
+- ``v < H`` is a header value and is not combined;
+- otherwise ``d = D * pos + (v - H)``, the RLC block is ``d mod 2``
+  (0 to ``slot_a``, 1 to ``slot_b``) and ``j = d div 2``;
+- the mother position is ``m = 3 j + (ps - 1)``, the word is ``m div 10`` and
+  the field is ``m mod 10``.
+
+An IR slot holds 184 words (``10 x 184 = 1,840`` values, the last four
+unused). Slot ``q``, word ``w`` has the linear address ``a = 184 q + w``,
+lives in bank ``a mod 8`` at bank address ``a div 8``. Field ``f`` of a word
+is bits ``6f + 5 .. 6f``; bits 63 to 60 are 0.
+
+Update pipeline
+~~~~~~~~~~~~~~~
+
+Each bank has one port, shared by the phases of a free-running parity bit:
+reads start only in even cycles, writes happen only in odd cycles. An update
+is read at issue (cycle 0), captured at the pins (cycle 1), added and
+forwarded (cycle 2) and written (cycle 3). The last written word and its
+address are held until the next write. If the word being added to in cycle 2
+has the held address, the held data replaces the captured data. Because the
+next read of a bank is at least two cycles after an issue, this single entry
+covers every case: an update to the same word at the next issue includes the
+first.
+
+The add is ``sat(old + soft)`` into -31 .. 31 for the one field. A clear
+(new block) is an update that writes zero to all fields. Updates from both
+combiners, clears and stream-out reads all request the bank's read slots,
+and the winner is chosen round robin. Winning a read slot also reserves the
+write slot three cycles later, so a clear never collides with an update.
+Losers stall and retry.
+
+Order
+~~~~~
+
+Bursts of one carrier are combined in reception order. Software gives the two
+carriers disjoint IR slots; updates of the two carriers to one word are
+combined in the order they win the bank, which is free. A new-block clear of a
+slot starts only after any stream-out of that slot has finished.
+
+Stream-out
+~~~~~~~~~~
+
+After the burst at position 3 is combined (or passed empty), the combiner asks
+``dec_out`` to stream ``slot_a`` and then ``slot_b``. Each RLC block is one
+header beat and 184 word beats; ``dec_last`` is set on the last word beat.
+
+========= =====================================
+Bits      Header field
+========= =====================================
+63:60     0xA, header marker
+51:48     mcs
+45:40     IR slot
+36        carrier
+33:32     ps of the last burst combined
+31:0      0
+========= =====================================
+
+Word beats carry the bank word (bits 59:0, ten fields).
+
+Lane links
+----------
+
+The job, sample-request, sample-response, soft-bit and status ports are
+registered at both ends. A ready on these links is a permit: the receiver
+holds an 8-entry FIFO and asserts its ready while at least 6 entries are
+free, which covers every beat in flight across the boundary registers and
+one more pipeline register in each direction. Sample responses have no ready:
+the lane issues a request only while it has room for the response.
+
+Test
+----
+
+Scan flops replace every flop except the TAP's. Each lane has four chains
+balanced to within one flop. Top chain ``k`` (0 to 7) enters at
+``scan_in[k]``, passes through lane ``k / 2`` by its chains ``2 (k mod 2)``
+and ``2 (k mod 2) + 1``, which the top joins pin to pin, then through a lockup
+latch into a segment of top flops ordered by placement, and leaves at
+``scan_out[k]``. A lockup latch also sits wherever a top segment passes
+between the ``clk_core``, ``clk_axi`` and ``clk_fe`` trees. Clock gates take
+``scan_en`` on their test enable. No chain ends on a synchronizer's first
+stage.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- (10 operations a word) runs on every macro in parallel when
+``bist_en`` rises: 10,240 cycles for a bank, 5,120 for a buffer and 2,560 in
+a lane. A buffer is written through ``A_BIST_*`` and read through
+``B_BIST_*``, both on ``clk_core``. ``fe_wr`` holds port A idle around each
+change of ``bist_en``. Results hold until the next rise of ``bist_en``.
+
+========== ======================================
+Macro      Number
+========== ======================================
+u_bank0..7 0 to 7
+u_buf0, 1  8, 9
+lane i     10 + 2i (u_surv), 11 + 2i (u_mdiff)
+========== ======================================
+
+The result is pass or fail and the first failing macro and word address in
+time, the lowest number winning a tie.
