@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. Each worked concrete cases through it
+and reported only faults that they could show. A second reading of the plan
+added the cases R-1 to R-6. The table gives each failing case, its severity,
+the fix now in the specification and the test or run that must show it closed.
+A test named here that does not exist yet, or does not pass yet, is listed in
+``signoff/pending`` or ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Registered lane ports for ``scan_en``, ``rst_core_n`` and ``test_mode``
+       put those registers in a scan chain, so no lane chain shifts, a 0
+       passing through the reset register resets the lane, and case analysis
+       stops at the registers.
+     - serious
+     - Only functional lane ports are registered. Clock, reset, test and scan
+       ports go straight to their loads.
+     - Scan shift simulation through every chain; lane sign-off in shift,
+       capture and bist modes.
+   * - DR-2
+     - With every input only feeding a register, ``s_axi_rvalid`` stays high
+       one cycle after the R handshake and the master takes the beat twice.
+       The same happens on B, on ``dec_valid`` and on lane handshakes.
+     - serious
+     - ``dec_ready``, ``s_axi_rready`` and ``s_axi_bready`` drive the hold
+       enables of their output registers. Receiving channels use skid buffers
+       and lane links use permit FIFOs.
+     - Testbench runs with random valid and ready on AXI and the decoder port.
+   * - DR-3
+     - Updates issued every second cycle let update B read in cycle 3 while
+       update A writes in cycle 3 on the single-port bank.
+     - serious
+     - Reads start only in even cycles and writes happen only in odd cycles.
+     - Bank pipeline model (``make model``); testbench run ``conflict``.
+   * - DR-4
+     - ``tdo`` launched on the falling edge of ``tck`` reaches the pin 25 ns
+       after the rising edge, about 2 ns late against the 25 ns budget.
+     - serious
+     - ``tdo`` and ``tdo_en`` launch on the rising edge. The chip's TAP link
+       retimes them (``integration.rst``).
+     - Sign-off timing in every mode; testbench TAP runs.
+   * - DR-5
+     - Only the first burst of a block marked it new, so later bursts of block
+       Y added to block X's old values.
+     - serious
+     - A new-block descriptor clears both IR slots before its first update and
+       after any stream-out of those slots.
+     - Message model; testbench run ``reuse``.
+   * - DR-6
+     - The east arm drawn as a mirror of the north arm leaves 1.005 mm for two
+       lanes that need 1.77 mm.
+     - serious
+     - Both arms hold two lanes side by side along x and a horizontal two-bank
+       strip. East lanes use MX or R180 with ports facing north.
+     - Floorplan script and floorplan check; the placed-layout picture.
+   * - DR-7
+     - The 2P macro times ``A_DOUT`` only from ``A_CLK``, so a port-A BIST
+       read at 106 MHz is untimed. Reading port A on ``clk_fe`` takes 15,557
+       cycles.
+     - serious
+     - BIST writes through ``A_BIST_*`` and reads through ``B_BIST_*``, both on
+       ``clk_core``. Port A is held idle around each change of ``bist_en``.
+     - Sign-off in bist mode; testbench BIST run with an injected buffer fault.
+   * - DR-8
+     - A reset of one domain alone makes the other side see a false slot event
+       or keeps a slot reserved for ever.
+     - serious
+     - A reset of either domain resets both ends of the slot handshake, which
+       is made of four-phase levels.
+     - Testbench reset runs with an access right after each release.
+   * - DR-9
+     - A dropped burst left its descriptor queued, so every later burst used
+       the previous burst's descriptor.
+     - serious
+     - Bursts and descriptors carry a 4-bit number. A drop passes its
+       descriptor to the combiner marked empty, and a mismatch raises an
+       interrupt.
+     - Testbench run ``overflow``.
+   * - DR-10
+     - Freed slots never reached the front-end domain, so the fourth burst
+       found three slots full.
+     - minor
+     - The core lowers ``busy[s]`` through a synchronizer when a slot is freed.
+     - Testbench run ``workload``.
+   * - DR-11
+     - TopMetal2 and the Metal1 rails are both horizontal, so some top rows
+       and SRAM straps get no via.
+     - minor
+     - Vertical TopMetal1 straps in the top's standard-cell regions and over
+       the SRAM grids, outside the lanes.
+     - Sign-off grid and ir checks at the top.
+   * - R-1
+     - With burst boundaries found only by counting samples, a reset in
+       mid-burst frames every later burst wrongly, with the midamble late.
+     - serious
+     - Each stream has a first-sample marker ``fe*_first``. A burst starts only
+       on the marker, and after any reset samples are discarded until one.
+     - Testbench reset runs, each followed by the ``fresh`` case.
+   * - R-2
+     - A dropped first burst of a new block drops the only new-block flag, so
+       the old block's values stay, and bursts are de-punctured at the wrong
+       position.
+     - serious
+     - The empty-marked descriptor still clears its slots, carries its
+       position (``pos``) and starts the stream-out at position 3.
+     - Message model; testbench run ``overflow``.
+   * - R-3
+     - Two-entry skid buffers on registered lane links lose a beat when three
+       beats are in flight after the receiver stops.
+     - serious
+     - Each lane link has a receiver FIFO sized for every beat in flight,
+       including one added pipeline register each way, with ready as a permit.
+     - Assertion in ``link_fifo``; testbench runs with random decoder ready.
+   * - R-4
+     - A front-end reset alone frees a slot that a lane is still reading and
+       restarts burst numbers while descriptors keep old ones.
+     - serious
+     - The front-end reset cancels the lane jobs, discards their soft bits,
+       flushes descriptors and burst numbers on both sides, and ``fe_wr``
+       re-arms only when the carriers are idle.
+     - Testbench ``rst_fe_n`` run in mid-traffic.
+   * - R-5
+     - A new-block clear in a write slot collides with the other carrier's
+       update write to the same bank.
+     - serious
+     - Clears go through the read-slot arbitration as updates that write zero,
+       so each reserves its write slot.
+     - Bank pipeline model; testbench run ``conflict``.
+   * - R-6
+     - The forwarding condition "being written during the add" is never true,
+       because adds fall in even cycles and writes in odd cycles, so an update
+       at the next issue loses the first.
+     - serious
+     - The last write's address and data are held until the next write and
+       forwarded on an address match.
+     - Bank pipeline model; testbench run ``conflict``.
