@@ -405,10 +405,21 @@ Lane links
 
 The job, sample-request, sample-response, soft-bit and status ports are
 registered at both ends. A ready on these links is a permit: the receiver
-holds an 8-entry FIFO and asserts its ready while at least 6 entries are
-free, which covers every beat in flight across the boundary registers and
-one more pipeline register in each direction. Sample responses have no ready:
-the lane issues a request only while it has room for the response.
+writes each beat from its input register into an 8-entry FIFO and loads its
+permit register from the fill that the FIFO will have in the next cycle, and
+the sender launches a beat only in a cycle in which its permit input register
+is high.
+
+A beat reaches the FIFO four cycles after the sender launches it (sender
+output register, pipeline register, receiver input register, FIFO write),
+and the permit reaches the sender two cycles after the permit register
+(pipeline register, sender permit input register). Up to 6 beats therefore
+arrive after the last cycle in which the permit was loaded high, so the
+permit is high only while at least 6 entries are free, and the two further
+entries keep it high while the receiver reads every cycle.
+
+Sample responses have no ready: the lane keeps at most 16 sample requests
+outstanding and takes every response in the cycle it arrives.
 
 Test
 ----
