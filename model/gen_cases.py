@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Testbench case generator."""
+"""Testbench case generator.
+
+Usage: python3 model/gen_cases.py [--out DIR] [CASE ...]
+"""
 
 import os
 import sys
@@ -194,10 +197,10 @@ def run_case(case, seed):
     return streams, combiners, stats, drops
 
 
-def write_case(case, seed):
+def write_case(case, seed, out):
     print("case %s" % case.name, flush=True)
     streams, combiners, stats, drops = run_case(case, seed)
-    folder = os.path.join(CASE_DIR, case.name)
+    folder = os.path.join(out, case.name)
     os.makedirs(folder, exist_ok=True)
 
     def write(name, lines):
@@ -344,14 +347,18 @@ CASES = [case_fresh, case_workload, case_reuse, case_overflow, case_conflict, ca
          case_forced]
 
 
-def main(names):
+def main(arguments):
+    out = CASE_DIR
+    if arguments[:1] == ["--out"]:
+        out = arguments[1]
+        arguments = arguments[2:]
     for make in CASES:
         name = make.__name__[len("case_"):]
-        if names and name not in names:
+        if arguments and name not in arguments:
             continue
         seed = zlib.crc32(name.encode())
         case = make(np.random.default_rng(seed))
-        write_case(case, seed + 1)
+        write_case(case, seed + 1, out)
 
 
 if __name__ == "__main__":
