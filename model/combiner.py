@@ -72,6 +72,7 @@ def bank_of(slot, word):
 
 
 def header_beat(desc, slot, carrier):
+    # mcs and ps come from the descriptor at position 3, with ps 0 sent as 1
     return HEADER_MARKER << 60 | (desc.mcs & 15) << 48 | (slot & 63) << 40 \
         | (carrier & 1) << 36 | (desc.scheme & 3) << 32
 
@@ -120,6 +121,7 @@ class Combiner:
                 block, word, field = target
                 self.store.add(slots[block], word, field, value)
 
+        # position 3 streams both blocks, also when passed empty
         if desc.pos == 3:
             for slot in (desc.slot_a, desc.slot_b):
                 self.stream(desc, slot)

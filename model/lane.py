@@ -165,7 +165,8 @@ def trellis_half(y_of_step, steps, taps, start_state, start_survivor, gmsk):
             decision[x] = best
             difference[x] = min((sums[order[1]] - sums[best]) >> 3, 255)
 
-        # normalize and saturate
+        # Sums are compared unsaturated, and the unused GMSK states are set after the
+        # normalization. Neither choice can change an output.
         least = min(new_metric[x] for x in symbols)
         for x in range(8):
             if x in symbols:
