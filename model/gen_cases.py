@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Testbench case generator.
-
-Usage: python3 model/gen_cases.py [--out DIR] [CASE ...]
-"""
+"""Testbench case generator."""
 
 import os
 import sys
