@@ -181,11 +181,14 @@ carrier 1, alternating). If it differs, the mismatch interrupt is raised and
 the head descriptor is passed to the combiner marked empty, and the next head
 is tried. If the queue is empty the slot waits for a descriptor. A drop event
 with number ``b`` passes the head descriptor with ``num = b`` to the combiner
-marked empty, so pairing never slips. A slot is freed when its lane releases
+marked empty (waiting for it in the same way), so pairing never slips. After
+a reset each carrier's first burst goes to its even lane (0 or 2), and a
+dropped burst takes no turn. A slot is freed when its lane releases
 it (``smp_release``) or its job is aborted.
 
 The combiner of a carrier takes descriptors and bursts strictly in reception
-order. A descriptor marked empty still clears its slots if ``newblk`` is set,
+order. ``slot_a`` may equal ``slot_b``: both RLC blocks then add into that
+slot, which is cleared twice and streamed twice. A descriptor marked empty still clears its slots if ``newblk`` is set,
 advances the block's position and, at position 3, starts the stream-out,
 but adds nothing.
 
@@ -284,7 +287,14 @@ least, shifted right by 3 and limited to 255. After each step the least new
 metric is subtracted from all, and metrics saturate at 2^20 - 1.
 
 In GMSK only the points 0 and 4 are symbols: other new states get the metric
-2^20 - 1 and are never a best predecessor.
+2^20 - 1 and are never a best predecessor. Sums are compared before
+saturation.
+
+The left half sees each new symbol only through the last tap ``h_5``, because
+the backward recursion has no prefilter. Its decisions are therefore reliable
+only where the channel's late taps carry energy. On a channel whose energy is
+in the first taps the left half's soft values are small and often wrong, while
+the right half is unaffected. This is a known limit of the design.
 
 The right half starts in state ``x_86 = t_25`` with metric 0 (others
 2^20 - 1) and survivor ``t_21 .. t_24``. The left half starts in state
@@ -377,8 +387,8 @@ Order
 
 Bursts of one carrier are combined in reception order. Software gives the two
 carriers disjoint IR slots; updates of the two carriers to one word are
-combined in the order they win the bank, which is free. A new-block clear of a
-slot starts only after any stream-out of that slot has finished.
+combined in the order they win the bank, which is free. A clear or an update
+of a slot starts only after any stream-out of that slot has finished.
 
 Stream-out
 ~~~~~~~~~~
@@ -391,12 +401,14 @@ header beat and 184 word beats; ``dec_last`` is set on the last word beat.
 Bits      Header field
 ========= =====================================
 63:60     0xA, header marker
-51:48     mcs
+51:48     mcs of the position-3 descriptor
 45:40     IR slot
 36        carrier
-33:32     ps of the last burst combined
+33:32     ps of the position-3 descriptor (0 sent as 1)
 31:0      0
 ========= =====================================
+
+Header bits not listed are 0.
 
 Word beats carry the bank word (bits 59:0, ten fields).
 
