@@ -136,9 +136,10 @@ This realigns framing at the next burst whatever happened before.
 ``fe_wr`` writes a burst into the next free slot (slot ``s`` holds word
 addresses ``170 s`` to ``170 s + 169``). When the last sample is written it
 sends the slot's full event, with the burst's 4-bit number, to the core. A
-burst that finds no free slot, or whose carrier is disabled, is dropped: its
-number still advances, the drop is sent to the core with its number, the
-carrier's drop counter counts it and the drop interrupt is raised.
+burst that finds no free slot at its marker, whose carrier is disabled, or
+that an early marker cuts short, is dropped: its number still advances, the
+drop is sent to the core with its number, the carrier's drop counter counts it
+and the drop interrupt is raised.
 
 Slot handshake
 ~~~~~~~~~~~~~~
@@ -188,9 +189,9 @@ it (``smp_release``) or its job is aborted.
 
 The combiner of a carrier takes descriptors and bursts strictly in reception
 order. ``slot_a`` may equal ``slot_b``: both RLC blocks then add into that
-slot, which is cleared twice and streamed twice. A descriptor marked empty still clears its slots if ``newblk`` is set,
-advances the block's position and, at position 3, starts the stream-out,
-but adds nothing.
+slot, which is cleared twice and streamed twice. A descriptor marked empty
+still clears its slots if ``newblk`` is set and, at position 3, starts the
+stream-out, but adds nothing.
 
 Lane
 ----
