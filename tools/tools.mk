@@ -1,0 +1,58 @@
+# Tool commands of the flow
+
+# Versions, part of every stage's key
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# Kit views: cells from the platform, as sign-off reads them, and macros from the SRAM library first
+# (the platform's 256x64 and 1024x64 Liberty copies carry a read-data load limit in the wrong unit)
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_LIB = $(PLATFORM)/lib/sg13g2_stdcell_$(1).lib
+MACRO_LIB = $(firstword $(wildcard $(SRAM_VIEWS)/lib/$(1)_$(subst m40C,m55C,$(2)).lib $(PLATFORM)/lib/$(1)_$(subst m40C,m55C,$(2)).lib))
+MACRO_LEF = $(firstword $(wildcard $(SRAM_VIEWS)/lef/$(1).lef $(PLATFORM)/lef/$(1).lef))
+KIT_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+
+# Run a command into a log; print the flow's own lines, or the log's end on failure
+logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed, see $(2)"; exit 1; }; \
+	grep -hE '^(floorplan|pins|scan|stitch|timing|saved|views|check|drop_ports|synthesis):' $(2) || true
+
+# Synthesis: $(call synthesize,top,sdc,folder,sources,macros,blackboxes,libraries)
+synthesize = $(call logged,THREADS=$(THREADS) \
+	SYNTH_LIBS="$(call CELL_LIB,slow_1p08V_125C) $(foreach m,$(5),$(call MACRO_LIB,$(m),slow_1p08V_125C)) $(7)" \
+	SYNTH_LEFS="$(KIT_LEFS) $(foreach m,$(5),$(call MACRO_LEF,$(m)))" \
+	SYNTH_BLACKBOXES="$(6)" SYNTH_FILES="$(4)" \
+	gatesyn tools/synth.tcl $(1) $(2) $(3),$(3)/synthesis.log)
+
+# Layout stage: $(call layout,level,script,log,corner)
+layout = $(call logged,LEVEL=$(1) THREADS=$(THREADS) CORNER=$(or $(4),slow_1p08V_125C) laypnr -exit $(2),$(3))
+
+# Equivalence of a placed netlist with the RTL, scan held off and scan outputs taken away.
+# The checker refuses symbolic links and inputs in its own folder, so it runs in the real folder
+# with its inputs one folder below. Only exit 0 is a pass.
+# $(call equivalence,top,folder,sources,netlist,stages,macros,clocks)
+equivalence = rm -rf $(2) && mkdir -p $(2)/in && cd $(realpath $(dir $(2)))/$(notdir $(2)) && \
+	$(call logged,gatesyn ref --top $(1) --lib $(call CELL_LIB,slow_1p08V_125C) \
+		$(foreach m,$(6),--lib $(call MACRO_LIB,$(m),slow_1p08V_125C)) \
+		--remove-port scan_out --findings in/ref.findings -o in/ref.v $(addprefix $(CURDIR)/,$(3)),reference.log) && \
+	python3 $(CURDIR)/tools/drop_ports.py $(CURDIR)/$(4) in/net.v scan_out && \
+	cp -r $(CURDIR)/$(5) in/stages && \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(call CELL_LIB,slow_1p08V_125C)$(foreach m,$(6),$(comma) $(call MACRO_LIB,$(m),slow_1p08V_125C))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(7)]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(THREADS)"; } > job.yaml && \
+	echo "eqcheck: proving $(4) against the RTL" && \
+	eqcheck --config job.yaml > check.log 2>&1; status=$$?; \
+	grep -h "Verdict" check.log; echo "equivalence exit $$status"; exit $$status
+comma := ,
