@@ -1,0 +1,12 @@
+# Lane constraints, functional mode
+
+set core_period 9.434
+source constraints/eq_lane/clock.sdc
+
+# Hold the test and BIST inputs off for normal operation
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports bist_en]
+
+source constraints/eq_lane/boundary.sdc
+source constraints/eq_lane/memory.sdc

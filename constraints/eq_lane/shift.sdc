@@ -1,0 +1,15 @@
+# Lane constraints, scan shift mode
+
+set core_period 40.0
+source constraints/eq_lane/clock.sdc
+
+# Shift through the chains in test mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/eq_lane/boundary.sdc
+source constraints/eq_lane/memory.sdc
+
+# BIST enable from a core register of the top
+set_input_delay {*}$core -max $link_delay [get_ports bist_en]
+set_input_delay {*}$core -min 0.0 [get_ports bist_en]
