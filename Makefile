@@ -1,0 +1,108 @@
+# izar-dem build
+
+THREADS ?= 8
+export THREADS
+include tools/tools.mk
+
+# Levels and their folders
+LANE := build/eq_lane
+LANE_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# RTL, packages first
+LANE_RTL := $(sort $(wildcard rtl/common/*_pkg.sv rtl/lane/*_pkg.sv)) \
+	$(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/lane/*.sv)))
+
+.PHONY: all lane-synth lane-place lane-views lane-eqcheck lane-early check-floorplan-bad clean FORCE
+all: lane-place lane-views
+
+# Stage keys hold a hash of a stage's inputs: files, the settings sections that the stage reads
+# and the tool version. A key is rewritten only when its hash changes, so a stage reruns when the
+# content of its inputs changes, and the stages after it follow through their own keys.
+# $(call stage_key,files,level,settings sections,version)
+settings_sections = awk -v want=" $(3) " '/^\# /{word=$$2; gsub(/[^A-Za-z]/,"",word); keep=index(want," " word " ")>0} keep' flow/$(2)/settings.tcl
+define stage_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(settings_sections); echo '$(4)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# Lane synthesis
+$(LANE)/synth.key: FORCE
+	$(call stage_key,$(LANE_RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/eq_lane/*.sdc) /opt/signoff/sdc.tcl,eq_lane,Design,$(SYNTHESIS_VERSION))
+
+$(LANE)/synth.v: $(LANE)/synth.key
+	@echo "== eq_lane synthesis"
+	@rm -rf $(LANE)/stages
+	@$(call synthesize,eq_lane,constraints/eq_lane/func.sdc,$(LANE),$(LANE_RTL),$(LANE_MACROS))
+
+lane-synth: $(LANE)/synth.v
+
+# Lane floorplan: outline and pin plan from the synthesized netlist, then macros and pins
+$(LANE)/floorplan.key: $(LANE)/synth.key FORCE
+	$(call stage_key,$(LANE)/synth.key flow/common.tcl flow/tracks.tcl flow/kit.py flow/floorplan.py flow/pins.py flow/eq_lane/floorplan.tcl,eq_lane,Design Floorplan SRAMs Pins,$(LAYOUT_VERSION))
+
+$(LANE)/floorplan.odb: $(LANE)/floorplan.key | $(LANE)/synth.v
+	@echo "== eq_lane floorplan"
+	@python3 flow/floorplan.py --settings flow/eq_lane/settings.tcl --netlist $(LANE)/synth.v --tcl $(LANE)/outline.tcl --report $(LANE)/outline.rpt
+	@python3 flow/pins.py --settings flow/eq_lane/settings.tcl --netlist $(LANE)/synth.v --outline $(LANE)/outline.tcl --tcl $(LANE)/pins.tcl
+	@$(call layout,eq_lane,flow/eq_lane/floorplan.tcl,$(LANE)/floorplan.log)
+
+# Later lane stages, each from the database of the one before
+# $(call lane_stage,stage,previous,script,settings sections)
+define lane_stage
+$(LANE)/$(1).key: $(LANE)/$(2).key FORCE
+	$$(call stage_key,$(LANE)/$(2).key flow/common.tcl $(3),eq_lane,$(4),$$(LAYOUT_VERSION))
+
+$(LANE)/$(1).odb: $(LANE)/$(1).key | $(LANE)/$(2).odb
+	@echo "== eq_lane $(1)"
+	@$$(call layout,eq_lane,$(3),$(LANE)/$(1).log)
+endef
+$(eval $(call lane_stage,pdn,floorplan,flow/eq_lane/pdn.tcl,Design SRAMs Power))
+$(eval $(call lane_stage,scan_swap,pdn,flow/scan_swap.tcl,Design Placement Scan))
+$(eval $(call lane_stage,global_place,scan_swap,flow/global_place.tcl,Design Routing Placement))
+$(eval $(call lane_stage,stitch,global_place,flow/eq_lane/stitch.tcl,Design Scan))
+$(eval $(call lane_stage,detail_place,stitch,flow/detail_place.tcl,Design Routing))
+
+# Floorplan and scan check of the placed lane
+lane-place: $(LANE)/detail_place.odb
+	@echo "== eq_lane floorplan check"
+	@python3 scripts/check_floorplan.py --level eq_lane --def $(LANE)/placed.def --settings flow/eq_lane/settings.tcl \
+		--outline $(LANE)/outline.tcl --chains $(LANE)/scan_chains.txt
+
+# Lane views for the top: abstract and one timing view a corner, each from its own session
+$(LANE)/views.key: $(LANE)/detail_place.key FORCE
+	$(call stage_key,$(LANE)/detail_place.key flow/common.tcl flow/views.tcl,eq_lane,Design,$(LAYOUT_VERSION))
+
+$(LANE)/views/eq_lane_%.lib: $(LANE)/views.key | $(LANE)/detail_place.odb
+	@echo "== eq_lane timing view $*"
+	@$(call layout,eq_lane,flow/views.tcl,$(LANE)/views_$*.log,$*)
+
+$(LANE)/views/eq_lane.lef: $(LANE)/views/eq_lane_slow_1p08V_125C.lib
+
+lane-views: $(foreach corner,$(CORNERS),$(LANE)/views/eq_lane_$(corner).lib) $(LANE)/views/eq_lane.lef
+
+# Equivalence of the lane's placed netlist with its RTL
+lane-eqcheck: $(LANE)/detail_place.odb
+	@echo "== eq_lane equivalence"
+	@$(call equivalence,eq_lane,$(LANE)/eqcheck,$(LANE_RTL),$(LANE)/placed.v,$(LANE)/stages,$(LANE_MACROS),clk_core)
+
+# Sign-off's early checks on the placed lane
+lane-early: $(LANE)/detail_place.odb
+	signoff run signoff/eq_lane.toml --early $(LANE)/placed.def
+
+# The floorplan check must fail on a layout that breaks its rules
+check-floorplan-bad:
+	@echo "== floorplan check on tests/cases/floorplan_bad, which must fail"
+	@mkdir -p build
+	@if python3 scripts/check_floorplan.py --level eq_lane --def tests/cases/floorplan_bad/placed.def \
+		--settings tests/cases/floorplan_bad/settings.tcl --outline tests/cases/floorplan_bad/outline.tcl \
+		--chains tests/cases/floorplan_bad/scan_chains.txt > build/floorplan_bad.log; then \
+		cat build/floorplan_bad.log; echo "the check passed a bad floorplan"; exit 1; fi
+	@cat build/floorplan_bad.log
+	@for rule in orientation keepout pin_sides layers chain_balance chain_hops chain_wiring; do \
+		grep -q "^FAIL  $$rule" build/floorplan_bad.log || { echo "the check missed the broken rule $$rule"; exit 1; }; done
+	@echo "the check failed on each broken rule, as it must"
+
+clean:
+	rm -rf build/eq_lane build/izar_dem build/floorplan_bad.log

@@ -1,0 +1,90 @@
+# Shared stage setup
+
+# Level and folders
+set level $::env(LEVEL)
+set build build/$level
+source flow/$level/settings.tcl
+set_thread_count $::env(THREADS)
+
+# Kit views, read where they lie
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow_1p08V_125C"}]
+
+# Find a macro's view in the SRAM library first, then in the platform. The platform's copies of the
+# 256x64 and 1024x64 Liberty limit A_DOUT to 6.4e-14 pF, which no cell meets; the kit's own copies
+# give 0.064 pF and are otherwise the same.
+proc macro_view {name kind corner} {
+    foreach folder [list $::sram_views $::platform] {
+        if {$kind eq "lef"} {
+            set found [glob -nocomplain $folder/lef/$name.lef]
+        } else {
+            set found [glob -nocomplain $folder/lib/${name}_[string map {m40C m*C} $corner].lib]
+        }
+        if {[llength $found]} {
+            return [lindex $found 0]
+        }
+    }
+    error "no $kind view of $name for $corner"
+}
+
+# Instances whose master matches a pattern
+proc instances_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Whether a name matches one of the patterns
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Liberty of the corner, cells first
+proc read_corner_libraries {corner} {
+    read_liberty $::platform/lib/sg13g2_stdcell_$corner.lib
+    foreach name $::macros {
+        read_liberty [macro_view $name lib $corner]
+    }
+    foreach view $::block_views {
+        read_liberty [string map [list CORNER $corner] [lindex $view 1]]
+    }
+}
+
+# Open the database of a stage with timing
+proc open_stage {stage} {
+    read_corner_libraries $::corner
+    read_db $::build/$stage.odb
+    read_sdc $::flow_sdc
+    source $::platform/setRC.tcl
+}
+
+# Save a stage's database
+proc save_stage {stage} {
+    write_db $::build/$stage.odb
+    puts "saved $::build/$stage.odb"
+}
+
+# Timing summary of the flow's mode
+proc report_stage_timing {stage} {
+    estimate_parasitics -placement
+    set wns [worst_slack -max]
+    set tns [total_negative_slack -max]
+    puts [format "timing: %s wns %.3f ns, tns %.3f ns" $stage $wns $tns]
+    report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -format full_clock_expanded > $::build/$stage.paths.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/$stage.electrical.rpt
+    set out [open $::build/$stage.timing w]
+    puts $out [format "wns %.4f\ntns %.4f" $wns $tns]
+    close $out
+}
