@@ -25,14 +25,16 @@ module chest (
   localparam logic [7:0] FIRST_INDEX = 8'd66;
 
   // Post steps after each correlation
-  localparam logic [3:0] STEP_NEW_GMSK = 4'd2;
-  localparam logic [3:0] STEP_OLD_GMSK = 4'd4;
-  localparam logic [3:0] STEP_UPDATE_GMSK = 4'd5;
-  localparam logic [3:0] STEP_NEW_PSK = 4'd6;
-  localparam logic [3:0] STEP_COMPARE_GMSK = 4'd6;
-  localparam logic [3:0] STEP_OLD_PSK = 4'd8;
-  localparam logic [3:0] STEP_UPDATE_PSK = 4'd9;
-  localparam logic [3:0] STEP_COMPARE_PSK = 4'd10;
+  localparam logic [3:0] STEP_NEW_GMSK = 4'd3;
+  localparam logic [3:0] STEP_OLD_GMSK = 4'd5;
+  localparam logic [3:0] STEP_CHANGE_GMSK = 4'd6;
+  localparam logic [3:0] STEP_UPDATE_GMSK = 4'd7;
+  localparam logic [3:0] STEP_NEW_PSK = 4'd7;
+  localparam logic [3:0] STEP_COMPARE_GMSK = 4'd8;
+  localparam logic [3:0] STEP_OLD_PSK = 4'd9;
+  localparam logic [3:0] STEP_CHANGE_PSK = 4'd10;
+  localparam logic [3:0] STEP_UPDATE_PSK = 4'd11;
+  localparam logic [3:0] STEP_COMPARE_PSK = 4'd12;
 
   logic [4:0]                   last_u;
 
@@ -63,6 +65,7 @@ module chest (
   logic [4:0]                   post_u;
   logic signed [11:0]           square_operand;
   logic [11:0]                  magnitude;
+  logic [11:0]                  square_input;
   logic [22:0]                  square;
   logic [22:0]                  first_square;
   logic [23:0]                  energy_new;
@@ -71,6 +74,7 @@ module chest (
   logic                         update;
   logic                         update_psk;
   logic [23:0]                  energy_leaving;
+  logic signed [24:0]           energy_change;
   logic [25:0]                  running_base;
   logic [25:0]                  running_next;
   logic [25:0]                  running_gmsk;
@@ -246,10 +250,12 @@ module chest (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      square_input <= '0;
       square <= '0;
       first_square <= '0;
     end else if (post_active) begin
-      square <= 23'(magnitude * magnitude);
+      square_input <= magnitude;
+      square <= 23'(square_input * square_input);
       first_square <= square;
     end
   end
@@ -270,11 +276,20 @@ module chest (
   end
 
   // Keep the sum of the last six energies
+  assign energy_leaving = post_u >= 5'd6 ? energy_old : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_change <= '0;
+    end else if (post_active && (post_step == STEP_CHANGE_GMSK || post_step == STEP_CHANGE_PSK)) begin
+      energy_change <= 25'(energy_new) - 25'(energy_leaving);
+    end
+  end
+
   assign update = post_active && (post_step == STEP_UPDATE_GMSK || post_step == STEP_UPDATE_PSK);
   assign update_psk = post_step == STEP_UPDATE_PSK;
-  assign energy_leaving = post_u >= 5'd6 ? energy_old : '0;
   assign running_base = post_u == 5'd0 ? '0 : (update_psk ? running_psk : running_gmsk);
-  assign running_next = running_base + 26'(energy_new) - 26'(energy_leaving);
+  assign running_next = running_base + 26'(energy_change);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -22,7 +22,8 @@ module derot (
   logic               stage1_valid;
   logic signed [12:0] stage1_i;
   logic signed [12:0] stage1_q;
-  logic [1:0]         stage1_step;
+  logic [9:0]         stage1_cosine;
+  logic [9:0]         stage1_sine;
   logic [23:0]        stage1_gmsk;
 
   logic [9:0]         cosine;
@@ -80,25 +81,9 @@ module derot (
   assign psk_angle = 4'(in_phase * 4'd3);
   assign {turned_i, turned_q} = quarter_turn(sample_i, sample_q, psk_angle[3:2]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage1_i <= '0;
-      stage1_q <= '0;
-      stage1_step <= '0;
-      stage1_gmsk <= '0;
-    end else begin
-      stage1_valid <= in_valid;
-      stage1_i <= turned_i;
-      stage1_q <= turned_q;
-      stage1_step <= psk_angle[1:0];
-      stage1_gmsk <= {saturate(15'(gmsk_i)), saturate(15'(gmsk_q))};
-    end
-  end
-
   // Halved table values, since every cosine and sine of the table is even
   always_comb begin
-    case (stage1_step)
+    case (psk_angle[1:0])
       2'd0: begin
         cosine = 10'd512;
         sine = 10'd0;
@@ -118,11 +103,29 @@ module derot (
     endcase
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage1_i <= '0;
+      stage1_q <= '0;
+      stage1_cosine <= '0;
+      stage1_sine <= '0;
+      stage1_gmsk <= '0;
+    end else begin
+      stage1_valid <= in_valid;
+      stage1_i <= turned_i;
+      stage1_q <= turned_q;
+      stage1_cosine <= cosine;
+      stage1_sine <= sine;
+      stage1_gmsk <= {saturate(15'(gmsk_i)), saturate(15'(gmsk_q))};
+    end
+  end
+
   // Multiply
-  assign product_ic = 23'(stage1_i * $signed({1'b0, cosine}));
-  assign product_qs = 23'(stage1_q * $signed({1'b0, sine}));
-  assign product_qc = 23'(stage1_q * $signed({1'b0, cosine}));
-  assign product_is = 23'(stage1_i * $signed({1'b0, sine}));
+  assign product_ic = 23'(stage1_i * $signed({1'b0, stage1_cosine}));
+  assign product_qs = 23'(stage1_q * $signed({1'b0, stage1_sine}));
+  assign product_qc = 23'(stage1_q * $signed({1'b0, stage1_cosine}));
+  assign product_is = 23'(stage1_i * $signed({1'b0, stage1_sine}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
