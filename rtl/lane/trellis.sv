@@ -1,0 +1,722 @@
+// Reduced-state trellis
+
+module trellis
+  import izar_pkg::*;
+#(
+  parameter int UNITS = BMU_COUNT
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  abort,
+  input  logic                  start,
+  input  logic                  mod8,
+  input  logic [5:0][1:0][11:0] taps,
+  input  logic [25:0]           train,
+  input  logic [4:0]            tau,
+  output logic                  trl_req,
+  output logic [7:0]            trl_idx,
+  input  logic                  trl_gnt,
+  input  logic                  trl_rvalid,
+  input  logic [23:0]           trl_y,
+  output logic                  samples_done,
+  output logic                  mem_write,
+  output logic [7:0]            mem_address,
+  output logic [23:0]           mem_decisions,
+  output logic [63:0]           mem_differences,
+  output logic                  done,
+  output logic [2:0]            best_right,
+  output logic [2:0]            best_left
+);
+
+  localparam int STEP_CYCLES = (64 + UNITS - 1) / UNITS;
+  localparam int LAST_STEP = 60;
+  localparam int SAMPLE_COUNT = 122;
+  localparam int FIFO_DEPTH = 4;
+  localparam int TABLE_ITEMS = 12;
+
+  // Eight values that every rotation of one tap is chosen from
+  typedef struct packed {
+    logic [12:0] plus_i;
+    logic [12:0] plus_q;
+    logic [12:0] minus_i;
+    logic [12:0] minus_q;
+    logic [3:0][12:0] diagonal;
+  } tap_set_t;
+
+  typedef logic [1:0][12:0] complex13_t;
+
+  function automatic complex13_t rotate(input tap_set_t set, input logic [2:0] point);
+    complex13_t value;
+    case (point)
+      3'd0: value = {set.plus_q, set.plus_i};
+      3'd1: value = {set.diagonal[1], set.diagonal[0]};
+      3'd2: value = {set.plus_i, set.minus_q};
+      3'd3: value = {set.diagonal[0], set.diagonal[3]};
+      3'd4: value = {set.minus_q, set.minus_i};
+      3'd5: value = {set.diagonal[3], set.diagonal[2]};
+      3'd6: value = {set.minus_i, set.plus_q};
+      default: value = {set.diagonal[2], set.diagonal[1]};
+    endcase
+    return value;
+  endfunction
+
+  // Modular compare of two metrics, valid beats invalid
+  function automatic logic less(input logic a_valid, input logic [17:0] a, input logic b_valid,
+                                input logic [17:0] b);
+    logic [17:0] difference;
+    difference = a - b;
+    return a_valid && (!b_valid || difference[17]);
+  endfunction
+
+  // Job state
+  logic busy;
+  logic issuing;
+  logic table_ready;
+
+  // Sample requests and buffer
+  logic [6:0]  request_count;
+  logic [7:0]  right_index;
+  logic [7:0]  left_index;
+  logic [3:0]  in_flight;
+  logic [3:0]  discard;
+  logic [6:0]  response_count;
+  logic [23:0] sample_fifo [FIFO_DEPTH];
+  logic [1:0]  fifo_write;
+  logic [1:0]  fifo_read;
+  logic [2:0]  fifo_count;
+  logic        request_taken;
+  logic        response_kept;
+  logic        sample_pop;
+  logic [3:0]  in_flight_next;
+
+  // Rotation table
+  logic [3:0]       table_item;
+  logic             table_x_valid;
+  logic [2:0]       table_x_tap;
+  logic             table_x_sum;
+  logic [12:0]      table_x;
+  logic             table_product_valid;
+  logic [2:0]       table_product_tap;
+  logic             table_product_sum;
+  logic [20:0]      table_product;
+  logic [20:0]      table_round_plus;
+  logic [20:0]      table_round_minus;
+  logic [5:0][3:0][12:0] diagonal_table;
+  tap_set_t         tap_sets [6];
+
+  // Per-half state
+  logic [1:0][7:0][17:0]     metric;
+  logic [1:0][7:0]           state_valid;
+  logic [1:0][7:0][3:0][2:0] survivor;
+
+  // Issue counters
+  logic       issue_half;
+  logic [5:0] issue_step;
+  logic [4:0] issue_cycle;
+  logic [6:0] issue_base;
+  logic       issue;
+  logic       issue_first;
+  logic       issue_last;
+  logic [6:0] issue_top;
+  logic [2:0] issue_state;
+
+  // Survivor fetch stage
+  logic             fetch_valid;
+  logic             fetch_half;
+  logic             fetch_first;
+  logic             fetch_last;
+  logic [6:0]       fetch_base;
+  logic [2:0]       fetch_state;
+  logic [3:0][2:0]  fetch_survivor;
+
+  // Partial prediction stage
+  logic             partial_valid;
+  logic             partial_half;
+  logic             partial_last;
+  logic [6:0]       partial_base;
+  logic [1:0][14:0] partial_near;
+  logic [1:0][13:0] partial_far;
+  complex13_t       isi_term [5];
+  logic [1:0][14:0] near_sum;
+  logic [1:0][13:0] far_sum;
+  logic [23:0]      sample;
+
+  // Residual stage
+  logic             residual_valid;
+  logic             residual_half;
+  logic             residual_last;
+  logic [6:0]       residual_base;
+  logic [1:0][15:0] residual_now;
+  logic [1:0][15:0] residual_before;
+  logic [1:0][15:0] residual_next;
+
+  // Branch error stage
+  logic                    error_valid;
+  logic                    error_half;
+  logic                    error_last;
+  logic [6:0]              error_base;
+  logic [UNITS-1:0][1:0][15:0] error;
+
+  // Branch metric stage
+  logic                    branch_valid;
+  logic                    branch_half;
+  logic                    branch_last;
+  logic [6:0]              branch_base;
+  logic [UNITS-1:0][15:0]  branch_metric;
+
+  // Path sum stage
+  logic                    sum_valid;
+  logic                    sum_last;
+  logic [6:0]              sum_base;
+  logic [UNITS-1:0][17:0]  path_sum;
+  logic [UNITS-1:0]        path_valid;
+
+  // Add-compare-select accumulators
+  logic [7:0][17:0] least;
+  logic [7:0]       least_valid;
+  logic [7:0][2:0]  least_state;
+  logic [7:0][17:0] second;
+  logic [7:0]       second_valid;
+
+  // Step capture
+  logic       capture;
+  logic       capture_half;
+  logic [5:0] capture_step;
+  logic [7:0][3:0][2:0] survivor_next;
+  logic [7:0][7:0]      difference;
+
+  // Best final state
+  logic        scan_active;
+  logic        scan_half;
+  logic [2:0]  scan_index;
+  logic        scan_found;
+  logic [17:0] scan_metric;
+  logic [2:0]  scan_state;
+  logic        scan_take;
+  logic        scan_step;
+  logic        left_final;
+  logic        flush;
+
+  // Request handshake
+  assign flush = abort || start;
+  assign request_taken = trl_req && trl_gnt;
+  assign in_flight_next = in_flight + 4'(request_taken) - 4'(trl_rvalid);
+  assign response_kept = trl_rvalid && discard == 4'd0 && !flush;
+  assign trl_idx = request_count[0] ? left_index : right_index;
+
+  always_comb begin
+    logic [3:0] reserved;
+    reserved = 4'(fifo_count) + in_flight;
+    trl_req = busy && request_count != 7'(SAMPLE_COUNT) && discard == 4'd0 && reserved < 4'(FIFO_DEPTH);
+  end
+
+  // Count requests and drop responses of an earlier job
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+      discard <= '0;
+    end else begin
+      in_flight <= in_flight_next;
+      if (flush) begin
+        discard <= in_flight_next;
+      end else if (trl_rvalid && discard != 4'd0) begin
+        discard <= discard - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_count <= '0;
+      right_index <= '0;
+      left_index <= '0;
+      response_count <= '0;
+      samples_done <= 1'b0;
+    end else begin
+      samples_done <= response_kept && response_count == 7'(SAMPLE_COUNT - 1);
+      if (start) begin
+        request_count <= '0;
+        right_index <= 8'(tau) + 8'd87;
+        left_index <= 8'(tau) + 8'd65;
+        response_count <= '0;
+      end else begin
+        if (request_taken) begin
+          request_count <= request_count + 7'd1;
+          if (request_count[0]) begin
+            left_index <= left_index - 8'd1;
+          end else begin
+            right_index <= right_index + 8'd1;
+          end
+        end
+        if (response_kept) begin
+          response_count <= response_count + 7'd1;
+        end
+      end
+    end
+  end
+
+  // Sample buffer
+  assign sample_pop = fetch_valid && fetch_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+      sample <= '0;
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        sample_fifo[i] <= '0;
+      end
+    end else begin
+      if (flush) begin
+        fifo_write <= '0;
+        fifo_read <= '0;
+        fifo_count <= '0;
+      end else begin
+        if (response_kept) begin
+          sample_fifo[fifo_write] <= trl_y;
+          fifo_write <= fifo_write + 2'd1;
+        end
+        if (sample_pop) begin
+          sample <= sample_fifo[fifo_read];
+          fifo_read <= fifo_read + 2'd1;
+        end
+        fifo_count <= fifo_count + 3'(response_kept) - 3'(sample_pop);
+      end
+    end
+  end
+
+  // Tap values and their negations
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      tap_sets[j].plus_i = {taps[j][0][11], taps[j][0]};
+      tap_sets[j].plus_q = {taps[j][1][11], taps[j][1]};
+      tap_sets[j].minus_i = 13'd0 - {taps[j][0][11], taps[j][0]};
+      tap_sets[j].minus_q = 13'd0 - {taps[j][1][11], taps[j][1]};
+      tap_sets[j].diagonal = diagonal_table[j];
+    end
+  end
+
+  // Diagonal rotations: one product by 181 a cycle
+  assign table_round_plus = table_product + 21'd128;
+  assign table_round_minus = 21'd128 - table_product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_item <= '0;
+      table_x_valid <= 1'b0;
+      table_x_tap <= '0;
+      table_x_sum <= 1'b0;
+      table_x <= '0;
+      table_product_valid <= 1'b0;
+      table_product_tap <= '0;
+      table_product_sum <= 1'b0;
+      table_product <= '0;
+      table_ready <= 1'b0;
+      diagonal_table <= '0;
+    end else begin
+      if (flush) begin
+        table_item <= '0;
+        table_x_valid <= 1'b0;
+        table_product_valid <= 1'b0;
+        table_ready <= 1'b0;
+      end else begin
+        table_x_valid <= busy && table_item != 4'(TABLE_ITEMS);
+        if (busy && table_item != 4'(TABLE_ITEMS)) begin
+          table_item <= table_item + 4'd1;
+        end
+        table_x_tap <= table_item[3:1];
+        table_x_sum <= table_item[0];
+        if (table_item[0]) begin
+          table_x <= tap_sets[table_item[3:1]].plus_i + tap_sets[table_item[3:1]].plus_q;
+        end else begin
+          table_x <= tap_sets[table_item[3:1]].plus_i - tap_sets[table_item[3:1]].plus_q;
+        end
+        table_product_valid <= table_x_valid;
+        table_product_tap <= table_x_tap;
+        table_product_sum <= table_x_sum;
+        table_product <= {{8{table_x[12]}}, table_x} + {{6{table_x[12]}}, table_x, 2'b0}
+                       + {{4{table_x[12]}}, table_x, 4'b0} + {{3{table_x[12]}}, table_x, 5'b0}
+                       + {{1{table_x[12]}}, table_x, 7'b0};
+        if (table_product_valid) begin
+          diagonal_table[table_product_tap][{1'b0, table_product_sum}] <= table_round_plus[20:8];
+          diagonal_table[table_product_tap][{1'b1, table_product_sum}] <= table_round_minus[20:8];
+          if (table_product_tap == 3'd5 && table_product_sum) begin
+            table_ready <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Issue order: right and left steps alternate, one cycle per UNITS branches
+  assign issue_first = issue_cycle == 5'd0;
+  assign issue_last = issue_cycle == 5'(STEP_CYCLES - 1);
+  assign issue = issuing && table_ready && (!issue_first || fifo_count != 3'd0);
+  assign issue_top = issue_base + 7'(UNITS - 1);
+  assign issue_state = issue_top[6] ? 3'd7 : issue_top[5:3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      issuing <= 1'b0;
+      issue_half <= 1'b0;
+      issue_step <= '0;
+      issue_cycle <= '0;
+      issue_base <= '0;
+    end else begin
+      if (abort) begin
+        busy <= 1'b0;
+        issuing <= 1'b0;
+      end else if (start) begin
+        busy <= 1'b1;
+        issuing <= 1'b1;
+        issue_half <= 1'b0;
+        issue_step <= '0;
+        issue_cycle <= '0;
+        issue_base <= '0;
+      end else begin
+        if (done) begin
+          busy <= 1'b0;
+        end
+        if (issue) begin
+          if (issue_last) begin
+            issue_cycle <= '0;
+            issue_base <= '0;
+            issue_half <= !issue_half;
+            if (issue_half) begin
+              issue_step <= issue_step + 6'd1;
+              if (issue_step == 6'(LAST_STEP)) begin
+                issuing <= 1'b0;
+              end
+            end
+          end else begin
+            issue_cycle <= issue_cycle + 5'd1;
+            issue_base <= issue_base + 7'(UNITS);
+          end
+        end
+      end
+    end
+  end
+
+  // Fetch the survivor of the state whose branches end this cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_half <= 1'b0;
+      fetch_first <= 1'b0;
+      fetch_last <= 1'b0;
+      fetch_base <= '0;
+      fetch_state <= '0;
+      fetch_survivor <= '0;
+    end else begin
+      fetch_valid <= issue && !flush;
+      fetch_half <= issue_half;
+      fetch_first <= issue_first;
+      fetch_last <= issue_last;
+      fetch_base <= issue_base;
+      fetch_state <= issue_state;
+      fetch_survivor <= survivor[issue_half][issue_state];
+    end
+  end
+
+  // Sum the survivor's rotated taps: the right half uses h1..h5, the left h4..h0
+  always_comb begin
+    isi_term[0] = rotate(fetch_half ? tap_sets[4] : tap_sets[1], fetch_state);
+    for (int i = 1; i < 5; i++) begin
+      isi_term[i] = rotate(fetch_half ? tap_sets[4 - i] : tap_sets[i + 1], fetch_survivor[i - 1]);
+    end
+    for (int c = 0; c < 2; c++) begin
+      near_sum[c] = {{2{isi_term[0][c][12]}}, isi_term[0][c]}
+                  + {{2{isi_term[1][c][12]}}, isi_term[1][c]}
+                  + {{2{isi_term[2][c][12]}}, isi_term[2][c]};
+      far_sum[c] = {isi_term[3][c][12], isi_term[3][c]} + {isi_term[4][c][12], isi_term[4][c]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      partial_half <= 1'b0;
+      partial_last <= 1'b0;
+      partial_base <= '0;
+      partial_near <= '0;
+      partial_far <= '0;
+    end else begin
+      partial_valid <= fetch_valid && !flush;
+      partial_half <= fetch_half;
+      partial_last <= fetch_last;
+      partial_base <= fetch_base;
+      partial_near <= near_sum;
+      partial_far <= far_sum;
+    end
+  end
+
+  // Residual of the sample after the survivor's interference
+  always_comb begin
+    residual_next[0] = {{4{sample[23]}}, sample[23:12]} - {partial_near[0][14], partial_near[0]}
+                     - {{2{partial_far[0][13]}}, partial_far[0]};
+    residual_next[1] = {{4{sample[11]}}, sample[11:0]} - {partial_near[1][14], partial_near[1]}
+                     - {{2{partial_far[1][13]}}, partial_far[1]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_valid <= 1'b0;
+      residual_half <= 1'b0;
+      residual_last <= 1'b0;
+      residual_base <= '0;
+      residual_now <= '0;
+      residual_before <= '0;
+    end else begin
+      residual_valid <= partial_valid && !flush;
+      residual_half <= partial_half;
+      residual_last <= partial_last;
+      residual_base <= partial_base;
+      residual_now <= residual_next;
+      residual_before <= residual_now;
+    end
+  end
+
+  // Branch error against each new symbol
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+      error_half <= 1'b0;
+      error_last <= 1'b0;
+      error_base <= '0;
+      error <= '0;
+    end else begin
+      error_valid <= residual_valid && !flush;
+      error_half <= residual_half;
+      error_last <= residual_last;
+      error_base <= residual_base;
+      for (int j = 0; j < UNITS; j++) begin
+        logic [6:0]       branch;
+        logic [6:0]       top;
+        logic [1:0][15:0] residual;
+        complex13_t       head;
+        branch = residual_base + 7'(j);
+        top = residual_base + 7'(UNITS - 1);
+        // The residual register holds the state whose branches end this cycle; an earlier state's is one cycle old
+        if (top[6] || branch[5:3] == top[5:3]) begin
+          residual = residual_now;
+        end else begin
+          residual = residual_before;
+        end
+        head = rotate(residual_half ? tap_sets[5] : tap_sets[0], branch[2:0]);
+        error[j][0] <= residual[0] - {{3{head[0][12]}}, head[0]};
+        error[j][1] <= residual[1] - {{3{head[1][12]}}, head[1]};
+      end
+    end
+  end
+
+  // Branch metric
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      branch_valid <= 1'b0;
+      branch_half <= 1'b0;
+      branch_last <= 1'b0;
+      branch_base <= '0;
+      branch_metric <= '0;
+    end else begin
+      branch_valid <= error_valid && !flush;
+      branch_half <= error_half;
+      branch_last <= error_last;
+      branch_base <= error_base;
+      for (int j = 0; j < UNITS; j++) begin
+        logic [14:0] magnitude_i;
+        logic [14:0] magnitude_q;
+        magnitude_i = (error[j][0][14:0] ^ {15{error[j][0][15]}}) + 15'(error[j][0][15]);
+        magnitude_q = (error[j][1][14:0] ^ {15{error[j][1][15]}}) + 15'(error[j][1][15]);
+        branch_metric[j] <= 16'(magnitude_i) + 16'(magnitude_q);
+      end
+    end
+  end
+
+  // Path sum
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_last <= 1'b0;
+      sum_base <= '0;
+      path_sum <= '0;
+      path_valid <= '0;
+    end else begin
+      sum_valid <= branch_valid && !flush;
+      sum_last <= branch_last;
+      sum_base <= branch_base;
+      for (int j = 0; j < UNITS; j++) begin
+        logic [6:0] branch;
+        branch = branch_base + 7'(j);
+        path_sum[j] <= metric[branch_half][branch[5:3]] + 18'(branch_metric[j]);
+        path_valid[j] <= state_valid[branch_half][branch[5:3]] && !branch[6];
+      end
+    end
+  end
+
+  // Add-compare-select: states arrive in increasing order, so a strict compare keeps the lowest on a tie
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      least <= '0;
+      least_valid <= '0;
+      least_state <= '0;
+      second <= '0;
+      second_valid <= '0;
+    end else begin
+      for (int x = 0; x < 8; x++) begin
+        logic        active;
+        logic [2:0]  state;
+        logic [17:0] value;
+        logic        value_valid;
+        active = 1'b0;
+        state = '0;
+        value = '0;
+        value_valid = 1'b0;
+        for (int j = 0; j < UNITS; j++) begin
+          logic [6:0] branch;
+          branch = sum_base + 7'(j);
+          if (branch[2:0] == 3'(x) && !branch[6]) begin
+            active = sum_valid;
+            state = branch[5:3];
+            value = path_sum[j];
+            value_valid = path_valid[j];
+          end
+        end
+        if (active) begin
+          if (state == 3'd0) begin
+            least[x] <= value;
+            least_valid[x] <= value_valid;
+            least_state[x] <= 3'd0;
+            second_valid[x] <= 1'b0;
+          end else if (less(value_valid, value, least_valid[x], least[x])) begin
+            least[x] <= value;
+            least_valid[x] <= value_valid;
+            least_state[x] <= state;
+            second[x] <= least[x];
+            second_valid[x] <= least_valid[x];
+          end else if (less(value_valid, value, second_valid[x], second[x])) begin
+            second[x] <= value;
+            second_valid[x] <= value_valid;
+          end
+        end
+      end
+    end
+  end
+
+  // New survivors and metric differences of a finished step
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      logic [17:0] spread;
+      survivor_next[x][0] = least_state[x];
+      for (int i = 1; i < 4; i++) begin
+        survivor_next[x][i] = survivor[capture_half][least_state[x]][i - 1];
+      end
+      spread = second[x] - least[x];
+      if (!second_valid[x] || spread[17:11] != 7'd0) begin
+        difference[x] = 8'hff;
+      end else begin
+        difference[x] = spread[10:3];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture <= 1'b0;
+      capture_half <= 1'b0;
+      capture_step <= '0;
+      metric <= '0;
+      state_valid <= '0;
+      survivor <= '0;
+      mem_write <= 1'b0;
+      mem_address <= '0;
+      mem_decisions <= '0;
+      mem_differences <= '0;
+    end else begin
+      capture <= sum_valid && sum_last && !flush;
+      mem_write <= capture && !flush;
+      if (start) begin
+        capture_half <= 1'b0;
+        capture_step <= '0;
+        // Only the training state is valid at the start of each half
+        for (int x = 0; x < 8; x++) begin
+          state_valid[0][x] <= 3'(x) == {train[25], 2'b00};
+          state_valid[1][x] <= 3'(x) == {train[0], 2'b00};
+          survivor[0][x] <= {{train[21], 2'b00}, {train[22], 2'b00}, {train[23], 2'b00}, {train[24], 2'b00}};
+          survivor[1][x] <= {{train[4], 2'b00}, {train[3], 2'b00}, {train[2], 2'b00}, {train[1], 2'b00}};
+        end
+      end else if (capture) begin
+        capture_half <= !capture_half;
+        if (capture_half) begin
+          capture_step <= capture_step + 6'd1;
+        end
+        mem_address <= {1'b0, capture_half, capture_step};
+        for (int x = 0; x < 8; x++) begin
+          metric[capture_half][x] <= least[x];
+          state_valid[capture_half][x] <= least_valid[x] && (mod8 || x[1:0] == 2'd0);
+          survivor[capture_half][x] <= survivor_next[x];
+          mem_decisions[3 * x +: 3] <= least_state[x];
+          mem_differences[8 * x +: 8] <= difference[x];
+        end
+      end
+    end
+  end
+
+  // Least final metric of each half, lowest state on a tie; the left scan follows the right one
+  assign scan_take = state_valid[scan_half][scan_index]
+                   && (!scan_found || less(1'b1, metric[scan_half][scan_index], 1'b1, scan_metric));
+  assign scan_step = scan_active && (!scan_half || left_final);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_active <= 1'b0;
+      scan_half <= 1'b0;
+      scan_index <= '0;
+      scan_found <= 1'b0;
+      scan_metric <= '0;
+      scan_state <= '0;
+      left_final <= 1'b0;
+      best_right <= '0;
+      best_left <= '0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (flush) begin
+        scan_active <= 1'b0;
+        left_final <= 1'b0;
+      end else begin
+        if (capture && capture_step == 6'(LAST_STEP)) begin
+          if (capture_half) begin
+            left_final <= 1'b1;
+          end else begin
+            scan_active <= 1'b1;
+            scan_half <= 1'b0;
+            scan_index <= '0;
+            scan_found <= 1'b0;
+          end
+        end
+        if (scan_step) begin
+          scan_index <= scan_index + 3'd1;
+          scan_found <= scan_found || scan_take;
+          if (scan_take) begin
+            scan_metric <= metric[scan_half][scan_index];
+            scan_state <= scan_index;
+          end
+          if (scan_index == 3'd7) begin
+            scan_half <= 1'b1;
+            scan_found <= 1'b0;
+            if (scan_half) begin
+              best_left <= scan_take ? scan_index : scan_state;
+              scan_active <= 1'b0;
+              done <= 1'b1;
+            end else begin
+              best_right <= scan_take ? scan_index : scan_state;
+            end
+          end
+        end
+      end
+    end
+  end
+
+endmodule
