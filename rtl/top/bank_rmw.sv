@@ -193,16 +193,14 @@ module bank_rmw (
     end
   end
 
-  // Return stream-out reads
+  // Return stream-out reads, zero otherwise so that the stream-out can OR the banks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_data <= '0;
     end else begin
       read_valid <= read_now;
-      if (read_now) begin
-        read_data <= old_word;
-      end
+      read_data <= {60{read_now}} & old_word;
     end
   end
 

@@ -165,11 +165,11 @@ module dec_out (
   // Header beat fields below the marker
   assign header_data = {8'd0, stream_mcs[carrier], 2'd0, slot, 3'd0, carrier, 2'd0, stream_ps[carrier], 32'd0};
 
-  // Only one bank returns in a cycle
+  // Only one bank returns in a cycle, and the others hold zero
   always_comb begin
     return_data = '0;
     for (int bank = 0; bank < 8; bank++) begin
-      return_data = return_data | ({60{read_valid[bank]}} & read_data[bank]);
+      return_data = return_data | read_data[bank];
     end
   end
 
