@@ -44,7 +44,7 @@ module sram_bank (
   // The macro output is unknown to scan, so in test mode the capture takes the
   // registered macro inputs instead. The select is static, and the mux is the
   // only gate allowed between the pins and the capture register.
-  assign test_value = {men, wen, ren, 1'b0, din} ^ {4'd0, {6{addr}}} ^ bist_din;
+  assign test_value = {men, wen, ren, 1'b0, din} ^ {4'd0, {6{addr}}};
 
   // Capture at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin

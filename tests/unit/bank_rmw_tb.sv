@@ -25,6 +25,7 @@ module bank_rmw_tb;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
+  logic             test_mode = 1'b0;
 
   logic [1:0]       comb_req = '0;
   logic [1:0][9:0]  comb_addr = '0;
@@ -88,7 +89,7 @@ module bank_rmw_tb;
   sram_bank u_bank (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .men(mem_men),
     .wen(mem_wen),
     .ren(mem_ren),
@@ -344,6 +345,22 @@ module bank_rmw_tb;
     end
     wait_idle();
     read_all(0, 15);
+
+    $display("bank_rmw_tb: test mode captures the registered macro inputs");
+    test_mode <= 1'b1;
+    repeat (2) @(posedge clk);
+    for (int count = 0; count < 4; count++) begin
+      logic [63:0] inputs;
+      #1;
+      inputs = {mem_men, mem_wen, mem_ren, 1'b0, mem_din} ^ {4'd0, {6{mem_addr}}};
+      @(posedge clk);
+      #1;
+      checks++;
+      if (dout !== inputs) begin
+        fail($sformatf("test-mode capture %h, expected %h", dout, inputs));
+      end
+    end
+    test_mode <= 1'b0;
 
     checks++;
     if (forwarded == 0) begin
