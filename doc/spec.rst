@@ -44,9 +44,9 @@ u_bank0..u_bank7   RM_IHPSG13_1P_1024x64_c2_bm_bist   8     IR store, ten 6-bit 
 ================== ================================== ===== ========================================
 
 Every macro sits behind a wrapper. The wrapper ties ``*_DLY`` to 1, connects
-the BIST port to its engine, registers ``DOUT`` at the macro pins and, in
-test mode, replaces the registered read data with a value built from the
-macro's registered inputs, so that no unknown reaches a scan cell.
+the BIST port to its engine and registers ``DOUT`` at the macro pins. In test
+mode a static mux in front of that capture register replaces ``DOUT`` with a
+value built from the macro's inputs, so that no unknown reaches a scan cell.
 
 The slow-corner clock-to-output of the 1024x64 is 7.35 ns. Against
 9.434 ns less 3% uncertainty and a 5% late derate, about 1.4 ns is left for
@@ -371,10 +371,10 @@ reads start only in even cycles, writes happen only in odd cycles. An update
 is read at issue (cycle 0), captured at the pins (cycle 1), added and
 forwarded (cycle 2) and written (cycle 3). The last written word and its
 address are held until the next write. If the word being added to in cycle 2
-has the held address, the held data replaces the captured data. Because the
-next read of a bank is at least two cycles after an issue, this single entry
-covers every case: an update to the same word at the next issue includes the
-first.
+has the held address, the held data replaces the captured data. Stream-out
+reads pass through the same forwarding mux. Because the next read of a bank is
+at least two cycles after an issue, this single entry covers every case: an
+update or a stream-out read at the next issue includes the first update.
 
 The add is ``sat(old + soft)`` into -31 .. 31 for the one field. A clear
 (new block) is an update that writes zero to all fields. Updates from both
@@ -389,7 +389,14 @@ Order
 Bursts of one carrier are combined in reception order. Software gives the two
 carriers disjoint IR slots; updates of the two carriers to one word are
 combined in the order they win the bank, which is free. A clear or an update
-of a slot starts only after any stream-out of that slot has finished.
+of a slot that a pending stream-out names starts only after the last read of
+that stream-out has been granted.
+
+After ``job_abort`` the combiner drops its current descriptor and discards
+every value that arrives on either lane link for 32 cycles. A lane sends
+nothing later than that, so no value of a cancelled burst is combined into the
+next one. A front-end reset that arrives while a combiner waits to start a
+stream-out cancels that stream-out.
 
 Stream-out
 ~~~~~~~~~~
@@ -411,7 +418,9 @@ Bits      Header field
 
 Header bits not listed are 0.
 
-Word beats carry the bank word (bits 59:0, ten fields).
+Word beats carry the bank word (bits 59:0, ten fields). The stream-out issues
+one bank read at a time, so the decoder port carries at most one beat every
+two cycles.
 
 Lane links
 ----------
