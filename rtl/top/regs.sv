@@ -1,0 +1,260 @@
+// AXI4-Lite registers
+
+module regs (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 core_rst_n,
+
+  input  logic                 s_axi_awvalid,
+  output logic                 s_axi_awready,
+  input  logic [15:0]          s_axi_awaddr,
+  input  logic                 s_axi_wvalid,
+  output logic                 s_axi_wready,
+  input  logic [31:0]          s_axi_wdata,
+  input  logic [3:0]           s_axi_wstrb,
+  output logic                 s_axi_bvalid,
+  input  logic                 s_axi_bready,
+  output logic [1:0]           s_axi_bresp,
+  input  logic                 s_axi_arvalid,
+  output logic                 s_axi_arready,
+  input  logic [15:0]          s_axi_araddr,
+  output logic                 s_axi_rvalid,
+  input  logic                 s_axi_rready,
+  output logic [31:0]          s_axi_rdata,
+  output logic [1:0]           s_axi_rresp,
+  output logic                 irq,
+
+  output logic [1:0]           carrier_enable,
+  output logic [7:0]           win0,
+  output logic [7:0]           win1,
+
+  output logic [1:0]           desc_push_toggle,
+  output logic [29:0]          desc_wdata,
+
+  input  logic [1:0]           drop_toggle,
+  input  logic [1:0]           mismatch_toggle,
+  input  logic                 block_toggle,
+  input  logic [1:0]           overflow_toggle,
+  input  logic [1:0][15:0]     drop_count,
+  input  logic [1:0][4:0]      queue_level,
+  input  logic [15:0]          block_count,
+  input  logic [3:0][31:0]     lane_stat
+);
+
+  // Byte addresses; a misaligned one is unmapped
+  localparam logic [15:0] ADDR_ID = 16'h000;
+  localparam logic [15:0] ADDR_CTRL = 16'h004;
+  localparam logic [15:0] ADDR_WIN0 = 16'h008;
+  localparam logic [15:0] ADDR_WIN1 = 16'h00C;
+  localparam logic [15:0] ADDR_IRQ_STATUS = 16'h010;
+  localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h014;
+  localparam logic [15:0] ADDR_DROPS0 = 16'h018;
+  localparam logic [15:0] ADDR_DROPS1 = 16'h01C;
+  localparam logic [15:0] ADDR_DESC0 = 16'h020;
+  localparam logic [15:0] ADDR_DESC1 = 16'h024;
+  localparam logic [15:0] ADDR_QLEVEL = 16'h028;
+  localparam logic [15:0] ADDR_BLOCKS = 16'h02C;
+  localparam logic [15:0] ADDR_LANE0_STAT = 16'h040;
+  localparam logic [15:0] ADDR_LANE1_STAT = 16'h044;
+  localparam logic [15:0] ADDR_LANE2_STAT = 16'h048;
+  localparam logic [15:0] ADDR_LANE3_STAT = 16'h04C;
+
+  localparam logic [31:0] ID_VALUE = 32'h1A3D0001;
+  localparam logic [7:0] WIN_RESET = 8'd156;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  logic        accept_rst_n;
+  logic        aw_valid;
+  logic [15:0] aw_addr;
+  logic        w_valid;
+  logic [30:0] w_beat;
+  logic        ar_valid;
+  logic [15:0] ar_addr;
+  logic        read_go;
+  logic        write_go;
+  logic        write_full;
+  logic        write_mapped;
+  logic        read_mapped;
+  logic [31:0] read_value;
+  logic [6:0]  event_toggle;
+  logic [6:0]  event_seen;
+  logic [6:0]  irq_event;
+  logic [6:0]  irq_status;
+  logic [6:0]  irq_enable;
+  logic [6:0]  irq_clear;
+
+  // Accept nothing while either domain is in reset
+  assign accept_rst_n = rst_n && core_rst_n;
+
+  // Receive channels
+  regs_skid #(
+    .WIDTH(16)
+  ) u_aw_skid (
+    .clk(clk),
+    .rst_n(rst_n),
+    .accept_rst_n(accept_rst_n),
+    .in_valid(s_axi_awvalid),
+    .in_ready(s_axi_awready),
+    .in_data(s_axi_awaddr),
+    .out_valid(aw_valid),
+    .out_data(aw_addr),
+    .out_pop(write_go)
+  );
+
+  regs_skid #(
+    .WIDTH(31)
+  ) u_w_skid (
+    .clk(clk),
+    .rst_n(rst_n),
+    .accept_rst_n(accept_rst_n),
+    .in_valid(s_axi_wvalid),
+    .in_ready(s_axi_wready),
+    .in_data({&s_axi_wstrb, s_axi_wdata[29:0]}),
+    .out_valid(w_valid),
+    .out_data(w_beat),
+    .out_pop(write_go)
+  );
+
+  regs_skid #(
+    .WIDTH(16)
+  ) u_ar_skid (
+    .clk(clk),
+    .rst_n(rst_n),
+    .accept_rst_n(accept_rst_n),
+    .in_valid(s_axi_arvalid),
+    .in_ready(s_axi_arready),
+    .in_data(s_axi_araddr),
+    .out_valid(ar_valid),
+    .out_data(ar_addr),
+    .out_pop(read_go)
+  );
+
+  // Serve a read no later than a write that arrived with it, so the read sees the old value
+  assign read_go = ar_valid && !s_axi_rvalid;
+  assign write_go = aw_valid && w_valid && !s_axi_bvalid && (!ar_valid || read_go);
+  assign write_full = w_beat[30];
+
+  // Decode the write address
+  always_comb begin
+    case (aw_addr)
+      ADDR_ID, ADDR_CTRL, ADDR_WIN0, ADDR_WIN1, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_DROPS0, ADDR_DROPS1,
+      ADDR_DESC0, ADDR_DESC1, ADDR_QLEVEL, ADDR_BLOCKS, ADDR_LANE0_STAT, ADDR_LANE1_STAT, ADDR_LANE2_STAT,
+      ADDR_LANE3_STAT: write_mapped = 1'b1;
+      default: write_mapped = 1'b0;
+    endcase
+  end
+
+  // Configuration registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_enable <= 2'b00;
+      win0 <= WIN_RESET;
+      win1 <= WIN_RESET;
+      irq_enable <= '0;
+      desc_wdata <= '0;
+    end else if (write_go && write_full) begin
+      case (aw_addr)
+        ADDR_CTRL: carrier_enable <= w_beat[1:0];
+        ADDR_WIN0: win0 <= w_beat[7:0];
+        ADDR_WIN1: win1 <= w_beat[7:0];
+        ADDR_IRQ_ENABLE: irq_enable <= w_beat[6:0];
+        ADDR_DESC0, ADDR_DESC1: desc_wdata <= w_beat[29:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // Push descriptors as toggles; the core reset clears both ends together
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      desc_push_toggle <= 2'b00;
+    end else if (write_go && write_full) begin
+      if (aw_addr == ADDR_DESC0) begin
+        desc_push_toggle[0] <= !desc_push_toggle[0];
+      end
+      if (aw_addr == ADDR_DESC1) begin
+        desc_push_toggle[1] <= !desc_push_toggle[1];
+      end
+    end
+  end
+
+  // Detect core events; the core reset clears both ends together
+  assign event_toggle = {overflow_toggle, block_toggle, mismatch_toggle, drop_toggle};
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_seen <= '0;
+    end else begin
+      event_seen <= event_toggle;
+    end
+  end
+
+  assign irq_event = event_toggle ^ event_seen;
+
+  // Interrupt status, an event winning over a clear in the same cycle
+  assign irq_clear = (write_go && write_full && aw_addr == ADDR_IRQ_STATUS) ? w_beat[6:0] : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= '0;
+      irq <= 1'b0;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | irq_event;
+      irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // Write response
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axi_bvalid <= 1'b0;
+      s_axi_bresp <= RESP_OKAY;
+    end else if (!s_axi_bvalid) begin
+      s_axi_bvalid <= write_go;
+      s_axi_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+    end else if (s_axi_bready) begin
+      s_axi_bvalid <= 1'b0;
+    end
+  end
+
+  // Read multiplexer
+  always_comb begin
+    read_mapped = 1'b1;
+    read_value = '0;
+    case (ar_addr)
+      ADDR_ID: read_value = ID_VALUE;
+      ADDR_CTRL: read_value[1:0] = carrier_enable;
+      ADDR_WIN0: read_value[7:0] = win0;
+      ADDR_WIN1: read_value[7:0] = win1;
+      ADDR_IRQ_STATUS: read_value[6:0] = irq_status;
+      ADDR_IRQ_ENABLE: read_value[6:0] = irq_enable;
+      ADDR_DROPS0: read_value[15:0] = drop_count[0];
+      ADDR_DROPS1: read_value[15:0] = drop_count[1];
+      ADDR_DESC0, ADDR_DESC1: read_value = '0;
+      ADDR_QLEVEL: read_value = {19'd0, queue_level[1], 3'd0, queue_level[0]};
+      ADDR_BLOCKS: read_value[15:0] = block_count;
+      ADDR_LANE0_STAT: read_value = lane_stat[0];
+      ADDR_LANE1_STAT: read_value = lane_stat[1];
+      ADDR_LANE2_STAT: read_value = lane_stat[2];
+      ADDR_LANE3_STAT: read_value = lane_stat[3];
+      default: read_mapped = 1'b0;
+    endcase
+  end
+
+  // Read response
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axi_rvalid <= 1'b0;
+      s_axi_rdata <= '0;
+      s_axi_rresp <= RESP_OKAY;
+    end else if (!s_axi_rvalid) begin
+      s_axi_rvalid <= read_go;
+      s_axi_rdata <= read_value;
+      s_axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+    end else if (s_axi_rready) begin
+      s_axi_rvalid <= 1'b0;
+    end
+  end
+
+endmodule
