@@ -7,6 +7,7 @@ module trellis
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  abort,
   input  logic                  start,
   input  logic                  mod8,
@@ -34,30 +35,73 @@ module trellis
   localparam int FIFO_DEPTH = 4;
   localparam int TABLE_ITEMS = 12;
 
-  // Eight values that every rotation of one tap is chosen from
+  // Values that every rotation of one tap is built from
   typedef struct packed {
-    logic [12:0] plus_i;
-    logic [12:0] plus_q;
-    logic [12:0] minus_i;
-    logic [12:0] minus_q;
-    logic [3:0][12:0] diagonal;
+    logic [12:0] tap_i;
+    logic [12:0] tap_q;
+    logic [12:0] diagonal_difference;
+    logic [12:0] diagonal_sum;
+    logic        tie_difference;
+    logic        tie_sum;
   } tap_set_t;
 
-  typedef logic [1:0][12:0] complex13_t;
+  // One component of a negated rotation: value plus carry, carry in -1 .. 1
+  typedef struct packed {
+    logic [12:0] value;
+    logic [1:0]  carry;
+  } term_t;
 
-  function automatic complex13_t rotate(input tap_set_t set, input logic [2:0] point);
-    complex13_t value;
-    case (point)
-      3'd0: value = {set.plus_q, set.plus_i};
-      3'd1: value = {set.diagonal[1], set.diagonal[0]};
-      3'd2: value = {set.plus_i, set.minus_q};
-      3'd3: value = {set.diagonal[0], set.diagonal[3]};
-      3'd4: value = {set.minus_q, set.minus_i};
-      3'd5: value = {set.diagonal[3], set.diagonal[2]};
-      3'd6: value = {set.minus_i, set.plus_q};
-      default: value = {set.diagonal[2], set.diagonal[1]};
+  typedef term_t [1:0] complex_term_t;
+
+  function automatic term_t negated(input logic [12:0] value, input logic negative, input logic tie);
+    term_t term;
+    if (negative) begin
+      term.value = value;
+      term.carry = tie ? 2'b11 : 2'b00;
+    end else begin
+      term.value = ~value;
+      term.carry = 2'b01;
+    end
+    return term;
+  endfunction
+
+  // Minus ROT(tap, point). Every rotation is a signed choice of a, b, d(a - b) and d(a + b) with
+  // d(v) = (181 v + 128) >>> 8, except that d(-v) = 1 - d(v) when 181 v is 128 modulo 256.
+  function automatic complex_term_t minus_rotation(input tap_set_t set, input logic [2:0] point);
+    complex_term_t terms;
+    logic [12:0]   value_i;
+    logic [12:0]   value_q;
+    logic          tie_i;
+    logic          tie_q;
+    case (point[1:0])
+      2'd0: begin
+        value_i = set.tap_i;
+        value_q = set.tap_q;
+        tie_i = 1'b0;
+        tie_q = 1'b0;
+      end
+      2'd1: begin
+        value_i = set.diagonal_difference;
+        value_q = set.diagonal_sum;
+        tie_i = set.tie_difference;
+        tie_q = set.tie_sum;
+      end
+      2'd2: begin
+        value_i = set.tap_q;
+        value_q = set.tap_i;
+        tie_i = 1'b0;
+        tie_q = 1'b0;
+      end
+      default: begin
+        value_i = set.diagonal_sum;
+        value_q = set.diagonal_difference;
+        tie_i = set.tie_sum;
+        tie_q = set.tie_difference;
+      end
     endcase
-    return value;
+    terms[0] = negated(value_i, point[2] ^ point[1], tie_i);
+    terms[1] = negated(value_q, point[2], tie_q);
+    return terms;
   endfunction
 
   // Modular compare of two metrics, valid beats invalid
@@ -72,24 +116,28 @@ module trellis
   logic busy;
   logic issuing;
   logic table_ready;
+  logic flush;
 
   // Sample requests and buffer
   logic [6:0]  request_count;
   logic [7:0]  right_index;
   logic [7:0]  left_index;
   logic [3:0]  in_flight;
+  logic [3:0]  in_flight_next;
   logic [3:0]  discard;
   logic [6:0]  response_count;
+  logic        request_taken;
+  logic        response_kept;
   logic [23:0] sample_fifo [FIFO_DEPTH];
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
   logic [2:0]  fifo_count;
-  logic        request_taken;
-  logic        response_kept;
   logic        sample_pop;
-  logic [3:0]  in_flight_next;
+  logic [23:0] sample;
+  logic [FIFO_DEPTH-1:0] fifo_clock;
+  logic        sample_clock;
 
-  // Rotation table
+  // Diagonal table
   logic [3:0]       table_item;
   logic             table_x_valid;
   logic [2:0]       table_x_tap;
@@ -99,15 +147,19 @@ module trellis
   logic [2:0]       table_product_tap;
   logic             table_product_sum;
   logic [20:0]      table_product;
-  logic [20:0]      table_round_plus;
-  logic [20:0]      table_round_minus;
-  logic [5:0][3:0][12:0] diagonal_table;
+  logic [20:0]      table_rounded;
+  logic [5:0][1:0][12:0] diagonal;
+  logic [5:0][1:0]  tie;
+  logic [5:0][1:0]  table_clock;
   tap_set_t         tap_sets [6];
 
   // Per-half state
   logic [1:0][7:0][17:0]     metric;
   logic [1:0][7:0]           state_valid;
   logic [1:0][7:0][3:0][2:0] survivor;
+  logic [1:0]                half_clock;
+  logic [7:0]                start_valid [2];
+  logic [3:0][2:0]           start_survivor [2];
 
   // Issue counters
   logic       issue_half;
@@ -121,13 +173,13 @@ module trellis
   logic [2:0] issue_state;
 
   // Survivor fetch stage
-  logic             fetch_valid;
-  logic             fetch_half;
-  logic             fetch_first;
-  logic             fetch_last;
-  logic [6:0]       fetch_base;
-  logic [2:0]       fetch_state;
-  logic [3:0][2:0]  fetch_survivor;
+  logic            fetch_valid;
+  logic            fetch_half;
+  logic            fetch_first;
+  logic            fetch_last;
+  logic [6:0]      fetch_base;
+  logic [2:0]      fetch_state;
+  logic [3:0][2:0] fetch_survivor;
 
   // Partial prediction stage
   logic             partial_valid;
@@ -136,10 +188,9 @@ module trellis
   logic [6:0]       partial_base;
   logic [1:0][14:0] partial_near;
   logic [1:0][13:0] partial_far;
-  complex13_t       isi_term [5];
+  complex_term_t    isi_terms [5];
   logic [1:0][14:0] near_sum;
   logic [1:0][13:0] far_sum;
-  logic [23:0]      sample;
 
   // Residual stage
   logic             residual_valid;
@@ -151,25 +202,31 @@ module trellis
   logic [1:0][15:0] residual_next;
 
   // Branch error stage
-  logic                    error_valid;
-  logic                    error_half;
-  logic                    error_last;
-  logic [6:0]              error_base;
+  logic                        error_valid;
+  logic                        error_half;
+  logic                        error_last;
+  logic [6:0]                  error_base;
   logic [UNITS-1:0][1:0][15:0] error;
+  tap_set_t                    head_set;
 
   // Branch metric stage
-  logic                    branch_valid;
-  logic                    branch_half;
-  logic                    branch_last;
-  logic [6:0]              branch_base;
-  logic [UNITS-1:0][15:0]  branch_metric;
+  logic                   branch_valid;
+  logic                   branch_last;
+  logic [6:0]             branch_base;
+  logic [UNITS-1:0][15:0] branch_metric;
+  logic [6:0]             error_top;
+  logic [2:0]             error_state;
+  logic [17:0]            metric_now;
+  logic [17:0]            metric_before;
+  logic                   metric_now_valid;
+  logic                   metric_before_valid;
 
   // Path sum stage
-  logic                    sum_valid;
-  logic                    sum_last;
-  logic [6:0]              sum_base;
-  logic [UNITS-1:0][17:0]  path_sum;
-  logic [UNITS-1:0]        path_valid;
+  logic                   sum_valid;
+  logic                   sum_last;
+  logic [6:0]             sum_base;
+  logic [UNITS-1:0][17:0] path_sum;
+  logic [UNITS-1:0]       path_valid;
 
   // Add-compare-select accumulators
   logic [7:0][17:0] least;
@@ -177,12 +234,24 @@ module trellis
   logic [7:0][2:0]  least_state;
   logic [7:0][17:0] second;
   logic [7:0]       second_valid;
+  logic [7:0]       least_clock;
+  logic [7:0]       second_clock;
+  logic [7:0]       slot_active;
+  logic [7:0]       slot_first;
+  logic [7:0][2:0]  slot_state;
+  logic [7:0][17:0] slot_value;
+  logic [7:0]       slot_value_valid;
+  logic [7:0]       take_least;
+  logic [7:0]       take_second;
 
   // Step capture
-  logic       capture;
-  logic       capture_half;
-  logic [5:0] capture_step;
+  logic                 capture;
+  logic                 capture_half;
+  logic [5:0]           capture_step;
+  logic                 capture_clock;
+  logic [7:0][3:0][2:0] survivor_captured;
   logic [7:0][3:0][2:0] survivor_next;
+  logic [7:0]           valid_next;
   logic [7:0][7:0]      difference;
 
   // Best final state
@@ -195,7 +264,6 @@ module trellis
   logic        scan_take;
   logic        scan_step;
   logic        left_final;
-  logic        flush;
 
   // Request handshake
   assign flush = abort || start;
@@ -210,7 +278,7 @@ module trellis
     trl_req = busy && request_count != 7'(SAMPLE_COUNT) && discard == 4'd0 && reserved < 4'(FIFO_DEPTH);
   end
 
-  // Count requests and drop responses of an earlier job
+  // Count requests, and drop the responses of an aborted job
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
@@ -255,7 +323,7 @@ module trellis
     end
   end
 
-  // Sample buffer
+  // Sample buffer, popped when the first token of a step reaches the fetch stage
   assign sample_pop = fetch_valid && fetch_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -263,10 +331,6 @@ module trellis
       fifo_write <= '0;
       fifo_read <= '0;
       fifo_count <= '0;
-      sample <= '0;
-      for (int i = 0; i < FIFO_DEPTH; i++) begin
-        sample_fifo[i] <= '0;
-      end
     end else begin
       if (flush) begin
         fifo_write <= '0;
@@ -274,11 +338,9 @@ module trellis
         fifo_count <= '0;
       end else begin
         if (response_kept) begin
-          sample_fifo[fifo_write] <= trl_y;
           fifo_write <= fifo_write + 2'd1;
         end
         if (sample_pop) begin
-          sample <= sample_fifo[fifo_read];
           fifo_read <= fifo_read + 2'd1;
         end
         fifo_count <= fifo_count + 3'(response_kept) - 3'(sample_pop);
@@ -286,21 +348,51 @@ module trellis
     end
   end
 
-  // Tap values and their negations
-  always_comb begin
-    for (int j = 0; j < 6; j++) begin
-      tap_sets[j].plus_i = {taps[j][0][11], taps[j][0]};
-      tap_sets[j].plus_q = {taps[j][1][11], taps[j][1]};
-      tap_sets[j].minus_i = 13'd0 - {taps[j][0][11], taps[j][0]};
-      tap_sets[j].minus_q = 13'd0 - {taps[j][1][11], taps[j][1]};
-      tap_sets[j].diagonal = diagonal_table[j];
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
+    clk_gate u_gate_entry (
+      .clk(clk),
+      .enable(response_kept && fifo_write == 2'(i)),
+      .scan_en(scan_en),
+      .gclk(fifo_clock[i])
+    );
+
+    always_ff @(posedge fifo_clock[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        sample_fifo[i] <= '0;
+      end else begin
+        sample_fifo[i] <= trl_y;
+      end
     end
   end
 
-  // Diagonal rotations: one product by 181 a cycle
-  assign table_round_plus = table_product + 21'd128;
-  assign table_round_minus = 21'd128 - table_product;
+  clk_gate u_gate_sample (
+    .clk(clk),
+    .enable(sample_pop),
+    .scan_en(scan_en),
+    .gclk(sample_clock)
+  );
 
+  always_ff @(posedge sample_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sample <= '0;
+    end else begin
+      sample <= sample_fifo[fifo_read];
+    end
+  end
+
+  // Tap sets
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      tap_sets[j].tap_i = {taps[j][0][11], taps[j][0]};
+      tap_sets[j].tap_q = {taps[j][1][11], taps[j][1]};
+      tap_sets[j].diagonal_difference = diagonal[j][0];
+      tap_sets[j].diagonal_sum = diagonal[j][1];
+      tap_sets[j].tie_difference = tie[j][0];
+      tap_sets[j].tie_sum = tie[j][1];
+    end
+  end
+
+  // Diagonals of the six taps: one product by 181 a cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_item <= '0;
@@ -313,7 +405,6 @@ module trellis
       table_product_sum <= 1'b0;
       table_product <= '0;
       table_ready <= 1'b0;
-      diagonal_table <= '0;
     end else begin
       if (flush) begin
         table_item <= '0;
@@ -325,31 +416,50 @@ module trellis
         if (busy && table_item != 4'(TABLE_ITEMS)) begin
           table_item <= table_item + 4'd1;
         end
-        table_x_tap <= table_item[3:1];
-        table_x_sum <= table_item[0];
-        if (table_item[0]) begin
-          table_x <= tap_sets[table_item[3:1]].plus_i + tap_sets[table_item[3:1]].plus_q;
-        end else begin
-          table_x <= tap_sets[table_item[3:1]].plus_i - tap_sets[table_item[3:1]].plus_q;
-        end
         table_product_valid <= table_x_valid;
-        table_product_tap <= table_x_tap;
-        table_product_sum <= table_x_sum;
-        table_product <= {{8{table_x[12]}}, table_x} + {{6{table_x[12]}}, table_x, 2'b0}
-                       + {{4{table_x[12]}}, table_x, 4'b0} + {{3{table_x[12]}}, table_x, 5'b0}
-                       + {{1{table_x[12]}}, table_x, 7'b0};
-        if (table_product_valid) begin
-          diagonal_table[table_product_tap][{1'b0, table_product_sum}] <= table_round_plus[20:8];
-          diagonal_table[table_product_tap][{1'b1, table_product_sum}] <= table_round_minus[20:8];
-          if (table_product_tap == 3'd5 && table_product_sum) begin
-            table_ready <= 1'b1;
-          end
+        if (table_product_valid && table_product_tap == 3'd5 && table_product_sum) begin
+          table_ready <= 1'b1;
+        end
+      end
+      table_x_tap <= table_item[3:1];
+      table_x_sum <= table_item[0];
+      if (table_item[0]) begin
+        table_x <= tap_sets[table_item[3:1]].tap_i + tap_sets[table_item[3:1]].tap_q;
+      end else begin
+        table_x <= tap_sets[table_item[3:1]].tap_i - tap_sets[table_item[3:1]].tap_q;
+      end
+      table_product_tap <= table_x_tap;
+      table_product_sum <= table_x_sum;
+      table_product <= {{8{table_x[12]}}, table_x} + {{6{table_x[12]}}, table_x, 2'b0}
+                     + {{4{table_x[12]}}, table_x, 4'b0} + {{3{table_x[12]}}, table_x, 5'b0}
+                     + {table_x[12], table_x, 7'b0};
+    end
+  end
+
+  assign table_rounded = table_product + 21'd128;
+
+  for (genvar j = 0; j < 6; j++) begin : g_tap
+    for (genvar k = 0; k < 2; k++) begin : g_kind
+      clk_gate u_gate_diagonal (
+        .clk(clk),
+        .enable(table_product_valid && table_product_tap == 3'(j) && table_product_sum == 1'(k)),
+        .scan_en(scan_en),
+        .gclk(table_clock[j][k])
+      );
+
+      always_ff @(posedge table_clock[j][k] or negedge rst_n) begin
+        if (!rst_n) begin
+          diagonal[j][k] <= '0;
+          tie[j][k] <= 1'b0;
+        end else begin
+          diagonal[j][k] <= table_rounded[20:8];
+          tie[j][k] <= table_product[7:0] == 8'h80;
         end
       end
     end
   end
 
-  // Issue order: right and left steps alternate, one cycle per UNITS branches
+  // Issue order: right and left steps alternate, UNITS branches a cycle
   assign issue_first = issue_cycle == 5'd0;
   assign issue_last = issue_cycle == 5'(STEP_CYCLES - 1);
   assign issue = issuing && table_ready && (!issue_first || fifo_count != 3'd0);
@@ -420,17 +530,23 @@ module trellis
     end
   end
 
-  // Sum the survivor's rotated taps: the right half uses h1..h5, the left h4..h0
+  // Sum the survivor's rotated taps: the right half uses h1 .. h5, the left h4 .. h0
   always_comb begin
-    isi_term[0] = rotate(fetch_half ? tap_sets[4] : tap_sets[1], fetch_state);
+    isi_terms[0] = minus_rotation(fetch_half ? tap_sets[4] : tap_sets[1], fetch_state);
     for (int i = 1; i < 5; i++) begin
-      isi_term[i] = rotate(fetch_half ? tap_sets[4 - i] : tap_sets[i + 1], fetch_survivor[i - 1]);
+      isi_terms[i] = minus_rotation(fetch_half ? tap_sets[4 - i] : tap_sets[i + 1], fetch_survivor[i - 1]);
     end
     for (int c = 0; c < 2; c++) begin
-      near_sum[c] = {{2{isi_term[0][c][12]}}, isi_term[0][c]}
-                  + {{2{isi_term[1][c][12]}}, isi_term[1][c]}
-                  + {{2{isi_term[2][c][12]}}, isi_term[2][c]};
-      far_sum[c] = {isi_term[3][c][12], isi_term[3][c]} + {isi_term[4][c][12], isi_term[4][c]};
+      near_sum[c] = {{2{isi_terms[0][c].value[12]}}, isi_terms[0][c].value}
+                  + {{2{isi_terms[1][c].value[12]}}, isi_terms[1][c].value}
+                  + {{2{isi_terms[2][c].value[12]}}, isi_terms[2][c].value}
+                  + {{13{isi_terms[0][c].carry[1]}}, isi_terms[0][c].carry}
+                  + {{13{isi_terms[1][c].carry[1]}}, isi_terms[1][c].carry}
+                  + {{13{isi_terms[2][c].carry[1]}}, isi_terms[2][c].carry};
+      far_sum[c] = {isi_terms[3][c].value[12], isi_terms[3][c].value}
+                 + {isi_terms[4][c].value[12], isi_terms[4][c].value}
+                 + {{12{isi_terms[3][c].carry[1]}}, isi_terms[3][c].carry}
+                 + {{12{isi_terms[4][c].carry[1]}}, isi_terms[4][c].carry};
     end
   end
 
@@ -454,10 +570,10 @@ module trellis
 
   // Residual of the sample after the survivor's interference
   always_comb begin
-    residual_next[0] = {{4{sample[23]}}, sample[23:12]} - {partial_near[0][14], partial_near[0]}
-                     - {{2{partial_far[0][13]}}, partial_far[0]};
-    residual_next[1] = {{4{sample[11]}}, sample[11:0]} - {partial_near[1][14], partial_near[1]}
-                     - {{2{partial_far[1][13]}}, partial_far[1]};
+    residual_next[0] = {{4{sample[23]}}, sample[23:12]} + {partial_near[0][14], partial_near[0]}
+                     + {{2{partial_far[0][13]}}, partial_far[0]};
+    residual_next[1] = {{4{sample[11]}}, sample[11:0]} + {partial_near[1][14], partial_near[1]}
+                     + {{2{partial_far[1][13]}}, partial_far[1]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -478,7 +594,9 @@ module trellis
     end
   end
 
-  // Branch error against each new symbol
+  // Branch error against each new symbol: the right half uses h0, the left h5
+  assign head_set = residual_half ? tap_sets[5] : tap_sets[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
@@ -495,35 +613,45 @@ module trellis
         logic [6:0]       branch;
         logic [6:0]       top;
         logic [1:0][15:0] residual;
-        complex13_t       head;
+        complex_term_t    head;
         branch = residual_base + 7'(j);
         top = residual_base + 7'(UNITS - 1);
-        // The residual register holds the state whose branches end this cycle; an earlier state's is one cycle old
+        // The residual register holds the state whose branches end this cycle, an earlier state's is one cycle old
         if (top[6] || branch[5:3] == top[5:3]) begin
           residual = residual_now;
         end else begin
           residual = residual_before;
         end
-        head = rotate(residual_half ? tap_sets[5] : tap_sets[0], branch[2:0]);
-        error[j][0] <= residual[0] - {{3{head[0][12]}}, head[0]};
-        error[j][1] <= residual[1] - {{3{head[1][12]}}, head[1]};
+        head = minus_rotation(head_set, branch[2:0]);
+        for (int c = 0; c < 2; c++) begin
+          error[j][c] <= residual[c] + {{3{head[c].value[12]}}, head[c].value} + {{14{head[c].carry[1]}}, head[c].carry};
+        end
       end
     end
   end
 
-  // Branch metric
+  // Branch metric, and the metric of the state whose branches end this cycle
+  assign error_top = error_base + 7'(UNITS - 1);
+  assign error_state = error_top[6] ? 3'd7 : error_top[5:3];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       branch_valid <= 1'b0;
-      branch_half <= 1'b0;
       branch_last <= 1'b0;
       branch_base <= '0;
       branch_metric <= '0;
+      metric_now <= '0;
+      metric_before <= '0;
+      metric_now_valid <= 1'b0;
+      metric_before_valid <= 1'b0;
     end else begin
       branch_valid <= error_valid && !flush;
-      branch_half <= error_half;
       branch_last <= error_last;
       branch_base <= error_base;
+      metric_now <= metric[error_half][error_state];
+      metric_now_valid <= state_valid[error_half][error_state];
+      metric_before <= metric_now;
+      metric_before_valid <= metric_now_valid;
       for (int j = 0; j < UNITS; j++) begin
         logic [14:0] magnitude_i;
         logic [14:0] magnitude_q;
@@ -548,70 +676,99 @@ module trellis
       sum_base <= branch_base;
       for (int j = 0; j < UNITS; j++) begin
         logic [6:0] branch;
+        logic [6:0] top;
         branch = branch_base + 7'(j);
-        path_sum[j] <= metric[branch_half][branch[5:3]] + 18'(branch_metric[j]);
-        path_valid[j] <= state_valid[branch_half][branch[5:3]] && !branch[6];
+        top = branch_base + 7'(UNITS - 1);
+        if (top[6] || branch[5:3] == top[5:3]) begin
+          path_sum[j] <= metric_now + 18'(branch_metric[j]);
+          path_valid[j] <= metric_now_valid && !branch[6];
+        end else begin
+          path_sum[j] <= metric_before + 18'(branch_metric[j]);
+          path_valid[j] <= metric_before_valid;
+        end
       end
+    end
+  end
+
+  // Route each unit's sum to the accumulator of its new state
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      slot_active[x] = 1'b0;
+      slot_state[x] = '0;
+      slot_value[x] = '0;
+      slot_value_valid[x] = 1'b0;
+      for (int j = 0; j < UNITS; j++) begin
+        logic [6:0] branch;
+        branch = sum_base + 7'(j);
+        if (branch[2:0] == 3'(x) && !branch[6]) begin
+          slot_active[x] = sum_valid;
+          slot_state[x] = branch[5:3];
+          slot_value[x] = path_sum[j];
+          slot_value_valid[x] = path_valid[j];
+        end
+      end
+      slot_first[x] = slot_state[x] == 3'd0;
+      take_least[x] = less(slot_value_valid[x], slot_value[x], least_valid[x], least[x]);
+      take_second[x] = less(slot_value_valid[x], slot_value[x], second_valid[x], second[x]);
     end
   end
 
   // Add-compare-select: states arrive in increasing order, so a strict compare keeps the lowest on a tie
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      least <= '0;
-      least_valid <= '0;
-      least_state <= '0;
-      second <= '0;
-      second_valid <= '0;
-    end else begin
-      for (int x = 0; x < 8; x++) begin
-        logic        active;
-        logic [2:0]  state;
-        logic [17:0] value;
-        logic        value_valid;
-        active = 1'b0;
-        state = '0;
-        value = '0;
-        value_valid = 1'b0;
-        for (int j = 0; j < UNITS; j++) begin
-          logic [6:0] branch;
-          branch = sum_base + 7'(j);
-          if (branch[2:0] == 3'(x) && !branch[6]) begin
-            active = sum_valid;
-            state = branch[5:3];
-            value = path_sum[j];
-            value_valid = path_valid[j];
-          end
-        end
-        if (active) begin
-          if (state == 3'd0) begin
-            least[x] <= value;
-            least_valid[x] <= value_valid;
-            least_state[x] <= 3'd0;
-            second_valid[x] <= 1'b0;
-          end else if (less(value_valid, value, least_valid[x], least[x])) begin
-            least[x] <= value;
-            least_valid[x] <= value_valid;
-            least_state[x] <= state;
-            second[x] <= least[x];
-            second_valid[x] <= least_valid[x];
-          end else if (less(value_valid, value, second_valid[x], second[x])) begin
-            second[x] <= value;
-            second_valid[x] <= value_valid;
-          end
-        end
+  for (genvar x = 0; x < 8; x++) begin : g_slot
+    clk_gate u_gate_least (
+      .clk(clk),
+      .enable(slot_active[x] && (slot_first[x] || take_least[x])),
+      .scan_en(scan_en),
+      .gclk(least_clock[x])
+    );
+
+    clk_gate u_gate_second (
+      .clk(clk),
+      .enable(slot_active[x] && (slot_first[x] || take_least[x] || take_second[x])),
+      .scan_en(scan_en),
+      .gclk(second_clock[x])
+    );
+
+    always_ff @(posedge least_clock[x] or negedge rst_n) begin
+      if (!rst_n) begin
+        least[x] <= '0;
+        least_valid[x] <= 1'b0;
+        least_state[x] <= '0;
+      end else begin
+        least[x] <= slot_value[x];
+        least_valid[x] <= slot_value_valid[x];
+        least_state[x] <= slot_state[x];
+      end
+    end
+
+    always_ff @(posedge second_clock[x] or negedge rst_n) begin
+      if (!rst_n) begin
+        second[x] <= '0;
+        second_valid[x] <= 1'b0;
+      end else if (slot_first[x]) begin
+        second_valid[x] <= 1'b0;
+      end else if (take_least[x]) begin
+        second[x] <= least[x];
+        second_valid[x] <= least_valid[x];
+      end else begin
+        second[x] <= slot_value[x];
+        second_valid[x] <= slot_value_valid[x];
       end
     end
   end
 
-  // New survivors and metric differences of a finished step
+  // New survivors, validity and metric differences of a finished step
+  assign survivor_captured = survivor[capture_half];
+
   always_comb begin
     for (int x = 0; x < 8; x++) begin
       logic [17:0] spread;
       survivor_next[x][0] = least_state[x];
       for (int i = 1; i < 4; i++) begin
-        survivor_next[x][i] = survivor[capture_half][least_state[x]][i - 1];
+        survivor_next[x][i] = survivor_captured[least_state[x]][i - 1];
       end
+      // GMSK keeps only the points 0 and 4
+      valid_next[x] = least_valid[x] && (mod8 || x[1:0] == 2'd0);
       spread = second[x] - least[x];
       if (!second_valid[x] || spread[17:11] != 7'd0) begin
         difference[x] = 8'hff;
@@ -626,38 +783,76 @@ module trellis
       capture <= 1'b0;
       capture_half <= 1'b0;
       capture_step <= '0;
-      metric <= '0;
-      state_valid <= '0;
-      survivor <= '0;
       mem_write <= 1'b0;
-      mem_address <= '0;
-      mem_decisions <= '0;
-      mem_differences <= '0;
     end else begin
       capture <= sum_valid && sum_last && !flush;
       mem_write <= capture && !flush;
       if (start) begin
         capture_half <= 1'b0;
         capture_step <= '0;
-        // Only the training state is valid at the start of each half
-        for (int x = 0; x < 8; x++) begin
-          state_valid[0][x] <= 3'(x) == {train[25], 2'b00};
-          state_valid[1][x] <= 3'(x) == {train[0], 2'b00};
-          survivor[0][x] <= {{train[21], 2'b00}, {train[22], 2'b00}, {train[23], 2'b00}, {train[24], 2'b00}};
-          survivor[1][x] <= {{train[4], 2'b00}, {train[3], 2'b00}, {train[2], 2'b00}, {train[1], 2'b00}};
-        end
       end else if (capture) begin
         capture_half <= !capture_half;
         if (capture_half) begin
           capture_step <= capture_step + 6'd1;
         end
-        mem_address <= {1'b0, capture_half, capture_step};
+      end
+    end
+  end
+
+  clk_gate u_gate_capture (
+    .clk(clk),
+    .enable(capture),
+    .scan_en(scan_en),
+    .gclk(capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_address <= '0;
+      mem_decisions <= '0;
+      mem_differences <= '0;
+    end else begin
+      mem_address <= {1'b0, capture_half, capture_step};
+      for (int x = 0; x < 8; x++) begin
+        mem_decisions[3 * x +: 3] <= least_state[x];
+        mem_differences[8 * x +: 8] <= difference[x];
+      end
+    end
+  end
+
+  // Each half starts in its training state, with the training survivor
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      start_valid[0][x] = 3'(x) == {train[25], 2'b00};
+      start_valid[1][x] = 3'(x) == {train[0], 2'b00};
+    end
+    start_survivor[0] = {{train[21], 2'b00}, {train[22], 2'b00}, {train[23], 2'b00}, {train[24], 2'b00}};
+    start_survivor[1] = {{train[4], 2'b00}, {train[3], 2'b00}, {train[2], 2'b00}, {train[1], 2'b00}};
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    clk_gate u_gate_half (
+      .clk(clk),
+      .enable(start || (capture && capture_half == 1'(h))),
+      .scan_en(scan_en),
+      .gclk(half_clock[h])
+    );
+
+    always_ff @(posedge half_clock[h] or negedge rst_n) begin
+      if (!rst_n) begin
+        metric[h] <= '0;
+        state_valid[h] <= '0;
+        survivor[h] <= '0;
+      end else begin
+        metric[h] <= least;
         for (int x = 0; x < 8; x++) begin
-          metric[capture_half][x] <= least[x];
-          state_valid[capture_half][x] <= least_valid[x] && (mod8 || x[1:0] == 2'd0);
-          survivor[capture_half][x] <= survivor_next[x];
-          mem_decisions[3 * x +: 3] <= least_state[x];
-          mem_differences[8 * x +: 8] <= difference[x];
+          if (start) begin
+            state_valid[h][x] <= start_valid[h][x];
+            survivor[h][x] <= start_survivor[h];
+          end else begin
+            state_valid[h][x] <= valid_next[x];
+            survivor[h][x] <= survivor_next[x];
+          end
         end
       end
     end
