@@ -37,7 +37,6 @@ module regs (
   input  logic [1:0]           overflow_toggle,
   input  logic [1:0][15:0]     drop_count,
   input  logic [1:0][4:0]      queue_level,
-  input  logic [15:0]          block_count,
   input  logic [3:0][31:0]     lane_stat
 );
 
@@ -83,6 +82,7 @@ module regs (
   logic [6:0]  irq_status;
   logic [6:0]  irq_enable;
   logic [6:0]  irq_clear;
+  logic [15:0] block_count;
 
   // Accept nothing while either domain is in reset
   assign accept_rst_n = rst_n && core_rst_n;
@@ -191,6 +191,15 @@ module regs (
   end
 
   assign irq_event = event_toggle ^ event_seen;
+
+  // Count streamed blocks with the core's statistics
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      block_count <= '0;
+    end else if (irq_event[4]) begin
+      block_count <= block_count + 16'd1;
+    end
+  end
 
   // Interrupt status, an event winning over a clear in the same cycle
   assign irq_clear = (write_go && write_full && aw_addr == ADDR_IRQ_STATUS) ? w_beat[6:0] : '0;

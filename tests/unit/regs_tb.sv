@@ -34,7 +34,7 @@ module regs_tb;
   logic [1:0]  overflow_toggle;
   logic [1:0][15:0] drop_count;
   logic [1:0][4:0]  queue_level;
-  logic [15:0]      block_count;
+  int               model_blocks = 0;
   logic [3:0][31:0] lane_stat;
 
   // Model state
@@ -90,7 +90,6 @@ module regs_tb;
     .overflow_toggle(overflow_toggle),
     .drop_count(drop_count),
     .queue_level(queue_level),
-    .block_count(block_count),
     .lane_stat(lane_stat)
   );
 
@@ -123,7 +122,7 @@ module regs_tb;
     model[16'h020] = 0;
     model[16'h024] = 0;
     model[16'h028] = {19'd0, queue_level[1], 3'd0, queue_level[0]};
-    model[16'h02C] = {16'd0, block_count};
+    model[16'h02C] = 0;
     for (int lane = 0; lane < 4; lane++) begin
       model[16'h040 + 16'(4 * lane)] = lane_stat[lane];
     end
@@ -153,6 +152,9 @@ module regs_tb;
   task automatic model_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
     if (addr == 16'h010) begin
       data = {25'd0, model_status};
+      resp = 2'b00;
+    end else if (addr == 16'h02C) begin
+      data = {16'd0, 16'(model_blocks)};
       resp = 2'b00;
     end else if (model.exists(addr)) begin
       data = model[addr];
@@ -329,6 +331,7 @@ module regs_tb;
     {overflow_toggle, block_toggle, mismatch_toggle, drop_toggle} =
         {overflow_toggle, block_toggle, mismatch_toggle, drop_toggle} ^ events;
     model_status = model_status | events;
+    model_blocks += int'(events[4]);
     tick();
     tick();
   endtask
@@ -365,7 +368,6 @@ module regs_tb;
     drop_count[1] = 16'd9;
     queue_level[0] = 5'd3;
     queue_level[1] = 5'd16;
-    block_count = 16'h1234;
     lane_stat = {32'h8000_0011, 32'h8000_0022, 32'h0, 32'h83C0_0FFF};
     desc_seen = '0;
     model_reset();
@@ -460,6 +462,7 @@ module regs_tb;
         repeat (12) tick();
         @(negedge clk);
         core_rst_n = 1'b0;
+        model_blocks = 0;
         drop_toggle = '0;
         mismatch_toggle = '0;
         block_toggle = 1'b0;
@@ -478,11 +481,15 @@ module regs_tb;
     // An access in the first cycle after the core reset ends
     @(negedge clk);
     core_rst_n = 1'b0;
+    model_blocks = 0;
     check_ready_low = 1'b1;
     repeat (4) tick();
     check_ready_low = 1'b0;
     core_rst_n = 1'b1;
     read_check(16'h000);
+    raise_events(7'b0010000);
+    raise_events(7'b0010000);
+    read_check(16'h02C);
     write_burst(4);
     $display("first access after core reset: %0d checks", checks);
 
