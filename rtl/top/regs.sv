@@ -60,8 +60,6 @@ module regs (
 
   localparam logic [31:0] ID_VALUE = 32'h1A3D0001;
   localparam logic [7:0] WIN_RESET = 8'd156;
-  localparam logic [1:0] RESP_OKAY = 2'b00;
-  localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   logic        accept_rst_n;
   logic        aw_valid;
@@ -214,18 +212,20 @@ module regs (
     end
   end
 
-  // Write response
+  // Write response, OKAY or SLVERR, so only bit 1 is stored
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= RESP_OKAY;
+      s_axi_bresp[1] <= 1'b0;
     end else if (!s_axi_bvalid) begin
       s_axi_bvalid <= write_go;
-      s_axi_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+      s_axi_bresp[1] <= !write_mapped;
     end else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
     end
   end
+
+  assign s_axi_bresp[0] = 1'b0;
 
   // Read multiplexer
   always_comb begin
@@ -256,14 +256,16 @@ module regs (
     if (!rst_n) begin
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;
-      s_axi_rresp <= RESP_OKAY;
+      s_axi_rresp[1] <= 1'b0;
     end else if (!s_axi_rvalid) begin
       s_axi_rvalid <= read_go;
       s_axi_rdata <= read_value;
-      s_axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+      s_axi_rresp[1] <= !read_mapped;
     end else if (s_axi_rready) begin
       s_axi_rvalid <= 1'b0;
     end
   end
+
+  assign s_axi_rresp[0] = 1'b0;
 
 endmodule
