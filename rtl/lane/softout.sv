@@ -320,7 +320,18 @@ module softout (
     endcase
   end
 
-  assign bit_value = mod8_job ? gray_bits[2 - bit_index] : current_symbol[2];
+  always_comb begin
+    if (!mod8_job) begin
+      bit_value = current_symbol[2];
+    end else if (bit_index == 2'd0) begin
+      bit_value = gray_bits[2];
+    end else if (bit_index == 2'd1) begin
+      bit_value = gray_bits[1];
+    end else begin
+      bit_value = gray_bits[0];
+    end
+  end
+
   assign last_bit = !mod8_job || bit_index == 2'd2;
   assign soft_valid = current_valid;
   assign soft_data = bit_value ? 6'd0 - {1'b0, current_magnitude} : {1'b0, current_magnitude};

@@ -148,6 +148,7 @@ module trellis
   logic             table_product_sum;
   logic [20:0]      table_product;
   logic [20:0]      table_rounded;
+  tap_set_t         table_set;
   logic [5:0][1:0][12:0] diagonal;
   logic [5:0][1:0]  tie;
   logic [5:0][1:0]  table_clock;
@@ -356,13 +357,17 @@ module trellis
       .gclk(fifo_clock[i])
     );
 
+    logic [23:0] entry;
+
     always_ff @(posedge fifo_clock[i] or negedge rst_n) begin
       if (!rst_n) begin
-        sample_fifo[i] <= '0;
+        entry <= '0;
       end else begin
-        sample_fifo[i] <= trl_y;
+        entry <= trl_y;
       end
     end
+
+    assign sample_fifo[i] = entry;
   end
 
   clk_gate u_gate_sample (
@@ -393,6 +398,15 @@ module trellis
   end
 
   // Diagonals of the six taps: one product by 181 a cycle
+  always_comb begin
+    table_set = tap_sets[5];
+    for (int j = 0; j < 5; j++) begin
+      if (table_item[3:1] == 3'(j)) begin
+        table_set = tap_sets[j];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_item <= '0;
@@ -424,9 +438,9 @@ module trellis
       table_x_tap <= table_item[3:1];
       table_x_sum <= table_item[0];
       if (table_item[0]) begin
-        table_x <= tap_sets[table_item[3:1]].tap_i + tap_sets[table_item[3:1]].tap_q;
+        table_x <= table_set.tap_i + table_set.tap_q;
       end else begin
-        table_x <= tap_sets[table_item[3:1]].tap_i - tap_sets[table_item[3:1]].tap_q;
+        table_x <= table_set.tap_i - table_set.tap_q;
       end
       table_product_tap <= table_x_tap;
       table_product_sum <= table_x_sum;
@@ -447,15 +461,21 @@ module trellis
         .gclk(table_clock[j][k])
       );
 
+      logic [12:0] rounded;
+      logic        rounding_tie;
+
       always_ff @(posedge table_clock[j][k] or negedge rst_n) begin
         if (!rst_n) begin
-          diagonal[j][k] <= '0;
-          tie[j][k] <= 1'b0;
+          rounded <= '0;
+          rounding_tie <= 1'b0;
         end else begin
-          diagonal[j][k] <= table_rounded[20:8];
-          tie[j][k] <= table_product[7:0] == 8'h80;
+          rounded <= table_rounded[20:8];
+          rounding_tie <= table_product[7:0] == 8'h80;
         end
       end
+
+      assign diagonal[j][k] = rounded;
+      assign tie[j][k] = rounding_tie;
     end
   end
 
@@ -729,32 +749,44 @@ module trellis
       .gclk(second_clock[x])
     );
 
+    logic [17:0] least_value;
+    logic        least_value_valid;
+    logic [2:0]  least_value_state;
+    logic [17:0] second_value;
+    logic        second_value_valid;
+
     always_ff @(posedge least_clock[x] or negedge rst_n) begin
       if (!rst_n) begin
-        least[x] <= '0;
-        least_valid[x] <= 1'b0;
-        least_state[x] <= '0;
+        least_value <= '0;
+        least_value_valid <= 1'b0;
+        least_value_state <= '0;
       end else begin
-        least[x] <= slot_value[x];
-        least_valid[x] <= slot_value_valid[x];
-        least_state[x] <= slot_state[x];
+        least_value <= slot_value[x];
+        least_value_valid <= slot_value_valid[x];
+        least_value_state <= slot_state[x];
       end
     end
 
     always_ff @(posedge second_clock[x] or negedge rst_n) begin
       if (!rst_n) begin
-        second[x] <= '0;
-        second_valid[x] <= 1'b0;
+        second_value <= '0;
+        second_value_valid <= 1'b0;
       end else if (slot_first[x]) begin
-        second_valid[x] <= 1'b0;
+        second_value_valid <= 1'b0;
       end else if (take_least[x]) begin
-        second[x] <= least[x];
-        second_valid[x] <= least_valid[x];
+        second_value <= least_value;
+        second_value_valid <= least_value_valid;
       end else begin
-        second[x] <= slot_value[x];
-        second_valid[x] <= slot_value_valid[x];
+        second_value <= slot_value[x];
+        second_value_valid <= slot_value_valid[x];
       end
     end
+
+    assign least[x] = least_value;
+    assign least_valid[x] = least_value_valid;
+    assign least_state[x] = least_value_state;
+    assign second[x] = second_value;
+    assign second_valid[x] = second_value_valid;
   end
 
   // New survivors, validity and metric differences of a finished step
@@ -838,24 +870,32 @@ module trellis
       .gclk(half_clock[h])
     );
 
+    logic [7:0][17:0]     half_metric;
+    logic [7:0]           half_valid;
+    logic [7:0][3:0][2:0] half_survivor;
+
     always_ff @(posedge half_clock[h] or negedge rst_n) begin
       if (!rst_n) begin
-        metric[h] <= '0;
-        state_valid[h] <= '0;
-        survivor[h] <= '0;
+        half_metric <= '0;
+        half_valid <= '0;
+        half_survivor <= '0;
       end else begin
-        metric[h] <= least;
+        half_metric <= least;
         for (int x = 0; x < 8; x++) begin
           if (start) begin
-            state_valid[h][x] <= start_valid[h][x];
-            survivor[h][x] <= start_survivor[h];
+            half_valid[x] <= start_valid[h][x];
+            half_survivor[x] <= start_survivor[h];
           end else begin
-            state_valid[h][x] <= valid_next[x];
-            survivor[h][x] <= survivor_next[x];
+            half_valid[x] <= valid_next[x];
+            half_survivor[x] <= survivor_next[x];
           end
         end
       end
     end
+
+    assign metric[h] = half_metric;
+    assign state_valid[h] = half_valid;
+    assign survivor[h] = half_survivor;
   end
 
   // Least final metric of each half, lowest state on a tie; the left scan follows the right one
