@@ -110,8 +110,13 @@ scan_out            out   4      scan chain outputs
 Registers
 ---------
 
-Addresses are byte addresses on the AXI4-Lite port. Reads of unmapped
-addresses return 0 with SLVERR; writes to them are ignored with SLVERR.
+Addresses are byte addresses on the AXI4-Lite port. Reads of unmapped or
+misaligned addresses return 0 with SLVERR, and writes to them are ignored with
+SLVERR whatever their strobes. Writes to read-only registers are ignored and
+answered OKAY. Reads of ``DESC0`` and ``DESC1`` return 0 with OKAY. An
+interrupt event wins over a write-1-to-clear of the same bit in the same
+cycle. ``DROPS0``, ``DROPS1``, ``BLOCKS`` and the ``LANEx_STAT`` registers
+are cleared by ``rst_core_n``.
 
 ====== ============ ==== ==================================================================
 Offset Name         Acc  Fields
@@ -145,7 +150,9 @@ TAP
 ---
 
 The instruction register has 4 bits and captures ``0001`` in Capture-IR.
-``trst_n`` or Test-Logic-Reset loads IDCODE.
+``trst_n`` or Test-Logic-Reset loads IDCODE and clears ``test_mode`` and
+``bist_en``. Update-IR and Update-DR take effect on the rising edge of
+``tck``. ``MBIST_STATUS`` reads all zeros until the run is done.
 
 ====== ============== ===== ===========================================================
 Code   Instruction    DR    Meaning
