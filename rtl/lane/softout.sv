@@ -111,7 +111,8 @@ module softout (
   logic       last_bit;
   logic       advance;
 
-  // Memory ports: the trellis writes until its done, then the traceback owns them
+  // Share the memory ports
+  // The trellis writes until it is done, and the traceback owns the ports after that.
   assign surv_wen = active ? grant_write : mem_write;
   assign surv_ren = active && own_read;
   assign surv_men = surv_wen || surv_ren;
@@ -123,7 +124,8 @@ module softout (
   assign mdiff_addr = surv_addr;
   assign mdiff_din = mem_differences;
 
-  // Requests: a result write first, then the left traceback while the buffer has room
+  // Choose one access a cycle
+  // A result write goes first, because the next right result overwrites its word register.
   assign want_write = write_pending;
   assign want_left = left_issued != 6'(TRACE_READS)
                    && (left_issued < 6'(SILENT_READS) || reserved != 4'(FIFO_DEPTH));
@@ -208,7 +210,7 @@ module softout (
     end
   end
 
-  // Trace one step: the decision gives the earlier symbol, the difference its reliability
+  // Trace one step back
   assign traced_state = read_held == READ_LEFT ? left_state : right_state;
   assign traced_next = surv_dout[3 * traced_state +: 3];
   assign traced_difference = mdiff_dout[8 * traced_state +: 8];
@@ -241,7 +243,7 @@ module softout (
       if (read_held == READ_RIGHT) begin
         right_state <= traced_next;
         right_returned <= right_returned + 6'd1;
-        // Right symbols come last first, so four of them fill a result word before it is written
+        // Right symbols arrive last first, so each word is written when its lowest symbol arrives
         if (right_returned >= 6'(SILENT_READS)) begin
           result_word[right_position[1:0]] <= traced_result;
           if (right_position[1:0] == 2'd0) begin
@@ -253,7 +255,7 @@ module softout (
     end
   end
 
-  // Result buffer: left results from the traceback, right results unpacked from their words
+  // Buffer results in symbol order
   assign push = (read_held == READ_LEFT && left_returned >= 6'(SILENT_READS)) || unpack_count != 3'd0;
   assign push_value = unpack_count != 3'd0 ? unpack_word[0] : traced_result;
   assign pop = fifo_count != 4'd0 && (!current_valid || (advance && last_bit));
@@ -306,7 +308,7 @@ module softout (
     end
   end
 
-  // Emit the bits of each symbol, Gray order for 8PSK
+  // Emit the bits of each symbol
   always_comb begin
     case (current_symbol)
       3'd0: gray_bits = 3'b111;

@@ -45,7 +45,7 @@ module trellis
     logic        tie_sum;
   } tap_set_t;
 
-  // One component of a negated rotation: value plus carry, carry in -1 .. 1
+  // One component of a negated rotation, value plus a carry of -1, 0 or 1
   typedef struct packed {
     logic [12:0] value;
     logic [1:0]  carry;
@@ -65,8 +65,8 @@ module trellis
     return term;
   endfunction
 
-  // Minus ROT(tap, point). Every rotation is a signed choice of a, b, d(a - b) and d(a + b) with
-  // d(v) = (181 v + 128) >>> 8, except that d(-v) = 1 - d(v) when 181 v is 128 modulo 256.
+  // Every rotation is a signed choice of a, b, d(a - b) and d(a + b), with d(v) = (181 v + 128) >>> 8.
+  // The rounding is not symmetric, so d(-v) is 1 - d(v) where 181 v is 128 modulo 256 (the tie bit).
   function automatic complex_term_t minus_rotation(input tap_set_t set, input logic [2:0] point);
     complex_term_t terms;
     logic [12:0]   value_i;
@@ -104,7 +104,8 @@ module trellis
     return terms;
   endfunction
 
-  // Modular compare of two metrics, valid beats invalid
+  // Metrics wrap modulo 2^18 instead of being normalized and saturated. The live sums of one step lie within
+  // 77,696 of each other, so the sign of their difference orders them and the differences are exact.
   function automatic logic less(input logic a_valid, input logic [17:0] a, input logic b_valid,
                                 input logic [17:0] b);
     logic [17:0] difference;
@@ -279,7 +280,7 @@ module trellis
     trl_req = busy && request_count != 7'(SAMPLE_COUNT) && discard == 4'd0 && reserved < 4'(FIFO_DEPTH);
   end
 
-  // Count requests, and drop the responses of an aborted job
+  // Count requests and drop the responses of an aborted job
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
@@ -324,7 +325,7 @@ module trellis
     end
   end
 
-  // Sample buffer, popped when the first token of a step reaches the fetch stage
+  // Buffer samples, one popped as a step enters the fetch stage
   assign sample_pop = fetch_valid && fetch_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -385,7 +386,7 @@ module trellis
     end
   end
 
-  // Tap sets
+  // Collect tap sets
   always_comb begin
     for (int j = 0; j < 6; j++) begin
       tap_sets[j].tap_i = {taps[j][0][11], taps[j][0]};
@@ -397,7 +398,7 @@ module trellis
     end
   end
 
-  // Diagonals of the six taps: one product by 181 a cycle
+  // Compute the diagonals, one product by 181 a cycle
   always_comb begin
     table_set = tap_sets[5];
     for (int j = 0; j < 5; j++) begin
@@ -479,7 +480,8 @@ module trellis
     end
   end
 
-  // Issue order: right and left steps alternate, UNITS branches a cycle
+  // Issue UNITS branches a cycle, right and left steps in turn
+  // A step of one half waits for a sample, and the other half's step covers its feedback latency.
   assign issue_first = issue_cycle == 5'd0;
   assign issue_last = issue_cycle == 5'(STEP_CYCLES - 1);
   assign issue = issuing && table_ready && (!issue_first || fifo_count != 3'd0);
@@ -550,7 +552,7 @@ module trellis
     end
   end
 
-  // Sum the survivor's rotated taps: the right half uses h1 .. h5, the left h4 .. h0
+  // Sum the survivor's rotated taps, h1 .. h5 right and h4 .. h0 left
   always_comb begin
     isi_terms[0] = minus_rotation(fetch_half ? tap_sets[4] : tap_sets[1], fetch_state);
     for (int i = 1; i < 5; i++) begin
@@ -588,7 +590,7 @@ module trellis
     end
   end
 
-  // Residual of the sample after the survivor's interference
+  // Subtract the interference from the sample
   always_comb begin
     residual_next[0] = {{4{sample[23]}}, sample[23:12]} + {partial_near[0][14], partial_near[0]}
                      + {{2{partial_far[0][13]}}, partial_far[0]};
@@ -614,7 +616,7 @@ module trellis
     end
   end
 
-  // Branch error against each new symbol: the right half uses h0, the left h5
+  // Subtract each new symbol's term, h0 right and h5 left
   assign head_set = residual_half ? tap_sets[5] : tap_sets[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -636,7 +638,7 @@ module trellis
         complex_term_t    head;
         branch = residual_base + 7'(j);
         top = residual_base + 7'(UNITS - 1);
-        // The residual register holds the state whose branches end this cycle, an earlier state's is one cycle old
+        // The residual register holds the state whose branches end this cycle. An earlier state's is one cycle old.
         if (top[6] || branch[5:3] == top[5:3]) begin
           residual = residual_now;
         end else begin
@@ -650,7 +652,7 @@ module trellis
     end
   end
 
-  // Branch metric, and the metric of the state whose branches end this cycle
+  // Form branch metrics and fetch the state's path metric
   assign error_top = error_base + 7'(UNITS - 1);
   assign error_state = error_top[6] ? 3'd7 : error_top[5:3];
 
@@ -682,7 +684,7 @@ module trellis
     end
   end
 
-  // Path sum
+  // Add path metrics
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -710,7 +712,7 @@ module trellis
     end
   end
 
-  // Route each unit's sum to the accumulator of its new state
+  // Route sums to their new states
   always_comb begin
     for (int x = 0; x < 8; x++) begin
       slot_active[x] = 1'b0;
@@ -733,7 +735,8 @@ module trellis
     end
   end
 
-  // Add-compare-select: states arrive in increasing order, so a strict compare keeps the lowest on a tie
+  // Keep the least and second sums
+  // Predecessors arrive in increasing order, so a strict compare keeps the lowest state on a tie.
   for (genvar x = 0; x < 8; x++) begin : g_slot
     clk_gate u_gate_least (
       .clk(clk),
@@ -789,7 +792,7 @@ module trellis
     assign second_valid[x] = second_value_valid;
   end
 
-  // New survivors, validity and metric differences of a finished step
+  // Close a step
   assign survivor_captured = survivor[capture_half];
 
   always_comb begin
@@ -799,7 +802,7 @@ module trellis
       for (int i = 1; i < 4; i++) begin
         survivor_next[x][i] = survivor_captured[least_state[x]][i - 1];
       end
-      // GMSK keeps only the points 0 and 4
+      // Keep only points 0 and 4 in GMSK
       valid_next[x] = least_valid[x] && (mod8 || x[1:0] == 2'd0);
       spread = second[x] - least[x];
       if (!second_valid[x] || spread[17:11] != 7'd0) begin
@@ -852,7 +855,7 @@ module trellis
     end
   end
 
-  // Each half starts in its training state, with the training survivor
+  // Start each half in its training state
   always_comb begin
     for (int x = 0; x < 8; x++) begin
       start_valid[0][x] = 3'(x) == {train[25], 2'b00};
@@ -898,7 +901,7 @@ module trellis
     assign survivor[h] = half_survivor;
   end
 
-  // Least final metric of each half, lowest state on a tie; the left scan follows the right one
+  // Find the best final state of each half
   assign scan_take = state_valid[scan_half][scan_index]
                    && (!scan_found || less(1'b1, metric[scan_half][scan_index], 1'b1, scan_metric));
   assign scan_step = scan_active && (!scan_half || left_final);
