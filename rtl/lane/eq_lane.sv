@@ -225,6 +225,7 @@ module eq_lane (
   trellis u_trellis (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .abort(job_abort_in),
     .start(trellis_start),
     .mod8(mod8),
