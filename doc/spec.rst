@@ -327,6 +327,30 @@ a symbol in the order listed, so a burst gives 348 values in 8PSK and 116 in
 GMSK. ``soft_last`` marks the burst's last value and ``soft_mod`` is 1 for
 8PSK throughout the burst.
 
+Lane memories
+~~~~~~~~~~~~~
+
+The two halves step in turn (right step 0, left step 0, right step 1 and so
+on), each step ``ceil(64 / N)`` cycles, and each step writes one word to each
+memory. After the last step the soft output traces back both halves, keeps
+the right half's results in the survivor memory's upper addresses, and emits
+the left half's values as they are traced.
+
+======== =========== ===================================================================
+Memory   Address     Content
+======== =========== ===================================================================
+u_surv   s (0..60)   right step s (k = 87 + s): bits 3x+2..3x hold the decision of state x
+u_surv   64 + s      left step s (k = 60 - s), same layout
+u_surv   128 + w     right results for symbols 87 + 4w .. 90 + 4w, a byte each holding the
+                     traced symbol (bits 7:5) and soft magnitude (bits 4:0)
+u_mdiff  s, 64 + s   byte x holds the metric difference of state x at that step
+======== =========== ===================================================================
+
+Path metrics are kept modulo 2^18 without normalization. The sums of one step
+lie within 77,696 of each other, so every decision, difference and best state
+equals the normalized and saturated result above. The first step of each half
+stores a difference of 255 for every state.
+
 Throughput
 ~~~~~~~~~~
 
