@@ -1,0 +1,77 @@
+# Top flow settings
+
+# Design
+set top izar_dem
+set flow_sdc constraints/izar_dem/func.sdc
+set macros {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set block_views {{eq_lane build/eq_lane/views/eq_lane_CORNER.lib build/eq_lane/views/eq_lane.lef}}
+set lane_master eq_lane
+
+# Floorplan, an L of three equal quarters
+set utilization 0.52
+set utilization_tolerance 0.03
+set core_space_x 3.84
+set core_space_y 3.78
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# Lanes, two side by side in each arm
+set lane_gap 19.20
+set lane_edge_space 15.12
+set north_lanes {u_lane0 u_lane1}
+set east_lanes {u_lane2 u_lane3}
+
+# SRAMs: a bank strip in each arm, two mirrored bank pairs and the buffer pair in the corner quarter
+set bank RM_IHPSG13_1P_1024x64_c2_bm_bist
+set burst_buffer RM_IHPSG13_2P_512x32_c2_bm_bist
+set north_banks {u_bank0 u_bank1}
+set corner_banks {u_bank2 u_bank3 u_bank4 u_bank5}
+set east_banks {u_bank6 u_bank7}
+set bank_gap 30.24
+set bank_channel 94.50
+set buffer_channel 60.48
+set sram_halo 7.56
+
+# Pins, grouped by interface along their edges
+set pin_pitch 1.92
+set pin_group_gap 15.0
+set pin_groups {
+    samples west {fe0_* fe1_*}
+    front_clock west {clk_fe rst_fe_n}
+    decoder notch {dec_*}
+    axi south {s_axi_* irq}
+    clocks south {clk_core rst_core_n clk_axi rst_axi_n}
+    tap south {tck trst_n tms tdi tdo tdo_en}
+    scan south {scan_en scan_in* scan_out*}
+}
+
+# Routing layers, with room kept on Metal2 and Metal3 for pin access
+set min_signal_layer Metal1
+set max_signal_layer TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Power grid
+set rail_width 0.44
+set strap_width 3.2
+set strap_pitch 50.0
+set strap_offset 10.0
+set mesh_width 8.0
+set mesh_pitch 100.0
+set mesh_offset 20.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set source_count 5
+
+# Placement
+set place_density 0.60
+set scan_en_port scan_en
+
+# Scan chains
+set scan_chains 8
+set scan_exclude {u_tap.*}
+set scan_no_end {*stage1*}
+set scan_strip_height 30.24
+set scan_long_hop 60.0
+set lockup_master sg13g2_dllrq_1
+set lane_chains build/eq_lane/scan_chains.txt

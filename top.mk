@@ -1,0 +1,59 @@
+# Top level stages, included by the Makefile
+
+TOP := build/izar_dem
+TOP_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+LANE_VIEW = $(LANE)/views/eq_lane_$(1).lib
+
+# RTL without the lane, which the top takes as a hardened block; packages first
+TOP_RTL := $(sort $(wildcard rtl/common/*_pkg.sv rtl/top/*_pkg.sv)) \
+	$(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/top/*.sv)))
+
+.PHONY: top-synth top-place top-early
+
+# Top synthesis, the lanes black boxes timed by their slow view
+$(TOP)/synth.key: FORCE
+	$(call stage_key,$(TOP_RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/izar_dem/*.sdc) /opt/signoff/sdc.tcl $(call LANE_VIEW,slow_1p08V_125C),izar_dem,Design,$(SYNTHESIS_VERSION))
+
+$(TOP)/synth.v: $(TOP)/synth.key
+	@echo "== izar_dem synthesis"
+	@rm -rf $(TOP)/stages
+	@$(call synthesize,izar_dem,constraints/izar_dem/func.sdc,$(TOP),$(TOP_RTL),$(TOP_MACROS),eq_lane,$(call LANE_VIEW,slow_1p08V_125C))
+
+top-synth: $(TOP)/synth.v
+
+# Top floorplan: outline and macro plan from the synthesized area and the lane's abstract
+$(TOP)/floorplan.key: $(TOP)/synth.key FORCE
+	$(call stage_key,$(TOP)/synth.key $(LANE)/views/eq_lane.lef flow/common.tcl flow/tracks.tcl flow/kit.py flow/floorplan.py flow/izar_dem/floorplan.py flow/izar_dem/floorplan.tcl,izar_dem,Design Floorplan Lanes SRAMs,$(LAYOUT_VERSION))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.key | $(TOP)/synth.v
+	@echo "== izar_dem floorplan"
+	@python3 flow/izar_dem/floorplan.py --settings flow/izar_dem/settings.tcl --netlist $(TOP)/synth.v \
+		--tcl $(TOP)/outline.tcl --macros $(TOP)/macros.tcl --report $(TOP)/outline.rpt
+	@$(call layout,izar_dem,flow/izar_dem/floorplan.tcl,$(TOP)/floorplan.log)
+
+# Top pins, by interface on their edges
+$(TOP)/pins.key: $(TOP)/floorplan.key FORCE
+	$(call stage_key,$(TOP)/floorplan.key flow/common.tcl flow/izar_dem/pins.py flow/izar_dem/pins.tcl,izar_dem,Design Pins,$(LAYOUT_VERSION))
+
+$(TOP)/pins.odb: $(TOP)/pins.key | $(TOP)/floorplan.odb
+	@echo "== izar_dem pins"
+	@python3 flow/izar_dem/pins.py --settings flow/izar_dem/settings.tcl --netlist $(TOP)/synth.v \
+		--outline $(TOP)/outline.tcl --tcl $(TOP)/pins.tcl
+	@$(call layout,izar_dem,flow/izar_dem/pins.tcl,$(TOP)/pins.log)
+
+# Later top stages, each from the database of the one before
+# $(call top_stage,stage,previous,script,settings sections)
+define top_stage
+$(TOP)/$(1).key: $(TOP)/$(2).key FORCE
+	$$(call stage_key,$(TOP)/$(2).key flow/common.tcl $(3),izar_dem,$(4),$$(LAYOUT_VERSION))
+
+$(TOP)/$(1).odb: $(TOP)/$(1).key | $(TOP)/$(2).odb
+	@echo "== izar_dem $(1)"
+	@$$(call layout,izar_dem,$(3),$(TOP)/$(1).log)
+endef
+$(eval $(call top_stage,macros,pins,flow/izar_dem/macros.tcl,Design Lanes SRAMs))
+$(eval $(call top_stage,pdn,macros,flow/izar_dem/pdn.tcl,Design Power))
+$(eval $(call top_stage,scan_swap,pdn,flow/scan_swap.tcl,Design Placement Scan))
+$(eval $(call top_stage,global_place,scan_swap,flow/global_place.tcl,Design Routing Placement))
+$(eval $(call top_stage,stitch,global_place,flow/izar_dem/stitch.tcl,Design Scan))
+$(eval $(call top_stage,detail_place,stitch,flow/detail_place.tcl,Design Routing))
