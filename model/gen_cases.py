@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Testbench case generator."""
 
+import math
 import os
+import re
 import sys
 import zlib
 from dataclasses import dataclass, field
@@ -24,9 +26,24 @@ RELEASE_MIN_CORE = 1500
 DISPATCH_CORE = 100
 HANDSHAKE_FE = 16
 
-# lane cycles a burst at BMU_COUNT 4 and 2
-LANE_CYCLES_N4 = 3600
-LANE_CYCLES_N2 = 6100
+# lane cycles a burst at the RTL's BMU_COUNT, and at the slowest accepted count
+def rtl_bmu_count():
+    """Read BMU_COUNT from the RTL package, so the cases follow the design's setting."""
+    package = os.path.join(ROOT, "rtl", "common", "izar_pkg.sv")
+    with open(package) as handle:
+        match = re.search(r"localparam\s+int\s+BMU_COUNT\s*=\s*(\d+)\s*;", handle.read())
+    if not match:
+        raise RuntimeError("BMU_COUNT not found in " + package)
+    return int(match.group(1))
+
+
+BMU_COUNT = rtl_bmu_count()
+LANE_CYCLES = 1100 + 10000 // BMU_COUNT
+LANE_CYCLES_SLOWEST = 1100 + 10000 // 2
+
+# Burst spacing a carrier: each of its two lanes takes every second burst, with 5% to spare,
+# rounded up to ten clk_fe cycles (930 at BMU_COUNT 4).
+BURST_SPACING = 10 * math.ceil(1.05 * LANE_CYCLES / (2 * CORE_PER_FE) / 10)
 
 # modulation of the transmitter
 GMSK = lane.MOD_GMSK
@@ -56,7 +73,7 @@ class Case:
     name: str
     win: tuple = (156, 156)
     ctrl: int = 3
-    lane_cycles: int = LANE_CYCLES_N4
+    lane_cycles: int = LANE_CYCLES
     leading: tuple = (0, 0)
     bursts: tuple = field(default_factory=lambda: ([], []))
 
@@ -251,14 +268,14 @@ def write_case(case, seed, out):
 
 def case_fresh(rng):
     case = Case("fresh")
-    radio_block(case, 0, spaced(20, 4, 930), (0, 1), ps=1, rng=rng)
-    radio_block(case, 1, spaced(485, 4, 930), (22, 23), ps=1, rng=rng, snr_db=20.0)
+    radio_block(case, 0, spaced(20, 4, BURST_SPACING), (0, 1), ps=1, rng=rng)
+    radio_block(case, 1, spaced(485, 4, BURST_SPACING), (22, 23), ps=1, rng=rng, snr_db=20.0)
     return case
 
 
 def case_workload(rng):
     case = Case("workload", win=(156, 162), leading=(37, 11))
-    spacing = 930
+    spacing = BURST_SPACING
     times = [spaced(40 + 4 * spacing * block, 4, spacing) for block in range(4)]
     times1 = [[t + 470 for t in block] for block in times]
 
@@ -283,14 +300,15 @@ def case_workload(rng):
 
 def case_reuse(rng):
     case = Case("reuse", ctrl=1)
-    radio_block(case, 0, spaced(20, 4, 930), (5, 6), ps=3, snr_db=16.0, rng=rng)
-    radio_block(case, 0, spaced(20 + 4 * 930, 4, 930), (5, 7), ps=2, tx_mod=GMSK, mcs=2,
+    radio_block(case, 0, spaced(20, 4, BURST_SPACING), (5, 6), ps=3, snr_db=16.0, rng=rng)
+    second = 20 + 4 * BURST_SPACING
+    radio_block(case, 0, spaced(second, 4, BURST_SPACING), (5, 7), ps=2, tx_mod=GMSK, mcs=2,
                 snr_db=8.0, rng=rng)
     return case
 
 
 def case_overflow(rng):
-    case = Case("overflow", lane_cycles=LANE_CYCLES_N2)
+    case = Case("overflow", lane_cycles=LANE_CYCLES_SLOWEST)
     gap = 3300
     win = case.win[0]
 
@@ -309,7 +327,7 @@ def case_overflow(rng):
 
 def case_conflict(rng):
     case = Case("conflict")
-    times = spaced(20, 8, 930)
+    times = spaced(20, 8, BURST_SPACING)
     for carrier, slots in ((0, ((10, 10), (11, 12))), (1, ((30, 30), (31, 32)))):
         radio_block(case, carrier, times[:4], slots[0], ps=2, tsc=carrier + 2, snr_db=12.0,
                     rng=rng)
@@ -320,20 +338,20 @@ def case_conflict(rng):
 
 def case_gmsk(rng):
     case = Case("gmsk", win=(148, 170))
-    radio_block(case, 0, spaced(20, 4, 930), (40, 41), ps=1, tx_mod=GMSK, mcs=1,
+    radio_block(case, 0, spaced(20, 4, BURST_SPACING), (40, 41), ps=1, tx_mod=GMSK, mcs=1,
                 snr_db=6.0, rng=rng)
-    radio_block(case, 1, spaced(300, 4, 930), (42, 43), ps=3, tx_mod=GMSK, desc_mod=1, mcs=4,
+    radio_block(case, 1, spaced(300, 4, BURST_SPACING), (42, 43), ps=3, tx_mod=GMSK, desc_mod=1, mcs=4,
                 snr_db=10.0, rng=rng, profile=("decaying",) * 4)
     return case
 
 
 def case_forced(rng):
     case = Case("forced", win=(160, 152))
-    radio_block(case, 0, spaced(20, 4, 930), (12, 13), ps=0, desc_mod=2, rng=rng,
+    radio_block(case, 0, spaced(20, 4, BURST_SPACING), (12, 13), ps=0, desc_mod=2, rng=rng,
                 tx_mod=PSK8, snr_db=20.0)
     case.bursts[0][2].tx_mod = GMSK
     case.bursts[0][3].desc.mod = 3
-    radio_block(case, 1, spaced(620, 4, 930), (34, 35), ps=3, desc_mod=1, tx_mod=GMSK,
+    radio_block(case, 1, spaced(620, 4, BURST_SPACING), (34, 35), ps=3, desc_mod=1, tx_mod=GMSK,
                 snr_db=12.0, rng=rng)
     case.bursts[1][1].tx_mod = PSK8
     case.bursts[1][3].desc.mod = 0

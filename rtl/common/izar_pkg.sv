@@ -3,7 +3,7 @@
 package izar_pkg;
 
   // branch-metric units per lane, accepted 2 to 8
-  localparam int BMU_COUNT = 4;
+  localparam int BMU_COUNT = 3;
 
   // burst buffer slots
   localparam int SLOT_COUNT = 3;

@@ -103,4 +103,4 @@ def test_workload_keeps_lanes_busy():
             markers.append(cycle)
         cycle += 1
     gaps = {b - a for a, b in zip(markers, markers[1:])}
-    assert len(markers) == 16 and gaps == {930}
+    assert len(markers) == 16 and gaps == {gen_cases.BURST_SPACING}
