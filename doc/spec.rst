@@ -354,11 +354,29 @@ stores a difference of 255 for every state.
 Throughput
 ~~~~~~~~~~
 
-``BMU_COUNT`` (N, planned 4, accepted 2 to 8) branch-metric units each
+``BMU_COUNT`` (N, set to 3, accepted 2 to 8) branch-metric units each
 compute one branch metric a cycle. A burst takes at most
 ``1100 + 10000 / N`` cycles from job acceptance to the last soft bit. The
 testbench prints ``FIGURE burst_cycles`` (the worst burst) and
 ``FIGURE bmu_units``.
+
+The first synthesis of the lane at the slow corner, before scan and with the
+two SRAMs and the buffers counted, gave these sizes:
+
+===== ======
+N     Cells
+===== ======
+2     20,696
+3     20,668
+4     21,484
+8     24,489
+===== ======
+
+N = 3 brings the lane nearest to the planned 17,000 cells, so ``BMU_COUNT`` is
+3 and a burst takes at most 4,433 cycles. The lane stays about 3,700 cells
+above the estimate at any N, because the derotator and the channel estimator
+are larger than planned. The floorplan is sized from the synthesized area, not
+from the estimate.
 
 Combiner
 --------
