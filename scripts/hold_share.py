@@ -13,6 +13,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold buffers under the specification's share of standard-cell area")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", required=True, nargs="+", help="cell and macro LEF files")
+    # The router names the buffers of its hold repair hold1, hold2 and so on
     parser.add_argument("--pattern", default="hold*", help="names of the buffers that hold repair inserts")
     args = parser.parse_args()
     problems = []

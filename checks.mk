@@ -1,0 +1,151 @@
+# Project checks beside sign-off
+
+CHECKS := build/checks
+CHECK_THREADS ?= 4
+SIGNOFF_OUT := build/signoff
+CHECK_LEVELS := eq_lane izar_dem
+LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = tb/models/sram_fault_pkg.sv tb/models/sram_1p_model.sv tb/models/sram_2p_model.sv $(sort $(wildcard tb/models/RM_*.v))
+CHECK_RTL = $(sort $(filter %_pkg.sv,$(LANE_RTL) $(TOP_RTL))) $(sort $(filter-out %_pkg.sv,$(LANE_RTL) $(TOP_RTL)))
+check_macros = $(if $(filter eq_lane,$(1)),$(LANE_MACROS),$(LANE_MACROS) $(TOP_MACROS))
+
+# Latest netlist, DEF and chains of a level: sign-off's final layout once it has run, else the placed one
+latest_netlist = $(firstword $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v) build/$(1)/placed.v)
+latest_def = $(firstword $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.def) build/$(1)/placed.def)
+chains = build/$(1)/scan_chains.txt
+
+# The four-state simulator's command line comes from the tool settings
+export FOUR_STATE_SIM
+
+.PHONY: checks checks-bad check-scan-lane check-scan-top check-scan-bad check-xcheck check-xcheck-bad \
+	check-hold-share check-hold-bad check-ir-share check-ir-bad check-flat-timing check-flat-timing-lane check-flat-timing-bad
+checks: check-scan-lane check-scan-top check-xcheck check-hold-share check-ir-share check-flat-timing
+checks-bad: check-scan-bad check-xcheck-bad check-hold-bad check-ir-bad check-flat-timing-bad
+
+# Scan shift through every chain, with cell models from the typical Liberty
+scan_shift = python3 scripts/scan_shift.py --level $(1) --liberty $(call CELL_LIB,typ_1p20V_25C) --models $(SRAM_MODELS) \
+	--threads $(CHECK_THREADS) --out $(CHECKS)/scan_$(1)
+
+check-scan-lane:
+	@echo "== scan shift of eq_lane"
+	@$(call scan_shift,eq_lane) --netlist $(call latest_netlist,eq_lane) --chains $(call chains,eq_lane)
+
+check-scan-top:
+	@echo "== scan shift of izar_dem"
+	@$(call scan_shift,izar_dem) --netlist $(call latest_netlist,izar_dem) $(call latest_netlist,eq_lane) \
+		--chains $(call chains,izar_dem) --lane-chains $(call chains,eq_lane)
+
+# A description with two elements of chain 1 swapped and chain 2 one element short must fail on both
+check-scan-bad:
+	@echo "== scan shift of eq_lane with a broken chain description, which must fail"
+	@mkdir -p $(CHECKS)
+	@python3 tests/scan/bad_chains.py $(call chains,eq_lane) $(CHECKS)/scan_bad_chains.txt
+	@if $(call scan_shift,eq_lane) --netlist $(call latest_netlist,eq_lane) --chains $(CHECKS)/scan_bad_chains.txt \
+		--out $(CHECKS)/scan_bad > $(CHECKS)/scan_bad.log 2>&1; then \
+		cat $(CHECKS)/scan_bad.log; echo "the scan shift passed a broken description"; exit 1; fi
+	@cat $(CHECKS)/scan_bad.log
+	@for chain in 1 2; do grep -q "^scan: chain $$chain: [0-9]* mismatches" $(CHECKS)/scan_bad.log || \
+		{ echo "the scan shift missed the fault in chain $$chain"; exit 1; }; done
+	@echo "the scan shift failed on the swapped and the short chain, as it must"
+
+# No unknown control output after reset: RTL of both levels, then their latest netlists
+xcheck = python3 scripts/xcheck.py --level $(1) --library $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
+
+check-xcheck:
+	@status=0; \
+	echo "== unknown control outputs, eq_lane RTL"; \
+	$(call xcheck,eq_lane) --files $(SRAM_MODELS) $(LANE_RTL) --out $(CHECKS)/xcheck_eq_lane_rtl || status=1; \
+	echo "== unknown control outputs, izar_dem RTL"; \
+	$(call xcheck,izar_dem) --files $(SRAM_MODELS) $(CHECK_RTL) --out $(CHECKS)/xcheck_izar_dem_rtl || status=1; \
+	echo "== unknown control outputs, eq_lane netlist"; \
+	$(call xcheck,eq_lane) --files $(SRAM_MODELS) $(call latest_netlist,eq_lane) --out $(CHECKS)/xcheck_eq_lane_netlist || status=1; \
+	echo "== unknown control outputs, izar_dem netlist"; \
+	$(call xcheck,izar_dem) --files $(SRAM_MODELS) $(call latest_netlist,eq_lane) $(call latest_netlist,izar_dem) \
+		--out $(CHECKS)/xcheck_izar_dem_netlist || status=1; \
+	exit $$status
+
+# A lane copy whose link FIFO count has no reset must fail on job_ready
+check-xcheck-bad:
+	@echo "== unknown control outputs of a lane with a deliberate bug, which must fail"
+	@rm -rf $(CHECKS)/xcheck_bad && mkdir -p $(CHECKS)/xcheck_bad/src
+	@cp --parents $(LANE_RTL) $(CHECKS)/xcheck_bad/src
+	@patch -s -p1 -d $(CHECKS)/xcheck_bad/src < tests/checks/xcheck_bad.patch
+	@if $(call xcheck,eq_lane) --files $(SRAM_MODELS) $(addprefix $(CHECKS)/xcheck_bad/src/,$(LANE_RTL)) \
+		--out $(CHECKS)/xcheck_bad > $(CHECKS)/xcheck_bad.log 2>&1; then \
+		cat $(CHECKS)/xcheck_bad.log; echo "the check passed the unreset FIFO"; exit 1; fi
+	@cat $(CHECKS)/xcheck_bad.log
+	@grep -q "^xcheck: job_ready is unknown" $(CHECKS)/xcheck_bad.log || { echo "the check missed job_ready"; exit 1; }
+	@echo "the check failed on job_ready, as it must"
+
+# Hold buffers under 10% of the standard-cell area at each level
+hold_share = python3 scripts/hold_share.py --lef $(KIT_LEFS) $(foreach macro,$(call check_macros,$(1)),$(call MACRO_LEF,$(macro))) \
+	$(wildcard $(LANE)/views/eq_lane.lef)
+
+check-hold-share:
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+		echo "== hold buffer share of $$level"; \
+		def=$$(ls $(SIGNOFF_OUT)/$$level/layout/final.def 2>/dev/null || echo build/$$level/placed.def); \
+		$(call hold_share,izar_dem) --def $$def || status=1; \
+	done; exit $$status
+
+check-hold-bad:
+	@echo "== hold buffer share of tests/checks/hold_bad.def, which must fail"
+	@if $(call hold_share,eq_lane) --def tests/checks/hold_bad.def; then echo "the check passed too many hold buffers"; exit 1; fi
+	@echo "the check failed on the hold buffers, as it must"
+
+# Static IR drop of both levels within the rail limit and each level within its share
+check-ir-share:
+	@echo "== IR-drop shares from the sign-off reports"
+	@python3 scripts/ir_share.py --lane $(SIGNOFF_OUT)/eq_lane/report.json --top $(SIGNOFF_OUT)/izar_dem/report.json
+
+check-ir-bad:
+	@echo "== IR-drop shares with a top drop over its share, which must fail"
+	@python3 scripts/ir_share.py --lane tests/checks/ir_lane.json --top tests/checks/ir_top.json
+	@if python3 scripts/ir_share.py --lane tests/checks/ir_lane.json --top tests/checks/ir_top_bad.json; then \
+		echo "the check passed a drop over the share"; exit 1; fi
+	@echo "the check failed on the top's drop, as it must"
+
+# Flat timing of the top with the lane's netlist and parasitics at each lane instance
+SLOW_CORNER := slow_1p08V_125C
+FAST_CORNER := fast_1p32V_m40C
+flat_libraries = $(subst $(space),$(comma),$(strip $(call CELL_LIB,$(2)) $(foreach macro,$(call check_macros,$(1)),$(call MACRO_LIB,$(macro),$(2)))))
+flat_timing = python3 scripts/flat_timing.py --threads $(CHECK_THREADS) \
+	--corner $(SLOW_CORNER)=$(call flat_libraries,$(1),$(SLOW_CORNER)) $(FAST_CORNER)=$(call flat_libraries,$(1),$(FAST_CORNER)) \
+	--mode $(foreach sdc,$(wildcard constraints/$(1)/*.sdc),$(if $(filter $(notdir $(sdc)),func.sdc shift.sdc capture.sdc bist.sdc tap.sdc),$(basename $(notdir $(sdc)))=$(sdc)))
+space := $(empty) $(empty)
+
+check-flat-timing:
+	@echo "== flat timing of izar_dem"
+	@$(call flat_timing,izar_dem) --top izar_dem --out $(CHECKS)/flat_izar_dem \
+		--netlists $(SIGNOFF_OUT)/eq_lane/layout/final.v $(SIGNOFF_OUT)/izar_dem/layout/final.v \
+		--spef .=$(SIGNOFF_OUT)/izar_dem/parasitics/{corner}.spef \
+		$(foreach lane,$(LANE_INSTANCES),$(lane)=$(SIGNOFF_OUT)/eq_lane/parasitics/{corner}.spef)
+
+# The same script on the placed lane alone, with parasitics estimated from placement and ideal clocks
+$(CHECKS)/flat_eq_lane/estimated.spef: $(LANE)/placed.def
+	@mkdir -p $(@D)
+	@ESTIMATE_DEF=$< ESTIMATE_SPEF=$@ openroad -no_splash -exit tests/checks/estimate_spef.tcl > $(@D)/estimate.log 2>&1 || \
+		{ tail -20 $(@D)/estimate.log; exit 1; }
+
+check-flat-timing-lane: $(CHECKS)/flat_eq_lane/estimated.spef
+	@echo "== flat timing of the placed eq_lane"
+	@$(call flat_timing,eq_lane) --top eq_lane --out $(CHECKS)/flat_eq_lane --clock-tree 0 \
+		--netlists $(LANE)/placed.v --spef .=$(CHECKS)/flat_eq_lane/estimated.spef
+
+# A SPEF without one flop's net and a netlist with one flop's clock open must fail for those faults
+check-flat-timing-bad: $(CHECKS)/flat_eq_lane/estimated.spef
+	@echo "== flat timing of the placed eq_lane with a broken path, which must fail"
+	@mkdir -p $(CHECKS)/flat_bad
+	@python3 tests/checks/break_path.py spef $(CHECKS)/flat_eq_lane/estimated.spef $(CHECKS)/flat_bad/broken.spef
+	@python3 tests/checks/break_path.py netlist $(LANE)/placed.v $(CHECKS)/flat_bad/broken.v
+	@for case in spef netlist; do \
+		if [ $$case = spef ]; then inputs="--netlists $(LANE)/placed.v --spef .=$(CHECKS)/flat_bad/broken.spef"; fault="loaded nets without parasitics"; \
+		else inputs="--netlists $(CHECKS)/flat_bad/broken.v --spef .=$(CHECKS)/flat_eq_lane/estimated.spef"; fault="unconstrained endpoints"; fi; \
+		if $(call flat_timing,eq_lane) --top eq_lane --out $(CHECKS)/flat_bad/$$case --clock-tree 0 $$inputs > $(CHECKS)/flat_bad/$$case.log 2>&1; then \
+			cat $(CHECKS)/flat_bad/$$case.log; echo "flat timing passed the broken $$case"; exit 1; fi; \
+		cat $(CHECKS)/flat_bad/$$case.log; \
+		grep -q "$$fault" $(CHECKS)/flat_bad/$$case.log || { echo "flat timing missed the broken $$case"; exit 1; }; \
+	done
+	@echo "flat timing failed on the broken SPEF and the broken netlist, as it must"
