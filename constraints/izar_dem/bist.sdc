@@ -3,21 +3,31 @@
 set core_period 9.434
 set axi_period 18.868
 set fe_period 19.231
+set tck_period 50.0
 source constraints/izar_dem/clocks.sdc
+source constraints/izar_dem/test_control.sdc
 
-# Run the March engines, started at the BIST enable's TAP register
-set_case_analysis 1 [get_pins {u_tap.bist_en*/Q}]
-# Hold test mode off at its TAP register
-set_case_analysis 0 [get_pins {u_tap.test_mode*/Q}]
-# Hold scan shift off
+# Run the March engines with scan and test mode off
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_mode_pin
+set_case_analysis 1 $bist_en_pin
+
+# Hold the synchronized BIST state on as well, so the engines' paths into the macros and lanes are
+# timed and their idle paths are not. The front-end writers' copies only keep port A idle, whose
+# paths stay on the front-end clock either way, so they are left free.
+set_case_analysis 1 $bist_run_pin
 
 source constraints/izar_dem/boundary.sdc
 source constraints/izar_dem/samples.sdc
+source constraints/izar_dem/decoder.sdc
+source constraints/izar_dem/axi.sdc
+source constraints/izar_dem/test_access.sdc
+
+# Scan ports carry functional values of the chain ends at speed
 set scan_delay [expr {0.5 * $core_period}]
 source constraints/izar_dem/scan.sdc
-source constraints/izar_dem/memory.sdc
+
 source constraints/izar_dem/resets.sdc
-source constraints/izar_dem/crossings.sdc
-set tap_peers {clk_core clk_axi clk_fe}
-source constraints/izar_dem/tap_crossings.sdc
+source constraints/izar_dem/crossings_fe.sdc
+source constraints/izar_dem/crossings_tck.sdc
+source constraints/izar_dem/memory.sdc

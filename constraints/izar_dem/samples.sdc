@@ -1,5 +1,5 @@
 # Sample streams, west edge
 
-set front [at_mean_arrival clk_fe]
-set_input_delay {*}$front -max 8.7 [get_ports fe*]
-set_input_delay {*}$front -min 0.0 [get_ports fe*]
+set sample_inputs [get_ports {fe0_* fe1_*}]
+set_input_delay {*}$fe -max 8.7 $sample_inputs
+set_input_delay {*}$fe -min 0.0 $sample_inputs

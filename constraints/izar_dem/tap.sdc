@@ -3,17 +3,23 @@
 set core_period 9.434
 set axi_period 18.868
 set fe_period 19.231
+set tck_period 50.0
 source constraints/izar_dem/clocks.sdc
 
-# Hold scan off while the TAP changes test_mode and bist_en
+# Only scan is held off; test mode and the BIST enable change under the TAP's control
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/izar_dem/boundary.sdc
 source constraints/izar_dem/samples.sdc
+source constraints/izar_dem/decoder.sdc
+source constraints/izar_dem/axi.sdc
+source constraints/izar_dem/test_access.sdc
+
+# Scan ports carry functional values of the chain ends at speed
 set scan_delay [expr {0.5 * $core_period}]
 source constraints/izar_dem/scan.sdc
-source constraints/izar_dem/memory.sdc
+
 source constraints/izar_dem/resets.sdc
-source constraints/izar_dem/crossings.sdc
-set tap_peers {clk_core clk_axi clk_fe}
-source constraints/izar_dem/tap_crossings.sdc
+source constraints/izar_dem/crossings_fe.sdc
+source constraints/izar_dem/crossings_tck.sdc
+source constraints/izar_dem/memory.sdc

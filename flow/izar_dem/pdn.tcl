@@ -35,4 +35,53 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# TopMetal2 wires of a net, as {xmin ymin xmax ymax} in microns
+proc mesh_wires {net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                lappend found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+            }
+        }
+    }
+    return $found
+}
+
+# Feed points on the outer edges, each on the net's mesh wire nearest to its place: on the wires
+# nearest the north and south edges, and at the west and east ends of wires
+set box [[ord::get_db_block] getDieArea]
+set width [expr {[$box xMax] / 1000.0}]
+set height [expr {[$box yMax] / 1000.0}]
+set feeds [list north [expr {0.25 * $width}] west [expr {0.70 * $height}] south [expr {0.30 * $width}] \
+    south [expr {0.80 * $width}] east [expr {0.25 * $height}]]
+set out [open $build/power_sources.toml w]
+puts $out "# TopMetal2 feed points of the top, five a rail on the outer edges"
+foreach net {VDD VSS} {
+    set wires [mesh_wires $net]
+    set points {}
+    foreach {edge place} $feeds {
+        set best {}
+        foreach wire $wires {
+            lassign $wire x0 y0 x1 y1
+            set y [expr {($y0 + $y1) / 2}]
+            switch $edge {
+                north { set fit [expr {$x0 <= $place && $place <= $x1}]; set cost [expr {$height - $y}]; set point [list $place $y] }
+                south { set fit [expr {$x0 <= $place && $place <= $x1}]; set cost $y; set point [list $place $y] }
+                west { set fit [expr {$x0 < 1.0}]; set cost [expr {abs($y - $place)}]; set point [list [expr {$x0 + 1.0}] $y] }
+                east { set fit [expr {$x1 > $width - 1.0}]; set cost [expr {abs($y - $place)}]; set point [list [expr {$x1 - 1.0}] $y] }
+            }
+            if {$fit && ($best eq {} || $cost < [lindex $best 0])} {
+                set best [list $cost $point]
+            }
+        }
+        lappend points [format {["TopMetal2", %.2f, %.2f]} {*}[lindex $best 1]]
+    }
+    puts $out "sources.$net = \[[join $points {, }]\]"
+    puts "check: $net fed at [join $points {, }]"
+}
+close $out
+
 save_stage pdn

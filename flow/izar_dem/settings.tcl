@@ -32,6 +32,7 @@ set bank_gap 30.24
 set bank_channel 94.50
 set buffer_channel 60.48
 set sram_halo 7.56
+set row_min_width 20.0
 
 # Pins, grouped by interface along their edges
 set pin_pitch 1.92
@@ -72,6 +73,6 @@ set scan_chains 8
 set scan_exclude {u_tap.*}
 set scan_no_end {*stage1*}
 set scan_strip_height 30.24
-set scan_long_hop 60.0
+set scan_long_hop 150.0
 set lockup_master sg13g2_dllrq_1
 set lane_chains build/eq_lane/scan_chains.txt

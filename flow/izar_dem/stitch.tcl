@@ -1,0 +1,186 @@
+# Top scan stitch by placement
+
+source flow/common.tcl
+open_stage global_place
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {round($scan_strip_height * $dbu)}]
+set core_ly [[$block getCoreArea] yMin]
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set inst [$driver getInst]
+        set input [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set net [[$inst findITerm $input] getNet]
+    }
+    return none
+}
+
+# Centre of an instance in database units
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Manhattan distance between two elements {key inst clock x y}
+proc distance {a b} {
+    expr {abs([lindex $a 3] - [lindex $b 3]) + abs([lindex $a 4] - [lindex $b 4])}
+}
+
+# Net on an element's output, made if it drives nothing yet
+proc output_net {inst} {
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+# Lane chain lengths from the lane's chain description
+set lane_length {}
+set file [open $lane_chains]
+foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq "chain"} {
+        dict set lane_length [lindex $line 1] [lindex $line 4]
+    }
+}
+close $file
+
+# Top scan flops with their clock and place
+set elements {}
+set file [open $build/scan_elements.txt w]
+foreach inst [instances_of sg13g2_sdf*] {
+    if {[matches_any [$inst getName] $scan_exclude]} {
+        continue
+    }
+    lassign [centre $inst] x y
+    set clock [clock_root [$inst findITerm CLK]]
+    dict set elements [$inst getName] [list 0 $inst $clock $x $y]
+    puts $file [format "%s %s %.3f %.3f" [$inst getName] $clock [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $file
+
+# Shift order: front-end, AXI and core flops in turn, so every chain ends on a core register and
+# the clock tree changes as seldom as possible; the path starts near the first lane's scan pins
+set pin [[$block findInst u_lane0] findITerm "scan_out\[0\]"]
+set pin_box [$pin getBBox]
+set start [format "%.1f,%.1f" [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
+puts [exec python3 flow/izar_dem/scan_order.py --elements $build/scan_elements.txt --domains clk_fe,clk_axi,clk_core \
+    --start $start --long $scan_long_hop --out $build/scan_order.txt]
+set file [open $build/scan_order.txt]
+set elements [lmap name [split [string trim [read $file]] "\n"] { dict get $elements $name }]
+close $file
+set count [llength $elements]
+
+# Top segment lengths that bring every chain, lane chains included, within one flop of the others
+set lane_total 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set lane [expr {$chain / 2}]
+    set first [expr {2 * ($chain % 2)}]
+    set through($chain) [list [dict get $lane_length $first] [dict get $lane_length [expr {$first + 1}]]]
+    incr lane_total [tcl::mathop::+ {*}$through($chain)]
+}
+set base [expr {($count + $lane_total) / $scan_chains}]
+set extra [expr {($count + $lane_total) % $scan_chains}]
+
+# Lockup latch between two elements on different clock trees, transparent while the launching clock is low
+set lockups 0
+proc lockup {name from to} {
+    global block db lockup_master
+    set latch [odb::dbInst_create $block [$db findMaster $lockup_master] $name]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+    set high [odb::dbNet_create $block ${name}_high]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm GATE_N] connect [[[lindex $from 1] findITerm CLK] getNet]
+    set x [expr {([lindex $from 3] + [lindex $to 3]) / 2}]
+    set y [expr {([lindex $from 4] + [lindex $to 4]) / 2}]
+    foreach inst [list $latch $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    return [list 0 $latch [lindex $from 2] $x $y]
+}
+
+# Cut the path into the chains' segments and wire each through its lane, lockup latch and flops
+set out [open $build/scan_chains.txt w]
+puts $out "# Scan chains of $top, each from its scan-in port to its scan-out port in shift order"
+set first 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set lane [expr {$chain / 2}]
+    set length [expr {$base + ($chain < $extra ? 1 : 0) - [tcl::mathop::+ {*}$through($chain)]}]
+    set members [lrange $elements $first [expr {$first + $length - 1}]]
+    incr first $length
+
+    # Keep a synchronizer's first stage off the chain's end
+    set last [expr {[llength $members] - 1}]
+    if {[matches_any [[lindex $members $last 1] getName] $scan_no_end]} {
+        for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+            if {![matches_any [[lindex $members $index 1] getName] $scan_no_end]} {
+                set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+                break
+            }
+        }
+    }
+
+    # The RTL's lockup latch after the lane drives the scan-out port; move it to the segment's head
+    set head [$block findInst "u_lockup${chain}.u_cell"]
+    set q [$head findITerm Q]
+    set port_net [$q getNet]
+    $q disconnect
+    set previous [odb::dbNet_create $block "scan_chain_${chain}_head"]
+    $q connect $previous
+    lassign [lrange [lindex $members 0] 3 4] x y
+    $head setLocation $x $y
+    puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] [expr {$length + [tcl::mathop::+ {*}$through($chain)]}]"
+    puts $out "  u_lane$lane clk_core lane [expr {2 * ($chain % 2)}]"
+    puts $out "  u_lane$lane clk_core lane [expr {2 * ($chain % 2) + 1}]"
+    puts $out "  [$head getName] clk_core latch"
+
+    # Each flop shifts from the element before, through a lockup latch where the clock tree changes.
+    # The head latch holds its value through the clock's high phase, so any tree may follow it.
+    set longest 0
+    set before [list 0 $head [lindex $members 0 2] $x $y]
+    foreach member $members {
+        lassign $member key inst clock
+        if {$clock ne [lindex $before 2]} {
+            incr lockups
+            set latch [lockup "scan_lockup_${chain}_$lockups" $before $member]
+            [[lindex $latch 1] findITerm D] connect $previous
+            set previous [output_net [lindex $latch 1]]
+            puts $out "  [[lindex $latch 1] getName] [lindex $before 2] latch"
+            set before $latch
+        }
+        set longest [expr {max($longest, [distance $before $member])}]
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $inst]
+        puts $out "  [$inst getName] $clock"
+        set before $member
+    }
+
+    # Last flop to the scan-out port's net through a buffer
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "scan_out_${chain}_buffer"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation [lindex $before 3] [lindex $before 4]
+    $buffer setPlacementStatus PLACED
+    puts [format "stitch: chain %d holds %d top flops after %d in lane %d, longest hop %.0f um" \
+        $chain $length [tcl::mathop::+ {*}$through($chain)] $lane [expr {double($longest) / $dbu}]]
+}
+close $out
+global_connect
+puts "stitch: $lockups lockup latches between clock trees"
+
+save_stage stitch
