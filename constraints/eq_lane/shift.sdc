@@ -3,8 +3,9 @@
 set core_period 40.0
 source constraints/eq_lane/clock.sdc
 
-# Shift through the chains in test mode
+# Hold test mode on
 set_case_analysis 1 [get_ports test_mode]
+# Shift through the chains
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/eq_lane/boundary.sdc
