@@ -48,21 +48,21 @@ $(LANE)/floorplan.odb: $(LANE)/floorplan.key | $(LANE)/synth.v
 	@python3 flow/pins.py --settings flow/eq_lane/settings.tcl --netlist $(LANE)/synth.v --outline $(LANE)/outline.tcl --tcl $(LANE)/pins.tcl
 	@$(call layout,eq_lane,flow/eq_lane/floorplan.tcl,$(LANE)/floorplan.log)
 
-# Later lane stages, each from the database of the one before
-# $(call lane_stage,stage,previous,script,settings sections)
-define lane_stage
-$(LANE)/$(1).key: $(LANE)/$(2).key FORCE
-	$$(call stage_key,$(LANE)/$(2).key flow/common.tcl $(3),eq_lane,$(4),$$(LAYOUT_VERSION))
+# Later stages of a level, each from the database of the one before
+# $(call level_stage,level,stage,previous,script,settings sections)
+define level_stage
+build/$(1)/$(2).key: build/$(1)/$(3).key FORCE
+	$$(call stage_key,build/$(1)/$(3).key flow/common.tcl $(4),$(1),$(5),$$(LAYOUT_VERSION))
 
-$(LANE)/$(1).odb: $(LANE)/$(1).key | $(LANE)/$(2).odb
-	@echo "== eq_lane $(1)"
-	@$$(call layout,eq_lane,$(3),$(LANE)/$(1).log)
+build/$(1)/$(2).odb: build/$(1)/$(2).key | build/$(1)/$(3).odb
+	@echo "== $(1) $(2)"
+	@$$(call layout,$(1),$(4),build/$(1)/$(2).log)
 endef
-$(eval $(call lane_stage,pdn,floorplan,flow/eq_lane/pdn.tcl,Design SRAMs Power))
-$(eval $(call lane_stage,scan_swap,pdn,flow/scan_swap.tcl,Design Placement Scan))
-$(eval $(call lane_stage,global_place,scan_swap,flow/global_place.tcl,Design Routing Placement))
-$(eval $(call lane_stage,stitch,global_place,flow/eq_lane/stitch.tcl,Design Scan))
-$(eval $(call lane_stage,detail_place,stitch,flow/detail_place.tcl,Design Routing))
+$(eval $(call level_stage,eq_lane,pdn,floorplan,flow/eq_lane/pdn.tcl,Design SRAMs Power))
+$(eval $(call level_stage,eq_lane,scan_swap,pdn,flow/scan_swap.tcl,Design Placement Scan))
+$(eval $(call level_stage,eq_lane,global_place,scan_swap,flow/global_place.tcl,Design Routing Placement))
+$(eval $(call level_stage,eq_lane,stitch,global_place,flow/eq_lane/stitch.tcl,Design Scan))
+$(eval $(call level_stage,eq_lane,detail_place,stitch,flow/detail_place.tcl,Design Routing))
 
 # Floorplan and scan check of the placed lane
 lane-place: $(LANE)/detail_place.odb
@@ -85,11 +85,14 @@ lane-views: $(foreach corner,$(CORNERS),$(LANE)/views/eq_lane_$(corner).lib) $(L
 # Equivalence of the lane's placed netlist with its RTL
 lane-eqcheck: $(LANE)/detail_place.odb
 	@echo "== eq_lane equivalence"
-	@$(call equivalence,eq_lane,$(LANE)/eqcheck,$(LANE_RTL),$(LANE)/placed.v,$(LANE)/stages,$(LANE_MACROS),clk_core)
+	@$(call equivalence,eq_lane,$(LANE)/eqcheck,$(LANE_RTL),$(LANE)/placed.v,$(LANE)/stages,$(LANE_MACROS),clk_core,rst_core_n)
 
 # Sign-off's early checks on the placed lane
 lane-early: $(LANE)/detail_place.odb
 	signoff run signoff/eq_lane.toml --early $(LANE)/placed.def
+
+# Top stages
+include top.mk
 
 # The floorplan check must fail on a layout that breaks its rules
 check-floorplan-bad:
