@@ -1,0 +1,36 @@
+// Testbench error count
+
+package tb_report_pkg;
+
+  int errors = 0;
+  int checks = 0;
+  int error_limit = 20;
+
+  // count a passed check
+  function automatic void pass();
+    checks++;
+  endfunction
+
+  // report a failed check; the run ends at the limit
+  function automatic void fail(string message);
+    checks++;
+    errors++;
+    $display("[%0t] ERROR %s", $time, message);
+    if (errors >= error_limit) begin
+      $display("[%0t] ERROR limit of %0d errors reached", $time, error_limit);
+      $display("BENCH FAIL");
+      $error("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // compare two values, unknown bits included
+  function automatic void expect_equal(string what, logic [63:0] actual, logic [63:0] expected);
+    if (actual !== expected) begin
+      fail($sformatf("%s: expected 0x%0h, got 0x%0h", what, expected, actual));
+    end else begin
+      pass();
+    end
+  endfunction
+
+endpackage
