@@ -18,14 +18,14 @@ chains = build/$(1)/scan_chains.txt
 # The four-state simulator's command line comes from the tool settings
 export FOUR_STATE_SIM
 
-.PHONY: checks checks-bad check-scan-lane check-scan-top check-scan-bad check-xcheck check-xcheck-bad \
+.PHONY: checks checks-bad check-scan-lane check-scan-top check-scan-bad check-scan-bad-top check-xcheck check-xcheck-bad \
 	check-hold-share check-hold-bad check-ir-share check-ir-bad check-flat-timing check-flat-timing-lane check-flat-timing-bad
 checks: check-scan-lane check-scan-top check-xcheck check-hold-share check-ir-share check-flat-timing
-checks-bad: check-scan-bad check-xcheck-bad check-hold-bad check-ir-bad check-flat-timing-bad
+checks-bad: check-scan-bad check-scan-bad-top check-xcheck-bad check-hold-bad check-ir-bad check-flat-timing-bad
 
-# Scan shift through every chain, with cell models from the typical Liberty
-scan_shift = python3 scripts/scan_shift.py --level $(1) --liberty $(call CELL_LIB,typ_1p20V_25C) --models $(SRAM_MODELS) \
-	--threads $(CHECK_THREADS) --out $(CHECKS)/scan_$(1)
+# Scan shift through every chain in the four-state simulator, with the kit's cell models
+scan_shift = python3 scripts/scan_shift.py --level $(1) --library $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
+	--models $(SRAM_MODELS) --out $(CHECKS)/scan_$(1)
 
 check-scan-lane:
 	@echo "== scan shift of eq_lane"
@@ -36,18 +36,24 @@ check-scan-top:
 	@$(call scan_shift,izar_dem) --netlist $(call latest_netlist,izar_dem) $(call latest_netlist,eq_lane) \
 		--chains $(call chains,izar_dem) --lane-chains $(call chains,eq_lane)
 
-# A description with two elements of chain 1 swapped and chain 2 one element short must fail on both
+# A description with two elements of chain 1 swapped, chain 2 one element short and, at the top, the
+# first lockup latch of chain 3 one place late must fail on each of those chains
+scan_bad = @echo "== scan shift of $(1) with a broken chain description, which must fail"; \
+	mkdir -p $(CHECKS); \
+	python3 tests/scan/bad_chains.py $(call chains,$(1)) $(CHECKS)/scan_bad_$(1).txt && \
+	if $(call scan_shift,$(1)) --netlist $(2) --chains $(CHECKS)/scan_bad_$(1).txt $(3) --out $(CHECKS)/scan_bad_$(1) \
+		> $(CHECKS)/scan_bad_$(1).log 2>&1; then \
+		cat $(CHECKS)/scan_bad_$(1).log; echo "the scan shift passed a broken description"; exit 1; fi; \
+	cat $(CHECKS)/scan_bad_$(1).log; \
+	for chain in $(4); do grep -q "^scan: chain $$chain: [0-9]* mismatches" $(CHECKS)/scan_bad_$(1).log || \
+		{ echo "the scan shift missed the fault in chain $$chain"; exit 1; }; done; \
+	echo "the scan shift failed on each broken chain, as it must"
+
 check-scan-bad:
-	@echo "== scan shift of eq_lane with a broken chain description, which must fail"
-	@mkdir -p $(CHECKS)
-	@python3 tests/scan/bad_chains.py $(call chains,eq_lane) $(CHECKS)/scan_bad_chains.txt
-	@if $(call scan_shift,eq_lane) --netlist $(call latest_netlist,eq_lane) --chains $(CHECKS)/scan_bad_chains.txt \
-		--out $(CHECKS)/scan_bad > $(CHECKS)/scan_bad.log 2>&1; then \
-		cat $(CHECKS)/scan_bad.log; echo "the scan shift passed a broken description"; exit 1; fi
-	@cat $(CHECKS)/scan_bad.log
-	@for chain in 1 2; do grep -q "^scan: chain $$chain: [0-9]* mismatches" $(CHECKS)/scan_bad.log || \
-		{ echo "the scan shift missed the fault in chain $$chain"; exit 1; }; done
-	@echo "the scan shift failed on the swapped and the short chain, as it must"
+	$(call scan_bad,eq_lane,$(call latest_netlist,eq_lane),,1 2)
+
+check-scan-bad-top:
+	$(call scan_bad,izar_dem,$(call latest_netlist,izar_dem) $(call latest_netlist,eq_lane),--lane-chains $(call chains,eq_lane),1 2 3)
 
 # No unknown control output after reset: RTL of both levels, then their latest netlists
 xcheck = python3 scripts/xcheck.py --level $(1) --library $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v

@@ -2,14 +2,15 @@
 # Scan shift simulation
 
 import argparse
+import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
 HALF_NS = 20
 PROBE_CYCLES = 64
 SHOWN = 8
@@ -17,7 +18,7 @@ SHOWN = 8
 LEVELS = {
     "eq_lane": {"chains": 4, "clocks": ["clk_core"], "resets": ["rst_core_n"], "held_high": ["test_mode", "scan_en"], "tap": False},
     "izar_dem": {"chains": 8, "clocks": ["clk_core", "clk_axi", "clk_fe"], "resets": ["rst_core_n", "rst_axi_n", "rst_fe_n"],
-                 "held_high": ["scan_en"], "tap": True},
+                 "held_high": ["scan_en"], "tap": "u_tap.test_mode"},
 }
 FLOP = re.compile(r"sg13g2_sdf")
 LATCH = re.compile(r"sg13g2_dl")
@@ -29,11 +30,10 @@ def main():
     parser.add_argument("--netlist", required=True, nargs="+", help="the level's netlist, then the lane's at the top")
     parser.add_argument("--chains", required=True, help="the level's chain description")
     parser.add_argument("--lane-chains", help="the lane's chain description, for lane segments of top chains")
-    parser.add_argument("--liberty", required=True, help="cell Liberty for the cell models")
+    parser.add_argument("--library", nargs="*", default=[], help="the kit's cell models, never tops")
     parser.add_argument("--models", nargs="*", default=[], help="SRAM models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -73,6 +73,8 @@ def main():
                 problems.append("chain %d: %s is a %s, described as a %s" % (chain["index"], "/".join(element["path"]), master, element["kind"]))
             elif element["net"] is None:
                 problems.append("chain %d: the Q pin of %s is open" % (chain["index"], "/".join(element["path"])))
+    if level["tap"] and level["tap"] not in modules[args.level]["outputs"].values():
+        problems.append("no register drives %s in %s" % (level["tap"], args.level))
     if problems:
         return finish(problems)
     for chain in chains:
@@ -86,32 +88,27 @@ def main():
     for chain in chains:
         chain["stream"] = [rng.randint(0, 1) for _ in range(cycles)]
 
-    # Testbench, cell models and build
-    cells = cell_models(args.liberty, out)
+    # Bench and file list
     bench = out / "scan_shift_tb.sv"
     bench.write_text(testbench(args.level, level, ports, chains, cycles))
     print("scan: wrote %s, %d shift cycles" % (bench, cycles))
-    sources = [str(cells), str(ROOT / "scripts/scan_shift_cells.v")] + sorted(args.models, key=package_first) + list(args.netlist) + [str(bench)]
-    build = out / "obj"
-    command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "scan_shift_tb",
-               "--Mdir", str(build), "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
-               "--output-split", "20000", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"] + sources
-    start = time.time()
-    print("scan: building the simulation with Verilator")
-    with open(out / "build.log", "w") as log:
-        status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
-    if status:
-        print((out / "build.log").read_text()[-3000:])
-        return finish(["the simulation did not build, see %s" % (out / "build.log")])
-    print("scan: built in %.0f s" % (time.time() - start))
+    listing = out / "files.f"
+    listing.write_text("".join("-v %s\n" % path for path in args.library) +
+                       "".join("%s\n" % path for path in sorted(args.models, key=package_first) + args.netlist + [str(bench)]))
 
-    # Run and read the result
+    # Run in four states with the kit's own cell models. Every cell starts unknown, so an element
+    # that never loads reads as a mismatch. Verilator, with cells made from the Liberty, needed four
+    # to eight minutes to build the lane, where this takes seconds.
+    simulator = shlex.split(os.environ.get("FOUR_STATE_SIM", ""))
+    if not simulator:
+        return finish(["FOUR_STATE_SIM is not set, so the four-state simulator can't run"])
     start = time.time()
+    print("scan: running the four-state simulator")
     with open(out / "run.log", "w") as log:
-        status = subprocess.call([str(build / "Vscan_shift_tb"), "+verilator+rand+reset+2", "+verilator+seed+%d" % args.seed],
+        status = subprocess.call(simulator + ["-f", str(listing), "--top", "scan_shift_tb", "--seed", str(args.seed), "-nospecify"],
                                  stdout=log, stderr=subprocess.STDOUT)
-    print("scan: simulated in %.0f s" % (time.time() - start))
-    return judge((out / "run.log").read_text(), status, chains)
+    print("scan: simulated in %.0f s, exit %d" % (time.time() - start, status))
+    return judge((out / "run.log").read_text(), status, chains, level)
 
 
 def read_chains(path, lane_path, problems):
@@ -195,16 +192,6 @@ def identifier(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\%s " % name
 
 
-def cell_models(liberty, out):
-    """Cell models from the Liberty's functions, made once a Liberty."""
-    cells = out.parent / "cells" / ("%s.v" % Path(liberty).stem)
-    if not cells.exists() or cells.stat().st_mtime < Path(liberty).stat().st_mtime:
-        cells.parent.mkdir(parents=True, exist_ok=True)
-        print("scan: cell models from %s" % liberty)
-        subprocess.run(["yosys", "-q", "-p", "read_liberty -ignore_miss_func %s; write_verilog -noattr %s" % (liberty, cells)], check=True)
-    return cells
-
-
 def testbench(top, level, ports, chains, cycles):
     """A bench that loads test mode, shifts every stream and checks scan outputs and every element."""
     lines = ["// Scan shift bench, generated", "`timescale 1ns/1ps", "module scan_shift_tb;"]
@@ -249,7 +236,7 @@ def testbench(top, level, ports, chains, cycles):
     lines += ["      #%d;" % HALF_NS] + ["      %s = 0;" % clock for clock in level["clocks"]] + ["    end"]
     lines += ["    %s = 1;" % reset for reset in level["resets"] + (["trst_n"] if level["tap"] else [])]
     if level["tap"]:
-        lines += tap_test_mode()
+        lines += tap_test_mode(level["tap"])
     lines += ["    %s = 1;" % name for name in level["held_high"]]
     lines += ["    $display(\"SHIFT start\");"]
 
@@ -278,19 +265,19 @@ def testbench(top, level, ports, chains, cycles):
     return "\n".join(lines)
 
 
-def tap_test_mode():
-    """Bench lines that load TEST_MODE (1000) into the TAP and update its data register with 1."""
+def tap_test_mode(register):
+    """Bench lines that load TEST_MODE (1000) into the TAP, update its data register with 1 and show the register."""
     lines = ["    tck = 0;", "    trst_n = 0;", "    #50 trst_n = 1;"]
     # TMS and TDI a rising edge: reset, Run-Test/Idle, IR shift of 1000 (LSB first), DR shift of 1
     steps = [(1, 0)] * 5 + [(0, 0), (1, 0), (1, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (1, 1), (1, 0), (0, 0),
                             (1, 0), (0, 0), (0, 0), (1, 1), (1, 0), (0, 0), (0, 0)]
     for tms, tdi in steps:
         lines.append("    tms = %d; tdi = %d; #25 tck = 1; #25 tck = 0;" % (tms, tdi))
-    lines.append("    $display(\"TAP test mode loaded\");")
+    lines.append("    $display(\"TAP test_mode %%b\", dut.%s);" % identifier(register))
     return lines
 
 
-def judge(log, status, chains):
+def judge(log, status, chains, level):
     problems = []
     summary = {int(m.group(1)): tuple(map(int, m.group(2, 3, 4)))
                for m in re.finditer(r"^CHAIN (\d+) outputs (\d+) probes (\d+) misses (\d+)", log, re.M)}
@@ -302,6 +289,11 @@ def judge(log, status, chains):
             where = chain["out"] if position < 0 else "/".join(chain["elements"][position]["path"])
             print("scan: chain %d, %s after edge %s holds %s, %s expected" % (
                 chain["index"], where, match.group(3), match.group(4), match.group(5)))
+    tap = re.search(r"^TAP test_mode (\S+)", log, re.M)
+    if tap:
+        print("scan: the TAP set test_mode to %s" % tap.group(1))
+    if level["tap"] and (not tap or tap.group(1) != "1"):
+        problems.append("the TAP did not set test_mode")
     if status or "SHIFT done" not in log:
         problems.append("the simulation stopped early (exit %d), see its log" % status)
     for chain in chains:

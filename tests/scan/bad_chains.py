@@ -21,7 +21,7 @@ def main():
             chains[-1].append(line)
         else:
             header.append(line)
-    if len(chains) < 3 or min(len(chain) for chain in chains) < 13:
+    if len(chains) < 4 or min(len(chain) for chain in chains) < 13:
         sys.exit("bad_chains: %s has too few chains or elements" % args.description)
 
     # Swap elements 10 and 11 of chain 1
@@ -34,6 +34,13 @@ def main():
     dropped = chains[2].pop()
     chains[2][0] = " ".join(words) + "\n"
     print("bad_chains: chain 2 ends one element early, without %s" % dropped.split()[0])
+
+    # Move the first lockup latch of chain 3, if it has one, one place later
+    latches = [index for index, line in enumerate(chains[3]) if line.split()[-1] == "latch"]
+    if latches and latches[0] + 1 < len(chains[3]):
+        index = latches[0]
+        chains[3][index], chains[3][index + 1] = chains[3][index + 1], chains[3][index]
+        print("bad_chains: chain 3 has %s after %s" % (chains[3][index + 1].split()[0], chains[3][index].split()[0]))
 
     with open(args.output, "w") as out:
         out.write("".join(header) + "".join("".join(chain) for chain in chains))
