@@ -19,7 +19,7 @@ chains = build/$(1)/scan_chains.txt
 export FOUR_STATE_SIM
 
 .PHONY: checks checks-bad check-scan-lane check-scan-top check-scan-bad check-scan-bad-top check-xcheck check-xcheck-bad \
-	check-hold-share check-hold-bad check-ir-share check-ir-bad check-flat-timing check-flat-timing-lane check-flat-timing-bad
+	check-hold-share check-hold-bad check-ir-share check-ir-bad check-flat-timing check-flat-timing-lane check-flat-timing-placed check-flat-timing-bad
 checks: check-scan-lane check-scan-top check-xcheck check-hold-share check-ir-share check-flat-timing
 checks-bad: check-scan-bad check-scan-bad-top check-xcheck-bad check-hold-bad check-ir-bad check-flat-timing-bad
 
@@ -132,13 +132,25 @@ check-flat-timing:
 # The same script on the placed lane alone, with parasitics estimated from placement and ideal clocks
 $(CHECKS)/flat_eq_lane/estimated.spef: $(LANE)/placed.def
 	@mkdir -p $(@D)
-	@ESTIMATE_DEF=$< ESTIMATE_SPEF=$@ openroad -no_splash -exit tests/checks/estimate_spef.tcl > $(@D)/estimate.log 2>&1 || \
+	@ESTIMATE_MACROS="$(LANE_MACROS)" ESTIMATE_BLOCKS= ESTIMATE_DEF=$< ESTIMATE_SPEF=$@ openroad -no_splash -exit tests/checks/estimate_spef.tcl > $(@D)/estimate.log 2>&1 || \
 		{ tail -20 $(@D)/estimate.log; exit 1; }
 
 check-flat-timing-lane: $(CHECKS)/flat_eq_lane/estimated.spef
 	@echo "== flat timing of the placed eq_lane"
 	@$(call flat_timing,eq_lane) --top eq_lane --out $(CHECKS)/flat_eq_lane --clock-tree 0 \
 		--netlists $(LANE)/placed.v --spef .=$(CHECKS)/flat_eq_lane/estimated.spef
+
+# And on the placed top, with the lane's estimated parasitics at each lane instance
+$(CHECKS)/flat_izar_dem_placed/estimated.spef: $(TOP)/placed.def
+	@mkdir -p $(@D)
+	@ESTIMATE_MACROS="$(TOP_MACROS)" ESTIMATE_BLOCKS=$(LANE)/views/eq_lane ESTIMATE_DEF=$< ESTIMATE_SPEF=$@ openroad \
+		-no_splash -exit tests/checks/estimate_spef.tcl > $(@D)/estimate.log 2>&1 || { tail -20 $(@D)/estimate.log; exit 1; }
+
+check-flat-timing-placed: $(CHECKS)/flat_eq_lane/estimated.spef $(CHECKS)/flat_izar_dem_placed/estimated.spef
+	@echo "== flat timing of the placed izar_dem"
+	@$(call flat_timing,izar_dem) --top izar_dem --out $(CHECKS)/flat_izar_dem_placed --clock-tree 0 \
+		--netlists $(LANE)/placed.v $(TOP)/placed.v --spef .=$(CHECKS)/flat_izar_dem_placed/estimated.spef \
+		$(foreach lane,$(LANE_INSTANCES),$(lane)=$(CHECKS)/flat_eq_lane/estimated.spef)
 
 # A SPEF without one flop's net and a netlist with one flop's clock open must fail for those faults
 check-flat-timing-bad: $(CHECKS)/flat_eq_lane/estimated.spef

@@ -125,7 +125,9 @@ def read_chains(path, lane_path, problems):
         kind = words[2] if len(words) > 2 else "flop"
         if kind in ("flop", "latch"):
             chains[-1]["elements"].append({"path": name.split("/"), "kind": kind})
-        elif kind == "lane" and lane_path:
+        elif kind == "lane" and not lane_path:
+            problems.append("%s line %d: a lane segment needs the lane's description" % (path, number))
+        elif kind == "lane":
             # INSTANCE CLOCK lane CHAIN: the lane chain's elements inside that instance
             lane = {c["index"]: c for c in read_chains(lane_path, None, problems)}
             segment = lane.get(int(words[3]))
