@@ -23,9 +23,7 @@ source constraints/izar_dem/decoder.sdc
 source constraints/izar_dem/axi.sdc
 source constraints/izar_dem/test_access.sdc
 
-# Scan ports carry functional values of the chain ends at speed
-set scan_delay [expr {0.5 * $core_period}]
-source constraints/izar_dem/scan.sdc
+source constraints/izar_dem/scan_bounds.sdc
 
 source constraints/izar_dem/resets.sdc
 source constraints/izar_dem/crossings_fe.sdc

@@ -6,11 +6,11 @@ create_clock -name clk_axi -period $axi_period [get_ports clk_axi]
 create_clock -name clk_fe -period $fe_period [get_ports clk_fe]
 create_clock -name tck -period $tck_period [get_ports tck]
 
-# Setup uncertainty of 3% of each period
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
-set_clock_uncertainty -setup [expr {0.03 * $axi_period}] [get_clocks clk_axi]
-set_clock_uncertainty -setup [expr {0.03 * $fe_period}] [get_clocks clk_fe]
-set_clock_uncertainty -setup [expr {0.03 * $tck_period}] [get_clocks tck]
+# Setup uncertainty of 3% of each period, rounded up to the picosecond
+set_clock_uncertainty -setup [expr {ceil(30.0 * $core_period) / 1000}] [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $axi_period) / 1000}] [get_clocks clk_axi]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $fe_period) / 1000}] [get_clocks clk_fe]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $tck_period) / 1000}] [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_axi clk_fe tck}]
 
 # On-chip variation

@@ -13,14 +13,9 @@ set_case_analysis 1 $test_mode_pin
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/izar_dem/boundary.sdc
-source constraints/izar_dem/samples.sdc
-source constraints/izar_dem/decoder.sdc
-source constraints/izar_dem/axi.sdc
 source constraints/izar_dem/test_access.sdc
-
-# Scan ports at the tester's budget
-set scan_delay 18.0
 source constraints/izar_dem/scan.sdc
+source constraints/izar_dem/function_bounds.sdc
 
 source constraints/izar_dem/resets.sdc
 source constraints/izar_dem/crossings_tck.sdc

@@ -58,6 +58,9 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
+# Legalize first, so the order follows the places that the flops keep and not those over macros
+detailed_placement
+
 # Top scan flops with their clock and place
 set elements {}
 set file [open $build/scan_elements.txt w]
@@ -72,13 +75,10 @@ foreach inst [instances_of sg13g2_sdf*] {
 }
 close $file
 
-# Shift order: front-end, AXI and core flops in turn, so every chain ends on a core register and
-# the clock tree changes as seldom as possible; the path starts near the first lane's scan pins
-set pin [[$block findInst u_lane0] findITerm "scan_out\[0\]"]
-set pin_box [$pin getBBox]
-set start [format "%.1f,%.1f" [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
-puts [exec python3 flow/izar_dem/scan_order.py --elements $build/scan_elements.txt --domains clk_fe,clk_axi,clk_core \
-    --start $start --long $scan_long_hop --out $build/scan_order.txt]
+# Shift order: AXI, front-end and core flops in turn, so every chain ends on a core register, the
+# clock tree changes as seldom as possible and only along bounded crossings
+puts [exec python3 flow/izar_dem/scan_order.py --elements $build/scan_elements.txt --domains clk_axi,clk_fe,clk_core \
+    --long $scan_long_hop --out $build/scan_order.txt]
 set file [open $build/scan_order.txt]
 set elements [lmap name [split [string trim [read $file]] "\n"] { dict get $elements $name }]
 close $file
