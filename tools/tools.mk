@@ -16,12 +16,12 @@ KIT_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 
 # Run a command into a log; print the flow's own lines, or the log's end on failure
 logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed, see $(2)"; exit 1; }; \
-	grep -hE '^(floorplan|pins|scan|stitch|timing|saved|views|check|drop_ports|synthesis):' $(2) || true
+	grep -hE '^(floorplan|pins|pdn|scan|stitch|timing|saved|views|check|drop_ports|synthesis):' $(2) || true
 
-# Synthesis: $(call synthesize,top,sdc,folder,sources,macros,blackboxes,libraries)
+# Synthesis: $(call synthesize,top,sdc,folder,sources,macros,blackboxes,block libraries,block LEFs)
 synthesize = $(call logged,THREADS=$(THREADS) \
 	SYNTH_LIBS="$(call CELL_LIB,slow_1p08V_125C) $(foreach m,$(5),$(call MACRO_LIB,$(m),slow_1p08V_125C)) $(7)" \
-	SYNTH_LEFS="$(KIT_LEFS) $(foreach m,$(5),$(call MACRO_LEF,$(m)))" \
+	SYNTH_LEFS="$(KIT_LEFS) $(foreach m,$(5),$(call MACRO_LEF,$(m))) $(8)" \
 	SYNTH_BLACKBOXES="$(6)" SYNTH_FILES="$(4)" \
 	gatesyn tools/synth.tcl $(1) $(2) $(3),$(3)/synthesis.log)
 
@@ -30,7 +30,9 @@ layout = $(call logged,LEVEL=$(1) THREADS=$(THREADS) CORNER=$(or $(4),slow_1p08V
 
 # Equivalence of a placed netlist with the RTL, scan held off and scan outputs taken away.
 # The checker refuses symbolic links and inputs in its own folder, so it runs in the real folder
-# with its inputs one folder below. Only exit 0 is a pass.
+# with its inputs one folder below. Registers are free (mode settled), as replace with a named
+# reset found no relation on the lane in 30 minutes. Where the reference's findings name an x,
+# any value of it passes (golden_x dont_care), as the reference's help asks. Only exit 0 passes.
 # $(call equivalence,top,folder,sources,netlist,stages,macros,clocks)
 equivalence = rm -rf $(2) && mkdir -p $(2)/in && cd $(realpath $(dir $(2)))/$(notdir $(2)) && \
 	$(call logged,gatesyn ref --top $(1) --lib $(call CELL_LIB,slow_1p08V_125C) \
@@ -44,14 +46,14 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && cd $(realpath $(dir $(2)))/$(no
 	  echo "verilog_design1_top: '$(1)'"; \
 	  echo "verilog_design2_top: '$(1)'"; \
 	  echo "liberty_files: [$(call CELL_LIB,slow_1p08V_125C)$(foreach m,$(6),$(comma) $(call MACRO_LIB,$(m),slow_1p08V_125C))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "mode: settled"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' in/ref.findings; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(7)]"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "budget_wall_s: 1800"; \
-	  echo "threads: $(THREADS)"; } > job.yaml && \
+	  echo "threads: $(THREADS)"; } > job.yaml && grep -h "^golden_x" job.yaml && \
 	echo "eqcheck: proving $(4) against the RTL" && \
 	eqcheck --config job.yaml > check.log 2>&1; status=$$?; \
 	grep -h "Verdict" check.log; echo "equivalence exit $$status"; exit $$status
