@@ -82,10 +82,10 @@ $(LANE)/views/eq_lane.lef: $(LANE)/views/eq_lane_slow_1p08V_125C.lib
 
 lane-views: $(foreach corner,$(CORNERS),$(LANE)/views/eq_lane_$(corner).lib) $(LANE)/views/eq_lane.lef
 
-# Equivalence of the lane's placed netlist with its RTL
+# Equivalence of the lane's placed, stitched netlist with its RTL
 lane-eqcheck: $(LANE)/detail_place.odb
 	@echo "== eq_lane equivalence"
-	@$(call equivalence,eq_lane,$(LANE)/eqcheck,$(LANE_RTL),$(LANE)/placed.v,$(LANE)/stages,$(LANE_MACROS),clk_core,rst_core_n)
+	@$(call equivalence,eq_lane,$(LANE)/eqcheck,$(LANE_RTL),$(LANE)/placed.v,$(LANE)/stages,$(LANE_MACROS),clk_core)
 
 # Sign-off's early checks on the placed lane
 lane-early: $(LANE)/detail_place.odb

@@ -1,0 +1,192 @@
+Implementation flow
+===================
+
+The flow takes each level from its RTL to a placed database in make stages. Each stage is a
+script that reads the database of the stage before, does one job and saves its own database
+under ``build/LEVEL/``. The tools that run each step are listed in ``tools/README.rst``, which is
+the only place that names them. The layout scripts in ``flow/`` use OpenROAD's commands and
+variables, and the floorplan, pin and check work is done in Python.
+
+Running it
+----------
+
+You run the flow from the repository's root. ``THREADS`` sets the thread count of every tool
+(8 by default); a run repeats exactly at a fixed count.
+
+======================== ================================================================
+Target                   Result
+======================== ================================================================
+``lane-synth``           lane netlist
+``lane-place``           lane through detailed placement, then the floorplan and scan check
+``lane-views``           lane abstract and one timing view a corner, for the top
+``lane-eqcheck``         equivalence of the placed lane netlist with the RTL
+``lane-early``           sign-off's early checks on the placed lane
+``check-floorplan-bad``  shows that the floorplan check fails on a bad layout
+``clean``                removes the levels' build folders
+======================== ================================================================
+
+The top's stages are described in ``top.mk``.
+
+A stage reruns only when the content of its inputs changes. Each stage has a key file that holds
+a hash of its scripts, of the settings sections it reads, of the key of the stage before and of
+the tool's version. The key is rewritten only when the hash changes, so an edit to the placement
+settings reruns global placement and what follows, and leaves synthesis, floorplan and grid as
+they are. Deleting a stage's database reruns that stage alone.
+
+Stages
+------
+
+============== ================================ ===========================================
+Stage          Script                           Saves
+============== ================================ ===========================================
+synthesis      ``tools/synth.tcl``              ``synth.v``, ``stages/``, area and path reports
+floorplan      ``flow/floorplan.py``,           ``outline.tcl``, ``outline.rpt``,
+               ``flow/pins.py``,                ``pins.tcl``, ``floorplan.odb``
+               ``flow/LEVEL/floorplan.tcl``
+power grid     ``flow/LEVEL/pdn.tcl``           ``pdn.odb``
+scan swap      ``flow/scan_swap.tcl``           ``scan_swap.odb``
+placement      ``flow/global_place.tcl``        ``global_place.odb``, timing reports
+stitch         ``flow/LEVEL/stitch.tcl``        ``stitch.odb``, ``scan_chains.txt``
+legalization   ``flow/detail_place.tcl``        ``detail_place.odb``, ``placed.def``,
+                                                ``placed.v``, timing reports
+views          ``flow/views.tcl``               ``views/eq_lane.lef``,
+                                                ``views/eq_lane_CORNER.lib``
+============== ================================ ===========================================
+
+Synthesis keeps every register under its RTL name and polarity, so that equivalence and
+sign-off can pair registers, and estimates wires from the technology LEF. Scan flops, latches and
+the test-enabled clock gate are kept out of synthesis; the clock gates and lockup latches come
+from their wrappers.
+
+The scan swap replaces every flop outside the excluded instances (the TAP at the top) with its
+scan twin under the same name, and connects the test enable to ``scan_en``. It runs on the
+database after the power grid, as a database edit, because the kit's scan replacement does not
+run once a grid exists.
+
+The stitch runs after global placement. It orders all scan flops of the level into one short
+path (a serpentine through strips of rows, then reversals of any stretch whose long hop a swap
+of ends shortens), cuts that path into balanced chains, wires each flop's scan input to the
+flop before it, and replaces the tie cell on each scan output with a buffer from the chain's
+last flop. No chain ends on a synchronizer's first stage. The order is written to
+``scan_chains.txt``: a header line for each chain (index, scan-in port, scan-out port, number
+of flops), then one line for each element in shift order (instance, clock).
+
+Outputs
+-------
+
+=============================== ==============================================================
+Path                            Content
+=============================== ==============================================================
+``build/eq_lane/synth.v``       synthesized lane netlist
+``build/eq_lane/detail_place.odb`` placed lane database (laypnr format)
+``build/eq_lane/placed.def``    placed lane, for sign-off's early checks and other programs
+``build/eq_lane/placed.v``      placed lane netlist, scan stitched
+``build/eq_lane/scan_chains.txt`` lane chain description
+``build/eq_lane/views/eq_lane.lef`` lane abstract
+``build/eq_lane/views/eq_lane_CORNER.lib`` lane timing view at ``slow_1p08V_125C``,
+                                ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``build/eq_lane/*.paths.rpt``   worst paths after placement and after legalization
+=============================== ==============================================================
+
+Lane floorplan
+--------------
+
+The lane's width is set by the top. Each arm of the L holds two lanes side by side with a
+channel of at most 30 um, in a quarter of about 1.79 mm, so the lane's core is 861.12 um wide
+(1,794 sites) and its height follows from the area. ``flow/floorplan.py`` reads the synthesized
+netlist, adds the area that the scan flops will take, and sizes the core for 54% of standard
+cells and SRAMs:
+
+======================================= ================
+Item                                    Value
+======================================= ================
+standard cells, synthesized             346,770 um2
+scan flops in place of 3,810 flops      55,303 um2
+SRAMs (256x32 and 256x64)               142,669 um2
+core at 54%                             1,008,781 um2
+core                                    861.12 x 1171.80 um
+die, one row and eight sites of margin  868.80 x 1179.36 um
+======================================= ================
+
+These figures are rewritten in ``build/eq_lane/outline.rpt`` at every run. Timing repair during
+placement adds buffers, and the placed lane measures 55.5% by the specification's definition.
+
+The lane's ports face the bank strip, so they sit on the south edge in R0, grouped by interface
+from west to east: job, sample read, clock and reset, test inputs, soft bits, status, BIST
+results and scan. They are on Metal4, two tracks apart. The SRAMs sit at the far (north) edge:
+the 256x64 (``u_mdiff``) flush with the north and west core edges in R0, and the 256x32
+(``u_surv``) below it in MX, flush with the west edge, so that both face their pins into one
+channel of 52.92 um (14 rows). The read-data capture registers and the write drivers of both
+macros are placed in that channel. Rows are cut 3.78 um around each SRAM.
+
+The grid has Metal1 rails and vertical TopMetal1 straps (3.2 um wide, 50 um pitch) that run
+to the die edge and become the lane's supply pins. Each SRAM gets Metal5 straps (2 um, 20 um
+pitch) across its Metal4 supply pins, joined to the TopMetal1 straps above. Signals route on
+Metal1 to Metal5.
+
+Settings by stage
+-----------------
+
+Each level's settings are in ``flow/LEVEL/settings.tcl``, in one section a stage.
+
+================= ===================================================================
+Section           Settings (lane values)
+================= ===================================================================
+Design            top, flow constraints (``func.sdc``), SRAM masters, block views
+Floorplan         utilization 0.54 within 0.03, core width 861.12 um, core space
+                  3.84 um by 3.78 um, site and row
+SRAMs             north and south masters, pin channel 52.92 um, halo 3.78 um
+Pins              Metal4, pitch 0.96 um, 12 um between groups, groups and edges
+Routing           Metal1 to Metal5, global-route room 0.65 on Metal2, 0.5 on Metal3,
+                  0.15 above
+Power             rail 0.44 um, TopMetal1 straps 3.2 um at 50 um, SRAM straps 2 um at
+                  20 um
+Placement         target density 0.62, scan enable port
+Scan              4 chains, no exclusions, no chain end on ``*stage1*``, strips of
+                  30.24 um, hops over 60 um shortened
+================= ===================================================================
+
+Constraints
+-----------
+
+The constraints are in ``constraints/LEVEL/``, one file for each mode that sources shared files
+by clock and interface. Placement times the functional mode. At the lane, test mode, scan
+enable and BIST enable are ports under case analysis in each mode, and the link ports, which are
+registered on both sides, leave 70% of the period to the top's wire. The synchronized core reset
+gets half the period for the lane's reset tree, and the scan ports half the period on each side.
+
+The lane's Liberty views are written from the functional constraints without driving cells,
+derates or case analysis: a driver would count into every arc, the top applies its own
+derates, and the top's modes need the scan arcs as well as the functional ones.
+
+The platform's Liberty copies of the 256x64 and 1024x64 SRAMs limit the read-data load to
+6.4e-14 pF, a unit slip that no wire meets. The flow reads the kit's own copies, which give
+0.064 pF and are otherwise the same, and the constraints set that limit on those pins.
+
+Floorplan and scan check
+------------------------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the settings, the outline and the chain
+description, and holds them to the specification's figures:
+
+============== =========================================================================
+Rule           Check
+============== =========================================================================
+utilization    own cells and SRAMs over the core less the lane outlines, within the
+               tolerance of the specified 54% (lane) or 52% (top)
+orientation    macros in R0, MX, MY or R180 only
+keepout        no standard cell in an SRAM's halo or over a lane
+channel        channels between lanes of one arm at most 30 um (top)
+pin_sides      each signal pin on its interface's edge
+layers         signals up to Metal5 (lane) or TopMetal1 (top), supply pins and grid on
+               their specified layers
+chain_count    4 chains in a lane, 8 at the top
+chain_balance  within one flop and 5%
+chain_members  every scan flop in one chain, no plain flop left outside the exclusions
+chain_hops     no hop over 200 um between scan elements (ports aside)
+chain_ends     no chain ends on a synchronizer's first stage
+chain_wiring   each element shifts from the one before, through buffers only
+============== =========================================================================
+
+``tests/cases/floorplan_bad/`` holds a small placed lane that breaks seven of these rules, and
+``make check-floorplan-bad`` passes only when the check fails on each of them.
