@@ -17,7 +17,7 @@ $(TOP)/synth.key: FORCE
 $(TOP)/synth.v: $(TOP)/synth.key
 	@echo "== izar_dem synthesis"
 	@rm -rf $(TOP)/stages
-	@$(call synthesize,izar_dem,constraints/izar_dem/func.sdc,$(TOP),$(TOP_RTL),$(TOP_MACROS),eq_lane,$(call LANE_VIEW,slow_1p08V_125C))
+	@$(call synthesize,izar_dem,constraints/izar_dem/flow.sdc,$(TOP),$(TOP_RTL),$(TOP_MACROS),eq_lane,$(call LANE_VIEW,slow_1p08V_125C))
 
 top-synth: $(TOP)/synth.v
 

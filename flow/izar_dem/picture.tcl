@@ -10,9 +10,8 @@ foreach name {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} 
 read_lef build/eq_lane/views/eq_lane.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and the TopMetal2 mesh, without the lower grid and signal routes
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal2" visible true
-gui::set_display_controls "Layers/TopMetal1" visible $::env(PICTURE_STRAPS)
-gui::set_display_controls "Nets/Signal" visible false
-save_image -resolution 2.0 $::env(PICTURE_PNG)
+# Cells and macros over the TopMetal2 mesh; the lower grid layers would hide the cells
+save_image -resolution 2.0 \
+    -display_option {Layers/Metal1 false} -display_option {Layers/Metal5 false} \
+    -display_option {Layers/TopMetal1 false} -display_option {Layers/Via1 false} \
+    $::env(PICTURE_PNG)

@@ -2,7 +2,7 @@
 
 # Design
 set top izar_dem
-set flow_sdc constraints/izar_dem/func.sdc
+set flow_sdc constraints/izar_dem/flow.sdc
 set macros {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set block_views {{eq_lane build/eq_lane/views/eq_lane_CORNER.lib build/eq_lane/views/eq_lane.lef}}
 set lane_master eq_lane
