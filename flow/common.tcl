@@ -76,6 +76,37 @@ proc save_stage {stage} {
     puts "saved $::build/$stage.odb"
 }
 
+# Stop on what the flow must not pass: an unconstrained endpoint, a macro turned a quarter or left
+# loose, or a cell pin off its supply
+proc check_flow_rules {stage} {
+    with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+    if {[string match "*unconstrained endpoint*" $unconstrained]} {
+        puts $unconstrained
+        error "$stage: unconstrained endpoints"
+    }
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            if {[$inst getOrient] ni {R0 MX MY R180}} {
+                lappend faults "[$inst getName] is turned [$inst getOrient]"
+            }
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+                lappend faults "[$inst getName] is [$inst getPlacementStatus]"
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        puts [join [lrange $faults 0 19] "\n"]
+        error "$stage: [llength $faults] macro or supply faults"
+    }
+    puts "check: $stage has no unconstrained endpoint, loose or turned macro, or pin off its supply"
+}
+
 # Timing summary of the flow's mode
 proc report_stage_timing {stage} {
     estimate_parasitics -placement

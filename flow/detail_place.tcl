@@ -7,6 +7,7 @@ open_stage stitch
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 repair_design
+global_connect
 
 # Legalize and check
 detailed_placement
@@ -14,6 +15,7 @@ improve_placement
 detailed_placement
 check_placement
 report_stage_timing detail_place
+check_flow_rules detail_place
 report_design_area
 
 # Placed database, DEF and netlist

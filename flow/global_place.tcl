@@ -15,5 +15,6 @@ buffer_ports
 # Place for timing and routes
 global_placement -timing_driven -routability_driven -density $place_density
 report_stage_timing global_place
+check_flow_rules global_place
 
 save_stage global_place

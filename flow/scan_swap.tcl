@@ -14,7 +14,8 @@ set twins {
 }
 set enable [[$block findBTerm $scan_en_port] getNet]
 
-# Replace each flop by its twin under the same name and nets, test enable on scan_en
+# Replace each flop by its twin under the same name and nets, test enable on scan_en. Until the
+# stitch, each twin shifts from its own output, so no scan input floats unconstrained.
 set swapped 0
 set kept 0
 foreach {plain scan} $twins {
@@ -38,6 +39,11 @@ foreach {plain scan} $twins {
             [$twin findITerm $pin] connect $net
         }
         [$twin findITerm SCE] connect $enable
+        set q [$twin findITerm Q]
+        if {[$q getNet] eq "NULL"} {
+            $q connect [odb::dbNet_create $block "${name}_scan_q"]
+        }
+        [$twin findITerm SCD] connect [$q getNet]
         incr swapped
     }
 }

@@ -171,5 +171,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts [format "stitch: chain %d holds %d flops, longest hop %.0f um" $chain $length [expr {double($longest) / $dbu}]]
 }
 close $out
+global_connect
 
 save_stage stitch
