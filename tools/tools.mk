@@ -25,8 +25,10 @@ synthesize = $(call logged,THREADS=$(THREADS) \
 	SYNTH_BLACKBOXES="$(6)" SYNTH_FILES="$(4)" \
 	gatesyn tools/synth.tcl $(1) $(2) $(3),$(3)/synthesis.log)
 
-# Layout stage: $(call layout,level,script,log,corner)
-layout = $(call logged,LEVEL=$(1) THREADS=$(THREADS) CORNER=$(or $(4),slow_1p08V_125C) laypnr -exit $(2),$(3))
+# Layout stage: $(call layout,level,script,log,corner). A constraint that matches nothing is only a
+# warning of the timer (a name "not found"), so the stage fails on it here.
+layout = $(call logged,LEVEL=$(1) THREADS=$(THREADS) CORNER=$(or $(4),slow_1p08V_125C) laypnr -exit $(2),$(3)); \
+	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(3); then echo "constraints that match nothing, see $(3)"; exit 1; fi
 
 # Equivalence of a placed netlist with the RTL, scan held off and scan outputs taken away.
 # The checker refuses symbolic links and inputs in its own folder, so it runs in the real folder
