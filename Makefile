@@ -13,7 +13,7 @@ CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LANE_RTL := $(sort $(wildcard rtl/common/*_pkg.sv rtl/lane/*_pkg.sv)) \
 	$(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/lane/*.sv)))
 
-.PHONY: all lane-synth lane-place lane-views lane-eqcheck lane-early check-floorplan-bad clean FORCE
+.PHONY: all lane-synth lane-place lane-modes lane-views lane-eqcheck lane-early check-floorplan-bad clean FORCE
 all: lane-place lane-views
 
 # Stage keys hold a hash of a stage's inputs: files, the settings sections that the stage reads
@@ -69,6 +69,14 @@ lane-place: $(LANE)/detail_place.odb
 	@echo "== eq_lane floorplan check"
 	@python3 scripts/check_floorplan.py --level eq_lane --def $(LANE)/placed.def --settings flow/eq_lane/settings.tcl \
 		--outline $(LANE)/outline.tcl --chains $(LANE)/scan_chains.txt
+
+# Placed lane timing in each mode
+LANE_MODES := func shift capture bist
+lane-modes: $(LANE)/detail_place.odb
+	@for mode in $(LANE_MODES); do \
+		echo "== eq_lane $$mode mode"; export MODE=$$mode; \
+		$(call layout,eq_lane,flow/modes.tcl,$(LANE)/modes_$$mode.log) || exit 1; \
+	done
 
 # Lane views for the top: abstract and one timing view a corner, each from its own session
 $(LANE)/views.key: $(LANE)/detail_place.key FORCE
