@@ -18,6 +18,7 @@ Target                   Result
 ======================== ================================================================
 ``lane-synth``           lane netlist
 ``lane-place``           lane through detailed placement, then the floorplan and scan check
+``lane-modes``           placed lane timing in each mode
 ``lane-views``           lane abstract and one timing view a corner, for the top
 ``lane-eqcheck``         equivalence of the placed lane netlist with the RTL
 ``lane-early``           sign-off's early checks on the placed lane
@@ -61,7 +62,13 @@ from their wrappers.
 The scan swap replaces every flop outside the excluded instances (the TAP at the top) with its
 scan twin under the same name, and connects the test enable to ``scan_en``. It runs on the
 database after the power grid, as a database edit, because the kit's scan replacement does not
-run once a grid exists.
+run once a grid exists. Until the stitch, each scan flop shifts from its own output, so that no
+scan input floats and shows as an unconstrained endpoint.
+
+Placement and legalization stop on an unconstrained endpoint, a macro turned a quarter or left
+loose, or a cell supply pin without a net, and every layout stage fails on a constraint that
+matches nothing. The check found the stitch's port buffers off the supplies once, which
+``global_connect`` after the stitch now mends.
 
 The stitch runs after global placement. It orders all scan flops of the level into one short
 path (a serpentine through strips of rows, then reversals of any stretch whose long hop a swap
@@ -109,7 +116,7 @@ die, one row and eight sites of margin  868.80 x 1179.36 um
 ======================================= ================
 
 These figures are rewritten in ``build/eq_lane/outline.rpt`` at every run. Timing repair during
-placement adds buffers, and the placed lane measures 55.5% by the specification's definition.
+placement adds buffers, and the placed lane measures 55.6% by the specification's definition.
 
 The lane's ports face the bank strip, so they sit on the south edge in R0, grouped by interface
 from west to east: job, sample read, clock and reset, test inputs, soft bits, status, BIST
