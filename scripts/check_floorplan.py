@@ -90,14 +90,16 @@ def polygon_edges(die):
     """Each edge of the die as (label, x0, y0, x1, y1): compass side, and notch for edges inside the bounding box."""
     xs = [p[0] for p in die]
     ys = [p[1] for p in die]
+    turn = sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(die, die[1:] + die[:1]))
     edges = []
     for index, (x0, y0) in enumerate(die):
         x1, y1 = die[(index + 1) % len(die)]
+        forward = (x1 > x0 or y1 > y0) == (turn > 0)
         if y0 == y1:
-            side = "south" if x1 > x0 else "north"
+            side = "south" if forward else "north"
             outer = y0 in (min(ys), max(ys))
         else:
-            side = "east" if y1 > y0 else "west"
+            side = "east" if forward else "west"
             outer = x0 in (min(xs), max(xs))
         edges.append((side if outer else "notch", min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
     return edges
@@ -136,6 +138,8 @@ def main():
     parser.add_argument("--outline", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block placed at this level")
+    parser.add_argument("--lane-chains", default="build/eq_lane/scan_chains.txt",
+                        help="chain description of the lane, where the chains pass through lanes")
     args = parser.parse_args()
 
     spec = SPEC[args.level]
@@ -239,7 +243,8 @@ def main():
 
 
 def read_chains(path):
-    """Chains as (index, scan-in, scan-out, length, elements) with elements as (instance, clock, kind)."""
+    """Chains as (index, scan-in, scan-out, length, elements). An element is (instance, clock, kind,
+    lane chain): a flop, a latch, or one chain of a lane, which the lane's own description holds."""
     chains = []
     for line in open(path):
         if line.startswith("#") or not line.strip():
@@ -248,8 +253,22 @@ def read_chains(path):
         if words[0] == "chain":
             chains.append({"index": int(words[1]), "in": words[2], "out": words[3], "length": int(words[4]), "elements": []})
         else:
-            chains[-1]["elements"].append((words[0], words[1], words[2] if len(words) > 2 else "flop"))
+            kind = words[2] if len(words) > 2 else "flop"
+            chains[-1]["elements"].append((words[0], words[1], kind, int(words[3]) if kind == "lane" else None))
     return chains
+
+
+def lef_pin_centres(path):
+    """Centre of each pin of each macro in a LEF file, relative to the macro's origin."""
+    text = open(path).read()
+    centres = {}
+    for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+        for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", macro.group(2), re.S | re.M):
+            rect = re.search(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", pin.group(2))
+            if rect:
+                x0, y0, x1, y1 = (float(v) for v in rect.groups())
+                centres[(macro.group(1), pin.group(1))] = ((x0 + x1) / 2, (y0 + y1) / 2)
+    return centres
 
 
 def check_chains(report, args, settings, spec, layout, sizes, directions):
@@ -257,8 +276,17 @@ def check_chains(report, args, settings, spec, layout, sizes, directions):
     chains = read_chains(args.chains)
     exclude = kit.tcl_list(settings.get("scan_exclude", ""))
 
+    # Lane chains count by the lane's own description
+    lane_lengths = {}
+    if any(e[2] == "lane" for c in chains for e in c["elements"]):
+        if not os.path.exists(args.lane_chains):
+            report.check("chain_count", False, "the chains pass through lanes, and %s is missing" % args.lane_chains)
+            return
+        lane_lengths = {c["index"]: c["length"] for c in read_chains(args.lane_chains)}
+    size = lambda e: lane_lengths.get(e[3], 0) if e[2] == "lane" else (1 if e[2] == "flop" else 0)
+
     # Count and balance
-    lengths = [sum(1 for e in c["elements"] if e[2] == "flop") for c in chains]
+    lengths = [sum(size(e) for e in c["elements"]) for c in chains]
     stated = [c["length"] for c in chains]
     balanced = lengths and max(lengths) <= MAX_BALANCE * min(lengths) and max(lengths) - min(lengths) <= spec["balance_flops"]
     report.check("chain_count", len(chains) == spec["chains"] == int(settings["scan_chains"]),
@@ -268,7 +296,7 @@ def check_chains(report, args, settings, spec, layout, sizes, directions):
                      " ".join(map(str, lengths)), " ".join(map(str, stated)), spec["balance_flops"], (MAX_BALANCE - 1) * 100))
 
     # Every flop scanned once, none left plain
-    listed = [e[0] for c in chains for e in c["elements"]]
+    listed = [e[0] for c in chains for e in c["elements"] if e[2] != "lane"]
     scan_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")}
     plain = [n for n, c in components.items() if re.match(r"sg13g2_dfrbp", c["master"])
              and not any(fnmatch.fnmatchcase(n, p) for p in exclude)]
@@ -278,21 +306,31 @@ def check_chains(report, args, settings, spec, layout, sizes, directions):
                  "%d scan flops, %d not in a chain, %d in two, %d plain flops outside the exclusions, %d listed but absent" % (
                      len(scan_flops), len(missing), len(twice), len(plain), len(set(listed) - set(components))))
 
-    # Hops between scan elements
-    def centre(name):
-        c = components[name]
+    # Hops between scan elements; a lane chain is entered at its scan-in pin and left at its scan-out pin
+    pins = {}
+    for path in args.lef:
+        pins.update(lef_pin_centres(path))
+
+    def place(element, pin):
+        c = components[element[0]]
         w, h = sizes[c["master"]]
-        return c["x"] + w / 2, c["y"] + h / 2
+        if element[2] != "lane":
+            return c["x"] + w / 2, c["y"] + h / 2
+        px, py = pins[(c["master"], "%s[%d]" % (pin, element[3]))]
+        px = w - px if c["orient"] in ("FN", "S") else px
+        py = h - py if c["orient"] in ("FS", "S") else py
+        return c["x"] + px, c["y"] + py
+
     long_hops = []
     worst = 0.0
     for chain in chains:
-        names = [e[0] for e in chain["elements"] if e[0] in components]
-        for a, b in zip(names, names[1:]):
-            (xa, ya), (xb, yb) = centre(a), centre(b)
+        elements = [e for e in chain["elements"] if e[0] in components]
+        for a, b in zip(elements, elements[1:]):
+            (xa, ya), (xb, yb) = place(a, "scan_out"), place(b, "scan_in")
             hop = abs(xa - xb) + abs(ya - yb)
             worst = max(worst, hop)
             if hop > MAX_HOP_UM:
-                long_hops.append("%s to %s %.0f um" % (a, b, hop))
+                long_hops.append("%s to %s %.0f um" % (a[0], b[0], hop))
     report.check("chain_hops", not long_hops, "longest hop %.0f um, at most %.0f%s" % (
         worst, MAX_HOP_UM, (": " + "; ".join(long_hops[:3])) if long_hops else ""))
 
@@ -329,12 +367,12 @@ def check_chains(report, args, settings, spec, layout, sizes, directions):
     miswired = []
     for chain in chains:
         previous = ("PIN", chain["in"])
-        for name, clock, kind in chain["elements"]:
-            pin = "SCD" if kind == "flop" else "D"
+        for name, clock, kind, lane_chain in chain["elements"]:
+            pin = {"flop": "SCD", "latch": "D"}.get(kind, "scan_in[%s]" % lane_chain)
             got = source(net_of.get((name, pin)))
             if got != previous:
                 miswired.append("%s %s from %s" % (name, pin, got))
-            previous = (name, "Q")
+            previous = (name, "Q" if kind != "lane" else "scan_out[%d]" % lane_chain)
         got = source(chain["out"])
         if got != previous:
             miswired.append("%s from %s" % (chain["out"], got))

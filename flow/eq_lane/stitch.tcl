@@ -3,7 +3,6 @@
 source flow/common.tcl
 open_stage global_place
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set strip [expr {round($scan_strip_height * $dbu)}]
 set core_ly [[$block getCoreArea] yMin]
