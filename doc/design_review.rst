@@ -145,3 +145,12 @@ A test named here that does not exist yet, or does not pass yet, is listed in
      - The last write's address and data are held until the next write and
        forwarded on an address match.
      - Bank pipeline model; testbench run ``conflict``.
+   * - R-7
+     - Flat timing of the placed top found the core reset's release 8.5 ns
+       late at the lanes' registers: the top's synchronized reset crosses
+       2.7 mm and then each lane's 3,800-flop reset tree in one cycle.
+     - serious
+     - Each lane releases its reset through its own synchronizer, bypassed in
+       test mode. The lane's reset port is an asynchronous input bounded by
+       one core period.
+     - Flat timing across the hierarchy; lane sign-off crossings check.

@@ -88,7 +88,9 @@ has the modes func, shift, capture and bist.
 
 ``rst_core_n``, ``rst_axi_n`` and ``rst_fe_n`` are asserted asynchronously
 and released through a two-flop synchronizer in their own domain. The lanes
-get the synchronized core reset. In test mode each synchronizer is bypassed,
+get the synchronized core reset and release it again through a synchronizer
+of their own, so that the release reaches each lane's reset tree from a local
+register. In test mode each synchronizer is bypassed,
 so the port drives the flops directly. ``trst_n`` resets only the TAP.
 
 What each reset does alone

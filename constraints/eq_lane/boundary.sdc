@@ -21,10 +21,11 @@ set_input_delay {*}$core -min 0.0 $link_inputs
 set_output_delay {*}$core -max $link_delay $link_outputs
 set_output_delay {*}$core -min 0.0 $link_outputs
 
-# Synchronized core reset, half the period for the lane's reset tree
-set reset_delay [expr {0.50 * $core_period}]
-set_input_delay {*}$core -max $reset_delay [get_ports rst_core_n]
-set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
+# Core reset, asserted asynchronously and released through the lane's own synchronizer.
+# Its path to the synchronizer is bounded by one core period and has no hold check, because the
+# release is resampled by the two synchronizer stages.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
 
 # Scan ports, half the period on each side
 set scan_delay [expr {0.50 * $core_period}]

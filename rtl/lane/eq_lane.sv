@@ -129,9 +129,21 @@ module eq_lane (
   logic [7:0]  bist_mdiff_addr;
   logic [63:0] bist_mdiff_din;
 
+  logic        rst_n;
+
+  // Synchronize the reset release in the lane
+  // The release reaches the lane's own tree from a local register, because the top's
+  // synchronized reset cannot cross 2.7 mm and the lane's reset tree in one cycle.
+  rst_sync u_rst_sync (
+    .clk(clk_core),
+    .rst_n_in(rst_core_n),
+    .test_mode(test_mode),
+    .rst_n_out(rst_n)
+  );
+
   // Register the functional inputs
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       job_valid_in <= 1'b0;
       job_data_in <= '0;
       job_abort_in <= 1'b0;
@@ -152,7 +164,7 @@ module eq_lane (
 
   lane_ctl u_lane_ctl (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .job_valid(job_valid_in),
     .job_data(job_data_in),
     .job_abort(job_abort_in),
@@ -191,7 +203,7 @@ module eq_lane (
 
   derot u_derot (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .in_valid(smp_rvalid_in),
     .in_sample(smp_rdata_in),
     .in_phase(response_phase),
@@ -202,7 +214,7 @@ module eq_lane (
 
   chest u_chest (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .start(chest_start),
     .abort(job_abort_in),
@@ -224,7 +236,7 @@ module eq_lane (
 
   trellis u_trellis (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .abort(job_abort_in),
     .start(trellis_start),
@@ -249,7 +261,7 @@ module eq_lane (
 
   softout u_softout (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .abort(job_abort_in),
     .start(trellis_start),
     .mod8(mod8),
@@ -284,7 +296,7 @@ module eq_lane (
 
   sram_surv u_surv (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .test_mode(test_mode),
     .men(surv_men),
     .wen(surv_wen),
@@ -302,7 +314,7 @@ module eq_lane (
 
   sram_mdiff u_mdiff (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .test_mode(test_mode),
     .men(mdiff_men),
     .wen(mdiff_wen),
@@ -320,7 +332,7 @@ module eq_lane (
 
   lane_bist u_lane_bist (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .bist_en(bist_en),
     .surv_men(bist_surv_men),
     .surv_wen(bist_surv_wen),
@@ -341,8 +353,8 @@ module eq_lane (
   );
 
   // Register the functional outputs; an abort drops the soft value offered in its cycle
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       smp_req <= 1'b0;
       smp_slot <= '0;
       smp_addr <= '0;
