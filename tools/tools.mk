@@ -60,3 +60,6 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && cd $(realpath $(dir $(2)))/$(no
 	eqcheck --config job.yaml > check.log 2>&1; status=$$?; \
 	grep -h "Verdict" check.log; echo "equivalence exit $$status"; exit $$status
 comma := ,
+
+# Four-state simulation of the project's own checks
+FOUR_STATE_SIM := poppy sim
