@@ -117,3 +117,4 @@ check-floorplan-bad:
 
 clean:
 	rm -rf build/eq_lane build/izar_dem build/floorplan_bad.log
+include checks.mk
