@@ -2,19 +2,30 @@
 
 TOP := build/izar_dem
 TOP_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
-LANE_VIEW = $(LANE)/views/eq_lane_$(1).lib
+LANE_VIEW = $(TOP)/lane/eq_lane_$(1).lib
+LANE_FILES := $(LANE)/views/eq_lane.lef $(foreach corner,$(CORNERS),$(LANE)/views/eq_lane_$(corner).lib) $(LANE)/scan_chains.txt
 
 # RTL without the lane, which the top takes as a hardened block; packages first
 TOP_RTL := $(sort $(wildcard rtl/common/*_pkg.sv rtl/top/*_pkg.sv)) \
 	$(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/top/*.sv)))
 
-.PHONY: top-synth top-place top-early
+.PHONY: top-synth top-place top-check top-early
+
+# The lane's abstract, timing views and chains, copied together so that a lane run in progress
+# can't change them between two top stages
+$(TOP)/lane.key: FORCE
+	$(call stage_key,$(LANE_FILES),izar_dem,Design,)
+
+$(TOP)/lane/eq_lane.lef: $(TOP)/lane.key
+	@echo "== izar_dem lane views"
+	@mkdir -p $(TOP)/lane
+	@cp $(LANE_FILES) $(TOP)/lane/
 
 # Top synthesis, the lanes black boxes timed by their slow view
-$(TOP)/synth.key: FORCE
-	$(call stage_key,$(TOP_RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/izar_dem/*.sdc) /opt/signoff/sdc.tcl $(call LANE_VIEW,slow_1p08V_125C),izar_dem,Design,$(SYNTHESIS_VERSION))
+$(TOP)/synth.key: $(TOP)/lane.key FORCE
+	$(call stage_key,$(TOP_RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/izar_dem/*.sdc) /opt/signoff/sdc.tcl $(TOP)/lane.key,izar_dem,Design,$(SYNTHESIS_VERSION))
 
-$(TOP)/synth.v: $(TOP)/synth.key
+$(TOP)/synth.v: $(TOP)/synth.key | $(TOP)/lane/eq_lane.lef
 	@echo "== izar_dem synthesis"
 	@rm -rf $(TOP)/stages
 	@$(call synthesize,izar_dem,constraints/izar_dem/flow.sdc,$(TOP),$(TOP_RTL),$(TOP_MACROS),eq_lane,$(call LANE_VIEW,slow_1p08V_125C))
@@ -23,7 +34,7 @@ top-synth: $(TOP)/synth.v
 
 # Top floorplan: outline and macro plan from the synthesized area and the lane's abstract
 $(TOP)/floorplan.key: $(TOP)/synth.key FORCE
-	$(call stage_key,$(TOP)/synth.key $(LANE)/views/eq_lane.lef flow/common.tcl flow/tracks.tcl flow/kit.py flow/floorplan.py flow/izar_dem/floorplan.py flow/izar_dem/floorplan.tcl,izar_dem,Design Floorplan Lanes SRAMs,$(LAYOUT_VERSION))
+	$(call stage_key,$(TOP)/synth.key flow/common.tcl flow/tracks.tcl flow/kit.py flow/floorplan.py flow/izar_dem/floorplan.py flow/izar_dem/floorplan.tcl,izar_dem,Design Floorplan Lanes SRAMs,$(LAYOUT_VERSION))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.key | $(TOP)/synth.v
 	@echo "== izar_dem floorplan"
@@ -57,3 +68,22 @@ $(eval $(call top_stage,scan_swap,pdn,flow/scan_swap.tcl,Design Placement Scan))
 $(eval $(call top_stage,global_place,scan_swap,flow/global_place.tcl,Design Routing Placement))
 $(eval $(call top_stage,stitch,global_place,flow/izar_dem/stitch.tcl,Design Scan))
 $(eval $(call top_stage,detail_place,stitch,flow/detail_place.tcl,Design Routing))
+
+# Placed top and its picture
+top-place: $(TOP)/detail_place.odb $(TOP)/placed.png
+
+$(TOP)/placed.png: $(TOP)/detail_place.odb flow/izar_dem/picture.tcl
+	@echo "== izar_dem picture"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$@ \
+		openroad -threads 1 -exit flow/izar_dem/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -n 20 $(TOP)/picture.log; exit 1; }
+	@echo "saved $@"
+
+# Floorplan and scan check of the placed top
+top-check: $(TOP)/detail_place.odb
+	@echo "== izar_dem floorplan check"
+	@python3 scripts/check_floorplan.py --level izar_dem --def $(TOP)/placed.def --settings flow/izar_dem/settings.tcl \
+		--outline $(TOP)/outline.tcl --chains $(TOP)/scan_chains.txt --lef $(TOP)/lane/eq_lane.lef
+
+# Sign-off's early checks on the placed top
+top-early: $(TOP)/detail_place.odb
+	signoff run signoff/izar_dem.toml --early $(TOP)/placed.def

@@ -13,7 +13,14 @@ source constraints/izar_dem/samples.sdc
 source constraints/izar_dem/decoder.sdc
 source constraints/izar_dem/axi.sdc
 source constraints/izar_dem/test_access.sdc
-source constraints/izar_dem/scan_bounds.sdc
+
+# Scan ports at half a core period, as the lane's scan ports have, so their wires are timed at speed
+set scan_delay [expr {0.5 * $core_period}]
+source constraints/izar_dem/scan.sdc
+
+# The scan enable changes only with the clocks stopped, so its tree gets the whole core period
+set_input_delay {*}$core -max 0.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 
 source constraints/izar_dem/resets.sdc
 source constraints/izar_dem/crossings_fe.sdc

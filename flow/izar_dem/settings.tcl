@@ -4,7 +4,7 @@
 set top izar_dem
 set flow_sdc constraints/izar_dem/flow.sdc
 set macros {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
-set block_views {{eq_lane build/eq_lane/views/eq_lane_CORNER.lib build/eq_lane/views/eq_lane.lef}}
+set block_views {{eq_lane build/izar_dem/lane/eq_lane_CORNER.lib build/izar_dem/lane/eq_lane.lef}}
 set lane_master eq_lane
 
 # Floorplan, an L of three equal quarters
@@ -75,4 +75,4 @@ set scan_no_end {*stage1*}
 set scan_strip_height 30.24
 set scan_long_hop 150.0
 set lockup_master sg13g2_dllrq_1
-set lane_chains build/eq_lane/scan_chains.txt
+set lane_chains build/izar_dem/lane/scan_chains.txt
