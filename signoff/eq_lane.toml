@@ -24,11 +24,19 @@ sdc = ["constraints/eq_lane/capture.sdc"]
 name = "bist"
 sdc = ["constraints/eq_lane/bist.sdc"]
 
-# Lane boundary, registered on both sides
+# Lane boundary, registered on both sides: 70% of the period for the top's wire
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+# Scan ports, half the period on each side
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
 
 # Memories, with the testbench's own models
 [[macro]]
@@ -45,6 +53,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func", "bist"]
+reason = "the core reset is asserted asynchronously and released through the lane's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the synchronizer is bypassed and the tester drives the reset port, held inactive during shift"
 
 # Power
 [power]
