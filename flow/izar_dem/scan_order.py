@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Shift order of the top's scan flops: a short tour through each clock domain, opened and joined end to start."""
+"""Scan chains of the top's flops: compact groups of the chains' sizes peeled from the placement's far ends,
+each ordered as a short tour through each clock domain, opened and joined end to start."""
 
 import argparse
+import heapq
 
 import numpy as np
 
@@ -138,37 +140,125 @@ def open_tour(points, tour, here, long):
     return best[1]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--elements", required=True, help="lines of name, clock, x and y in microns")
-    parser.add_argument("--domains", required=True, help="clocks in chain order")
-    parser.add_argument("--long", type=float, required=True, help="hop length to mend and report")
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
+def neighbourhood(points, reach):
+    """For each point, the points within reach and their distances, found through buckets."""
+    buckets = {}
+    for index, (x, y) in enumerate(points):
+        buckets.setdefault((int(x // reach), int(y // reach)), []).append(index)
+    near = []
+    for index, (x, y) in enumerate(points):
+        bx, by = int(x // reach), int(y // reach)
+        found = []
+        for cx in (bx - 1, bx, bx + 1):
+            for cy in (by - 1, by, by + 1):
+                for other in buckets.get((cx, cy), ()):
+                    distance = abs(points[other, 0] - x) + abs(points[other, 1] - y)
+                    if other != index and distance <= reach:
+                        found.append((other, distance))
+        near.append(found)
+    return near
 
-    names, clocks, points = read_elements(args.elements)
+
+def geodesic(points, near, source, members):
+    """Distance from the source to each member along hops within reach; members out of reach are left out."""
+    seen = {source: 0.0}
+    queue = [(0.0, source)]
+    while queue:
+        distance, index = heapq.heappop(queue)
+        if distance > seen[index]:
+            continue
+        for other, hop in near[index]:
+            if other in members and distance + hop < seen.get(other, np.inf):
+                seen[other] = distance + hop
+                heapq.heappush(queue, (distance + hop, other))
+    return seen
+
+
+def peel(points, near, sizes):
+    """Groups of the given sizes, each the points nearest along short hops to the far end of what is left."""
+    left = set(range(len(points)))
+    groups = []
+    for size in sizes:
+        # Start in the smallest part that short hops join, so that parts too small for a chain are
+        # used up first, each joined to its nearest neighbours in one long hop
+        parts, rest = [], set(left)
+        while rest:
+            reached = geodesic(points, near, min(rest), rest)
+            parts.append(reached)
+            rest -= set(reached)
+        part = min(parts, key=len)
+
+        # Far end of that part: the point farthest along hops from its farthest point
+        far = max(part, key=part.get)
+        reached = geodesic(points, near, far, left)
+        order = sorted(reached, key=reached.get)
+        # Where the far end's reach is smaller than the group, continue from the nearest point left
+        while len(order) < size:
+            rest = np.array(sorted(left - set(order)))
+            ends = points[order]
+            gaps = np.abs(points[rest][:, None, 0] - ends[None, :, 0]).min(axis=1) + 0
+            closest = int(rest[np.argmin(np.abs(points[rest, 0][:, None] - ends[None, :, 0]).min(axis=1)
+                                        + np.abs(points[rest, 1][:, None] - ends[None, :, 1]).min(axis=1))])
+            more = geodesic(points, near, closest, left - set(order))
+            order += sorted(more, key=more.get)
+        group = order[:size]
+        groups.append(group)
+        left -= set(group)
+    return groups
+
+
+def domain_path(points, clocks, members, domains, long):
+    """Members in shift order: a tour through each clock domain, opened where it stays shortest, joined end to start."""
     here = None
     result = []
-    for clock in args.domains.split(","):
-        members = [index for index, name in enumerate(clocks) if name == clock]
-        local = points[members]
+    for clock in domains:
+        local_members = [index for index in members if clocks[index] == clock]
+        if not local_members:
+            continue
+        local = points[local_members]
+        if len(local_members) < 3:
+            result += local_members
+            here = local[-1]
+            continue
         near = []
         for index in range(len(local)):
             gaps = np.abs(local[:, 0] - local[index, 0]) + np.abs(local[:, 1] - local[index, 1])
             near.append([int(k) for k in np.argsort(gaps)[1:NEIGHBOURS + 1]])
         tour = nearest_tour(local)
         for _ in range(3):
-            tour = or_opt(local, two_opt(local, tour, near), near, args.long)
-        path = open_tour(local, tour, here, args.long)
-        hops = [gap(local, a, b) for a, b in zip(path, path[1:])]
-        joint = 0.0 if here is None else abs(local[path[0], 0] - here[0]) + abs(local[path[0], 1] - here[1])
-        print("stitch: %d flops on %s, path %.0f um, longest hop %.0f um, %d over %.0f um, joined over %.0f um" % (
-            len(members), clock, sum(hops), max(hops, default=0.0), sum(1 for hop in hops if hop > args.long), args.long, joint))
-        result += [members[index] for index in path]
+            tour = or_opt(local, two_opt(local, tour, near), near, long)
+        path = open_tour(local, tour, here, long)
+        result += [local_members[index] for index in path]
         here = local[path[-1]]
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--elements", required=True, help="lines of name, clock, x and y in microns")
+    parser.add_argument("--domains", required=True, help="clocks in the order a chain passes them")
+    parser.add_argument("--lengths", required=True, help="flops of each chain, in chain order")
+    parser.add_argument("--long", type=float, required=True, help="hop length to mend and report")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    names, clocks, points = read_elements(args.elements)
+    sizes = [int(value) for value in args.lengths.split(",")]
+    if sum(sizes) != len(names):
+        raise SystemExit("stitch: the chains hold %d flops, the layout %d" % (sum(sizes), len(names)))
+    near = neighbourhood(points, args.long)
+    domains = args.domains.split(",")
     with open(args.out, "w") as out:
-        for index in result:
-            out.write("%s\n" % names[index])
+        for chain, group in enumerate(peel(points, near, sizes)):
+            order = domain_path(points, clocks, group, domains, args.long)
+            hops = [gap(points, a, b) for a, b in zip(order, order[1:])]
+            switches = sum(1 for a, b in zip(order, order[1:]) if clocks[a] != clocks[b])
+            print("stitch: chain %d, %d flops round %.0f %.0f, path %.0f um, longest hop %.0f um, %d over %.0f um, %d clock changes" % (
+                chain, len(order), points[order, 0].mean(), points[order, 1].mean(), sum(hops), max(hops, default=0.0),
+                sum(1 for hop in hops if hop > args.long), args.long, switches))
+            out.write("chain %d\n" % chain)
+            for index in order:
+                out.write("%s\n" % names[index])
 
 
 if __name__ == "__main__":

@@ -73,6 +73,6 @@ set scan_chains 8
 set scan_exclude {u_tap.*}
 set scan_no_end {*stage1*}
 set scan_strip_height 30.24
-set scan_long_hop 150.0
+set scan_long_hop 180.0
 set lockup_master sg13g2_dllrq_1
 set lane_chains build/izar_dem/lane/scan_chains.txt

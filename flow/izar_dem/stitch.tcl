@@ -75,25 +75,35 @@ foreach inst [instances_of sg13g2_sdf*] {
 }
 close $file
 
-# Shift order: AXI, front-end and core flops in turn, so every chain ends on a core register, the
-# clock tree changes as seldom as possible and only along bounded crossings
-puts [exec python3 flow/izar_dem/scan_order.py --elements $build/scan_elements.txt --domains clk_axi,clk_fe,clk_core \
-    --long $scan_long_hop --out $build/scan_order.txt]
-set file [open $build/scan_order.txt]
-set elements [lmap name [split [string trim [read $file]] "\n"] { dict get $elements $name }]
-close $file
-set count [llength $elements]
-
 # Top segment lengths that bring every chain, lane chains included, within one flop of the others
+set count [dict size $elements]
 set lane_total 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set lane [expr {$chain / 2}]
     set first [expr {2 * ($chain % 2)}]
     set through($chain) [list [dict get $lane_length $first] [dict get $lane_length [expr {$first + 1}]]]
     incr lane_total [tcl::mathop::+ {*}$through($chain)]
 }
 set base [expr {($count + $lane_total) / $scan_chains}]
 set extra [expr {($count + $lane_total) % $scan_chains}]
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend lengths [expr {$base + ($chain < $extra ? 1 : 0) - [tcl::mathop::+ {*}$through($chain)]}]
+}
+
+# Segments and shift order by placement: compact groups of those lengths, each passing the AXI,
+# front-end and core flops in turn, so the clock tree changes seldom and only along bounded crossings
+puts [exec python3 flow/izar_dem/scan_order.py --elements $build/scan_elements.txt --domains clk_axi,clk_fe,clk_core \
+    --lengths [join $lengths ,] --long $scan_long_hop --out $build/scan_order.txt]
+set file [open $build/scan_order.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+    if {[lindex $line 0] eq "chain"} {
+        set chain [lindex $line 1]
+        set segment($chain) {}
+    } else {
+        lappend segment($chain) [dict get $elements $line]
+    }
+}
+close $file
 
 # Lockup latch between two elements on different clock trees, transparent while the launching clock is low
 set lockups 0
@@ -114,15 +124,13 @@ proc lockup {name from to} {
     return [list 0 $latch [lindex $from 2] $x $y]
 }
 
-# Cut the path into the chains' segments and wire each through its lane, lockup latch and flops
+# Wire each chain through its lane, lockup latch and segment
 set out [open $build/scan_chains.txt w]
 puts $out "# Scan chains of $top, each from its scan-in port to its scan-out port in shift order"
-set first 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set lane [expr {$chain / 2}]
-    set length [expr {$base + ($chain < $extra ? 1 : 0) - [tcl::mathop::+ {*}$through($chain)]}]
-    set members [lrange $elements $first [expr {$first + $length - 1}]]
-    incr first $length
+    set members $segment($chain)
+    set length [llength $members]
 
     # Keep a synchronizer's first stage off the chain's end
     set last [expr {[llength $members] - 1}]
