@@ -42,8 +42,12 @@ module tb_axi_master (
   int writes_done = 0;
   int reads_done = 0;
 
-  bit write_busy = 0;
-  bit read_busy = 0;
+  // clk cycle of the latest handshake on each request channel
+  longint cycle = 0;
+  longint address_cycle = 0;
+  longint data_cycle = 0;
+  longint read_cycle = 0;
+
   int writes_open = 0;
   int reads_open = 0;
   logic [1:0]  write_responses[$];
@@ -79,6 +83,16 @@ module tb_axi_master (
 
   // take responses and check that the slave holds them
   always @(posedge clk) begin
+    cycle++;
+    if (awvalid === 1'b1 && awready === 1'b1) begin
+      address_cycle = cycle;
+    end
+    if (wvalid === 1'b1 && wready === 1'b1) begin
+      data_cycle = cycle;
+    end
+    if (arvalid === 1'b1 && arready === 1'b1) begin
+      read_cycle = cycle;
+    end
     if (!armed) begin
       write_responses.delete();
       read_responses.delete();
@@ -141,17 +155,99 @@ module tb_axi_master (
     arvalid = 0;
   end
 
+  // requests wait in order for one write and one read process, so that the long tasks below have a
+  // single caller each
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } request_t;
+
+  typedef struct {
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+  } result_t;
+
+  request_t write_requests[$];
+  request_t read_requests[$];
+  result_t write_results[int];
+  result_t read_results[int];
+  int write_tickets = 0;
+  int writes_served = 0;
+  int read_tickets = 0;
+  int reads_served = 0;
+
+  initial begin
+    request_t request;
+    result_t result;
+
+    forever begin
+      @(posedge clk);
+      if (write_requests.size() > 0) begin
+        request = write_requests.pop_front();
+        result.data = request.data;
+        serve_write(request.address, request.data, request.strobe, result.response, result.done);
+        write_results[writes_served] = result;
+        writes_served++;
+      end
+    end
+  end
+
+  initial begin
+    request_t request;
+    result_t result;
+
+    forever begin
+      @(posedge clk);
+      if (read_requests.size() > 0) begin
+        request = read_requests.pop_front();
+        serve_read(request.address, result.data, result.response, result.done);
+        read_results[reads_served] = result;
+        reads_served++;
+      end
+    end
+  end
+
   // write one word; done is 0 if a reset cut the transfer short
   task automatic write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                        output logic [1:0] response, output bit done);
+    int ticket;
+
+    ticket = write_tickets++;
+    write_requests.push_back('{address, data, strobe});
+    while (writes_served <= ticket) begin
+      @(posedge clk);
+    end
+    response = write_results[ticket].response;
+    done = write_results[ticket].done;
+    write_results.delete(ticket);
+  endtask
+
+  // read one word; done is 0 if a reset cut the transfer short
+  task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                      output bit done);
+    int ticket;
+
+    ticket = read_tickets++;
+    read_requests.push_back('{address, 32'd0, 4'd0});
+    while (reads_served <= ticket) begin
+      @(posedge clk);
+    end
+    data = read_results[ticket].data;
+    response = read_results[ticket].response;
+    done = read_results[ticket].done;
+    read_results.delete(ticket);
+  endtask
+
+  task automatic serve_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             output logic [1:0] response, output bit done);
     bit address_done;
     bit data_done;
 
-    @(posedge clk);
-    while (write_busy || !rst_n) begin
+    while (!rst_n) begin
       @(posedge clk);
     end
-    write_busy = 1;
     address_done = 0;
     data_done = 0;
     response = 2'bxx;
@@ -203,19 +299,15 @@ module tb_axi_master (
         writes_done++;
       end
     end
-    write_busy = 0;
   endtask
 
-  // read one word; done is 0 if a reset cut the transfer short
-  task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
-                      output bit done);
+  task automatic serve_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                            output bit done);
     logic [33:0] beat;
 
-    @(posedge clk);
-    while (read_busy || !rst_n) begin
+    while (!rst_n) begin
       @(posedge clk);
     end
-    read_busy = 1;
     data = 'x;
     response = 2'bxx;
     done = 0;
@@ -245,7 +337,6 @@ module tb_axi_master (
         reads_done++;
       end
     end
-    read_busy = 0;
   endtask
 
   // write and expect an OKAY response

@@ -25,7 +25,7 @@ module tb_dec_sink (
   // expected beats of each carrier: header and 184 words a block
   logic [63:0] expected[2][$];
 
-  // blocks seen: arrival time of the header, carrier and IR slot
+  // blocks seen: time at which the header was first offered, carrier and IR slot
   realtime header_times[$];
   int header_carriers[$];
   int header_slots[$];
@@ -40,6 +40,7 @@ module tb_dec_sink (
   logic        last_valid;
   logic        last_ready;
   logic [64:0] last_beat;
+  realtime     offered_time;
 
   initial begin
     dec_ready = 0;
@@ -86,6 +87,9 @@ module tb_dec_sink (
         end
       end
 
+      if (dec_valid === 1'b1 && !(last_valid === 1'b1 && last_ready !== 1'b1)) begin
+        offered_time = $realtime;
+      end
       if (dec_valid === 1'b1 && dec_ready === 1'b1) begin
         beats_taken++;
         if (word_index < 0) begin
@@ -105,7 +109,7 @@ module tb_dec_sink (
 
     carrier = int'(dec_data[36]);
     block_bad = 0;
-    header_times.push_back($realtime);
+    header_times.push_back(offered_time);
     header_carriers.push_back(carrier);
     header_slots.push_back(int'(dec_data[45:40]));
     $display("[%0t] dec: block %0d of carrier %0d, IR slot %0d, mcs %0d, ps %0d", $time,
@@ -173,11 +177,23 @@ module tb_dec_sink (
     end
   endtask
 
-  // drop what is still expected, after a reset that loses blocks
+  // drop what is still expected after a reset that loses blocks; a block in progress is only counted
   function automatic void forget();
     expected[0].delete();
     expected[1].delete();
-    word_index = -1;
+    block_bad = 1;
+  endfunction
+
+  // start the record of headers for a new case
+  function automatic void clear_headers();
+    header_times.delete();
+    header_carriers.delete();
+    header_slots.delete();
+  endfunction
+
+  // no block is being streamed
+  function automatic bit between_blocks();
+    return word_index < 0 && dec_valid !== 1'b1;
   endfunction
 
   // expected beats that did not arrive

@@ -16,6 +16,9 @@ module tb_tap_driver (
   realtime update_time = 0;
   realtime capture_time = 0;
 
+  // set when trst_n cuts an operation short; later steps do nothing until resume
+  bit aborted = 0;
+
   initial begin
     tms = 1;
     tdi = 0;
@@ -28,11 +31,26 @@ module tb_tap_driver (
   // sample what the last rising edge launched, then set the inputs for the next one
   task automatic step(input bit tms_value, input bit tdi_value, output logic tdo_value,
                       output logic tdo_en_value);
+    tdo_value = 'x;
+    tdo_en_value = 'x;
+    if (aborted) begin
+      return;
+    end
     @(negedge tck);
+    if (trst_n !== 1'b1) begin
+      aborted = 1;
+      return;
+    end
     tdo_value = tdo;
     tdo_en_value = tdo_en;
     tms = tms_value;
     tdi = tdi_value;
+  endtask
+
+  // leave Test-Logic-Reset after trst_n for Run-Test/Idle
+  task automatic resume();
+    aborted = 0;
+    move(0);
   endtask
 
   // move without looking at tdo
@@ -50,9 +68,49 @@ module tb_tap_driver (
     move(0);
   endtask
 
+  // requests wait in order for one process, so that the long task below has a single caller
+  typedef struct {
+    bit instruction;
+    int length;
+    logic [63:0] data;
+  } request_t;
+
+  request_t requests[$];
+  logic [63:0] results[int];
+  int tickets = 0;
+  int served = 0;
+
+  initial begin
+    request_t request;
+    logic [63:0] data_out;
+
+    forever begin
+      @(posedge tck);
+      if (requests.size() > 0) begin
+        request = requests.pop_front();
+        serve_shift(request.instruction, request.length, request.data, data_out);
+        results[served] = data_out;
+        served++;
+      end
+    end
+  end
+
   // shift length bits from Run-Test/Idle through the IR or the selected data register
   task automatic shift(input bit instruction, input int length, input logic [63:0] data_in,
                        output logic [63:0] data_out);
+    int ticket;
+
+    ticket = tickets++;
+    requests.push_back('{instruction, length, data_in});
+    while (served <= ticket) begin
+      @(posedge tck);
+    end
+    data_out = results[ticket];
+    results.delete(ticket);
+  endtask
+
+  task automatic serve_shift(input bit instruction, input int length, input logic [63:0] data_in,
+                             output logic [63:0] data_out);
     logic bit_out;
     logic enable;
 
@@ -63,7 +121,9 @@ module tb_tap_driver (
     end
     move(0);
     step(0, 1'b0, bit_out, enable);
-    expect_equal("tap: tdo_en before Shift", 64'(enable), 64'(0));
+    if (!aborted) begin
+      expect_equal("tap: tdo_en before Shift", 64'(enable), 64'(0));
+    end
 
     // bit i leaves on tdo while tdi bit i goes in
     for (int i = 0; i < length; i++) begin
@@ -72,17 +132,22 @@ module tb_tap_driver (
         capture_time = rise_time;
       end
       data_out[i] = bit_out;
-      if (enable !== 1'b1) begin
+      if (!aborted && enable !== 1'b1) begin
         fail($sformatf("tap: tdo_en %b in Shift, bit %0d", enable, i));
       end
     end
 
     // Exit1, Update, Run-Test/Idle
     step(1, 1'b0, bit_out, enable);
-    expect_equal("tap: tdo_en after Shift", 64'(enable), 64'(0));
+    if (!aborted) begin
+      expect_equal("tap: tdo_en after Shift", 64'(enable), 64'(0));
+    end
     move(0);
     update_time = rise_time;
     move(0);
+    if (aborted) begin
+      data_out = 'x;
+    end
   endtask
 
   // load an instruction and check the captured 0001
@@ -90,7 +155,9 @@ module tb_tap_driver (
     logic [63:0] captured;
 
     shift(1, 4, 64'(code), captured);
-    expect_equal($sformatf("tap: IR capture while loading %b", code), captured[3:0], 4'b0001);
+    if (!aborted) begin
+      expect_equal($sformatf("tap: IR capture while loading %b", code), captured[3:0], 4'b0001);
+    end
   endtask
 
   // shift a data register from Run-Test/Idle

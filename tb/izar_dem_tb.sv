@@ -1,0 +1,1494 @@
+// izar_dem top-level testbench
+
+module izar_dem_tb;
+
+  import tb_report_pkg::*;
+  import tb_case_pkg::*;
+
+  // register map
+  localparam logic [15:0] ID = 16'h000;
+  localparam logic [15:0] CTRL = 16'h004;
+  localparam logic [15:0] WIN0 = 16'h008;
+  localparam logic [15:0] WIN1 = 16'h00C;
+  localparam logic [15:0] IRQ_STATUS = 16'h010;
+  localparam logic [15:0] IRQ_ENABLE = 16'h014;
+  localparam logic [15:0] DROPS0 = 16'h018;
+  localparam logic [15:0] DROPS1 = 16'h01C;
+  localparam logic [15:0] DESC0 = 16'h020;
+  localparam logic [15:0] DESC1 = 16'h024;
+  localparam logic [15:0] QLEVEL = 16'h028;
+  localparam logic [15:0] BLOCKS = 16'h02C;
+  localparam logic [15:0] LANE0_STAT = 16'h040;
+
+  localparam logic [31:0] ID_VALUE = 32'h1A3D_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1A3D_E001;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [31:0] IRQ_ALL = 32'h7F;
+
+  // TAP instructions
+  localparam logic [3:0] IDCODE = 4'b0001;
+  localparam logic [3:0] TEST_MODE = 4'b1000;
+  localparam logic [3:0] MBIST_CTRL = 4'b1001;
+  localparam logic [3:0] MBIST_STATUS = 4'b1010;
+  localparam logic [3:0] BYPASS = 4'b1111;
+
+  // March C- on the 1024-word banks, and the specification's limit
+  localparam int BIST_MIN_CYCLES = 10240;
+  localparam int BIST_MAX_CYCLES = 15000;
+
+  localparam realtime FE_PERIOD = 19.231;
+  localparam realtime TCK_PERIOD = 50.0;
+
+  realtime period_ns = 9.434;
+  string test_name = "";
+
+  // ports
+  logic        clk_core;
+  logic        rst_core_n;
+  logic        clk_axi;
+  logic        rst_axi_n;
+  logic        clk_fe;
+  logic        rst_fe_n;
+  logic        fe0_valid;
+  logic        fe0_first;
+  logic [23:0] fe0_data;
+  logic        fe1_valid;
+  logic        fe1_first;
+  logic [23:0] fe1_data;
+  logic        dec_valid;
+  logic [63:0] dec_data;
+  logic        dec_last;
+  logic        dec_ready;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [15:0] s_axi_awaddr;
+  logic [2:0]  s_axi_awprot;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [15:0] s_axi_araddr;
+  logic [2:0]  s_axi_arprot;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        irq;
+  logic        tck;
+  logic        trst_n;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        tdo_en;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  izar_dem dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_axi(clk_axi),
+    .rst_axi_n(rst_axi_n),
+    .clk_fe(clk_fe),
+    .rst_fe_n(rst_fe_n),
+    .fe0_valid(fe0_valid),
+    .fe0_first(fe0_first),
+    .fe0_data(fe0_data),
+    .fe1_valid(fe1_valid),
+    .fe1_first(fe1_first),
+    .fe1_data(fe1_data),
+    .dec_valid(dec_valid),
+    .dec_data(dec_data),
+    .dec_last(dec_last),
+    .dec_ready(dec_ready),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awprot(s_axi_awprot),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arprot(s_axi_arprot),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .irq(irq),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .tdo_en(tdo_en),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  tb_axi_master u_axi (
+    .clk(clk_axi),
+    .rst_n(rst_axi_n),
+    .awvalid(s_axi_awvalid),
+    .awready(s_axi_awready),
+    .awaddr(s_axi_awaddr),
+    .awprot(s_axi_awprot),
+    .wvalid(s_axi_wvalid),
+    .wready(s_axi_wready),
+    .wdata(s_axi_wdata),
+    .wstrb(s_axi_wstrb),
+    .bvalid(s_axi_bvalid),
+    .bready(s_axi_bready),
+    .bresp(s_axi_bresp),
+    .arvalid(s_axi_arvalid),
+    .arready(s_axi_arready),
+    .araddr(s_axi_araddr),
+    .arprot(s_axi_arprot),
+    .rvalid(s_axi_rvalid),
+    .rready(s_axi_rready),
+    .rdata(s_axi_rdata),
+    .rresp(s_axi_rresp)
+  );
+
+  tb_tap_driver u_tap (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .tdo_en(tdo_en)
+  );
+
+  tb_fe_driver u_fe0 (
+    .clk(clk_fe),
+    .valid(fe0_valid),
+    .first(fe0_first),
+    .data(fe0_data)
+  );
+
+  tb_fe_driver u_fe1 (
+    .clk(clk_fe),
+    .valid(fe1_valid),
+    .first(fe1_first),
+    .data(fe1_data)
+  );
+
+  tb_dec_sink u_dec (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .dec_valid(dec_valid),
+    .dec_data(dec_data),
+    .dec_last(dec_last),
+    .dec_ready(dec_ready)
+  );
+
+  // clk_core, and clk_axi at half its rate with rising edges together
+  initial begin
+    clk_core = 0;
+    clk_axi = 0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2);
+      clk_core = 1;
+      clk_axi = ~clk_axi;
+      #(period_ns / 2);
+      clk_core = 0;
+    end
+  end
+
+  // front-end clock and TCK from random phases
+  initial begin
+    clk_fe = 0;
+    #(FE_PERIOD * $urandom_range(999) / 1000.0);
+    forever begin
+      #(FE_PERIOD / 2);
+      clk_fe = ~clk_fe;
+    end
+  end
+
+  initial begin
+    tck = 0;
+    #(TCK_PERIOD * $urandom_range(999) / 1000.0);
+    forever begin
+      #(TCK_PERIOD / 2);
+      tck = ~tck;
+    end
+  end
+
+  // scan inputs toggle at random while scan_en is low
+  initial begin
+    scan_en = 0;
+    scan_in = 0;
+  end
+
+  always @(posedge clk_core) begin
+    #(1.0);
+    scan_in = 8'($urandom);
+  end
+
+  // core cycles
+  longint core_cycle = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+  end
+
+  // reset checks start when reset has acted
+  bit armed = 0;
+
+  // no port accepts a transfer while the logic behind it is in reset
+  always @(posedge clk_axi) begin
+    if (armed && (rst_core_n === 1'b0 || rst_axi_n === 1'b0)) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
+        fail($sformatf("reset: AXI readies aw %b w %b ar %b while rst_core_n %b rst_axi_n %b", s_axi_awready,
+                       s_axi_wready, s_axi_arready, rst_core_n, rst_axi_n));
+      end
+    end
+    if (armed && rst_axi_n === 1'b0 && irq !== 1'b0) begin
+      fail($sformatf("reset: irq %b during AXI reset", irq));
+    end
+    if (armed && rst_axi_n === 1'b1 && rst_core_n === 1'b1) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq})) begin
+        fail($sformatf("unknown: AXI outputs aw %b w %b ar %b b %b r %b irq %b", s_axi_awready, s_axi_wready,
+                       s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq));
+      end
+    end
+  end
+
+  always @(posedge tck) begin
+    if (armed && trst_n === 1'b0 && tdo_en !== 1'b0) begin
+      fail($sformatf("reset: tdo_en %b during TAP reset", tdo_en));
+    end
+    if (armed && trst_n === 1'b1 && $isunknown(tdo_en)) begin
+      fail("unknown: tdo_en");
+    end
+  end
+
+  // count samples of each burst and note when its last one is taken
+  int win[2] = '{156, 156};
+  int markers[2] = '{0, 0};
+  int sample_count[2] = '{0, 0};
+  realtime last_sample_time[2][$];
+
+  always @(posedge clk_fe) begin
+    if (fe0_valid === 1'b1) begin
+      take_sample(0, fe0_first);
+    end
+    if (fe1_valid === 1'b1) begin
+      take_sample(1, fe1_first);
+    end
+  end
+
+  function automatic void take_sample(int carrier, logic first);
+    if (first === 1'b1) begin
+      markers[carrier]++;
+      sample_count[carrier] = 0;
+    end
+    sample_count[carrier]++;
+    if (sample_count[carrier] == win[carrier] && markers[carrier] > 0) begin
+      while (last_sample_time[carrier].size() < markers[carrier]) begin
+        last_sample_time[carrier].push_back(0);
+      end
+      last_sample_time[carrier][markers[carrier] - 1] = $realtime;
+    end
+  endfunction
+
+  // watchdog
+  task automatic watchdog(realtime limit_ns);
+    #(limit_ns);
+    fail($sformatf("watchdog: run '%s' still going after %0.0f ns", test_name, limit_ns));
+    $display("BENCH FAIL");
+    $error("BENCH FAIL");
+    $finish;
+  endtask
+
+  // wait for core cycles
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // assert every reset, then release them apart from the clock edges
+  task automatic power_up();
+    rst_core_n = 0;
+    rst_axi_n = 0;
+    rst_fe_n = 0;
+    trst_n = 0;
+    core_cycles(12);
+    armed = 1;
+    u_axi.armed = 1;
+    u_dec.armed = 1;
+    #(period_ns / 4);
+    rst_core_n = 1;
+    rst_axi_n = 1;
+    rst_fe_n = 1;
+    trst_n = 1;
+    u_tap.resume();
+    core_cycles(10);
+    $display("[%0t] reset released", $time);
+  endtask
+
+  // register access
+
+  task automatic write_register(logic [15:0] address, logic [31:0] value);
+    u_axi.write_okay(address, value);
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] value);
+    u_axi.read_value(address, value);
+  endtask
+
+  task automatic expect_register(string name, logic [15:0] address, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] value;
+
+    u_axi.read_value(address, value);
+    expect_equal($sformatf("register %s", name), 64'(value & mask), 64'(expected & mask));
+  endtask
+
+  function automatic logic [15:0] address_of(string name);
+    case (name)
+      "CTRL": return CTRL;
+      "WIN0": return WIN0;
+      "WIN1": return WIN1;
+      "IRQ_STATUS": return IRQ_STATUS;
+      "IRQ_ENABLE": return IRQ_ENABLE;
+      "DROPS0": return DROPS0;
+      "DROPS1": return DROPS1;
+      "QLEVEL": return QLEVEL;
+      "BLOCKS": return BLOCKS;
+      "LANE0_STAT": return LANE0_STAT;
+      "LANE1_STAT": return LANE0_STAT + 4;
+      "LANE2_STAT": return LANE0_STAT + 8;
+      "LANE3_STAT": return LANE0_STAT + 12;
+      default: begin
+        fail($sformatf("case: unknown register %s", name));
+        return 16'hFFFF;
+      end
+    endcase
+  endfunction
+
+  // LANE*_STAT fields of a burst
+  function automatic logic [31:0] lane_status(burst_result_t result, int number);
+    return {1'b1, 5'd0, 4'(number), result.energy, 5'(result.tau), result.mod};
+  endfunction
+
+  function automatic string status_text(logic [31:0] value);
+    return $sformatf("valid %b tag %0d energy %h tau %0d mod %b", value[31], value[25:22], value[21:6],
+                     value[5:1], value[0]);
+  endfunction
+
+  // state kept from case to case
+
+  // burst numbers since numbering last restarted, and the lane of each carrier's next burst (-1 unknown)
+  int number_base[2] = '{0, 0};
+  int lane_turn[2] = '{0, 0};
+
+  // expected LANE*_STAT, where known
+  logic [31:0] lane_stat[4] = '{0, 0, 0, 0};
+  bit lane_stat_known[4] = '{1, 1, 1, 1};
+
+  // descriptors written and markers played in the running case
+  int descriptors_written[2] = '{0, 0};
+  int bursts_played[2] = '{0, 0};
+  bit late_descriptors = 0;
+  bit stop_streams = 0;
+  int streams_active = 0;
+  bit stop_polling = 0;
+  bit polling = 0;
+  bit axi_reset_seen = 0;
+
+  // expected status values of each lane for either turn of a carrier's first burst
+  logic [31:0] status_expected[2][4][$];
+  int status_turn[2] = '{0, 0};
+  logic [31:0] status_seen[4];
+
+  // case steps
+
+  // drive one stream cycle on a carrier
+  task automatic stream_beat(int carrier, bit valid, bit first, logic [23:0] sample);
+    if (carrier == 0) begin
+      u_fe0.beat(valid, first, sample);
+    end else begin
+      u_fe1.beat(valid, first, sample);
+    end
+  endtask
+
+  // play a carrier's stream until it ends or the bench stops it
+  task automatic play_stream(test_case tc, int carrier);
+    logic [31:0] item;
+    int burst;
+    bit waited;
+
+    streams_active++;
+    burst = -1;
+    foreach (tc.stream[carrier][i]) begin
+      item = tc.stream[carrier][i];
+      if (stop_streams) begin
+        break;
+      end
+      if (item[31]) begin
+        for (int k = 0; k < int'(item[30:0]) && !stop_streams; k++) begin
+          stream_beat(carrier, 0, 0, 24'd0);
+        end
+      end else begin
+        if (item[24]) begin
+          burst++;
+          bursts_played[carrier] = burst + 1;
+
+          // the burst's descriptor must be written before its first sample
+          waited = 0;
+          while (late_descriptors && descriptors_written[carrier] <= burst && !stop_streams) begin
+            if (!waited) begin
+              fail($sformatf("case %s: carrier %0d burst %0d waits for its descriptor", tc.name, carrier, burst));
+              waited = 1;
+            end
+            stream_beat(carrier, 0, 0, 24'd0);
+          end
+        end
+        stream_beat(carrier, 1, item[24], item[23:0]);
+      end
+    end
+    stream_beat(carrier, 0, 0, 24'd0);
+    streams_active--;
+  endtask
+
+  // a descriptor with its burst number counted on from the last restart of numbering
+  function automatic logic [31:0] numbered(test_case tc, int carrier, int index);
+    logic [31:0] word;
+    int burst;
+
+    word = tc.descriptors[carrier][index].word;
+    burst = tc.descriptors[carrier][index].burst;
+    if (int'(word[29:26]) != burst % 16) begin
+      fail($sformatf("case %s: carrier %0d descriptor %0d has num %0d for burst %0d", tc.name, carrier, index,
+                     word[29:26], burst));
+    end
+    word[29:26] = 4'(number_base[carrier] + burst);
+    return word;
+  endfunction
+
+  // write every descriptor before the streams, the carriers mixed at random
+  task automatic write_descriptors_early(test_case tc);
+    int next[2] = '{0, 0};
+    int carrier;
+    logic [31:0] level;
+
+    while (next[0] < tc.descriptors[0].size() || next[1] < tc.descriptors[1].size()) begin
+      carrier = $urandom_range(1);
+      if (next[carrier] >= tc.descriptors[carrier].size()) begin
+        carrier = 1 - carrier;
+      end
+      write_register(carrier == 0 ? DESC0 : DESC1, numbered(tc, carrier, next[carrier]));
+      next[carrier]++;
+      descriptors_written[carrier] = next[carrier];
+    end
+
+    // both queues hold what was written
+    read_register(QLEVEL, level);
+    expect_equal($sformatf("case %s: QLEVEL after the descriptors", tc.name), 64'({level[12:8], level[4:0]}),
+                 64'({5'(tc.descriptors[1].size()), 5'(tc.descriptors[0].size())}));
+  endtask
+
+  // write each descriptor while the streams play, two bursts ahead of its own
+  task automatic write_descriptors_late(test_case tc);
+    int next[2] = '{0, 0};
+    int carrier;
+    bit ready[2];
+
+    while ((next[0] < tc.descriptors[0].size() || next[1] < tc.descriptors[1].size()) && !stop_streams) begin
+      for (int c = 0; c < 2; c++) begin
+        ready[c] = next[c] < tc.descriptors[c].size() && tc.descriptors[c][next[c]].burst <= bursts_played[c] + 1;
+      end
+      if (!ready[0] && !ready[1]) begin
+        @(posedge clk_axi);
+        continue;
+      end
+      carrier = $urandom_range(1);
+      if (!ready[carrier]) begin
+        carrier = 1 - carrier;
+      end
+      write_register(carrier == 0 ? DESC0 : DESC1, numbered(tc, carrier, next[carrier]));
+      next[carrier]++;
+      descriptors_written[carrier] = next[carrier];
+    end
+  endtask
+
+  // work out which lane reports each burst, for either turn where the turn is unknown
+  function automatic void expect_lane_status(test_case tc);
+    int lane;
+
+    for (int c = 0; c < 2; c++) begin
+      for (int turn = 0; turn < 2; turn++) begin
+        for (int k = 0; k < 2; k++) begin
+          status_expected[turn][2 * c + k].delete();
+        end
+        lane = turn;
+        foreach (tc.bursts[c][i]) begin
+          if (!tc.bursts[c][i].dropped) begin
+            status_expected[turn][2 * c + lane].push_back(
+              lane_status(tc.bursts[c][i], (number_base[c] + tc.bursts[c][i].burst) % 16));
+            lane = 1 - lane;
+          end
+        end
+      end
+      status_turn[c] = lane_turn[c];
+    end
+  endfunction
+
+  // check a lane's new status against the bursts that it should have taken
+  function automatic void check_lane_status(string case_name, int lane, logic [31:0] value);
+    int carrier;
+    int turn;
+    int found;
+
+    carrier = lane / 2;
+    if (value == 0 && axi_reset_seen) begin
+      return;
+    end
+
+    // the first report of a carrier tells an unknown turn; a report equal to the one before shows no change
+    if (status_turn[carrier] < 0) begin
+      for (int t = 0; t < 2; t++) begin
+        if (value inside {status_expected[t][lane]}) begin
+          status_turn[carrier] = t;
+          $display("[%0t] case %s: carrier %0d's first burst went to lane %0d", $time, case_name, carrier,
+                   2 * carrier + t);
+        end
+      end
+      if (status_turn[carrier] < 0) begin
+        fail($sformatf("case %s: LANE%0d_STAT %s is no burst that this lane can have taken", case_name, lane,
+                       status_text(value)));
+        return;
+      end
+    end
+
+    turn = status_turn[carrier];
+    found = -1;
+    foreach (status_expected[turn][lane][i]) begin
+      if (found < 0 && status_expected[turn][lane][i] == value) begin
+        found = i;
+      end
+    end
+    if (found < 0) begin
+      if (status_expected[turn][lane].size() > 0) begin
+        fail($sformatf("case %s: LANE%0d_STAT %s, expected %s", case_name, lane, status_text(value),
+                       status_text(status_expected[turn][lane][0])));
+      end else begin
+        fail($sformatf("case %s: LANE%0d_STAT %s after its last expected burst", case_name, lane,
+                       status_text(value)));
+      end
+      return;
+    end
+    if (found > 0) begin
+      $display("[%0t] case %s: LANE%0d_STAT skipped %0d reports between reads", $time, case_name, lane, found);
+    end
+    for (int i = 0; i <= found; i++) begin
+      void'(status_expected[turn][lane].pop_front());
+    end
+    pass();
+  endfunction
+
+  // read every lane's status in turn while the case runs
+  task automatic poll_lane_status(string case_name);
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+
+    polling = 1;
+    while (!stop_polling) begin
+      for (int lane = 0; lane < 4 && !stop_polling; lane++) begin
+        u_axi.read(LANE0_STAT + 16'(4 * lane), value, response, done);
+        if (done && response == OKAY && value !== status_seen[lane]) begin
+          check_lane_status(case_name, lane, value);
+          status_seen[lane] = value;
+        end
+      end
+      repeat ($urandom_range(8)) @(posedge clk_axi);
+    end
+    polling = 0;
+  endtask
+
+  // stop the status reads and wait for the last one
+  task automatic stop_lane_polling();
+    stop_polling = 1;
+    while (polling) begin
+      @(posedge clk_axi);
+    end
+    stop_polling = 0;
+  endtask
+
+  // write the case's registers and descriptors and load what it expects
+  task automatic start_case(test_case tc, output logic [31:0] blocks_before, output logic [31:0] drops_before[2]);
+    $display("[%0t] case %s: start, burst numbers from %0d and %0d", $time, tc.name, number_base[0],
+             number_base[1]);
+    stop_streams = 0;
+    descriptors_written = '{0, 0};
+    bursts_played = '{0, 0};
+    markers = '{0, 0};
+    last_sample_time[0].delete();
+    last_sample_time[1].delete();
+    u_dec.clear_headers();
+
+    read_register(BLOCKS, blocks_before);
+    read_register(DROPS0, drops_before[0]);
+    read_register(DROPS1, drops_before[1]);
+    write_register(IRQ_STATUS, IRQ_ALL);
+    foreach (tc.config_writes[i]) begin
+      write_register(address_of(tc.config_writes[i].name), tc.config_writes[i].value);
+    end
+    write_register(IRQ_ENABLE, IRQ_ALL);
+    win = tc.win;
+
+    for (int c = 0; c < 2; c++) begin
+      foreach (tc.beats[c][i]) begin
+        u_dec.expected[c].push_back(tc.beats[c][i]);
+      end
+    end
+    expect_lane_status(tc);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(LANE0_STAT + 16'(4 * lane), status_seen[lane]);
+    end
+
+    if (!late_descriptors) begin
+      write_descriptors_early(tc);
+    end
+  endtask
+
+  // play both streams side by side with the status reads and any late descriptors
+  task automatic play_case(test_case tc);
+    fork
+      play_stream(tc, 0);
+      play_stream(tc, 1);
+      begin
+        if (late_descriptors) begin
+          write_descriptors_late(tc);
+        end
+      end
+    join
+  endtask
+
+  // wait for every expected decoder beat
+  task automatic wait_for_blocks(test_case tc, realtime limit_ns);
+    realtime start;
+
+    start = $realtime;
+    while (u_dec.missing() > 0 && $realtime - start < limit_ns) begin
+      core_cycles(64);
+    end
+    if (u_dec.missing() > 0) begin
+      fail($sformatf("case %s: %0d decoder beats of carrier 0 and %0d of carrier 1 did not arrive", tc.name,
+                     u_dec.expected[0].size(), u_dec.expected[1].size()));
+      u_dec.forget();
+    end
+  endtask
+
+  // compare the registers once the lanes are idle, then carry the case's state on
+  task automatic finish_case(test_case tc, logic [31:0] blocks_before, logic [31:0] drops_before[2],
+                             logic [31:0] extra_status);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int lane;
+
+    core_cycles(600);
+    stop_lane_polling();
+
+    // counters count on from where the case began
+    expected = tc.register_value("BLOCKS");
+    expect_register($sformatf("BLOCKS after case %s", tc.name), BLOCKS, blocks_before + expected, 32'hFFFF);
+    expected = tc.register_value("DROPS0");
+    expect_register($sformatf("DROPS0 after case %s", tc.name), DROPS0, drops_before[0] + expected, 32'hFFFF);
+    expected = tc.register_value("DROPS1");
+    expect_register($sformatf("DROPS1 after case %s", tc.name), DROPS1, drops_before[1] + expected, 32'hFFFF);
+    expect_register($sformatf("QLEVEL after case %s", tc.name), QLEVEL, tc.register_value("QLEVEL"),
+                    32'h1F1F);
+
+    // status bits and the interrupt they raise
+    expected = tc.register_value("IRQ_STATUS") | extra_status;
+    read_register(IRQ_STATUS, value);
+    expect_equal($sformatf("IRQ_STATUS after case %s", tc.name), 64'(value & IRQ_ALL), 64'(expected & IRQ_ALL));
+    expect_equal($sformatf("irq after case %s", tc.name), 64'(irq), 64'((value & IRQ_ALL) != 0));
+    write_register(IRQ_STATUS, IRQ_ALL);
+    expect_register($sformatf("IRQ_STATUS cleared after case %s", tc.name), IRQ_STATUS, 0, IRQ_ALL);
+    repeat (4) @(posedge clk_axi);
+    expect_equal($sformatf("irq cleared after case %s", tc.name), 64'(irq), 64'(0));
+
+    // each lane reports the last burst that it took
+    for (int c = 0; c < 2; c++) begin
+      if (status_turn[c] < 0) begin
+        $display("case %s: carrier %0d's lanes took no burst", tc.name, c);
+        continue;
+      end
+      lane = status_turn[c];
+      foreach (tc.bursts[c][i]) begin
+        if (!tc.bursts[c][i].dropped) begin
+          lane_stat[2 * c + lane] = lane_status(tc.bursts[c][i], (number_base[c] + tc.bursts[c][i].burst) % 16);
+          lane_stat_known[2 * c + lane] = 1;
+          lane = 1 - lane;
+        end
+      end
+      lane_turn[c] = lane;
+    end
+    for (int l = 0; l < 4; l++) begin
+      read_register(LANE0_STAT + 16'(4 * l), value);
+      if (lane_stat_known[l]) begin
+        expect_equal($sformatf("LANE%0d_STAT after case %s", l, tc.name), 64'(value), 64'(lane_stat[l]));
+      end
+
+      // the model's figure assumes a start from reset
+      expected = tc.register_value($sformatf("LANE%0d_STAT", l));
+      if (number_base[0] == 0 && number_base[1] == 0 && lane_stat_known[l] && expected !== lane_stat[l]) begin
+        fail($sformatf("case %s: the bench expects LANE%0d_STAT %h, the case file %h", tc.name, l, lane_stat[l],
+                       expected));
+      end
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      number_base[c] += tc.bursts[c].size();
+    end
+    $display("[%0t] case %s: done, %0d blocks checked so far", $time, tc.name, u_dec.blocks_checked);
+  endtask
+
+  // Case steps wait in order for one process, so that the long tasks above have a single caller. A
+  // case either runs whole, or starts with its streams in the background and later finishes.
+  typedef enum {
+    RUN,
+    START,
+    FINISH
+  } case_step_t;
+
+  typedef struct {
+    case_step_t step;
+    test_case tc;
+    logic [31:0] extra_status;
+  } case_request_t;
+
+  case_request_t case_requests[$];
+  int case_tickets = 0;
+  int cases_served = 0;
+
+  initial begin
+    case_request_t request;
+    logic [31:0] blocks_before;
+    logic [31:0] drops_before[2];
+
+    forever begin
+      @(posedge clk_core);
+      if (case_requests.size() > 0) begin
+        request = case_requests.pop_front();
+        if (request.step != FINISH) begin
+          start_case(request.tc, blocks_before, drops_before);
+          fork
+            poll_lane_status(request.tc.name);
+          join_none
+        end
+        if (request.step == RUN) begin
+          play_case(request.tc);
+        end
+        if (request.step == START) begin
+          fork
+            play_case(request.tc);
+          join_none
+        end
+        if (request.step != START) begin
+          wait_for_blocks(request.tc, 400_000);
+          finish_case(request.tc, blocks_before, drops_before, request.extra_status);
+        end
+        cases_served++;
+      end
+    end
+  end
+
+  task automatic case_step(case_step_t step, test_case tc, logic [31:0] extra_status);
+    int ticket;
+
+    ticket = case_tickets++;
+    case_requests.push_back('{step, tc, extra_status});
+    while (cases_served <= ticket) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // run one case from its start to its register check
+  task automatic run_case(test_case tc, logic [31:0] extra_status = 0);
+    case_step(RUN, tc, extra_status);
+  endtask
+
+  // start a case with its streams in the background
+  task automatic begin_case(test_case tc);
+    case_step(START, tc, 0);
+  endtask
+
+  // wait for a started case's blocks and check its registers
+  task automatic end_case(test_case tc);
+    case_step(FINISH, tc, 0);
+  endtask
+
+  function automatic test_case load_case(string name);
+    test_case tc;
+
+    tc = new(name);
+    if (!tc.load()) begin
+      $display("BENCH FAIL");
+      $error("BENCH FAIL");
+      $finish;
+    end
+    return tc;
+  endfunction
+
+  // stop the streams of a case that a reset cuts short and drop what it expected
+  task automatic abandon_case(string why);
+    $display("[%0t] case abandoned: %s", $time, why);
+    stop_streams = 1;
+    u_dec.forget();
+    for (int c = 0; c < 2; c++) begin
+      for (int t = 0; t < 2; t++) begin
+        for (int k = 0; k < 2; k++) begin
+          status_expected[t][2 * c + k].delete();
+        end
+      end
+    end
+  endtask
+
+  // burst latency at the ports
+
+  // The job's acceptance and its last soft value are inside the design. What the ports show is the
+  // last sample of the burst at position 3 of a radio block and the header of the first RLC block that it
+  // completes, so the figure printed is an upper bound on the lane's burst: it adds the slot crossing, the
+  // job hand-over, the combiner's last updates and the start of the stream. Bursts at positions 0 to 2
+  // show nothing at the ports and are not measured.
+  task automatic measure_bursts(test_case tc, output int worst);
+    int block;
+    int cycles;
+    int index;
+    int seen;
+    logic [31:0] word;
+
+    worst = 0;
+    for (int c = 0; c < 2; c++) begin
+      block = 0;
+      foreach (tc.descriptors[c][i]) begin
+        word = tc.descriptors[c][i].word;
+        if (word[25:24] != 2'd3) begin
+          continue;
+        end
+
+        // the first header of this carrier's radio block
+        index = -1;
+        seen = 0;
+        for (int h = 0; h < u_dec.header_carriers.size(); h++) begin
+          if (u_dec.header_carriers[h] == c) begin
+            if (seen == 2 * block) begin
+              index = h;
+            end
+            seen++;
+          end
+        end
+        block++;
+        if (index < 0 || tc.bursts[c][tc.descriptors[c][i].burst].dropped) begin
+          continue;
+        end
+        if (tc.descriptors[c][i].burst >= last_sample_time[c].size()) begin
+          continue;
+        end
+        cycles = int'((u_dec.header_times[index] - last_sample_time[c][tc.descriptors[c][i].burst]) / period_ns
+                      + 0.999);
+        $display("burst %0d of carrier %0d: %0d core cycles from its last sample to the header of IR slot %0d",
+                 tc.descriptors[c][i].burst, c, cycles, u_dec.header_slots[index]);
+        if (cycles > worst) begin
+          worst = cycles;
+        end
+      end
+    end
+  endtask
+
+  // TAP access
+
+  task automatic tap_idcode_check(string when);
+    logic [63:0] data;
+
+    u_tap.load_instruction(IDCODE);
+    u_tap.shift_data(32, 64'd0, data);
+    if (!u_tap.aborted) begin
+      expect_equal($sformatf("tap: IDCODE %s", when), data[31:0], IDCODE_VALUE);
+    end
+  endtask
+
+  task automatic tap_length_check(logic [3:0] code, int expected);
+    int length;
+
+    u_tap.load_instruction(code);
+    u_tap.data_length(length);
+    expect_equal($sformatf("tap: data register length of instruction %b", code), 64'(length), 64'(expected));
+  endtask
+
+  // start the BIST, wait for done through MBIST_STATUS and return the status and the run's cycles
+  task automatic run_bist(output logic [16:0] status, output int cycles);
+    logic [63:0] data;
+    realtime started;
+    int polls;
+
+    u_tap.load_instruction(MBIST_CTRL);
+    u_tap.shift_data(1, 64'd1, data);
+    started = u_tap.update_time;
+    $display("[%0t] bist: started", $time);
+
+    u_tap.load_instruction(MBIST_STATUS);
+    polls = 0;
+    data = 0;
+    while (data[0] !== 1'b1 && $realtime - started < 2 * BIST_MAX_CYCLES * period_ns) begin
+      u_tap.shift_data(1, 64'd0, data);
+      polls++;
+    end
+    cycles = int'((u_tap.capture_time - started) / period_ns + 0.999);
+    u_tap.shift_data(17, 64'd0, data);
+    status = data[16:0];
+    $display("[%0t] bist: done after %0d polls, status done %b fail %b macro %0d address %0d", $time, polls,
+             status[0], status[1], status[6:2], status[16:7]);
+    if (status[0] !== 1'b1) begin
+      fail("bist: MBIST_STATUS never showed done");
+    end
+  endtask
+
+  task automatic end_bist();
+    logic [63:0] data;
+
+    u_tap.load_instruction(MBIST_CTRL);
+    u_tap.shift_data(1, 64'd0, data);
+  endtask
+
+  // tests
+
+  // the sustained peak workload and its throughput figures
+  task automatic test_workload();
+    test_case tc;
+    int worst;
+
+    tc = load_case("workload");
+    late_descriptors = 1;
+    u_dec.ready_percent = 90;
+    run_case(tc);
+    measure_bursts(tc, worst);
+
+    // an upper bound, see measure_bursts
+    $display("FIGURE burst_cycles %0d", worst);
+    $display("FIGURE bmu_units %0d", izar_pkg::BMU_COUNT);
+    if (worst == 0) begin
+      fail("workload: no burst was measured");
+    end
+  endtask
+
+  // core reset in mid-traffic, an AXI access held over its release, then the fresh case
+  task automatic test_reset_core();
+    test_case tc;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+
+    tc = load_case("fresh");
+    begin_case(tc);
+
+    // reset while carrier 0 is in the middle of burst 2; status reads would wait through the reset
+    while (bursts_played[0] < 3) begin
+      @(posedge clk_fe);
+    end
+    stop_lane_polling();
+    repeat (70 + $urandom_range(20)) @(posedge clk_fe);
+    #(period_ns * $urandom_range(90, 10) / 100.0);
+    rst_core_n = 0;
+    $display("[%0t] rst_core_n asserted", $time);
+
+    // a read and a write that wait through the reset
+    fork
+      begin
+        u_axi.valid_delay_max = 0;
+        u_axi.read(ID, value, response, done);
+        expect_equal("read of ID held over the core reset", 64'({done, response, value}),
+                     64'({1'b1, OKAY, ID_VALUE}));
+      end
+      begin
+        u_axi.write(IRQ_ENABLE, IRQ_ALL, 4'hF, response, done);
+        expect_equal("write held over the core reset", 64'({done, response}), 64'({1'b1, OKAY}));
+      end
+      begin
+        core_cycles(40);
+        abandon_case("core reset");
+        #(period_ns * $urandom_range(90, 10) / 100.0);
+        rst_core_n = 1;
+        $display("[%0t] rst_core_n released", $time);
+      end
+    join
+    u_axi.valid_delay_max = 3;
+    expect_register("IRQ_ENABLE written over the core reset", IRQ_ENABLE, IRQ_ALL, IRQ_ALL);
+
+    // counters, queues and burst numbers start again
+    expect_register("DROPS0 after the core reset", DROPS0, 0, 32'hFFFF);
+    expect_register("DROPS1 after the core reset", DROPS1, 0, 32'hFFFF);
+    expect_register("QLEVEL after the core reset", QLEVEL, 0, 32'h1F1F);
+    number_base = '{0, 0};
+    lane_turn = '{0, 0};
+    lane_stat_known = '{0, 0, 0, 0};
+    core_cycles(50);
+
+    run_case(load_case("fresh"));
+  endtask
+
+  // AXI reset between bursts in mid-traffic, the first access after it, then the case goes on
+  task automatic test_reset_axi();
+    test_case tc;
+    logic [1:0] response;
+    bit done;
+
+    tc = load_case("fresh");
+    begin_case(tc);
+
+    // between carrier 1's burst 1 and carrier 0's burst 2, with reads and a write on the way
+    while (last_sample_time[1].size() < 2) begin
+      @(posedge clk_fe);
+    end
+    repeat (20) @(posedge clk_fe);
+    fork
+      begin
+        u_axi.write(IRQ_ENABLE, IRQ_ALL, 4'hF, response, done);
+      end
+      begin
+        repeat ($urandom_range(3)) @(posedge clk_axi);
+        #(period_ns * $urandom_range(90, 10) / 100.0);
+        rst_axi_n = 0;
+        axi_reset_seen = 1;
+        $display("[%0t] rst_axi_n asserted", $time);
+        repeat (5) @(posedge clk_axi);
+        #(period_ns * $urandom_range(90, 10) / 100.0);
+        rst_axi_n = 1;
+        $display("[%0t] rst_axi_n released", $time);
+      end
+    join
+
+    // the first access after the release finds the reset values
+    u_axi.valid_delay_max = 0;
+    expect_register("CTRL after the AXI reset", CTRL, 0, 32'h3);
+    u_axi.valid_delay_max = 3;
+    expect_register("WIN0 after the AXI reset", WIN0, 156, 32'hFF);
+    expect_register("WIN1 after the AXI reset", WIN1, 156, 32'hFF);
+    expect_register("IRQ_ENABLE after the AXI reset", IRQ_ENABLE, 0, IRQ_ALL);
+    expect_register("IRQ_STATUS after the AXI reset", IRQ_STATUS, 0, IRQ_ALL);
+
+    // enable the carriers again before the next burst
+    foreach (tc.config_writes[i]) begin
+      write_register(address_of(tc.config_writes[i].name), tc.config_writes[i].value);
+    end
+    write_register(IRQ_ENABLE, IRQ_ALL);
+    if (bursts_played[0] > 2 || bursts_played[1] > 2) begin
+      fail("reset_axi: the bench enabled the carriers again too late");
+    end
+
+    end_case(tc);
+    axi_reset_seen = 0;
+
+    run_case(load_case("fresh"));
+  endtask
+
+  // front-end reset in mid-burst, a burst offered in the first cycle after it, then the fresh case
+  task automatic test_reset_fe();
+    test_case tc;
+    tc = load_case("fresh");
+    begin_case(tc);
+
+    // reset while carrier 0 is in the middle of burst 2 and both carriers' lanes work
+    while (bursts_played[0] < 3) begin
+      @(posedge clk_fe);
+    end
+    repeat (60 + $urandom_range(30)) @(posedge clk_fe);
+    #(FE_PERIOD * $urandom_range(90, 10) / 100.0);
+    rst_fe_n = 0;
+    $display("[%0t] rst_fe_n asserted", $time);
+    repeat (4) @(posedge clk_fe);
+    stop_lane_polling();
+    abandon_case("front-end reset");
+    while (streams_active > 0) begin
+      @(posedge clk_fe);
+    end
+
+    // a whole burst whose marker is taken at the first edge after the release, which fe_wr must not take
+    @(posedge clk_fe);
+    #(FE_PERIOD / 2);
+    rst_fe_n = 1;
+    u_fe0.valid = 1;
+    u_fe0.first = 1;
+    u_fe0.data = 24'($urandom);
+    u_fe1.valid = 1;
+    u_fe1.first = 1;
+    u_fe1.data = 24'($urandom);
+    $display("[%0t] rst_fe_n released", $time);
+    for (int i = 1; i < 156; i++) begin
+      fork
+        u_fe0.beat(1, 0, 24'($urandom));
+        u_fe1.beat(1, 0, 24'($urandom));
+      join
+    end
+    fork
+      u_fe0.beat(0, 0, 24'd0);
+      u_fe1.beat(0, 0, 24'd0);
+    join
+
+    // queues are flushed and numbering starts again; which lane takes the next burst is not specified
+    while (!u_dec.between_blocks()) begin
+      @(posedge clk_core);
+    end
+    core_cycles(200);
+    expect_register("QLEVEL after the front-end reset", QLEVEL, 0, 32'h1F1F);
+    number_base = '{0, 0};
+    lane_turn = '{-1, -1};
+    lane_stat_known = '{0, 0, 0, 0};
+
+    run_case(load_case("fresh"));
+  endtask
+
+  // TAP reset in mid-shift during traffic and during a BIST run, each followed by TAP access and a case
+  task automatic test_reset_tap();
+    test_case tc;
+    logic [63:0] data;
+    logic [16:0] status;
+
+    tc = load_case("fresh");
+    begin_case(tc);
+
+    // IDCODE reads until trst_n cuts one short in the middle of carrier 0's burst 1
+    fork
+      while (!u_tap.aborted) begin
+        tap_idcode_check("before the TAP reset");
+      end
+      begin
+        while (bursts_played[0] < 2) begin
+          @(posedge clk_fe);
+        end
+        #(TCK_PERIOD * (20 + $urandom_range(400)) / 100.0);
+        trst_n = 0;
+        $display("[%0t] trst_n asserted in traffic", $time);
+        #(TCK_PERIOD * 2.3);
+        trst_n = 1;
+        $display("[%0t] trst_n released", $time);
+      end
+    join
+    u_tap.resume();
+    u_tap.shift_data(32, 64'd0, data);
+    expect_equal("tap: IDCODE in the first shift after trst_n", data[31:0], IDCODE_VALUE);
+    end_case(tc);
+
+    // a BIST run cut short by trst_n
+    write_register(CTRL, 0);
+    while (!u_dec.between_blocks()) begin
+      @(posedge clk_core);
+    end
+    u_tap.load_instruction(MBIST_CTRL);
+    u_tap.shift_data(1, 64'd1, data);
+    $display("[%0t] bist: started", $time);
+    u_tap.load_instruction(MBIST_STATUS);
+    repeat (10) begin
+      u_tap.shift_data(17, 64'd0, data);
+      expect_equal("tap: MBIST_STATUS done while the BIST runs", 64'(data[0]), 64'(0));
+    end
+    fork
+      u_tap.shift_data(17, 64'd0, data);
+      begin
+        #(TCK_PERIOD * (3 + $urandom_range(400) / 100.0));
+        trst_n = 0;
+        $display("[%0t] trst_n asserted in the BIST run", $time);
+        #(TCK_PERIOD * 1.7);
+        trst_n = 1;
+        $display("[%0t] trst_n released", $time);
+      end
+    join
+    u_tap.resume();
+    u_tap.shift_data(32, 64'd0, data);
+    expect_equal("tap: IDCODE in the first shift after trst_n", data[31:0], IDCODE_VALUE);
+
+    // the function works again once bist_en has fallen
+    core_cycles(100);
+    run_case(load_case("fresh"));
+  endtask
+
+  // one case from reset
+  task automatic test_case_named(string name);
+    run_case(load_case(name));
+  endtask
+
+  // a list of cases one after another
+  task automatic test_cases();
+    string list;
+    int start;
+
+    if (!$value$plusargs("cases=%s", list)) begin
+      fail("cases: no +cases=NAME,NAME given");
+      return;
+    end
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        run_case(load_case(list.substr(start, i - 1)));
+        start = i + 1;
+      end
+    end
+  endtask
+
+  // memory BIST through the TAP, then the function again
+  task automatic test_bist();
+    logic [16:0] status;
+    int cycles;
+
+    run_bist(status, cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+    expect_equal("bist: MBIST_STATUS fail", 64'(status[1]), 64'(0));
+    if (cycles < BIST_MIN_CYCLES || cycles >= BIST_MAX_CYCLES) begin
+      fail($sformatf("bist: run took %0d cycles, expected %0d to %0d", cycles, BIST_MIN_CYCLES,
+                     BIST_MAX_CYCLES - 1));
+    end
+
+    // results hold after bist_en falls
+    end_bist();
+    u_tap.load_instruction(MBIST_STATUS);
+    begin
+      logic [63:0] data;
+
+      u_tap.shift_data(17, 64'd0, data);
+      expect_equal("bist: MBIST_STATUS fail after bist_en falls", 64'(data[1]), 64'(0));
+    end
+
+    run_case(load_case("fresh"));
+  endtask
+
+  // memory BIST with stuck bits in the SRAM models: +bist_expect=MACRO:ADDRESS names the first failure
+  task automatic test_bist_fault();
+    logic [16:0] status;
+    int cycles;
+    string expect_text;
+    int macro;
+    int address;
+
+    if (!$value$plusargs("bist_expect=%s", expect_text)) begin
+      fail("bist_fault: no +bist_expect=MACRO:ADDRESS given");
+      return;
+    end
+    void'($sscanf(expect_text, "%d:%d", macro, address));
+    $display("bist_fault: expecting macro %0d address %0d", macro, address);
+
+    run_bist(status, cycles);
+    expect_equal("bist: MBIST_STATUS fail", 64'(status[1]), 64'(1));
+    expect_equal("bist: MBIST_STATUS failing macro", 64'(status[6:2]), 64'(macro));
+    expect_equal("bist: MBIST_STATUS failing address", 64'(status[16:7]), 64'(address));
+
+    // the result holds after bist_en falls
+    end_bist();
+    u_tap.load_instruction(MBIST_STATUS);
+    begin
+      logic [63:0] data;
+
+      u_tap.shift_data(17, 64'd0, data);
+      expect_equal("bist: MBIST_STATUS after bist_en falls", 64'(data[16:1]), 64'(status[16:1]));
+    end
+  endtask
+
+  // TAP instructions and registers, the AXI register rules, then the gmsk and forced cases
+  task automatic test_access();
+    logic [63:0] data;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [1:0] response;
+    bit done;
+    bit read_done;
+    test_case tc;
+    logic [31:0] bogus;
+    logic [3:0] unused_codes[5] = '{4'b0000, 4'b0010, 4'b0111, 4'b1011, 4'b1110};
+    logic [15:0] unmapped[5] = '{16'h030, 16'h03C, 16'h050, 16'h100, 16'hFFFC};
+
+    // IDCODE is selected by trst_n
+    u_tap.shift_data(64, 64'hA5A5_0F0F_1234_5678, data);
+    expect_equal("tap: IDCODE after trst_n", data[31:0], IDCODE_VALUE);
+    expect_equal("tap: IDCODE register passes tdi after 32 bits", data[63:32], 32'h1234_5678);
+
+    // data register of each instruction
+    tap_length_check(IDCODE, 32);
+    tap_length_check(BYPASS, 1);
+    tap_length_check(TEST_MODE, 1);
+    tap_length_check(MBIST_CTRL, 1);
+    tap_length_check(MBIST_STATUS, 17);
+    foreach (unused_codes[i]) begin
+      tap_length_check(unused_codes[i], 1);
+    end
+
+    // BYPASS captures 0 and delays tdi by one bit
+    u_tap.load_instruction(BYPASS);
+    u_tap.shift_data(8, 64'hB6, data);
+    expect_equal("tap: BYPASS shift", data[7:0], 8'h6C);
+
+    // Test-Logic-Reset through tms selects IDCODE again
+    u_tap.reset_logic();
+    u_tap.shift_data(32, 64'd0, data);
+    expect_equal("tap: IDCODE after Test-Logic-Reset", data[31:0], IDCODE_VALUE);
+
+    // test_mode on and off again
+    u_tap.load_instruction(TEST_MODE);
+    u_tap.shift_data(1, 64'd1, data);
+    core_cycles(20);
+    u_tap.shift_data(1, 64'd0, data);
+    core_cycles(20);
+
+    // reset values
+    expect_register("ID", ID, ID_VALUE, '1);
+    expect_register("CTRL reset value", CTRL, 0, 32'h3);
+    expect_register("WIN0 reset value", WIN0, 156, 32'hFF);
+    expect_register("WIN1 reset value", WIN1, 156, 32'hFF);
+    expect_register("IRQ_STATUS reset value", IRQ_STATUS, 0, IRQ_ALL);
+    expect_register("IRQ_ENABLE reset value", IRQ_ENABLE, 0, IRQ_ALL);
+    expect_register("DROPS0 reset value", DROPS0, 0, 32'hFFFF);
+    expect_register("DROPS1 reset value", DROPS1, 0, 32'hFFFF);
+    expect_register("QLEVEL reset value", QLEVEL, 0, 32'h1F1F);
+    expect_register("BLOCKS reset value", BLOCKS, 0, 32'hFFFF);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register($sformatf("LANE%0d_STAT reset value", lane), LANE0_STAT + 16'(4 * lane), 0, '1);
+    end
+
+    // read and write back
+    write_register(WIN0, 170);
+    write_register(WIN1, 148);
+    write_register(IRQ_ENABLE, 32'h55);
+    expect_register("WIN0 written", WIN0, 170, 32'hFF);
+    expect_register("WIN1 written", WIN1, 148, 32'hFF);
+    expect_register("IRQ_ENABLE written", IRQ_ENABLE, 32'h55, IRQ_ALL);
+
+    // a write with a strobe low is answered OKAY and ignored
+    u_axi.write(WIN0, 160, 4'b1110, response, done);
+    expect_equal("axi: write with a strobe low, response", 64'(response), 64'(OKAY));
+    expect_register("WIN0 after a write with a strobe low", WIN0, 170, 32'hFF);
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      u_axi.read_expect(unmapped[i], 0, '1, SLVERR);
+      u_axi.write(unmapped[i], 32'hFFFF_FFFF, 4'hF, response, done);
+      expect_equal("axi: write to an unmapped address, response", 64'(response), 64'(SLVERR));
+    end
+    expect_register("ID after unmapped writes", ID, ID_VALUE, '1);
+
+    // a write and a read of one register together: the read returns the value before the write
+    u_axi.valid_delay_max = 0;
+    for (int i = 0; i < 8; i++) begin
+      read_register(WIN1, old_value);
+      fork
+        u_axi.write(WIN1, 32'(150 + i), 4'hF, response, done);
+        u_axi.read(WIN1, value, response, read_done);
+      join
+      if (u_axi.read_cycle <= u_axi.address_cycle && u_axi.read_cycle <= u_axi.data_cycle) begin
+        expect_equal("axi: read in the cycle of a write to the same register", 64'(value & 32'hFF),
+                     64'(old_value & 32'hFF));
+      end
+      expect_register("WIN1 after the write", WIN1, 32'(150 + i), 32'hFF);
+    end
+    u_axi.valid_delay_max = 3;
+    write_register(WIN0, 156);
+    write_register(WIN1, 156);
+
+    // a full descriptor queue discards the next write and raises the overflow bit
+    write_register(IRQ_ENABLE, 0);
+    for (int i = 0; i < 17; i++) begin
+      write_register(DESC0, 32'(i) << 26);
+    end
+    expect_register("QLEVEL with 17 descriptors written", QLEVEL, 32'h0010, 32'h1F1F);
+    expect_register("IRQ_STATUS after a queue overflow", IRQ_STATUS, 32'h20, IRQ_ALL);
+    expect_equal("irq with the overflow bit not enabled", 64'(irq), 64'(0));
+    write_register(IRQ_ENABLE, 32'h20);
+    repeat (4) @(posedge clk_axi);
+    expect_equal("irq with the overflow bit enabled", 64'(irq), 64'(1));
+    write_register(IRQ_STATUS, 32'h20);
+    expect_register("IRQ_STATUS after clearing the overflow bit", IRQ_STATUS, 0, IRQ_ALL);
+    repeat (4) @(posedge clk_axi);
+    expect_equal("irq after clearing the overflow bit", 64'(irq), 64'(0));
+
+    // a core reset flushes the queue
+    #(period_ns / 3);
+    rst_core_n = 0;
+    core_cycles(5);
+    #(period_ns / 3);
+    rst_core_n = 1;
+    core_cycles(10);
+    expect_register("QLEVEL after the core reset", QLEVEL, 0, 32'h1F1F);
+
+    // gmsk, with a descriptor of a wrong number ahead of carrier 0's first, which goes to the combiner
+    // marked empty and raises the mismatch bit
+    tc = load_case("gmsk");
+    bogus = {2'b00, 4'd9, 2'd0, 1'b0, 6'd43, 6'd42, 2'd1, 4'd0, 2'd0, 3'd0};
+    tc.descriptors[0].push_front('{burst: 9, word: bogus});
+    run_case(tc, 32'h4);
+    run_case(load_case("forced"));
+  endtask
+
+  // main
+
+  initial begin
+    realtime limit;
+
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $display("izar_dem_tb: test %s, clk_core period %0.3f ns", test_name, period_ns);
+
+    case (test_name)
+      "workload": limit = 900_000;
+      "bist", "bist_fault": limit = 600_000;
+      default: limit = 700_000;
+    endcase
+    fork
+      watchdog(limit);
+    join_none
+
+    rst_core_n = 0;
+    rst_axi_n = 0;
+    rst_fe_n = 0;
+    trst_n = 0;
+    power_up();
+    expect_register("ID", ID, ID_VALUE, '1);
+
+    case (test_name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "reset_fe": test_reset_fe();
+      "reset_tap": test_reset_tap();
+      "conflict", "reuse", "overflow", "fresh", "gmsk", "forced": test_case_named(test_name);
+      "cases": test_cases();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "access": test_access();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    // nothing expected is left over
+    if (u_dec.missing() > 0) begin
+      fail($sformatf("%0d expected decoder beats never arrived", u_dec.missing()));
+    end
+
+    $display("[%0t] %0d checks, %0d errors; %0d blocks checked, %0d AXI writes, %0d reads, %0d+%0d samples",
+             $time, report::checks, report::errors, u_dec.blocks_checked, u_axi.writes_done, u_axi.reads_done,
+             u_fe0.samples_sent, u_fe1.samples_sent);
+    if (report::checks == 0) begin
+      fail("the run checked nothing");
+    end
+    if (report::errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

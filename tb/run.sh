@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+# Build and run the top-level testbench
+#
+# Usage: tb/run.sh [--sim verilator|simulator] [--threads N] [RUN ...]
+# A RUN is a plusargs entry such as "+test=workload"; with none given, every run is made.
+
+set -u
+cd "$(dirname "$0")/.."
+
+sim=verilator
+threads=4
+runs=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --sim) sim="$2"; shift 2 ;;
+    --threads) threads="$2"; shift 2 ;;
+    *) runs+=("$1"); shift ;;
+  esac
+done
+
+out=build/tb/$sim
+mkdir -p "$out"
+
+# design files and runs from the design description, else every RTL file with packages first
+design=designs/izar_dem.json
+if [ -f "$design" ]; then
+  python3 - "$design" > "$out/rtl.f" <<'EOF'
+import json, sys
+design = json.load(open(sys.argv[1]))
+for path in design.get("inc") or []:
+    print(f"+incdir+{path}")
+for path in design["files"]:
+    print(path)
+EOF
+  if [ ${#runs[@]} -eq 0 ]; then
+    mapfile -t runs < <(python3 -c "import json,sys; [print(p) for p in json.load(open(sys.argv[1]))['bench']['plusargs']]" "$design")
+  fi
+else
+  echo "note: $design not found, taking every file under rtl/"
+  { ls rtl/*/*_pkg.sv; ls rtl/*/*.sv | grep -v '_pkg\.sv$'; } > "$out/rtl.f"
+fi
+
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=(
+    "+test=workload"
+    "+test=reset_core"
+    "+test=reset_axi"
+    "+test=reset_fe"
+    "+test=reset_tap"
+    "+test=conflict"
+    "+test=reuse"
+    "+test=overflow"
+    "+test=bist"
+    "+test=bist_fault +bist_fault=u_buf1:2:5:1,u_bank6:1000:33:0 +bist_expect=9:2"
+    "+test=access"
+  )
+fi
+
+# the kit's models of the clock gate and lockup latch cells that the RTL instantiates
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# build
+period=9.434
+echo "== build with $sim"
+start=$SECONDS
+case "$sim" in
+  verilator)
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+      --top izar_dem_tb -Mdir "$out/obj" -j "$threads" --build-jobs "$threads" \
+      --output-split 20000 --output-split-cfuncs 2000 \
+      -f "$out/rtl.f" -f tb/izar_dem_tb.f "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \
+      > "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; echo "build failed"; exit 1; }
+    ;;
+  simulator)
+    { cat "$out/rtl.f" tb/izar_dem_tb.f; echo "$cells/sg13g2_udp.v"; echo "-v $cells/sg13g2_stdcell.v"; } > "$out/all.f"
+    ;;
+  *)
+    echo "unknown simulator $sim"; exit 2 ;;
+esac
+echo "   $((SECONDS - start)) s"
+
+# run
+passed=0
+failed=0
+summary=()
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
+  log="$out/$(echo "$name" | tr -c 'A-Za-z0-9_,=.\n' '_').log"
+  echo "== $run"
+  start=$SECONDS
+  # shellcheck disable=SC2086
+  case "$sim" in
+    verilator) "$out/obj/Vizar_dem_tb" $run +period_ns=$period > "$log" 2>&1 ;;
+    simulator) poppy sim -f "$out/all.f" --timescale 1ns/1ps --top izar_dem_tb --seed 1 $run +period_ns=$period > "$log" 2>&1 ;;
+  esac
+  last=$(grep -v '^- ' "$log" | grep -E 'BENCH (PASS|FAIL)' | tail -n 1)
+  figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -E '^\[.*\] ERROR|%Error' "$log"; then
+    verdict=pass
+    passed=$((passed + 1))
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+    grep -E 'ERROR|%Error' "$log" | head -n 8 | sed 's/^/   | /'
+  fi
+  echo "   $verdict ($((SECONDS - start)) s) $figures"
+  summary+=("$verdict  $name  $figures")
+done
+
+echo "== summary"
+printf '%s\n' "${summary[@]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
