@@ -10,7 +10,8 @@ set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency $fe_period -from [get_clocks clk_core] -to [get_clocks clk_fe]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
 
-# The carrier enable is synchronized, and the burst length is quasi-static, written by software while
-# the carrier is disabled; bound the wire to one front-end period.
+# The carrier enable is synchronized. The burst length is read at a burst's first sample without a
+# synchronizer, which is safe only while software changes it with the carrier disabled; bound the
+# wire to one front-end period.
 set_max_delay -ignore_clock_latency $fe_period -from [get_clocks clk_axi] -to [get_clocks clk_fe]
 set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks clk_fe]
