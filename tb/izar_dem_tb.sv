@@ -1062,6 +1062,9 @@ module izar_dem_tb;
         u_axi.write(IRQ_ENABLE, IRQ_ALL, 4'hF, response, done);
       end
       begin
+        while (s_axi_awvalid !== 1'b1 && s_axi_wvalid !== 1'b1) begin
+          @(posedge clk_axi);
+        end
         repeat ($urandom_range(3)) @(posedge clk_axi);
         #(period_ns * $urandom_range(90, 10) / 100.0);
         rst_axi_n = 0;

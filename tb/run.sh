@@ -54,6 +54,7 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=bist_fault +bist_fault=u_buf1:2:5:1,u_bank6:1000:33:0 +bist_expect=9:2"
     "+test=access"
   )
+  # cases from the ordering models' counterexamples run as "+test=cases +cases=NAME,NAME", one after another
 fi
 
 # the kit's models of the clock gate and lockup latch cells that the RTL instantiates

@@ -40,8 +40,12 @@ package tb_case_pkg;
     int win[2];
 
     function new(string name);
+      string cases_folder;
+
+      cases_folder = "tests/cases";
+      void'($value$plusargs("cases_dir=%s", cases_folder));
       this.name = name;
-      this.folder = {"tests/cases/", name};
+      this.folder = {cases_folder, "/", name};
       win[0] = 156;
       win[1] = 156;
     endfunction
