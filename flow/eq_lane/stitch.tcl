@@ -4,8 +4,6 @@ source flow/common.tcl
 open_stage global_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strip [expr {round($scan_strip_height * $dbu)}]
-set core_ly [[$block getCoreArea] yMin]
 
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_root {iterm} {
@@ -35,12 +33,9 @@ foreach inst [instances_of sg13g2_sdf*] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set row [expr {($y - $core_ly) / $strip}]
-    set along [expr {$row % 2 ? 100000000 - $x : $x}]
-    lappend elements [list [expr {$row * 100000000 + $along}] $inst [clock_root [$inst findITerm CLK]] $x $y]
+    lappend elements [list $inst [clock_root [$inst findITerm CLK]] $x $y]
 }
-set elements [lsort -integer -index 0 $elements]
-set clocks [lsort -unique [lmap element $elements { lindex $element 2 }]]
+set clocks [lsort -unique [lmap element $elements { lindex $element 1 }]]
 if {[llength $clocks] != 1} {
     error "stitch: the lane's flops sit on clocks $clocks"
 }
@@ -74,72 +69,36 @@ proc output_net {inst} {
 
 # Manhattan distance between two elements in database units
 proc distance {a b} {
-    expr {abs([lindex $a 3] - [lindex $b 3]) + abs([lindex $a 4] - [lindex $b 4])}
+    expr {abs([lindex $a 2] - [lindex $b 2]) + abs([lindex $a 3] - [lindex $b 3])}
 }
 
-# Shorten the long hops of an open path: reverse the stretch after a long hop wherever a swap
-# of ends saves length (two-opt, tried from the hops over the threshold only)
-proc shorten_path {order long} {
-    set count [llength $order]
-    for {set pass 0} {$pass < 50} {incr pass} {
-        set improved 0
-        for {set i 0} {$i < $count - 2} {incr i} {
-            set a [lindex $order $i]
-            set b [lindex $order [expr {$i + 1}]]
-            set old [distance $a $b]
-            if {$old <= $long} {
-                continue
-            }
-            set best_gain 0
-            set best_j -1
-            for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
-                set c [lindex $order $j]
-                set gain [expr {$old - [distance $a $c]}]
-                if {$j + 1 < $count} {
-                    set d [lindex $order [expr {$j + 1}]]
-                    set gain [expr {$gain + [distance $c $d] - [distance $b $d]}]
-                }
-                if {$gain > $best_gain} {
-                    set best_gain $gain
-                    set best_j $j
-                }
-            }
-            if {$best_j >= 0} {
-                set order [concat [lrange $order 0 $i] [lreverse [lrange $order [expr {$i + 1}] $best_j]] [lrange $order [expr {$best_j + 1}] end]]
-                set improved 1
-            }
-        }
-        if {!$improved} {
-            break
-        }
-    }
-    return $order
+# Order the flops by placement: one short path through all of them, cut into balanced chains
+set file [open $build/scan_elements.txt w]
+foreach element $elements {
+    lassign $element inst clock x y
+    set no_end [matches_any [$inst getName] $scan_no_end]
+    puts $file [format "%.3f %.3f %d" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $no_end]
+}
+close $file
+set box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+exec python3 flow/scan_order_lane.py --elements $build/scan_elements.txt --chains $scan_chains --long $scan_long_hop \
+    --start [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+    --out $build/scan_order.txt >@ stdout
+set file [open $build/scan_order.txt]
+set order [split [string trim [read $file]] "\n"]
+close $file
+if {[llength $order] != $scan_chains} {
+    error "stitch: the order holds [llength $order] chains, $scan_chains set"
 }
 
-# One short path through all flops, cut into balanced chains
-set elements [shorten_path $elements [expr {round($scan_long_hop * $dbu)}]]
-set count [llength $elements]
-set base [expr {$count / $scan_chains}]
-set extra [expr {$count % $scan_chains}]
+# Wire each chain from its scan-in port to its scan-out port
 set out [open $build/scan_chains.txt w]
 puts $out "# Scan chains of $top, each from its scan-in port to its scan-out port in shift order"
-set first 0
+set total 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-    set members [lrange $elements $first [expr {$first + $length - 1}]]
-    incr first $length
+    set members [lmap index [lindex $order $chain] { lindex $elements $index }]
+    set length [llength $members]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
-
-    # Keep a synchronizer's first stage off the chain's end
-    set last [expr {[llength $members] - 1}]
-    if {[matches_any [[lindex $members $last 1] getName] $scan_no_end]} {
-        for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-            if {![matches_any [[lindex $members $index 1] getName] $scan_no_end]} {
-                set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
-                break
-            }
-        }
-    }
 
     # Scan-in port to the first flop through a buffer
     set head [odb::dbNet_create $block "scan_in_${chain}_chain"]
@@ -151,9 +110,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set longest 0
     foreach a [lrange $members 0 end-1] b [lrange $members 1 end] {
         set longest [expr {max($longest, [distance $a $b])}]
+        incr total [distance $a $b]
     }
     foreach member $members {
-        lassign $member key inst clock
+        lassign $member inst clock
         [$inst findITerm SCD] connect $previous
         set previous [output_net $inst]
         puts $out "  [$inst getName] $clock"
@@ -170,6 +130,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts [format "stitch: chain %d holds %d flops, longest hop %.0f um" $chain $length [expr {double($longest) / $dbu}]]
 }
 close $out
+puts [format "stitch: hops %.0f um in all" [expr {double($total) / $dbu}]]
 global_connect
 
 save_stage stitch
