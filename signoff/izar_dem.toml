@@ -1,0 +1,122 @@
+include = "signoff/izar_dem.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/izar_dem/synth.v"
+def = "build/izar_dem/final.def"
+gds = "build/izar_dem/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/izar_dem/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/izar_dem/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/izar_dem/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/izar_dem/bist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/izar_dem/tap.sdc"]
+
+# Lanes, hardened at their own level
+[[macro]]
+name = "eq_lane"
+lef = "build/eq_lane/views/eq_lane.lef"
+gds = "build/eq_lane/final.gds"
+lib = { slow = "build/eq_lane/views/eq_lane_slow_1p08V_125C.lib", typical = "build/eq_lane/views/eq_lane_typ_1p20V_25C.lib", fast = "build/eq_lane/views/eq_lane_fast_1p32V_m40C.lib" }
+
+# Memories, with the testbench's own models
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/models/sram_fault_pkg.sv", "tb/models/sram_1p_model.sv", "tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/sram_fault_pkg.sv", "tb/models/sram_2p_model.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/sram_fault_pkg.sv", "tb/models/sram_1p_model.sv", "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/sram_fault_pkg.sv", "tb/models/sram_1p_model.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's segments are stitched after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n", "rst_fe_n"]
+modes = ["func", "bist", "tap"]
+reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n", "rst_fe_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the synchronizers are bypassed and the tester drives the reset ports, held inactive during shift"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP is reset asynchronously by its own reset pin, as IEEE 1149.1 defines, and tck is idle at its release"
+
+# Front-end and core: four-phase slot and drop handshakes, enables and BIST state
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_wr*.slot_full*", "u_fe_wr*.drop_req*", "u_sched.*slot_busy*", "u_sched.*drop_ack*", "u_sched.*carrier_idle*", "u_regs.carrier_enable*", "u_mbist.bist_run*"]
+modes = ["func", "bist", "tap"]
+reason = "levels of the slot and drop handshakes, the carrier enables and the BIST state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe_wr*.slot_num*", "u_fe_wr*.slot_win*", "u_fe_wr*.drop_num*"]
+modes = ["func", "bist", "tap"]
+reason = "burst numbers and windows are held while their slot's full level or the drop request is up"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.win0*", "u_regs.win1*"]
+modes = ["func", "bist", "tap"]
+reason = "a window register is written only while its carrier is disabled, and is captured at a burst's first sample"
+
+# TAP and core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_en*", "u_mbist*.result_done*"]
+modes = ["func", "bist", "tap"]
+reason = "the BIST enable and the done level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist*.result_*"]
+modes = ["func", "bist", "tap"]
+reason = "the failing macro and address are held while the done level is up, and captured once it is synchronized"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode*"]
+reason = "test mode is set through the TAP before a test starts and held through it"
+
+# Power feed: five TopMetal2 taps a rail on the outer edges
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 913.68, 3573.78], ["TopMetal2", 1.00, 2573.78], ["TopMetal2", 1096.42, 73.78], ["TopMetal2", 2923.78, 73.78], ["TopMetal2", 3653.72, 873.78]]
+sources.VSS = [["TopMetal2", 913.68, 3623.78], ["TopMetal2", 1.00, 2523.78], ["TopMetal2", 1096.42, 23.78], ["TopMetal2", 2923.78, 23.78], ["TopMetal2", 3653.72, 923.78]]
