@@ -35,7 +35,7 @@ layout = $(call logged,LEVEL=$(1) THREADS=$(THREADS) CORNER=$(or $(4),slow_1p08V
 # with its inputs one folder below. Registers are free (mode settled), as replace with a named
 # reset found no relation on the lane in 30 minutes. Where the reference's findings name an x,
 # any value of it passes (golden_x dont_care), as the reference's help asks. Only exit 0 passes.
-# $(call equivalence,top,folder,sources,netlist,stages,macros,clocks)
+# $(call equivalence,top,folder,sources,netlist,stages,macros,clocks,more constants)
 equivalence = rm -rf $(2) && mkdir -p $(2)/in && cd $(realpath $(dir $(2)))/$(notdir $(2)) && \
 	$(call logged,gatesyn ref --top $(1) --lib $(call CELL_LIB,slow_1p08V_125C) \
 		$(foreach m,$(6),--lib $(call MACRO_LIB,$(m),slow_1p08V_125C)) \
@@ -53,7 +53,7 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && cd $(realpath $(dir $(2)))/$(no
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(7)]"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "constants: {scan_en: 0}"; \
+	  echo "constants: {scan_en: 0$(if $(8),$(comma) $(8))}"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "threads: $(THREADS)"; } > job.yaml && grep -h "^golden_x" job.yaml && \
 	echo "eqcheck: proving $(4) against the RTL" && \
