@@ -49,10 +49,10 @@ $(LANE)/floorplan.odb: $(LANE)/floorplan.key | $(LANE)/synth.v
 	@$(call layout,eq_lane,flow/eq_lane/floorplan.tcl,$(LANE)/floorplan.log)
 
 # Later stages of a level, each from the database of the one before
-# $(call level_stage,level,stage,previous,script,settings sections)
+# $(call level_stage,level,stage,previous,script,settings sections,other inputs)
 define level_stage
 build/$(1)/$(2).key: build/$(1)/$(3).key FORCE
-	$$(call stage_key,build/$(1)/$(3).key flow/common.tcl $(4),$(1),$(5),$$(LAYOUT_VERSION))
+	$$(call stage_key,build/$(1)/$(3).key flow/common.tcl $(4) $(6),$(1),$(5),$$(LAYOUT_VERSION))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).key | build/$(1)/$(3).odb
 	@echo "== $(1) $(2)"
@@ -61,7 +61,7 @@ endef
 $(eval $(call level_stage,eq_lane,pdn,floorplan,flow/eq_lane/pdn.tcl,Design SRAMs Power))
 $(eval $(call level_stage,eq_lane,scan_swap,pdn,flow/scan_swap.tcl,Design Placement Scan))
 $(eval $(call level_stage,eq_lane,global_place,scan_swap,flow/global_place.tcl,Design Routing Placement))
-$(eval $(call level_stage,eq_lane,stitch,global_place,flow/eq_lane/stitch.tcl,Design Scan))
+$(eval $(call level_stage,eq_lane,stitch,global_place,flow/eq_lane/stitch.tcl,Design Scan,flow/scan_order_lane.py))
 $(eval $(call level_stage,eq_lane,detail_place,stitch,flow/detail_place.tcl,Design Routing))
 
 # Floorplan and scan check of the placed lane
@@ -93,7 +93,7 @@ lane-views: $(foreach corner,$(CORNERS),$(LANE)/views/eq_lane_$(corner).lib) $(L
 # Equivalence of the lane's placed, stitched netlist with its RTL
 lane-eqcheck: $(LANE)/detail_place.odb
 	@echo "== eq_lane equivalence"
-	@$(call equivalence,eq_lane,$(LANE)/eqcheck,$(LANE_RTL),$(LANE)/placed.v,$(LANE)/stages,$(LANE_MACROS),clk_core)
+	@$(call equivalence,eq_lane,$(LANE)/eqcheck,$(LANE_RTL),$(LANE)/placed.v,$(LANE)/stages,$(LANE_MACROS),clk_core,test_mode: 0)
 
 # Sign-off's early checks on the placed lane
 lane-early: $(LANE)/detail_place.odb
