@@ -71,10 +71,13 @@ matches nothing. The check found the stitch's port buffers off the supplies once
 ``global_connect`` after the stitch now mends.
 
 The stitch runs after global placement. It orders all scan flops of the level into one short
-path (a serpentine through strips of rows, then reversals of any stretch whose long hop a swap
-of ends shortens), cuts that path into balanced chains, wires each flop's scan input to the
+path, cuts that path into balanced chains, wires each flop's scan input to the
 flop before it, and replaces the tie cell on each scan output with a buffer from the chain's
-last flop. No chain ends on a synchronizer's first stage. The order is written to
+last flop. No chain ends on a synchronizer's first stage. At the lane the path starts as a walk
+round the flops' minimum spanning tree from the flop nearest ``scan_in[0]``, so that no hop is
+longer than three tree edges wherever the SRAMs leave gaps in the rows. Two-opt and or-opt moves
+over each flop's ten nearest neighbours then shorten it, with hops over ``scan_long_hop``
+weighted more and none allowed to grow past the walk's longest (``flow/scan_order_lane.py``). The order is written to
 ``scan_chains.txt``: a header line for each chain (index, scan-in port, scan-out port, number
 of flops), then one line for each element in shift order (instance, clock).
 
@@ -149,8 +152,8 @@ Routing           Metal1 to Metal5, global-route room 0.65 on Metal2, 0.5 on Met
 Power             rail 0.44 um, TopMetal1 straps 3.2 um at 50 um, SRAM straps 2 um at
                   20 um
 Placement         target density 0.62, scan enable port
-Scan              4 chains, no exclusions, no chain end on ``*stage1*``, strips of
-                  30.24 um, hops over 60 um shortened
+Scan              4 chains, no exclusions, no chain end on ``*stage1*``, hops over
+                  60 um weighted in the ordering
 ================= ===================================================================
 
 Constraints

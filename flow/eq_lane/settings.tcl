@@ -59,5 +59,4 @@ set scan_en_port scan_en
 set scan_chains 4
 set scan_exclude {}
 set scan_no_end {*stage1*}
-set scan_strip_height 30.24
 set scan_long_hop 60.0
