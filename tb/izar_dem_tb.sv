@@ -33,7 +33,7 @@ module izar_dem_tb;
   localparam logic [3:0] MBIST_STATUS = 4'b1010;
   localparam logic [3:0] BYPASS = 4'b1111;
 
-  // March C- on the 1024-word banks, and the specification's limit
+  // BIST run length limits
   localparam int BIST_MIN_CYCLES = 10240;
   localparam int BIST_MAX_CYCLES = 15000;
 
@@ -194,7 +194,7 @@ module izar_dem_tb;
     .dec_ready(dec_ready)
   );
 
-  // clk_core, and clk_axi at half its rate with rising edges together
+  // core and AXI clocks
   initial begin
     clk_core = 0;
     clk_axi = 0;
@@ -208,7 +208,7 @@ module izar_dem_tb;
     end
   end
 
-  // front-end clock and TCK from random phases
+  // front-end clock and TCK
   initial begin
     clk_fe = 0;
     #(FE_PERIOD * $urandom_range(999) / 1000.0);
@@ -227,7 +227,7 @@ module izar_dem_tb;
     end
   end
 
-  // scan inputs toggle at random while scan_en is low
+  // toggle scan inputs
   initial begin
     scan_en = 0;
     scan_in = 0;
@@ -245,10 +245,10 @@ module izar_dem_tb;
     core_cycle++;
   end
 
-  // reset checks start when reset has acted
+  // checks armed after reset
   bit armed = 0;
 
-  // no port accepts a transfer while the logic behind it is in reset
+  // check ports during resets
   always @(posedge clk_axi) begin
     if (armed && (rst_core_n === 1'b0 || rst_axi_n === 1'b0)) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
@@ -276,7 +276,7 @@ module izar_dem_tb;
     end
   end
 
-  // count samples of each burst and note when its last one is taken
+  // time each burst's last sample
   int win[2] = '{156, 156};
   int markers[2] = '{0, 0};
   int sample_count[2] = '{0, 0};
@@ -314,12 +314,12 @@ module izar_dem_tb;
     $finish;
   endtask
 
-  // wait for core cycles
+  // wait core cycles
   task automatic core_cycles(int count);
     repeat (count) @(posedge clk_core);
   endtask
 
-  // assert every reset, then release them apart from the clock edges
+  // reset everything once
   task automatic power_up();
     rst_core_n = 0;
     rst_axi_n = 0;
@@ -378,7 +378,7 @@ module izar_dem_tb;
     endcase
   endfunction
 
-  // LANE*_STAT fields of a burst
+  // lane status fields
   function automatic logic [31:0] lane_status(burst_result_t result, int number);
     return {1'b1, 5'd0, 4'(number), result.energy, 5'(result.tau), result.mod};
   endfunction
@@ -390,15 +390,15 @@ module izar_dem_tb;
 
   // state kept from case to case
 
-  // burst numbers since numbering last restarted, and the lane of each carrier's next burst (-1 unknown)
+  // burst numbering and lane turns
   int number_base[2] = '{0, 0};
   int lane_turn[2] = '{0, 0};
 
-  // expected LANE*_STAT, where known
+  // expected lane status
   logic [31:0] lane_stat[4] = '{0, 0, 0, 0};
   bit lane_stat_known[4] = '{1, 1, 1, 1};
 
-  // descriptors written and markers played in the running case
+  // progress of the running case
   int descriptors_written[2] = '{0, 0};
   int bursts_played[2] = '{0, 0};
   bit late_descriptors = 0;
@@ -408,14 +408,14 @@ module izar_dem_tb;
   bit polling = 0;
   bit axi_reset_seen = 0;
 
-  // expected status values of each lane for either turn of a carrier's first burst
+  // status expected for each turn
   logic [31:0] status_expected[2][4][$];
   int status_turn[2] = '{0, 0};
   logic [31:0] status_seen[4];
 
   // case steps
 
-  // drive one stream cycle on a carrier
+  // drive one stream cycle
   task automatic stream_beat(int carrier, bit valid, bit first, logic [23:0] sample);
     if (carrier == 0) begin
       u_fe0.beat(valid, first, sample);
@@ -424,7 +424,7 @@ module izar_dem_tb;
     end
   endtask
 
-  // play a carrier's stream until it ends or the bench stops it
+  // play one carrier's stream
   task automatic play_stream(test_case tc, int carrier);
     logic [31:0] item;
     int burst;
@@ -446,7 +446,7 @@ module izar_dem_tb;
           burst++;
           bursts_played[carrier] = burst + 1;
 
-          // the burst's descriptor must be written before its first sample
+          // wait for a late descriptor
           waited = 0;
           while (late_descriptors && descriptors_written[carrier] <= burst && !stop_streams) begin
             if (!waited) begin
@@ -463,7 +463,7 @@ module izar_dem_tb;
     streams_active--;
   endtask
 
-  // a descriptor with its burst number counted on from the last restart of numbering
+  // renumber a descriptor
   function automatic logic [31:0] numbered(test_case tc, int carrier, int index);
     logic [31:0] word;
     int burst;
@@ -478,7 +478,7 @@ module izar_dem_tb;
     return word;
   endfunction
 
-  // write every descriptor before the streams, the carriers mixed at random
+  // write descriptors ahead
   task automatic write_descriptors_early(test_case tc);
     int next[2] = '{0, 0};
     int carrier;
@@ -494,13 +494,13 @@ module izar_dem_tb;
       descriptors_written[carrier] = next[carrier];
     end
 
-    // both queues hold what was written
+    // check queue levels
     read_register(QLEVEL, level);
     expect_equal($sformatf("case %s: QLEVEL after the descriptors", tc.name), 64'({level[12:8], level[4:0]}),
                  64'({5'(tc.descriptors[1].size()), 5'(tc.descriptors[0].size())}));
   endtask
 
-  // write each descriptor while the streams play, two bursts ahead of its own
+  // write descriptors during streams
   task automatic write_descriptors_late(test_case tc);
     int next[2] = '{0, 0};
     int carrier;
@@ -524,7 +524,7 @@ module izar_dem_tb;
     end
   endtask
 
-  // work out which lane reports each burst, for either turn where the turn is unknown
+  // assign bursts to lanes
   function automatic void expect_lane_status(test_case tc);
     int lane;
 
@@ -546,7 +546,7 @@ module izar_dem_tb;
     end
   endfunction
 
-  // check a lane's new status against the bursts that it should have taken
+  // check a status change
   function automatic void check_lane_status(string case_name, int lane, logic [31:0] value);
     int carrier;
     int turn;
@@ -557,7 +557,8 @@ module izar_dem_tb;
       return;
     end
 
-    // the first report of a carrier tells an unknown turn; a report equal to the one before shows no change
+    // Take an unknown turn from the first report. A burst whose status equals the one before shows no
+    // change, so a later burst may be the first seen.
     if (status_turn[carrier] < 0) begin
       for (int t = 0; t < 2; t++) begin
         if (value inside {status_expected[t][lane]}) begin
@@ -599,7 +600,7 @@ module izar_dem_tb;
     pass();
   endfunction
 
-  // read every lane's status in turn while the case runs
+  // poll lane status
   task automatic poll_lane_status(string case_name);
     logic [31:0] value;
     logic [1:0] response;
@@ -619,7 +620,7 @@ module izar_dem_tb;
     polling = 0;
   endtask
 
-  // stop the status reads and wait for the last one
+  // stop polling
   task automatic stop_lane_polling();
     stop_polling = 1;
     while (polling) begin
@@ -628,7 +629,7 @@ module izar_dem_tb;
     stop_polling = 0;
   endtask
 
-  // write the case's registers and descriptors and load what it expects
+  // start a case
   task automatic start_case(test_case tc, output logic [31:0] blocks_before, output logic [31:0] drops_before[2]);
     $display("[%0t] case %s: start, burst numbers from %0d and %0d", $time, tc.name, number_base[0],
              number_base[1]);
@@ -665,7 +666,7 @@ module izar_dem_tb;
     end
   endtask
 
-  // play both streams side by side with the status reads and any late descriptors
+  // play both streams
   task automatic play_case(test_case tc);
     fork
       play_stream(tc, 0);
@@ -678,7 +679,7 @@ module izar_dem_tb;
     join
   endtask
 
-  // wait for every expected decoder beat
+  // wait for decoder beats
   task automatic wait_for_blocks(test_case tc, realtime limit_ns);
     realtime start;
 
@@ -693,7 +694,7 @@ module izar_dem_tb;
     end
   endtask
 
-  // compare the registers once the lanes are idle, then carry the case's state on
+  // check registers after a case
   task automatic finish_case(test_case tc, logic [31:0] blocks_before, logic [31:0] drops_before[2],
                              logic [31:0] extra_status);
     logic [31:0] value;
@@ -703,7 +704,7 @@ module izar_dem_tb;
     core_cycles(600);
     stop_lane_polling();
 
-    // counters count on from where the case began
+    // check counters
     expected = tc.register_value("BLOCKS");
     expect_register($sformatf("BLOCKS after case %s", tc.name), BLOCKS, blocks_before + expected, 32'hFFFF);
     expected = tc.register_value("DROPS0");
@@ -713,7 +714,7 @@ module izar_dem_tb;
     expect_register($sformatf("QLEVEL after case %s", tc.name), QLEVEL, tc.register_value("QLEVEL"),
                     32'h1F1F);
 
-    // status bits and the interrupt they raise
+    // check interrupt status
     expected = tc.register_value("IRQ_STATUS") | extra_status;
     read_register(IRQ_STATUS, value);
     expect_equal($sformatf("IRQ_STATUS after case %s", tc.name), 64'(value & IRQ_ALL), 64'(expected & IRQ_ALL));
@@ -723,7 +724,7 @@ module izar_dem_tb;
     repeat (4) @(posedge clk_axi);
     expect_equal($sformatf("irq cleared after case %s", tc.name), 64'(irq), 64'(0));
 
-    // each lane reports the last burst that it took
+    // check lane status
     for (int c = 0; c < 2; c++) begin
       if (status_turn[c] < 0) begin
         $display("case %s: carrier %0d's lanes took no burst", tc.name, c);
@@ -745,7 +746,7 @@ module izar_dem_tb;
         expect_equal($sformatf("LANE%0d_STAT after case %s", l, tc.name), 64'(value), 64'(lane_stat[l]));
       end
 
-      // the model's figure assumes a start from reset
+      // compare with the case file
       expected = tc.register_value($sformatf("LANE%0d_STAT", l));
       if (number_base[0] == 0 && number_base[1] == 0 && lane_stat_known[l] && expected !== lane_stat[l]) begin
         fail($sformatf("case %s: the bench expects LANE%0d_STAT %h, the case file %h", tc.name, l, lane_stat[l],
@@ -759,8 +760,8 @@ module izar_dem_tb;
     $display("[%0t] case %s: done, %0d blocks checked so far", $time, tc.name, u_dec.blocks_checked);
   endtask
 
-  // Case steps wait in order for one process, so that the long tasks above have a single caller. A
-  // case either runs whole, or starts with its streams in the background and later finishes.
+  // Case steps are queued for one process so that the long tasks above are compiled once; the
+  // simulator would otherwise copy them into every caller.
   typedef enum {
     RUN,
     START,
@@ -819,17 +820,17 @@ module izar_dem_tb;
     end
   endtask
 
-  // run one case from its start to its register check
+  // run a whole case
   task automatic run_case(test_case tc, logic [31:0] extra_status = 0);
     case_step(RUN, tc, extra_status);
   endtask
 
-  // start a case with its streams in the background
+  // start a case
   task automatic begin_case(test_case tc);
     case_step(START, tc, 0);
   endtask
 
-  // wait for a started case's blocks and check its registers
+  // finish a started case
   task automatic end_case(test_case tc);
     case_step(FINISH, tc, 0);
   endtask
@@ -846,7 +847,7 @@ module izar_dem_tb;
     return tc;
   endfunction
 
-  // stop the streams of a case that a reset cuts short and drop what it expected
+  // abandon a case
   task automatic abandon_case(string why);
     $display("[%0t] case abandoned: %s", $time, why);
     stop_streams = 1;
@@ -860,13 +861,12 @@ module izar_dem_tb;
     end
   endtask
 
-  // burst latency at the ports
+  // measure burst latency
 
-  // The job's acceptance and its last soft value are inside the design. What the ports show is the
-  // last sample of the burst at position 3 of a radio block and the header of the first RLC block that it
-  // completes, so the figure printed is an upper bound on the lane's burst: it adds the slot crossing, the
-  // job hand-over, the combiner's last updates and the start of the stream. Bursts at positions 0 to 2
-  // show nothing at the ports and are not measured.
+  // Job acceptance and the last soft value cannot be seen at the ports. The figure runs from the last
+  // sample of a position-3 burst to the first header of its radio block, so it is an upper bound that
+  // also holds the slot crossing, the job hand-over, the last bank updates and the stream start. Bursts
+  // at positions 0 to 2 are not measured.
   task automatic measure_bursts(test_case tc, output int worst);
     int block;
     int cycles;
@@ -883,7 +883,7 @@ module izar_dem_tb;
           continue;
         end
 
-        // the first header of this carrier's radio block
+        // find the block's first header
         index = -1;
         seen = 0;
         for (int h = 0; h < u_dec.header_carriers.size(); h++) begin
@@ -932,7 +932,7 @@ module izar_dem_tb;
     expect_equal($sformatf("tap: data register length of instruction %b", code), 64'(length), 64'(expected));
   endtask
 
-  // start the BIST, wait for done through MBIST_STATUS and return the status and the run's cycles
+  // run the BIST
   task automatic run_bist(output logic [16:0] status, output int cycles);
     logic [63:0] data;
     realtime started;
@@ -969,7 +969,7 @@ module izar_dem_tb;
 
   // tests
 
-  // the sustained peak workload and its throughput figures
+  // sustained peak workload
   task automatic test_workload();
     test_case tc;
     int worst;
@@ -980,7 +980,7 @@ module izar_dem_tb;
     run_case(tc);
     measure_bursts(tc, worst);
 
-    // an upper bound, see measure_bursts
+    // print figures
     $display("FIGURE burst_cycles %0d", worst);
     $display("FIGURE bmu_units %0d", izar_pkg::BMU_COUNT);
     if (worst == 0) begin
@@ -988,7 +988,7 @@ module izar_dem_tb;
     end
   endtask
 
-  // core reset in mid-traffic, an AXI access held over its release, then the fresh case
+  // core reset in traffic
   task automatic test_reset_core();
     test_case tc;
     logic [31:0] value;
@@ -998,7 +998,8 @@ module izar_dem_tb;
     tc = load_case("fresh");
     begin_case(tc);
 
-    // reset while carrier 0 is in the middle of burst 2; status reads would wait through the reset
+    // Reset in carrier 0's burst 2. Status polling stops first, because its reads would wait through the
+    // reset.
     while (bursts_played[0] < 3) begin
       @(posedge clk_fe);
     end
@@ -1008,7 +1009,7 @@ module izar_dem_tb;
     rst_core_n = 0;
     $display("[%0t] rst_core_n asserted", $time);
 
-    // a read and a write that wait through the reset
+    // hold accesses over the reset
     fork
       begin
         u_axi.valid_delay_max = 0;
@@ -1031,7 +1032,7 @@ module izar_dem_tb;
     u_axi.valid_delay_max = 3;
     expect_register("IRQ_ENABLE written over the core reset", IRQ_ENABLE, IRQ_ALL, IRQ_ALL);
 
-    // counters, queues and burst numbers start again
+    // check restarted counters
     expect_register("DROPS0 after the core reset", DROPS0, 0, 32'hFFFF);
     expect_register("DROPS1 after the core reset", DROPS1, 0, 32'hFFFF);
     expect_register("QLEVEL after the core reset", QLEVEL, 0, 32'h1F1F);
@@ -1043,7 +1044,7 @@ module izar_dem_tb;
     run_case(load_case("fresh"));
   endtask
 
-  // AXI reset between bursts in mid-traffic, the first access after it, then the case goes on
+  // AXI reset in traffic
   task automatic test_reset_axi();
     test_case tc;
     logic [1:0] response;
@@ -1052,7 +1053,7 @@ module izar_dem_tb;
     tc = load_case("fresh");
     begin_case(tc);
 
-    // between carrier 1's burst 1 and carrier 0's burst 2, with reads and a write on the way
+    // Reset between bursts, so that the case's outcome stays certain.
     while (last_sample_time[1].size() < 2) begin
       @(posedge clk_fe);
     end
@@ -1066,18 +1067,11 @@ module izar_dem_tb;
           @(posedge clk_axi);
         end
         repeat ($urandom_range(3)) @(posedge clk_axi);
-        #(period_ns * $urandom_range(90, 10) / 100.0);
-        rst_axi_n = 0;
-        axi_reset_seen = 1;
-        $display("[%0t] rst_axi_n asserted", $time);
-        repeat (5) @(posedge clk_axi);
-        #(period_ns * $urandom_range(90, 10) / 100.0);
-        rst_axi_n = 1;
-        $display("[%0t] rst_axi_n released", $time);
+        pulse_axi_reset();
       end
     join
 
-    // the first access after the release finds the reset values
+    // check reset values
     u_axi.valid_delay_max = 0;
     expect_register("CTRL after the AXI reset", CTRL, 0, 32'h3);
     u_axi.valid_delay_max = 3;
@@ -1086,7 +1080,7 @@ module izar_dem_tb;
     expect_register("IRQ_ENABLE after the AXI reset", IRQ_ENABLE, 0, IRQ_ALL);
     expect_register("IRQ_STATUS after the AXI reset", IRQ_STATUS, 0, IRQ_ALL);
 
-    // enable the carriers again before the next burst
+    // enable the carriers again
     foreach (tc.config_writes[i]) begin
       write_register(address_of(tc.config_writes[i].name), tc.config_writes[i].value);
     end
@@ -1098,16 +1092,76 @@ module izar_dem_tb;
     end_case(tc);
     axi_reset_seen = 0;
 
+    // drop every burst while the reset leaves the carriers disabled
+    pulse_axi_reset();
+    axi_reset_seen = 0;
+    run_case(disabled_variant(tc));
+
+    // pair later bursts correctly
     run_case(load_case("fresh"));
   endtask
 
-  // front-end reset in mid-burst, a burst offered in the first cycle after it, then the fresh case
+  // pulse the AXI reset
+  task automatic pulse_axi_reset();
+    #(period_ns * $urandom_range(90, 10) / 100.0);
+    rst_axi_n = 0;
+    axi_reset_seen = 1;
+    $display("[%0t] rst_axi_n asserted", $time);
+    repeat (5) @(posedge clk_axi);
+    #(period_ns * $urandom_range(90, 10) / 100.0);
+    rst_axi_n = 1;
+    $display("[%0t] rst_axi_n released", $time);
+  endtask
+
+  // Build a case's outcome with both carriers disabled. Every burst is dropped and counted, and its
+  // descriptor reaches the combiner marked empty, so each radio block clears its IR slots and streams
+  // them as zeros under the same headers.
+  function automatic test_case disabled_variant(test_case tc);
+    test_case copy;
+    int drops[2];
+    int blocks;
+
+    copy = new(tc.name);
+    copy.name = {tc.name, " disabled"};
+    copy.win = tc.win;
+    foreach (tc.config_writes[i]) begin
+      if (tc.config_writes[i].name != "CTRL") begin
+        copy.config_writes.push_back(tc.config_writes[i]);
+      end
+    end
+    blocks = 0;
+    for (int c = 0; c < 2; c++) begin
+      copy.descriptors[c] = tc.descriptors[c];
+      copy.stream[c] = tc.stream[c];
+      foreach (tc.beats[c][i]) begin
+        copy.beats[c].push_back(i % 185 == 0 ? tc.beats[c][i] : 64'd0);
+      end
+      blocks += tc.beats[c].size() / 185;
+      drops[c] = tc.bursts[c].size();
+      foreach (tc.bursts[c][i]) begin
+        burst_result_t result;
+
+        result = tc.bursts[c][i];
+        result.dropped = 1;
+        result.count = 0;
+        copy.bursts[c].push_back(result);
+      end
+    end
+    copy.registers.push_back('{"DROPS0", 32'(drops[0])});
+    copy.registers.push_back('{"DROPS1", 32'(drops[1])});
+    copy.registers.push_back('{"BLOCKS", 32'(blocks)});
+    copy.registers.push_back('{"QLEVEL", 32'd0});
+    copy.registers.push_back('{"IRQ_STATUS", {27'd0, blocks > 0, 2'd0, drops[1] > 0, drops[0] > 0}});
+    return copy;
+  endfunction
+
+  // front-end reset in traffic
   task automatic test_reset_fe();
     test_case tc;
     tc = load_case("fresh");
     begin_case(tc);
 
-    // reset while carrier 0 is in the middle of burst 2 and both carriers' lanes work
+    // reset in carrier 0's burst 2
     while (bursts_played[0] < 3) begin
       @(posedge clk_fe);
     end
@@ -1122,7 +1176,8 @@ module izar_dem_tb;
       @(posedge clk_fe);
     end
 
-    // a whole burst whose marker is taken at the first edge after the release, which fe_wr must not take
+    // Offer a burst at the first edge after the release. fe_wr is still in reset there, so the burst
+    // must not be taken or counted.
     @(posedge clk_fe);
     #(FE_PERIOD / 2);
     rst_fe_n = 1;
@@ -1144,7 +1199,7 @@ module izar_dem_tb;
       u_fe1.beat(0, 0, 24'd0);
     join
 
-    // queues are flushed and numbering starts again; which lane takes the next burst is not specified
+    // The specification leaves open which lane takes the next burst.
     while (!u_dec.between_blocks()) begin
       @(posedge clk_core);
     end
@@ -1157,7 +1212,7 @@ module izar_dem_tb;
     run_case(load_case("fresh"));
   endtask
 
-  // TAP reset in mid-shift during traffic and during a BIST run, each followed by TAP access and a case
+  // TAP reset in traffic and BIST
   task automatic test_reset_tap();
     test_case tc;
     logic [63:0] data;
@@ -1166,7 +1221,7 @@ module izar_dem_tb;
     tc = load_case("fresh");
     begin_case(tc);
 
-    // IDCODE reads until trst_n cuts one short in the middle of carrier 0's burst 1
+    // cut an IDCODE read short
     fork
       while (!u_tap.aborted) begin
         tap_idcode_check("before the TAP reset");
@@ -1188,7 +1243,7 @@ module izar_dem_tb;
     expect_equal("tap: IDCODE in the first shift after trst_n", data[31:0], IDCODE_VALUE);
     end_case(tc);
 
-    // a BIST run cut short by trst_n
+    // cut a BIST run short
     write_register(CTRL, 0);
     while (!u_dec.between_blocks()) begin
       @(posedge clk_core);
@@ -1216,17 +1271,98 @@ module izar_dem_tb;
     u_tap.shift_data(32, 64'd0, data);
     expect_equal("tap: IDCODE in the first shift after trst_n", data[31:0], IDCODE_VALUE);
 
-    // the function works again once bist_en has fallen
+    // run the function again
     core_cycles(100);
     run_case(load_case("fresh"));
   endtask
 
-  // one case from reset
+  // overflow, then a burst cut short
+  task automatic test_overflow();
+    run_case(load_case("overflow"));
+    run_case(cut_variant(load_case("fresh"), 1));
+  endtask
+
+  // Build a case with a burst cut short ahead of a carrier's first. A marker before win samples ends
+  // that burst, which is dropped and counted under its own number, so a descriptor of that number goes
+  // ahead of the others and reaches the combiner marked empty. The case's blocks stay as they are.
+  function automatic test_case cut_variant(test_case tc, int carrier);
+    test_case copy;
+    descriptor_t descriptor;
+    burst_result_t result;
+    bit inserted;
+    logic [31:0] value;
+
+    copy = new(tc.name);
+    copy.name = {tc.name, " with a burst cut short"};
+    copy.win = tc.win;
+    copy.config_writes = tc.config_writes;
+    for (int c = 0; c < 2; c++) begin
+      copy.beats[c] = tc.beats[c];
+      if (c != carrier) begin
+        copy.descriptors[c] = tc.descriptors[c];
+        copy.stream[c] = tc.stream[c];
+        copy.bursts[c] = tc.bursts[c];
+      end
+    end
+
+    // a marker and 40 samples, 30 idle cycles, then the case's stream
+    inserted = 0;
+    foreach (tc.stream[carrier][i]) begin
+      if (!inserted && !tc.stream[carrier][i][31]) begin
+        for (int k = 0; k < 40; k++) begin
+          copy.stream[carrier].push_back({7'd0, k == 0, 24'($urandom)});
+        end
+        copy.stream[carrier].push_back(IDLE | 30);
+        inserted = 1;
+      end
+      copy.stream[carrier].push_back(tc.stream[carrier][i]);
+    end
+
+    // an empty descriptor for the cut burst, unused IR slots and no new block
+    descriptor.burst = 0;
+    descriptor.word = {2'b00, 4'd0, 2'd0, 1'b0, 6'd43, 6'd42, 2'd1, 4'd0, 2'd0, 3'd0};
+    copy.descriptors[carrier].push_back(descriptor);
+    foreach (tc.descriptors[carrier][i]) begin
+      descriptor = tc.descriptors[carrier][i];
+      descriptor.burst++;
+      descriptor.word[29:26] = 4'(descriptor.burst);
+      copy.descriptors[carrier].push_back(descriptor);
+    end
+
+    // the cut burst takes no lane
+    result = tc.bursts[carrier][0];
+    result.burst = 0;
+    result.number = 0;
+    result.dropped = 1;
+    result.count = 0;
+    copy.bursts[carrier].push_back(result);
+    foreach (tc.bursts[carrier][i]) begin
+      result = tc.bursts[carrier][i];
+      result.burst++;
+      result.number = (result.number + 1) % 16;
+      copy.bursts[carrier].push_back(result);
+    end
+
+    // one more drop
+    foreach (tc.registers[i]) begin
+      value = tc.registers[i].value;
+      if (tc.registers[i].name == $sformatf("DROPS%0d", carrier)) begin
+        value++;
+      end
+      if (tc.registers[i].name == "IRQ_STATUS") begin
+        value |= 32'(1) << carrier;
+      end
+      copy.registers.push_back('{tc.registers[i].name, value});
+    end
+    return copy;
+  endfunction
+
+  // one case
   task automatic test_case_named(string name);
     run_case(load_case(name));
   endtask
 
-  // a list of cases one after another
+  // cases in sequence
   task automatic test_cases();
     string list;
     int start;
@@ -1244,7 +1380,7 @@ module izar_dem_tb;
     end
   endtask
 
-  // memory BIST through the TAP, then the function again
+  // memory BIST
   task automatic test_bist();
     logic [16:0] status;
     int cycles;
@@ -1257,7 +1393,7 @@ module izar_dem_tb;
                      BIST_MAX_CYCLES - 1));
     end
 
-    // results hold after bist_en falls
+    // check held results
     end_bist();
     u_tap.load_instruction(MBIST_STATUS);
     begin
@@ -1270,7 +1406,7 @@ module izar_dem_tb;
     run_case(load_case("fresh"));
   endtask
 
-  // memory BIST with stuck bits in the SRAM models: +bist_expect=MACRO:ADDRESS names the first failure
+  // memory BIST with faults
   task automatic test_bist_fault();
     logic [16:0] status;
     int cycles;
@@ -1290,7 +1426,7 @@ module izar_dem_tb;
     expect_equal("bist: MBIST_STATUS failing macro", 64'(status[6:2]), 64'(macro));
     expect_equal("bist: MBIST_STATUS failing address", 64'(status[16:7]), 64'(address));
 
-    // the result holds after bist_en falls
+    // check held results
     end_bist();
     u_tap.load_instruction(MBIST_STATUS);
     begin
@@ -1301,7 +1437,7 @@ module izar_dem_tb;
     end
   endtask
 
-  // TAP instructions and registers, the AXI register rules, then the gmsk and forced cases
+  // TAP and register access
   task automatic test_access();
     logic [63:0] data;
     logic [31:0] value;
@@ -1314,12 +1450,12 @@ module izar_dem_tb;
     logic [3:0] unused_codes[5] = '{4'b0000, 4'b0010, 4'b0111, 4'b1011, 4'b1110};
     logic [15:0] unmapped[5] = '{16'h030, 16'h03C, 16'h050, 16'h100, 16'hFFFC};
 
-    // IDCODE is selected by trst_n
+    // read IDCODE after trst_n
     u_tap.shift_data(64, 64'hA5A5_0F0F_1234_5678, data);
     expect_equal("tap: IDCODE after trst_n", data[31:0], IDCODE_VALUE);
     expect_equal("tap: IDCODE register passes tdi after 32 bits", data[63:32], 32'h1234_5678);
 
-    // data register of each instruction
+    // measure data registers
     tap_length_check(IDCODE, 32);
     tap_length_check(BYPASS, 1);
     tap_length_check(TEST_MODE, 1);
@@ -1329,24 +1465,30 @@ module izar_dem_tb;
       tap_length_check(unused_codes[i], 1);
     end
 
-    // BYPASS captures 0 and delays tdi by one bit
+    // pause in Shift-IR and Shift-DR
+    u_tap.shift(1, 4, 64'(IDCODE), data, 1);
+    expect_equal("tap: IR capture with a pause", data[3:0], 4'b0001);
+    u_tap.shift(0, 48, 64'h9C3B, data, 15);
+    expect_equal("tap: IDCODE with a pause", data[47:0], 48'h9C3B_1A3D_E001);
+
+    // shift through BYPASS
     u_tap.load_instruction(BYPASS);
     u_tap.shift_data(8, 64'hB6, data);
     expect_equal("tap: BYPASS shift", data[7:0], 8'h6C);
 
-    // Test-Logic-Reset through tms selects IDCODE again
+    // reset through tms
     u_tap.reset_logic();
     u_tap.shift_data(32, 64'd0, data);
     expect_equal("tap: IDCODE after Test-Logic-Reset", data[31:0], IDCODE_VALUE);
 
-    // test_mode on and off again
+    // toggle test_mode
     u_tap.load_instruction(TEST_MODE);
     u_tap.shift_data(1, 64'd1, data);
     core_cycles(20);
     u_tap.shift_data(1, 64'd0, data);
     core_cycles(20);
 
-    // reset values
+    // check reset values
     expect_register("ID", ID, ID_VALUE, '1);
     expect_register("CTRL reset value", CTRL, 0, 32'h3);
     expect_register("WIN0 reset value", WIN0, 156, 32'hFF);
@@ -1361,7 +1503,7 @@ module izar_dem_tb;
       expect_register($sformatf("LANE%0d_STAT reset value", lane), LANE0_STAT + 16'(4 * lane), 0, '1);
     end
 
-    // read and write back
+    // write and read back
     write_register(WIN0, 170);
     write_register(WIN1, 148);
     write_register(IRQ_ENABLE, 32'h55);
@@ -1369,12 +1511,12 @@ module izar_dem_tb;
     expect_register("WIN1 written", WIN1, 148, 32'hFF);
     expect_register("IRQ_ENABLE written", IRQ_ENABLE, 32'h55, IRQ_ALL);
 
-    // a write with a strobe low is answered OKAY and ignored
+    // write with a strobe low
     u_axi.write(WIN0, 160, 4'b1110, response, done);
     expect_equal("axi: write with a strobe low, response", 64'(response), 64'(OKAY));
     expect_register("WIN0 after a write with a strobe low", WIN0, 170, 32'hFF);
 
-    // unmapped addresses
+    // access unmapped addresses
     foreach (unmapped[i]) begin
       u_axi.read_expect(unmapped[i], 0, '1, SLVERR);
       u_axi.write(unmapped[i], 32'hFFFF_FFFF, 4'hF, response, done);
@@ -1382,7 +1524,7 @@ module izar_dem_tb;
     end
     expect_register("ID after unmapped writes", ID, ID_VALUE, '1);
 
-    // a write and a read of one register together: the read returns the value before the write
+    // write and read together
     u_axi.valid_delay_max = 0;
     for (int i = 0; i < 8; i++) begin
       read_register(WIN1, old_value);
@@ -1400,7 +1542,7 @@ module izar_dem_tb;
     write_register(WIN0, 156);
     write_register(WIN1, 156);
 
-    // a full descriptor queue discards the next write and raises the overflow bit
+    // overflow a descriptor queue
     write_register(IRQ_ENABLE, 0);
     for (int i = 0; i < 17; i++) begin
       write_register(DESC0, 32'(i) << 26);
@@ -1416,7 +1558,7 @@ module izar_dem_tb;
     repeat (4) @(posedge clk_axi);
     expect_equal("irq after clearing the overflow bit", 64'(irq), 64'(0));
 
-    // a core reset flushes the queue
+    // flush through a core reset
     #(period_ns / 3);
     rst_core_n = 0;
     core_cycles(5);
@@ -1425,8 +1567,8 @@ module izar_dem_tb;
     core_cycles(10);
     expect_register("QLEVEL after the core reset", QLEVEL, 0, 32'h1F1F);
 
-    // gmsk, with a descriptor of a wrong number ahead of carrier 0's first, which goes to the combiner
-    // marked empty and raises the mismatch bit
+    // A descriptor with a wrong number goes ahead of carrier 0's first. It must reach the combiner
+    // marked empty and raise the mismatch bit, and leave the gmsk case's blocks as they are.
     tc = load_case("gmsk");
     bogus = {2'b00, 4'd9, 2'd0, 1'b0, 6'd43, 6'd42, 2'd1, 4'd0, 2'd0, 3'd0};
     tc.descriptors[0].push_front('{burst: 9, word: bogus});
@@ -1466,7 +1608,8 @@ module izar_dem_tb;
       "reset_axi": test_reset_axi();
       "reset_fe": test_reset_fe();
       "reset_tap": test_reset_tap();
-      "conflict", "reuse", "overflow", "fresh", "gmsk", "forced": test_case_named(test_name);
+      "overflow": test_overflow();
+      "conflict", "reuse", "fresh", "gmsk", "forced": test_case_named(test_name);
       "cases": test_cases();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
@@ -1474,7 +1617,7 @@ module izar_dem_tb;
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
-    // nothing expected is left over
+    // check for missing beats
     if (u_dec.missing() > 0) begin
       fail($sformatf("%0d expected decoder beats never arrived", u_dec.missing()));
     end

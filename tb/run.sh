@@ -51,7 +51,7 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=reuse"
     "+test=overflow"
     "+test=bist"
-    "+test=bist_fault +bist_fault=u_buf1:2:5:1,u_bank6:1000:33:0 +bist_expect=9:2"
+    "+test=bist_fault +bist_fault=u_buf1:2:5:1,u_buf1:2:6:0,u_buf1:2:7:0,u_buf1:2:8:1,u_lane1*u_surv:255:9:1,u_bank6:1000:33:0 +bist_expect=9:2"
     "+test=access"
   )
   # cases from the ordering models' counterexamples run as "+test=cases +cases=NAME,NAME", one after another

@@ -28,21 +28,21 @@ module tb_axi_master (
 
   localparam logic [1:0] OKAY = 2'b00;
 
-  // checks start once the bench has seen reset act
+  // checks armed after reset
   bit armed = 0;
 
-  // random delay before each valid, and chance of ready in a cycle
+  // randomness
   int valid_delay_max = 3;
   int ready_percent = 70;
 
-  // inputs change this long after the rising edge, because a change at the edge races the design's flops
+  // Inputs change 1 ns after the rising edge, because a change at the edge races the design's flops.
   realtime skew = 1.0;
 
-  // transfers served, for the run summary
+  // transfer counts
   int writes_done = 0;
   int reads_done = 0;
 
-  // clk cycle of the latest handshake on each request channel
+  // latest handshake cycles
   longint cycle = 0;
   longint address_cycle = 0;
   longint data_cycle = 0;
@@ -74,14 +74,14 @@ module tb_axi_master (
     rready = 0;
   end
 
-  // drive random response readies
+  // drive response readies
   always @(posedge clk) begin
     #(skew);
     bready = ($urandom_range(99) < ready_percent);
     rready = ($urandom_range(99) < ready_percent);
   end
 
-  // take responses and check that the slave holds them
+  // take and check responses
   always @(posedge clk) begin
     cycle++;
     if (awvalid === 1'b1 && awready === 1'b1) begin
@@ -148,15 +148,15 @@ module tb_axi_master (
     last_rbeat = {rresp, rdata};
   end
 
-  // drop the request valids when the AXI reset is asserted
+  // drop valids in reset
   always @(negedge rst_n) begin
     awvalid = 0;
     wvalid = 0;
     arvalid = 0;
   end
 
-  // requests wait in order for one write and one read process, so that the long tasks below have a
-  // single caller each
+  // Requests are queued for one write and one read process so that the long tasks below are compiled
+  // once; the simulator would otherwise copy them into every caller.
   typedef struct {
     logic [15:0] address;
     logic [31:0] data;
@@ -209,7 +209,7 @@ module tb_axi_master (
     end
   end
 
-  // write one word; done is 0 if a reset cut the transfer short
+  // write one word
   task automatic write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                        output logic [1:0] response, output bit done);
     int ticket;
@@ -224,7 +224,7 @@ module tb_axi_master (
     write_results.delete(ticket);
   endtask
 
-  // read one word; done is 0 if a reset cut the transfer short
+  // read one word
   task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
                       output bit done);
     int ticket;
@@ -339,7 +339,7 @@ module tb_axi_master (
     end
   endtask
 
-  // write and expect an OKAY response
+  // write expecting OKAY
   task automatic write_okay(input logic [15:0] address, input logic [31:0] data);
     logic [1:0] response;
     bit done;
@@ -352,7 +352,7 @@ module tb_axi_master (
     end
   endtask
 
-  // read and compare the masked word
+  // read and compare
   task automatic read_expect(input logic [15:0] address, input logic [31:0] expected,
                              input logic [31:0] mask, input logic [1:0] expected_response);
     logic [31:0] data;
@@ -370,7 +370,7 @@ module tb_axi_master (
     end
   endtask
 
-  // read a register that must answer OKAY
+  // read expecting OKAY
   task automatic read_value(input logic [15:0] address, output logic [31:0] data);
     logic [1:0] response;
     bit done;

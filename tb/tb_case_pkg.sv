@@ -24,8 +24,8 @@ package tb_case_pkg;
     int count;
   } burst_result_t;
 
-  // stream items: bit 31 set is a run of idle cycles counted in 30:0, else one valid sample
-  // with the first-sample marker in bit 24
+  // An item with bit 31 set is a run of idle cycles counted in bits 30:0. Other items are one valid
+  // sample, with the marker in bit 24.
   localparam logic [31:0] IDLE = 32'h8000_0000;
 
   class test_case;
@@ -50,7 +50,7 @@ package tb_case_pkg;
       win[1] = 156;
     endfunction
 
-    // read a file's lines that are not comments
+    // read a case file
     static function automatic bit read_lines(string path, ref string lines[$]);
       int file;
       string line;
@@ -77,7 +77,7 @@ package tb_case_pkg;
       return 1;
     endfunction
 
-    // read every file of the case
+    // read every file
     function bit load();
       string lines[$];
       string word;
@@ -92,7 +92,7 @@ package tb_case_pkg;
       int dropped;
       int mod;
 
-      // registers to write
+      // read the registers
       if (!read_lines({folder, "/config.txt"}, lines)) return 0;
       foreach (lines[i]) begin
         register_t entry;
@@ -109,7 +109,7 @@ package tb_case_pkg;
         config_writes.push_back(entry);
       end
 
-      // descriptors
+      // read the descriptors
       if (!read_lines({folder, "/desc.txt"}, lines)) return 0;
       foreach (lines[i]) begin
         descriptor_t entry;
@@ -123,7 +123,7 @@ package tb_case_pkg;
         descriptors[carrier].push_back(entry);
       end
 
-      // sample streams and decoder beats
+      // read streams and beats
       for (int c = 0; c < 2; c++) begin
         if (!read_lines($sformatf("%s/fe%0d.txt", folder, c), lines)) return 0;
         foreach (lines[i]) begin
@@ -143,7 +143,7 @@ package tb_case_pkg;
         end
       end
 
-      // lane results of each burst, soft values skipped
+      // read lane results
       if (!read_lines({folder, "/expect_lane.txt"}, lines)) return 0;
       foreach (lines[i]) begin
         if (lines[i].getc(0) == "B") begin
@@ -160,7 +160,7 @@ package tb_case_pkg;
         end
       end
 
-      // registers at the end
+      // read final registers
       if (!read_lines({folder, "/expect_regs.txt"}, lines)) return 0;
       foreach (lines[i]) begin
         register_t entry;
@@ -176,7 +176,7 @@ package tb_case_pkg;
       return 1;
     endfunction
 
-    // expected register value by name, or 'x if the case gives none
+    // look up a register
     function logic [31:0] register_value(string register_name);
       foreach (registers[i]) begin
         if (registers[i].name == register_name) begin

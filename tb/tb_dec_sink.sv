@@ -13,19 +13,19 @@ module tb_dec_sink (
 
   localparam int WORDS = 184;
 
-  // checks start once the bench has seen reset act
+  // checks armed after reset
   bit armed = 0;
 
-  // chance of ready in a cycle
+  // ready percentage
   int ready_percent = 60;
 
-  // dec_ready changes this long after the rising edge, because a change at the edge races the design's flops
+  // dec_ready changes 1 ns after the rising edge, because a change at the edge races the design's flops.
   realtime skew = 1.0;
 
-  // expected beats of each carrier: header and 184 words a block
+  // expected beats
   logic [63:0] expected[2][$];
 
-  // blocks seen: time at which the header was first offered, carrier and IR slot
+  // headers seen
   realtime header_times[$];
   int header_carriers[$];
   int header_slots[$];
@@ -51,7 +51,7 @@ module tb_dec_sink (
     dec_ready = ($urandom_range(99) < ready_percent);
   end
 
-  // name the ten fields that differ
+  // name differing fields
   function automatic string field_difference(logic [63:0] actual, logic [63:0] wanted);
     string text;
 
@@ -67,7 +67,7 @@ module tb_dec_sink (
     return text;
   endfunction
 
-  // check each beat as it is taken
+  // check each beat
   always @(posedge clk) begin
     if (!armed) begin
       word_index = -1;
@@ -160,7 +160,7 @@ module tb_dec_sink (
     end
     word_index++;
     if (word_index == WORDS || dec_last === 1'b1) begin
-      // skip the expected words of a block cut short
+      // skip a short block
       if (word_index != WORDS) begin
         if (!block_bad) begin
           for (int i = word_index; i < WORDS && expected[carrier].size() > 0; i++) begin
@@ -177,26 +177,26 @@ module tb_dec_sink (
     end
   endtask
 
-  // drop what is still expected after a reset that loses blocks; a block in progress is only counted
+  // drop expected beats
   function automatic void forget();
     expected[0].delete();
     expected[1].delete();
     block_bad = 1;
   endfunction
 
-  // start the record of headers for a new case
+  // clear the header record
   function automatic void clear_headers();
     header_times.delete();
     header_carriers.delete();
     header_slots.delete();
   endfunction
 
-  // no block is being streamed
+  // idle between blocks
   function automatic bit between_blocks();
     return word_index < 0 && dec_valid !== 1'b1;
   endfunction
 
-  // expected beats that did not arrive
+  // count missing beats
   function automatic int missing();
     return expected[0].size() + expected[1].size();
   endfunction

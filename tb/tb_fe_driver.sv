@@ -7,10 +7,10 @@ module tb_fe_driver (
   output logic [23:0] data
 );
 
-  // inputs change this long after the rising edge, because a change at the edge races the design's flops
+  // Inputs change 1 ns after the rising edge, because a change at the edge races the design's flops.
   realtime skew = 1.0;
 
-  // samples sent, for the run summary
+  // sample count
   int samples_sent = 0;
   bit busy = 0;
 
@@ -20,7 +20,7 @@ module tb_fe_driver (
     data = 0;
   end
 
-  // drive one cycle; data is random while valid is low
+  // drive one cycle
   task automatic beat(input bit valid_value, input bit first_value, input logic [23:0] sample);
     @(posedge clk);
     #(skew);
@@ -32,12 +32,12 @@ module tb_fe_driver (
     end
   endtask
 
-  // leave the stream idle
+  // idle cycles
   task automatic idle(input int cycles);
     repeat (cycles) beat(0, 0, 24'd0);
   endtask
 
-  // send samples with the first one marked, and gap_percent chance of an idle cycle before each
+  // send one burst
   task automatic burst(input logic [23:0] samples[$], input int gap_percent);
     while (busy) begin
       @(posedge clk);
@@ -53,7 +53,7 @@ module tb_fe_driver (
     busy = 0;
   endtask
 
-  // send cycles of {valid, first, data} exactly as given
+  // play given cycles
   task automatic play(input logic [25:0] cycles[$]);
     while (busy) begin
       @(posedge clk);

@@ -2,7 +2,7 @@
 
 package tb_report_pkg;
 
-  // class methods are compiled once, where package functions would be copied into every caller
+  // Class methods are compiled once, where package functions would be copied into every caller.
   class report;
     static int errors = 0;
     static int checks = 0;
@@ -38,12 +38,12 @@ package tb_report_pkg;
     report::pass();
   endfunction
 
-  // report a failed check; the run ends at the limit
+  // count a failed check
   function automatic void fail(string message);
     report::fail(message);
   endfunction
 
-  // compare two values, unknown bits included
+  // compare two values
   function automatic void expect_equal(string what, logic [63:0] actual, logic [63:0] expected);
     report::expect_equal(what, actual, expected);
   endfunction

@@ -11,12 +11,12 @@ module tb_tap_driver (
 
   import tb_report_pkg::*;
 
-  // time of the last rising edge of tck, and of the edges that enter Update-DR and leave Capture-DR
+  // edge times
   realtime rise_time = 0;
   realtime update_time = 0;
   realtime capture_time = 0;
 
-  // set when trst_n cuts an operation short; later steps do nothing until resume
+  // cut short by trst_n
   bit aborted = 0;
 
   initial begin
@@ -28,7 +28,7 @@ module tb_tap_driver (
     rise_time = $realtime;
   end
 
-  // sample what the last rising edge launched, then set the inputs for the next one
+  // sample tdo, set tms and tdi
   task automatic step(input bit tms_value, input bit tdi_value, output logic tdo_value,
                       output logic tdo_en_value);
     tdo_value = 'x;
@@ -47,13 +47,13 @@ module tb_tap_driver (
     tdi = tdi_value;
   endtask
 
-  // leave Test-Logic-Reset after trst_n for Run-Test/Idle
+  // go to Run-Test/Idle
   task automatic resume();
     aborted = 0;
     move(0);
   endtask
 
-  // move without looking at tdo
+  // move one state
   task automatic move(input bit tms_value);
     logic unused_tdo;
     logic unused_tdo_en;
@@ -61,17 +61,18 @@ module tb_tap_driver (
     step(tms_value, 1'b0, unused_tdo, unused_tdo_en);
   endtask
 
-  // five ones reach Test-Logic-Reset from any state, then Run-Test/Idle
+  // reset through tms
   task automatic reset_logic();
     repeat (5) move(1);
     move(0);
     move(0);
   endtask
 
-  // requests wait in order for one process, so that the long task below has a single caller
+  // Requests are queued for one process so that the long task below is compiled once.
   typedef struct {
     bit instruction;
     int length;
+    int pause_after;
     logic [63:0] data;
   } request_t;
 
@@ -88,20 +89,20 @@ module tb_tap_driver (
       @(posedge tck);
       if (requests.size() > 0) begin
         request = requests.pop_front();
-        serve_shift(request.instruction, request.length, request.data, data_out);
+        serve_shift(request.instruction, request.length, request.pause_after, request.data, data_out);
         results[served] = data_out;
         served++;
       end
     end
   end
 
-  // shift length bits from Run-Test/Idle through the IR or the selected data register
+  // shift the IR or a DR, with a pause after bit pause_after if that is not negative
   task automatic shift(input bit instruction, input int length, input logic [63:0] data_in,
-                       output logic [63:0] data_out);
+                       output logic [63:0] data_out, input int pause_after = -1);
     int ticket;
 
     ticket = tickets++;
-    requests.push_back('{instruction, length, data_in});
+    requests.push_back('{instruction, length, pause_after, data_in});
     while (served <= ticket) begin
       @(posedge tck);
     end
@@ -109,10 +110,11 @@ module tb_tap_driver (
     results.delete(ticket);
   endtask
 
-  task automatic serve_shift(input bit instruction, input int length, input logic [63:0] data_in,
-                             output logic [63:0] data_out);
+  task automatic serve_shift(input bit instruction, input int length, input int pause_after,
+                             input logic [63:0] data_in, output logic [63:0] data_out);
     logic bit_out;
     logic enable;
+    bit pause_tms[4] = '{0, 0, 1, 0};
 
     data_out = '0;
     move(1);
@@ -125,9 +127,9 @@ module tb_tap_driver (
       expect_equal("tap: tdo_en before Shift", 64'(enable), 64'(0));
     end
 
-    // bit i leaves on tdo while tdi bit i goes in
+    // shift the bits
     for (int i = 0; i < length; i++) begin
-      step(i == length - 1, data_in[i], bit_out, enable);
+      step(i == length - 1 || i == pause_after, data_in[i], bit_out, enable);
       if (i == 0) begin
         capture_time = rise_time;
       end
@@ -135,9 +137,19 @@ module tb_tap_driver (
       if (!aborted && enable !== 1'b1) begin
         fail($sformatf("tap: tdo_en %b in Shift, bit %0d", enable, i));
       end
+
+      // Exit1, Pause twice, Exit2, back to Shift
+      if (i == pause_after && i < length - 1) begin
+        foreach (pause_tms[k]) begin
+          step(pause_tms[k], 1'b0, bit_out, enable);
+          if (!aborted && enable !== 1'b0) begin
+            fail($sformatf("tap: tdo_en %b in a pause after bit %0d", enable, i));
+          end
+        end
+      end
     end
 
-    // Exit1, Update, Run-Test/Idle
+    // update and idle
     step(1, 1'b0, bit_out, enable);
     if (!aborted) begin
       expect_equal("tap: tdo_en after Shift", 64'(enable), 64'(0));
@@ -150,7 +162,7 @@ module tb_tap_driver (
     end
   endtask
 
-  // load an instruction and check the captured 0001
+  // load an instruction
   task automatic load_instruction(input logic [3:0] code);
     logic [63:0] captured;
 
@@ -160,12 +172,12 @@ module tb_tap_driver (
     end
   endtask
 
-  // shift a data register from Run-Test/Idle
+  // shift a data register
   task automatic shift_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     shift(0, length, data_in, data_out);
   endtask
 
-  // measure the selected data register's length: a single 1 shifted in leaves after length bits
+  // measure a data register
   task automatic data_length(output int length);
     logic [63:0] seen;
 

@@ -20,7 +20,7 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
   input  [63:0] A_BIST_BM
 );
 
-  // A_DLY only trims the macro's internal timing
+  // A_DLY only trims the macro's internal timing, so the model leaves it unused.
   sram_1p_model #(
     .DATA_WIDTH(64),
     .ADDRESS_WIDTH(10)

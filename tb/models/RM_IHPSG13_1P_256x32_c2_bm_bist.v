@@ -20,7 +20,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input  [31:0] A_BIST_BM
 );
 
-  // A_DLY only trims the macro's internal timing
+  // A_DLY only trims the macro's internal timing, so the model leaves it unused.
   sram_1p_model #(
     .DATA_WIDTH(32),
     .ADDRESS_WIDTH(8)

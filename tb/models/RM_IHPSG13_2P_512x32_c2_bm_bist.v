@@ -37,7 +37,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input  [31:0] B_BIST_BM
 );
 
-  // A_DLY and B_DLY only trim the macro's internal timing
+  // A_DLY and B_DLY only trim the macro's internal timing, so the model leaves them unused.
   sram_2p_model #(
     .DATA_WIDTH(32),
     .ADDRESS_WIDTH(9)

@@ -26,7 +26,7 @@ module sram_1p_model #(
   reg [DATA_WIDTH-1:0] read_data;
   sram_fault_pkg::fault_list_t faults;
 
-  // select the BIST port while A_BIST_EN is high
+  // BIST port select
   wire                     clock   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
   wire                     enable  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
   wire                     write   = A_BIST_EN ? A_BIST_WEN  : A_WEN;
@@ -39,7 +39,7 @@ module sram_1p_model #(
     faults = sram_fault_pkg::faults_for($sformatf("%m"));
   end
 
-  // apply stuck bits to a word read at an address
+  // apply stuck bits
   function automatic [DATA_WIDTH-1:0] stuck(input [ADDRESS_WIDTH-1:0] at,
                                             input [DATA_WIDTH-1:0] word);
     stuck = word;
@@ -50,7 +50,7 @@ module sram_1p_model #(
     end
   endfunction
 
-  // write with bit mask, read, write-through
+  // write, read, write-through
   always @(posedge clock) begin
     if (enable && write) begin
       memory[address] <= (memory[address] & ~mask) | (data & mask);

@@ -43,7 +43,7 @@ module sram_2p_model #(
   reg [DATA_WIDTH-1:0] read_data_b;
   sram_fault_pkg::fault_list_t faults;
 
-  // select each port's BIST pins while its A_BIST_EN or B_BIST_EN is high
+  // BIST port select
   wire                     clock_a   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
   wire                     enable_a  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
   wire                     write_a   = A_BIST_EN ? A_BIST_WEN  : A_WEN;
@@ -64,7 +64,7 @@ module sram_2p_model #(
     faults = sram_fault_pkg::faults_for($sformatf("%m"));
   end
 
-  // apply stuck bits to a word read at an address
+  // apply stuck bits
   function automatic [DATA_WIDTH-1:0] stuck(input [ADDRESS_WIDTH-1:0] at,
                                             input [DATA_WIDTH-1:0] word);
     stuck = word;

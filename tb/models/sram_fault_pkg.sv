@@ -10,7 +10,7 @@ package sram_fault_pkg;
 
   typedef fault_t fault_list_t[$];
 
-  // match a pattern whose '*'-separated parts appear in order
+  // match a path pattern
   function automatic bit path_matches(string path, string pattern);
     int from;
     int start;
@@ -41,7 +41,7 @@ package sram_fault_pkg;
     return 1;
   endfunction
 
-  // read a decimal or 0x-prefixed number
+  // read a number
   function automatic int to_number(string text);
     if (text.len() > 2 && (text.substr(0, 1) == "0x" || text.substr(0, 1) == "0X")) begin
       string digits;
@@ -51,7 +51,7 @@ package sram_fault_pkg;
     return text.atoi();
   endfunction
 
-  // faults of +bist_fault=PATH:ADDRESS:BIT:VALUE[,...] that name this instance
+  // faults of one instance
   function automatic fault_list_t faults_for(string path);
     fault_list_t faults;
     string list;
@@ -71,7 +71,7 @@ package sram_fault_pkg;
         entry = list.substr(start, i - 1);
         start = i + 1;
 
-        // split one entry at its colons
+        // split at colons
         count = 0;
         fields = '{"", "", "", "1"};
         begin
