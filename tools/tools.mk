@@ -4,6 +4,7 @@
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
+STREAM_VERSION := $(shell klayout -v 2>/dev/null)
 
 # Kit views: cells from the platform, as sign-off reads them, and macros from the SRAM library first
 # (the platform's 256x64 and 1024x64 Liberty copies carry a read-data load limit in the wrong unit)
@@ -12,11 +13,12 @@ SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_LIB = $(PLATFORM)/lib/sg13g2_stdcell_$(1).lib
 MACRO_LIB = $(firstword $(wildcard $(SRAM_VIEWS)/lib/$(1)_$(subst m40C,m55C,$(2)).lib $(PLATFORM)/lib/$(1)_$(subst m40C,m55C,$(2)).lib))
 MACRO_LEF = $(firstword $(wildcard $(SRAM_VIEWS)/lef/$(1).lef $(PLATFORM)/lef/$(1).lef))
+MACRO_GDS = $(firstword $(wildcard $(SRAM_VIEWS)/gds/$(1).gds $(PLATFORM)/gds/$(1).gds))
 KIT_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 
 # Run a command into a log; print the flow's own lines, or the log's end on failure
 logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed, see $(2)"; exit 1; }; \
-	grep -hE '^(floorplan|pins|pdn|scan|stitch|timing|saved|views|check|drop_ports|synthesis):' $(2) || true
+	grep -hE '^(floorplan|pins|pdn|scan|stitch|timing|saved|views|check|drop_ports|synthesis|clock|area|route|eco|gds):' $(2) || true
 
 # Synthesis: $(call synthesize,top,sdc,folder,sources,macros,blackboxes,block libraries,block LEFs)
 synthesize = $(call logged,THREADS=$(THREADS) \
@@ -29,6 +31,16 @@ synthesize = $(call logged,THREADS=$(THREADS) \
 # warning of the timer (a name "not found"), so the stage fails on it here.
 layout = $(call logged,LEVEL=$(1) THREADS=$(THREADS) CORNER=$(or $(4),slow_1p08V_125C) laypnr -exit $(2),$(3)); \
 	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(3); then echo "constraints that match nothing, see $(3)"; exit 1; fi
+
+# Layout stream in KLayout: the routed DEF with the kit's cell layouts and the macros' own.
+# $(call stream,top,def,macros,gds)
+stream = $(call logged,klayout -b -r flow/gds.py -rd top=$(1) -rd routed=$(2) \
+	-rd "lefs=$(KIT_LEFS) $(foreach m,$(3),$(call MACRO_LEF,$(m)))" \
+	-rd "libraries=$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(3),$(call MACRO_GDS,$(m)))" \
+	-rd layer_map=$(PLATFORM)/sg13g2.map -rd output=$(4),$(basename $(4)).stream.log)
+
+# Picture of a DEF in OpenROAD's viewer, without a display: $(call picture,script,def,png,log)
+picture = $(call logged,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2) PICTURE_PNG=$(3) openroad -threads 1 -no_splash -exit $(1),$(4))
 
 # Equivalence of a placed netlist with the RTL, scan held off and scan outputs taken away.
 # The checker refuses symbolic links and inputs in its own folder, so it runs in the real folder
