@@ -13,8 +13,8 @@ CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LANE_RTL := $(sort $(wildcard rtl/common/*_pkg.sv rtl/lane/*_pkg.sv)) \
 	$(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/lane/*.sv)))
 
-.PHONY: all lane-synth lane-place lane-modes lane-views lane-eqcheck lane-early check-floorplan-bad clean FORCE
-all: lane-place lane-views
+.PHONY: all lane-synth lane-place lane-route lane-gds lane-modes lane-views lane-eqcheck lane-early check-floorplan-bad clean FORCE
+all: lane-place lane-route lane-gds lane-views
 
 # Stage keys hold a hash of a stage's inputs: files, the settings sections that the stage reads
 # and the tool version. A key is rewritten only when its hash changes, so a stage reruns when the
@@ -64,11 +64,40 @@ $(eval $(call level_stage,eq_lane,global_place,scan_swap,flow/global_place.tcl,D
 $(eval $(call level_stage,eq_lane,stitch,global_place,flow/eq_lane/stitch.tcl,Design Scan,flow/scan_order_lane.py))
 $(eval $(call level_stage,eq_lane,detail_place,stitch,flow/detail_place.tcl,Design Routing))
 
+# Lane back end, timed in every mode at the slow and fast corners
+LANE_BACKEND := flow/backend.tcl $(wildcard constraints/eq_lane/*.sdc) /opt/signoff/sdc.tcl
+$(eval $(call level_stage,eq_lane,cts,detail_place,flow/cts.tcl,Design Routing Timing Clock,$(LANE_BACKEND)))
+$(eval $(call level_stage,eq_lane,repair,cts,flow/repair.tcl,Design Routing Timing,$(LANE_BACKEND)))
+$(eval $(call level_stage,eq_lane,global_route,repair,flow/global_route.tcl,Design Routing Timing Route,$(LANE_BACKEND)))
+$(eval $(call level_stage,eq_lane,route,global_route,flow/route.tcl,Design Routing Timing Route,$(LANE_BACKEND)))
+$(eval $(call level_stage,eq_lane,eco,route,flow/eq_lane/eco.tcl,Design Routing Timing Route ECO,$(LANE_BACKEND)))
+$(eval $(call level_stage,eq_lane,final,eco,flow/finish.tcl,Design Routing Timing Route Finish,$(LANE_BACKEND)))
+
 # Floorplan and scan check of the placed lane
 lane-place: $(LANE)/detail_place.odb
 	@echo "== eq_lane floorplan check"
 	@python3 scripts/check_floorplan.py --level eq_lane --def $(LANE)/placed.def --settings flow/eq_lane/settings.tcl \
 		--outline $(LANE)/outline.tcl --chains $(LANE)/scan_chains.txt
+
+# Routed lane: layout stream with the cells' and SRAMs' layouts, and its picture
+$(LANE)/gds.key: $(LANE)/final.key FORCE
+	$(call stage_key,$(LANE)/final.key flow/gds.py,eq_lane,Design,$(STREAM_VERSION))
+
+$(LANE)/final.gds: $(LANE)/gds.key | $(LANE)/final.odb
+	@echo "== eq_lane stream"
+	@$(call stream,eq_lane,$(LANE)/final.def,$(LANE_MACROS),$@)
+
+$(LANE)/routed.png: $(LANE)/final.key flow/eq_lane/picture.tcl | $(LANE)/final.odb
+	@echo "== eq_lane picture"
+	@$(call picture,flow/eq_lane/picture.tcl,$(LANE)/final.def,$@,$(LANE)/picture.log)
+	@echo "saved $@"
+
+lane-route: $(LANE)/final.odb
+	@echo "== eq_lane scan check of the routed lane"
+	@python3 scripts/check_floorplan.py --level eq_lane --def $(LANE)/final.def --settings flow/eq_lane/settings.tcl \
+		--outline $(LANE)/outline.tcl --chains $(LANE)/scan_chains.txt
+
+lane-gds: $(LANE)/final.gds $(LANE)/routed.png
 
 # Placed lane timing in each mode
 LANE_MODES := func shift capture bist
@@ -78,11 +107,12 @@ lane-modes: $(LANE)/detail_place.odb
 		$(call layout,eq_lane,flow/modes.tcl,$(LANE)/modes_$$mode.log) || exit 1; \
 	done
 
-# Lane views for the top: abstract and one timing view a corner, each from its own session
-$(LANE)/views.key: $(LANE)/detail_place.key FORCE
-	$(call stage_key,$(LANE)/detail_place.key flow/common.tcl flow/views.tcl,eq_lane,Design,$(LAYOUT_VERSION))
+# Lane views for the top from the routed lane: abstract and one timing view a corner, each from
+# its own session
+$(LANE)/views.key: $(LANE)/final.key FORCE
+	$(call stage_key,$(LANE)/final.key flow/common.tcl flow/backend.tcl flow/views.tcl,eq_lane,Design Route,$(LAYOUT_VERSION))
 
-$(LANE)/views/eq_lane_%.lib: $(LANE)/views.key | $(LANE)/detail_place.odb
+$(LANE)/views/eq_lane_%.lib: $(LANE)/views.key | $(LANE)/final.odb
 	@echo "== eq_lane timing view $*"
 	@$(call layout,eq_lane,flow/views.tcl,$(LANE)/views_$*.log,$*)
 
