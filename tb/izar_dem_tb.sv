@@ -432,7 +432,7 @@ module izar_dem_tb;
 
     streams_active++;
     burst = -1;
-    foreach (tc.stream[carrier][i]) begin
+    for (int i = 0; i < tc.stream[carrier].size(); i++) begin
       item = tc.stream[carrier][i];
       if (stop_streams) begin
         break;
@@ -482,17 +482,25 @@ module izar_dem_tb;
   task automatic write_descriptors_early(test_case tc);
     int next[2] = '{0, 0};
     int carrier;
+    int tickets[$];
     logic [31:0] level;
+    logic [1:0] response;
+    bit done;
 
+    // queue every write, then wait for the responses
     while (next[0] < tc.descriptors[0].size() || next[1] < tc.descriptors[1].size()) begin
       carrier = $urandom_range(1);
       if (next[carrier] >= tc.descriptors[carrier].size()) begin
         carrier = 1 - carrier;
       end
-      write_register(carrier == 0 ? DESC0 : DESC1, numbered(tc, carrier, next[carrier]));
+      tickets.push_back(u_axi.post_write(carrier == 0 ? DESC0 : DESC1, numbered(tc, carrier, next[carrier]), 4'hF));
       next[carrier]++;
-      descriptors_written[carrier] = next[carrier];
     end
+    foreach (tickets[i]) begin
+      u_axi.wait_write(tickets[i], response, done);
+      expect_equal("axi: descriptor write response", 64'({done, response}), 64'({1'b1, OKAY}));
+    end
+    descriptors_written = next;
 
     // check queue levels
     read_register(QLEVEL, level);
@@ -534,7 +542,7 @@ module izar_dem_tb;
           status_expected[turn][2 * c + k].delete();
         end
         lane = turn;
-        foreach (tc.bursts[c][i]) begin
+        for (int i = 0; i < tc.bursts[c].size(); i++) begin
           if (!tc.bursts[c][i].dropped) begin
             status_expected[turn][2 * c + lane].push_back(
               lane_status(tc.bursts[c][i], (number_base[c] + tc.bursts[c][i].burst) % 16));
@@ -576,7 +584,7 @@ module izar_dem_tb;
 
     turn = status_turn[carrier];
     found = -1;
-    foreach (status_expected[turn][lane][i]) begin
+    for (int i = 0; i < status_expected[turn][lane].size(); i++) begin
       if (found < 0 && status_expected[turn][lane][i] == value) begin
         found = i;
       end
@@ -605,11 +613,16 @@ module izar_dem_tb;
     logic [31:0] value;
     logic [1:0] response;
     bit done;
+    int tickets[4];
 
     polling = 1;
     while (!stop_polling) begin
-      for (int lane = 0; lane < 4 && !stop_polling; lane++) begin
-        u_axi.read(LANE0_STAT + 16'(4 * lane), value, response, done);
+      // read all four with the reads open together
+      for (int lane = 0; lane < 4; lane++) begin
+        tickets[lane] = u_axi.post_read(LANE0_STAT + 16'(4 * lane));
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        u_axi.wait_read(tickets[lane], value, response, done);
         if (done && response == OKAY && value !== status_seen[lane]) begin
           check_lane_status(case_name, lane, value);
           status_seen[lane] = value;
@@ -652,7 +665,7 @@ module izar_dem_tb;
     win = tc.win;
 
     for (int c = 0; c < 2; c++) begin
-      foreach (tc.beats[c][i]) begin
+      for (int i = 0; i < tc.beats[c].size(); i++) begin
         u_dec.expected[c].push_back(tc.beats[c][i]);
       end
     end
@@ -731,7 +744,7 @@ module izar_dem_tb;
         continue;
       end
       lane = status_turn[c];
-      foreach (tc.bursts[c][i]) begin
+      for (int i = 0; i < tc.bursts[c].size(); i++) begin
         if (!tc.bursts[c][i].dropped) begin
           lane_stat[2 * c + lane] = lane_status(tc.bursts[c][i], (number_base[c] + tc.bursts[c][i].burst) % 16);
           lane_stat_known[2 * c + lane] = 1;
@@ -877,7 +890,7 @@ module izar_dem_tb;
     worst = 0;
     for (int c = 0; c < 2; c++) begin
       block = 0;
-      foreach (tc.descriptors[c][i]) begin
+      for (int i = 0; i < tc.descriptors[c].size(); i++) begin
         word = tc.descriptors[c][i].word;
         if (word[25:24] != 2'd3) begin
           continue;
@@ -1133,12 +1146,12 @@ module izar_dem_tb;
     for (int c = 0; c < 2; c++) begin
       copy.descriptors[c] = tc.descriptors[c];
       copy.stream[c] = tc.stream[c];
-      foreach (tc.beats[c][i]) begin
+      for (int i = 0; i < tc.beats[c].size(); i++) begin
         copy.beats[c].push_back(i % 185 == 0 ? tc.beats[c][i] : 64'd0);
       end
       blocks += tc.beats[c].size() / 185;
       drops[c] = tc.bursts[c].size();
-      foreach (tc.bursts[c][i]) begin
+      for (int i = 0; i < tc.bursts[c].size(); i++) begin
         burst_result_t result;
 
         result = tc.bursts[c][i];
@@ -1307,7 +1320,7 @@ module izar_dem_tb;
 
     // a marker and 40 samples, 30 idle cycles, then the case's stream
     inserted = 0;
-    foreach (tc.stream[carrier][i]) begin
+    for (int i = 0; i < tc.stream[carrier].size(); i++) begin
       if (!inserted && !tc.stream[carrier][i][31]) begin
         for (int k = 0; k < 40; k++) begin
           copy.stream[carrier].push_back({7'd0, k == 0, 24'($urandom)});
@@ -1322,7 +1335,7 @@ module izar_dem_tb;
     descriptor.burst = 0;
     descriptor.word = {2'b00, 4'd0, 2'd0, 1'b0, 6'd43, 6'd42, 2'd1, 4'd0, 2'd0, 3'd0};
     copy.descriptors[carrier].push_back(descriptor);
-    foreach (tc.descriptors[carrier][i]) begin
+    for (int i = 0; i < tc.descriptors[carrier].size(); i++) begin
       descriptor = tc.descriptors[carrier][i];
       descriptor.burst++;
       descriptor.word[29:26] = 4'(descriptor.burst);
@@ -1336,7 +1349,7 @@ module izar_dem_tb;
     result.dropped = 1;
     result.count = 0;
     copy.bursts[carrier].push_back(result);
-    foreach (tc.bursts[carrier][i]) begin
+    for (int i = 0; i < tc.bursts[carrier].size(); i++) begin
       result = tc.bursts[carrier][i];
       result.burst++;
       result.number = (result.number + 1) % 16;
@@ -1362,13 +1375,58 @@ module izar_dem_tb;
     run_case(load_case(name));
   endtask
 
-  // cases in sequence
-  task automatic test_cases();
+  // bank conflicts under decoder back-pressure, then bursts back to back
+  task automatic test_conflict();
+    u_dec.ready_percent = 35;
+    run_case(load_case("conflict"));
+    run_case(compressed_variant(load_case("fresh")));
+  endtask
+
+  // Build a case whose first three bursts of each carrier come back to back. They fill the three slots,
+  // and the third waits for a lane that is still busy. The fourth comes once a slot is certain to be
+  // free again, so the case's blocks stay as they are.
+  function automatic test_case compressed_variant(test_case tc);
+    test_case copy;
+    int burst;
+    logic [31:0] item;
+
+    copy = new(tc.name);
+    copy.name = {tc.name, " with bursts back to back"};
+    copy.win = tc.win;
+    copy.config_writes = tc.config_writes;
+    copy.registers = tc.registers;
+    for (int c = 0; c < 2; c++) begin
+      copy.descriptors[c] = tc.descriptors[c];
+      copy.beats[c] = tc.beats[c];
+      copy.bursts[c] = tc.bursts[c];
+
+      // drop the idle cycles of bursts 0 to 2, then wait longer than a lane's burst before burst 3
+      burst = -1;
+      for (int i = 0; i < tc.stream[c].size(); i++) begin
+        item = tc.stream[c][i];
+        if (!item[31] && item[24]) begin
+          burst++;
+          if (burst == 3) begin
+            copy.stream[c].push_back(IDLE | 3000);
+          end
+        end
+        if (!(item[31] && burst >= 0 && burst < 3)) begin
+          copy.stream[c].push_back(item);
+        end
+      end
+    end
+    return copy;
+  endfunction
+
+  // cases in sequence from +cases=NAME,NAME
+  task automatic test_cases(bit required);
     string list;
     int start;
 
     if (!$value$plusargs("cases=%s", list)) begin
-      fail("cases: no +cases=NAME,NAME given");
+      if (required) begin
+        fail("cases: no +cases=NAME,NAME given");
+      end
       return;
     end
     start = 0;
@@ -1574,6 +1632,9 @@ module izar_dem_tb;
     tc.descriptors[0].push_front('{burst: 9, word: bogus});
     run_case(tc, 32'h4);
     run_case(load_case("forced"));
+
+    // cases named on the command line, such as the ordering models' counterexamples
+    test_cases(0);
   endtask
 
   // main
@@ -1609,8 +1670,9 @@ module izar_dem_tb;
       "reset_fe": test_reset_fe();
       "reset_tap": test_reset_tap();
       "overflow": test_overflow();
-      "conflict", "reuse", "fresh", "gmsk", "forced": test_case_named(test_name);
-      "cases": test_cases();
+      "conflict": test_conflict();
+      "reuse", "fresh", "gmsk", "forced": test_case_named(test_name);
+      "cases": test_cases(1);
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "access": test_access();

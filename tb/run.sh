@@ -51,13 +51,16 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=reuse"
     "+test=overflow"
     "+test=bist"
-    "+test=bist_fault +bist_fault=u_buf1:2:5:1,u_buf1:2:6:0,u_buf1:2:7:0,u_buf1:2:8:1,u_lane1*u_surv:255:9:1,u_bank6:1000:33:0 +bist_expect=9:2"
+    "+test=bist_fault +bist_fault=u_buf1:2:5:1001,u_lane1*u_surv:255:9:1,u_bank6:1000:33:0 +bist_expect=9:2"
+    "+test=bist_fault +bist_fault=u_lane1*u_surv:3:0:1001,u_lane1*u_mdiff:3:0:1001,u_lane3*u_mdiff:3:40:1001 +bist_expect=12:3"
     "+test=access"
   )
-  # cases from the ordering models' counterexamples run as "+test=cases +cases=NAME,NAME", one after another
+  # Cases from the ordering models' counterexamples go into the access run, which runs after its own
+  # cases any given as +cases=NAME,NAME.
 fi
 
-# the kit's models of the clock gate and lockup latch cells that the RTL instantiates
+# the bench's SRAM models, and the kit's models of the clock gate and lockup latch cells
+ls tb/models/*_pkg.sv tb/models/*_model.sv tb/models/RM_*.v > "$out/models.f"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # build
@@ -69,11 +72,11 @@ case "$sim" in
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
       --top izar_dem_tb -Mdir "$out/obj" -j "$threads" --build-jobs "$threads" \
       --output-split 20000 --output-split-cfuncs 2000 \
-      -f "$out/rtl.f" -f tb/izar_dem_tb.f "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \
+      -f "$out/rtl.f" -f "$out/models.f" -f tb/izar_dem_tb.f "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \
       > "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; echo "build failed"; exit 1; }
     ;;
   simulator)
-    { cat "$out/rtl.f" tb/izar_dem_tb.f; echo "$cells/sg13g2_udp.v"; echo "-v $cells/sg13g2_stdcell.v"; } > "$out/all.f"
+    { cat "$out/rtl.f" "$out/models.f" tb/izar_dem_tb.f; echo "$cells/sg13g2_udp.v"; echo "-v $cells/sg13g2_stdcell.v"; } > "$out/all.f"
     ;;
   *)
     echo "unknown simulator $sim"; exit 2 ;;
@@ -84,9 +87,11 @@ echo "   $((SECONDS - start)) s"
 passed=0
 failed=0
 summary=()
+index=0
 for run in "${runs[@]}"; do
+  index=$((index + 1))
   name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
-  log="$out/$(echo "$name" | tr -c 'A-Za-z0-9_,=.\n' '_').log"
+  log="$out/run$index-$(echo "$run" | sed -e 's/^+test=//' -e 's/ .*//').log"
   echo "== $run"
   start=$SECONDS
   # shellcheck disable=SC2086

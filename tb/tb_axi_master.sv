@@ -48,10 +48,6 @@ module tb_axi_master (
   longint data_cycle = 0;
   longint read_cycle = 0;
 
-  int writes_open = 0;
-  int reads_open = 0;
-  logic [1:0]  write_responses[$];
-  logic [33:0] read_responses[$];
 
   logic        last_bvalid;
   logic        last_bready;
@@ -93,17 +89,11 @@ module tb_axi_master (
     if (arvalid === 1'b1 && arready === 1'b1) begin
       read_cycle = cycle;
     end
-    if (!armed) begin
-      write_responses.delete();
-      read_responses.delete();
-    end else if (!rst_n) begin
-      if (bvalid !== 1'b0 || rvalid !== 1'b0) begin
+    if (!armed || !rst_n) begin
+      if (armed && (bvalid !== 1'b0 || rvalid !== 1'b0)) begin
         fail($sformatf("axi: bvalid %b rvalid %b during AXI reset", bvalid, rvalid));
       end
-      write_responses.delete();
-      read_responses.delete();
-      writes_open = 0;
-      reads_open = 0;
+      cut_transfers();
     end else begin
       if (last_bvalid === 1'b1 && last_bready !== 1'b1) begin
         if (bvalid !== 1'b1 || bresp !== last_bresp) begin
@@ -118,20 +108,10 @@ module tb_axi_master (
         end
       end
       if (bvalid === 1'b1 && bready === 1'b1) begin
-        if (writes_open == 0) begin
-          fail("axi: B response with no write open");
-        end else begin
-          writes_open--;
-          write_responses.push_back(bresp);
-        end
+        take_write_response(bresp);
       end
       if (rvalid === 1'b1 && rready === 1'b1) begin
-        if (reads_open == 0) begin
-          fail("axi: R response with no read open");
-        end else begin
-          reads_open--;
-          read_responses.push_back({rresp, rdata});
-        end
+        take_read_response(rresp, rdata);
       end
       if (bvalid !== 1'b0 && bvalid !== 1'b1) begin
         fail("axi: bvalid unknown");
@@ -155,9 +135,10 @@ module tb_axi_master (
     arvalid = 0;
   end
 
-  // Requests are queued for one write and one read process so that the long tasks below are compiled
-  // once; the simulator would otherwise copy them into every caller.
+  // Requests wait in queues for one process on each of AW, W and AR, so the long tasks are compiled
+  // once and several transfers can be open at a time. Responses return in request order.
   typedef struct {
+    int          ticket;
     logic [15:0] address;
     logic [31:0] data;
     logic [3:0]  strobe;
@@ -169,54 +150,198 @@ module tb_axi_master (
     bit          done;
   } result_t;
 
-  request_t write_requests[$];
-  request_t read_requests[$];
+  // open transfers allowed on each side
+  int outstanding_max = 4;
+
+  request_t address_queue[$];
+  request_t data_queue[$];
+  request_t read_queue[$];
+  int response_queue[$];
+  int read_data_queue[$];
+  bit data_sent[int];
   result_t write_results[int];
   result_t read_results[int];
   int write_tickets = 0;
-  int writes_served = 0;
   int read_tickets = 0;
-  int reads_served = 0;
+  int epoch = 0;
 
-  initial begin
-    request_t request;
+  // end every open transfer at a reset
+  function automatic void cut_transfers();
     result_t result;
 
-    forever begin
-      @(posedge clk);
-      if (write_requests.size() > 0) begin
-        request = write_requests.pop_front();
-        result.data = request.data;
-        serve_write(request.address, request.data, request.strobe, result.response, result.done);
-        write_results[writes_served] = result;
-        writes_served++;
-      end
-    end
-  end
+    result.data = 'x;
+    result.response = 2'bxx;
+    result.done = 0;
+    foreach (address_queue[i]) write_results[address_queue[i].ticket] = result;
+    foreach (data_queue[i]) write_results[data_queue[i].ticket] = result;
+    foreach (response_queue[i]) write_results[response_queue[i]] = result;
+    foreach (read_queue[i]) read_results[read_queue[i].ticket] = result;
+    foreach (read_data_queue[i]) read_results[read_data_queue[i]] = result;
+    address_queue.delete();
+    data_queue.delete();
+    response_queue.delete();
+    read_queue.delete();
+    read_data_queue.delete();
+    data_sent.delete();
+    epoch++;
+  endfunction
 
-  initial begin
-    request_t request;
+  // take a response in request order
+  function automatic void take_write_response(logic [1:0] response);
     result_t result;
-
-    forever begin
-      @(posedge clk);
-      if (read_requests.size() > 0) begin
-        request = read_requests.pop_front();
-        serve_read(request.address, result.data, result.response, result.done);
-        read_results[reads_served] = result;
-        reads_served++;
-      end
-    end
-  end
-
-  // write one word
-  task automatic write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                       output logic [1:0] response, output bit done);
     int ticket;
 
-    ticket = write_tickets++;
-    write_requests.push_back('{address, data, strobe});
-    while (writes_served <= ticket) begin
+    if (response_queue.size() == 0) begin
+      fail("axi: B response with no write open");
+      return;
+    end
+    ticket = response_queue.pop_front();
+    if (!data_sent.exists(ticket)) begin
+      fail("axi: B response before the write's data");
+    end
+    data_sent.delete(ticket);
+    result.data = 'x;
+    result.response = response;
+    result.done = 1;
+    write_results[ticket] = result;
+    writes_done++;
+  endfunction
+
+  function automatic void take_read_response(logic [1:0] response, logic [31:0] data);
+    result_t result;
+
+    if (read_data_queue.size() == 0) begin
+      fail("axi: R response with no read open");
+      return;
+    end
+    result.data = data;
+    result.response = response;
+    result.done = 1;
+    read_results[read_data_queue.pop_front()] = result;
+    reads_done++;
+  endfunction
+
+  // drive AW
+  initial begin
+    request_t request;
+    int started;
+
+    forever begin
+      @(posedge clk);
+      if (rst_n && address_queue.size() > 0 && response_queue.size() < outstanding_max) begin
+        started = epoch;
+        request = address_queue[0];
+        repeat ($urandom_range(valid_delay_max)) @(posedge clk);
+        if (started == epoch && rst_n) begin
+          #(skew);
+          awvalid = 1;
+          awaddr = request.address;
+          awprot = 3'($urandom_range(7));
+          do begin
+            @(posedge clk);
+          end while (rst_n && awready !== 1'b1);
+          #(skew);
+          awvalid = 0;
+          awaddr = 16'($urandom);
+          if (started == epoch && rst_n) begin
+            void'(address_queue.pop_front());
+            response_queue.push_back(request.ticket);
+          end
+        end
+      end
+    end
+  end
+
+  // drive W
+  initial begin
+    request_t request;
+    int started;
+
+    forever begin
+      @(posedge clk);
+      if (rst_n && data_queue.size() > 0 && data_sent.size() < outstanding_max) begin
+        started = epoch;
+        request = data_queue[0];
+        repeat ($urandom_range(valid_delay_max)) @(posedge clk);
+        if (started == epoch && rst_n) begin
+          #(skew);
+          wvalid = 1;
+          wdata = request.data;
+          wstrb = request.strobe;
+          do begin
+            @(posedge clk);
+          end while (rst_n && wready !== 1'b1);
+          #(skew);
+          wvalid = 0;
+          wdata = $urandom;
+          if (started == epoch && rst_n) begin
+            void'(data_queue.pop_front());
+            data_sent[request.ticket] = 1;
+          end
+        end
+      end
+    end
+  end
+
+  // drive AR
+  initial begin
+    request_t request;
+    int started;
+
+    forever begin
+      @(posedge clk);
+      if (rst_n && read_queue.size() > 0 && read_data_queue.size() < outstanding_max) begin
+        started = epoch;
+        request = read_queue[0];
+        repeat ($urandom_range(valid_delay_max)) @(posedge clk);
+        if (started == epoch && rst_n) begin
+          #(skew);
+          arvalid = 1;
+          araddr = request.address;
+          arprot = 3'($urandom_range(7));
+          do begin
+            @(posedge clk);
+          end while (rst_n && arready !== 1'b1);
+          #(skew);
+          arvalid = 0;
+          araddr = 16'($urandom);
+          if (started == epoch && rst_n) begin
+            void'(read_queue.pop_front());
+            read_data_queue.push_back(request.ticket);
+          end
+        end
+      end
+    end
+  end
+
+  // queue a write
+  function automatic int post_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    request_t request;
+
+    request.ticket = write_tickets++;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    address_queue.push_back(request);
+    data_queue.push_back(request);
+    return request.ticket;
+  endfunction
+
+  // queue a read
+  function automatic int post_read(logic [15:0] address);
+    request_t request;
+
+    request.ticket = read_tickets++;
+    request.address = address;
+    request.data = 0;
+    request.strobe = 0;
+    read_queue.push_back(request);
+    return request.ticket;
+  endfunction
+
+  // wait for a queued write
+  task automatic wait_write(input int ticket, output logic [1:0] response, output bit done);
+    while (!write_results.exists(ticket)) begin
       @(posedge clk);
     end
     response = write_results[ticket].response;
@@ -224,14 +349,10 @@ module tb_axi_master (
     write_results.delete(ticket);
   endtask
 
-  // read one word
-  task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
-                      output bit done);
-    int ticket;
-
-    ticket = read_tickets++;
-    read_requests.push_back('{address, 32'd0, 4'd0});
-    while (reads_served <= ticket) begin
+  // wait for a queued read
+  task automatic wait_read(input int ticket, output logic [31:0] data, output logic [1:0] response,
+                           output bit done);
+    while (!read_results.exists(ticket)) begin
       @(posedge clk);
     end
     data = read_results[ticket].data;
@@ -240,103 +361,16 @@ module tb_axi_master (
     read_results.delete(ticket);
   endtask
 
-  task automatic serve_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                             output logic [1:0] response, output bit done);
-    bit address_done;
-    bit data_done;
-
-    while (!rst_n) begin
-      @(posedge clk);
-    end
-    address_done = 0;
-    data_done = 0;
-    response = 2'bxx;
-
-    fork
-      begin
-        repeat ($urandom_range(valid_delay_max)) @(posedge clk);
-        #(skew);
-        awvalid = 1;
-        awaddr = address;
-        awprot = 3'($urandom_range(7));
-        do begin
-          @(posedge clk);
-        end while (rst_n && awready !== 1'b1);
-        if (rst_n) begin
-          address_done = 1;
-        end
-        #(skew);
-        awvalid = 0;
-        awaddr = 16'($urandom);
-      end
-      begin
-        repeat ($urandom_range(valid_delay_max)) @(posedge clk);
-        #(skew);
-        wvalid = 1;
-        wdata = data;
-        wstrb = strobe;
-        do begin
-          @(posedge clk);
-        end while (rst_n && wready !== 1'b1);
-        if (rst_n) begin
-          data_done = 1;
-        end
-        #(skew);
-        wvalid = 0;
-        wdata = $urandom;
-      end
-    join
-
-    done = 0;
-    if (address_done && data_done) begin
-      writes_open++;
-      while (rst_n && write_responses.size() == 0) begin
-        @(posedge clk);
-      end
-      if (rst_n) begin
-        response = write_responses.pop_front();
-        done = 1;
-        writes_done++;
-      end
-    end
+  // write one word
+  task automatic write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                       output logic [1:0] response, output bit done);
+    wait_write(post_write(address, data, strobe), response, done);
   endtask
 
-  task automatic serve_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
-                            output bit done);
-    logic [33:0] beat;
-
-    while (!rst_n) begin
-      @(posedge clk);
-    end
-    data = 'x;
-    response = 2'bxx;
-    done = 0;
-
-    repeat ($urandom_range(valid_delay_max)) @(posedge clk);
-    #(skew);
-    arvalid = 1;
-    araddr = address;
-    arprot = 3'($urandom_range(7));
-    do begin
-      @(posedge clk);
-    end while (rst_n && arready !== 1'b1);
-    #(skew);
-    arvalid = 0;
-    araddr = 16'($urandom);
-
-    if (rst_n) begin
-      reads_open++;
-      while (rst_n && read_responses.size() == 0) begin
-        @(posedge clk);
-      end
-      if (rst_n) begin
-        beat = read_responses.pop_front();
-        response = beat[33:32];
-        data = beat[31:0];
-        done = 1;
-        reads_done++;
-      end
-    end
+  // read one word
+  task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                      output bit done);
+    wait_read(post_read(address), data, response, done);
   endtask
 
   // write expecting OKAY

@@ -51,7 +51,7 @@ package sram_fault_pkg;
     return text.atoi();
   endfunction
 
-  // faults of one instance
+  // faults of one instance: +bist_fault=PATH:ADDRESS:BIT:VALUE[,...]
   function automatic fault_list_t faults_for(string path);
     fault_list_t faults;
     string list;
@@ -86,14 +86,17 @@ package sram_fault_pkg;
           end
         end
 
+        // VALUE gives one stuck value a bit, from BIT upwards
         if (count >= 3 && path_matches(path, fields[0])) begin
-          fault_t fault;
-          fault.address = to_number(fields[1]);
-          fault.bit_index = to_number(fields[2]);
-          fault.value = to_number(fields[3]) != 0;
-          faults.push_back(fault);
-          $display("sram fault: %s address %0d bit %0d stuck at %0d", path, fault.address,
-                   fault.bit_index, fault.value);
+          for (int k = 0; k < fields[3].len(); k++) begin
+            fault_t fault;
+            fault.address = to_number(fields[1]);
+            fault.bit_index = to_number(fields[2]) + k;
+            fault.value = fields[3].getc(k) == "1";
+            faults.push_back(fault);
+            $display("sram fault: %s address %0d bit %0d stuck at %0d", path, fault.address,
+                     fault.bit_index, fault.value);
+          end
         end
       end
     end
