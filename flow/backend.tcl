@@ -37,10 +37,20 @@ proc open_scenes {stage {tree_built 1}} {
         }
 
         # Ask more hold at the SRAM pins, whose extracted wires read slower than the estimate
-        set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -hier -filter "is_macro"] -filter "is_clock"]
-        if {[llength $sram_clocks]} {
-            set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $sram_clocks
+        set sram_clocks {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                foreach iterm [$inst getITerms] {
+                    if {[string match *CLK [[$iterm getMTerm] getName]]} {
+                        lappend sram_clocks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                    }
+                }
+            }
         }
+        if {![llength $sram_clocks]} {
+            error "no SRAM clock pin found for the hold margin"
+        }
+        set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $sram_clocks
     }
     set_mode [lindex $::timing_modes 0]
 }

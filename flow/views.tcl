@@ -8,8 +8,10 @@ source $platform/setRC.tcl
 # Routed wires, with sign-off's capacitance at this corner
 file mkdir $build/views
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/views/extracted_$corner.spef
-read_spef [scaled_spef $build/views/extracted_$corner.spef $corner]
+write_spef $build/views/nominal_$corner.spef
+set scaled [scaled_spef $build/views/nominal_$corner.spef $corner]
+read_spef $scaled
+file delete $build/views/nominal_$corner.spef $scaled
 
 # Constraints without drivers, derates and case analysis. A driver would count in every arc, the top
 # applies its own derates, and the top's modes need the scan arcs as well as the functional ones.
