@@ -623,7 +623,10 @@ module izar_dem_tb;
       end
       for (int lane = 0; lane < 4; lane++) begin
         u_axi.wait_read(tickets[lane], value, response, done);
-        if (done && response == OKAY && value !== status_seen[lane]) begin
+        if (done && response !== OKAY) begin
+          fail($sformatf("axi: read response %b from LANE%0d_STAT", response, lane));
+        end
+        if (done && response === OKAY && value !== status_seen[lane]) begin
           check_lane_status(case_name, lane, value);
           status_seen[lane] = value;
         end
