@@ -53,10 +53,10 @@ $(TOP)/pins.odb: $(TOP)/pins.key | $(TOP)/floorplan.odb
 	@$(call layout,izar_dem,flow/izar_dem/pins.tcl,$(TOP)/pins.log)
 
 # Later top stages, each from the database of the one before
-# $(call top_stage,stage,previous,script,settings sections)
+# $(call top_stage,stage,previous,script,settings sections,other inputs)
 define top_stage
 $(TOP)/$(1).key: $(TOP)/$(2).key FORCE
-	$$(call stage_key,$(TOP)/$(2).key flow/common.tcl $(3),izar_dem,$(4),$$(LAYOUT_VERSION))
+	$$(call stage_key,$(TOP)/$(2).key flow/common.tcl $(3) $(5),izar_dem,$(4),$$(LAYOUT_VERSION))
 
 $(TOP)/$(1).odb: $(TOP)/$(1).key | $(TOP)/$(2).odb
 	@echo "== izar_dem $(1)"
@@ -65,8 +65,8 @@ endef
 $(eval $(call top_stage,macros,pins,flow/izar_dem/macros.tcl,Design Lanes SRAMs))
 $(eval $(call top_stage,pdn,macros,flow/izar_dem/pdn.tcl,Design SRAMs Power))
 $(eval $(call top_stage,scan_swap,pdn,flow/scan_swap.tcl,Design Placement Scan))
-$(eval $(call top_stage,global_place,scan_swap,flow/global_place.tcl,Design Routing Placement))
-$(eval $(call top_stage,stitch,global_place,flow/izar_dem/stitch.tcl,Design Scan))
+$(eval $(call top_stage,global_place,scan_swap,flow/izar_dem/global_place.tcl,Design Routing Placement))
+$(eval $(call top_stage,stitch,global_place,flow/izar_dem/stitch.tcl,Design Scan,flow/izar_dem/scan_order.py flow/scan_order_lane.py))
 $(eval $(call top_stage,detail_place,stitch,flow/detail_place.tcl,Design Routing))
 
 # Placed top and its picture

@@ -84,6 +84,64 @@ the combiners are placed. The buffer pair is centred in the height below the
 banks and shares a 60.48 um channel beside the sample pins. The AXI, TAP, BIST
 and scan logic fills the corner quarter's south part.
 
+Placement
+---------
+
+The top's own cells fill only about a fifth of the rows left between the
+macros, and the free rows run in channels that the banks close off. The north
+channel, between lanes 0 and 1 and the north strip, reaches the corner quarter
+only through the rows west of the north strip and the upper corner banks, and
+the east channel reaches it only at the inner corner. The placer spreads cells
+to a target density of 0.45, about half the free rows, and keeps the registers
+below in placement regions, so that top logic runs without gaps along both
+ways. Each region is a band just deep enough for its registers at a density of
+0.6, and other cells may enter it.
+
+==================== ====================================== ============================================
+Region               Registers                              Band
+==================== ====================================== ============================================
+north ports          soft-bit link FIFOs of lanes 0 and 1   along the north lanes' port edges, from the
+                                                            west edge to the end of their port groups
+west corridor        sample link of carrier 0 (u_buf_rd0),  column against the north strip and the upper
+                     job registers of carrier 0             corner banks, from the corner channel to the
+                                                            north lanes
+east ports           soft-bit link FIFOs of lanes 2 and 3,  along the east lanes' port edges, from the
+                     sample link of carrier 1 (u_buf_rd1),  inner corner to the end of their port groups
+                     job registers of carrier 1
+bank capture         each bank's read-data capture          along the bank's pin edge, outside its halo
+                     registers (dout)
+buffer BIST          March engines of both buffers          east of the buffer pair, at the mouth of its
+                                                            pin channel
+==================== ====================================== ============================================
+
+The capture registers also need the band for timing. The bank's read path
+leaves about 1.4 ns after its clock-to-output, and without the band the placer
+moved the top bits' registers up to 370 um from their pins.
+
+Scan chains
+-----------
+
+The head latch of top chain ``k`` (``u_lockup<k>``) is placed on the row
+beside the scan-out pin of lane ``k / 2``'s second chain and locked there
+before the flops are legalized. Both latches of a lane sit side by side.
+
+The order starts from one short path through every top flop, from the head
+latches of lane 3 to those of lane 1. Its hops aim at a quarter of the chains'
+limit, and a change of clock tree costs as much as a chain's longest hop. The
+east lanes' four chains share the path's first part and the north lanes'
+chains its last part, taken backwards. The two chains of the far lane take
+its flops in turn until the path passes the other lane's latches, and from
+there the four chains take flops in proportion to what each still needs, so
+they run side by side through the north corridor. Each chain's order is then
+shortened without lengthening its longest hop, and a chain that would end on a
+synchronizer's first stage ends on a flop before it. Once ordered, the scan
+flops are held in place, because legalization otherwise moved some by up to
+300 um.
+
+With the current netlist the top segments hold 809 or 808 flops, the longest
+hop after legalization is 186 um against the limit of 200 um, and the chains
+change clock tree through 69 lockup latches.
+
 Pins
 ----
 

@@ -97,6 +97,7 @@ def main():
 
     # North arm: banks at its south end with pins up, lanes above with ports down
     strip_y = snap(corner_y + halo, row)
+    strip_north = strip_y
     north_banks = [inside(name, settings["bank"]) for name in kit.tcl_list(settings["north_banks"])]
     bank_x = snap(corner_x - halo - 2 * bank_w - number("bank_gap"), site)
     for index, name in enumerate(north_banks):
@@ -136,6 +137,18 @@ def main():
     places.append((buffers[1], left, snap(pair_y + buffer_h + number("buffer_channel"), row), "R0"))
     buffer_channel_y = pair_y + buffer_h + number("buffer_channel") / 2
 
+    # Rows west of the north strip and the upper corner banks, from the corner channel up to the
+    # north lanes: the only way from the north channel to the corner quarter
+    corridor = (left, lower_y + bank_h + halo, bank_x - halo, snap(top - edge - lane_h, row) - halo)
+
+    # Channels between the lanes' port edges and their strips, from the west edge or the inner corner
+    north_rows = (left, strip_north + bank_h + halo, corner_x, snap(top - edge - lane_h, row) - halo)
+    east_rows = (corner_x, bottom + edge + lane_h + halo, right, corner_y - bank_h - halo)
+
+    # Rows east of the buffer pair, at the mouth of its pin channel, for the buffers' BIST engines
+    mouth_x = left + buffer_w + halo
+    mouth = (mouth_x, pair_y, mouth_x + number("buffer_mouth_width"), pair_y + pair_height)
+
     lines = [
         "standard cells (synthesized)  %10.0f um2" % cells,
         "scan flops in place of %5d  %10.0f um2" % (flops, scan),
@@ -150,6 +163,7 @@ def main():
         "channel, north strip to lanes %10.2f um" % north_channel,
         "channel, east strip to lanes  %10.2f um" % east_channel,
         "utilization at this core      %10.3f" % utilization,
+        "north link corridor           %.2f x %.2f um" % (corridor[2] - corridor[0], corridor[3] - corridor[1]),
     ]
     with open(args.report, "w") as out:
         out.write("\n".join(lines) + "\n")
@@ -163,6 +177,10 @@ def main():
         out.write("set die_notch {%.2f %.2f}\n" % (quarter_x, quarter_y))
         out.write("set core_notch {%.2f %.2f}\n" % (corner_x, corner_y))
         out.write("set buffer_channel_y %.2f\n" % buffer_channel_y)
+        out.write("set west_corridor_box {%s}\n" % flat([corridor[:2], corridor[2:]]))
+        out.write("set buffer_mouth_box {%s}\n" % flat([mouth[:2], mouth[2:]]))
+        out.write("set north_channel_box {%s}\n" % flat([north_rows[:2], north_rows[2:]]))
+        out.write("set east_channel_box {%s}\n" % flat([east_rows[:2], east_rows[2:]]))
     with open(args.macros, "w") as out:
         for name, x, y, orient in places:
             out.write("place_macro -macro_name {%s} -location {%.2f %.2f} -orientation %s -exact\n" % (name, x, y, orient))

@@ -1,264 +1,243 @@
 #!/usr/bin/env python3
-"""Scan chains of the top's flops: compact groups of the chains' sizes peeled from the placement's far ends,
-each ordered as a short tour through each clock domain, opened and joined end to start."""
+"""Top scan segments by placement, each starting at the lockup latch beside its lane's scan-out pin."""
 
 import argparse
-import heapq
+import fnmatch
+import math
+import os
+import sys
+import time
 
-import numpy as np
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+import scan_order_lane as lane_order  # noqa: E402
 
-NEIGHBOURS = 12
-BUCKET_UM = 50.0
+NEIGHBOURS = 10
+WEIGHT = 32.0
+
+
+class Path(lane_order.Path):
+    """Open path from a head place to a tail place. Every hop, the first and the last included,
+    costs its length, each micron over the long hop weight times more, and none may pass both the
+    long hop and the cap. A change of clock domain costs the penalty more."""
+
+    def __init__(self, xs, ys, order, head, tail, long, cap, clocks, penalty):
+        super().__init__(xs, ys, order, head, long, WEIGHT, cap)
+        self.xs[self.tail], self.ys[self.tail] = tail
+        self.clocks = list(clocks) + [None, None]
+        self.penalty = penalty
+
+    def cost(self, a, b):
+        length = abs(self.xs[a] - self.xs[b]) + abs(self.ys[a] - self.ys[b])
+        if length > self.long:
+            if length > self.cap:
+                return lane_order.FORBIDDEN
+            length += self.weight * (length - self.long)
+        if a < self.count and b < self.count and self.clocks[a] != self.clocks[b]:
+            length += self.penalty
+        return length
 
 
 def read_elements(path):
-    names, clocks, points = [], [], []
+    names, clocks, xs, ys = [], [], [], []
     for line in open(path):
         name, clock, x, y = line.split()
         names.append(name)
         clocks.append(clock)
-        points.append((float(x), float(y)))
-    return names, clocks, np.array(points).reshape(-1, 2)
+        xs.append(float(x))
+        ys.append(float(y))
+    return names, clocks, xs, ys
 
 
-def gap(points, a, b):
-    return abs(points[a, 0] - points[b, 0]) + abs(points[a, 1] - points[b, 1])
+def distance(xs, ys, index, place):
+    return abs(xs[index] - place[0]) + abs(ys[index] - place[1])
 
 
-def nearest_tour(points):
-    """Greedy tour from the lowest point, always to the nearest unvisited point, searched bucket ring by ring."""
-    buckets = {}
-    for index, (x, y) in enumerate(points):
-        buckets.setdefault((int(x // BUCKET_UM), int(y // BUCKET_UM)), set()).add(index)
-    reach = int(max(points[:, 0].max(), points[:, 1].max()) // BUCKET_UM) + 2
-    start = int(np.argmin(points[:, 1]))
-    tour = [start]
-    buckets[(int(points[start, 0] // BUCKET_UM), int(points[start, 1] // BUCKET_UM))].discard(start)
-    for _ in range(len(points) - 1):
-        x, y = points[tour[-1]]
-        bx, by = int(x // BUCKET_UM), int(y // BUCKET_UM)
-        best, best_gap = None, np.inf
-        for ring in range(reach):
-            # A point in ring r lies at least r - 1 buckets away, so stop once that passes the best
-            if (ring - 1) * BUCKET_UM > best_gap:
-                break
-            for cx in range(bx - ring, bx + ring + 1):
-                for cy in (by - ring, by + ring) if abs(cx - bx) != ring else range(by - ring, by + ring + 1):
-                    for other in buckets.get((cx, cy), ()):
-                        distance = abs(points[other, 0] - x) + abs(points[other, 1] - y)
-                        if distance < best_gap:
-                            best, best_gap = other, distance
-        tour.append(best)
-        buckets[(int(points[best, 0] // BUCKET_UM), int(points[best, 1] // BUCKET_UM))].discard(best)
-    return tour
+def hops(xs, ys, order, head):
+    """Hop lengths of a chain, the first from its head latch."""
+    return [distance(xs, ys, order[0], head)] + lane_order.hops(xs, ys, order)
 
 
-def two_opt(points, tour, near):
-    """Reverse stretches of a closed tour while that shortens it, trying each point's near neighbours."""
-    count = len(tour)
-    if count < 5:
-        return tour
-    for _ in range(50):
-        place = np.empty(len(points), dtype=int)
-        place[tour] = np.arange(count)
-        improved = False
-        for i in range(count):
-            a, b = tour[i], tour[(i + 1) % count]
-            for c in near[a]:
-                j = place[c]
-                d = tour[(j + 1) % count]
-                if c == b or d == a:
+def spine_walk(xs, ys, parent, root, target):
+    """Points in the order of a walk over the spanning tree from the root to the target. The walk
+    follows the tree path between them and, at each point of it, first goes round every branch that
+    leaves there and comes back, listing a branch's points on the way down at even depth and on the
+    way back at odd depth. Neighbours in the list are then at most three tree edges apart."""
+    children = [[] for _ in parent]
+    for node, up in enumerate(parent):
+        if up >= 0:
+            children[up].append(node)
+    spine = [target]
+    while spine[-1] != root:
+        spine.append(parent[spine[-1]])
+    spine.reverse()
+    on_spine = set(spine)
+    order = []
+    for node in spine:
+        order.append(node)
+        way_in = math.atan2(ys[parent[node]] - ys[node], xs[parent[node]] - xs[node]) if parent[node] >= 0 else -math.pi / 2
+        branches = [child for child in children[node] if child not in on_spine]
+        branches.sort(key=lambda c: (math.atan2(ys[c] - ys[node], xs[c] - xs[node]) - way_in) % (2 * math.pi))
+        for branch in branches:
+            stack = [(branch, 0, False)]
+            while stack:
+                point, depth, back = stack.pop()
+                if back:
+                    if depth % 2:
+                        order.append(point)
                     continue
-                if gap(points, a, b) + gap(points, c, d) - gap(points, a, c) - gap(points, b, d) > 1e-6:
-                    low, high = (i + 1, j) if i < j else (j + 1, i)
-                    tour[low:high + 1] = tour[low:high + 1][::-1]
-                    place[tour[low:high + 1]] = np.arange(low, high + 1)
-                    improved = True
-                    break
-        if not improved:
-            break
-    return tour
+                if depth % 2 == 0:
+                    order.append(point)
+                stack.append((point, depth, True))
+                stack.extend((child, depth + 1, False) for child in reversed(children[point]))
+    return order
 
 
-def or_opt(points, tour, near, long):
-    """Move short runs of points that sit between long hops to the place where they fit best."""
-    count = len(tour)
-    if count < 8:
-        return tour
-    for _ in range(20):
-        moved = False
-        hops = [gap(points, tour[i], tour[(i + 1) % count]) for i in range(count)]
-        for i in np.argsort(hops)[::-1]:
-            if hops[i] <= long:
-                break
-            for length in (1, 2, 3, 5, 8):
-                run = [tour[(i + 1 + k) % count] for k in range(length)]
-                before, after = tour[i], tour[(i + 1 + length) % count]
-                if after in run or before in run:
-                    continue
-                saved = gap(points, before, run[0]) + gap(points, run[-1], after) - gap(points, before, after)
-                rest = [p for p in tour if p not in set(run)]
-                best, best_cost = None, saved
-                for candidate in near[run[0]]:
-                    if candidate in run:
-                        continue
-                    k = rest.index(candidate)
-                    for left, right in ((rest[k - 1], rest[k]), (rest[k], rest[(k + 1) % len(rest)])):
-                        for piece in (run, run[::-1]):
-                            cost = gap(points, left, piece[0]) + gap(points, piece[-1], right) - gap(points, left, right)
-                            if cost < best_cost - 1e-6:
-                                best, best_cost = (left, piece), cost
-                if best:
-                    left, piece = best
-                    k = rest.index(left)
-                    tour[:] = rest[:k + 1] + piece + rest[k + 1:]
-                    moved = True
-                    break
-            if moved:
-                break
-        if not moved:
-            break
-    return tour
+def tree_lengths(xs, ys, neighbours, source):
+    """Length along the spanning tree from the source point to each point, and each point's parent
+    with the tree hung from the source."""
+    length = [0.0] * len(xs)
+    parent = [-1] * len(xs)
+    seen = [False] * len(xs)
+    seen[source] = True
+    stack = [source]
+    while stack:
+        node = stack.pop()
+        for other in neighbours[node]:
+            if not seen[other]:
+                seen[other] = True
+                parent[other] = node
+                length[other] = length[node] + abs(xs[other] - xs[node]) + abs(ys[other] - ys[node])
+                stack.append(other)
+    return length, parent
 
 
-def open_tour(points, tour, here, long):
-    """Open the tour into a path: cut where the fewest hops, the joint included, stay long, then where the
-    longest is shortest, and start near here."""
-    count = len(tour)
-    hops = np.array([gap(points, tour[i], tour[(i + 1) % count]) for i in range(count)])
-    order = np.argsort(hops)[::-1]
-    second = hops[order[1]] if count > 1 else 0.0
-    over = int((hops > long).sum())
+def through_path(xs, ys, clocks, exits, long, penalty):
+    """All points in the order of a short path between an exit of the east lanes and an exit of the
+    north lanes, each the one of its pair farther along the spanning tree from the other pair."""
+    count = len(xs)
+    nearest = [min(range(count), key=lambda k: distance(xs, ys, k, place)) for place in exits]
+    neighbours = [[] for _ in range(count)]
+    for node, up in enumerate(lane_order.spanning_tree(xs, ys, nearest[0])):
+        if up >= 0:
+            neighbours[node].append(up)
+            neighbours[up].append(node)
+    along = [tree_lengths(xs, ys, neighbours, point)[0] for point in nearest]
+    head = max((2, 3), key=lambda lane: min(along[lane][nearest[0]], along[lane][nearest[1]]))
+    tail = max((0, 1), key=lambda lane: min(along[lane][nearest[2]], along[lane][nearest[3]]))
+    parent = tree_lengths(xs, ys, neighbours, nearest[head])[1]
+    order = spine_walk(xs, ys, parent, nearest[head], nearest[tail])
+    cap = max(lane_order.hops(xs, ys, order))
+    path = Path(xs, ys, order, exits[head], exits[tail], long, cap, clocks, penalty)
+    path.shorten(lane_order.nearest(xs, ys, NEIGHBOURS))
+    return path.nodes[1:-1], head, tail
+
+
+def interleave(xs, ys, path, first, second, sizes, join):
+    """Share the path's points among four chains: the two chains of the path's first exit alone
+    up to the place where the path passes the second exit, then all four, each in proportion to
+    what it still needs, so that each takes points evenly along the rest of the path."""
+    chains = {chain: [] for chain in first + second}
+    for position in range(join):
+        chains[first[position % 2]].append(path[position])
+    before = {chain: len(chains[chain]) for chain in chains}
+    need = {chain: sizes[chain] - before[chain] for chain in chains}
+    rest = len(path) - join
+    for position in range(join, len(path)):
+        done = position - join + 1
+        chain = max(chains, key=lambda c: need[c] * done / rest - (len(chains[c]) - before[c]))
+        chains[chain].append(path[position])
+    return chains
+
+
+class ChainPath(Path):
+    """A chain's path, whose tail is free: the segment leaves at a port, where no hop counts."""
+
+    def cost(self, a, b):
+        if a == self.tail or b == self.tail:
+            return 0.0
+        return Path.cost(self, a, b)
+
+
+def improve(xs, ys, clocks, order, head, long):
+    """A chain's order shortened without lengthening its longest hop."""
+    local_x = [xs[index] for index in order]
+    local_y = [ys[index] for index in order]
+    local_clocks = [clocks[index] for index in order]
+    steps = list(range(len(order)))
+    cap = max(hops(local_x, local_y, steps, head))
+    path = ChainPath(local_x, local_y, steps, head, (0.0, 0.0), long, cap, local_clocks, long)
+    path.shorten(lane_order.nearest(local_x, local_y, NEIGHBOURS))
+    return [order[k] for k in path.nodes[1:-1]]
+
+
+def clear_end(xs, ys, names, order, patterns):
+    """A chain that would end on a flop that must not end one gets the shortest reversal of its
+    last few flops that puts another flop there."""
+    barred = lambda index: any(fnmatch.fnmatchcase(names[index], pattern) for pattern in patterns)
+    if not barred(order[-1]):
+        return order
     best = None
-    for i in range(count):
-        remaining = second if i == order[0] else hops[order[0]]
-        for path in (tour[i + 1:] + tour[:i + 1], (tour[i + 1:] + tour[:i + 1])[::-1]):
-            joint = 0.0 if here is None else abs(points[path[0], 0] - here[0]) + abs(points[path[0], 1] - here[1])
-            score = (over - (hops[i] > long) + (joint > long), max(joint, remaining), joint)
-            if best is None or score < best[0]:
-                best = (score, path)
-    return best[1]
-
-
-def neighbourhood(points, reach):
-    """For each point, the points within reach and their distances, found through buckets."""
-    buckets = {}
-    for index, (x, y) in enumerate(points):
-        buckets.setdefault((int(x // reach), int(y // reach)), []).append(index)
-    near = []
-    for index, (x, y) in enumerate(points):
-        bx, by = int(x // reach), int(y // reach)
-        found = []
-        for cx in (bx - 1, bx, bx + 1):
-            for cy in (by - 1, by, by + 1):
-                for other in buckets.get((cx, cy), ()):
-                    distance = abs(points[other, 0] - x) + abs(points[other, 1] - y)
-                    if other != index and distance <= reach:
-                        found.append((other, distance))
-        near.append(found)
-    return near
-
-
-def geodesic(points, near, source, members):
-    """Distance from the source to each member along hops within reach; members out of reach are left out."""
-    seen = {source: 0.0}
-    queue = [(0.0, source)]
-    while queue:
-        distance, index = heapq.heappop(queue)
-        if distance > seen[index]:
+    for tail in range(2, min(9, len(order))):
+        if barred(order[-tail]):
             continue
-        for other, hop in near[index]:
-            if other in members and distance + hop < seen.get(other, np.inf):
-                seen[other] = distance + hop
-                heapq.heappush(queue, (distance + hop, other))
-    return seen
-
-
-def peel(points, near, sizes):
-    """Groups of the given sizes, each the points nearest along short hops to the far end of what is left."""
-    left = set(range(len(points)))
-    groups = []
-    for size in sizes:
-        # Start in the smallest part that short hops join, so that parts too small for a chain are
-        # used up first, each joined to its nearest neighbours in one long hop
-        parts, rest = [], set(left)
-        while rest:
-            reached = geodesic(points, near, min(rest), rest)
-            parts.append(reached)
-            rest -= set(reached)
-        part = min(parts, key=len)
-
-        # Far end of that part: the point farthest along hops from its farthest point
-        far = max(part, key=part.get)
-        reached = geodesic(points, near, far, left)
-        order = sorted(reached, key=reached.get)
-        # Where the far end's reach is smaller than the group, continue from the nearest point left
-        while len(order) < size:
-            rest = np.array(sorted(left - set(order)))
-            ends = points[order]
-            gaps = np.abs(points[rest][:, None, 0] - ends[None, :, 0]).min(axis=1) + 0
-            closest = int(rest[np.argmin(np.abs(points[rest, 0][:, None] - ends[None, :, 0]).min(axis=1)
-                                        + np.abs(points[rest, 1][:, None] - ends[None, :, 1]).min(axis=1))])
-            more = geodesic(points, near, closest, left - set(order))
-            order += sorted(more, key=more.get)
-        group = order[:size]
-        groups.append(group)
-        left -= set(group)
-    return groups
-
-
-def domain_path(points, clocks, members, domains, long):
-    """Members in shift order: a tour through each clock domain, opened where it stays shortest, joined end to start."""
-    here = None
-    result = []
-    for clock in domains:
-        local_members = [index for index in members if clocks[index] == clock]
-        if not local_members:
-            continue
-        local = points[local_members]
-        if len(local_members) < 3:
-            result += local_members
-            here = local[-1]
-            continue
-        near = []
-        for index in range(len(local)):
-            gaps = np.abs(local[:, 0] - local[index, 0]) + np.abs(local[:, 1] - local[index, 1])
-            near.append([int(k) for k in np.argsort(gaps)[1:NEIGHBOURS + 1]])
-        tour = nearest_tour(local)
-        for _ in range(3):
-            tour = or_opt(local, two_opt(local, tour, near), near, long)
-        path = open_tour(local, tour, here, long)
-        result += [local_members[index] for index in path]
-        here = local[path[-1]]
-    return result
+        before = order[-tail - 1]
+        added = distance(xs, ys, order[-1], (xs[before], ys[before])) - distance(xs, ys, order[-tail], (xs[before], ys[before]))
+        if best is None or added < best[0]:
+            best = (added, tail)
+    if best is None:
+        raise SystemExit("stitch: a chain would end in a run of flops that must not end one")
+    return order[:-best[1]] + order[-best[1]:][::-1]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--elements", required=True, help="lines of name, clock, x and y in microns")
-    parser.add_argument("--domains", required=True, help="clocks in the order a chain passes them")
-    parser.add_argument("--lengths", required=True, help="flops of each chain, in chain order")
-    parser.add_argument("--long", type=float, required=True, help="hop length to mend and report")
+    parser.add_argument("--exits", required=True, help="x,y of each lane's head latches, in lane order; lane j feeds chains 2j and 2j+1")
+    parser.add_argument("--lengths", required=True, help="top flops of each chain, in chain order")
+    parser.add_argument("--long", type=float, required=True, help="longest hop the order aims for, in microns")
+    parser.add_argument("--no-end", default="", help="name patterns of flops that must not end a chain")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    began = time.time()
 
-    names, clocks, points = read_elements(args.elements)
+    names, clocks, xs, ys = read_elements(args.elements)
     sizes = [int(value) for value in args.lengths.split(",")]
+    exits = [tuple(float(value) for value in pair.split(",")) for pair in args.exits.split()]
     if sum(sizes) != len(names):
         raise SystemExit("stitch: the chains hold %d flops, the layout %d" % (sum(sizes), len(names)))
-    near = neighbourhood(points, args.long)
-    domains = args.domains.split(",")
+
+    # One short path through every flop between an east lane's exit and a north lane's exit, with
+    # hops four times shorter than a chain's so that four chains can share it, and a change of
+    # clock domain as costly as a chain's longest hop, since each of the four repeats it
+    path, east_far, north_far = through_path(xs, ys, clocks, exits, args.long / 4, args.long)
+    lengths = lane_order.hops(xs, ys, path)
+    print("stitch: path through %d flops from lane %d to lane %d, %.0f um, longest hop %.0f um, %d clock changes" % (
+        len(path), east_far, north_far, sum(lengths), max(lengths), sum(1 for a, b in zip(path, path[1:]) if clocks[a] != clocks[b])))
+
+    # The east lanes' chains share the path's first part, the north lanes' chains its last part
+    # taken backwards, each lane's pair joining where the path passes its exit
+    east_count = sum(sizes[4:])
+    halves = [(path[:east_count], east_far, 5 - east_far), (path[east_count:][::-1], north_far, 1 - north_far)]
+    order = {}
+    for part, head, other in halves:
+        first, second = [2 * head, 2 * head + 1], [2 * other, 2 * other + 1]
+        limit = min(len(part), sizes[first[0]] + sizes[first[1]])
+        join = min(range(limit), key=lambda k: distance(xs, ys, part[k], exits[other]))
+        print("stitch: lanes %d and %d share %d flops, lane %d joins at flop %d" % (head, other, len(part), other, join))
+        for chain, share in interleave(xs, ys, part, first, second, sizes, join).items():
+            order[chain] = clear_end(xs, ys, names, improve(xs, ys, clocks, share, exits[chain // 2], args.long), args.no_end.split())
+
     with open(args.out, "w") as out:
-        for chain, group in enumerate(peel(points, near, sizes)):
-            order = domain_path(points, clocks, group, domains, args.long)
-            hops = [gap(points, a, b) for a, b in zip(order, order[1:])]
-            switches = sum(1 for a, b in zip(order, order[1:]) if clocks[a] != clocks[b])
-            print("stitch: chain %d, %d flops round %.0f %.0f, path %.0f um, longest hop %.0f um, %d over %.0f um, %d clock changes" % (
-                chain, len(order), points[order, 0].mean(), points[order, 1].mean(), sum(hops), max(hops, default=0.0),
-                sum(1 for hop in hops if hop > args.long), args.long, switches))
+        for chain in range(len(sizes)):
+            members = order[chain]
+            lengths = hops(xs, ys, members, exits[chain // 2])
+            print("stitch: chain %d, %d flops, %.0f um, longest hop %.0f um, %d over %.0f um, %d clock changes" % (
+                chain, len(members), sum(lengths), max(lengths), sum(1 for hop in lengths if hop > args.long), args.long,
+                sum(1 for a, b in zip(members, members[1:]) if clocks[a] != clocks[b])))
             out.write("chain %d\n" % chain)
-            for index in order:
+            for index in members:
                 out.write("%s\n" % names[index])
+    print("stitch: order of %d flops in %.1f s" % (len(names), time.time() - began))
 
 
 if __name__ == "__main__":

@@ -31,6 +31,7 @@ set east_banks {u_bank6 u_bank7}
 set bank_gap 30.24
 set bank_channel 94.50
 set buffer_channel 60.48
+set buffer_mouth_width 100.80
 set sram_halo 7.56
 set row_min_width 20.0
 
@@ -65,14 +66,35 @@ set sram_strap_pitch 20.0
 set source_count 5
 
 # Placement
-set place_density 0.60
+set place_density 0.45 ;# near the cells' share of the free rows, so they spread without gaps over 150 um
+set band_density 0.60
 set scan_en_port scan_en
+
+# Placement bands for the lanes' link registers (names without escapes), along port edges and the west corridor
+set north_port_registers {
+    {^g_lane\[[01]\]\.u_soft_link\.}
+}
+set north_link_registers {
+    {^u_sched\.g_carrier\[0\]\.u_carrier\.(job_|permit|release_in)}
+    {^u_buf_rd0\.}
+}
+set east_port_registers {
+    {^u_sched\.g_carrier\[1\]\.u_carrier\.(job_|permit|release_in)}
+    {^u_buf_rd1\.}
+    {^g_lane\[[23]\]\.u_soft_link\.}
+}
+# Placement bands for each bank's read-data capture registers along its pin edge, at most this deep
+set capture_register dout
+set capture_depth 22.68
+# Placement region at the buffer channel's mouth for the buffers' BIST engines
+set buffer_bist_registers {
+    {^u_mbist\.g_buf\[[01]\]\.}
+}
 
 # Scan chains
 set scan_chains 8
 set scan_exclude {u_tap.*}
 set scan_no_end {*stage1*}
-set scan_strip_height 30.24
-set scan_long_hop 180.0
+set scan_long_hop 190.0
 set lockup_master sg13g2_dllrq_1
 set lane_chains build/izar_dem/lane/scan_chains.txt

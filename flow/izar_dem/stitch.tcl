@@ -5,8 +5,6 @@ open_stage global_place
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set strip [expr {round($scan_strip_height * $dbu)}]
-set core_ly [[$block getCoreArea] yMin]
 
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_root {iterm} {
@@ -58,7 +56,40 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
-# Legalize first, so the order follows the places that the flops keep and not those over macros
+# Put each chain's head latch on the row beside the scan-out pin of its lane's second chain, and
+# lock it there, so that the top segment starts at the lane. Both latches of a lane sit side by side.
+set rows [$block getRows]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set latch [$block findInst "u_lockup${chain}.u_cell"]
+    set pin [[$block findInst "u_lane[expr {$chain / 2}]"] findITerm "scan_out\[[expr {2 * ($chain % 2) + 1}]\]"]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$latch getMaster] getWidth]
+    set best {}
+    foreach row $rows {
+        set area [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set x [expr {[$area xMin] + ($pin_x - [$area xMin]) / $site * $site + ($chain % 2 ? $site : -$site - $width)}]
+        if {$x < [$area xMin] || $x + $width > [$area xMax]} {
+            continue
+        }
+        set cost [expr {abs($x - $pin_x) + abs(([$area yMin] + [$area yMax]) / 2 - $pin_y)}]
+        if {$best eq {} || $cost < [lindex $best 0]} {
+            set best [list $cost $x [$area yMin] [$row getOrient]]
+        }
+    }
+    lassign $best cost x y orient
+    $latch setOrient $orient
+    $latch setLocation $x $y
+    $latch setPlacementStatus LOCKED
+    lassign [centre $latch] x y
+    set exit([expr {$chain / 2}]) [format "%.3f,%.3f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts [format "stitch: u_lockup%d at %.2f %.2f, %.0f um from lane %d's scan-out pin" $chain \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($cost) / $dbu}] [expr {$chain / 2}]]
+}
+
+# Legalize, so the order follows the places that the flops keep and not those over macros
 detailed_placement
 
 # Top scan flops with their clock and place
@@ -90,10 +121,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend lengths [expr {$base + ($chain < $extra ? 1 : 0) - [tcl::mathop::+ {*}$through($chain)]}]
 }
 
-# Segments and shift order by placement: compact groups of those lengths, each passing the AXI,
-# front-end and core flops in turn, so the clock tree changes seldom and only along bounded crossings
-puts [exec python3 flow/izar_dem/scan_order.py --elements $build/scan_elements.txt --domains clk_axi,clk_fe,clk_core \
-    --lengths [join $lengths ,] --long $scan_long_hop --out $build/scan_order.txt]
+# Segments and shift order by placement, each from its head latch
+puts [exec python3 flow/izar_dem/scan_order.py --elements $build/scan_elements.txt \
+    --exits [join [lmap lane {0 1 2 3} { set exit($lane) }]] --lengths [join $lengths ,] --long $scan_long_hop \
+    --no-end $scan_no_end --out $build/scan_order.txt]
 set file [open $build/scan_order.txt]
 foreach line [split [string trim [read $file]] "\n"] {
     if {[lindex $line 0] eq "chain"} {
@@ -132,26 +163,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members $segment($chain)
     set length [llength $members]
 
-    # Keep a synchronizer's first stage off the chain's end
-    set last [expr {[llength $members] - 1}]
-    if {[matches_any [[lindex $members $last 1] getName] $scan_no_end]} {
-        for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-            if {![matches_any [[lindex $members $index 1] getName] $scan_no_end]} {
-                set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
-                break
-            }
-        }
-    }
-
-    # The RTL's lockup latch after the lane drives the scan-out port; move it to the segment's head
+    # The RTL's lockup latch after the lane drives the scan-out port; make it the segment's head
     set head [$block findInst "u_lockup${chain}.u_cell"]
     set q [$head findITerm Q]
     set port_net [$q getNet]
     $q disconnect
     set previous [odb::dbNet_create $block "scan_chain_${chain}_head"]
     $q connect $previous
-    lassign [lrange [lindex $members 0] 3 4] x y
-    $head setLocation $x $y
+    lassign [centre $head] x y
     puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] [expr {$length + [tcl::mathop::+ {*}$through($chain)]}]"
     puts $out "  u_lane$lane clk_core lane [expr {2 * ($chain % 2)}]"
     puts $out "  u_lane$lane clk_core lane [expr {2 * ($chain % 2) + 1}]"
@@ -190,5 +209,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $out
 global_connect
 puts "stitch: $lockups lockup latches between clock trees"
+
+# Hold the scan flops where the order was made. Legalization's improvement moved single flops by
+# up to 300 um, which lengthened their hops past the limit.
+dict for {name element} $elements {
+    [lindex $element 1] setPlacementStatus FIRM
+}
 
 save_stage stitch

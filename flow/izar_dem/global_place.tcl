@@ -1,0 +1,122 @@
+# Top global placement
+
+source flow/common.tcl
+open_stage scan_swap
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Routing layers and the room the placer expects to keep on them
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Instances whose names, without escapes, match one of the patterns, and their area in um2
+proc registers_named {patterns} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[regexp $pattern $name]} {
+                lappend found $inst
+                set master [$inst getMaster]
+                set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+                break
+            }
+        }
+    }
+    return [list $found $area]
+}
+
+# Region over a box in um that the instances must keep to; others may enter it
+proc keep_in_region {name box instances} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $instances {
+        $group addInst $inst
+    }
+    puts [format "floorplan: %d registers kept in %s, %.2f %.2f %.2f %.2f" [llength $instances] $name {*}$box]
+}
+
+# Registers spread over a band along one side of a box (west, east, south or north), just deep
+# enough for them to fill it at the placement density, so that they cannot gather in one place
+proc spread_in_band {name patterns box side} {
+    lassign [registers_named $patterns] members area
+    lassign $box x0 y0 x1 y1
+    if {$side in {west east}} {
+        set depth [expr {min($x1 - $x0, ceil($area / $::band_density / ($y1 - $y0) / $::site_width) * $::site_width)}]
+    } else {
+        set depth [expr {min($y1 - $y0, ceil($area / $::band_density / ($x1 - $x0) / $::row_height) * $::row_height)}]
+    }
+    switch $side {
+        west { set x1 [expr {$x0 + $depth}] }
+        east { set x0 [expr {$x1 - $depth}] }
+        south { set y1 [expr {$y0 + $depth}] }
+        north { set y0 [expr {$y1 - $depth}] }
+    }
+    keep_in_region $name [list $x0 $y0 $x1 $y1] $members
+}
+
+# East end of the port groups of some lanes, in um
+proc ports_end {lanes} {
+    set block [ord::get_db_block]
+    set end 0
+    foreach lane $lanes {
+        foreach iterm [[$block findInst $lane] getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                set end [expr {max($end, [[$iterm getBBox] xMax] / double([$block getDbUnitsPerMicron]))}]
+            }
+        }
+    }
+    return $end
+}
+source $build/outline.tcl
+
+# Spread the lanes' link registers along their ways to the corner quarter, so that scan flops
+# stand all along them. Left free, these registers gather at the ends, and the north corridor's
+# gap then cuts the north channel's flops off from the rest. The north lanes' soft-bit links run
+# along their port edges to the corridor west of the north strip, which the sample and job links
+# take down to the corner quarter; the east lanes' links run along their port edges to the corner.
+lassign $north_channel_box x0 y0 x1 y1
+spread_in_band north_ports $north_port_registers [list $x0 $y0 [expr {[ports_end $north_lanes] + $sram_halo}] $y1] north
+spread_in_band north_link $north_link_registers $west_corridor_box east
+lassign $east_channel_box x0 y0 x1 y1
+spread_in_band east_ports $east_port_registers [list $x0 $y0 [expr {[ports_end $east_lanes] + $sram_halo}] $y1] south
+
+# Keep each bank's read-data capture registers in a band along its pin edge, outside the halo.
+# The read path leaves about 1.4 ns after the macro's clock-to-output, so they must sit at the
+# pins; left free, the placer pulls them hundreds of microns toward the logic they feed.
+foreach macro [instances_of $bank] {
+    set wrapper [string range [$macro getName] 0 [expr {[string last . [$macro getName]] - 1}]]
+    set box [$macro getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }] x0 y0 x1 y1
+    if {[$macro getOrient] in {R0 MY}} {
+        set edge [list $x0 [expr {$y0 - $sram_halo - $capture_depth}] $x1 [expr {$y0 - $sram_halo}]]
+        set side north
+    } else {
+        set edge [list $x0 [expr {$y1 + $sram_halo}] $x1 [expr {$y1 + $sram_halo + $capture_depth}]]
+        set side south
+    }
+    spread_in_band ${wrapper}_capture [list "^$wrapper\\.$capture_register\\\[" ] $edge $side
+}
+
+# Put the buffers' BIST engines at the mouth of the buffers' pin channel. The channel's sample and
+# read-data registers are otherwise over 200 um from any other scan flop.
+keep_in_region buffer_bist $buffer_mouth_box [lindex [registers_named $buffer_bist_registers] 0]
+
+# Buffer the ports so the top sees one known driver and load
+buffer_ports
+
+# Place for timing and routes
+global_placement -timing_driven -routability_driven -density $place_density
+report_stage_timing global_place
+check_flow_rules global_place
+
+save_stage global_place
