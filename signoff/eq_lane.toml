@@ -24,6 +24,13 @@ sdc = ["constraints/eq_lane/capture.sdc"]
 name = "bist"
 sdc = ["constraints/eq_lane/bist.sdc"]
 
+# Scan ports first, since the first entry that names a port binds it.
+# Scan ports, half the period on each side
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # Lane boundary, registered on both sides: 70% of the period for the top's wire
 [[timing.port]]
 name = "*"
@@ -31,12 +38,6 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 input_pct = [0, 70]
 output_pct = [0, 70]
-
-# Scan ports, half the period on each side
-[[timing.port]]
-name = "scan_*"
-input_pct = [0, 50]
-output_pct = [0, 50]
 
 # Memories, with the testbench's own models
 [[macro]]
