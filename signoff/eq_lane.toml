@@ -24,8 +24,7 @@ sdc = ["constraints/eq_lane/capture.sdc"]
 name = "bist"
 sdc = ["constraints/eq_lane/bist.sdc"]
 
-# Scan ports first, since the first entry that names a port binds it.
-# Scan ports, half the period on each side
+# Scan ports, half the period on each side; listed first, since the first entry naming a port binds
 [[timing.port]]
 name = "scan_*"
 input_pct = [0, 50]
