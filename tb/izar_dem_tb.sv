@@ -509,16 +509,21 @@ module izar_dem_tb;
   endtask
 
   // write descriptors during streams
-  task automatic write_descriptors_late(test_case tc);
-    int next[2] = '{0, 0};
+  task automatic write_descriptors_late(test_case tc, bit before_streams);
+    int next;
     int carrier;
     bit ready[2];
 
-    while ((next[0] < tc.descriptors[0].size() || next[1] < tc.descriptors[1].size()) && !stop_streams) begin
+    while (!stop_streams) begin
       for (int c = 0; c < 2; c++) begin
-        ready[c] = next[c] < tc.descriptors[c].size() && tc.descriptors[c][next[c]].burst <= bursts_played[c] + 1;
+        next = descriptors_written[c];
+        ready[c] = next < tc.descriptors[c].size() && tc.descriptors[c][next].burst <= bursts_played[c] + 1;
       end
       if (!ready[0] && !ready[1]) begin
+        if (before_streams || (descriptors_written[0] == tc.descriptors[0].size() &&
+                               descriptors_written[1] == tc.descriptors[1].size())) begin
+          break;
+        end
         @(posedge clk_axi);
         continue;
       end
@@ -526,9 +531,8 @@ module izar_dem_tb;
       if (!ready[carrier]) begin
         carrier = 1 - carrier;
       end
-      write_register(carrier == 0 ? DESC0 : DESC1, numbered(tc, carrier, next[carrier]));
-      next[carrier]++;
-      descriptors_written[carrier] = next[carrier];
+      write_register(carrier == 0 ? DESC0 : DESC1, numbered(tc, carrier, descriptors_written[carrier]));
+      descriptors_written[carrier]++;
     end
   endtask
 
@@ -684,12 +688,15 @@ module izar_dem_tb;
 
   // play both streams
   task automatic play_case(test_case tc);
+    if (late_descriptors) begin
+      write_descriptors_late(tc, 1);
+    end
     fork
       play_stream(tc, 0);
       play_stream(tc, 1);
       begin
         if (late_descriptors) begin
-          write_descriptors_late(tc);
+          write_descriptors_late(tc, 0);
         end
       end
     join
