@@ -75,7 +75,7 @@ job_ready           out   1      permit for the next cycle (see spec.rst, Lane l
 job_slot            in    2      buffer slot 0 to 2
 job_tsc             in    3      training sequence code
 job_mod             in    2      0 detect, 1 GMSK, 2 8PSK, 3 detect
-job_win             in    8      samples in the burst, 148 to 170
+job_win             in    8      samples, 148 to 170; others taken as the nearer bound
 job_tag             in    4      burst number, returned with the soft bits
 job_abort           in    1      one-cycle pulse: drop the current job and queued jobs
 smp_req             out   1      sample read request

@@ -205,6 +205,7 @@ class LaneResult:
 
 def equalize(words, win, tsc, mod_field):
     """Run one burst job. words are the win 24-bit samples of the slot."""
+    win = min(max(win, 148), 170)
     samples = [split_sample(word) for word in words[:win]]
     y_by_mod = {}
     est_by_mod = {}

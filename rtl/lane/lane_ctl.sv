@@ -87,6 +87,12 @@ module lane_ctl (
   );
 
   // Start a job once the responses of an aborted one are drained
+  // Clamp the window into the burst's range
+  localparam logic [7:0] WIN_SHORTEST = 8'd148;
+  localparam logic [7:0] WIN_LONGEST = 8'd170;
+  logic [7:0] queued_win;
+
+  assign queued_win = queued_data[11:4];
   assign take_job = phase == IDLE && queued && outstanding == '0 && !job_abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,6 +104,11 @@ module lane_ctl (
       tag <= '0;
     end else if (take_job) begin
       {slot, tsc, mod_field, win, tag} <= queued_data;
+      if (queued_win < WIN_SHORTEST) begin
+        win <= WIN_SHORTEST;
+      end else if (queued_win > WIN_LONGEST) begin
+        win <= WIN_LONGEST;
+      end
     end
   end
 
