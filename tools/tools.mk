@@ -75,3 +75,10 @@ comma := ,
 
 # Four-state simulation of the project's own checks
 FOUR_STATE_SIM := poppy sim
+
+# Layout stream of a level with hardened blocks: as stream, with the blocks' LEFs and their own
+# streams added. $(call stream_blocks,top,def,macros,gds,block lefs,block streams)
+stream_blocks = $(call logged,klayout -b -r flow/gds.py -rd top=$(1) -rd routed=$(2) \
+	-rd "lefs=$(KIT_LEFS) $(foreach m,$(3),$(call MACRO_LEF,$(m))) $(5)" \
+	-rd "libraries=$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(3),$(call MACRO_GDS,$(m))) $(6)" \
+	-rd layer_map=$(PLATFORM)/sg13g2.map -rd output=$(4),$(basename $(4)).stream.log)
