@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is a run that decided something. Setup and hold are the worst slack over the modes
+at the slow corner (setup) and at the slow and fast corners (hold), from the flow's own timing
+unless the row says sign-off. Area is standard-cell area without fill. A record of each run
+is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - eq_lane
+     - bc56cc9
+     - synthesis, N = 2, 3, 4, 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``lane_size.rst``
+   * - eq_lane
+     - f91d8bf
+     - detailed placement
+     - +1.313
+     - 0
+     - not run
+     - not run
+     - not run
+     - 357,475 synthesized
+     - ``lane_place.rst``
+   * - izar_dem
+     - 0859cc0
+     - detailed placement, flat timing
+     - -8.5 (bist, tap)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 530,266 synthesized
+     - ``top_reset_recovery.rst``
+   * - eq_lane
+     - e240efd
+     - detailed placement, scan check
+     - +1.844
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``lane_scan_hops.rst``
+   * - eq_lane
+     - a88503b
+     - routed, GDS
+     - +1.821
+     - 0
+     - +0.034
+     - 0
+     - 0 (router)
+     - 431,341
+     - ``lane_backend.rst``
+   * - eq_lane
+     - 90bc36e
+     - whole sign-off
+     - +1.833 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 16 (M1.e)
+     - 431,340
+     - ``lane_signoff_1.rst``
+   * - izar_dem
+     - 2f65dc3
+     - detailed placement, scan check
+     - -0.000
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``top_scan_hops.rst``
