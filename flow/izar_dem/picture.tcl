@@ -11,7 +11,7 @@ read_lef build/izar_dem/lane/eq_lane.lef
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros over the TopMetal2 mesh; the lower grid layers would hide the cells
-save_image -resolution 2.0 \
+save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}] \
     -display_option {Layers/Metal1 false} -display_option {Layers/Metal5 false} \
     -display_option {Layers/TopMetal1 false} -display_option {Layers/Via1 false} \
     $::env(PICTURE_PNG)
