@@ -9,7 +9,7 @@ LANE_FILES := $(LANE)/views/eq_lane.lef $(foreach corner,$(CORNERS),$(LANE)/view
 TOP_RTL := $(sort $(wildcard rtl/common/*_pkg.sv rtl/top/*_pkg.sv)) \
 	$(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/top/*.sv)))
 
-.PHONY: top-synth top-place top-check top-early
+.PHONY: top-synth top-place top-check top-early top-route top-gds
 
 # The lane's abstract, timing views and chains, copied together so that a lane run in progress
 # can't change them between two top stages
@@ -68,6 +68,34 @@ $(eval $(call top_stage,scan_swap,pdn,flow/scan_swap.tcl,Design Placement Scan))
 $(eval $(call top_stage,global_place,scan_swap,flow/izar_dem/global_place.tcl,Design Routing Placement))
 $(eval $(call top_stage,stitch,global_place,flow/izar_dem/stitch.tcl,Design Scan,flow/izar_dem/scan_order.py flow/scan_order_lane.py))
 $(eval $(call top_stage,detail_place,stitch,flow/detail_place.tcl,Design Routing))
+
+# Top back end, timed in every mode at the slow and fast corners with the lanes by their views
+TOP_BACKEND := flow/backend.tcl flow/izar_dem/backend.tcl $(wildcard constraints/izar_dem/*.sdc) /opt/signoff/sdc.tcl
+$(eval $(call top_stage,cts,detail_place,flow/izar_dem/cts.tcl,Design Routing Timing Clock,$(TOP_BACKEND)))
+$(eval $(call top_stage,repair,cts,flow/izar_dem/repair.tcl,Design Routing Timing,$(TOP_BACKEND)))
+$(eval $(call top_stage,global_route,repair,flow/izar_dem/global_route.tcl,Design Routing Timing Route Lanes,$(TOP_BACKEND)))
+$(eval $(call top_stage,route,global_route,flow/izar_dem/route.tcl,Design Routing Timing Route,$(TOP_BACKEND)))
+$(eval $(call top_stage,final,route,flow/izar_dem/finish.tcl,Design Routing Timing Route Finish,$(TOP_BACKEND)))
+
+# Routed top: layout stream with the cells', SRAMs' and lanes' layouts, its picture and the scan check
+$(TOP)/gds.key: $(TOP)/final.key FORCE
+	$(call stage_key,$(TOP)/final.key flow/gds.py $(LANE)/final.gds,izar_dem,Design,$(STREAM_VERSION))
+
+$(TOP)/final.gds: $(TOP)/gds.key | $(TOP)/final.odb
+	@echo "== izar_dem stream"
+	@$(call stream_blocks,izar_dem,$(TOP)/final.def,$(TOP_MACROS),$@,$(TOP)/lane/eq_lane.lef,$(LANE)/final.gds)
+
+$(TOP)/routed.png: $(TOP)/final.key flow/izar_dem/picture.tcl | $(TOP)/final.odb
+	@echo "== izar_dem picture"
+	@PICTURE_RESOLUTION=6.0 $(call picture,flow/izar_dem/picture.tcl,$(TOP)/final.def,$@,$(TOP)/routed_picture.log)
+	@echo "saved $@"
+
+top-route: $(TOP)/final.odb
+	@echo "== izar_dem scan check of the routed top"
+	@python3 scripts/check_floorplan.py --level izar_dem --def $(TOP)/final.def --settings flow/izar_dem/settings.tcl \
+		--outline $(TOP)/outline.tcl --chains $(TOP)/scan_chains.txt --lef $(TOP)/lane/eq_lane.lef
+
+top-gds: $(TOP)/final.gds $(TOP)/routed.png
 
 # Placed top and its picture
 top-place: $(TOP)/detail_place.odb $(TOP)/placed.png

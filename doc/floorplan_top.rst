@@ -20,20 +20,20 @@ netlist.
 =================================== =============
 Item                                Area (um2)
 =================================== =============
-standard cells, as synthesized      530,251
+standard cells, as synthesized      530,463
 scan flops in place of 6,469 flops  93,899
 SRAMs (8 x 1024x64, 2 x 2P 512x32)  2,412,869
-own area                            3,037,019
-core outside the lanes, at 52%      5,840,421
-lanes, 4 of 868.80 x 1179.36 um     4,098,512
-L-shaped core needed                9,938,934
+own area                            3,037,231
+core outside the lanes, at 52%      5,840,829
+lanes, 4 of 868.80 x 1186.92 um     4,124,784
+L-shaped core needed                9,965,614
 =================================== =============
 
-The core is three equal quarters, so each quarter needs 3.31 mm2. With the
+The core is three equal quarters, so each quarter needs 3.32 mm2. With the
 die margins of 3.84 um (x) and 3.78 um (y), the die quarter comes to
-1827.36 x 1829.52 um on the site and row grid, and the die to
-3654.72 x 3659.04 um less its northeast quarter. The core is then
-9,959,955 um2, and the own area fills 51.8% of it outside the lanes. After
+1829.76 x 1833.30 um on the site and row grid, and the die to
+3659.52 x 3666.60 um less its northeast quarter. The core is then
+9,993,759 um2, and the own area fills 51.8% of it outside the lanes. After
 placement, with the buffers that repair adds, you measure 53.0%.
 
 The plan's quarter of 1.79 mm assumed 15,000 top cells (0.36 mm2). The
@@ -42,10 +42,10 @@ another 0.09 mm2, which gives the larger quarter.
 
 The arms must also hold their blocks. Two lanes side by side, the 19.2 um
 channel between them and 15.12 um at each side need 1794.72 um of quarter
-width. A lane, a bank strip, the bank channel and the halos need 1648.12 um of
+width. A lane, a bank strip, the bank channel and the halos need 1655.68 um of
 height. The area quarter exceeds both, so the area sets the size, and the
 space left over goes into the channels between each bank strip and its lanes
-(291.0 um in the north arm, 283.5 um in the east arm).
+(287.2 um in the north arm, 279.7 um in the east arm).
 
 Outline
 -------
@@ -142,6 +142,27 @@ With the current netlist the top segments hold 809 or 808 flops, the longest
 hop after legalization is 186 um against the limit of 200 um, and the chains
 change clock tree through 69 lockup latches.
 
+Clock tree and routing
+----------------------
+
+The top's tree reaches its own registers, the SRAMs and the lanes' clock pins,
+at most 8 loads a net. The lanes' views give their clock pins the insertion
+delay of the lanes' own trees (about 1.1 ns at the slow corner), which the
+tree builder counts, so a lane pin is clocked that much before the top's
+registers. The AXI clock's tree is shorter than the core clock's, which
+reaches the lanes and SRAMs, so buffers at its root delay it until its
+registers' mean arrival lies within 40 ps of the core clock's at the slow
+corner. At the fast corner it then arrives about 0.27 ns early, which hold
+repair covers. The scan enable gets its buffer tree from design repair.
+
+Timing is repaired in all five modes at the slow and fast corners, with
+0.1 ns more hold at the SRAM clock pins. Before global routing, an antenna
+diode (``sg13g2_antennanp``) is placed beside each lane input and beside each
+gate that a lane output drives, because the lanes' abstract carries no
+antenna figures and the router's check cannot see those nets' faults. The
+rows are filled with plain fill cells, since decap cells break the kit's rule
+M1.b.
+
 Pins
 ----
 
@@ -178,9 +199,9 @@ nearest each place, which ``flow/izar_dem/pdn.tcl`` writes to
 ========== ============================ ============================
 Place      VDD (um)                     VSS (um)
 ========== ============================ ============================
-north edge 913.68, 3573.78              913.68, 3623.78
+north edge 914.88, 3573.78              914.88, 3623.78
 west edge  1.00, 2573.78                1.00, 2523.78
-south edge 1096.42, 73.78               1096.42, 23.78
-south edge 2923.78, 73.78               2923.78, 23.78
-east edge  3653.72, 873.78              3653.72, 923.78
+south edge 1097.86, 73.78               1097.86, 23.78
+south edge 2927.62, 73.78               2927.62, 23.78
+east edge  3658.52, 873.78              3658.52, 923.78
 ========== ============================ ============================

@@ -98,3 +98,31 @@ set scan_no_end {*stage1*}
 set scan_long_hop 190.0
 set lockup_master sg13g2_dllrq_1
 set lane_chains build/izar_dem/lane/scan_chains.txt
+
+# Timing, every mode at the slow and fast corners from the clock tree on
+set timing_modes {func shift capture bist tap}
+set timing_corners {slow_1p08V_125C fast_1p32V_m40C}
+set setup_margin 0.05
+set hold_margin 0.03
+set sram_hold_margin 0.10
+
+# Clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_max_slew 0.25
+set clock_balance {clk_axi clk_core}
+set balance_buffer sg13g2_buf_4
+set balance_tolerance 0.04
+
+# Route, with less room kept on Metal2 and Metal3 than in placement, as the routes crowd between macros
+set route_layer_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_seed 0
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
+
+# Finish
+set finish_from route
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
