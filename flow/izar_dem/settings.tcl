@@ -115,7 +115,7 @@ set clock_balance {clk_axi clk_core}
 set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.04
 
-# Route, with less room kept on Metal2 and Metal3 than in placement, as the routes crowd between macros
+# Route, with less room kept on Metal2 and Metal3 than in placement: the top's cells fill a fifth of the rows, and its routes crowd in the channels between the macros, not at pins
 set route_layer_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
