@@ -238,13 +238,6 @@ module izar_dem_tb;
     scan_in = 8'($urandom);
   end
 
-  // core cycles
-  longint core_cycle = 0;
-
-  always @(posedge clk_core) begin
-    core_cycle++;
-  end
-
   // checks armed after reset
   bit armed = 0;
 

@@ -12,7 +12,6 @@ module tb_fe_driver (
 
   // sample count
   int samples_sent = 0;
-  bit busy = 0;
 
   initial begin
     valid = 0;
@@ -30,40 +29,6 @@ module tb_fe_driver (
     if (valid_value) begin
       samples_sent++;
     end
-  endtask
-
-  // idle cycles
-  task automatic idle(input int cycles);
-    repeat (cycles) beat(0, 0, 24'd0);
-  endtask
-
-  // send one burst
-  task automatic burst(input logic [23:0] samples[$], input int gap_percent);
-    while (busy) begin
-      @(posedge clk);
-    end
-    busy = 1;
-    foreach (samples[i]) begin
-      while ($urandom_range(99) < gap_percent) begin
-        beat(0, 0, 24'd0);
-      end
-      beat(1, i == 0, samples[i]);
-    end
-    beat(0, 0, 24'd0);
-    busy = 0;
-  endtask
-
-  // play given cycles
-  task automatic play(input logic [25:0] cycles[$]);
-    while (busy) begin
-      @(posedge clk);
-    end
-    busy = 1;
-    foreach (cycles[i]) begin
-      beat(cycles[i][25], cycles[i][24], cycles[i][23:0]);
-    end
-    beat(0, 0, 24'd0);
-    busy = 0;
   endtask
 
 endmodule
