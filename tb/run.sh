@@ -22,7 +22,7 @@ out=build/tb/$sim
 mkdir -p "$out"
 
 # design files and runs from the design description, else every RTL file with packages first
-design=designs/izar_dem.json
+design=design.json
 if [ -f "$design" ]; then
   python3 - "$design" > "$out/rtl.f" <<'EOF'
 import json, sys
