@@ -67,7 +67,7 @@ module lane_ctl (
   logic [3:0]  phases [16];
   logic [3:0]  phase_write;
   logic [3:0]  phase_read;
-  logic        owners [16];
+  logic [15:0] owners;
   logic [3:0]  owner_read;
   logic        owner;
 
