@@ -55,6 +55,19 @@ nothing else shares that cycle. The 2P 512x32 (6.62 ns) leaves 2.2 ns and
 the 256-word macros (5.2 ns) leave 3.7 ns. BIST compares are made one cycle
 after the capture.
 
+In test mode each wrapper's capture register takes the value below, built
+from the signals that drive the macro's pins (functional port A inputs, BIST
+inputs and, for the buffer, the port B read address):
+
+============ ====================================================================
+Wrapper      Test-mode read value
+============ ====================================================================
+u_surv       ``din ^ bist_din ^ {4{addr ^ bist_addr}}``
+u_mdiff      ``din ^ bist_din ^ {8{addr ^ bist_addr}}``
+u_buf0, 1    ``bist_din ^ {bist_addr, 14'd0, read_addr}``
+u_bank0..7   ``{men, wen, ren, 1'b0, din} ^ {4'd0, {6{addr}}}``
+============ ====================================================================
+
 Clocks, modes and resets
 ------------------------
 
