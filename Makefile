@@ -148,3 +148,12 @@ check-floorplan-bad:
 clean:
 	rm -rf build/eq_lane build/izar_dem build/floorplan_bad.log
 include checks.mk
+
+# Combiner ordering models, outside CI
+.PHONY: model cases
+model:
+	$(MAKE) -C model/murphi
+
+# Testbench cases from the reference model
+cases:
+	python3 model/gen_cases.py
