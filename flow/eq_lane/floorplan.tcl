@@ -37,6 +37,17 @@ foreach inst [list $north $south] {
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Keep Metal1 wires off the SRAMs' edges by the wide-metal space. The router spaces a wire from an
+# SRAM's obstruction by the minimum space only, but the SRAM's own Metal1 along its edges is wide.
+set block [ord::get_db_block]
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set band [expr {round($sram_metal1_space * [$block getDbUnitsPerMicron])}]
+foreach inst [list $north $south] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $band}] [expr {[$box yMin] - $band}] \
+        [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]
+}
+
 # Ports along the south edge
 source $build/pins.tcl
 

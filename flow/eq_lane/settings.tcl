@@ -21,6 +21,7 @@ set sram_north RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_south RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_channel 52.92
 set sram_halo 3.78
+set sram_metal1_space 0.22
 
 # Pins, grouped by interface along the south edge from west to east
 set pin_layer Metal4
