@@ -1498,6 +1498,84 @@ module izar_dem_tb;
     end
   endtask
 
+  // In test mode a buffer read returns a value built from the buffer's BIST inputs and read
+  // address alone, so the samples that a lane sees do not depend on the stream. Both carriers
+  // get the same bursts at the same clk_fe edges, so each buffer sees the same reads, and the
+  // lanes of the two carriers must report the same status.
+  task automatic test_mode_status();
+    logic [63:0] data;
+    logic [31:0] value[4];
+    logic [31:0] word;
+    logic [23:0] samples[$];
+    int window;
+    int ticket[2];
+    logic [1:0] response;
+    bit done;
+
+    $display("[%0t] test mode: two bursts on both carriers", $time);
+    u_tap.load_instruction(TEST_MODE);
+    u_tap.shift_data(1, 64'd1, data);
+    window = 170;
+    write_register(WIN0, window);
+    write_register(WIN1, window);
+    write_register(CTRL, 3);
+
+    // descriptors without a stream-out, into IR slots that later cases clear
+    for (int burst = 0; burst < 2; burst++) begin
+      for (int c = 0; c < 2; c++) begin
+        word = {2'b00, 4'(number_base[c] + burst), 2'(burst), 1'b0, 6'(37 + 2 * c), 6'(36 + 2 * c), 2'd1, 4'd9,
+                2'd0, 3'(3 * burst)};
+        ticket[c] = u_axi.post_write(c == 0 ? DESC0 : DESC1, word, 4'hF);
+      end
+      for (int c = 0; c < 2; c++) begin
+        u_axi.wait_write(ticket[c], response, done);
+        expect_equal("axi: descriptor write response", 64'({done, response}), 64'({1'b1, OKAY}));
+      end
+    end
+
+    // bursts back to back, the same on both carriers
+    for (int i = 0; i < 2 * window; i++) begin
+      samples.push_back(24'($urandom));
+    end
+    fork
+      for (int i = 0; i < 2 * window; i++) begin
+        stream_beat(0, 1, i % window == 0, samples[i]);
+      end
+      for (int i = 0; i < 2 * window; i++) begin
+        stream_beat(1, 1, i % window == 0, samples[i]);
+      end
+    join
+    fork
+      stream_beat(0, 0, 0, 24'd0);
+      stream_beat(1, 0, 0, 24'd0);
+    join
+    core_cycles(5000);
+
+    // compare the carriers
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(LANE0_STAT + 16'(4 * lane), value[lane]);
+      $display("[%0t] test mode: LANE%0d_STAT %s", $time, lane, status_text(value[lane]));
+    end
+    for (int k = 0; k < 2; k++) begin
+      expect_equal($sformatf("test mode: LANE%0d_STAT valid and tag", k), 64'({value[k][31], value[k][25:22]}),
+                   64'({1'b1, 4'(number_base[0] + k)}));
+      expect_equal($sformatf("test mode: LANE%0d_STAT against LANE%0d_STAT", k + 2, k), 64'(value[k + 2]),
+                   64'(value[k]));
+    end
+    u_tap.shift_data(1, 64'd0, data);
+    core_cycles(20);
+
+    // keep the bench's view
+    for (int c = 0; c < 2; c++) begin
+      number_base[c] += 2;
+    end
+    lane_stat = value;
+    write_register(WIN0, 156);
+    write_register(WIN1, 156);
+    write_register(CTRL, 0);
+    write_register(IRQ_STATUS, IRQ_ALL);
+  endtask
+
   // TAP and register access
   task automatic test_access();
     logic [63:0] data;
@@ -1564,6 +1642,9 @@ module izar_dem_tb;
       expect_register($sformatf("LANE%0d_STAT reset value", lane), LANE0_STAT + 16'(4 * lane), 0, '1);
     end
 
+    // compare both carriers in test mode
+    test_mode_status();
+
     // write and read back
     write_register(WIN0, 170);
     write_register(WIN1, 148);
@@ -1627,6 +1708,12 @@ module izar_dem_tb;
     rst_core_n = 1;
     core_cycles(10);
     expect_register("QLEVEL after the core reset", QLEVEL, 0, 32'h1F1F);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register($sformatf("LANE%0d_STAT after the core reset", lane), LANE0_STAT + 16'(4 * lane), 0, '1);
+    end
+    number_base = '{0, 0};
+    lane_turn = '{0, 0};
+    lane_stat = '{0, 0, 0, 0};
 
     // A descriptor with a wrong number goes ahead of carrier 0's first. It must reach the combiner
     // marked empty and raise the mismatch bit, and leave the gmsk case's blocks as they are.
