@@ -1216,6 +1216,37 @@ module izar_dem_tb;
     join
 
     // The specification leaves open which lane takes the next burst.
+    settle_after_front_end_reset();
+
+    // Cancel jobs in the middle of the trellis, twice at 22 cycles apart, so that the lanes are
+    // cut once in a right step and once in a left step whatever their step phase.
+    for (int k = 0; k < 2; k++) begin
+      tc = compressed_variant(load_case("fresh"));
+      begin_case(tc);
+      while (last_sample_time[0].size() < 2) begin
+        @(posedge clk_fe);
+      end
+      core_cycles(1500 + 22 * k);
+      #(period_ns * $urandom_range(90, 10) / 100.0);
+      rst_fe_n = 0;
+      $display("[%0t] rst_fe_n asserted with both lanes of carrier 0 in their trellis", $time);
+      repeat (4) @(posedge clk_fe);
+      stop_lane_polling();
+      abandon_case("front-end reset");
+      while (streams_active > 0) begin
+        @(posedge clk_fe);
+      end
+      #(FE_PERIOD * $urandom_range(90, 10) / 100.0);
+      rst_fe_n = 1;
+      $display("[%0t] rst_fe_n released", $time);
+      settle_after_front_end_reset();
+    end
+
+    run_case(load_case("fresh"));
+  endtask
+
+  // wait for the end of a cancelled case
+  task automatic settle_after_front_end_reset();
     while (!u_dec.between_blocks()) begin
       @(posedge clk_core);
     end
@@ -1224,8 +1255,6 @@ module izar_dem_tb;
     number_base = '{0, 0};
     lane_turn = '{-1, -1};
     lane_stat_known = '{0, 0, 0, 0};
-
-    run_case(load_case("fresh"));
   endtask
 
   // TAP reset in traffic and BIST
