@@ -139,8 +139,8 @@ flops are held in place, because legalization otherwise moved some by up to
 300 um.
 
 With the current netlist the top segments hold 809 or 808 flops, the longest
-hop after legalization is 186 um against the limit of 200 um, and the chains
-change clock tree through 69 lockup latches.
+hop after legalization is 183 um against the limit of 200 um, and the chains
+change clock tree through 72 lockup latches.
 
 Clock tree and routing
 ----------------------
@@ -152,7 +152,7 @@ tree builder counts, so a lane pin is clocked that much before the top's
 registers. The AXI clock's tree is shorter than the core clock's, which
 reaches the lanes and SRAMs, so buffers at its root delay it until its
 registers' mean arrival lies within 40 ps of the core clock's at the slow
-corner. At the fast corner it then arrives about 0.27 ns early, which hold
+corner. At the fast corner it then arrives about 0.25 ns early, which hold
 repair covers. The scan enable gets its buffer tree from design repair.
 
 Timing is repaired in all five modes at the slow and fast corners, with

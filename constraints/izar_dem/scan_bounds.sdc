@@ -7,3 +7,9 @@ set_input_delay {*}$core 0.0 [get_ports scan_in*]
 set_max_delay $core_period -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay $core_period -to [get_ports scan_out*]
+
+# The lockup latches between clock trees pass data only in shift, and their outputs reach only
+# scan inputs, which scan_en deselects here. Their clocks are unrelated outside shift, so their
+# paths are only bounded, to one core period, and have no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_cells scan_lockup_*]
+set_false_path -hold -from [get_cells scan_lockup_*]
