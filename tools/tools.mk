@@ -44,9 +44,10 @@ picture = $(call logged,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2) PICTURE_PNG=$
 
 # Equivalence of a placed netlist with the RTL, scan held off and scan outputs taken away.
 # The checker refuses symbolic links and inputs in its own folder, so it runs in the real folder
-# with its inputs one folder below. Registers are free (mode settled), as replace with a named
-# reset found no relation on the lane in 30 minutes. Where the reference's findings name an x,
-# any value of it passes (golden_x dont_care), as the reference's help asks. Only exit 0 passes.
+# with its inputs one folder below. Registers are paired one to one and an x of the reference
+# must hold for either value (golden_x free): the lane's one x finding, a default arm of the
+# outstanding-request counter, is masked, and the strict job proves in under a minute. Only exit
+# 0 passes.
 # $(call equivalence,top,folder,sources,netlist,stages,macros,clocks,more constants)
 equivalence = rm -rf $(2) && mkdir -p $(2)/in && cd $(realpath $(dir $(2)))/$(notdir $(2)) && \
 	$(call logged,gatesyn ref --top $(1) --lib $(call CELL_LIB,slow_1p08V_125C) \
@@ -60,8 +61,8 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && cd $(realpath $(dir $(2)))/$(no
 	  echo "verilog_design1_top: '$(1)'"; \
 	  echo "verilog_design2_top: '$(1)'"; \
 	  echo "liberty_files: [$(call CELL_LIB,slow_1p08V_125C)$(foreach m,$(6),$(comma) $(call MACRO_LIB,$(m),slow_1p08V_125C))]"; \
-	  echo "mode: settled"; \
-	  if grep -qE '^(x|undriven|full_case|parallel_case) ' in/ref.findings; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "registers: paired"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(7)]"; \
 	  echo "hints: ['in/stages']"; \
