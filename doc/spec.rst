@@ -57,7 +57,10 @@ after the capture.
 
 In test mode each wrapper's capture register takes the value below, built
 from the signals that drive the macro's pins (functional port A inputs, BIST
-inputs and, for the buffer, the port B read address):
+inputs and, for the buffer, the port B read address). The signals are those
+present in the capture cycle, one cycle after the read, so a value names the
+next access's address rather than the one read. The BIST inputs are whatever
+the engines drive then, which this document does not fix.
 
 ============ ====================================================================
 Wrapper      Test-mode read value
