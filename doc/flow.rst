@@ -50,6 +50,13 @@ placement      ``flow/global_place.tcl``        ``global_place.odb``, timing rep
 stitch         ``flow/LEVEL/stitch.tcl``        ``stitch.odb``, ``scan_chains.txt``
 legalization   ``flow/detail_place.tcl``        ``detail_place.odb``, ``placed.def``,
                                                 ``placed.v``, timing reports
+clock tree     ``flow/cts.tcl``                 ``cts.odb``
+repair         ``flow/repair.tcl``              ``repair.odb``, timing reports
+global route   ``flow/global_route.tcl``        ``global_route.odb``
+route          ``flow/route.tcl``               ``route.odb``
+ECO            ``flow/LEVEL/eco.tcl``           ``eco.odb``
+final          ``flow/finish.tcl``              ``final.odb``, ``final.def``, ``final.v``
+GDS            ``flow/gds.py``                  ``final.gds``, ``routed.png``
 views          ``flow/views.tcl``               ``views/eq_lane.lef``,
                                                 ``views/eq_lane_CORNER.lib``
 ============== ================================ ===========================================
@@ -80,6 +87,20 @@ over each flop's ten nearest neighbours then shorten it, with hops over ``scan_l
 weighted more and none allowed to grow past the walk's longest (``flow/scan_order_lane.py``). The order is written to
 ``scan_chains.txt``: a header line for each chain (index, scan-in port, scan-out port, number
 of flops), then one line for each element in shift order (instance, clock).
+
+The back end starts at the legalized database. The clock tree keeps the kit's fanout limit of
+8 at the leaves and bounds skew (0.15 ns) and slew (0.25 ns, so that every register's clock pin
+stays under 150 ps at the typical corner). Repair reads the constraints again behind the tree
+and repairs setup and hold in every mode at the slow and fast corners, with 0.1 ns of setup
+margin, 0.03 ns of hold margin and 0.1 ns more at the SRAM inputs. It keeps the logic as
+synthesized, and after each repair it moves any scan input that a repair hung on a buffer or
+inverter pair back behind its flop. Routing uses Metal1 to Metal5, with antenna cells added
+where the checker asks. The ECO stage repairs hold again against parasitics extracted with the
+kit's rules and scaled as sign-off scales them (1.12 slow, 0.88 fast). The final stage adds fill
+cells without decap, because decap breaks rule M1.b, and writes the database and DEF before any
+extraction. The SRAMs carry a 0.22 um Metal1 keep-out so that no wire runs beside their wide
+edge metal (rule M1.e). ``make all`` builds the lane from RTL to GDS and views in about two and
+a half minutes at 8 threads.
 
 Outputs
 -------
