@@ -31,6 +31,20 @@ global_connect
 global_route -end_incremental
 puts "route: [check_antennas] antenna violations on the global routes"
 
+# Repair once more on the final routes. The incremental route above can route every net anew,
+# and the buffers of the first repair then drive wires that it never saw.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+restore_scan_taps
+global_route -start_incremental
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+puts "route: [check_antennas] antenna violations on the global routes after the second repair"
+
 estimate_parasitics -global_routing
 report_scenes global_route
 report_area global_route
