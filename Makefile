@@ -13,7 +13,7 @@ CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LANE_RTL := $(sort $(wildcard rtl/common/*_pkg.sv rtl/lane/*_pkg.sv)) \
 	$(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/lane/*.sv)))
 
-.PHONY: all lane-synth lane-place lane-route lane-gds lane-modes lane-views lane-eqcheck lane-early check-floorplan-bad clean FORCE
+.PHONY: all lane-synth lane-place lane-route lane-gds lane-modes lane-views lane-equivalence lane-early check-floorplan-bad clean FORCE
 all: lane-place lane-route lane-gds lane-views
 
 # Stage keys hold a hash of a stage's inputs: files, the settings sections that the stage reads
@@ -121,7 +121,7 @@ $(LANE)/views/eq_lane.lef: $(LANE)/views/eq_lane_slow_1p08V_125C.lib
 lane-views: $(foreach corner,$(CORNERS),$(LANE)/views/eq_lane_$(corner).lib) $(LANE)/views/eq_lane.lef
 
 # Equivalence of the lane's placed, stitched netlist with its RTL
-lane-eqcheck: $(LANE)/detail_place.odb
+lane-equivalence: $(LANE)/detail_place.odb
 	@echo "== eq_lane equivalence"
 	@$(call equivalence,eq_lane,$(LANE)/eqcheck,$(LANE_RTL),$(LANE)/placed.v,$(LANE)/stages,$(LANE_MACROS),clk_core,test_mode: 0)
 
@@ -157,3 +157,11 @@ model:
 # Testbench cases from the reference model
 cases:
 	python3 model/gen_cases.py
+
+# Top-level testbench in Verilator, and in the four-state simulator
+.PHONY: bench bench-4state
+bench:
+	tb/run.sh
+
+bench-4state:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tb/run.sh --sim simulator

@@ -20,7 +20,7 @@ Target                   Result
 ``lane-place``           lane through detailed placement, then the floorplan and scan check
 ``lane-modes``           placed lane timing in each mode
 ``lane-views``           lane abstract and one timing view a corner, for the top
-``lane-eqcheck``         equivalence of the placed lane netlist with the RTL
+``lane-equivalence``         equivalence of the placed lane netlist with the RTL
 ``lane-early``           sign-off's early checks on the placed lane
 ``check-floorplan-bad``  shows that the floorplan check fails on a bad layout
 ``clean``                removes the levels' build folders
@@ -105,19 +105,22 @@ a half minutes at 8 threads.
 Outputs
 -------
 
-=============================== ==============================================================
-Path                            Content
-=============================== ==============================================================
-``build/eq_lane/synth.v``       synthesized lane netlist
-``build/eq_lane/detail_place.odb`` placed lane database (laypnr format)
-``build/eq_lane/placed.def``    placed lane, for sign-off's early checks and other programs
-``build/eq_lane/placed.v``      placed lane netlist, scan stitched
-``build/eq_lane/scan_chains.txt`` lane chain description
-``build/eq_lane/views/eq_lane.lef`` lane abstract
-``build/eq_lane/views/eq_lane_CORNER.lib`` lane timing view at ``slow_1p08V_125C``,
-                                ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
-``build/eq_lane/*.paths.rpt``   worst paths after placement and after legalization
-=============================== ==============================================================
+=========================================== =================================================
+Path                                        Content
+=========================================== =================================================
+``build/eq_lane/synth.v``                   synthesized lane netlist
+``build/eq_lane/detail_place.odb``          placed lane database
+``build/eq_lane/placed.def``                placed lane, for sign-off's early checks
+``build/eq_lane/placed.v``                  placed lane netlist, scan stitched
+``build/eq_lane/scan_chains.txt``           lane chain description
+``build/eq_lane/final.def``                 routed and filled lane
+``build/eq_lane/final.v``                   routed lane netlist
+``build/eq_lane/final.gds``                 lane layout with the cells and SRAMs merged
+``build/eq_lane/views/eq_lane.lef``         lane abstract
+``build/eq_lane/views/eq_lane_CORNER.lib``  lane timing view at ``slow_1p08V_125C``,
+                                            ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``build/eq_lane/*.paths.rpt``               worst paths after each stage
+=========================================== =================================================
 
 Lane floorplan
 --------------

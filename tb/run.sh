@@ -8,6 +8,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 sim=verilator
+
+# the four-state simulator's command comes from tools/tools.mk through make (make bench-4state)
 threads=4
 runs=()
 while [ $# -gt 0 ]; do
@@ -97,7 +99,7 @@ for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   case "$sim" in
     verilator) "$out/obj/Vizar_dem_tb" $run +period_ns=$period > "$log" 2>&1 ;;
-    simulator) poppy sim -f "$out/all.f" --timescale 1ns/1ps --top izar_dem_tb --seed 1 $run +period_ns=$period > "$log" 2>&1 ;;
+    simulator) $FOUR_STATE_SIM -f "$out/all.f" --timescale 1ns/1ps --top izar_dem_tb --seed 1 $run +period_ns=$period > "$log" 2>&1 ;;
   esac
   last=$(grep -v '^- ' "$log" | grep -E 'BENCH (PASS|FAIL)' | tail -n 1)
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
