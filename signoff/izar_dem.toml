@@ -118,5 +118,5 @@ reason = "test mode is set through the TAP before a test starts and held through
 # Power feed: five TopMetal2 taps a rail on the outer edges
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 913.68, 3573.78], ["TopMetal2", 1.00, 2573.78], ["TopMetal2", 1096.42, 73.78], ["TopMetal2", 2923.78, 73.78], ["TopMetal2", 3653.72, 873.78]]
-sources.VSS = [["TopMetal2", 913.68, 3623.78], ["TopMetal2", 1.00, 2523.78], ["TopMetal2", 1096.42, 23.78], ["TopMetal2", 2923.78, 23.78], ["TopMetal2", 3653.72, 923.78]]
+sources.VDD = [["TopMetal2", 914.88, 3573.78], ["TopMetal2", 1.00, 2573.78], ["TopMetal2", 1097.86, 73.78], ["TopMetal2", 2927.62, 73.78], ["TopMetal2", 3658.52, 873.78]]
+sources.VSS = [["TopMetal2", 914.88, 3623.78], ["TopMetal2", 1.00, 2523.78], ["TopMetal2", 1097.86, 23.78], ["TopMetal2", 2927.62, 23.78], ["TopMetal2", 3658.52, 923.78]]
