@@ -118,5 +118,5 @@ reason = "test mode is set through the TAP before a test starts and held through
 # Power feed: five TopMetal2 taps a rail on the outer edges
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 914.88, 3573.78], ["TopMetal2", 1.00, 2573.78], ["TopMetal2", 1097.86, 73.78], ["TopMetal2", 2927.62, 73.78], ["TopMetal2", 3658.52, 873.78]]
-sources.VSS = [["TopMetal2", 914.88, 3623.78], ["TopMetal2", 1.00, 2523.78], ["TopMetal2", 1097.86, 23.78], ["TopMetal2", 2927.62, 23.78], ["TopMetal2", 3658.52, 923.78]]
+sources.VDD = [["TopMetal2", 916.80, 3573.78], ["TopMetal2", 1.00, 2573.78], ["TopMetal2", 1100.16, 73.78], ["TopMetal2", 2933.76, 73.78], ["TopMetal2", 3666.20, 873.78]]
+sources.VSS = [["TopMetal2", 916.80, 3623.78], ["TopMetal2", 1.00, 2523.78], ["TopMetal2", 1100.16, 23.78], ["TopMetal2", 2933.76, 23.78], ["TopMetal2", 3666.20, 923.78]]
