@@ -89,3 +89,13 @@ is in the file named in the last column.
      - not run
      - not read
      - ``top_scan_hops.rst``
+   * - izar_dem
+     - 099c2e5
+     - global route
+     - -5.91
+     - -683
+     - -0.006
+     - 11,680 tracks
+     - not run
+     - 760,293
+     - ``top_backend.rst``
