@@ -10,6 +10,10 @@ set_max_delay $core_period -to [get_ports scan_out*]
 
 # The lockup latches between clock trees pass data only in shift, and their outputs reach only
 # scan inputs, which scan_en deselects here. Their clocks are unrelated outside shift, so their
-# paths are only bounded, to one core period, and have no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_cells scan_lockup_*]
-set_false_path -hold -from [get_cells scan_lockup_*]
+# paths are only bounded, to one core period, and have no hold check. The stitch adds these
+# latches, so a netlist from before the stitch has none and gets neither exception.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+    set_max_delay $core_period -ignore_clock_latency -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
+}
