@@ -99,3 +99,13 @@ is in the file named in the last column.
      - not run
      - 760,293
      - ``top_backend.rst``
+   * - eq_lane
+     - 56f7b2d
+     - whole sign-off
+     - +1.747 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0
+     - 435,866
+     - ``lane_signoff_2.rst``
