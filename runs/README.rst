@@ -109,3 +109,13 @@ is in the file named in the last column.
      - 0
      - 435,866
      - ``lane_signoff_2.rst``
+   * - eq_lane
+     - 2ee5a4b
+     - whole sign-off, SIGNOFF PASS
+     - +1.747 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0
+     - 435,866
+     - ``lane_signoff_2.rst``

@@ -15,7 +15,10 @@ first run:
 
 ``signoff run signoff/eq_lane.toml --record`` then passed 29 checks. The only failure was the
 check of the open items: the row ``eq_lane:record`` had nothing failing under it, because the
-run wrote ``runs/signoff.csv`` itself. The row was removed and the run repeated.
+run wrote ``runs/signoff.csv`` itself. The row was removed and the run repeated on commit
+2ee5a4b, with the same layout. That run gave SIGNOFF PASS with 30 checks passed and frozen,
+rebuilt, levels and faults not applicable (``excerpts/eq_lane_signoff.txt``). Its static IR
+drop was 0.022% at the workload's 12.7 mW and its utilization 56.4% after routing.
 
 ============ ========== ==========
 Figure       First run  Second run
@@ -25,5 +28,5 @@ Hold slack   +0.040 ns  +0.030 ns
 Power        12.945 mW  12.661 mW
 Cell area    431,340    435,866 um2
 Die area     1.031 mm2  1.041 mm2
-Failed       5 checks   1 (record)
+Failed       5 checks   1 (record), then none
 ============ ========== ==========
