@@ -56,8 +56,8 @@ module dec_out (
   logic [7:0]  returned;
 
   logic [59:0] entry_data [DEPTH];
-  logic        entry_header [DEPTH];
-  logic        entry_last [DEPTH];
+  logic [DEPTH-1:0] entry_header;
+  logic [DEPTH-1:0] entry_last;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  fill;
