@@ -10,18 +10,21 @@ SRAM_MODELS = tb/models/sram_fault_pkg.sv tb/models/sram_1p_model.sv tb/models/s
 CHECK_RTL = $(sort $(filter %_pkg.sv,$(LANE_RTL) $(TOP_RTL))) $(sort $(filter-out %_pkg.sv,$(LANE_RTL) $(TOP_RTL)))
 check_macros = $(if $(filter eq_lane,$(1)),$(LANE_MACROS),$(LANE_MACROS) $(TOP_MACROS))
 
-# Latest netlist, DEF and chains of a level: sign-off's final layout once it has run, else the placed one
-latest_netlist = $(firstword $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v) build/$(1)/placed.v)
-latest_def = $(firstword $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.def) build/$(1)/placed.def)
+# Latest netlist, DEF and chains of a level: sign-off's final layout once it has run, else the placed one.
+# With FINAL_ONLY set, as make signoff sets it, only sign-off's final layout will do.
+latest_netlist = $(if $(FINAL_ONLY),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(firstword $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v) build/$(1)/placed.v))
+latest_def = $(if $(FINAL_ONLY),$(SIGNOFF_OUT)/$(1)/layout/final.def,$(firstword $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.def) build/$(1)/placed.def))
 chains = build/$(1)/scan_chains.txt
 
 # The four-state simulator's command line comes from the tool settings
 export FOUR_STATE_SIM
 
 .PHONY: checks checks-bad check-scan-lane check-scan-top check-scan-bad check-scan-bad-top check-xcheck check-xcheck-bad \
-	check-hold-share check-hold-bad check-ir-share check-ir-bad check-flat-timing check-flat-timing-lane check-flat-timing-placed check-flat-timing-bad
-checks: check-scan-lane check-scan-top check-xcheck check-hold-share check-ir-share check-flat-timing
-checks-bad: check-scan-bad check-scan-bad-top check-xcheck-bad check-hold-bad check-ir-bad check-flat-timing-bad
+	check-hold-share check-hold-bad check-ir-share check-ir-bad check-flat-timing check-flat-timing-lane check-flat-timing-placed check-flat-timing-bad \
+	check-bist-tap check-bist-tap-bad
+CHECK_TARGETS := check-scan-lane check-scan-top check-xcheck check-hold-share check-ir-share check-flat-timing check-bist-tap
+checks: $(CHECK_TARGETS)
+checks-bad: check-scan-bad check-scan-bad-top check-xcheck-bad check-hold-bad check-ir-bad check-flat-timing-bad check-bist-tap-bad
 
 # Scan shift through every chain in the four-state simulator, with the kit's cell models
 scan_shift = python3 scripts/scan_shift.py --level $(1) --library $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
@@ -92,7 +95,7 @@ check-hold-share:
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
 		echo "== hold buffer share of $$level"; \
-		def=$$(ls $(SIGNOFF_OUT)/$$level/layout/final.def 2>/dev/null || echo build/$$level/placed.def); \
+		def=$(if $(FINAL_ONLY),$(SIGNOFF_OUT)/$$level/layout/final.def,$$(ls $(SIGNOFF_OUT)/$$level/layout/final.def 2>/dev/null || echo build/$$level/placed.def)); \
 		$(call hold_share,izar_dem) --def $$def || status=1; \
 	done; exit $$status
 
@@ -167,3 +170,54 @@ check-flat-timing-bad: $(CHECKS)/flat_eq_lane/estimated.spef
 		grep -q "$$fault" $(CHECKS)/flat_bad/$$case.log || { echo "flat timing missed the broken $$case"; exit 1; }; \
 	done
 	@echo "flat timing failed on the broken SPEF and the broken netlist, as it must"
+
+# Memory BIST started and read through the TAP, on the top's final netlist with the lane's at every lane
+# instance: sign-off's final layout once it has run, else the flow's routed netlist, else the placed one
+final_netlist = $(if $(FINAL_ONLY),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(firstword $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v build/$(1)/final.v) build/$(1)/placed.v))
+BIST_NETLISTS = $(call final_netlist,izar_dem) $(call final_netlist,eq_lane)
+BIST_BENCH := tb/tb_report_pkg.sv tb/tb_tap_driver.sv tb/bist_tap_tb.sv
+bist_tap = python3 scripts/bist_tap.py --library $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
+	--models $(SRAM_MODELS) --bench $(BIST_BENCH) --threads $(CHECK_THREADS)
+
+# Without faults, with one stuck bit in lane 2's metric-difference SRAM (macro 15), and with faults in
+# three macros, of which buffer 1 (macro 9) fails first
+check-bist-tap:
+	@status=0; \
+	echo "== BIST through the TAP, no fault"; \
+	$(bist_tap) --netlist $(BIST_NETLISTS) --expect pass --out $(CHECKS)/bist_tap/clean || status=1; \
+	echo "== BIST through the TAP, a stuck bit in u_lane2 u_mdiff"; \
+	$(bist_tap) --netlist $(BIST_NETLISTS) --fault 'u_lane2*u_mdiff:77:40:1' --expect 15:77 \
+		--out $(CHECKS)/bist_tap/lane || status=1; \
+	echo "== BIST through the TAP, faults in u_buf1, u_lane1 u_surv and u_bank6"; \
+	$(bist_tap) --netlist $(BIST_NETLISTS) --fault 'u_buf1:2:5:1001,u_lane1*u_surv:255:9:1,u_bank6:1000:33:0' --expect 9:2 \
+		--out $(CHECKS)/bist_tap/three || status=1; \
+	exit $$status
+
+# A missing netlist, a fault against a clean expectation, and a top whose lane 2 has bits 1 and 0 of its
+# failing address swapped (77 reads as 78) must each fail, and for that reason alone
+BIST_BAD := $(CHECKS)/bist_tap_bad
+bist_must_fail = if $(bist_tap) $(2) --out $(BIST_BAD)/$(1) > $(BIST_BAD)/$(1).log 2>&1; then \
+		cat $(BIST_BAD)/$(1).log; echo "the check passed $(1)"; exit 1; fi; \
+	cat $(BIST_BAD)/$(1).log; \
+	grep '^bist_tap: problem: ' $(BIST_BAD)/$(1).log > $(BIST_BAD)/$(1).problems || true; \
+	diff $(BIST_BAD)/$(1).wanted $(BIST_BAD)/$(1).problems || { echo "the check failed on $(1) for another reason"; exit 1; }
+
+check-bist-tap-bad:
+	@rm -rf $(BIST_BAD) && mkdir -p $(BIST_BAD)
+	@echo "== BIST through the TAP without a top netlist, which must fail"
+	@echo "bist_tap: problem: $(BIST_BAD)/none.v is missing" > $(BIST_BAD)/missing.wanted
+	@$(call bist_must_fail,missing,--netlist $(BIST_BAD)/none.v $(call final_netlist,eq_lane) --expect pass)
+	@echo "== BIST through the TAP with a fault planted and none expected, which must fail"
+	@echo "bist_tap: problem: status: fail is 1, 0 expected" > $(BIST_BAD)/unexpected.wanted
+	@echo "bist_tap: problem: status: macro is 15, 0 expected" >> $(BIST_BAD)/unexpected.wanted
+	@echo "bist_tap: problem: status: address is 77, 0 expected" >> $(BIST_BAD)/unexpected.wanted
+	@echo "bist_tap: problem: held status: fail is 1, 0 expected" >> $(BIST_BAD)/unexpected.wanted
+	@echo "bist_tap: problem: held status: macro is 15, 0 expected" >> $(BIST_BAD)/unexpected.wanted
+	@echo "bist_tap: problem: held status: address is 77, 0 expected" >> $(BIST_BAD)/unexpected.wanted
+	@$(call bist_must_fail,unexpected,--netlist $(BIST_NETLISTS) --fault 'u_lane2*u_mdiff:77:40:1' --expect pass)
+	@echo "== BIST through the TAP on a top with a broken lane connection, which must fail"
+	@python3 tests/checks/break_bist.py --lane u_lane2 $(call final_netlist,izar_dem) $(BIST_BAD)/broken.v
+	@echo "bist_tap: problem: status: address is 78, 77 expected" > $(BIST_BAD)/broken.wanted
+	@echo "bist_tap: problem: held status: address is 78, 77 expected" >> $(BIST_BAD)/broken.wanted
+	@$(call bist_must_fail,broken,--netlist $(BIST_BAD)/broken.v $(call final_netlist,eq_lane) --fault 'u_lane2*u_mdiff:77:40:1' --expect 15:77)
+	@echo "the check failed on each bad input for its planted fault, as it must"
