@@ -148,6 +148,7 @@ check-floorplan-bad:
 clean:
 	rm -rf build/eq_lane build/izar_dem build/floorplan_bad.log
 include checks.mk
+include signoff.mk
 
 # Combiner ordering models, outside CI
 .PHONY: model cases
