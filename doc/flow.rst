@@ -224,3 +224,126 @@ chain_wiring   each element shifts from the one before, through buffers only
 
 ``tests/cases/floorplan_bad/`` holds a small placed lane that breaks seven of these rules, and
 ``make check-floorplan-bad`` passes only when the check fails on each of them.
+
+Whole rebuild and sign-off
+--------------------------
+
+``make signoff`` takes every level from its RTL to GDS, runs the ``signoff`` command on each
+level and then the project's own checks on the final layouts. It runs outside CI, and takes as
+long as both flows and both whole sign-off runs together. The steps run one after another, so
+that no two whole sign-off runs overlap:
+
+================= ============================================ =============== ======================================
+Step              Command                                      Needs           Report
+================= ============================================ =============== ======================================
+lane-build        ``make lane-gds lane-views``                 -               ``build/eq_lane/``
+lane-signoff      ``signoff run signoff/eq_lane.toml``         lane-build      ``build/signoff/eq_lane/report.json``
+top-build         ``make top-gds``                             lane-build      ``build/izar_dem/``
+top-signoff       ``signoff run signoff/izar_dem.toml``        top-build       ``build/signoff/izar_dem/report.json``
+check-scan-lane   scan shift of the lane's final netlist       -               ``build/checks/scan_eq_lane/``
+check-scan-top    scan shift of the top's final netlist        -               ``build/checks/scan_izar_dem/``
+check-xcheck      unknown control outputs after reset          -               ``build/checks/xcheck_*/``
+check-hold-share  hold buffer share of each final DEF          -               step log
+check-ir-share    IR-drop shares from the sign-off reports     -               step log
+check-flat-timing flat timing of the top with the lanes        -               ``build/checks/flat_izar_dem/``
+floorplan-lane    floorplan and scan check of the lane's       -               step log
+                  ``final.def``
+floorplan-top     floorplan and scan check of the top's        -               step log
+                  ``final.def``
+check-bist-tap    memory BIST through the TAP on the final     -               ``build/checks/bist_tap/``
+                  netlists
+================= ============================================ =============== ======================================
+
+The two build steps make the same files as ``make all`` and ``make top-gds top-route``, without
+the floorplan checks that those targets print, which run later as their own steps. A stage
+whose inputs have not changed is kept, as in any other run, so you run ``make clean signoff``
+to rebuild from nothing. The check steps are the targets of ``make checks`` run with
+``FINAL_ONLY=1``, which makes them read the netlists and DEFs of the sign-off runs
+(``build/signoff/LEVEL/layout/``) and fail where those are missing, in place of falling back
+to the placed netlist.
+
+Each step's output is shown as it runs and kept in ``build/signoff_steps/STEP.log``. A step
+that fails does not stop the run. A step whose needed step did not pass is not run and counts
+as failed. At the end a table gives each step's verdict, time, report and exit status:
+
+======= ======================================================================
+Verdict Meaning
+======= ======================================================================
+PASS    the command exited 0; for a sign-off run, its last line is SIGNOFF PASS
+OPEN    a sign-off run ended in SIGNOFF OPEN: everything that failed is listed in
+        ``signoff/pending``, so the level is not signed off
+FAIL    anything else, a step that was not run included
+======= ======================================================================
+
+The last line reads ``make signoff: SIGNED OFF`` only when every step passed, and make then
+exits 0. Any FAIL or OPEN gives ``make signoff: NOT SIGNED OFF`` and a non-zero exit.
+``SIGNOFF_JOBS`` passes a core count to the sign-off runs. ``make -n signoff`` lists the steps
+in their order without running any of them.
+
+Memory BIST through the TAP
+---------------------------
+
+``make check-bist-tap`` runs the memory BIST on the top's netlist, with the lane's netlist at
+each of the four lane instances, in the four-state simulator. The cells are the kit's Verilog
+models without timing, and the SRAMs are the testbench's models (``tb/models/``), which plant
+stuck bits given as ``+bist_fault``. The bench (``tb/bist_tap_tb.sv``) drives only the TAP, with
+the testbench's own TAP driver, and follows the access sequence of ``doc/interface.rst``:
+
+#. Reset every domain, then read IDCODE (``0x1A3DE001``).
+#. Load MBIST_CTRL and shift 1, which starts the run.
+#. Load MBIST_STATUS and shift one bit at a time until done reads 1.
+#. Shift the 17-bit status and take fail, macro and address from it.
+#. Load MBIST_CTRL, shift 0, and read MBIST_STATUS again. The result must hold.
+
+``scripts/bist_tap.py`` runs the bench and compares what it read with the expected result. The
+run length, from the update of MBIST_CTRL to the capture of the first status that shows done,
+must be under the specification's 15,000 core cycles and at least the 10,240 cycles of March
+C- on a bank. The script fails when an input is missing, when a planted fault matches no SRAM
+instance, when the simulation stops early or runs past 10 minutes, and on any other mismatch.
+
+The check makes three runs:
+
+=================================================== ================== ==================
+Faults planted                                      Expected           Read through the
+                                                                       TAP
+=================================================== ================== ==================
+none                                                pass               pass
+``u_lane2`` ``u_mdiff`` word 77, bit 40 stuck at 1  macro 15, word 77  macro 15, word 77
+``u_buf1`` word 2, ``u_lane1`` ``u_surv`` word      macro 9, word 2    macro 9, word 2
+255, ``u_bank6`` word 1000
+=================================================== ================== ==================
+
+Each run took 10,288 core cycles and 2 to 3 s of simulation, and the whole target about 12 s.
+The check reads sign-off's final netlists once they exist, else the flow's routed netlist
+(``build/LEVEL/final.v``), else the placed one. The figures above come from the placed top
+(``build/izar_dem/placed.v``, which has no clock tree yet) with the routed lane, as the script
+prints. They have not been taken on a routed top.
+
+``make check-bist-tap-bad`` passes only when the check fails on each of three bad inputs, and
+only for the planted fault. The problems that the script reports must be exactly the expected
+lines:
+
+=============================================== ==================================================
+Bad input                                       Reported problems
+=============================================== ==================================================
+no top netlist                                  the netlist is missing
+the lane fault above, with a pass expected      fail, macro and address differ, at the end of the
+                                                run and after MBIST_CTRL is cleared
+a copy of the top netlist in which lane 2's     the address reads 78 where 77 is expected, at the
+failing-address bits 1 and 0 are swapped        end of the run and after MBIST_CTRL is cleared
+(``tests/checks/break_bist.py``)
+=============================================== ==================================================
+
+The simulation has no cell or wire delays, so the check tests the connections and the
+sequence through the TAP, not timing at speed, which the bist mode of sign-off's timing
+covers.
+
+State of these targets
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-bist-tap`` and ``make check-bist-tap-bad`` were run on the placed top and the
+routed lane, with the results above. ``make signoff`` has not been run end to end. Its
+step runner was tried on stand-in commands for each verdict, the lane's floorplan step was run
+on the routed lane's ``final.def`` (all checks pass), and ``check-bist-tap`` with
+``FINAL_ONLY=1`` failed, as it must, because no sign-off run has written its netlists yet. The
+builds, the two sign-off runs and the other checks were not run as steps of ``make signoff``.
