@@ -20,7 +20,7 @@ command_floorplan-top = python3 scripts/check_floorplan.py --level izar_dem --de
 	--settings flow/izar_dem/settings.tcl --outline $(TOP)/outline.tcl --chains $(TOP)/scan_chains.txt --lef $(TOP)/lane/eq_lane.lef
 
 # $(call step,name,needs,report,command)
-step = @scripts/signoff_steps.sh run $(STEPS) $(1) $(2) $(3) $(4)
+step = @scripts/signoff_steps.sh run $(STEPS) $(1) $(2) '$(3)' $(4)
 define newline
 
 

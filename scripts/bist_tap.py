@@ -35,6 +35,7 @@ def main():
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    (out / "run.log").unlink(missing_ok=True)
 
     # Expected result
     if args.expect == "pass":
