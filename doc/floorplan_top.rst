@@ -8,44 +8,27 @@ decoder. Each arm holds two lanes side by side and a strip of two banks, and
 the corner quarter holds the other four banks, the burst buffers and the
 top's control logic. ``flow/izar_dem/floorplan.py`` derives the outline and
 the macro places from the synthesized netlist and the lane's abstract at every
-run, and writes the figures below to ``build/izar_dem/outline.rpt``.
+run, and writes its sums to ``build/izar_dem/outline.rpt``.
 
 Size
 ----
 
-Utilization is the top's own standard cells and SRAMs over its core less the
-lane outlines, and the target is 52%. The figures are those of the current
-netlist.
+The specification's floorplan section derives the outline from the
+synthesized area and states its sums: a die quarter of 1833.60 x 1833.30 um,
+a die of 3667.20 x 3666.60 um less its northeast quarter, and 51.8%
+utilization at that core, against the target of 52%. The top's own cells take
+about 0.62 mm2 with scan, well above the 0.36 mm2 estimated before synthesis,
+and the quarter is larger than the estimated 1.79 mm for that reason.
 
-=================================== =============
-Item                                Area (um2)
-=================================== =============
-standard cells, as synthesized      530,463
-scan flops in place of 6,469 flops  93,899
-SRAMs (8 x 1024x64, 2 x 2P 512x32)  2,412,869
-own area                            3,037,231
-core outside the lanes, at 52%      5,840,829
-lanes, 4 of 868.80 x 1186.92 um     4,124,784
-L-shaped core needed                9,965,614
-=================================== =============
-
-The core is three equal quarters, so each quarter needs 3.32 mm2. With the
-die margins of 3.84 um (x) and 3.78 um (y), the die quarter comes to
-1829.76 x 1833.30 um on the site and row grid, and the die to
-3659.52 x 3666.60 um less its northeast quarter. The core is then
-9,993,759 um2, and the own area fills 51.8% of it outside the lanes. After
-placement, with the buffers that repair adds, you measure 53.0%.
-
-The plan's quarter of 1.79 mm assumed 15,000 top cells (0.36 mm2). The
-synthesized top has twice the cells, 6,528 registers of them, and scan adds
-another 0.09 mm2, which gives the larger quarter.
-
-The arms must also hold their blocks. Two lanes side by side, the 19.2 um
-channel between them and 15.12 um at each side need 1794.72 um of quarter
-width. A lane, a bank strip, the bank channel and the halos need 1655.68 um of
-height. The area quarter exceeds both, so the area sets the size, and the
-space left over goes into the channels between each bank strip and its lanes
-(287.2 um in the north arm, 279.7 um in the east arm).
+The arms must also hold their blocks, and the script checks both sides of a
+quarter against them. Two lanes side by side, the 19.2 um channel between
+them and 15.12 um at each side need 1794.72 um of quarter width, 38.88 um less
+than the area gives. The height must take a lane, 15.12 um at the edge, a bank
+strip with its halos, the strip's channels as set in the settings, and the
+margins. Where an arm needs more than the area quarter, the arm sets the
+quarter and ``outline.rpt`` says so. With the current settings the area sets
+it, and the height left over goes into the channels between each bank strip
+and its lanes.
 
 Outline
 -------

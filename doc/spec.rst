@@ -535,3 +535,135 @@ lane i     10 + 2i (u_surv), 11 + 2i (u_mdiff)
 
 The result is pass or fail and the first failing macro and word address in
 time, the lowest number winning a tie.
+
+Floorplan
+---------
+
+The lane is a rectangle. The top is an L, its bounding box less the
+northeast quarter, which belongs to the channel decoder. Each arm holds two
+lanes side by side (lanes 0 and 1 in the north arm, 2 and 3 in the east arm),
+and the corner quarter holds the rest of the top. ``floorplan_top.rst`` places
+the top's macros and pins. ``flow/floorplan.py`` (lane) and
+``flow/izar_dem/floorplan.py`` (top) derive each outline from the synthesized
+netlist at every run and write their sums to ``build/eq_lane/outline.rpt`` and
+``build/izar_dem/outline.rpt``. The figures below come from the netlists
+synthesized at commit 4a61b20.
+
+Utilization is a level's own standard cells and SRAMs over its core less the
+lane outlines, measured after placement and before the clock tree. The target
+is 54% in the lane and 52% at the top, and the floorplan check accepts
+3 points either way. Scan flops replace the flops after the floorplan, so the
+outline counts their area in advance: a scan flop is 3.84 um wider than the
+flop it replaces, 14.515 um2 more. Areas are the LEF footprints of the cells
+and SRAMs, which run slightly above the Liberty areas that synthesis reports
+(354,015 against 353,871 um2 of standard cells in the lane).
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane's core width is fixed at 861.12 um and its height follows from the
+area. The width was chosen so that two lanes fill an arm of the estimated
+1.79 mm quarter: two lane dies of 868.80 um, 19.20 um between them, 15.12 um
+at each side of the arm and the top's 3.84 um margins make 1,794.72 um.
+
+================================================================== ============================================
+Item                                                               Value
+================================================================== ============================================
+standard cells, synthesized (21,521 cells)                         354,015 um2
+scan flops, 3,839 x 14.515 um2                                     55,724 um2
+SRAMs, 256x32 (416.64 x 118.78 um) and 256x64 (784.48 x 118.78 um) 142,669 um2
+own area                                                           552,408 um2
+core needed, 552,408 / 0.54                                        1,022,978 um2
+core height, 1,022,978 / 861.12 = 1,187.96 um, up to whole rows    315 rows of 3.78 um, 1,190.70 um
+core                                                               861.12 x 1,190.70 um, 1,025,336 um2
+margins                                                            3.84 um (8 sites) in x, 3.78 um (1 row) in y
+die                                                                868.80 x 1,198.26 um, 1,041,048 um2
+utilization at this core, 552,408 / 1,025,336                      53.9%
+utilization after placement                                        55.2%
+================================================================== ============================================
+
+Top outline
+~~~~~~~~~~~
+
+The lanes count at their die outline, which is all that the top sees of them.
+
+============================================================================== ==============
+Item                                                                           Value
+============================================================================== ==============
+standard cells, synthesized (30,187 cells, 8 lockup latches among them)        530,578 um2
+scan flops, 6,469 x 14.515 um2 (every flop but the TAP's 51)                   93,899 um2
+SRAMs, 8 x 1024x64 (784.48 x 336.46 um) and 2 x 2P 512x32 (685.49 x 219.77 um) 2,412,869 um2
+own area                                                                       3,037,346 um2
+core outside the lanes, 3,037,346 / 0.52                                       5,841,050 um2
+lane outlines, 4 x 868.80 x 1,198.26 um                                        4,164,193 um2
+core needed                                                                    10,005,243 um2
+============================================================================== ==============
+
+The core is the die's L inset by the margins on every edge, the two notch
+edges included. For a die quarter of side ``q`` the core's bounding box is
+therefore ``(2q - 7.68) x (2q - 7.56)`` um and its notch ``q x q``. The
+smallest square quarter whose core covers 10,005,243 um2 is 1,831.30 um. The
+script searches upward from ``sqrt(10,005,243 / 3) = 1,826.22`` um in 1 um
+steps and snaps the result up to the site (0.48 um) in x and to the row
+(3.78 um) in y. Its area test deducts a notch of ``(q + 3.84) x (q + 3.78)``,
+larger than the real one, so it stops at 1,833.22 um instead of 1,832.22 um.
+That costs 0.96 um in x, and it is why ``outline.rpt`` prints a core of
+10,014,806 um2 and 51.9%, where the core that is drawn has the figures below.
+
+=============================================== =================================================
+Item                                            Value
+=============================================== =================================================
+die quarter                                     1,833.60 x 1,833.30 um
+die bounding box                                3,667.20 x 3,666.60 um
+die notch, the northeast quarter                from (1,833.60, 1,833.30) to the far corner
+die area, 13,446,156 - 3,361,539                10,084,617 um2
+margins                                         3.84 um in x, 3.78 um in y, on every edge
+core bounding box                               3,659.52 x 3,659.04 um, from (3.84, 3.78)
+core notch                                      1,833.60 x 1,833.30 um, from (1,829.76, 1,829.52)
+core area, 13,390,330 - 3,361,539               10,028,791 um2
+core less the lane outlines                     5,864,598 um2
+utilization at this core, 3,037,346 / 5,864,598 51.8%
+utilization after placement                     53.2%
+=============================================== =================================================
+
+An arm must also hold two lanes side by side (1,794.72 um of width, as
+above) and a lane over its bank strip. Both fit within this quarter, so the
+area sets the size. ``floorplan_top.rst`` describes the arm check.
+
+The utilization after placement is measured by ``scripts/check_floorplan.py``
+on ``placed.def`` of the same build, and includes the buffers that timing
+repair adds during placement.
+
+Against the estimates
+~~~~~~~~~~~~~~~~~~~~~
+
+================================= ========================= =================================
+Item                              Estimate                  Synthesized
+================================= ========================= =================================
+lane cells                        17,000                    21,521
+lane cell area, scan included     0.43 mm2                  0.410 mm2
+lane SRAMs                        0.143 mm2                 0.143 mm2
+lane core at 54%                  1.06 mm2 (0.87 x 1.22 mm) 1.025 mm2 (0.861 x 1.191 mm)
+top cells                         15,000                    30,187
+top cell area, scan included      0.36 mm2                  0.624 mm2
+top SRAMs                         2.41 mm2                  2.41 mm2
+top core outside the lanes at 52% 5.33 mm2                  5.84 mm2
+L core with the lanes             about 9.6 mm2             10.01 mm2 needed, 10.03 mm2 drawn
+quarter                           about 1.79 x 1.79 mm      1.834 x 1.833 mm (die)
+bounding box                      about 3.58 x 3.58 mm      3.667 x 3.667 mm (die)
+cells in all                      about 83,000 placed       116,271 before placement
+================================= ========================= =================================
+
+The lane is close to its estimate. It has 27% more cells than the 17,000
+estimated, but smaller ones on average, so its cell area with scan is
+0.410 mm2 against 0.43 mm2 and its core 1.025 mm2 against 1.06 mm2. It keeps
+the estimated width and is 1,190.70 um tall instead of about 1.22 mm.
+
+The top departs far from its estimate. It has twice the estimated cells, and
+its cell area with scan is 0.624 mm2 against 0.36 mm2, 73% more. Its
+6,520 flops alone take 0.41 mm2 with scan. At 52% the extra 0.26 mm2 needs
+0.51 mm2 more core. The four lanes come out 0.08 mm2 smaller than estimated,
+so the L needs 10.01 mm2 of core instead of about 9.6 mm2. Each die quarter
+grows from about 1.79 mm to 1.834 x 1.833 mm, and the bounding box from about
+3.58 mm to 3.667 x 3.667 mm. The lane width, set from the estimated quarter,
+now leaves 38.88 um to spare in each arm.
