@@ -77,7 +77,8 @@ def main():
     # An arm must hold two lanes side by side, and a lane above its bank strip and channel
     halo, gap, edge = number("sram_halo"), number("lane_gap"), number("lane_edge_space")
     arm_width = 2 * lane_w + gap + 2 * edge + 2 * space_x
-    arm_height = lane_h + edge + bank_h + 2 * halo + number("bank_channel") + 2 * space_y
+    arm_height = (lane_h + edge + bank_h + 2 * halo + number("north_bank_channel") + number("lane_channel")
+                  + 2 * space_y)
     fits = quarter_x >= arm_width and quarter_y >= arm_height
     if not fits:
         quarter_x = snap_up(max(quarter_x, arm_width), site)
@@ -95,22 +96,24 @@ def main():
     right, top = 2 * quarter_x - space_x, 2 * quarter_y - space_y
     places = []
 
-    # North arm: banks at its south end with pins up, lanes above with ports down
-    strip_y = snap(corner_y + halo, row)
+    # North arm: banks at its south end with pins down, facing the corner quarter across a channel
+    # of their own, and lanes above with ports down
+    strip_y = snap(corner_y + halo + number("north_bank_channel"), row)
     strip_north = strip_y
     north_banks = [inside(name, settings["bank"]) for name in kit.tcl_list(settings["north_banks"])]
     bank_x = snap(corner_x - halo - 2 * bank_w - number("bank_gap"), site)
     for index, name in enumerate(north_banks):
-        places.append((name, bank_x + index * (bank_w + number("bank_gap")), strip_y, "MX"))
+        places.append((name, bank_x + index * (bank_w + number("bank_gap")), strip_y, "R0"))
     lane_y = snap(top - edge - lane_h, row)
     lane_x = snap(left + (corner_x - left - 2 * lane_w - gap) / 2, site)
     for index, name in enumerate(inside(name, lane_master) for name in kit.tcl_list(settings["north_lanes"])):
         places.append((name, lane_x + index * (lane_w + gap), lane_y, "R0"))
     north_channel = lane_y - (strip_y + bank_h)
 
-    # East arm: banks along the notch edge with pins down, lanes below with ports up
+    # East arm: banks along the notch edge with pins down, lanes below with ports up. The strip
+    # starts a passage east of the inner corner, the way from the bank channels to the decoder pins.
     strip_y = snap(corner_y - halo - bank_h, row)
-    bank_x = snap(corner_x + halo, site)
+    bank_x = snap(corner_x + halo + number("east_passage"), site)
     for index, name in enumerate(inside(name, settings["bank"]) for name in kit.tcl_list(settings["east_banks"])):
         places.append((name, bank_x + index * (bank_w + number("bank_gap")), strip_y, "R0"))
     lane_y = snap(bottom + edge, row)
@@ -161,6 +164,7 @@ def main():
         "die                           %.2f x %.2f um less its northeast quarter" % (2 * quarter_x, 2 * quarter_y),
         "core area (L)                 %10.0f um2" % core_area,
         "channel, north strip to lanes %10.2f um" % north_channel,
+        "channel, corner to north strip %10.2f um" % (strip_north - halo - (corner_y - halo)),
         "channel, east strip to lanes  %10.2f um" % east_channel,
         "utilization at this core      %10.3f" % utilization,
         "north link corridor           %.2f x %.2f um" % (corridor[2] - corridor[0], corridor[3] - corridor[1]),

@@ -90,21 +90,24 @@ spread_in_band north_link $north_link_registers $west_corridor_box east
 lassign $east_channel_box x0 y0 x1 y1
 spread_in_band east_ports $east_port_registers [list $x0 $y0 [expr {[ports_end $east_lanes] + $sram_halo}] $y1] south
 
-# Keep each bank's read-data capture registers in a band along its pin edge, outside the halo.
-# The read path leaves about 1.4 ns after the macro's clock-to-output, so they must sit at the
-# pins; left free, the placer pulls them hundreds of microns toward the logic they feed.
+# Keep each bank's slice, its capture registers, read-modify-write pipeline and BIST engine, in a
+# band along its pin edge outside the halo. The read path leaves about 1.4 ns after the macro's
+# clock-to-output and the add must sit in the same cycle, so the slice must sit at the pins; left
+# free, the placer pulls it hundreds of microns toward the combiners and the stream-out.
 foreach macro [instances_of $bank] {
     set wrapper [string range [$macro getName] 0 [expr {[string last . [$macro getName]] - 1}]]
+    regexp {([0-9]+)$} $wrapper -> index
+    set patterns [string map [list WRAPPER $wrapper INDEX $index] $bank_slice_registers]
     set box [$macro getBBox]
     lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }] x0 y0 x1 y1
     if {[$macro getOrient] in {R0 MY}} {
-        set edge [list $x0 [expr {$y0 - $sram_halo - $capture_depth}] $x1 [expr {$y0 - $sram_halo}]]
+        set edge [list $x0 [expr {$y0 - $sram_halo - $slice_depth}] $x1 [expr {$y0 - $sram_halo}]]
         set side north
     } else {
-        set edge [list $x0 [expr {$y1 + $sram_halo}] $x1 [expr {$y1 + $sram_halo + $capture_depth}]]
+        set edge [list $x0 [expr {$y1 + $sram_halo}] $x1 [expr {$y1 + $sram_halo + $slice_depth}]]
         set side south
     }
-    spread_in_band ${wrapper}_capture [list "^$wrapper\\.$capture_register\\\[" ] $edge $side
+    spread_in_band ${wrapper}_slice $patterns $edge $side
 }
 
 # Put the buffers' BIST engines at the mouth of the buffers' pin channel. The channel's sample and

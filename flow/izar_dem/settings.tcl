@@ -28,8 +28,11 @@ set burst_buffer RM_IHPSG13_2P_512x32_c2_bm_bist
 set north_banks {u_bank0 u_bank1}
 set corner_banks {u_bank2 u_bank3 u_bank4 u_bank5}
 set east_banks {u_bank6 u_bank7}
-set bank_gap 30.24
-set bank_channel 94.50
+set bank_gap 60.48
+set bank_channel 189.00
+set north_bank_channel 94.50
+set east_passage 75.00
+set lane_channel 150.00
 set buffer_channel 60.48
 set buffer_mouth_width 100.80
 set sram_halo 7.56
@@ -83,9 +86,13 @@ set east_port_registers {
     {^u_buf_rd1\.}
     {^g_lane\[[23]\]\.u_soft_link\.}
 }
-# Placement bands for each bank's read-data capture registers along its pin edge, at most this deep
-set capture_register dout
-set capture_depth 22.68
+# Placement bands for each bank's slice along its pin edge, at most this deep
+set bank_slice_registers {
+    {^WRAPPER\.}
+    {^u_rmwINDEX\.}
+    {^u_mbist\.g_bank\[INDEX\]\.}
+}
+set slice_depth 60.48
 # Placement region at the buffer channel's mouth for the buffers' BIST engines
 set buffer_bist_registers {
     {^u_mbist\.g_buf\[[01]\]\.}
