@@ -105,13 +105,15 @@ def polygon_edges(die):
     return edges
 
 
-def pin_edge(shape, edges):
-    """The label of the die edge that a pin shape touches."""
+def pin_edge(shape, edges, notch_inset=0.0):
+    """The label of the die edge that a pin shape touches, or on a notch edge stands back from by
+    at most the notch inset."""
     layer, x0, y0, x1, y1 = shape
     for label, ex0, ey0, ex1, ey1 in edges:
-        if ey0 == ey1 and (abs(y0 - ey0) < 1e-3 or abs(y1 - ey0) < 1e-3) and ex0 <= x0 and x1 <= ex1:
+        reach = notch_inset + 1e-3 if label == "notch" else 1e-3
+        if ey0 == ey1 and min(abs(y0 - ey0), abs(y1 - ey0)) < reach and ex0 <= x0 and x1 <= ex1:
             return label
-        if ex0 == ex1 and (abs(x0 - ex0) < 1e-3 or abs(x1 - ex0) < 1e-3) and ey0 <= y0 and y1 <= ey1:
+        if ex0 == ex1 and min(abs(x0 - ex0), abs(x1 - ex0)) < reach and ey0 <= y0 and y1 <= ey1:
             return label
     return None
 
@@ -220,7 +222,7 @@ def main():
             if any(fnmatch.fnmatchcase(name.split("[")[0], p) or fnmatch.fnmatchcase(name, p) for p in patterns.split()):
                 want = edge
                 break
-        got = pin_edge(pin["shapes"][0], edges) if pin["shapes"] and pin["placed"] else None
+        got = pin_edge(pin["shapes"][0], edges, float(settings.get("notch_pin_inset", 0.0))) if pin["shapes"] and pin["placed"] else None
         if want is None or got != want:
             wrong.append("%s on %s, not %s" % (name, got, want))
     report.check("pin_sides", not wrong, "%d signal pins, %d off their side%s" % (

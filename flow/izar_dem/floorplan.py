@@ -141,7 +141,7 @@ def main():
     buffer_channel_y = pair_y + buffer_h + number("buffer_channel") / 2
 
     # Rows west of the north strip and the upper corner banks, from the corner channel up to the
-    # north lanes: the only way from the north channel to the corner quarter
+    # north lanes, the north links' way down to the corner quarter
     corridor = (left, lower_y + bank_h + halo, bank_x - halo, snap(top - edge - lane_h, row) - halo)
 
     # Channels between the lanes' port edges and their strips, from the west edge or the inner corner

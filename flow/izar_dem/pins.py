@@ -39,6 +39,7 @@ def main():
     groups = kit.tcl_list(settings["pin_groups"])
     pitch = float(settings["pin_pitch"])
     gap = float(settings["pin_group_gap"])
+    inset = float(settings["notch_pin_inset"])
 
     # Assign each port to the first group that names it
     placed, by_edge = set(), {}
@@ -86,16 +87,17 @@ def main():
         emit(name, members, run, "Metal3", 0.50, "y")
 
     # Notch edges beside the inner corner: the first half on the east arm's north edge, the rest on
-    # the north arm's east edge, each run starting near the corner
+    # the north arm's east edge, each run starting near the corner. The router takes the notch for
+    # an obstruction and reports a pin that touches it as a short, so these pins stand back from it.
     for name, members in by_edge.get("notch", []):
         half = (len(members) + 1) // 2
         low, high = members[:half], members[half:]
         start = notch_x + gap
         emit(name + " on the east arm", low, [on_track(start + i * pitch, "x") for i in range(len(low))],
-             "Metal4", notch_y - 0.50, "x")
+             "Metal4", notch_y - 0.50 - inset, "x")
         start = notch_y + gap
         emit(name + " on the north arm", high, [on_track(start + i * pitch, "y") for i in range(len(high))],
-             "Metal3", notch_x - 0.50, "y")
+             "Metal3", notch_x - 0.50 - inset, "y")
 
     unknown = set(by_edge) - {"south", "west", "notch"}
     if unknown:

@@ -170,6 +170,85 @@ def improve(xs, ys, clocks, order, head, long):
     return [order[k] for k in path.nodes[1:-1]]
 
 
+def exchange(xs, ys, clocks, order, exits, long, near, rounds=20):
+    """Shorten the chains' long hops by trading points between chains. For each hop over the long
+    hop, the point at either end is swapped with a point of another chain that lies near the
+    point before or after it, where that makes the longest of the four hops that change shorter.
+    Each chain keeps its length, and a change of clock domain costs the long hop more."""
+    owner = {}
+    for chain, members in order.items():
+        for position, point in enumerate(members):
+            owner[point] = (chain, position)
+
+    def place(chain, position):
+        members = order[chain]
+        if position < 0:
+            return exits[chain // 2], None
+        if position >= len(members):
+            return None, None
+        point = members[position]
+        return (xs[point], ys[point]), clocks[point]
+
+    def hop(chain, position, point=None):
+        """Hop into the point at this position (or into a stand-in point there)."""
+        before, before_clock = place(chain, position - 1)
+        if point is None:
+            point = order[chain][position]
+        length = abs(xs[point] - before[0]) + abs(ys[point] - before[1])
+        if before_clock is not None and before_clock != clocks[point]:
+            length += long
+        return length
+
+    def out_hop(chain, position, point):
+        after, after_clock = place(chain, position + 1)
+        if after is None:
+            return 0.0
+        length = abs(xs[point] - after[0]) + abs(ys[point] - after[1])
+        if after_clock != clocks[point]:
+            length += long
+        return length
+
+    def cost_at(chain, position, point):
+        return max(hop(chain, position, point), out_hop(chain, position, point))
+
+    swaps = 0
+    for _ in range(rounds):
+        changed = False
+        for chain, members in order.items():
+            for position in range(len(members)):
+                if hop(chain, position) <= long:
+                    continue
+                for end in (position, position - 1):
+                    if end < 0:
+                        continue
+                    point = members[end]
+                    anchor = members[end - 1] if end == position and end > 0 else (members[end + 1] if end + 1 < len(members) else None)
+                    candidates = near[point] + (near[anchor] if anchor is not None else [])
+                    old_here = cost_at(chain, end, point)
+                    best = None
+                    for other in candidates:
+                        other_chain, other_position = owner[other]
+                        if other_chain == chain:
+                            continue
+                        old = max(old_here, cost_at(other_chain, other_position, other))
+                        order[chain][end], order[other_chain][other_position] = other, point
+                        new = max(cost_at(chain, end, other), cost_at(other_chain, other_position, point))
+                        order[chain][end], order[other_chain][other_position] = point, other
+                        if new < old and (best is None or new < best[0]):
+                            best = (new, other, other_chain, other_position)
+                    if best is not None:
+                        _, other, other_chain, other_position = best
+                        order[chain][end], order[other_chain][other_position] = other, point
+                        owner[other] = (chain, end)
+                        owner[point] = (other_chain, other_position)
+                        swaps += 1
+                        changed = True
+                        break
+        if not changed:
+            break
+    return swaps
+
+
 def clear_end(xs, ys, names, order, patterns):
     """A chain that would end on a flop that must not end one gets the shortest reversal of its
     last few flops that puts another flop there."""
@@ -225,7 +304,14 @@ def main():
         join = min(range(limit), key=lambda k: distance(xs, ys, part[k], exits[other]))
         print("stitch: lanes %d and %d share %d flops, lane %d joins at flop %d" % (head, other, len(part), other, join))
         for chain, share in interleave(xs, ys, part, first, second, sizes, join).items():
-            order[chain] = clear_end(xs, ys, names, improve(xs, ys, clocks, share, exits[chain // 2], args.long), args.no_end.split())
+            order[chain] = improve(xs, ys, clocks, share, exits[chain // 2], args.long)
+
+    # Trade points between chains where a hop is still long, then order each chain again
+    near = lane_order.nearest(xs, ys, 8 * NEIGHBOURS)
+    swaps = exchange(xs, ys, clocks, order, exits, args.long, near)
+    print("stitch: %d points traded between chains to shorten long hops" % swaps)
+    for chain in order:
+        order[chain] = clear_end(xs, ys, names, improve(xs, ys, clocks, order[chain], exits[chain // 2], args.long), args.no_end.split())
 
     with open(args.out, "w") as out:
         for chain in range(len(sizes)):

@@ -41,6 +41,7 @@ set row_min_width 20.0
 # Pins, grouped by interface along their edges
 set pin_pitch 1.92
 set pin_group_gap 15.0
+set notch_pin_inset 0.50
 set pin_groups {
     samples west {fe0_* fe1_*}
     front_clock west {clk_fe rst_fe_n}
