@@ -209,13 +209,28 @@ module izar_dem_tb;
   end
 
   // front-end clock and TCK
+
+  // While fe_pause is set, clk_fe stops low after its next falling edge. Its next rising edge
+  // comes half a period after fe_pause clears, so a run can start clk_fe at a chosen core cycle.
+  bit fe_pause = 0;
+
   initial begin
     clk_fe = 0;
     #(FE_PERIOD * $urandom_range(999) / 1000.0);
     forever begin
       #(FE_PERIOD / 2);
       clk_fe = ~clk_fe;
+      if (!clk_fe && fe_pause) begin
+        wait (!fe_pause);
+      end
     end
+  end
+
+  // count core edges
+  longint core_edges = 0;
+
+  always @(posedge clk_core) begin
+    core_edges++;
   end
 
   initial begin
@@ -1321,11 +1336,113 @@ module izar_dem_tb;
     run_case(load_case("fresh"));
   endtask
 
-  // overflow, then a burst cut short
+  // overflow, bursts cut short, and stream-outs queued behind a stalled decoder
   task automatic test_overflow();
     run_case(load_case("overflow"));
     run_case(cut_variant(load_case("fresh"), 1));
+    test_backlog();
+    test_cut_refused();
   endtask
+
+  // Carrier 1 is disabled during a burst, and the next marker comes before the burst is complete. The
+  // burst is cut short and the marker's burst is refused, so both are dropped and counted, both
+  // descriptors reach the combiner marked empty, and the cut burst's slot is free again.
+  task automatic test_cut_refused();
+    logic [31:0] drops;
+    logic [31:0] word;
+
+    $display("[%0t] cut: a burst cut short by a refused marker", $time);
+    read_register(DROPS1, drops);
+    write_register(CTRL, 2);
+    write_register(IRQ_STATUS, IRQ_ALL);
+    for (int burst = 0; burst < 2; burst++) begin
+      word = {2'b00, 4'(number_base[1] + burst), 2'd0, 1'b0, 6'd43, 6'd42, 2'd1, 4'd0, 2'd0, 3'd0};
+      write_register(DESC1, word);
+    end
+    fork
+      for (int i = 0; i < 60 + 156; i++) begin
+        stream_beat(1, 1, i == 0 || i == 60, 24'($urandom));
+      end
+      begin
+        repeat (10) @(posedge clk_fe);
+        write_register(CTRL, 0);
+      end
+    join
+    stream_beat(1, 0, 0, 24'd0);
+    core_cycles(200);
+    expect_register("DROPS1 after a burst cut by a refused marker", DROPS1, drops + 2, 32'hFFFF);
+    expect_register("QLEVEL after a burst cut by a refused marker", QLEVEL, 0, 32'h1F1F);
+    expect_register("IRQ_STATUS after a burst cut by a refused marker", IRQ_STATUS, 32'h2, IRQ_ALL);
+    write_register(IRQ_STATUS, IRQ_ALL);
+    number_base[1] += 2;
+
+    // every slot is free again, so three bursts back to back all find one
+    run_case(compressed_variant(load_case("fresh")));
+  endtask
+
+  // Three radio blocks of dropped bursts come back to back on carrier 0 while the decoder holds
+  // dec_ready low, so that each block's stream-out request waits behind the one before. Every block
+  // still streams its two IR slots as zeros under its own header, in order.
+  task automatic test_backlog();
+    test_case tc;
+    int percent;
+
+    tc = backlog_case();
+    percent = u_dec.ready_percent;
+    fork
+      begin
+        u_dec.ready_percent = 0;
+        while (bursts_played[0] < 12) begin
+          @(posedge clk_fe);
+        end
+        repeat (400) @(posedge clk_fe);
+        u_dec.ready_percent = percent;
+      end
+    join_none
+    run_case(tc);
+  endtask
+
+  function automatic test_case backlog_case();
+    test_case tc;
+    descriptor_t descriptor;
+    burst_result_t result;
+    logic [5:0] slot;
+    logic [3:0] mcs;
+
+    tc = new("backlog");
+    tc.config_writes.push_back('{"CTRL", 32'd0});
+    for (int burst = 0; burst < 12; burst++) begin
+      mcs = 4'(5 + burst / 4);
+      descriptor.burst = burst;
+      descriptor.word = {2'b00, 4'(burst), 2'(burst % 4), burst % 4 == 0, 6'(2 * (burst / 4) + 1),
+                         6'(2 * (burst / 4)), 2'd2, mcs, 2'd0, 3'd0};
+      tc.descriptors[0].push_back(descriptor);
+      for (int i = 0; i < tc.win[0]; i++) begin
+        tc.stream[0].push_back({7'd0, i == 0, 24'($urandom)});
+      end
+      tc.stream[0].push_back(IDLE | 4);
+      result = '{burst: burst, number: burst, dropped: 1, mod: 0, tau: 0, energy: 0, count: 0};
+      tc.bursts[0].push_back(result);
+
+      // two zero blocks after position 3
+      if (burst % 4 == 3) begin
+        for (int k = 0; k < 2; k++) begin
+          slot = 6'(2 * (burst / 4) + k);
+          tc.beats[0].push_back({4'hA, 8'd0, mcs, 2'd0, slot, 3'd0, 1'b0, 2'd0, 2'd2, 32'd0});
+          for (int w = 0; w < 184; w++) begin
+            tc.beats[0].push_back(64'd0);
+          end
+        end
+      end
+    end
+    tc.stream[1].push_back(IDLE | 10);
+    tc.registers.push_back('{"DROPS0", 32'd12});
+    tc.registers.push_back('{"DROPS1", 32'd0});
+    tc.registers.push_back('{"BLOCKS", 32'd6});
+    tc.registers.push_back('{"QLEVEL", 32'd0});
+    tc.registers.push_back('{"IRQ_STATUS", 32'h11});
+    return tc;
+  endfunction
 
   // Build a case with a burst cut short ahead of a carrier's first. A marker before win samples ends
   // that burst, which is dropped and counted under its own number, so a descriptor of that number goes
@@ -1473,7 +1590,16 @@ module izar_dem_tb;
   // memory BIST
   task automatic test_bist();
     logic [16:0] status;
+    logic [63:0] data;
     int cycles;
+
+    // Traffic first, so that the memories' functional pins hold the last job's values. Then stop
+    // traffic as the access sequence asks.
+    run_case(load_case("fresh"));
+    write_register(CTRL, 0);
+    while (!u_dec.between_blocks()) begin
+      @(posedge clk_core);
+    end
 
     run_bist(status, cycles);
     $display("FIGURE bist_cycles %0d", cycles);
@@ -1483,15 +1609,22 @@ module izar_dem_tb;
                      BIST_MAX_CYCLES - 1));
     end
 
+    // Results hold until the next rise of bist_en, also while test mode replaces the memories' read
+    // data with values built from their pins.
+    u_tap.load_instruction(TEST_MODE);
+    u_tap.shift_data(1, 64'd1, data);
+    core_cycles(200);
+    u_tap.load_instruction(MBIST_STATUS);
+    u_tap.shift_data(17, 64'd0, data);
+    expect_equal("bist: MBIST_STATUS after test mode is set", 64'(data[16:0]), 64'(status));
+    u_tap.load_instruction(TEST_MODE);
+    u_tap.shift_data(1, 64'd0, data);
+
     // check held results
     end_bist();
     u_tap.load_instruction(MBIST_STATUS);
-    begin
-      logic [63:0] data;
-
-      u_tap.shift_data(17, 64'd0, data);
-      expect_equal("bist: MBIST_STATUS fail after bist_en falls", 64'(data[1]), 64'(0));
-    end
+    u_tap.shift_data(17, 64'd0, data);
+    expect_equal("bist: MBIST_STATUS fail after bist_en falls", 64'(data[1]), 64'(0));
 
     run_case(load_case("fresh"));
   endtask
@@ -1605,6 +1738,151 @@ module izar_dem_tb;
     write_register(IRQ_STATUS, IRQ_ALL);
   endtask
 
+  // One carrier's part of test_mode_soft. A core reset in test mode, which bypasses the reset
+  // synchronizers, starts the run, and clk_fe restarts 2,000 core cycles after the release, so that
+  // both carriers' runs see the same cycles. Two 8PSK bursts in test mode go to the carrier's two
+  // lanes and add into IR slots 36 and 37. Test mode then ends, and a third burst, dropped because
+  // the carrier is disabled, passes its position-3 descriptor empty, which streams both slots.
+  task automatic test_mode_run(int carrier, logic [23:0] samples[$], int window, output logic [64:0] beats[$],
+                               output logic [31:0] status[2]);
+    logic [63:0] data;
+    logic [31:0] word;
+    longint released;
+    realtime start;
+
+    // core reset
+    @(posedge clk_core);
+    #(period_ns / 4);
+    rst_core_n = 0;
+    core_cycles(4);
+    #(period_ns / 4);
+    rst_core_n = 1;
+    released = core_edges;
+    $display("[%0t] test mode: carrier %0d's run starts after a core reset", $time, carrier);
+
+    // positions 0 and 1, then position 3
+    write_register(carrier == 0 ? WIN0 : WIN1, 32'(window));
+    write_register(CTRL, 32'(1) << carrier);
+    for (int burst = 0; burst < 3; burst++) begin
+      word = {2'b00, 4'(burst), burst == 2 ? 2'd3 : 2'(burst), burst == 0, 6'd37, 6'd36, 2'd1, 4'd9, 2'd2,
+              3'(2 * burst + 1)};
+      write_register(carrier == 0 ? DESC0 : DESC1, word);
+    end
+
+    // let the enable cross, then restart clk_fe at a fixed core cycle
+    repeat (20) @(posedge clk_fe);
+    fe_pause = 1;
+    while (core_edges < released + 2000) begin
+      @(posedge clk_core);
+      #(period_ns * 0.3);
+    end
+    fe_pause = 0;
+
+    // two bursts back to back
+    for (int i = 0; i < 2 * window; i++) begin
+      stream_beat(carrier, 1, i % window == 0, samples[i]);
+    end
+    stream_beat(carrier, 0, 0, 24'd0);
+
+    // wait two burst times
+    core_cycles(2 * (1100 + 10000 / izar_pkg::BMU_COUNT));
+    for (int k = 0; k < 2; k++) begin
+      read_register(LANE0_STAT + 16'(4 * (2 * carrier + k)), status[k]);
+      $display("[%0t] test mode: LANE%0d_STAT %s", $time, 2 * carrier + k, status_text(status[k]));
+    end
+
+    // leave test mode and drop a burst
+    u_tap.load_instruction(TEST_MODE);
+    u_tap.shift_data(1, 64'd0, data);
+    write_register(CTRL, 0);
+    repeat (20) @(posedge clk_fe);
+    u_dec.recorded.delete();
+    u_dec.recording = 1;
+    for (int i = 0; i < window; i++) begin
+      stream_beat(carrier, 1, i == 0, samples[i]);
+    end
+    stream_beat(carrier, 0, 0, 24'd0);
+    start = $realtime;
+    while (u_dec.recorded.size() < 2 * 185 && $realtime - start < 20000 * period_ns) begin
+      core_cycles(16);
+    end
+    core_cycles(100);
+    u_dec.recording = 0;
+    beats = u_dec.recorded;
+  endtask
+
+  // In test mode the lanes' memory reads return the values that the specification builds from the
+  // macro pins, and the lanes' soft values still reach the banks. Each carrier runs the same bursts
+  // from a core reset with the same cycle timing, so the streams of the two carriers' IR slots must be
+  // equal but for the header's carrier bit, and so must the status of lanes 0 and 2 and of lanes 1
+  // and 3.
+  task automatic test_mode_soft();
+    logic [63:0] data;
+    logic [23:0] samples[$];
+    logic [64:0] beats[2][$];
+    logic [31:0] status[2][2];
+    logic [64:0] other;
+    int window;
+    int differences;
+    int nonzero;
+
+    window = 156;
+    for (int i = 0; i < 2 * window; i++) begin
+      samples.push_back(24'($urandom));
+    end
+    for (int c = 0; c < 2; c++) begin
+      u_tap.load_instruction(TEST_MODE);
+      u_tap.shift_data(1, 64'd1, data);
+      test_mode_run(c, samples, window, beats[c], status[c]);
+    end
+
+    // compare the lanes
+    for (int k = 0; k < 2; k++) begin
+      expect_equal($sformatf("test mode: LANE%0d_STAT valid and tag", k),
+                   64'({status[0][k][31], status[0][k][25:22]}), 64'({1'b1, 4'(k)}));
+      expect_equal($sformatf("test mode: LANE%0d_STAT against LANE%0d_STAT", k + 2, k), 64'(status[1][k]),
+                   64'(status[0][k]));
+    end
+
+    // compare the streams
+    for (int c = 0; c < 2; c++) begin
+      expect_equal($sformatf("test mode: beats streamed for carrier %0d", c), 64'(beats[c].size()),
+                   64'(2 * 185));
+    end
+    differences = 0;
+    nonzero = 0;
+    for (int i = 0; i < beats[0].size() && i < beats[1].size(); i++) begin
+      other = beats[1][i];
+      if (i % 185 == 0) begin
+        expect_equal($sformatf("test mode: carrier bit of header %0d", i / 185),
+                     64'({beats[0][i][36], other[36]}), 64'(2'b01));
+        other[36] = 1'b0;
+      end else if (beats[0][i][59:0] != 0) begin
+        nonzero++;
+      end
+      if (other !== beats[0][i]) begin
+        differences++;
+        if (differences <= 4) begin
+          fail($sformatf("test mode: beat %0d of carrier 1 %h differs from carrier 0's %h", i, beats[1][i],
+                         beats[0][i]));
+        end
+      end
+    end
+    $display("[%0t] test mode: %0d beats differ, %0d of carrier 0's word beats are not zero", $time,
+             differences, nonzero);
+    if (differences == 0) begin
+      pass();
+    end
+    if (nonzero == 0) begin
+      fail("test mode: the streamed slots hold only zeros, so the comparison shows nothing");
+    end
+
+    // restore the registers
+    write_register(WIN0, 156);
+    write_register(WIN1, 156);
+    write_register(IRQ_STATUS, IRQ_ALL);
+  endtask
+
   // TAP and register access
   task automatic test_access();
     logic [63:0] data;
@@ -1644,6 +1922,17 @@ module izar_dem_tb;
     u_tap.shift_data(8, 64'hB6, data);
     expect_equal("tap: BYPASS shift", data[7:0], 8'h6C);
 
+    // leave Capture through Exit1: an IR scan with no Shift-IR loads the captured 0001
+    u_tap.shift(1, 0, 64'd0, data, -2);
+    u_tap.shift_data(32, 64'd0, data);
+    expect_equal("tap: IDCODE after an IR scan with no Shift-IR", data[31:0], IDCODE_VALUE);
+    u_tap.shift(0, 32, 64'd0, data, -2);
+    expect_equal("tap: IDCODE with a pause before the first bit", data[31:0], IDCODE_VALUE);
+    u_tap.shift(1, 4, 64'(BYPASS), data, -2);
+    expect_equal("tap: IR capture with a pause before the first bit", data[3:0], 4'b0001);
+    u_tap.shift_data(8, 64'hB6, data);
+    expect_equal("tap: BYPASS shift after an IR pause", data[7:0], 8'h6C);
+
     // reset through tms
     u_tap.reset_logic();
     u_tap.shift_data(32, 64'd0, data);
@@ -1673,6 +1962,7 @@ module izar_dem_tb;
 
     // compare both carriers in test mode
     test_mode_status();
+    test_mode_soft();
 
     // write and read back
     write_register(WIN0, 170);
@@ -1719,6 +2009,8 @@ module izar_dem_tb;
       write_register(DESC0, 32'(i) << 26);
     end
     expect_register("QLEVEL with 17 descriptors written", QLEVEL, 32'h0010, 32'h1F1F);
+    u_axi.read_expect(DESC0, 0, '1, OKAY);
+    u_axi.read_expect(DESC1, 0, '1, OKAY);
     expect_register("IRQ_STATUS after a queue overflow", IRQ_STATUS, 32'h20, IRQ_ALL);
     expect_equal("irq with the overflow bit not enabled", 64'(irq), 64'(0));
     write_register(IRQ_ENABLE, 32'h20);
@@ -1767,7 +2059,7 @@ module izar_dem_tb;
     $display("izar_dem_tb: test %s, clk_core period %0.3f ns", test_name, period_ns);
 
     case (test_name)
-      "workload": limit = 900_000;
+      "workload", "overflow", "access": limit = 900_000;
       "bist", "bist_fault": limit = 600_000;
       default: limit = 700_000;
     endcase

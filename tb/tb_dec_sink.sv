@@ -25,6 +25,10 @@ module tb_dec_sink (
   // expected beats
   logic [63:0] expected[2][$];
 
+  // beats kept unchecked while recording, dec_last in bit 64
+  bit recording = 0;
+  logic [64:0] recorded[$];
+
   // headers seen
   realtime header_times[$];
   int header_carriers[$];
@@ -92,7 +96,9 @@ module tb_dec_sink (
       end
       if (dec_valid === 1'b1 && dec_ready === 1'b1) begin
         beats_taken++;
-        if (word_index < 0) begin
+        if (recording) begin
+          recorded.push_back({dec_last, dec_data});
+        end else if (word_index < 0) begin
           take_header();
         end else begin
           take_word();

@@ -96,7 +96,8 @@ module tb_tap_driver (
     end
   end
 
-  // shift the IR or a DR, with a pause after bit pause_after if that is not negative
+  // shift the IR or a DR, with a pause after bit pause_after if that is not negative, or before the
+  // first bit if it is -2
   task automatic shift(input bit instruction, input int length, input logic [63:0] data_in,
                        output logic [63:0] data_out, input int pause_after = -1);
     int ticket;
@@ -122,9 +123,30 @@ module tb_tap_driver (
       move(1);
     end
     move(0);
-    step(0, 1'b0, bit_out, enable);
-    if (!aborted) begin
-      expect_equal("tap: tdo_en before Shift", 64'(enable), 64'(0));
+    if (pause_after == -2) begin
+      // leave Capture through Exit1, then Update with no bits, else Pause and Exit2 into Shift
+      step(1, 1'b0, bit_out, enable);
+      if (!aborted && enable !== 1'b0) begin
+        fail($sformatf("tap: tdo_en %b in Capture", enable));
+      end
+      if (length == 0) begin
+        step(1, 1'b0, bit_out, enable);
+        move(0);
+        update_time = rise_time;
+        move(0);
+        return;
+      end
+      foreach (pause_tms[k]) begin
+        step(pause_tms[k], 1'b0, bit_out, enable);
+        if (!aborted && enable !== 1'b0) begin
+          fail($sformatf("tap: tdo_en %b in a pause before the first bit", enable));
+        end
+      end
+    end else begin
+      step(0, 1'b0, bit_out, enable);
+      if (!aborted) begin
+        expect_equal("tap: tdo_en before Shift", 64'(enable), 64'(0));
+      end
     end
 
     // shift the bits
