@@ -1,0 +1,140 @@
+Verification
+============
+
+The top-level testbench (``tb/izar_dem_tb.sv``) drives ``izar_dem`` at its ports only: two sample
+streams, the AXI4-Lite port, the TAP and the decoder port, with random AXI valid delays and random
+decoder ready. It checks every decoder beat, the registers and the TAP against cases that the
+reference model writes (``tests/cases/``). Where the specification fixes an outcome but no case
+can give its value, the testbench compares two runs that must agree, such as the two carriers in
+test mode. The lane's sign-off uses the same testbench with ``dut.u_lane0`` as its instance.
+
+You run it with ``make bench``, which builds it once and makes the twelve runs that
+``design.json`` lists. Together they take about 15 seconds of simulation.
+
+Runs
+----
+
+================= ===============================================================================
+Run               Content
+================= ===============================================================================
+workload          16 bursts a carrier with all four lanes busy, descriptors written as the bursts
+                  come, decoder ready 90%; prints the burst time and the BMU count
+reset_core        ``rst_core_n`` in carrier 0's third burst, AXI accesses held over it, counters
+                  after it, then the ``fresh`` case
+reset_axi         ``rst_axi_n`` during a write, reset values, the carriers enabled again; a second
+                  reset that leaves every burst dropped; then ``fresh``
+reset_fe          ``rst_fe_n`` in a burst, a burst offered at the first edge after the release, two
+                  more resets with both lanes of carrier 0 in their trellis, then ``fresh``
+reset_tap         ``trst_n`` in an IDCODE shift during traffic and in a BIST run, then ``fresh``
+conflict          both combiners on the same banks with decoder ready 35%, then three bursts back
+                  to back on each carrier
+reuse             a GMSK block cleared into a slot that an 8PSK block used
+overflow          a burst that finds no free slot; a burst cut short; three radio blocks of dropped
+                  bursts while the decoder holds ``dec_ready`` low, so that stream-out requests
+                  queue; a burst cut short by a marker that the disabled carrier refuses, then
+                  three bursts back to back to show that its slot is free again
+bist              ``fresh`` first, then the BIST through the TAP with its length; the result must
+                  hold while test mode is set, and after ``bist_en`` falls
+bist_fault (two)  stuck bits planted in SRAM models; the failing macro and address must be the
+                  first in time, the lowest number winning a tie
+access            TAP register lengths, pauses, Test-Logic-Reset, a Capture left through Exit1;
+                  register reset values, strobes, unmapped addresses, a write and a read in one
+                  cycle, a queue overflow, ``DESC0`` and ``DESC1`` read as 0; the two test-mode
+                  comparisons below; a descriptor with a wrong number; the ``gmsk`` and ``forced``
+                  cases
+================= ===============================================================================
+
+Test mode
+---------
+
+In test mode a memory wrapper's capture register takes the value that ``spec.rst`` (Memories)
+builds from the macro's pins, so the lanes see samples and read survivors that no reference model
+gives. The testbench therefore compares the carriers, whose logic is the same:
+
+- Both carriers get the same two bursts at the same ``clk_fe`` edges, and lanes 2 and 3 must
+  report the status of lanes 0 and 1.
+- Each carrier in turn runs two 8PSK bursts in test mode from a core reset, with ``clk_fe``
+  stopped and started again 2,000 core cycles after the release, so that both runs see the same
+  cycles. Their soft values add into IR slots 36 and 37. Test mode then ends, and a burst that is
+  dropped because the carrier is disabled passes its position-3 descriptor, which streams both
+  slots. The two streams must be equal but for the header's carrier bit.
+
+The second comparison reaches the survivor and metric-difference reads of every lane, since a
+wrong bit in a value read during the traceback changes the soft values, and each bank write in
+test mode carries the word of the write before it.
+
+Coverage
+--------
+
+Coverage counts every run together, with each module's instances counted once.
+
+===== ======================== ======================
+Level Lines                    Branches
+===== ======================== ======================
+top   2,210 of 2,214 (99.8%)   968 of 973 (99.5%)
+lane  1,171 of 1,175 (99.7%)   445 of 448 (99.3%)
+===== ======================== ======================
+
+These branches are not reached:
+
+========================================== ===========================================================
+Branch                                     Why no run reaches it
+========================================== ===========================================================
+``chest.sv``, energy limited to 65535      ``E`` would need 2^24. With 12-bit samples the largest
+                                           ``E`` that any training sequence gives is below 0.87 of
+                                           that (a search over all sign patterns of the 21 samples
+                                           that a six-tap window uses).
+``lane_ctl.sv``, job window clamp          The top passes ``WIN`` to the lane, and the specification
+                                           gives ``WIN`` only from 148 to 170.
+``comb.sv``, drain waiting for a grant     A bank request would have to wait 32 cycles for its
+                                           grant, and none waits more than 6 (``ordering.rst``).
+``sched_carrier.sv``, drop count limit     65,535 drops take far longer than a run.
+========================================== ===========================================================
+
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules and 20 in control logic at each level. At the
+lane level every lane instance carries the mutant, so a comparison between lanes cannot show it
+there, while at the top level the mutant sits in one instance.
+
+===== ============ ================
+Level All          Control logic
+===== ============ ================
+top   28 of 30     17 of 20
+lane  26 of 30     19 of 20
+===== ============ ================
+
+Two lane-level survivors change the soft values in test mode, but no run checks them:
+``sram_surv.sv`` with bit 8 of the test-mode value stuck at 1, and ``sram_mdiff.sv`` with
+``din[54]`` inverted in that value. A check would need the values of the macro pins in each
+capture cycle, which the specification leaves to the RTL, and the carrier comparison cannot see a
+change that all four lanes share. The same kind of mutant in one lane (``sram_surv.sv`` with
+``bist_addr[5]`` inverted, drawn at the top level) fails the ``access`` run.
+
+The other survivors change nothing that the ports can show in any use that the specification
+allows, so no test is written for them:
+
+================================================ =====================================================
+Mutant                                           Why the ports cannot show it
+================================================ =====================================================
+``link_fifo.sv``: job FIFO pops while the lane   The scheduler offers a job only once the combiner
+is busy; ``lane_ctl.sv``: a queued job is taken  has taken the descriptor of the step before, so the
+while the lane is busy                           combiner has already taken the last soft value of
+                                                 the lane's previous job. The lane is then idle, and
+                                                 no job waits in its FIFO while it is busy.
+``lane_ctl.sv``: ``released`` inverted           The flag then toggles while it holds, so the lane
+                                                 returns to idle at most one cycle late. Its next job
+                                                 comes several cycles after that, as above.
+``sram_mdiff.sv``: bit 57 of the test-mode value Bits 1 and 0 of each metric-difference byte never
+stuck                                            reach a soft value, which takes bits 7 to 2.
+``comb.sv``: ``row`` not reset                   ``row`` is set to 0 on the way into every clear.
+``derot.sv``: ``stage1_valid`` not reset         It loads a reset register in every cycle, and each
+                                                 reset lasts at least three cycles of its clock
+                                                 (``integration.rst``).
+``trellis.sv``: a write after ``job_abort``      The extra write goes to a step word that the next
+                                                 job writes again before its traceback reads it.
+``trellis.sv``: one sample FIFO entry clocked on The entry loads the same value half a cycle early.
+the falling edge                                 No entry is read in the cycle that writes it,
+                                                 because a read needs an entry written before.
+================================================ =====================================================
