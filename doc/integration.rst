@@ -59,7 +59,9 @@ Macro numbers are listed in ``spec.rst`` (Memory BIST).
 Scan access
 -----------
 
-Load instruction ``1000`` (TEST_MODE) and shift a 1 to set ``test_mode``.
-Then shift with ``scan_en`` high and the 25 MHz clock on all three functional
+Stop the functional clocks, load instruction ``1000`` (TEST_MODE) and shift a
+1 to set ``test_mode``. Wait at least one TCK period after Update-DR before
+the first functional clock edge, and stop the clocks again before clearing
+``test_mode``. Then shift with ``scan_en`` high and the 25 MHz clock on all three functional
 clock ports. The chain description for each level is written by the flow
 (``make chains``) and lists every chain's elements in shift order.

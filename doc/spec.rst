@@ -100,7 +100,10 @@ tap       scan_en = 0                                 TAP at 20 MHz
 
 At the top, ``test_mode`` and ``bist_en`` are TAP register outputs, so their
 case analysis is set on those register pins. The lane has them as ports and
-has the modes func, shift, capture and bist.
+has the modes func, shift, capture and bist. ``test_mode`` is set and cleared
+only while the functional clocks are stopped, and the clocks start no sooner
+than one TCK period after the Update-DR that changed it. In tap mode its wire
+into the functional domains is therefore bounded by one TCK period.
 
 ``rst_core_n``, ``rst_axi_n`` and ``rst_fe_n`` are asserted asynchronously
 and released through a two-flop synchronizer in their own domain. The lanes

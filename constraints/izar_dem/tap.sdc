@@ -20,4 +20,9 @@ source constraints/izar_dem/scan_bounds.sdc
 source constraints/izar_dem/resets.sdc
 source constraints/izar_dem/crossings_fe.sdc
 source constraints/izar_dem/crossings_tck.sdc
+
+# Test mode is set and cleared only while the functional clocks are stopped, and the tester starts
+# them no sooner than one TAP period after the Update-DR that changed it, so its wire into the
+# functional domains is bounded by one TAP period rather than by one period of the clock it enters.
+set_max_delay -ignore_clock_latency $tck_period -from [get_pins {u_tap.test_mode$*/CLK}] -to [get_clocks {clk_core clk_axi clk_fe}]
 source constraints/izar_dem/memory.sdc

@@ -117,6 +117,13 @@ keep_in_region buffer_bist $buffer_mouth_box [lindex [registers_named $buffer_bi
 # Buffer the ports so the top sees one known driver and load
 buffer_ports
 
+# Give the lanes' core reset pins a branch of their own. The lanes' views ask for the reset about
+# 2.6 ns after the launching edge, and inside the core reset's fan-out tree of thousands of loads
+# the lane pins end up behind twenty buffers in series.
+set pins [lmap lane [instances_of $lane_master] { get_pins [$lane getName]/$lane_reset_pin }]
+insert_buffer -buffer_cell $lane_reset_buffer -load_pins $pins -buffer_name lane_reset -net_name lane_reset
+puts "floorplan: the lanes' reset pins driven by a branch of their own"
+
 # Place for timing and routes
 global_placement -timing_driven -routability_driven -density $place_density
 report_stage_timing global_place

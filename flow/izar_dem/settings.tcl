@@ -73,6 +73,8 @@ set source_count 5
 set place_density 0.45 ;# near the cells' share of the free rows, so they spread without gaps over 150 um
 set band_density 0.60
 set scan_en_port scan_en
+set lane_reset_pin rst_core_n
+set lane_reset_buffer sg13g2_buf_16
 
 # Placement bands for the lanes' link registers (names without escapes), along port edges and the west corridor
 set north_port_registers {
@@ -131,6 +133,9 @@ set route_seed 0
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set capacitance_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
 
+# ECO
+set eco_hold_margin 0.02
+
 # Finish
-set finish_from route
+set finish_from eco
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
