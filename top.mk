@@ -88,7 +88,7 @@ $(TOP)/final.gds: $(TOP)/gds.key | $(TOP)/final.odb
 
 $(TOP)/routed.png: $(TOP)/final.key flow/izar_dem/picture.tcl | $(TOP)/final.odb
 	@echo "== izar_dem picture"
-	@PICTURE_RESOLUTION=6.0 $(call picture,flow/izar_dem/picture.tcl,$(TOP)/final.def,$@,$(TOP)/routed_picture.log)
+	@export PICTURE_RESOLUTION=6.0; $(call picture,flow/izar_dem/picture.tcl,$(TOP)/final.def,$@,$(TOP)/routed_picture.log)
 	@echo "saved $@"
 
 top-route: $(TOP)/final.odb

@@ -341,7 +341,7 @@ def check_chains(report, args, settings, spec, layout, sizes, directions):
     bad_ends = [c["elements"][-1][0] for c in chains if c["elements"] and any(fnmatch.fnmatchcase(c["elements"][-1][0], p) for p in no_end)]
     report.check("chain_ends", not bad_ends, "last elements clear of %s%s" % (" ".join(no_end), (": " + " ".join(bad_ends)) if bad_ends else ""))
 
-    # Wiring of each chain in the layout, through buffers only
+    # Wiring of each chain in the layout, through buffers and pairs of inverters only
     net_of = {}
     for net, terms in layout["nets"].items():
         for inst, pin in terms:
@@ -359,12 +359,17 @@ def check_chains(report, args, settings, spec, layout, sizes, directions):
                 return "PIN", pin
         return None
 
-    def source(net, depth=0):
-        """What drives a net through buffers: (instance, pin) of a flop or latch, or ('PIN', port)."""
+    def source(net, depth=0, inverted=False):
+        """What drives a net through buffers, delay cells and inverters: (instance, pin) of a flop
+        or latch, or ('PIN', port), marked as inverted where an odd count of inverters lies between."""
         found = driver(net)
-        if found and found[0] != "PIN" and re.match(r"sg13g2_buf_", components[found[0]]["master"]) and depth < 64:
-            return source(net_of.get((found[0], "A")), depth + 1)
-        return found
+        if found and found[0] != "PIN" and depth < 64:
+            master = components[found[0]]["master"]
+            if re.match(r"sg13g2_(buf_|dlygate)", master):
+                return source(net_of.get((found[0], "A")), depth + 1, inverted)
+            if re.match(r"sg13g2_inv_", master):
+                return source(net_of.get((found[0], "A")), depth + 1, not inverted)
+        return found + ("inverted",) if found and inverted else found
 
     miswired = []
     for chain in chains:

@@ -8,6 +8,11 @@ synth = "build/izar_dem/synth.v"
 def = "build/izar_dem/final.def"
 gds = "build/izar_dem/final.gds"
 
+# The kit's main DRC rules; the extra rules, which a release of over 10,000 cells also leaves out,
+# take over an hour on an outline of this size
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
