@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each worked concrete cases through it
 and reported only faults that they could show. A second reading of the plan
-added the cases R-1 to R-6. The table gives each failing case, its severity,
+added the cases R-1 to R-6, and checks of the placed and routed top added R-7
+and R-8. The table gives each failing case, its severity,
 the fix now in the specification and the test or run that must show it closed.
 A test named here that does not exist yet, or does not pass yet, is listed in
 ``signoff/pending`` or ``tb/pending``.
@@ -154,3 +155,12 @@ A test named here that does not exist yet, or does not pass yet, is listed in
        test mode. The lane's reset port is an asynchronous input bounded by
        one core period.
      - Flat timing across the hierarchy; lane sign-off crossings check.
+   * - R-8
+     - The sign-off crossings check of the routed top found both front ends
+       synchronizing ``&carrier_idle``, the AND of the two carriers' idle
+       flags. When one flag rises as the other falls, the AND can glitch high
+       and a front end can re-arm while a carrier is still busy.
+     - moderate
+     - ``sched`` registers the AND in ``clk_core`` as ``core_idle``, and each
+       front end synchronizes that register.
+     - Sign-off crossings check of the top; testbench run ``reset_fe``.

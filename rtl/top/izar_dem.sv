@@ -87,7 +87,7 @@ module izar_dem (
   logic [1:0]            drop_req;
   logic [1:0][3:0]       drop_num;
   logic [1:0]            drop_ack;
-  logic [1:0]            carrier_idle;
+  logic                  core_idle;
 
   // Buffers
   logic [1:0]       buf_write_men;
@@ -307,7 +307,7 @@ module izar_dem (
     .win(win0),
     .enable(carrier_enable[0]),
     .bist_en(bist_run),
-    .core_idle(&carrier_idle),
+    .core_idle(core_idle),
     .slot_full(slot_full[0]),
     .slot_num(slot_num[0]),
     .slot_win(slot_win[0]),
@@ -329,7 +329,7 @@ module izar_dem (
     .win(win1),
     .enable(carrier_enable[1]),
     .bist_en(bist_run),
-    .core_idle(&carrier_idle),
+    .core_idle(core_idle),
     .slot_full(slot_full[1]),
     .slot_num(slot_num[1]),
     .slot_win(slot_win[1]),
@@ -427,7 +427,7 @@ module izar_dem (
     .drop_req(drop_req),
     .drop_num(drop_num),
     .drop_ack(drop_ack),
-    .carrier_idle(carrier_idle),
+    .core_idle(core_idle),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job_slot(job_slot),

@@ -18,7 +18,7 @@ module sched (
   input  logic [1:0]           drop_req,
   input  logic [1:0][3:0]      drop_num,
   output logic [1:0]           drop_ack,
-  output logic [1:0]           carrier_idle,
+  output logic                 core_idle,
   output logic [3:0]           job_valid,
   input  logic [3:0]           job_ready,
   output logic [1:0][1:0]      job_slot,
@@ -35,6 +35,7 @@ module sched (
   input  logic [1:0]           desc_ready
 );
 
+  logic [1:0] carrier_idle;
   logic       slot_run;
   logic       flush;
   logic       flush_last;
@@ -115,6 +116,16 @@ module sched (
       .desc_lane(desc_lane[carrier]),
       .desc_ready(desc_ready[carrier])
     );
+  end
+
+  // Both carriers idle, from one register, as the front end synchronizes it. The AND of the two
+  // carriers' flags could glitch on its way into clk_fe.
+  always_ff @(posedge clk or negedge slot_rst_n) begin
+    if (!slot_rst_n) begin
+      core_idle <= 1'b0;
+    end else begin
+      core_idle <= &carrier_idle;
+    end
   end
 
 endmodule

@@ -47,7 +47,7 @@ module fe_sched_tb;
   logic [1:0]           drop_req;
   logic [1:0][3:0]      drop_num;
   logic [1:0]           drop_ack;
-  logic [1:0]           carrier_idle;
+  logic                 core_idle;
 
   // Buffers
   logic [1:0]       write_men;
@@ -132,7 +132,7 @@ module fe_sched_tb;
       .win(win[carrier]),
       .enable(enable[carrier]),
       .bist_en(1'b0),
-      .core_idle(&carrier_idle),
+      .core_idle(core_idle),
       .slot_full(slot_full[carrier]),
       .slot_num(slot_num[carrier]),
       .slot_win(slot_win[carrier]),
@@ -197,7 +197,7 @@ module fe_sched_tb;
     .drop_req(drop_req),
     .drop_num(drop_num),
     .drop_ack(drop_ack),
-    .carrier_idle(carrier_idle),
+    .core_idle(core_idle),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job_slot(job_slot),
@@ -622,9 +622,9 @@ module fe_sched_tb;
       $display("ERROR %s: %0d job aborts", label, aborts - aborts_before);
     end
     checks++;
-    if (queue_level != '0 || slot_busy != '0 || carrier_idle != 2'b11) begin
+    if (queue_level != '0 || slot_busy != '0 || core_idle != 1'b1) begin
       errors++;
-      $display("ERROR %s: not flushed, queues %0d %0d, busy %b, idle %b", label, queue_level[0], queue_level[1], slot_busy, carrier_idle);
+      $display("ERROR %s: not flushed, queues %0d %0d, busy %b, idle %b", label, queue_level[0], queue_level[1], slot_busy, core_idle);
     end
     quiet = 1'b0;
   endtask
