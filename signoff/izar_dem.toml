@@ -65,18 +65,48 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's segments are stitched after global placement"
 
+# Structure the specification calls for
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "u_lockup*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, the lanes' trees included"
+
+[[allow]]
+what = "constant_output"
+names = ["dec_data[60]", "dec_data[62]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the header marker 0xA and the zero top bits of word beats leave bits 60 and 62 low in every beat, and a response is OKAY or SLVERR, never EXOKAY or DECERR"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_arprot*", "s_axi_awprot*", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the protection bits are ignored, and no register has a bit 30 or 31 that software writes"
+
+# Scan capture: one tester clock on all three clock ports
+[[crossing]]
+scheme = "other"
+from = ["*"]
+modes = ["capture"]
+reason = "in capture the tester drives one 25 MHz clock into clk_core, clk_axi and clk_fe and applies every input in step with it, so no path crosses between unrelated clocks"
+
+# Scan inputs outside the scan modes
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func", "bist", "tap"]
+reason = "the scan inputs are shifted in only while scan_en is high, which these modes hold low, so neither the top's scan flops nor the lanes read them"
+
 # Resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n", "rst_fe_n"]
-modes = ["func", "bist", "tap"]
+modes = ["func", "bist"]
 reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_axi_n", "rst_fe_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the synchronizers are bypassed and the tester drives the reset ports, held inactive during shift"
+modes = ["shift", "capture", "tap"]
+reason = "in test mode the synchronizers are bypassed and the tester drives the reset ports, held inactive during shift; tap mode leaves test mode free, so the bypass is there too"
 
 [[crossing]]
 scheme = "other"
@@ -86,7 +116,7 @@ reason = "the TAP is reset asynchronously by its own reset pin, as IEEE 1149.1 d
 # Front-end and core: four-phase slot and drop handshakes, enables and BIST state
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fe_wr*.slot_full*", "u_fe_wr*.drop_req*", "u_sched.*slot_busy*", "u_sched.*drop_ack*", "u_sched.*carrier_idle*", "u_regs.carrier_enable*", "u_mbist.bist_run*"]
+from = ["u_fe_wr*.slot_full*", "u_fe_wr*.drop_req*", "u_sched.*slot_busy*", "u_sched.*drop_ack*", "u_sched.core_idle*", "u_regs.carrier_enable*", "u_mbist.bist_run*"]
 modes = ["func", "bist", "tap"]
 reason = "levels of the slot and drop handshakes, the carrier enables and the BIST state, each through a two-flop synchronizer"
 

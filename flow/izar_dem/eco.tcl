@@ -28,13 +28,30 @@ proc misses {} {
     return [expr {$setup + $hold + $limits}]
 }
 
+# Free the scan enable from its case analysis, or put it back. It is held in every mode, so the
+# timer sees no slew on its tree, and the repairs would leave the routed tree unchecked.
+proc free_scan_enable {free} {
+    foreach {mode value} $::scan_enable_case {
+        set_mode $mode
+        if {$free} {
+            unset_case_analysis [get_ports $::scan_en_port]
+        } else {
+            set_case_analysis $value [get_ports $::scan_en_port]
+        }
+    }
+    set_mode [lindex $::timing_modes 0]
+}
+
 read_extraction route
 report_scenes eco_start
 
-# Mend what misses on the routed database, then route the changes
+# Mend what misses on the routed database, then route the changes. Limits are repaired with the
+# scan enable free, timing with every mode's case analysis.
+free_scan_enable 1
 if {[misses]} {
     global_route -start_incremental
     repair_design
+    free_scan_enable 0
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $eco_hold_margin
     restore_scan_taps
@@ -46,8 +63,11 @@ if {[misses]} {
     puts "route: [finish_route] markers or rings left"
     puts "route: [check_antennas] antenna violations"
     read_extraction eco
+    free_scan_enable 1
     misses
+    free_scan_enable 0
 } else {
+    free_scan_enable 0
     puts "eco: nothing to mend"
 }
 

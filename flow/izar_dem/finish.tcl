@@ -3,6 +3,16 @@
 source flow/izar_dem/backend.tcl
 open_scenes $finish_from
 
+# Take away the placement regions, which only guided placement. Legalization in the repairs can
+# leave a register just outside its region, which the database's placement check counts as a fault.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Fill the rows with plain fill cells, as decap cells break the kit's rule M1.b
 filler_placement $fill_cells
 global_connect

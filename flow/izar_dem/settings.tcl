@@ -120,7 +120,7 @@ set sram_hold_margin 0.10
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_max_skew 0.15
-set cts_max_slew 0.25
+set cts_max_slew 0.20
 set clock_balance {clk_axi clk_core}
 set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.04
@@ -135,6 +135,7 @@ set capacitance_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.
 
 # ECO
 set eco_hold_margin 0.02
+set scan_enable_case {func 0 shift 1 capture 0 bist 0 tap 0}
 
 # Finish
 set finish_from eco
