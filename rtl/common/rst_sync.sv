@@ -20,7 +20,14 @@ module rst_sync (
     end
   end
 
-  // In test mode the port drives the flops directly, so the tester controls reset in shift.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // In test mode the port drives the flops directly, so the tester controls reset in shift. The
+  // select is a kit mux, which synthesis keeps as it is: its own mapping adds the consensus term
+  // rst_n_in & stage2, through which the port reaches the flops whatever test_mode is.
+  sg13g2_mux2_2 u_bypass (
+    .A0(stage2),
+    .A1(rst_n_in),
+    .S(test_mode),
+    .X(rst_n_out)
+  );
 
 endmodule
