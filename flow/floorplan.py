@@ -42,6 +42,16 @@ def lane_outline(settings, cells, scan, sram):
     row = float(settings["row_height"])
     core_area = (cells + scan + sram) / util
     height = snap_up(core_area / width, row)
+
+    # An outline frozen at RTL freeze stands as long as it holds the cells within the tolerance
+    if "core_height" in settings:
+        frozen = float(settings["core_height"])
+        tolerance = float(settings["utilization_tolerance"])
+        measured = (cells + scan + sram) / (width * frozen)
+        if abs(measured - util) > tolerance:
+            raise SystemExit("floorplan: the frozen core height %.2f um gives a utilization of %.3f, %.3f from the target %.2f"
+                             % (frozen, measured, measured - util, util))
+        height = frozen
     space_x = float(settings["core_space_x"])
     space_y = float(settings["core_space_y"])
     die = (0.0, 0.0, width + 2 * space_x, height + 2 * space_y)

@@ -10,6 +10,7 @@ set block_views {}
 set utilization 0.54
 set utilization_tolerance 0.03
 set core_width 861.12
+set core_height 1190.70 ;# frozen at RTL freeze, from the synthesized area (doc/spec.rst, Floorplan)
 set core_space_x 3.84
 set core_space_y 3.78
 set site CoreSite

@@ -84,6 +84,16 @@ def main():
         quarter_x = snap_up(max(quarter_x, arm_width), site)
         quarter_y = snap_up(max(quarter_y, arm_height), row)
 
+    # An outline frozen at RTL freeze stands as long as it holds the arms and keeps the utilization
+    # within the tolerance
+    if "die_quarter" in settings:
+        frozen_x, frozen_y = (float(value) for value in settings["die_quarter"].split())
+        measured = own / (core_l_area(frozen_x, frozen_y, space_x, space_y) - lane_area)
+        if frozen_x < arm_width or frozen_y < arm_height or abs(measured - util) > number("utilization_tolerance"):
+            raise SystemExit("floorplan: the frozen quarter %.2f x %.2f um does not hold the arms or gives a utilization of %.3f"
+                             % (frozen_x, frozen_y, measured))
+        quarter_x, quarter_y = frozen_x, frozen_y
+
     die = l_shape(0.0, 0.0, 2 * quarter_x, 2 * quarter_y, quarter_x, quarter_y)
     core = l_shape(space_x, space_y, 2 * quarter_x - space_x, 2 * quarter_y - space_y,
                    quarter_x - space_x, quarter_y - space_y)

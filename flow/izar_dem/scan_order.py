@@ -150,31 +150,22 @@ def interleave(xs, ys, path, first, second, sizes, join):
 
 
 class ChainPath(Path):
-    """A chain's path, whose tail is free: the segment leaves at a port, where no hop counts. A
-    change of clock next to a flop that must not end a chain costs ten long hops more, since the
-    lockup latch there would load a synchronizer's first stage."""
-
-    def __init__(self, xs, ys, order, head, tail, long, cap, clocks, penalty, barred):
-        super().__init__(xs, ys, order, head, tail, long, cap, clocks, penalty)
-        self.barred = list(barred) + [False, False]
+    """A chain's path, whose tail is free: the segment leaves at a port, where no hop counts."""
 
     def cost(self, a, b):
         if a == self.tail or b == self.tail:
             return 0.0
-        length = Path.cost(self, a, b)
-        if (self.barred[a] or self.barred[b]) and a < self.count and b < self.count and self.clocks[a] != self.clocks[b]:
-            length += 10 * self.long
-        return length
+        return Path.cost(self, a, b)
 
 
-def improve(xs, ys, clocks, order, head, long, barred):
+def improve(xs, ys, clocks, order, head, long):
     """A chain's order shortened without lengthening its longest hop."""
     local_x = [xs[index] for index in order]
     local_y = [ys[index] for index in order]
     local_clocks = [clocks[index] for index in order]
     steps = list(range(len(order)))
     cap = max(hops(local_x, local_y, steps, head))
-    path = ChainPath(local_x, local_y, steps, head, (0.0, 0.0), long, cap, local_clocks, long, [barred[index] for index in order])
+    path = ChainPath(local_x, local_y, steps, head, (0.0, 0.0), long, cap, local_clocks, long)
     path.shorten(lane_order.nearest(local_x, local_y, NEIGHBOURS))
     return [order[k] for k in path.nodes[1:-1]]
 
@@ -277,39 +268,36 @@ def clear_end(xs, ys, names, order, patterns):
     return order[:-best[1]] + order[-best[1]:][::-1]
 
 
-def clear_changes(xs, ys, names, clocks, order, patterns):
-    """A flop that must not end a chain must not end a run of its clock either, since the lockup
-    latch after it would be a second load on a synchronizer's first stage: such a flop trades
-    places with the flop of its clock inside a run that adds the least hop length."""
+def follow_synchronizers(xs, ys, names, clocks, order, patterns):
+    """Follow each synchronizer's first stage by a flop of its own clock, so that no lockup latch
+    loads it. Where the chain changes clock after a first stage, the flop that follows trades
+    places with the nearest flop of the first stage's clock, which lies beside it."""
     barred = lambda index: any(fnmatch.fnmatchcase(names[index], pattern) for pattern in patterns)
-    order = list(order)
-
-    def around(position, point):
-        """Length of the hops into and out of a position with this point there."""
-        length = 0.0
-        for other in (position - 1, position + 1):
-            if 0 <= other < len(order):
-                length += distance(xs, ys, point, (xs[order[other]], ys[order[other]]))
-        return length
-
+    place = {}
+    for chain, members in order.items():
+        for position, point in enumerate(members):
+            place[point] = (chain, position)
     moved = 0
-    for position in range(len(order) - 1):
-        here = order[position]
-        if not barred(here) or clocks[here] == clocks[order[position + 1]]:
+    for point, name in enumerate(names):
+        if not barred(point):
             continue
-        best = None
-        for other in range(len(order) - 1):
-            there = order[other]
-            if abs(other - position) < 2 or barred(there) or clocks[there] != clocks[here] or clocks[order[other + 1]] != clocks[here]:
-                continue
-            added = around(position, there) + around(other, here) - around(position, here) - around(other, there)
-            if best is None or added < best[0]:
-                best = (added, other)
-        if best is None:
-            raise SystemExit("stitch: %s ends a run of its clock and has no place to trade with" % names[here])
-        order[position], order[best[1]] = order[best[1]], here
+        chain, position = place[point]
+        members = order[chain]
+        if position + 1 >= len(members):
+            raise SystemExit("stitch: %s ends chain %d" % (name, chain))
+        follower = members[position + 1]
+        if clocks[follower] == clocks[point]:
+            continue
+        candidates = [other for other in range(len(names)) if other != point and clocks[other] == clocks[point] and not barred(other)]
+        if not candidates:
+            raise SystemExit("stitch: %s has no flop of its clock to follow it" % name)
+        nearest = min(candidates, key=lambda other: distance(xs, ys, other, (xs[point], ys[point])))
+        other_chain, other_position = place[nearest]
+        order[chain][position + 1], order[other_chain][other_position] = nearest, follower
+        place[nearest] = (chain, position + 1)
+        place[follower] = (other_chain, other_position)
         moved += 1
-    return order, moved
+    return moved
 
 
 def main():
@@ -324,7 +312,6 @@ def main():
     began = time.time()
 
     names, clocks, xs, ys = read_elements(args.elements)
-    barred = [any(fnmatch.fnmatchcase(name, pattern) for pattern in args.no_end.split()) for name in names]
     sizes = [int(value) for value in args.lengths.split(",")]
     exits = [tuple(float(value) for value in pair.split(",")) for pair in args.exits.split()]
     if sum(sizes) != len(names):
@@ -349,18 +336,16 @@ def main():
         join = min(range(limit), key=lambda k: distance(xs, ys, part[k], exits[other]))
         print("stitch: lanes %d and %d share %d flops, lane %d joins at flop %d" % (head, other, len(part), other, join))
         for chain, share in interleave(xs, ys, part, first, second, sizes, join).items():
-            order[chain] = improve(xs, ys, clocks, share, exits[chain // 2], args.long, barred)
+            order[chain] = improve(xs, ys, clocks, share, exits[chain // 2], args.long)
 
     # Trade points between chains where a hop is still long, then order each chain again
     near = lane_order.nearest(xs, ys, 8 * NEIGHBOURS)
     swaps = exchange(xs, ys, clocks, order, exits, args.long, near)
     print("stitch: %d points traded between chains to shorten long hops" % swaps)
-    moved = 0
     for chain in order:
-        order[chain] = clear_end(xs, ys, names, improve(xs, ys, clocks, order[chain], exits[chain // 2], args.long, barred), args.no_end.split())
-        order[chain], count = clear_changes(xs, ys, names, clocks, order[chain], args.no_end.split())
-        moved += count
-    print("stitch: %d synchronizer first stages moved off the end of a clock's run" % moved)
+        order[chain] = clear_end(xs, ys, names, improve(xs, ys, clocks, order[chain], exits[chain // 2], args.long), args.no_end.split())
+    moved = follow_synchronizers(xs, ys, names, clocks, order, args.no_end.split())
+    print("stitch: %d synchronizer first stages given a follower of their own clock" % moved)
 
     with open(args.out, "w") as out:
         for chain in range(len(sizes)):

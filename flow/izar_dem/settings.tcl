@@ -10,6 +10,7 @@ set lane_master eq_lane
 # Floorplan, an L of three equal quarters
 set utilization 0.52
 set utilization_tolerance 0.03
+set die_quarter {1833.60 1833.30} ;# frozen at RTL freeze, from the synthesized area (doc/spec.rst, Floorplan)
 set core_space_x 3.84
 set core_space_y 3.78
 set site CoreSite
