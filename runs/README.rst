@@ -119,3 +119,43 @@ is in the file named in the last column.
      - 0
      - 435,866
      - ``lane_signoff_2.rst``
+   * - eq_lane
+     - 659c532
+     - whole sign-off, SIGNOFF PASS (rebuilt on a new machine)
+     - +1.747 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0
+     - 435,866
+     - ``lane_signoff_2.rst``
+   * - izar_dem
+     - 3cb7fd9
+     - global route, then detailed route
+     - +0.232, then -0.286
+     - 0, then -0.54
+     - +0.046, then +0.040
+     - 1,387 tracks over the adjusted capacity, then 67 shorts at the notch
+     - 67 (router)
+     - 750,207
+     - ``top_backend_2.rst``
+   * - izar_dem
+     - a914c13
+     - detailed route, ECO, GDS
+     - +0.566 (flow, after ECO)
+     - 0
+     - +0.048
+     - 0
+     - 0 (router)
+     - 745,708
+     - ``top_backend_2.rst``
+   * - izar_dem
+     - c6ed2f2
+     - sign-off, 20 checks (--only)
+     - +0.239 (sign-off)
+     - 0
+     - +0.042 (sign-off)
+     - 0
+     - not run
+     - 745,710
+     - ``top_signoff_1.rst``

@@ -39,8 +39,8 @@ signoff_partial() {
 }
 
 step model python3 -m pytest -q tests/model
-step lane-function signoff_partial signoff/eq_lane.toml --only lock,design,bench,mutants -j 6 --out build/ci/so_lane
-step top-function signoff_partial signoff/izar_dem.toml --only lock,design,bench,mutants -j 6 --out build/ci/so_top
+step lane-function signoff_partial signoff/eq_lane.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/so_lane
+step top-function signoff_partial signoff/izar_dem.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/so_top
 step lane-place make lane-place THREADS=8
 step lane-equivalence make lane-equivalence THREADS=8
 step lane-early signoff_partial signoff/eq_lane.toml --early build/eq_lane/placed.def -j 6 --out build/ci/so_lane_early

@@ -50,7 +50,7 @@ report_scenes eco_start
 free_scan_enable 1
 if {[misses]} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
     free_scan_enable 0
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $eco_hold_margin

@@ -114,8 +114,14 @@ foreach macro [instances_of $bank] {
 # read-data registers are otherwise over 200 um from any other scan flop.
 keep_in_region buffer_bist $buffer_mouth_box [lindex [registers_named $buffer_bist_registers] 0]
 
-# Buffer the ports so the top sees one known driver and load
+# Buffer the ports so the top sees one known driver and load, and keep those buffers, which the
+# repairs would otherwise take out where they lengthen a path
 buffer_ports
+foreach inst [$block getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # Give the lanes' core reset pins a branch of their own. The lanes' views ask for the reset about
 # 2.6 ns after the launching edge, and inside the core reset's fan-out tree of thousands of loads

@@ -277,27 +277,37 @@ def follow_synchronizers(xs, ys, names, clocks, order, patterns):
     for chain, members in order.items():
         for position, point in enumerate(members):
             place[point] = (chain, position)
+    def follows_barred(other):
+        chain, position = place[other]
+        return position > 0 and barred(order[chain][position - 1])
+
     moved = 0
-    for point, name in enumerate(names):
-        if not barred(point):
-            continue
-        chain, position = place[point]
-        members = order[chain]
-        if position + 1 >= len(members):
-            raise SystemExit("stitch: %s ends chain %d" % (name, chain))
-        follower = members[position + 1]
-        if clocks[follower] == clocks[point]:
-            continue
-        candidates = [other for other in range(len(names)) if other != point and clocks[other] == clocks[point] and not barred(other)]
-        if not candidates:
-            raise SystemExit("stitch: %s has no flop of its clock to follow it" % name)
-        nearest = min(candidates, key=lambda other: distance(xs, ys, other, (xs[point], ys[point])))
-        other_chain, other_position = place[nearest]
-        order[chain][position + 1], order[other_chain][other_position] = nearest, follower
-        place[nearest] = (chain, position + 1)
-        place[follower] = (other_chain, other_position)
-        moved += 1
-    return moved
+    for _ in range(5):
+        changed = False
+        for point, name in enumerate(names):
+            if not barred(point):
+                continue
+            chain, position = place[point]
+            members = order[chain]
+            if position + 1 >= len(members):
+                raise SystemExit("stitch: %s ends chain %d" % (name, chain))
+            follower = members[position + 1]
+            if clocks[follower] == clocks[point]:
+                continue
+            candidates = [other for other in range(len(names))
+                          if other != point and clocks[other] == clocks[point] and not barred(other) and not follows_barred(other)]
+            if not candidates:
+                raise SystemExit("stitch: %s has no flop of its clock to follow it" % name)
+            nearest = min(candidates, key=lambda other: distance(xs, ys, other, (xs[point], ys[point])))
+            other_chain, other_position = place[nearest]
+            order[chain][position + 1], order[other_chain][other_position] = nearest, follower
+            place[nearest] = (chain, position + 1)
+            place[follower] = (other_chain, other_position)
+            moved += 1
+            changed = True
+        if not changed:
+            return moved
+    raise SystemExit("stitch: the synchronizers' followers did not settle")
 
 
 def main():
