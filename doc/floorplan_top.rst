@@ -6,9 +6,11 @@ IR banks and two burst buffers, and about 30,000 cells of its own in an L: the
 bounding rectangle less its northeast quarter, which belongs to the channel
 decoder. Each arm holds two lanes side by side and a strip of two banks, and
 the corner quarter holds the other four banks, the burst buffers and the
-top's control logic. ``flow/izar_dem/floorplan.py`` derives the outline and
-the macro places from the synthesized netlist and the lane's abstract at every
-run, and writes its sums to ``build/izar_dem/outline.rpt``.
+top's control logic. ``flow/izar_dem/floorplan.py`` places the macros from
+the synthesized netlist and the lane's abstract at every run, and writes its
+sums to ``build/izar_dem/outline.rpt``. The outline is frozen in the settings
+(``die_quarter``) since RTL freeze, and the script only checks that it still
+holds the arms and keeps the utilization within 0.03 of its target.
 
 Size
 ----
@@ -52,7 +54,7 @@ because no TopMetal1 strap would reach them.
 Instance         Place                       Turned   Pins face
 ================ =========================== ======== ====================================
 u_lane0, u_lane1 top of the north arm        R0       south, into the north channel
-u_bank0, u_bank1 south end of the north arm  MX       north, into the north channel
+u_bank0, u_bank1 south end of the north arm  R0       south, into the north strip's channel
 u_lane2, u_lane3 bottom of the east arm      MX       north, into the east channel
 u_bank6, u_bank7 along the east notch edge   R0       south, into the east channel
 u_bank3, u_bank5 corner, at the inner corner R0       south, into the corner channel
@@ -61,9 +63,14 @@ u_buf1           corner, west edge           R0       south, into the buffer cha
 u_buf0           corner, west edge, below    MX       north, into the buffer channel
 ================ =========================== ======== ====================================
 
-Both bank strips end at the inner corner, and the mirrored bank pairs of the
-corner quarter share one 94.5 um channel, where their ``bank_rmw`` slices and
-the combiners are placed. The buffer pair is centred in the height below the
+The north strip stands 94.5 um above the corner quarter (102 um between the
+halos) and faces its pins down into that channel. The mirrored bank pairs of
+the corner quarter share one 189 um channel, and the corner columns stand
+60.48 um apart, a way for wires between the south logic, the corner channel and
+the north strip's channel. The east strip starts 75 um east of the inner
+corner, which leaves a passage from the bank channels to the decoder pins, and
+faces its pins down into the east channel, which runs on from the corner
+channel. Each bank's ``bank_rmw`` slice sits in the channel its pins face. The buffer pair is centred in the height below the
 banks and shares a 60.48 um channel beside the sample pins. The AXI, TAP, BIST
 and scan logic fills the corner quarter's south part.
 
@@ -73,8 +80,9 @@ Placement
 The top's own cells fill only about a fifth of the rows left between the
 macros, and the free rows run in channels that the banks close off. The north
 channel, between lanes 0 and 1 and the north strip, reaches the corner quarter
-only through the rows west of the north strip and the upper corner banks, and
-the east channel reaches it only at the inner corner. The placer spreads cells
+through the rows west of the north strip and the upper corner banks and through
+the gap between the bank columns, and the east channel reaches it at the inner
+corner. The placer spreads cells
 to a target density of 0.45, about half the free rows, and keeps the registers
 below in placement regions, so that top logic runs without gaps along both
 ways. Each region is a band just deep enough for its registers at a density of
@@ -91,15 +99,22 @@ west corridor        sample link of carrier 0 (u_buf_rd0),  column against the n
 east ports           soft-bit link FIFOs of lanes 2 and 3,  along the east lanes' port edges, from the
                      sample link of carrier 1 (u_buf_rd1),  inner corner to the end of their port groups
                      job registers of carrier 1
-bank capture         each bank's read-data capture          along the bank's pin edge, outside its halo
-                     registers (dout)
+bank slice           each bank's capture registers          along the bank's pin edge, outside its
+                     (dout), its ``bank_rmw`` pipeline      halo, at most 60.48 um deep
+                     and its BIST engine
 buffer BIST          March engines of both buffers          east of the buffer pair, at the mouth of its
                                                             pin channel
 ==================== ====================================== ============================================
 
-The capture registers also need the band for timing. The bank's read path
-leaves about 1.4 ns after its clock-to-output, and without the band the placer
-moved the top bits' registers up to 370 um from their pins.
+The slices also need their bands for timing. The bank's read path leaves
+about 1.4 ns after its clock-to-output and the add sits in the same cycle.
+Without the bands the placer pulled slices up to 450 um toward the combiners,
+and the wires back to the pins detoured round the banks (``runs/top_backend.rst``).
+
+The lanes' core reset pins get a buffer branch of their own from the reset's
+driver, inserted before global placement. Inside the core reset's fan-out tree
+they ended behind twenty buffers in series. The port buffers are marked so
+that the repairs keep them.
 
 Scan chains
 -----------
@@ -116,27 +131,34 @@ chains its last part, taken backwards. The two chains of the far lane take
 its flops in turn until the path passes the other lane's latches, and from
 there the four chains take flops in proportion to what each still needs, so
 they run side by side through the north corridor. Each chain's order is then
-shortened without lengthening its longest hop, and a chain that would end on a
-synchronizer's first stage ends on a flop before it. Once ordered, the scan
+shortened without lengthening its longest hop, flops are traded between
+chains where a hop is still long, a chain that would end on a
+synchronizer's first stage ends on a flop before it, and a first stage that
+the chain would follow by a flop of another clock, and so by a lockup latch,
+gets the nearest flop of its own clock as its follower. Once ordered, the scan
 flops are held in place, because legalization otherwise moved some by up to
 300 um.
 
-With the current netlist the top segments hold 809 or 808 flops, the longest
-hop after legalization is 183 um against the limit of 200 um, and the chains
-change clock tree through 72 lockup latches.
+The lengths and the longest hop of the signed-off layout are in the README and
+in ``runs/``. Where the placement leaves a gap of about 180 um without a flop
+(the rows beside the corner columns, the AXI registers' two clusters), four
+chains must each cross it, and the longest hop can then pass 200 um.
 
 Clock tree and routing
 ----------------------
 
 The top's tree reaches its own registers, the SRAMs and the lanes' clock pins,
-at most 8 loads a net. The lanes' views give their clock pins the insertion
+at most 8 loads a net, with a slew bound of 0.20 ns at the slow corner, which
+keeps the clock pins within 150 ps at the typical corner. The lanes' views give their clock pins the insertion
 delay of the lanes' own trees (about 1.1 ns at the slow corner), which the
 tree builder counts, so a lane pin is clocked that much before the top's
 registers. The AXI clock's tree is shorter than the core clock's, which
 reaches the lanes and SRAMs, so buffers at its root delay it until its
 registers' mean arrival lies within 40 ps of the core clock's at the slow
 corner. At the fast corner it then arrives about 0.25 ns early, which hold
-repair covers. The scan enable gets its buffer tree from design repair.
+repair covers. The scan enable gets its buffer tree from design repair. It is
+held by case analysis in every mode, so the timing ECO on the routed database
+frees it while it repairs slew and load, with 10% of each limit in hand.
 
 Timing is repaired in all five modes at the slow and fast corners, with
 0.1 ns more hold at the SRAM clock pins. Before global routing, an antenna
@@ -182,9 +204,9 @@ nearest each place, which ``flow/izar_dem/pdn.tcl`` writes to
 ========== ============================ ============================
 Place      VDD (um)                     VSS (um)
 ========== ============================ ============================
-north edge 914.88, 3573.78              914.88, 3623.78
+north edge 916.80, 3573.78              916.80, 3623.78
 west edge  1.00, 2573.78                1.00, 2523.78
-south edge 1097.86, 73.78               1097.86, 23.78
-south edge 2927.62, 73.78               2927.62, 23.78
-east edge  3658.52, 873.78              3658.52, 923.78
+south edge 1100.16, 73.78               1100.16, 23.78
+south edge 2933.76, 73.78               2933.76, 23.78
+east edge  3666.20, 873.78              3666.20, 923.78
 ========== ============================ ============================
