@@ -136,7 +136,7 @@ set capacitance_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.
 
 # ECO
 set eco_hold_margin 0.02
-set eco_limit_margin 10 ;# percent of slew and load limits kept in hand, as the rerouted wires can add to them
+set eco_limit_margin 25 ;# percent of slew and load limits kept in hand, as the rerouted wires can add to them
 set scan_enable_case {func 0 shift 1 capture 0 bist 0 tap 0}
 
 # Finish
