@@ -95,15 +95,16 @@ func      test_mode = 0, scan_en = 0, bist_en = 0     normal operation
 shift     test_mode = 1, scan_en = 1                  scan load and unload at 25 MHz
 capture   test_mode = 1, scan_en = 0                  scan capture at 25 MHz
 bist      bist_en = 1, test_mode = 0, scan_en = 0     March test at 106 MHz
-tap       scan_en = 0                                 TAP at 20 MHz
+tap       test_mode = 0, scan_en = 0                  TAP at 20 MHz
 ========= =========================================== ==============================
 
 At the top, ``test_mode`` and ``bist_en`` are TAP register outputs, so their
 case analysis is set on those register pins. The lane has them as ports and
 has the modes func, shift, capture and bist. ``test_mode`` is set and cleared
 only while the functional clocks are stopped, and the clocks start no sooner
-than one TCK period after the Update-DR that changed it. In tap mode its wire
-into the functional domains is therefore bounded by one TCK period.
+than one TCK period after the Update-DR that changed it. Test mode is never set
+while the functional clocks run at speed, so tap mode holds it at 0 as the
+functional modes do.
 
 ``rst_core_n``, ``rst_axi_n`` and ``rst_fe_n`` are asserted asynchronously
 and released through a two-flop synchronizer in their own domain. The lanes

@@ -6,8 +6,12 @@ set fe_period 19.231
 set tck_period 50.0
 source constraints/izar_dem/clocks.sdc
 
-# Only scan is held off; test mode and the BIST enable change under the TAP's control
+# Scan and test mode are held off. Test mode is never set while the functional clocks run at
+# speed: it is set with them stopped, and the tester then runs them at 25 MHz, as the shift and
+# capture modes time. The BIST enable changes under the TAP's control.
+source constraints/izar_dem/test_control.sdc
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_mode_pin
 
 source constraints/izar_dem/boundary.sdc
 source constraints/izar_dem/samples.sdc
@@ -21,8 +25,4 @@ source constraints/izar_dem/resets.sdc
 source constraints/izar_dem/crossings_fe.sdc
 source constraints/izar_dem/crossings_tck.sdc
 
-# Test mode is set and cleared only while the functional clocks are stopped, and the tester starts
-# them no sooner than one TAP period after the Update-DR that changed it, so its wire into the
-# functional domains is bounded by one TAP period rather than by one period of the clock it enters.
-set_max_delay -ignore_clock_latency $tck_period -from [get_pins {u_tap.test_mode$*/CLK}] -to [get_clocks {clk_core clk_axi clk_fe}]
 source constraints/izar_dem/memory.sdc
