@@ -40,7 +40,7 @@ run_step() {
   if [ "$1" = signoff ]; then
     local last
     last=$(grep -E '^SIGNOFF [A-Z]+' "$log" | tail -n 1)
-    note="$(echo "${last:-no SIGNOFF verdict}" | cut -c 1-60), exit $status"
+    note="$(echo "${last:-no SIGNOFF verdict}" | cut -c 1-160), exit $status"
     case "$last" in
       "SIGNOFF PASS"*) [ "$status" -eq 0 ] && verdict=PASS ;;
       "SIGNOFF OPEN"*) [ "$status" -eq 0 ] && verdict=OPEN ;;
