@@ -341,9 +341,8 @@ covers.
 State of these targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-bist-tap`` and ``make check-bist-tap-bad`` were run on the placed top and the
-routed lane, with the results above. ``make signoff`` has not been run end to end. Its
-step runner was tried on stand-in commands for each verdict, the lane's floorplan step was run
-on the routed lane's ``final.def`` (all checks pass), and ``check-bist-tap`` with
-``FINAL_ONLY=1`` failed, as it must, because no sign-off run has written its netlists yet. The
-builds, the two sign-off runs and the other checks were not run as steps of ``make signoff``.
+``make signoff`` has run end to end from clean checkouts of commits b7d85ae and 8029ef7, in
+about an hour each on 8 threads, with every step, the BIST check on the final netlists
+included. Their verdicts and figures are in ``runs/make_signoff_1.rst`` and
+``runs/make_signoff_2.rst``. ``make check-bist-tap-bad`` was run on the placed top and the
+routed lane, with the results above.

@@ -159,3 +159,23 @@ is in the file named in the last column.
      - not run
      - 745,710
      - ``top_signoff_1.rst``
+   * - both
+     - b7d85ae
+     - clean make signoff (lane 29 passed, top 26 passed)
+     - +1.488 lane, +0.038 top (sign-off)
+     - 0
+     - +0.062 lane, +0.037 top (sign-off)
+     - 0
+     - lane 0; top 36 (TM1.b, from the misplaced east lanes)
+     - 430,241 lane, 748,836 top
+     - ``make_signoff_1.rst``
+   * - both
+     - 8029ef7
+     - clean make signoff (lane SIGNOFF PASS, top 29 passed)
+     - +1.488 lane, +0.188 top (sign-off)
+     - 0
+     - +0.062 lane, +0.029 top (sign-off)
+     - 0
+     - 0 at both levels
+     - 430,241 lane, 745,339 top
+     - ``make_signoff_2.rst``
