@@ -22,7 +22,7 @@ izar_dem,bench_burst_cycles,3812
 izar_dem,cell_area_um2,748836
 izar_dem,core_area_um2,1.33903e+07
 izar_dem,die_area_um2,1.34462e+07
-izar_dem,excepted_endpoints,29154
+izar_dem,excepted_endpoints,29044
 izar_dem,exceptions,34
 izar_dem,hold_slack_ns,0.036591
 izar_dem,max_delays_ns,118.665
