@@ -123,7 +123,7 @@ lane-views: $(foreach corner,$(CORNERS),$(LANE)/views/eq_lane_$(corner).lib) $(L
 # Equivalence of the lane's placed, stitched netlist with its RTL
 lane-equivalence: $(LANE)/detail_place.odb
 	@echo "== eq_lane equivalence"
-	@$(call equivalence,eq_lane,$(LANE)/eqcheck,$(LANE_RTL),$(LANE)/placed.v,$(LANE)/stages,$(LANE_MACROS),clk_core,test_mode: 0)
+	@$(call equivalence,eq_lane,$(LANE)/equivalence,$(LANE_RTL),$(LANE)/placed.v,$(LANE)/stages,$(LANE_MACROS),clk_core,test_mode: 0)
 
 # Sign-off's early checks on the placed lane
 lane-early: $(LANE)/detail_place.odb
