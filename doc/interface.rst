@@ -95,7 +95,7 @@ stat_valid          out   1      one-cycle pulse when the estimate of a job is d
 stat_tag            out   4      job_tag
 stat_mod            out   1      modulation used, 1 for 8PSK
 stat_toa            out   5      tau*
-stat_energy         out   16     E(tau*) >> 8, limited to 65535
+stat_energy         out   16     E(tau*) >> 8 (E < 2^24, see the specification)
 bist_en             in    1      runs March C- on u_surv and u_mdiff while high
 bist_done           out   1      run finished, held until bist_en falls
 bist_fail           out   1      a compare failed
@@ -145,6 +145,21 @@ A descriptor written into a full queue is discarded and sets the overflow
 bit. While ``rst_core_n`` is asserted (or its synchronized release has not
 reached the AXI logic) ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` stay low.
+
+Test timing
+-----------
+
+In shift and capture the tester drives ``clk_core``, ``clk_axi`` and
+``clk_fe`` from one 25 MHz clock (specification, Clocks and modes) and drives
+and strobes every other port against it, the functional ports as well as the
+scan ports. Each input changes no sooner than the clock edge at the block's
+registers and is stable 18 ns after it; each output is strobed 18 ns before the
+next edge and is held from the edge until the strobe. The sample ports are
+timed on ``clk_fe``, the AXI ports and ``irq`` on ``clk_axi``, and
+``scan_in``, ``scan_out``, ``dec_ready`` and the decoder outputs on
+``clk_core``, the clocks of the registers behind them. The constraints are
+``constraints/izar_dem/scan.sdc`` and ``constraints/izar_dem/scan_functional.sdc``;
+the TAP ports keep their own timing in every mode.
 
 TAP
 ---

@@ -284,6 +284,16 @@ forces it, GMSK if the job forces it, and otherwise 8PSK when the largest
 8PSK ``E`` is strictly greater than the largest GMSK ``E``. The lane then uses
 that modulation's ``tau*``, taps and derotation.
 
+``E`` is kept in 24 bits and ``stat_energy`` is ``E(tau*) >> 8`` with no limit.
+Of 12-bit samples, one window of six taps reads 21, and since
+``|g >>> 4| <= (|g| + 15) / 16``, ``E`` is at most twice the largest value of a
+convex function of those samples, which a corner of the sample range gives.
+Over all 2^21 corners the bound is at most 0.869 of 2^24 (training sequence 1
+or 3), so ``E`` fits in 24 bits and a limit on ``stat_energy`` could never act
+(``tests/model/test_energy_bound.py``, which also shows the bound passing 2^24
+with 13-bit samples). An earlier RTL carried 26-bit sums and a limit at 65535,
+which no input could reach, and was narrowed for that reason.
+
 Trellis
 ~~~~~~~
 

@@ -80,10 +80,6 @@ These branches are not reached:
 ========================================== ===========================================================
 Branch                                     Why no run reaches it
 ========================================== ===========================================================
-``chest.sv``, energy limited to 65535      ``E`` would need 2^24. With 12-bit samples the largest
-                                           ``E`` that any training sequence gives is below 0.87 of
-                                           that (a search over all sign patterns of the 21 samples
-                                           that a six-tap window uses).
 ``lane_ctl.sv``, job window clamp          The top passes ``WIN`` to the lane, and the specification
                                            gives ``WIN`` only from 148 to 170.
 ``comb.sv``, drain waiting for a grant     A bank request would have to wait 32 cycles for its

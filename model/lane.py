@@ -200,7 +200,9 @@ class LaneResult:
 
     @property
     def stat_energy(self):
-        return min(self.energy >> 8, 65535)
+        # E fits in 24 bits for every 12-bit input (tests/model/test_energy_bound.py)
+        assert self.energy < 1 << 24
+        return self.energy >> 8
 
 
 def equalize(words, win, tsc, mod_field):

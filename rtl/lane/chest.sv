@@ -75,20 +75,20 @@ module chest (
   logic                         update_psk;
   logic [23:0]                  energy_leaving;
   logic signed [24:0]           energy_change;
-  logic [25:0]                  running_base;
-  logic [25:0]                  running_next;
-  logic [25:0]                  running_gmsk;
-  logic [25:0]                  running_psk;
+  logic [23:0]                  running_base;
+  logic [23:0]                  running_next;
+  logic [23:0]                  running_gmsk;
+  logic [23:0]                  running_psk;
 
   logic                         compare;
   logic                         compare_psk;
-  logic [25:0]                  running_current;
-  logic [25:0]                  best_current;
+  logic [23:0]                  running_current;
+  logic [23:0]                  best_current;
   logic                         take;
   logic                         take_gmsk;
   logic                         take_psk;
-  logic [25:0]                  best_energy_gmsk;
-  logic [25:0]                  best_energy_psk;
+  logic [23:0]                  best_energy_gmsk;
+  logic [23:0]                  best_energy_psk;
   logic [4:0]                   best_tau_gmsk;
   logic [4:0]                   best_tau_psk;
   logic [5:0][1:0][11:0]        best_taps_gmsk;
@@ -96,7 +96,7 @@ module chest (
 
   logic                         decide;
   logic                         choose_psk;
-  logic [25:0]                  chosen_energy;
+  logic [23:0]                  chosen_energy;
 
   logic                         clock_accumulators;
   logic                         clock_windows;
@@ -275,7 +275,8 @@ module chest (
     end
   end
 
-  // Keep the sum of the last six energies
+  // Keep the sum of the last six energies. With 12-bit samples E stays below 0.87 of 2^24
+  // (doc/spec.rst, Channel estimate and timing search), so the sums need 24 bits and no limit.
   assign energy_leaving = post_u >= 5'd6 ? energy_old : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -289,7 +290,7 @@ module chest (
   assign update = post_active && (post_step == STEP_UPDATE_GMSK || post_step == STEP_UPDATE_PSK);
   assign update_psk = post_step == STEP_UPDATE_PSK;
   assign running_base = post_u == 5'd0 ? '0 : (update_psk ? running_psk : running_gmsk);
-  assign running_next = running_base + 26'(energy_change);
+  assign running_next = running_base + 24'(energy_change);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -376,7 +377,7 @@ module chest (
       if (decide) begin
         mod8 <= choose_psk;
         tau <= choose_psk ? best_tau_psk : best_tau_gmsk;
-        energy <= chosen_energy[25:24] != 2'd0 ? 16'hffff : chosen_energy[23:8];
+        energy <= chosen_energy[23:8];
       end
     end
   end

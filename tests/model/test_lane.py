@@ -238,8 +238,10 @@ def test_silent_burst_ties_to_lowest_state():
     assert result.mod == GMSK and result.soft == [0] * 116
 
 
-def test_stat_energy_limit():
+def test_stat_energy_field():
+    # E never reaches 2^24 (test_energy_bound.py), and the model refuses one that does
     result = lane.LaneResult(1, 0, 70000 << 8, [], {}, [])
-    assert result.stat_energy == 65535
+    with pytest.raises(AssertionError):
+        result.stat_energy
     result = lane.LaneResult(1, 0, (1234 << 8) + 255, [], {}, [])
     assert result.stat_energy == 1234
