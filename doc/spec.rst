@@ -681,3 +681,16 @@ so the L needs 10.01 mm2 of core instead of about 9.6 mm2. Each die quarter
 grows from about 1.79 mm to 1.834 x 1.833 mm, and the bounding box from about
 3.58 mm to 3.667 x 3.667 mm. The lane width, set from the estimated quarter,
 now leaves 38.88 um to spare in each arm.
+
+Cell ceilings
+~~~~~~~~~~~~~
+
+The sign-off limits give each level a planned cell count, 34,000 for the lane
+and 30,000 for the top, and the size check passes a synthesized netlist with at
+most 1.5 times that many logic cells (buffers and ties aside). The planned count
+is a ceiling on synthesis, not the estimate: it is twice each level's estimate
+(17,000 and 15,000), because the same RTL gives counts far apart under
+different synthesis settings (flat or hierarchical mapping, the mapping script,
+buffer removal, kept registers), and a ceiling at the estimate would judge the
+settings rather than the design. The size against the estimates is judged in
+the table above, which gives each level's departure and its cause.
