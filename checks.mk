@@ -171,30 +171,33 @@ check-flat-timing-bad: $(CHECKS)/flat_eq_lane/estimated.spef
 	done
 	@echo "flat timing failed on the broken SPEF and the broken netlist, as it must"
 
-# Memory BIST started and read through the TAP, on the top's final netlist with the lane's at every lane
-# instance: sign-off's final layout once it has run, else the flow's routed netlist, else the placed one
+# Memory BIST access sequence for the test team, in SVF
+BIST_SVF := build/handoff/izar_dem/izar_dem_bist.svf
+.PHONY: bist-svf
+bist-svf: $(BIST_SVF)
+
+$(BIST_SVF): scripts/bist_svf.py
+	@python3 scripts/bist_svf.py --out $@
+
+# Memory BIST started and read through the TAP by that sequence, on the top's final netlist with the
+# lane's at every lane instance: sign-off's final layout once it has run, else the flow's routed netlist,
+# else the placed one
 final_netlist = $(if $(FINAL_ONLY),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(firstword $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v build/$(1)/final.v) build/$(1)/placed.v))
 BIST_NETLISTS = $(call final_netlist,izar_dem) $(call final_netlist,eq_lane)
-BIST_BENCH := tb/tb_report_pkg.sv tb/tb_tap_driver.sv tb/bist_tap_tb.sv
+BIST_BENCH := tb/tb_report_pkg.sv tb/bist_tap_tb.sv
 bist_tap = python3 scripts/bist_tap.py --library $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
 	--models $(SRAM_MODELS) --bench $(BIST_BENCH) --threads $(CHECK_THREADS)
 
-# Without faults, with one stuck bit in lane 2's metric-difference SRAM (macro 15), and with faults in
-# three macros, of which buffer 1 (macro 9) fails first
-check-bist-tap:
-	@status=0; \
-	echo "== BIST through the TAP, no fault"; \
-	$(bist_tap) --netlist $(BIST_NETLISTS) --expect pass --out $(CHECKS)/bist_tap/clean || status=1; \
-	echo "== BIST through the TAP, a stuck bit in u_lane2 u_mdiff"; \
-	$(bist_tap) --netlist $(BIST_NETLISTS) --fault 'u_lane2*u_mdiff:77:40:1' --expect 15:77 \
-		--out $(CHECKS)/bist_tap/lane || status=1; \
-	echo "== BIST through the TAP, faults in u_buf1, u_lane1 u_surv and u_bank6"; \
-	$(bist_tap) --netlist $(BIST_NETLISTS) --fault 'u_buf1:2:5:1001,u_lane1*u_surv:255:9:1,u_bank6:1000:33:0' --expect 9:2 \
-		--out $(CHECKS)/bist_tap/three || status=1; \
-	exit $$status
+# A part without faults passes by the SVF's own compare
+check-bist-tap: $(BIST_SVF)
+	@echo "== BIST through the TAP from $(BIST_SVF), no fault"
+	@$(bist_tap) --netlist $(BIST_NETLISTS) --svf $(BIST_SVF) --expect pass --out $(CHECKS)/bist_tap/clean
 
-# A missing netlist, a fault against a clean expectation, and a top whose lane 2 has bits 1 and 0 of its
-# failing address swapped (77 reads as 78) must each fail, and for that reason alone
+# Planted faults must fail the SVF's compare with the documented status: one stuck bit in lane 2's
+# metric-difference SRAM (macro 15, word 77), and faults in three macros, of which buffer 1 (macro 9,
+# word 2) fails first. A missing netlist, a fault against a clean expectation, a top whose lane 2 has
+# bits 1 and 0 of its failing address swapped (77 reads as 78), a wait cut short of the March test
+# and one that reads the status past the run length must each fail the check, and for that reason alone.
 BIST_BAD := $(CHECKS)/bist_tap_bad
 bist_must_fail = if $(bist_tap) $(2) --out $(BIST_BAD)/$(1) > $(BIST_BAD)/$(1).log 2>&1; then \
 		cat $(BIST_BAD)/$(1).log; echo "the check passed $(1)"; exit 1; fi; \
@@ -202,22 +205,45 @@ bist_must_fail = if $(bist_tap) $(2) --out $(BIST_BAD)/$(1) > $(BIST_BAD)/$(1).l
 	grep '^bist_tap: problem: ' $(BIST_BAD)/$(1).log > $(BIST_BAD)/$(1).problems || true; \
 	diff $(BIST_BAD)/$(1).wanted $(BIST_BAD)/$(1).problems || { echo "the check failed on $(1) for another reason"; exit 1; }
 
-check-bist-tap-bad:
+check-bist-tap-bad: $(BIST_SVF)
 	@rm -rf $(BIST_BAD) && mkdir -p $(BIST_BAD)
+	@echo "== BIST through the TAP from the SVF, a stuck bit in u_lane2 u_mdiff word 77"
+	@$(bist_tap) --netlist $(BIST_NETLISTS) --svf $(BIST_SVF) --fault 'u_lane2*u_mdiff:77:40:1' --expect 15:77 \
+		--out $(BIST_BAD)/lane
+	@echo "== BIST through the TAP from the SVF, faults in u_buf1 word 2, u_lane1 u_surv and u_bank6"
+	@$(bist_tap) --netlist $(BIST_NETLISTS) --svf $(BIST_SVF) \
+		--fault 'u_buf1:2:5:1001,u_lane1*u_surv:255:9:1,u_bank6:1000:33:0' --expect 9:2 --out $(BIST_BAD)/three
 	@echo "== BIST through the TAP without a top netlist, which must fail"
 	@echo "bist_tap: problem: $(BIST_BAD)/none.v is missing" > $(BIST_BAD)/missing.wanted
-	@$(call bist_must_fail,missing,--netlist $(BIST_BAD)/none.v $(call final_netlist,eq_lane) --expect pass)
+	@$(call bist_must_fail,missing,--netlist $(BIST_BAD)/none.v $(call final_netlist,eq_lane) --svf $(BIST_SVF) --expect pass)
 	@echo "== BIST through the TAP with a fault planted and none expected, which must fail"
-	@echo "bist_tap: problem: status: fail is 1, 0 expected" > $(BIST_BAD)/unexpected.wanted
-	@echo "bist_tap: problem: status: macro is 15, 0 expected" >> $(BIST_BAD)/unexpected.wanted
-	@echo "bist_tap: problem: status: address is 77, 0 expected" >> $(BIST_BAD)/unexpected.wanted
-	@echo "bist_tap: problem: held status: fail is 1, 0 expected" >> $(BIST_BAD)/unexpected.wanted
-	@echo "bist_tap: problem: held status: macro is 15, 0 expected" >> $(BIST_BAD)/unexpected.wanted
-	@echo "bist_tap: problem: held status: address is 77, 0 expected" >> $(BIST_BAD)/unexpected.wanted
-	@$(call bist_must_fail,unexpected,--netlist $(BIST_NETLISTS) --fault 'u_lane2*u_mdiff:77:40:1' --expect pass)
+	@{ echo "bist_tap: problem: SVF: status after the run read 026BF, expected 00001 under mask 1FFFF"; \
+	   echo "bist_tap: problem: SVF: held status read 026BF, expected 00001 under mask 1FFFF"; \
+	   for read in "status after the run" "held status"; do \
+	     echo "bist_tap: problem: $$read: fail is 1, 0 expected"; \
+	     echo "bist_tap: problem: $$read: macro is 15, 0 expected"; \
+	     echo "bist_tap: problem: $$read: address is 77, 0 expected"; \
+	   done; } > $(BIST_BAD)/unexpected.wanted
+	@$(call bist_must_fail,unexpected,--netlist $(BIST_NETLISTS) --svf $(BIST_SVF) --fault 'u_lane2*u_mdiff:77:40:1' --expect pass)
 	@echo "== BIST through the TAP on a top with a broken lane connection, which must fail"
 	@python3 tests/checks/break_bist.py --lane u_lane2 $(call final_netlist,izar_dem) $(BIST_BAD)/broken.v
-	@echo "bist_tap: problem: status: address is 78, 77 expected" > $(BIST_BAD)/broken.wanted
+	@echo "bist_tap: problem: status after the run: address is 78, 77 expected" > $(BIST_BAD)/broken.wanted
 	@echo "bist_tap: problem: held status: address is 78, 77 expected" >> $(BIST_BAD)/broken.wanted
-	@$(call bist_must_fail,broken,--netlist $(BIST_BAD)/broken.v $(call final_netlist,eq_lane) --fault 'u_lane2*u_mdiff:77:40:1' --expect 15:77)
-	@echo "the check failed on each bad input for its planted fault, as it must"
+	@$(call bist_must_fail,broken,--netlist $(BIST_BAD)/broken.v $(call final_netlist,eq_lane) --svf $(BIST_SVF) \
+		--fault 'u_lane2*u_mdiff:77:40:1' --expect 15:77)
+	@echo "== BIST through the TAP with the wait cut to 1,500 TCK (about 8,000 core cycles), which must fail"
+	@sed -E 's/^RUNTEST IDLE [0-9]+ TCK [^ ]+ SEC ENDSTATE IDLE;$$/RUNTEST IDLE 1500 TCK ENDSTATE IDLE;/' $(BIST_SVF) > $(BIST_BAD)/short.svf
+	@grep -qx 'RUNTEST IDLE 1500 TCK ENDSTATE IDLE;' $(BIST_BAD)/short.svf || { echo "the SVF has no wait to cut"; exit 1; }
+	@if $(bist_tap) --netlist $(BIST_NETLISTS) --svf $(BIST_BAD)/short.svf --expect pass --out $(BIST_BAD)/short \
+		> $(BIST_BAD)/short.log 2>&1; then cat $(BIST_BAD)/short.log; echo "the check passed short"; exit 1; fi
+	@cat $(BIST_BAD)/short.log
+	@grep -qx 'bist_tap: problem: SVF: status after the run read 00000, expected 00001 under mask 1FFFF' $(BIST_BAD)/short.log && \
+		grep -qx 'bist_tap: problem: status after the run: done is 0, 1 expected' $(BIST_BAD)/short.log || \
+		{ echo "the check did not fail short on done"; exit 1; }
+	@if grep '^bist_tap: problem: ' $(BIST_BAD)/short.log | grep -vE '^bist_tap: problem: (SVF: )?(status after the run|held status)'; then \
+		echo "the check failed on short for another reason"; exit 1; fi
+	@echo "== BIST through the TAP with the wait stretched to 3,000 TCK, past the run length, which must fail"
+	@sed -E 's/^RUNTEST IDLE [0-9]+ TCK [^ ]+ SEC ENDSTATE IDLE;$$/RUNTEST IDLE 3000 TCK ENDSTATE IDLE;/' $(BIST_SVF) > $(BIST_BAD)/long.svf
+	@echo "bist_tap: problem: the SVF reads the status 15969 core cycles after bist_en rises, limit 15000" > $(BIST_BAD)/long.wanted
+	@$(call bist_must_fail,long,--netlist $(BIST_NETLISTS) --svf $(BIST_BAD)/long.svf --expect pass)
+	@echo "the planted faults read as documented, and the check failed on each bad input for its fault alone"

@@ -1,19 +1,13 @@
-// Memory BIST through the TAP
+// Memory BIST through the TAP, driven by the access sequence
 
 module bist_tap_tb;
 
   import tb_report_pkg::*;
 
-  // TAP instructions
-  localparam logic [3:0] IDCODE = 4'b0001;
-  localparam logic [3:0] MBIST_CTRL = 4'b1001;
-  localparam logic [3:0] MBIST_STATUS = 4'b1010;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1A3D_E001;
-
   localparam realtime CORE_PERIOD = 9.434;
   localparam realtime FE_PERIOD = 19.231;
   localparam realtime TCK_PERIOD = 50.0;
-  localparam int POLL_LIMIT_CYCLES = 30000;
+  localparam int VECTOR_LIMIT = 65536;
 
   // ports
   logic        clk_core;
@@ -110,15 +104,6 @@ module bist_tap_tb;
     .scan_out(scan_out)
   );
 
-  tb_tap_driver u_tap (
-    .tck(tck),
-    .trst_n(trst_n),
-    .tms(tms),
-    .tdi(tdi),
-    .tdo(tdo),
-    .tdo_en(tdo_en)
-  );
-
   // Core and AXI clocks
   initial begin
     clk_core = 0;
@@ -175,67 +160,89 @@ module bist_tap_tb;
     scan_in = '0;
   end
 
-  // Run the BIST and read its status through the TAP
+  // Vectors: trst_n, tms, tdi, expected tdo and tdo_en, where x compares nothing
+  logic [4:0] vectors [VECTOR_LIMIT];
+
+  // Play the access sequence, one vector a TCK period
   initial begin
-    logic [63:0] data;
-    logic [16:0] status;
-    realtime started;
-    int polls;
-    int cycles;
+    string vector_file;
+    string observed_file;
+    int count;
+    int observed;
+    int compared;
+    int mismatches;
+    int enable_errors;
 
     $timeformat(-9, 1, " ns", 12);
+    trst_n = 0;
+    tms = 1;
+    tdi = 0;
+    if (!$value$plusargs("svf_vectors=%s", vector_file) || !$value$plusargs("svf_count=%d", count) ||
+        !$value$plusargs("svf_observed=%s", observed_file)) begin
+      $fatal(1, "+svf_vectors, +svf_count and +svf_observed are needed");
+    end
+    if (count < 1 || count > VECTOR_LIMIT) begin
+      $fatal(1, "%0d vectors, 1 to %0d expected", count, VECTOR_LIMIT);
+    end
+    $readmemb(vector_file, vectors, 0, count - 1);
+    observed = $fopen(observed_file, "w");
+    if (observed == 0) begin
+      $fatal(1, "cannot write %s", observed_file);
+    end
 
-    // Reset every domain
+    // Reset the functional domains
     rst_core_n = 0;
     rst_axi_n = 0;
     rst_fe_n = 0;
-    trst_n = 0;
     repeat (12) @(posedge clk_core);
     #(CORE_PERIOD / 4);
     rst_core_n = 1;
     rst_axi_n = 1;
     rst_fe_n = 1;
-    trst_n = 1;
-    u_tap.resume();
     repeat (10) @(posedge clk_core);
-    $display("[%0t] BIST_TAP reset released", $time);
+    $display("[%0t] BIST_TAP reset released, playing %0d vectors", $time, count);
 
-    // Read IDCODE, which trst_n selects
-    u_tap.shift_data(32, 64'd0, data);
-    $display("[%0t] BIST_TAP idcode %h", $time, data[31:0]);
-    expect_equal("tap: IDCODE", data[31:0], IDCODE_VALUE);
-
-    // Start the run
-    u_tap.load_instruction(MBIST_CTRL);
-    u_tap.shift_data(1, 64'd1, data);
-    started = u_tap.update_time;
-    $display("[%0t] BIST_TAP started", $time);
-
-    // Poll done, then read the whole status
-    u_tap.load_instruction(MBIST_STATUS);
-    polls = 0;
-    data = '0;
-    while (data[0] !== 1'b1 && $realtime - started < POLL_LIMIT_CYCLES * CORE_PERIOD) begin
-      u_tap.shift_data(1, 64'd0, data);
-      polls++;
-      if (polls % 50 == 0) begin
-        $display("[%0t] BIST_TAP poll %0d, done %b", $time, polls, data[0]);
+    // Compare what the TAP presents, then drive the next rise
+    compared = 0;
+    mismatches = 0;
+    enable_errors = 0;
+    for (int index = 0; index < count; index++) begin
+      @(negedge tck);
+      $fwrite(observed, "%b%b\n", tdo, tdo_en);
+      if (vectors[index][1] !== 1'bx) begin
+        compared++;
+        if (tdo !== vectors[index][1]) begin
+          mismatches++;
+          if (mismatches <= 40) begin
+            $display("[%0t] BIST_TAP vector %0d: tdo %b, %b expected", $time, index, tdo, vectors[index][1]);
+          end
+        end
+      end
+      if (vectors[index][0] !== 1'bx) begin
+        if (tdo_en === vectors[index][0]) begin
+          pass();
+        end else begin
+          enable_errors++;
+          if (enable_errors <= 5) begin
+            fail($sformatf("vector %0d: tdo_en %b, %b expected", index, tdo_en, vectors[index][0]));
+          end
+        end
+      end
+      trst_n = vectors[index][4];
+      tms = vectors[index][3];
+      tdi = vectors[index][2];
+      if (index % 500 == 499) begin
+        $display("[%0t] BIST_TAP vector %0d of %0d", $time, index + 1, count);
       end
     end
-    cycles = int'((u_tap.capture_time - started) / CORE_PERIOD + 0.999);
-    u_tap.shift_data(17, 64'd0, data);
-    status = data[16:0];
-    $display("[%0t] BIST_TAP status done %b fail %b macro %0d address %0d cycles %0d polls %0d", $time, status[0],
-             status[1], status[6:2], status[16:7], cycles, polls);
+    @(negedge tck);
+    $fclose(observed);
+    if (enable_errors > 0) begin
+      fail($sformatf("tdo_en differed in %0d vectors", enable_errors));
+    end
 
-    // Clear bist_en; the result must stay
-    u_tap.load_instruction(MBIST_CTRL);
-    u_tap.shift_data(1, 64'd0, data);
-    u_tap.load_instruction(MBIST_STATUS);
-    u_tap.shift_data(17, 64'd0, data);
-    $display("[%0t] BIST_TAP held done %b fail %b macro %0d address %0d", $time, data[0], data[1], data[6:2],
-             data[16:7]);
-
+    $display("[%0t] BIST_TAP played %0d vectors, %0d TDO bits compared, %0d mismatches", $time, count, compared,
+             mismatches);
     $display("[%0t] BIST_TAP finished, %0d checks, %0d errors", $time, report::checks, report::errors);
     $finish;
   end
