@@ -21,10 +21,12 @@ export FOUR_STATE_SIM
 
 .PHONY: checks checks-bad check-scan-lane check-scan-top check-scan-bad check-scan-bad-top check-xcheck check-xcheck-bad \
 	check-hold-share check-hold-bad check-ir-share check-ir-bad check-flat-timing check-flat-timing-lane check-flat-timing-placed check-flat-timing-bad \
-	check-bist-tap check-bist-tap-bad
-CHECK_TARGETS := check-scan-lane check-scan-top check-xcheck check-hold-share check-ir-share check-flat-timing check-bist-tap
+	check-bist-tap check-bist-tap-bad check-capture-lane check-capture-top check-capture-bad
+CHECK_TARGETS := check-scan-lane check-scan-top check-capture-lane check-capture-top check-xcheck check-hold-share check-ir-share \
+	check-flat-timing check-bist-tap
 checks: $(CHECK_TARGETS)
-checks-bad: check-scan-bad check-scan-bad-top check-xcheck-bad check-hold-bad check-ir-bad check-flat-timing-bad check-bist-tap-bad
+checks-bad: check-scan-bad check-scan-bad-top check-capture-bad check-xcheck-bad check-hold-bad check-ir-bad check-flat-timing-bad \
+	check-bist-tap-bad
 
 # Scan shift through every chain in the four-state simulator, with the kit's cell models
 scan_shift = python3 scripts/scan_shift.py --level $(1) --library $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
@@ -57,6 +59,43 @@ check-scan-bad:
 
 check-scan-bad-top:
 	$(call scan_bad,izar_dem,$(call latest_netlist,izar_dem) $(call latest_netlist,eq_lane),--lane-chains $(call chains,eq_lane),1 2 3)
+
+# One capture after a random load, with every SRAM word unknown, and every chain unloaded: no scan
+# cell may capture an unknown
+scan_capture = python3 scripts/scan_capture.py --level $(1) --library $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
+	--models $(SRAM_MODELS) --threads $(CHECK_THREADS) --out $(CHECKS)/capture_$(1)
+
+check-capture-lane:
+	@echo "== scan capture of eq_lane with unknown memories"
+	@$(call scan_capture,eq_lane) --netlist $(call latest_netlist,eq_lane) --chains $(call chains,eq_lane)
+
+check-capture-top:
+	@echo "== scan capture of izar_dem with unknown memories"
+	@$(call scan_capture,izar_dem) --netlist $(call latest_netlist,izar_dem) $(call latest_netlist,eq_lane) \
+		--chains $(call chains,izar_dem) --lane-chains $(call chains,eq_lane)
+
+# A netlist copy in which one wrapper's capture registers take the macro's output in test mode must
+# fail, naming exactly those registers: u_surv in the lane, u_bank5 at the top.
+# $(call capture_bad,level,wrapper,test-mode net,netlists,more options)
+capture_bad = echo "== scan capture of $(1) with $(2) reading its macro in test mode, which must fail"; \
+	rm -rf $(CHECKS)/capture_bad_$(1) && mkdir -p $(CHECKS)/capture_bad_$(1) && \
+	python3 tests/capture/break_wrapper.py $(firstword $(4)) $(CHECKS)/capture_bad_$(1)/broken.v --module $(1) --wrapper $(2) \
+		--test-mode $(3) --library $(KIT_VERILOG)/sg13g2_stdcell.v --cells $(CHECKS)/capture_bad_$(1)/wanted.txt || exit 1; \
+	if $(call scan_capture,$(1)) --netlist $(CHECKS)/capture_bad_$(1)/broken.v $(wordlist 2,2,$(4)) $(5) \
+		--out $(CHECKS)/capture_bad_$(1)/run > $(CHECKS)/capture_bad_$(1).log 2>&1; then \
+		cat $(CHECKS)/capture_bad_$(1).log; echo "the capture passed $(2) without its test-mode value"; exit 1; fi; \
+	cat $(CHECKS)/capture_bad_$(1).log; \
+	cut -d' ' -f2 $(CHECKS)/capture_bad_$(1)/run/unknown_cells.txt | sort > $(CHECKS)/capture_bad_$(1)/named.txt; \
+	diff $(CHECKS)/capture_bad_$(1)/wanted.txt $(CHECKS)/capture_bad_$(1)/named.txt || \
+		{ echo "the capture named other cells than the capture registers of $(2)"; exit 1; }; \
+	if grep '^capture: problem: ' $(CHECKS)/capture_bad_$(1).log | grep -v 'cells captured an unknown$$'; then \
+		echo "the capture failed for another reason too"; exit 1; fi; \
+	echo "the capture failed on the capture registers of $(2) alone, as it must"
+
+check-capture-bad:
+	@$(call capture_bad,eq_lane,u_surv,test_mode,$(call latest_netlist,eq_lane),--chains $(call chains,eq_lane))
+	@$(call capture_bad,izar_dem,u_bank5,u_tap.test_mode,$(call latest_netlist,izar_dem) $(call latest_netlist,eq_lane), \
+		--chains $(call chains,izar_dem) --lane-chains $(call chains,eq_lane))
 
 # No unknown control output after reset: RTL of both levels, then their latest netlists
 xcheck = python3 scripts/xcheck.py --level $(1) --library $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v

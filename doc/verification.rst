@@ -134,3 +134,43 @@ stuck                                            reach a soft value, which takes
 the falling edge                                 No entry is read in the cycle that writes it,
                                                  because a read needs an entry written before.
 ================================================ =====================================================
+
+Four-state capture run
+----------------------
+
+The scan rules require that no unknown reaches a scan cell. ``make check-capture-lane`` and
+``make check-capture-top`` show this on the final netlist of each level, with the kit's cell
+models and the SRAM models in ``tb/models``. The top runs with the lane's netlist at each lane
+instance. ``scripts/scan_capture.py`` writes a bench that sets test mode (at the top through the
+TAP), loads every chain with random bits, drops ``scan_en`` for one capture edge of every
+functional clock, and unloads every chain. Each unloaded bit that is ``x`` or ``z`` is mapped
+back to its cell, and the run fails on any of them. Eight patterns run in one simulation.
+
+Between the load and the capture edge the bench writes ``x`` into every word of every SRAM
+model and into its read registers, through hierarchical references to the model's arrays. The
+models have no option of their own for this. The macros' contents are therefore unknown at
+capture, as they are on a tester. Resets are held inactive and the TAP stays in Run-Test/Idle.
+Every other input is given a random known value for each pattern.
+
+The run also fails in these cases:
+
+- A flop is unknown after the load.
+- A macro does not read back as unknown after the fill.
+- A chain has no cell that changed in the capture.
+- A chain misses part of the marker, a random tail shifted in behind the unload, which must come
+  out after exactly the chain's length.
+
+On the sign-off netlists of commit 8029ef7 both levels pass:
+
+======= ======= ============= ======================= ===============
+Level   Chains  Cells a chain Cells unloaded, total   Unknown
+======= ======= ============= ======================= ===============
+lane    4       959 to 960    3,839 x 8 patterns      0
+top     8       2,728 to 2,729 21,826 x 8 patterns     0
+======= ======= ============= ======================= ===============
+
+``make check-capture-bad`` shows that the run can fail. ``tests/capture/break_wrapper.py``
+copies a netlist and ties every test-mode input in front of one wrapper's capture registers to
+its functional value, so those registers take the macro's output in test mode. The check passes
+only if the capture run then fails and names exactly those registers. These are the 32 of
+``u_surv`` in the lane and the 64 of ``u_bank5`` at the top, in all eight patterns.
