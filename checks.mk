@@ -19,7 +19,8 @@ chains = build/$(1)/scan_chains.txt
 # The four-state simulator's command line comes from the tool settings
 export FOUR_STATE_SIM
 
-.PHONY: checks checks-bad check-scan-lane check-scan-top check-scan-bad check-scan-bad-top check-xcheck check-xcheck-bad \
+.PHONY: checks checks-bad test-files test-files-lane test-files-top check-scan-lane check-scan-top check-scan-bad check-scan-bad-top \
+	check-xcheck check-xcheck-bad \
 	check-hold-share check-hold-bad check-ir-share check-ir-bad check-flat-timing check-flat-timing-lane check-flat-timing-placed check-flat-timing-bad \
 	check-bist-tap check-bist-tap-bad check-capture-lane check-capture-top check-capture-bad
 CHECK_TARGETS := check-scan-lane check-scan-top check-capture-lane check-capture-top check-xcheck check-hold-share check-ir-share \
@@ -28,37 +29,74 @@ checks: $(CHECK_TARGETS)
 checks-bad: check-scan-bad check-scan-bad-top check-capture-bad check-xcheck-bad check-hold-bad check-ir-bad check-flat-timing-bad \
 	check-bist-tap-bad
 
-# Scan shift through every chain in the four-state simulator, with the kit's cell models
+# Scan descriptions in STIL for the test team, from the level's chains and latest netlist, and a table
+# of each chain's segments for the test access document
+HANDOFF := build/handoff
+stil = $(HANDOFF)/$(1)/$(1)_scan.stil
+scan_stil = python3 scripts/scan_stil.py --level $(1) --out $(call stil,$(1)) --table $(CHECKS)/scan_segments_$(1).rst
+
+test-files: test-files-lane test-files-top
+
+test-files-lane:
+	@echo "== scan description of eq_lane"
+	@mkdir -p $(CHECKS)
+	@$(call scan_stil,eq_lane) --chains $(call chains,eq_lane) --netlist $(call latest_netlist,eq_lane)
+
+test-files-top:
+	@echo "== scan description of izar_dem"
+	@mkdir -p $(CHECKS)
+	@$(call scan_stil,izar_dem) --chains $(call chains,izar_dem) --lane-chains $(call chains,eq_lane) \
+		--netlist $(call latest_netlist,izar_dem) $(call latest_netlist,eq_lane)
+
+# Scan shift through every chain in the four-state simulator, with the kit's cell models, as the STIL
+# description's test_setup, load_unload and test_exit procedures say
 scan_shift = python3 scripts/scan_shift.py --level $(1) --library $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
 	--models $(SRAM_MODELS) --out $(CHECKS)/scan_$(1)
 
-check-scan-lane:
+check-scan-lane: test-files-lane
 	@echo "== scan shift of eq_lane"
-	@$(call scan_shift,eq_lane) --netlist $(call latest_netlist,eq_lane) --chains $(call chains,eq_lane)
+	@$(call scan_shift,eq_lane) --netlist $(call latest_netlist,eq_lane) --stil $(call stil,eq_lane)
 
-check-scan-top:
+check-scan-top: test-files-top
 	@echo "== scan shift of izar_dem"
-	@$(call scan_shift,izar_dem) --netlist $(call latest_netlist,izar_dem) $(call latest_netlist,eq_lane) \
-		--chains $(call chains,izar_dem) --lane-chains $(call chains,eq_lane)
+	@$(call scan_shift,izar_dem) --netlist $(call latest_netlist,izar_dem) $(call latest_netlist,eq_lane) --stil $(call stil,izar_dem)
 
-# A description with two elements of chain 1 swapped, chain 2 one element short and, at the top, the
-# first lockup latch of chain 3 one place late must fail on each of those chains
+# A copy of the description with two cells of chain 1 swapped, chain 2 one cell short and, at the top,
+# the first lockup latch of chain 3 one cell late must fail on each of those chains. A copy whose
+# test_setup leaves test mode off and whose test_exit leaves it on must fail on both, and a copy cut
+# off after 2,000 lines must fail to read.
 scan_bad = @echo "== scan shift of $(1) with a broken chain description, which must fail"; \
-	mkdir -p $(CHECKS); \
-	python3 tests/scan/bad_chains.py $(call chains,$(1)) $(CHECKS)/scan_bad_$(1).txt && \
-	if $(call scan_shift,$(1)) --netlist $(2) --chains $(CHECKS)/scan_bad_$(1).txt $(3) --out $(CHECKS)/scan_bad_$(1) \
+	python3 tests/scan/bad_stil.py chains $(call stil,$(1)) $(CHECKS)/scan_bad_$(1).stil && \
+	if $(call scan_shift,$(1)) --netlist $(2) --stil $(CHECKS)/scan_bad_$(1).stil --out $(CHECKS)/scan_bad_$(1) \
 		> $(CHECKS)/scan_bad_$(1).log 2>&1; then \
 		cat $(CHECKS)/scan_bad_$(1).log; echo "the scan shift passed a broken description"; exit 1; fi; \
 	cat $(CHECKS)/scan_bad_$(1).log; \
-	for chain in $(4); do grep -q "^scan: chain $$chain: [0-9]* mismatches" $(CHECKS)/scan_bad_$(1).log || \
+	for chain in $(3); do grep -q "^scan: chain $$chain: [0-9]* mismatches" $(CHECKS)/scan_bad_$(1).log || \
 		{ echo "the scan shift missed the fault in chain $$chain"; exit 1; }; done; \
-	echo "the scan shift failed on each broken chain, as it must"
+	echo "== scan shift of $(1) with test mode set the wrong way, which must fail"; \
+	python3 tests/scan/bad_stil.py test-mode $(call stil,$(1)) $(CHECKS)/scan_bad_mode_$(1).stil && \
+	if $(call scan_shift,$(1)) --netlist $(2) --stil $(CHECKS)/scan_bad_mode_$(1).stil --out $(CHECKS)/scan_bad_mode_$(1) \
+		> $(CHECKS)/scan_bad_mode_$(1).log 2>&1; then \
+		cat $(CHECKS)/scan_bad_mode_$(1).log; echo "the scan shift passed a wrong test mode"; exit 1; fi; \
+	cat $(CHECKS)/scan_bad_mode_$(1).log; \
+	grep -q "^scan: test_setup left test mode at 0, 1 wanted" $(CHECKS)/scan_bad_mode_$(1).log && \
+		grep -q "^scan: test_exit left test mode at 1, 0 wanted" $(CHECKS)/scan_bad_mode_$(1).log || \
+		{ echo "the scan shift missed the wrong test mode"; exit 1; }; \
+	echo "== scan shift of $(1) with the description cut off inside its chains, which must fail"; \
+	head -n 2000 $(call stil,$(1)) > $(CHECKS)/scan_cut_$(1).stil; \
+	if $(call scan_shift,$(1)) --netlist $(2) --stil $(CHECKS)/scan_cut_$(1).stil --out $(CHECKS)/scan_cut_$(1) \
+		> $(CHECKS)/scan_cut_$(1).log 2>&1; then \
+		cat $(CHECKS)/scan_cut_$(1).log; echo "the scan shift read a cut description"; exit 1; fi; \
+	cat $(CHECKS)/scan_cut_$(1).log; \
+	grep -q "^scan: $(CHECKS)/scan_cut_$(1).stil: the file ends inside a " $(CHECKS)/scan_cut_$(1).log || \
+		{ echo "the scan shift missed the cut"; exit 1; }; \
+	echo "the scan shift failed on each broken chain, the wrong test mode and the cut description, as it must"
 
-check-scan-bad:
-	$(call scan_bad,eq_lane,$(call latest_netlist,eq_lane),,1 2)
+check-scan-bad: test-files-lane
+	$(call scan_bad,eq_lane,$(call latest_netlist,eq_lane),1 2)
 
-check-scan-bad-top:
-	$(call scan_bad,izar_dem,$(call latest_netlist,izar_dem) $(call latest_netlist,eq_lane),--lane-chains $(call chains,eq_lane),1 2 3)
+check-scan-bad-top: test-files-top
+	$(call scan_bad,izar_dem,$(call latest_netlist,izar_dem) $(call latest_netlist,eq_lane),1 2 3)
 
 # One capture after a random load, with every SRAM word unknown, and every chain unloaded: no scan
 # cell may capture an unknown
