@@ -1,0 +1,323 @@
+Test access
+===========
+
+``izar_dem`` is tested by full scan and by memory BIST. Every flop of both
+levels is a mux-D scan flop (``sg13g2_sdfrbpq``) that captures on the rising
+edge of its clock, except the 51 flops of the TAP, which set test mode and
+must keep it while you shift. The top has eight chains and each lane has
+four. Every top chain starts with two chains of one lane, passes a lockup
+latch and ends on flops of the top, so you load and unload all 21,826 scan
+flops of the block through the top's eight chains.
+
+For each level ``make test-files`` writes the chain description in STIL
+(IEEE 1450) to ``build/handoff/LEVEL/LEVEL_scan.stil``, from the stitch's
+chain file and the final netlist. This document gives the same facts for
+reading. Where the two differ, the STIL file of your build is right.
+
+Modes
+-----
+
+In shift and capture the tester drives one 25 MHz clock into ``clk_core``,
+``clk_axi`` and ``clk_fe``. Test mode bypasses the reset synchronizers, so
+the reset ports drive the flops directly and you must hold them high.
+
+============== ========= ======= =============================== ====== ================
+Mode           test_mode scan_en clk_core, clk_axi, clk_fe       resets TAP
+============== ========= ======= =============================== ====== ================
+shift          1         1       one pulse each 40 ns cycle      high   Run-Test/Idle,
+                                                                        ``tck`` low
+capture        1         0       one pulse for each capture      high   as in shift
+test_setup,    changing  0       stopped low                     high   ``tck`` at 20 MHz
+test_exit
+============== ========= ======= =============================== ====== ================
+
+At the top ``test_mode`` is a TAP register. At the lane it is a port, and you
+set it directly.
+
+Entering and leaving test mode
+------------------------------
+
+Test mode is set and cleared through the TAP while the functional clocks are
+stopped. The STIL procedure ``test_setup`` holds the functional clocks low,
+asserts ``trst_n`` for one TCK cycle and then walks the TAP as below. TDI is
+sampled on the rising edge of ``tck`` in the state shown, and the instruction
+is shifted least significant bit first.
+
+===== ===== ===== ======================================================
+Cycle TMS   TDI   TAP state during the cycle
+===== ===== ===== ======================================================
+0     1     0     Test-Logic-Reset, ``trst_n`` low, no ``tck`` pulse
+1     0     0     Test-Logic-Reset
+2     1     0     Run-Test/Idle
+3     1     0     Select-DR-Scan
+4     0     0     Select-IR-Scan
+5     0     0     Capture-IR
+6-8   0     0     Shift-IR, instruction bits 0 to 2
+9     1     1     Shift-IR, instruction bit 3 (TEST_MODE is ``1000``)
+10    1     0     Exit1-IR
+11    0     0     Update-IR
+12    1     0     Run-Test/Idle
+13    0     0     Select-DR-Scan
+14    0     0     Capture-DR
+15    1     1     Shift-DR, the 1-bit TEST_MODE register
+16    1     0     Exit1-DR
+17    0     0     Update-DR, ``test_mode`` rises at this cycle's edge
+18    0     0     Run-Test/Idle
+===== ===== ===== ======================================================
+
+Cycle 18 keeps the functional clocks stopped for one more TCK period after
+Update-DR. The first functional clock edge then comes at least 135 ns after
+``test_mode`` changes. To leave test mode, ``test_exit`` starts from
+Run-Test/Idle with the functional clocks stopped, repeats cycles 2 to 18 with
+TDI 0 in cycle 15, and leaves the TAP in Run-Test/Idle with ``test_mode`` low.
+A TAP reset (``trst_n`` low, or five TCK cycles with TMS high) also clears
+``test_mode``, but it clears ``bist_en`` too.
+
+At the lane, ``test_setup`` sets ``test_mode`` with the clock stopped and holds
+it for two 40 ns cycles before the first clock edge, and ``test_exit`` clears
+it in the same way.
+
+Scan timing
+-----------
+
+Each shift is one 40 ns tester cycle. The top's scan ports are timed with
+18 ns of tester budget each way against the rising clock edge, so inputs must
+change no later than 18 ns after an edge and outputs are valid from 22 ns
+after the edge that launched them until the next edge. The lane's scan ports
+have 20 ns each way, so the same cycle serves both levels with more margin at
+the lane. The margins below are those of the top.
+
+=================================== ================= ============================================
+Event                               Time in the cycle Margin against the scan port budget
+=================================== ================= ============================================
+inputs applied (``scan_in``,        0 ns              15 ns after the previous edge, 3 ns inside
+``scan_en`` and every other input)                    the 18 ns input budget
+outputs strobed                     15 ns             30 ns after the launching edge, 8 ns after
+                                                      the outputs are valid
+clock rises                         25 ns
+clock falls                         35 ns             lockup latches open 10 ns after the edge
+=================================== ================= ============================================
+
+The clock pulse is 10 ns wide so that the cycle can begin with the inputs.
+Timing assumes a 50% duty cycle, and the shorter pulse only opens the lockup
+latches earlier, which gives their paths more time. The TAP cycle is 50 ns,
+with TMS and TDI applied at 0 ns and ``tck`` high from 30 ns to 45 ns, so TMS
+and TDI change 20 ns after the previous edge, inside their 25 ns budget.
+
+``scan_out`` is strobed before the clock edge of the same cycle. The first
+strobe of an unload therefore reads the last cell of each chain as captured,
+and the strobe in shift cycle ``n`` reads the bit applied to ``scan_in`` in
+cycle ``n - L``, where ``L`` is the chain's length. ``load_unload`` begins with
+one cycle that raises ``scan_en`` with the clocks stopped, because the change
+of ``scan_en`` is not timed.
+
+Chains
+------
+
+===== ======= ============ ============ ===== ========================== =======
+Level Chain   Scan-in      Scan-out     Cells Lane chains                Lockup
+                                                                         latches
+===== ======= ============ ============ ===== ========================== =======
+top   0       scan_in[0]   scan_out[0]  2,729 u_lane0 chains 0 and 1     1
+top   1       scan_in[1]   scan_out[1]  2,729 u_lane0 chains 2 and 3     1
+top   2       scan_in[2]   scan_out[2]  2,728 u_lane1 chains 0 and 1     1
+top   3       scan_in[3]   scan_out[3]  2,728 u_lane1 chains 2 and 3     1
+top   4       scan_in[4]   scan_out[4]  2,728 u_lane2 chains 0 and 1     11
+top   5       scan_in[5]   scan_out[5]  2,728 u_lane2 chains 2 and 3     10
+top   6       scan_in[6]   scan_out[6]  2,728 u_lane3 chains 0 and 1     11
+top   7       scan_in[7]   scan_out[7]  2,728 u_lane3 chains 2 and 3     11
+lane  0       scan_in[0]   scan_out[0]  960   -                          0
+lane  1       scan_in[1]   scan_out[1]  960   -                          0
+lane  2       scan_in[2]   scan_out[2]  960   -                          0
+lane  3       scan_in[3]   scan_out[3]  959   -                          0
+===== ======= ============ ============ ===== ========================== =======
+
+Every lane chain runs on ``clk_core`` inside the lane, which has a clock tree
+of its own. Where a top chain leaves a lane, and wherever it passes from one of
+the top's clocks to another, a lockup latch (``sg13g2_dllrq``) clocked by the
+clock of the flops before it holds the bit for half a cycle. The latch is
+transparent while its clock is low, so it adds no shift cycle, and the cells
+after it are counted on without a gap. The table below gives every segment of
+the top chains. Cell numbers count scan flops from the scan input, starting
+at 1, and every flop captures on the rising edge.
+
+===== ============ ======== ====== =================================
+Chain Cells        Clock    Edge   Element
+===== ============ ======== ====== =================================
+0     1 to 960     clk_core rising u_lane0 chain 0
+0     961 to 1920  clk_core rising u_lane0 chain 1
+0     after 1920   clk_core low    lockup latch ``u_lockup0.u_cell``
+0     1921 to 2729 clk_core rising izar_dem flops
+1     1 to 960     clk_core rising u_lane0 chain 2
+1     961 to 1919  clk_core rising u_lane0 chain 3
+1     after 1919   clk_core low    lockup latch ``u_lockup1.u_cell``
+1     1920 to 2729 clk_core rising izar_dem flops
+2     1 to 960     clk_core rising u_lane1 chain 0
+2     961 to 1920  clk_core rising u_lane1 chain 1
+2     after 1920   clk_core low    lockup latch ``u_lockup2.u_cell``
+2     1921 to 2728 clk_core rising izar_dem flops
+3     1 to 960     clk_core rising u_lane1 chain 2
+3     961 to 1919  clk_core rising u_lane1 chain 3
+3     after 1919   clk_core low    lockup latch ``u_lockup3.u_cell``
+3     1920 to 2728 clk_core rising izar_dem flops
+4     1 to 960     clk_core rising u_lane2 chain 0
+4     961 to 1920  clk_core rising u_lane2 chain 1
+4     after 1920   clk_core low    lockup latch ``u_lockup4.u_cell``
+4     1921 to 2047 clk_core rising izar_dem flops
+4     after 2047   clk_core low    lockup latch ``scan_lockup_4_1``
+4     2048 to 2070 clk_fe   rising izar_dem flops
+4     after 2070   clk_fe   low    lockup latch ``scan_lockup_4_2``
+4     2071 to 2294 clk_core rising izar_dem flops
+4     after 2294   clk_core low    lockup latch ``scan_lockup_4_3``
+4     2295 to 2308 clk_fe   rising izar_dem flops
+4     after 2308   clk_fe   low    lockup latch ``scan_lockup_4_4``
+4     2309 to 2310 clk_core rising izar_dem flops
+4     after 2310   clk_core low    lockup latch ``scan_lockup_4_5``
+4     2311 to 2326 clk_fe   rising izar_dem flops
+4     after 2326   clk_fe   low    lockup latch ``scan_lockup_4_6``
+4     2327 to 2391 clk_core rising izar_dem flops
+4     after 2391   clk_core low    lockup latch ``scan_lockup_4_7``
+4     2392 to 2418 clk_fe   rising izar_dem flops
+4     after 2418   clk_fe   low    lockup latch ``scan_lockup_4_8``
+4     2419 to 2419 clk_core rising izar_dem flops
+4     after 2419   clk_core low    lockup latch ``scan_lockup_4_9``
+4     2420 to 2492 clk_axi  rising izar_dem flops
+4     after 2492   clk_axi  low    lockup latch ``scan_lockup_4_10``
+4     2493 to 2728 clk_core rising izar_dem flops
+5     1 to 960     clk_core rising u_lane2 chain 2
+5     961 to 1919  clk_core rising u_lane2 chain 3
+5     after 1919   clk_core low    lockup latch ``u_lockup5.u_cell``
+5     1920 to 2031 clk_core rising izar_dem flops
+5     after 2031   clk_core low    lockup latch ``scan_lockup_5_11``
+5     2032 to 2058 clk_fe   rising izar_dem flops
+5     after 2058   clk_fe   low    lockup latch ``scan_lockup_5_12``
+5     2059 to 2280 clk_core rising izar_dem flops
+5     after 2280   clk_core low    lockup latch ``scan_lockup_5_13``
+5     2281 to 2353 clk_axi  rising izar_dem flops
+5     after 2353   clk_axi  low    lockup latch ``scan_lockup_5_14``
+5     2354 to 2385 clk_fe   rising izar_dem flops
+5     after 2385   clk_fe   low    lockup latch ``scan_lockup_5_15``
+5     2386 to 2440 clk_core rising izar_dem flops
+5     after 2440   clk_core low    lockup latch ``scan_lockup_5_16``
+5     2441 to 2457 clk_fe   rising izar_dem flops
+5     after 2457   clk_fe   low    lockup latch ``scan_lockup_5_17``
+5     2458 to 2460 clk_core rising izar_dem flops
+5     after 2460   clk_core low    lockup latch ``scan_lockup_5_18``
+5     2461 to 2471 clk_fe   rising izar_dem flops
+5     after 2471   clk_fe   low    lockup latch ``scan_lockup_5_19``
+5     2472 to 2728 clk_core rising izar_dem flops
+6     1 to 960     clk_core rising u_lane3 chain 0
+6     961 to 1920  clk_core rising u_lane3 chain 1
+6     after 1920   clk_core low    lockup latch ``u_lockup6.u_cell``
+6     1921 to 2167 clk_core rising izar_dem flops
+6     after 2167   clk_core low    lockup latch ``scan_lockup_6_20``
+6     2168 to 2188 clk_fe   rising izar_dem flops
+6     after 2188   clk_fe   low    lockup latch ``scan_lockup_6_21``
+6     2189 to 2368 clk_core rising izar_dem flops
+6     after 2368   clk_core low    lockup latch ``scan_lockup_6_22``
+6     2369 to 2394 clk_fe   rising izar_dem flops
+6     after 2394   clk_fe   low    lockup latch ``scan_lockup_6_23``
+6     2395 to 2440 clk_core rising izar_dem flops
+6     after 2440   clk_core low    lockup latch ``scan_lockup_6_24``
+6     2441 to 2454 clk_fe   rising izar_dem flops
+6     after 2454   clk_fe   low    lockup latch ``scan_lockup_6_25``
+6     2455 to 2462 clk_core rising izar_dem flops
+6     after 2462   clk_core low    lockup latch ``scan_lockup_6_26``
+6     2463 to 2474 clk_fe   rising izar_dem flops
+6     after 2474   clk_fe   low    lockup latch ``scan_lockup_6_27``
+6     2475 to 2486 clk_core rising izar_dem flops
+6     after 2486   clk_core low    lockup latch ``scan_lockup_6_28``
+6     2487 to 2547 clk_axi  rising izar_dem flops
+6     after 2547   clk_axi  low    lockup latch ``scan_lockup_6_29``
+6     2548 to 2728 clk_core rising izar_dem flops
+7     1 to 960     clk_core rising u_lane3 chain 2
+7     961 to 1919  clk_core rising u_lane3 chain 3
+7     after 1919   clk_core low    lockup latch ``u_lockup7.u_cell``
+7     1920 to 2139 clk_core rising izar_dem flops
+7     after 2139   clk_core low    lockup latch ``scan_lockup_7_30``
+7     2140 to 2160 clk_fe   rising izar_dem flops
+7     after 2160   clk_fe   low    lockup latch ``scan_lockup_7_31``
+7     2161 to 2322 clk_core rising izar_dem flops
+7     after 2322   clk_core low    lockup latch ``scan_lockup_7_32``
+7     2323 to 2382 clk_axi  rising izar_dem flops
+7     after 2382   clk_axi  low    lockup latch ``scan_lockup_7_33``
+7     2383 to 2398 clk_core rising izar_dem flops
+7     after 2398   clk_core low    lockup latch ``scan_lockup_7_34``
+7     2399 to 2401 clk_fe   rising izar_dem flops
+7     after 2401   clk_fe   low    lockup latch ``scan_lockup_7_35``
+7     2402 to 2404 clk_core rising izar_dem flops
+7     after 2404   clk_core low    lockup latch ``scan_lockup_7_36``
+7     2405 to 2423 clk_fe   rising izar_dem flops
+7     after 2423   clk_fe   low    lockup latch ``scan_lockup_7_37``
+7     2424 to 2477 clk_core rising izar_dem flops
+7     after 2477   clk_core low    lockup latch ``scan_lockup_7_38``
+7     2478 to 2504 clk_fe   rising izar_dem flops
+7     after 2504   clk_fe   low    lockup latch ``scan_lockup_7_39``
+7     2505 to 2728 clk_core rising izar_dem flops
+===== ============ ======== ====== =================================
+
+The table is that of the layout of commit 8029ef7. ``make test-files`` writes
+the table of your build to ``build/checks/scan_segments_LEVEL.rst``. The lane
+chains are ``clk_core`` flops from cell 1 to their end, with no latch.
+
+The STIL file
+-------------
+
+Each file holds the level's signals (every port bit, with ``ScanIn`` and
+``ScanOut`` on the scan ports), the signal groups that the procedures use, the
+waveform tables above (``scan_timing`` and, at the top, ``tap_timing``), one
+``ScanChain`` block for each chain and the procedures ``test_setup``,
+``load_unload`` (with its ``Shift`` block) and ``test_exit``. It holds no
+patterns and no capture procedure.
+
+Cell names in ``ScanCells`` are instance paths with ``/`` between levels of
+hierarchy, such as ``u_lane2/u_chest.energy[9]$_DFFE_PN0P_``. Dots and brackets
+belong to the flattened instance names of the netlist. ``ScanCells`` lists
+scan flops only, so its length equals ``ScanLength``. Each lockup latch and
+each segment is given in an ``Ann`` of the chain in this form::
+
+    Ann {* cells 1 to 960, clk_core, rising edge, u_lane2 chain 0 *}
+    Ann {* lockup latch "u_lockup4.u_cell" after cell 1920, clk_core, transparent low *}
+
+The procedures give every input a value. Inputs that test does not use are
+held at 0 in the group ``held_inputs``, and outputs other than the scan
+outputs are not compared.
+
+How the description is checked
+------------------------------
+
+``make check-scan-lane`` and ``make check-scan-top`` first write the STIL file
+of the level and then simulate the final netlist from it alone. The script
+``scripts/scan_shift.py`` reads the file with a STIL reader of its own and
+rejects it if its signals differ from the netlist's port bits, if a chain's
+``ScanLength`` differs from its cells, or if a cell or lockup latch is not a
+scan flop or latch of the netlist. It then builds a testbench that applies
+``test_setup``, ``load_unload`` with twice the longest chain's length in
+shifts, and ``test_exit`` event by event at the waveform tables' times. The
+four-state simulator runs it with the kit's cell models and every cell
+starting unknown. The testbench compares each scan output with the pattern
+delayed by the chain's length, probes every cell and lockup latch in the 64
+shifts after the chain is full, and reads test mode after ``test_setup`` (1)
+and after ``test_exit`` (0). The netlist has no delays in this simulation, so
+the event times are checked against the scan port budgets only by the
+derivation above.
+
+``make check-scan-bad`` and ``make check-scan-bad-top`` must fail on three
+broken copies of the description: one with two cells of chain 1 swapped,
+chain 2 one cell short and, at the top, the first lockup latch of chain 3 one
+cell late (each of those chains must fail), one whose ``test_setup`` and
+``test_exit`` set test mode the wrong way (both must fail), and one cut off
+after 2,000 lines, which must fail to read.
+
+On the final netlists of commit 8029ef7 both levels pass: every chain's
+scan output matches for the 2,733 to 2,734 shifts after its length at the
+top (964 to 965 at the lane), with no mismatch among 1.4 million element
+probes at the top and 246,000 at the lane. Test mode reads 1 after
+``test_setup`` and 0 after ``test_exit``. Each broken copy fails as it must.
+Without test mode every chain of the top fails, so the top's shift depends on
+``test_setup``. No ATPG tool has read the files.
+
+Memory BIST access
+------------------
+
+Memory BIST access is described in ``bist_access.rst``.
