@@ -4,8 +4,10 @@ STEPS := build/signoff_steps
 SIGNOFF_JOBS ?=
 signoff_run = signoff run signoff/$(1).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
-# Project checks on the final layouts, the floorplan and scan check of each final DEF before the BIST check
-SIGNOFF_CHECKS := $(filter-out check-bist-tap,$(CHECK_TARGETS)) floorplan-lane floorplan-top check-bist-tap
+# Project checks on the final layouts, the floorplan and scan check of each final DEF before the BIST
+# checks; the BIST check with planted faults shows that the delivered sequence reports the failing
+# macro and address on the final netlists
+SIGNOFF_CHECKS := $(filter-out check-bist-tap,$(CHECK_TARGETS)) floorplan-lane floorplan-top check-bist-tap check-bist-tap-bad
 SIGNOFF_STEPS := lane-build lane-signoff top-build top-signoff $(SIGNOFF_CHECKS)
 step_report = $(or $(report_$(1)),$(STEPS)/$(1).log)
 step_command = $(or $(command_$(1)),make --no-print-directory FINAL_ONLY=1 $(1))
@@ -14,6 +16,9 @@ report_check-scan-top = $(CHECKS)/scan_izar_dem/run.log
 report_check-xcheck = $(CHECKS)/xcheck_*/run.log
 report_check-flat-timing = $(CHECKS)/flat_izar_dem/*.rpt
 report_check-bist-tap = $(CHECKS)/bist_tap/*/run.log
+report_check-bist-tap-bad = $(CHECKS)/bist_tap_bad/*.log
+report_check-capture-lane = $(CHECKS)/capture_eq_lane/run.log
+report_check-capture-top = $(CHECKS)/capture_izar_dem/run.log
 command_floorplan-lane = python3 scripts/check_floorplan.py --level eq_lane --def $(LANE)/final.def \
 	--settings flow/eq_lane/settings.tcl --outline $(LANE)/outline.tcl --chains $(LANE)/scan_chains.txt
 command_floorplan-top = python3 scripts/check_floorplan.py --level izar_dem --def $(TOP)/final.def \
