@@ -149,6 +149,7 @@ clean:
 	rm -rf build/eq_lane build/izar_dem build/floorplan_bad.log
 include checks.mk
 include signoff.mk
+include handoff.mk
 
 # Combiner ordering models, outside CI
 .PHONY: model cases
