@@ -63,6 +63,41 @@ The second comparison reaches the survivor and metric-difference reads of every 
 wrong bit in a value read during the traceback changes the soft values, and each bank write in
 test mode carries the word of the write before it.
 
+Entering and leaving test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``bist`` and ``access`` runs set and clear ``test_mode`` through one task,
+``set_test_mode``, which follows the sequence of the specification (Clocks, modes and resets):
+
+1. Stop the functional clocks low. ``clk_core`` and ``clk_axi`` stop after a falling edge of
+   ``clk_core`` that finds ``clk_axi`` low, and ``clk_fe`` after its own falling edge, so every
+   pulse keeps its full width.
+2. Load ``TEST_MODE`` through the TAP and pass Update-DR.
+3. Start the clocks again two TCK periods (100 ns) after the TCK edge that enters Update-DR.
+   ``test_mode`` loads on the edge that leaves it, so the clocks start one TCK period after the
+   change at the earliest. Each clock starts with a full low phase, and ``clk_axi`` rises with
+   ``clk_core`` as before.
+
+A check in ``tb/tb_test_mode_check.sv``, bound into ``izar_dem``, watches the TAP's ``test_mode``
+output. It fails a change of ``test_mode`` while any functional clock is high or has had an edge
+in the TCK period before, and any functional clock edge in the TCK period after a change. It also
+fails any pulse of a functional clock shorter than 99% of its half period. ``make bench`` and
+``make bench-4state`` build it in. The sign-off's bench check builds the testbench from
+``design.json``, which leaves this file out, because that check lets a testbench see only the
+ports and a netlist has no ``test_mode`` net under that name.
+
+The check was seen to fail in Verilator on a bad sequence and on a bad clock. Neither run below
+is in ``design.json``.
+
+=========================================== ==============================================================
+Run                                         Result
+=========================================== ==============================================================
+``+test=access +test_mode_clocks_running``  The clock stop is left out. The first change of ``test_mode``
+                                            fails: edges of all three clocks 1.3 to 3.2 ns before it,
+                                            ``clk_core`` high, and clock edges in the 50 ns after it.
+``+test=access +period_ns=4``               Every ``clk_core`` pulse of 2 ns fails.
+=========================================== ==============================================================
+
 Coverage
 --------
 

@@ -195,6 +195,12 @@ module izar_dem_tb;
   );
 
   // core and AXI clocks
+
+  // While core_pause is set, clk_core and clk_axi stop low after the next falling edge of clk_core
+  // that finds clk_axi low. Their next rising edges come together half a core period after it clears.
+  bit core_pause = 0;
+  bit core_stopped = 0;
+
   initial begin
     clk_core = 0;
     clk_axi = 0;
@@ -205,6 +211,11 @@ module izar_dem_tb;
       clk_axi = ~clk_axi;
       #(period_ns / 2);
       clk_core = 0;
+      if (core_pause && !clk_axi) begin
+        core_stopped = 1;
+        wait (!core_pause);
+        core_stopped = 0;
+      end
     end
   end
 
@@ -213,6 +224,7 @@ module izar_dem_tb;
   // While fe_pause is set, clk_fe stops low after its next falling edge. Its next rising edge
   // comes half a period after fe_pause clears, so a run can start clk_fe at a chosen core cycle.
   bit fe_pause = 0;
+  bit fe_stopped = 0;
 
   initial begin
     clk_fe = 0;
@@ -221,7 +233,9 @@ module izar_dem_tb;
       #(FE_PERIOD / 2);
       clk_fe = ~clk_fe;
       if (!clk_fe && fe_pause) begin
+        fe_stopped = 1;
         wait (!fe_pause);
+        fe_stopped = 0;
       end
     end
   end
@@ -991,6 +1005,38 @@ module izar_dem_tb;
     end
   endtask
 
+  // Set or clear test mode with the functional clocks stopped. test_mode loads on the TCK edge that
+  // leaves Update-DR, one period after the edge that enters it, so the clocks start again no sooner
+  // than two TCK periods (100 ns) after that first edge. +test_mode_clocks_running skips the stop,
+  // which breaks the sequence on purpose.
+  task automatic set_test_mode(bit value);
+    logic [63:0] data;
+    realtime restart;
+
+    // stop the functional clocks
+    if ($test$plusargs("test_mode_clocks_running")) begin
+      $display("[%0t] test mode: clocks left running, loading test_mode %b", $time, value);
+    end else begin
+      core_pause = 1;
+      fe_pause = 1;
+      wait (core_stopped && fe_stopped);
+      $display("[%0t] test mode: clocks stopped, loading test_mode %b", $time, value);
+    end
+
+    // load and update
+    u_tap.load_instruction(TEST_MODE);
+    u_tap.shift_data(1, 64'(value), data);
+
+    // wait before the restart
+    restart = u_tap.update_time + 2 * TCK_PERIOD;
+    if ($realtime < restart) begin
+      #(restart - $realtime);
+    end
+    core_pause = 0;
+    fe_pause = 0;
+    $display("[%0t] test mode: clocks started, %0.1f ns after Update-DR", $time, $realtime - u_tap.update_time);
+  endtask
+
   task automatic end_bist();
     logic [63:0] data;
 
@@ -1611,14 +1657,12 @@ module izar_dem_tb;
 
     // Results hold until the next rise of bist_en, also while test mode replaces the memories' read
     // data with values built from their pins.
-    u_tap.load_instruction(TEST_MODE);
-    u_tap.shift_data(1, 64'd1, data);
+    set_test_mode(1);
     core_cycles(200);
     u_tap.load_instruction(MBIST_STATUS);
     u_tap.shift_data(17, 64'd0, data);
     expect_equal("bist: MBIST_STATUS after test mode is set", 64'(data[16:0]), 64'(status));
-    u_tap.load_instruction(TEST_MODE);
-    u_tap.shift_data(1, 64'd0, data);
+    set_test_mode(0);
 
     // check held results
     end_bist();
@@ -1665,7 +1709,6 @@ module izar_dem_tb;
   // get the same bursts at the same clk_fe edges, so each buffer sees the same reads, and the
   // lanes of the two carriers must report the same status.
   task automatic test_mode_status();
-    logic [63:0] data;
     logic [31:0] value[4];
     logic [31:0] word;
     logic [23:0] samples[$];
@@ -1675,8 +1718,7 @@ module izar_dem_tb;
     bit done;
 
     $display("[%0t] test mode: two bursts on both carriers", $time);
-    u_tap.load_instruction(TEST_MODE);
-    u_tap.shift_data(1, 64'd1, data);
+    set_test_mode(1);
     window = 170;
     write_register(WIN0, window);
     write_register(WIN1, window);
@@ -1724,7 +1766,7 @@ module izar_dem_tb;
       expect_equal($sformatf("test mode: LANE%0d_STAT against LANE%0d_STAT", k + 2, k), 64'(value[k + 2]),
                    64'(value[k]));
     end
-    u_tap.shift_data(1, 64'd0, data);
+    set_test_mode(0);
     core_cycles(20);
 
     // keep the bench's view
@@ -1745,7 +1787,6 @@ module izar_dem_tb;
   // the carrier is disabled, passes its position-3 descriptor empty, which streams both slots.
   task automatic test_mode_run(int carrier, logic [23:0] samples[$], int window, output logic [64:0] beats[$],
                                output logic [31:0] status[2]);
-    logic [63:0] data;
     logic [31:0] word;
     longint released;
     realtime start;
@@ -1792,8 +1833,7 @@ module izar_dem_tb;
     end
 
     // leave test mode and drop a burst
-    u_tap.load_instruction(TEST_MODE);
-    u_tap.shift_data(1, 64'd0, data);
+    set_test_mode(0);
     write_register(CTRL, 0);
     repeat (20) @(posedge clk_fe);
     u_dec.recorded.delete();
@@ -1817,7 +1857,6 @@ module izar_dem_tb;
   // equal but for the header's carrier bit, and so must the status of lanes 0 and 2 and of lanes 1
   // and 3.
   task automatic test_mode_soft();
-    logic [63:0] data;
     logic [23:0] samples[$];
     logic [64:0] beats[2][$];
     logic [31:0] status[2][2];
@@ -1831,8 +1870,7 @@ module izar_dem_tb;
       samples.push_back(24'($urandom));
     end
     for (int c = 0; c < 2; c++) begin
-      u_tap.load_instruction(TEST_MODE);
-      u_tap.shift_data(1, 64'd1, data);
+      set_test_mode(1);
       test_mode_run(c, samples, window, beats[c], status[c]);
     end
 
@@ -1939,10 +1977,9 @@ module izar_dem_tb;
     expect_equal("tap: IDCODE after Test-Logic-Reset", data[31:0], IDCODE_VALUE);
 
     // toggle test_mode
-    u_tap.load_instruction(TEST_MODE);
-    u_tap.shift_data(1, 64'd1, data);
+    set_test_mode(1);
     core_cycles(20);
-    u_tap.shift_data(1, 64'd0, data);
+    set_test_mode(0);
     core_cycles(20);
 
     // check reset values

@@ -65,6 +65,9 @@ fi
 ls tb/models/*_pkg.sv tb/models/*_model.sv tb/models/RM_*.v > "$out/models.f"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
+# checks that watch nets inside the design, which the sign-off's bench leaves out
+echo tb/tb_test_mode_check.sv > "$out/inside.f"
+
 # build
 period=9.434
 echo "== build with $sim"
@@ -74,11 +77,11 @@ case "$sim" in
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
       --top izar_dem_tb -Mdir "$out/obj" -j "$threads" --build-jobs "$threads" \
       --output-split 20000 --output-split-cfuncs 2000 \
-      -f "$out/rtl.f" -f "$out/models.f" -f tb/izar_dem_tb.f "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \
+      -f "$out/rtl.f" -f "$out/models.f" -f tb/izar_dem_tb.f -f "$out/inside.f" "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \
       > "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; echo "build failed"; exit 1; }
     ;;
   simulator)
-    { cat "$out/rtl.f" "$out/models.f" tb/izar_dem_tb.f; echo "$cells/sg13g2_udp.v"; echo "-v $cells/sg13g2_stdcell.v"; } > "$out/all.f"
+    { cat "$out/rtl.f" "$out/models.f" tb/izar_dem_tb.f "$out/inside.f"; echo "$cells/sg13g2_udp.v"; echo "-v $cells/sg13g2_stdcell.v"; } > "$out/all.f"
     ;;
   *)
     echo "unknown simulator $sim"; exit 2 ;;
