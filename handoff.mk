@@ -7,7 +7,7 @@ HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LANE_MODES := $(LANE_MODES)
 HANDOFF_TOP_MODES := func shift capture bist tap
-HANDOFF_LIB_MODES := func shift
+HANDOFF_LIB_MODES := $(HANDOFF_TOP_MODES)
 SLOW := slow_1p08V_125C
 
 # The test team's files, written into the level folders on the final netlists before the manifests
@@ -32,7 +32,7 @@ handoff_needs_izar_dem = $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds \
 # The delivered file names the registers that sign-off took for the port budgets at the slow
 # corner. At the other corners sign-off took the register nearest that corner's mean arrival, so a
 # copy with those is timed there. The sessions run in OpenROAD on sign-off's own layout database,
-# because sign-off times in OpenROAD and the layout tool's timer reads the lane up to 37 ps apart
+# because sign-off times in OpenROAD and the layout tool's timer reads the lane up to 35 ps apart
 # from it. A constraint that matches nothing stops the step. Sessions run in parallel under make -j.
 # $(call handoff_session,level,mode,corner,constraints,log)
 handoff_session = LEVEL=$(1) THREADS=$(THREADS) CORNER=$(3) MODE=$(2) HANDOFF_SDC=$(4) HANDOFF_DB=$(SIGNOFF_OUT)/$(1)/layout/final.odb \
@@ -103,8 +103,8 @@ handoff-eq_lane:
 	done
 	$(call handoff_timing,eq_lane,$(HANDOFF_LANE_MODES))
 
-# Top: merged stream, an abstract of the L, timing views of each corner in the functional and shift
-# modes, sign-off's netlists and parasitics, the constraints of each mode and the feed currents
+# Top: merged stream, an abstract of the L, timing views of each mode and corner,
+# sign-off's netlists and parasitics, the constraints of each mode and the feed currents
 handoff-izar_dem:
 	@echo "== izar_dem hand-off"
 	@mkdir -p $(HANDOFF)/izar_dem $(HANDOFF_WORK)
@@ -113,7 +113,7 @@ handoff-izar_dem:
 	@export HANDOFF_LEF=$(HANDOFF_WORK)/izar_dem_abstract.lef; \
 	$(call layout,izar_dem,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
 	@python3 scripts/handoff/shape_lef.py --lef $(HANDOFF_WORK)/izar_dem_abstract.lef --def $(TOP)/final.def \
-		--out $(HANDOFF)/izar_dem/izar_dem.lef
+		--tech $(PLATFORM)/lef/sg13g2_tech.lef --out $(HANDOFF)/izar_dem/izar_dem.lef
 	@python3 scripts/handoff/check_lef.py --level izar_dem --lef $(HANDOFF)/izar_dem/izar_dem.lef --def $(TOP)/final.def \
 		--settings flow/izar_dem/settings.tcl --signoff signoff/izar_dem.toml
 	@cp $(SIGNOFF_OUT)/izar_dem/layout/final.v $(HANDOFF)/izar_dem/izar_dem.v
@@ -153,7 +153,7 @@ handoff-check-bad:
 		--settings flow/izar_dem/settings.tcl --signoff signoff/izar_dem.toml > $(HANDOFF_WORK)/bad/lef.log; then \
 		cat $(HANDOFF_WORK)/bad/lef.log; echo "the abstract check passed a bad copy"; exit 1; fi
 	@cat $(HANDOFF_WORK)/bad/lef.log
-	@for rule in outline notch_obs pin_sides; do \
+	@for rule in outline notch_obs pin_sides pin_access; do \
 		grep -q "^FAIL  $$rule" $(HANDOFF_WORK)/bad/lef.log || { echo "the abstract check missed the broken rule $$rule"; exit 1; }; done
 	@python3 scripts/handoff/break_views.py gds $(HANDOFF)/izar_dem/izar_dem.gds $(HANDOFF_WORK)/bad/izar_dem.gds
 	@if python3 scripts/handoff/check_gds.py $(HANDOFF_WORK)/bad/izar_dem.gds --top izar_dem --block eq_lane:4 > $(HANDOFF_WORK)/bad/gds.log; then \

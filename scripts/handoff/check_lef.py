@@ -98,6 +98,21 @@ def main():
     report.check("pin_sides", not wrong, "%d signal pins, %d off their edge%s" % (
         len(signal), len(wrong), (": " + ", ".join(wrong[:5])) if wrong else ""))
 
+    # A way free of obstructions from each pin that stands back from its edge to that edge
+    blocked = []
+    ways = 0
+    for name, pin in sorted(signal.items()):
+        for shape in pin["shapes"]:
+            way = lef_shapes.access(shape, die, inset + 1e-3)
+            if not way:
+                continue
+            ways += 1
+            if any(layer == shape[0] and kind == "RECT" and lef_shapes.clip(tuple(numbers), way)
+                   for layer, kind, numbers in macro["obstructions"]):
+                blocked.append(name)
+    report.check("pin_access", not blocked, "%d pins stand back from their edge, %d of them behind an obstruction%s" % (
+        ways, len(blocked), (": " + ", ".join(blocked[:5])) if blocked else ""))
+
     # Supply pins on their layer, and each feed point on its net's pin
     supply = {name: pin for name, pin in macro["pins"].items() if pin["use"] in ("POWER", "GROUND")}
     off = sorted(name for name, pin in supply.items() if not pin["shapes"] or any(s[0] != spec["supply_pins"] for s in pin["shapes"]))

@@ -88,3 +88,47 @@ def read_macro(path):
             else:
                 macro["obstructions"].append((layer, key, numbers))
     return macro
+
+
+def subtract(rect, box):
+    """The parts of a rectangle outside a box, as rectangles."""
+    if not clip(rect, box):
+        return [rect]
+    x0, y0, x1, y1 = rect
+    bx0, by0, bx1, by1 = max(box[0], x0), max(box[1], y0), min(box[2], x1), min(box[3], y1)
+    parts = [(x0, y0, x1, by0), (x0, by1, x1, y1), (x0, by0, bx0, by1), (bx1, by0, x1, by1)]
+    return [part for part in parts if part[2] > part[0] and part[3] > part[1]]
+
+
+def access(shape, polygon, reach):
+    """The strip between a pin shape and the die edge that it faces, at most reach away, as
+    (x0, y0, x1, y1), or None where the shape touches the edge or faces none."""
+    _, x0, y0, x1, y1 = shape
+    edges = [(polygon[i], polygon[(i + 1) % len(polygon)]) for i in range(len(polygon))]
+    for (ax, ay), (bx, by) in edges:
+        if ay == by and min(ax, bx) <= x0 and x1 <= max(ax, bx):
+            if 0 < ay - y1 <= reach:
+                return (x0, y1, x1, ay)
+            if 0 < y0 - ay <= reach:
+                return (x0, ay, x1, y0)
+        if ax == bx and min(ay, by) <= y0 and y1 <= max(ay, by):
+            if 0 < ax - x1 <= reach:
+                return (x1, y0, ax, y1)
+            if 0 < x0 - ax <= reach:
+                return (ax, y0, x0, y1)
+    return None
+
+
+def read_spacing(path):
+    """Least spacing of each routing layer of a technology LEF."""
+    spacing = {}
+    layer = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER" and words[-1] != ";":
+            layer = words[1]
+        elif layer and words[:1] == ["SPACING"] and len(words) >= 2 and layer not in spacing:
+            spacing[layer] = float(words[1])
+        elif layer and words[:2] == ["WIDTH", "0.00"] and len(words) >= 3 and layer not in spacing:
+            spacing[layer] = float(words[2])
+    return spacing

@@ -17,6 +17,8 @@ def main():
     parser = argparse.ArgumentParser(description="Cut an abstract's obstructions to the die outline and state the outline")
     parser.add_argument("--lef", required=True, help="abstract as the layout tool wrote it")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the level, for the die outline")
+    parser.add_argument("--tech", required=True, help="technology LEF, for each layer's spacing")
+    parser.add_argument("--reach", type=float, default=1.0, help="farthest that a pin may stand back from the edge, in um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -30,7 +32,7 @@ def main():
         return 1
     print("shape_lef: die of %d corners, %d rectangles" % (len(die), len(boxes)))
 
-    # Obstructions of each layer, cut to the rectangles of the die
+    # Cut the obstructions of each layer to the rectangles of the die
     layers = []
     cut = {}
     for layer, kind, numbers in macro["obstructions"]:
@@ -44,6 +46,25 @@ def main():
             part = lef_shapes.clip(tuple(numbers), box)
             if part and part not in cut[layer]:
                 cut[layer].append(part)
+
+    # Keep a way free from each pin that stands back from the die edge to that edge, one spacing
+    # wider than the pin on each side, so that the chip's router can reach it
+    spacing = lef_shapes.read_spacing(args.tech)
+    ways = 0
+    for name, pin in sorted(macro["pins"].items()):
+        for shape in pin["shapes"]:
+            way = lef_shapes.access(shape, die, args.reach)
+            if not way or shape[0] not in cut:
+                continue
+            margin = spacing.get(shape[0], 0.0)
+            if way[0] == shape[1] and way[2] == shape[3]:
+                way = (way[0] - margin, way[1], way[2] + margin, way[3])
+            else:
+                way = (way[0], way[1] - margin, way[2], way[3] + margin)
+            cut[shape[0]] = [part for rect in cut[shape[0]] for part in lef_shapes.subtract(rect, way)]
+            ways += 1
+    print("shape_lef: %d pins stand back from the edge, each with a way free to it" % ways)
+
     obs = ["  OBS"]
     for layer in layers:
         obs.append("    LAYER %s ;" % layer)
