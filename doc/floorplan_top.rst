@@ -123,26 +123,53 @@ The head latch of top chain ``k`` (``u_lockup<k>``) is placed on the row
 beside the scan-out pin of lane ``k / 2``'s second chain and locked there
 before the flops are legalized. Both latches of a lane sit side by side.
 
-The order starts from one short path through every top flop, from the head
-latches of lane 3 to those of lane 1. Its hops aim at a quarter of the chains'
-limit, and a change of clock tree costs as much as a chain's longest hop. The
-east lanes' four chains share the path's first part and the north lanes'
-chains its last part, taken backwards. The two chains of the far lane take
-its flops in turn until the path passes the other lane's latches, and from
-there the four chains take flops in proportion to what each still needs, so
-they run side by side through the north corridor. Each chain's order is then
-shortened without lengthening its longest hop, flops are traded between
-chains where a hop is still long, a chain that would end on a
+The order starts from a walk over the minimum spanning tree of all top flops,
+from the flop nearest lane 3's latches to the flop nearest lane 1's latches.
+At each point of the tree path between them the walk goes round every branch
+that leaves there and comes back, so neighbours in the walk are at most three
+tree edges apart. The east lanes' four chains share the walk's first part and
+the north lanes' chains its last part, taken backwards.
+
+Within each part the flops are assigned to chains by region, in the walk's
+order. The two chains of the far lane start alone, and the near lane's chains
+join where the walk passes their latches. A whole branch of the walk goes to
+the chain whose last flop is nearest, if that chain has room for it, so the
+other chains pass the branch by and only one chain crosses the gap at its
+mouth. A single flop also goes to the nearest chain, unless another chain's
+last flop has fallen more than a sixth of ``scan_long_hop`` behind. That chain
+then takes it, which keeps every chain close behind the walk where the walk
+moves on. A branch that no chain has room for is split into its own flop and
+branches. Each chain takes exactly the length that the stitch asks for, so the
+chains stay within one flop of each other.
+
+Each chain's order is then shortened without lengthening its longest hop. A
+run of flops that a chain enters and leaves by hops over ``scan_long_hop`` is
+moved to the chain's end, where the hop out goes to the scan-out port, if the
+chain's longest hop is then shorter. A chain that would end on a
 synchronizer's first stage ends on a flop before it, and a first stage that
 the chain would follow by a flop of another clock, and so by a lockup latch,
 gets the nearest flop of its own clock as its follower. Once ordered, the scan
 flops are held in place, because legalization otherwise moved some by up to
 300 um.
 
-The lengths and the longest hop of the signed-off layout are in the README and
-in ``runs/``. Where the placement leaves a gap of about 180 um without a flop
-(the rows beside the corner columns, the AXI registers' two clusters), four
-chains must each cross it, and the longest hop can then pass 200 um.
+The floorplan check measures each hop between consecutive elements of a chain
+in ``scan_chains.txt`` as the Manhattan distance between their places. A flop
+or latch is placed at the centre of its cell. A lane chain is entered at the
+centre of the lane's ``scan_in[c]`` pin and left at the centre of its
+``scan_out[c]`` pin, taken from the lane's abstract and mirrored with the
+lane's orientation. So the hop from the first lane chain's scan-out pin to the
+second's scan-in pin counts, and so does the hop from the second's scan-out
+pin to the head latch. The hops from ``scan_in[k]`` to the lane and from the
+last flop to ``scan_out[k]`` end at the level's own ports and are not counted.
+Hops inside a lane belong to the lane's own check.
+
+No order can reach a group of flops that the placement leaves more than 200 um
+from all others. The nine capture registers ``u_buf0.dout[0]`` to
+``u_buf0.dout[8]`` are placed above ``u_buf1``, 213 um from the nearest other
+flop. The chain that holds them ends there and crosses that gap once, and the
+floorplan check fails on this hop until the placement keeps these registers at
+the buffer's pins. The lengths and the longest hop of each run are in
+``runs/``.
 
 Clock tree and routing
 ----------------------

@@ -13,6 +13,7 @@ import scan_order_lane as lane_order  # noqa: E402
 
 NEIGHBOURS = 10
 WEIGHT = 32.0
+REACH = 1 / 6  # of the long hop
 
 
 class Path(lane_order.Path):
@@ -57,11 +58,12 @@ def hops(xs, ys, order, head):
     return [distance(xs, ys, order[0], head)] + lane_order.hops(xs, ys, order)
 
 
-def spine_walk(xs, ys, parent, root, target):
-    """Points in the order of a walk over the spanning tree from the root to the target. The walk
-    follows the tree path between them and, at each point of it, first goes round every branch that
-    leaves there and comes back, listing a branch's points on the way down at even depth and on the
-    way back at odd depth. Neighbours in the list are then at most three tree edges apart."""
+def walk_groups(xs, ys, parent, root, target):
+    """Points in the order of a walk over the spanning tree from the root to the target, as nested
+    lists. The walk follows the tree path between them and, at each point of it, first goes round
+    every branch that leaves there and comes back, listing a branch's points on the way down at even
+    depth and on the way back at odd depth. Neighbours in the walk are then at most three tree edges
+    apart. Each branch is a list in the walk, holding the lists of its own branches."""
     children = [[] for _ in parent]
     for node, up in enumerate(parent):
         if up >= 0:
@@ -71,25 +73,72 @@ def spine_walk(xs, ys, parent, root, target):
         spine.append(parent[spine[-1]])
     spine.reverse()
     on_spine = set(spine)
-    order = []
+
+    def branches(node):
+        up = parent[node]
+        way_in = math.atan2(ys[up] - ys[node], xs[up] - xs[node]) if up >= 0 else -math.pi / 2
+        found = [child for child in children[node] if child not in on_spine]
+        return sorted(found, key=lambda c: (math.atan2(ys[c] - ys[node], xs[c] - xs[node]) - way_in) % (2 * math.pi))
+
+    # Depth of each branch point below its spine point
+    depth = {}
+    visit = []
     for node in spine:
-        order.append(node)
-        way_in = math.atan2(ys[parent[node]] - ys[node], xs[parent[node]] - xs[node]) if parent[node] >= 0 else -math.pi / 2
-        branches = [child for child in children[node] if child not in on_spine]
-        branches.sort(key=lambda c: (math.atan2(ys[c] - ys[node], xs[c] - xs[node]) - way_in) % (2 * math.pi))
-        for branch in branches:
-            stack = [(branch, 0, False)]
+        for branch in branches(node):
+            stack = [(branch, 0)]
             while stack:
-                point, depth, back = stack.pop()
-                if back:
-                    if depth % 2:
-                        order.append(point)
-                    continue
-                if depth % 2 == 0:
-                    order.append(point)
-                stack.append((point, depth, True))
-                stack.extend((child, depth + 1, False) for child in reversed(children[point]))
-    return order
+                point, level = stack.pop()
+                depth[point] = level
+                visit.append(point)
+                stack.extend((child, level + 1) for child in children[point])
+
+    # Build each branch's list from the leaves up
+    walk = {}
+    for point in reversed(visit):
+        inner = [walk.pop(child) for child in branches(point)]
+        walk[point] = [point] + inner if depth[point] % 2 == 0 else inner + [point]
+    items = []
+    for node in spine:
+        items.append(node)
+        items.extend(walk.pop(branch) for branch in branches(node))
+    return items
+
+
+def flatten(items):
+    points = []
+    stack = [iter(items)]
+    while stack:
+        for item in stack[-1]:
+            if isinstance(item, list):
+                stack.append(iter(item))
+                break
+            points.append(item)
+        else:
+            stack.pop()
+    return points
+
+
+def split_items(items, count):
+    """The walk's first count points and the rest, each with the walk's nesting."""
+    head, tail = [], []
+    for index, item in enumerate(items):
+        size = len(flatten([item]))
+        if size <= count:
+            head.append(item)
+            count -= size
+            continue
+        if count:
+            inner_head, inner_tail = split_items(item, count)
+            head.append(inner_head)
+            tail.append(inner_tail)
+            index += 1
+        tail.extend(items[index:])
+        break
+    return head, tail
+
+
+def reverse_items(items):
+    return [reverse_items(item) if isinstance(item, list) else item for item in reversed(items)]
 
 
 def tree_lengths(xs, ys, neighbours, source):
@@ -111,41 +160,36 @@ def tree_lengths(xs, ys, neighbours, source):
     return length, parent
 
 
-def through_path(xs, ys, clocks, exits, long, penalty):
-    """All points in the order of a short path between an exit of the east lanes and an exit of the
-    north lanes, each the one of its pair farther along the spanning tree from the other pair."""
-    count = len(xs)
-    nearest = [min(range(count), key=lambda k: distance(xs, ys, k, place)) for place in exits]
-    neighbours = [[] for _ in range(count)]
-    for node, up in enumerate(lane_order.spanning_tree(xs, ys, nearest[0])):
-        if up >= 0:
-            neighbours[node].append(up)
-            neighbours[up].append(node)
-    along = [tree_lengths(xs, ys, neighbours, point)[0] for point in nearest]
-    head = max((2, 3), key=lambda lane: min(along[lane][nearest[0]], along[lane][nearest[1]]))
-    tail = max((0, 1), key=lambda lane: min(along[lane][nearest[2]], along[lane][nearest[3]]))
-    parent = tree_lengths(xs, ys, neighbours, nearest[head])[1]
-    order = spine_walk(xs, ys, parent, nearest[head], nearest[tail])
-    cap = max(lane_order.hops(xs, ys, order))
-    path = Path(xs, ys, order, exits[head], exits[tail], long, cap, clocks, penalty)
-    path.shorten(lane_order.nearest(xs, ys, NEIGHBOURS))
-    return path.nodes[1:-1], head, tail
-
-
-def interleave(xs, ys, path, first, second, sizes, join):
-    """Share the path's points among four chains: the two chains of the path's first exit alone
-    up to the place where the path passes the second exit, then all four, each in proportion to
-    what it still needs, so that each takes points evenly along the rest of the path."""
+def share_regions(xs, ys, items, first, second, sizes, join, exits, reach):
+    """Share a half of the walk among four chains by region, in the walk's order. A chain takes what
+    lies next to its last point: a branch goes whole to the nearest chain with room for it, so the
+    others pass it by, and a point goes to the nearest chain, unless another chain's last point has
+    fallen more than the reach behind, which then takes it. The two chains of the first lane start
+    alone, and the second lane's chains join where the walk passes their exit."""
     chains = {chain: [] for chain in first + second}
-    for position in range(join):
-        chains[first[position % 2]].append(path[position])
-    before = {chain: len(chains[chain]) for chain in chains}
-    need = {chain: sizes[chain] - before[chain] for chain in chains}
-    rest = len(path) - join
-    for position in range(join, len(path)):
-        done = position - join + 1
-        chain = max(chains, key=lambda c: need[c] * done / rest - (len(chains[c]) - before[c]))
-        chains[chain].append(path[position])
+    last = {chain: exits[chain // 2] for chain in chains}
+    position = 0
+    stack = list(reversed(items))
+    while stack:
+        item = stack.pop()
+        members = flatten([item])
+        active = first if position < join else first + second
+        room = [chain for chain in active if sizes[chain] - len(chains[chain]) >= len(members)]
+        if not room and len(members) == 1:
+            room = [chain for chain in chains if sizes[chain] > len(chains[chain])]
+
+        # Split a branch that no chain has room for into its point and its own branches
+        if not room:
+            stack.extend(reversed(item))
+            continue
+
+        start = members[0]
+        gap = {chain: abs(last[chain][0] - xs[start]) + abs(last[chain][1] - ys[start]) for chain in room}
+        behind = max(room, key=lambda c: (gap[c], -c))
+        chain = behind if gap[behind] > reach else min(room, key=lambda c: (gap[c], c))
+        chains[chain].extend(members)
+        last[chain] = (xs[members[-1]], ys[members[-1]])
+        position += len(members)
     return chains
 
 
@@ -165,88 +209,31 @@ def improve(xs, ys, clocks, order, head, long):
     local_clocks = [clocks[index] for index in order]
     steps = list(range(len(order)))
     cap = max(hops(local_x, local_y, steps, head))
-    path = ChainPath(local_x, local_y, steps, head, (0.0, 0.0), long, cap, local_clocks, long)
+    path = ChainPath(local_x, local_y, steps, head, (0.0, 0.0), min(long, cap), cap, local_clocks, long)
     path.shorten(lane_order.nearest(local_x, local_y, NEIGHBOURS))
     return [order[k] for k in path.nodes[1:-1]]
 
 
-def exchange(xs, ys, clocks, order, exits, long, near, rounds=20):
-    """Shorten the chains' long hops by trading points between chains. For each hop over the long
-    hop, the point at either end is swapped with a point of another chain that lies near the
-    point before or after it, where that makes the longest of the four hops that change shorter.
-    Each chain keeps its length, and a change of clock domain costs the long hop more."""
-    owner = {}
-    for chain, members in order.items():
-        for position, point in enumerate(members):
-            owner[point] = (chain, position)
-
-    def place(chain, position):
-        members = order[chain]
-        if position < 0:
-            return exits[chain // 2], None
-        if position >= len(members):
-            return None, None
-        point = members[position]
-        return (xs[point], ys[point]), clocks[point]
-
-    def hop(chain, position, point=None):
-        """Hop into the point at this position (or into a stand-in point there)."""
-        before, before_clock = place(chain, position - 1)
-        if point is None:
-            point = order[chain][position]
-        length = abs(xs[point] - before[0]) + abs(ys[point] - before[1])
-        if before_clock is not None and before_clock != clocks[point]:
-            length += long
-        return length
-
-    def out_hop(chain, position, point):
-        after, after_clock = place(chain, position + 1)
-        if after is None:
-            return 0.0
-        length = abs(xs[point] - after[0]) + abs(ys[point] - after[1])
-        if after_clock != clocks[point]:
-            length += long
-        return length
-
-    def cost_at(chain, position, point):
-        return max(hop(chain, position, point), out_hop(chain, position, point))
-
-    swaps = 0
-    for _ in range(rounds):
-        changed = False
-        for chain, members in order.items():
-            for position in range(len(members)):
-                if hop(chain, position) <= long:
-                    continue
-                for end in (position, position - 1):
-                    if end < 0:
-                        continue
-                    point = members[end]
-                    anchor = members[end - 1] if end == position and end > 0 else (members[end + 1] if end + 1 < len(members) else None)
-                    candidates = near[point] + (near[anchor] if anchor is not None else [])
-                    old_here = cost_at(chain, end, point)
-                    best = None
-                    for other in candidates:
-                        other_chain, other_position = owner[other]
-                        if other_chain == chain:
-                            continue
-                        old = max(old_here, cost_at(other_chain, other_position, other))
-                        order[chain][end], order[other_chain][other_position] = other, point
-                        new = max(cost_at(chain, end, other), cost_at(other_chain, other_position, point))
-                        order[chain][end], order[other_chain][other_position] = point, other
-                        if new < old and (best is None or new < best[0]):
-                            best = (new, other, other_chain, other_position)
-                    if best is not None:
-                        _, other, other_chain, other_position = best
-                        order[chain][end], order[other_chain][other_position] = other, point
-                        owner[other] = (chain, end)
-                        owner[point] = (other_chain, other_position)
-                        swaps += 1
-                        changed = True
-                        break
-        if not changed:
-            break
-    return swaps
+def park_far_runs(xs, ys, order, head, long):
+    """Move each run of flops that a chain enters and leaves by hops over the long hop, and that a
+    shorter hop can pass by, to the chain's end, where the hop out goes to the scan-out port and
+    does not count."""
+    moved = 0
+    while True:
+        lengths = hops(xs, ys, order, head)
+        enter = next((k for k in range(1, len(order)) if lengths[k] > long), None)
+        leave = next((k for k in range(enter + 1, len(order)) if lengths[k] > long), None) if enter else None
+        if leave is None:
+            return order, moved
+        if distance(xs, ys, order[enter - 1], (xs[order[leave]], ys[order[leave]])) >= min(lengths[enter], lengths[leave]):
+            return order, moved
+        run = order[enter:leave]
+        order = order[:enter] + order[leave:]
+        end = (xs[order[-1]], ys[order[-1]])
+        if distance(xs, ys, run[-1], end) < distance(xs, ys, run[0], end):
+            run.reverse()
+        order += run
+        moved += 1
 
 
 def clear_end(xs, ys, names, order, patterns):
@@ -327,33 +314,52 @@ def main():
     if sum(sizes) != len(names):
         raise SystemExit("stitch: the chains hold %d flops, the layout %d" % (sum(sizes), len(names)))
 
-    # One short path through every flop between an east lane's exit and a north lane's exit, with
-    # hops four times shorter than a chain's so that four chains can share it, and a change of
-    # clock domain as costly as a chain's longest hop, since each of the four repeats it
-    path, east_far, north_far = through_path(xs, ys, clocks, exits, args.long / 4, args.long)
-    lengths = lane_order.hops(xs, ys, path)
-    print("stitch: path through %d flops from lane %d to lane %d, %.0f um, longest hop %.0f um, %d clock changes" % (
-        len(path), east_far, north_far, sum(lengths), max(lengths), sum(1 for a, b in zip(path, path[1:]) if clocks[a] != clocks[b])))
+    # A walk over the flops' spanning tree between the exits of the far east lane and the far north
+    # lane, each the one of its pair farther along the tree from the other pair
+    count = len(names)
+    nearest = [min(range(count), key=lambda k: distance(xs, ys, k, place)) for place in exits]
+    neighbours = [[] for _ in range(count)]
+    for node, up in enumerate(lane_order.spanning_tree(xs, ys, nearest[0])):
+        if up >= 0:
+            neighbours[node].append(up)
+            neighbours[up].append(node)
+    along = [tree_lengths(xs, ys, neighbours, point)[0] for point in nearest]
+    east_far = max((2, 3), key=lambda lane: min(along[lane][nearest[0]], along[lane][nearest[1]]))
+    north_far = max((0, 1), key=lambda lane: min(along[lane][nearest[2]], along[lane][nearest[3]]))
+    parent = tree_lengths(xs, ys, neighbours, nearest[east_far])[1]
+    items = walk_groups(xs, ys, parent, nearest[east_far], nearest[north_far])
+    lengths = lane_order.hops(xs, ys, flatten(items))
+    print("stitch: walk through %d flops from lane %d to lane %d, %.0f um, longest hop %.0f um" % (
+        count, east_far, north_far, sum(lengths), max(lengths)))
 
-    # The east lanes' chains share the path's first part, the north lanes' chains its last part
-    # taken backwards, each lane's pair joining where the path passes its exit
-    east_count = sum(sizes[4:])
-    halves = [(path[:east_count], east_far, 5 - east_far), (path[east_count:][::-1], north_far, 1 - north_far)]
+    # The east lanes' chains share the walk's first part and the north lanes' chains its last part
+    # taken backwards, each chain by region
+    east_items, north_items = split_items(items, sum(sizes[4:]))
+    halves = [(east_items, east_far, 5 - east_far), (reverse_items(north_items), north_far, 1 - north_far)]
     order = {}
     for part, head, other in halves:
         first, second = [2 * head, 2 * head + 1], [2 * other, 2 * other + 1]
-        limit = min(len(part), sizes[first[0]] + sizes[first[1]])
-        join = min(range(limit), key=lambda k: distance(xs, ys, part[k], exits[other]))
-        print("stitch: lanes %d and %d share %d flops, lane %d joins at flop %d" % (head, other, len(part), other, join))
-        for chain, share in interleave(xs, ys, part, first, second, sizes, join).items():
-            order[chain] = improve(xs, ys, clocks, share, exits[chain // 2], args.long)
+        points = flatten(part)
+        limit = min(len(points), sizes[first[0]] + sizes[first[1]])
+        join = min(range(limit), key=lambda k: distance(xs, ys, points[k], exits[other]))
+        print("stitch: lanes %d and %d share %d flops, lane %d joins at flop %d" % (head, other, len(points), other, join))
+        order.update(share_regions(xs, ys, part, first, second, sizes, join, exits, args.long * REACH))
 
-    # Trade points between chains where a hop is still long, then order each chain again
-    near = lane_order.nearest(xs, ys, 8 * NEIGHBOURS)
-    swaps = exchange(xs, ys, clocks, order, exits, args.long, near)
-    print("stitch: %d points traded between chains to shorten long hops" % swaps)
+    # Shorten each chain. Leave a run behind a gap that no order avoids at the chain's end, so that
+    # the chain crosses the gap once, where its longest hop is then shorter.
+    parked = 0
     for chain in order:
-        order[chain] = clear_end(xs, ys, names, improve(xs, ys, clocks, order[chain], exits[chain // 2], args.long), args.no_end.split())
+        head = exits[chain // 2]
+        kept = improve(xs, ys, clocks, order[chain], head, args.long)
+        longest = max(hops(xs, ys, kept, head))
+        trial, moved = park_far_runs(xs, ys, kept, head, args.long)
+        if moved:
+            trial = improve(xs, ys, clocks, trial, head, args.long)
+            if max(hops(xs, ys, trial, head)) < longest:
+                kept = trial
+                parked += moved
+        order[chain] = clear_end(xs, ys, names, kept, args.no_end.split())
+    print("stitch: %d runs behind long hops moved to a chain's end" % parked)
     moved = follow_synchronizers(xs, ys, names, clocks, order, args.no_end.split())
     print("stitch: %d synchronizer first stages given a follower of their own clock" % moved)
 
