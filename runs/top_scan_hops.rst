@@ -18,7 +18,7 @@ Chains by region
 
 The routed top of 8029ef7 failed the floorplan check with a hop of 269 um. The flops do not
 move after the stitch, so the placed top had the same hops: four over 200 um and seven over
-170 um, all in chains that four chains shared.
+170 um, all where four chains shared a stretch.
 
 .. code-block:: text
 
