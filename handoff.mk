@@ -103,8 +103,9 @@ handoff-eq_lane:
 	done
 	$(call handoff_timing,eq_lane,$(HANDOFF_LANE_MODES))
 
-# Top: merged stream, an abstract of the L, timing views of each mode and corner,
-# sign-off's netlists and parasitics, the constraints of each mode and the feed currents
+# Top: merged stream, an abstract of the L with a routing trial of its notch pins, timing views of
+# each mode and corner, sign-off's netlists and parasitics, the constraints of each mode and the
+# feed currents
 handoff-izar_dem:
 	@echo "== izar_dem hand-off"
 	@mkdir -p $(HANDOFF)/izar_dem $(HANDOFF_WORK)
@@ -116,6 +117,8 @@ handoff-izar_dem:
 		--tech $(PLATFORM)/lef/sg13g2_tech.lef --out $(HANDOFF)/izar_dem/izar_dem.lef
 	@python3 scripts/handoff/check_lef.py --level izar_dem --lef $(HANDOFF)/izar_dem/izar_dem.lef --def $(TOP)/final.def \
 		--settings flow/izar_dem/settings.tcl --signoff signoff/izar_dem.toml
+	@export HANDOFF_LEF=$(HANDOFF)/izar_dem/izar_dem.lef HANDOFF_TRIAL=$(HANDOFF_WORK)/route_trial; \
+	$(call layout,izar_dem,flow/handoff/route_trial.tcl,$(HANDOFF_WORK)/route_trial.log)
 	@cp $(SIGNOFF_OUT)/izar_dem/layout/final.v $(HANDOFF)/izar_dem/izar_dem.v
 	@cp $(SIGNOFF_OUT)/izar_dem/layout/final.pg.v $(HANDOFF)/izar_dem/izar_dem.pg.v
 	@for corner in $(CORNERS); do \
@@ -143,7 +146,7 @@ handoff-manifests:
 		python3 scripts/handoff/manifest.py $(HANDOFF)/$$level --target "make handoff" || exit 1; \
 	done
 
-# The abstract and stream checks must fail on bad copies of the top's views
+# The abstract, routing, stream and constraint checks must fail on bad copies of the top's views
 handoff-check-bad:
 	@echo "== hand-off checks on bad copies of the top's views, which must fail"
 	@[ -f $(HANDOFF)/izar_dem/izar_dem.lef ] && [ -f $(HANDOFF)/izar_dem/izar_dem.gds ] || { echo "handoff: run make handoff first"; exit 1; }
@@ -155,6 +158,13 @@ handoff-check-bad:
 	@cat $(HANDOFF_WORK)/bad/lef.log
 	@for rule in outline notch_obs pin_sides pin_access; do \
 		grep -q "^FAIL  $$rule" $(HANDOFF_WORK)/bad/lef.log || { echo "the abstract check missed the broken rule $$rule"; exit 1; }; done
+	@python3 scripts/handoff/shape_lef.py --lef $(HANDOFF_WORK)/izar_dem_abstract.lef --def $(TOP)/final.def \
+		--tech $(PLATFORM)/lef/sg13g2_tech.lef --reach 0 --out $(HANDOFF_WORK)/bad/izar_dem_shut.lef
+	@if ( export HANDOFF_LEF=$(HANDOFF_WORK)/bad/izar_dem_shut.lef HANDOFF_TRIAL=$(HANDOFF_WORK)/bad/route_trial; \
+		$(call layout,izar_dem,flow/handoff/route_trial.tcl,$(HANDOFF_WORK)/bad/route_trial.log) ) > $(HANDOFF_WORK)/bad/route.log 2>&1; then \
+		cat $(HANDOFF_WORK)/bad/route.log; echo "the routing trial reached pins that have no way free"; exit 1; fi
+	@grep -o "No access point for [^ ]* ([^)]*)\. [0-9]* pins have none" $(HANDOFF_WORK)/bad/route_trial.log || \
+		{ cat $(HANDOFF_WORK)/bad/route.log; echo "the routing trial failed for another reason"; exit 1; }
 	@python3 scripts/handoff/break_views.py gds $(HANDOFF)/izar_dem/izar_dem.gds $(HANDOFF_WORK)/bad/izar_dem.gds
 	@if python3 scripts/handoff/check_gds.py $(HANDOFF_WORK)/bad/izar_dem.gds --top izar_dem --block eq_lane:4 > $(HANDOFF_WORK)/bad/gds.log; then \
 		cat $(HANDOFF_WORK)/bad/gds.log; echo "the stream check passed a stream without the lanes' layout"; exit 1; fi
