@@ -1,67 +1,345 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``izar_dem`` beside the channel
-decoder. The block occupies an L-shaped outline: its bounding rectangle less
-the northeast quarter, where the decoder sits.
+``izar_dem`` is a hard block for the chip team that places it beside the
+channel decoder. Its outline is an L: the bounding rectangle less the
+northeast quarter, which the decoder occupies. Samples enter on the west
+edge, the decoder stream leaves on the two notch edges, and the AXI4-Lite,
+clock, reset, TAP and scan ports sit on the south edge. Both supplies are a
+TopMetal2 mesh over the whole L, which you feed at five points a rail.
+
+The block is not signed off. The items still open are listed in
+``signoff/pending``, and the README gives the state of each target.
+
+Outline
+-------
+
+Coordinates are in um from the lower left corner of the bounding box.
+
+================================ ===================================================
+Item                             Value
+================================ ===================================================
+bounding box                     3,667.20 x 3,666.60 um
+notch, the decoder's quarter     from (1,833.60, 1,833.30) to (3,667.20, 3,666.60)
+block area                       10,084,617 um2
+lanes inside                     four of 868.80 x 1,198.26 um, two in each arm
+================================ ===================================================
+
+The LEF gives the bounding box as ``SIZE`` and the L as a six-point
+``POLYGON`` on the ``OVERLAP`` layer, which tells a placer that the notch is
+free. The obstructions cover the L on every layer from Metal1 to TopMetal2
+and stop at the notch edges, so the notch is free on every layer and nothing
+of yours can route over the block. The notch-edge pins stand 0.5 um back from
+the edge. For each of them the LEF leaves a way free of obstructions from the
+pin to the edge, the pin's width plus one spacing on each side, so that your
+router can reach it.
+
+Pins
+----
+
+Signal pins are 0.24 um wide and 1 um deep, on Metal4 along horizontal edges
+and on Metal3 along vertical edges, 1.92 um apart. They are grouped by
+interface.
+
+=========================================== ===================== ======= ================================
+Ports                                       Edge                  Layer   Place (um)
+=========================================== ===================== ======= ================================
+``fe0_*``, ``fe1_*`` (52)                   west                  Metal3  y 417.3 to 515.5
+``clk_fe``, ``rst_fe_n``                    west                  Metal3  y 530.2 and 532.4
+``s_axi_*``, ``irq`` (121)                  south                 Metal4  x 752.4 to 982.8
+``clk_core``, ``rst_core_n``, ``clk_axi``,  south                 Metal4  x 997.7 to 1,003.4
+``rst_axi_n``
+``tck``, ``trst_n``, ``tms``, ``tdi``,      south                 Metal4  x 1,018.3 to 1,027.9
+``tdo``, ``tdo_en``
+``scan_en``, ``scan_in[7:0]``,              south                 Metal4  x 1,042.8 to 1,073.5
+``scan_out[7:0]``
+``dec_data[33:0]``                          notch, facing north   Metal4  x 1,848.6 to 1,912.2
+                                            (y = 1,833.30)
+``dec_data[63:34]``, ``dec_last``,          notch, facing east    Metal3  y 1,848.1 to 1,909.7
+``dec_ready``, ``dec_valid``                (x = 1,833.60)
+=========================================== ===================== ======= ================================
+
+The decoder pins start 15 um from the inner corner of the notch on both
+edges. Port meanings and widths
+are in the interface document (*izar-dem interface*, Top ports).
+
+Power
+-----
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 wires, 8 um wide, 100 um apart
+for each net and offset by 50 um from each other, over the whole L. They join
+the top's TopMetal1 straps and the lanes' TopMetal1 supply pins below. The
+whole mesh is the supply pin in the LEF. Sign-off analyzes the static drop
+with each rail fed at exactly five points on the outer edges, and your supply
+must reach the mesh there. The north and south points lie on the mesh wire
+nearest that edge, and the west and east points at the end of a wire on the
+edge.
+
+The currents below come from sign-off's static IR analysis at the workload's
+power (95.85 mW at the typical corner, clk_core at 106 MHz, all lanes
+equalizing while both combiners update) and at 1.25 times it, the
+specification's peak. They are summed by ``scripts/handoff/feed_currents.py``
+from sign-off's segment currents, and each rail's five feeds add up to the
+79.87 mA that the power gives at 1.2 V. The largest, 32.2 mA, is a quarter of
+the 128 mA that an 8 um TopMetal2 wire carries by the kit's DC limit of
+16 mA/um.
+
+====== ========== ===================== ============ ==============
+Rail   Edge       Point (um)            Workload     1.25 x
+====== ========== ===================== ============ ==============
+VDD    north      916.80, 3,573.78      14.44 mA     18.05 mA
+VDD    west       1.00, 2,573.78        7.26 mA      9.08 mA
+VDD    south      1,100.16, 73.78       22.32 mA     27.90 mA
+VDD    south      2,933.76, 73.78       25.72 mA     32.15 mA
+VDD    east       3,666.20, 873.78      10.13 mA     12.66 mA
+VSS    north      916.80, 3,623.78      19.73 mA     24.66 mA
+VSS    west       1.00, 2,523.78        9.40 mA      11.74 mA
+VSS    south      1,100.16, 23.78       17.76 mA     22.21 mA
+VSS    south      2,933.76, 23.78       24.31 mA     30.39 mA
+VSS    east       3,666.20, 923.78      8.68 mA      10.85 mA
+====== ========== ===================== ============ ==============
+
+The specification allows the block a static drop of 2% of the supply on each
+rail at 1.25 times the peak workload's power, counted from ideal supplies at
+these ten points. At the workload's own power that is 1.6%, which the two
+levels share because their drops add: 0.6% for a lane's own grid and 1.0% for
+the top. The signed-off layout uses 1.00% on VDD and 0.90% on VSS at 1.25
+times the workload (top 0.78% and 0.70%, lane 0.026% and 0.020%, at the
+workload). The block's 2% is its share of the chip's budget. The drop of your
+grid and package up to the feed points comes on top of it and must fit in the
+rest.
 
 Clocks
 ------
 
-``clk_axi`` must be the synchronous half of ``clk_core``, from the same
-source, with rising edges aligned at the block pins. The block times paths
-between the two clocks as synchronous and has no synchronizer between them.
-If your clock tree cannot hold the two roots within the block's skew budget,
-treat that as an integration fault: the block will not work with a free
-``clk_axi``.
+========== ============================ ========================================= =========================
+Clock      func, bist and tap modes     Relation                                  Insertion, slow/typ/fast
+========== ============================ ========================================= =========================
+clk_core   9.434 ns (106 MHz)           reference                                 2.59 / 1.62 / 1.07 ns
+clk_axi    18.868 ns (53 MHz)           synchronous half of clk_core              2.73 / 1.69 / 1.14 ns
+clk_fe     19.231 ns (52 MHz)           asynchronous                              0.94 / 0.60 / 0.41 ns
+tck        50 ns (20 MHz)               asynchronous                              0.47 / 0.30 / 0.20 ns
+========== ============================ ========================================= =========================
 
-``clk_fe`` and ``tck`` are asynchronous to the core clocks. Every crossing
-from them goes through a two-flop synchronizer or held data.
+The insertion delay is sign-off's mean clock arrival at the block's registers.
+``clk_axi`` must come from the same source as ``clk_core``, divided by two,
+with its rising edges on every second rising edge of ``clk_core`` at the block
+pins. The block times the paths between the two as synchronous and has no
+synchronizer between them. Its hold margins between them at the fast corner
+are 0.23 ns with ``clk_axi`` late and 0.41 ns with ``clk_axi`` early, so keep
+the two pins' edges within 0.2 ns of each other at every corner. In your
+constraints, make ``clk_axi`` a clock generated from ``clk_core``'s source, so
+that your timer relates the two as the block does. ``clk_fe`` and ``tck`` are
+asynchronous to the core clocks and to each other. Every crossing from them
+inside the block goes through a two-flop synchronizer or data held stable
+behind one.
 
-In scan shift and capture, drive the same 25 MHz clock into ``clk_core``,
-``clk_axi`` and ``clk_fe``. The block has no clock mux.
+In the scan shift and capture modes you drive one 40 ns (25 MHz) clock into
+``clk_core``, ``clk_axi`` and ``clk_fe``, and ``tck`` stays at 50 ns. The
+block has no clock mux, so the chip's test clock selection is yours.
+
+Port budgets
+------------
+
+Every port is registered inside the block. A budget is the time left outside
+the block, counted from the clock edge as it reaches the block's registers.
+An input may change up to its budget after that edge and must not change
+before it (minimum delay 0). An output is valid its budget before the next
+edge at the latest and stays until that edge. If you balance your clock tree
+to the insertion delays above, so that your port registers are clocked with
+the block's, the budgets apply as they stand.
+
+===================================== ========= ============================ ====================
+Ports                                 Clock     Budget outside the block     Period
+===================================== ========= ============================ ====================
+``fe0_*``, ``fe1_*``                  clk_fe    8.7 ns, inputs               19.231 ns
+``dec_valid``, ``dec_data``,          clk_core  3.8 ns, each way             9.434 ns
+``dec_last``, ``dec_ready``
+``s_axi_*``, ``irq``                  clk_axi   9.4 ns, each way             18.868 ns
+``tms``, ``tdi``, ``tdo``, ``tdo_en`` tck       25 ns, each way              50 ns
+``scan_in``, ``scan_out``             clk_core  18 ns in shift and capture   40 ns
+``rst_core_n``, ``rst_axi_n``,        none      asynchronous, the wire       -
+``rst_fe_n``, ``trst_n``                        inside bounded to one core
+                                                period
+``scan_en``                           none      static, changed only with    -
+                                                the clocks stopped
+===================================== ========= ============================ ====================
+
+``tdo`` and ``tdo_en`` are launched on the rising edge of ``tck`` to meet the
+25 ns budget. IEEE 1149.1 wants TDO to change on the falling edge at a chip
+pin, so the chip's TAP link must retime them to the falling edge. The block
+has no boundary-scan register, because its TAP pins are not chip pins.
 
 Resets
 ------
 
-Each reset port is asserted asynchronously and released through a
-synchronizer inside the block. Hold a reset at least three cycles of its own
-clock. ``spec.rst`` gives the effect of each reset alone. In test mode the
-synchronizers are bypassed, so keep all three functional resets high during
-shift.
+Each reset port is asserted asynchronously and released through a two-flop
+synchronizer of its own clock, and the lanes release the core reset through
+two more flops of their own. Hold each reset low for at least three cycles of
+its own clock, with that clock running, because a few registers without a
+reset take their value from reset registers in that time. Each reset may be
+asserted alone at any time. The testbench asserts each one alone in
+mid-traffic (*Verification*, runs ``reset_core``, ``reset_axi``, ``reset_fe``
+and ``reset_tap``). The specification gives the whole effect (*izar-dem
+specification*, What each reset does alone). In short:
 
-TAP
----
+=========== ========================================================================
+Reset       Effect alone
+=========== ========================================================================
+rst_core_n  Resets the lanes, scheduler, combiners, stream output and BIST engines,
+            empties both burst buffers and flushes the descriptor queues. Bank
+            contents are kept but undefined, so software starts every IR slot
+            again with a new block. The AXI ready outputs and ``dec_valid`` stay
+            low until the release.
+rst_axi_n   Resets the AXI slave and the registers. Both carriers are disabled, so
+            new bursts are dropped and counted until software enables them again.
+rst_fe_n    Resets both front-end writers, aborts every lane job and flushes both
+            descriptor queues. Samples are taken again from the next first-sample
+            marker once both carriers are idle.
+trst_n      Resets the TAP. ``test_mode`` and ``bist_en`` fall, which stops a
+            running BIST.
+=========== ========================================================================
 
-The block's TAP pins are not chip pins. ``tdo`` and ``tdo_en`` are launched on
-the rising edge of ``tck`` to meet the 25 ns budget, so the chip's TAP link
-must retime them to the falling edge of ``tck``, as IEEE 1149.1 requires at a
-chip pin. The block has no boundary-scan register for the same reason.
+No port accepts a transfer while the logic behind it is in reset.
 
-Memory BIST access
-------------------
+Scan and memory BIST
+--------------------
 
-To run the memory BIST through the TAP:
+Test mode and the BIST are set through the block's TAP, which you reach
+through the chip's own TAP link. ``make handoff`` writes the chain description
+of each level in STIL (``izar_dem_scan.stil`` and ``eq_lane_scan.stil``), with
+its signals, waveform tables, every chain and the procedures that enter, shift
+and leave test mode. It writes the memory BIST access sequence as SVF
+(``izar_dem_bist.svf``), whose TDO values are those of a passing part. The
+scan shift check and the BIST check of the project play these two files on the
+final netlists. The test access document (*Test access*) gives the modes, the
+TAP cycles that set and clear test mode with the functional clocks stopped,
+and the scan timing. The BIST document (*Memory BIST access sequence*) gives
+the status register, the macro numbers and how a failing part reads.
 
-1. Stop traffic: disable both carriers (``CTRL`` = 0) and wait until the
-   decoder stream is idle.
-2. Load instruction ``1001`` (MBIST_CTRL) and shift a 1 through Update-DR. The
-   run starts at the rise of ``bist_en``.
-3. Wait at least 10,600 cycles of ``clk_core`` (100 us at 106 MHz, about
-   2,000 ``tck`` cycles).
-4. Load instruction ``1010`` (MBIST_STATUS), capture and shift out 17 bits:
-   bit 0 done, bit 1 fail, bits 6:2 failing macro, bits 16:7 failing address.
-5. Load ``1001`` again and shift a 0 to end BIST mode. Software then starts
-   every IR slot with a new-block descriptor.
+Hand-off files
+--------------
 
-Macro numbers are listed in ``spec.rst`` (Memory BIST).
+``make handoff`` writes the views of both levels into
+``build/handoff/izar_dem`` and ``build/handoff/eq_lane``. It reads only what
+``make signoff`` leaves (each level's final database, DEF and layout stream,
+the lane's abstract and timing views, and sign-off's netlists, parasitics and
+constraints as read) and changes none of it, so you run ``make signoff``
+first. If an input is missing, it names every missing file and stops before it
+writes anything. With ``make -j4 handoff THREADS=1`` it takes about four
+minutes.
 
-Scan access
------------
+=================================== ===================================== =========================================
+File                                Read by                               Use
+=================================== ===================================== =========================================
+``izar_dem.gds``                    layout assembly, DRC, LVS             the block's layout, with the lanes',
+                                                                          SRAMs' and cells' layouts merged
+``izar_dem.lef``                    floorplan, placement, routing         outline, pins and obstructions
+``izar_dem_MODE_CORNER.lib``        static timing, synthesis              the block as one cell in that mode
+``izar_dem.v``, ``eq_lane.v``       simulation, timing with the SPEF      gate netlists; the top instantiates
+                                                                          ``eq_lane`` four times
+``izar_dem.pg.v``, ``eq_lane.pg.v`` LVS, simulation with supplies         the same netlists with supply pins
+``izar_dem_CORNER.spef``,           flat timing                           parasitics of each level's own nets
+``eq_lane_CORNER.spef``
+``izar_dem_MODE.sdc``               timing of the block's netlist         the block's constraints of one mode
+``izar_dem_scan.stil``              pattern generation, tester            scan chains and test setup
+``izar_dem_bist.svf``               tester                                memory BIST access sequence
+``izar_dem_feed_currents.tsv``      power grid design                     current at each feed point
+``MANIFEST.tsv``                    the receiving team                    size and SHA-256 of every file, the
+                                                                          commit and the run that built them
+=================================== ===================================== =========================================
 
-Stop the functional clocks, load instruction ``1000`` (TEST_MODE) and shift a
-1 to set ``test_mode``. Wait at least one TCK period after Update-DR before
-the first functional clock edge, and stop the clocks again before clearing
-``test_mode``. Then shift with ``scan_en`` high and the 25 MHz clock on all three functional
-clock ports. The chain description for each level is written by the flow
-(``make chains``) and lists every chain's elements in shift order.
+``MODE`` is ``func``, ``shift``, ``capture``, ``bist`` or ``tap``, and
+``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
+The lane's folder holds the same kinds of file for ``eq_lane``, with the modes
+``func``, ``shift``, ``capture`` and ``bist`` and one timing view a corner
+(``eq_lane_CORNER.lib``), which the top was built with. The lane's views are
+written without case analysis, so they hold the arcs of every mode. You need
+it for flat timing of the whole block, for which each ``u_laneN`` takes the
+lane's netlist and SPEF, and for gate-level simulation.
+
+``make handoff`` checks what it writes. The streams must hold every block and
+cell that they place with a layout of its own. The abstracts must match the
+final DEF in size, outline, pin names and pin edges, with nothing in the notch
+and the sign-off feed points on the supply pins. The router must reach all 67
+decoder pins of the top's abstract without a violation in a trial chip, which
+places the block in a 4 mm die and routes each pin to a chip pin on the
+die's north edge. Each mode's constraints are timed again on sign-off's
+layout and parasitics at every corner, and their worst setup and hold slack
+must equal sign-off's within 5 ps. ``make handoff-check-bad`` shows each of
+these checks failing on a bad copy: an abstract with the notch obstructed and
+a decoder pin moved off its edge, an abstract without the ways to the notch
+pins (the router then finds no access point for 57 of them), a stream whose
+lanes are empty, and constraints without their reference registers.
+
+Timing views and constraints
+----------------------------
+
+Use the Liberty view of the mode that your own mode matches. Each was written
+in a layout-tool session with only its corner loaded, on the final database
+with sign-off's parasitics of that corner, from the mode's constraints
+without driving cells and derates. Case analysis of the mode is in the view,
+so ``func`` has test mode, scan and BIST off, and ``shift`` has test mode and
+scan enable on. Apply your own on-chip variation, driving cells and loads.
+
+``izar_dem_MODE.sdc`` holds one mode's constraints with every sourced file
+inlined and its comments kept, for timing the block's netlist with its SPEF.
+Its port delays count from one register near each clock's mean arrival, named
+by ``-reference_pin``, as sign-off took them at the slow corner. At the lane's
+typical and fast corners sign-off took other registers, and the lane's port
+slack there reads up to 15 ps apart from sign-off's by this file. At the top's
+fast corner the worst slack of the functional mode moves by less than 1 ps.
+
+Your chip constraints must carry these up from the block's:
+
+- the four clocks of the table above, with ``clk_axi`` generated from
+  ``clk_core``'s source and ``clk_fe`` and ``tck`` asynchronous;
+- setup uncertainty of 3% of each period and hold uncertainty of 50 ps;
+- the port budgets above, as your side's input and output constraints;
+- the four reset ports as asynchronous inputs whose wire is bounded, not timed
+  against a clock (``set_max_delay -ignore_clock_latency`` with
+  ``set_false_path -hold``);
+- in the functional modes, ``scan_en`` held at 0 and the scan ports only
+  bounded, the scan inputs without a hold check;
+- in shift and capture, the functional ports bounded to one scan period,
+  since the tester gives them no budget;
+- when you time the netlist rather than the view, the case analysis of each
+  mode on the TAP's ``test_mode`` and ``bist_en`` registers and the
+  synchronized BIST enable (``u_tap.test_mode*/Q``, ``u_tap.bist_en*/Q``,
+  ``u_mbist.bist_run*/Q``), since your chip has no port for them.
+
+The crossings inside the block keep their own bounds in the block's
+constraints and need nothing from you.
+
+What the views leave out
+------------------------
+
+- The Liberty views leave out path exceptions that have ``-through`` or
+  ``-to`` (the layout tool warns of this), so arcs that the constraints only
+  bound, such as the scan outputs in the functional modes, are timed as plain
+  paths and can be tighter than the block's own timing.
+- The views carry no derates and no driving cells. Arcs through the lanes
+  come from the lane's own timing views, written by the layout tool's timer,
+  whose slack on the lane read up to 35 ps apart from sign-off's (13 ps at the
+  slow corner). Treat those arcs as estimates within that.
+- The LEF obstructs every layer over the whole L, TopMetal2 included, so no
+  wire of yours can cross the block. It holds the layout tool's antenna
+  figures for each pin.
+- The layout has no metal fill, and the top's DRC ran the kit's main rules
+  without its extra rules, as a release of this size does. Run your fill and
+  the full decks on the chip.
+- The netlists leave out fill cells, which have no signal pins. The SPEF has
+  the signal nets of its own level only, extracted with the OpenRCX rules that
+  the kit ships for its open flow and sign-off's via resistances, the
+  capacitance scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast). It has no
+  supply nets.
+- The currents and the IR drop are for one corner (typical) and one workload.
+  In the top's analysis each lane counts as one load at its supply pins with
+  its own run's power, so the split of current inside the lanes is an
+  estimate. The SRAMs' power and timing come from the kit's Liberty models,
+  which exist at every corner.
+
+The hand-off figures above come from ``make handoff`` on the build of commit
+8029ef7, the last clean ``make signoff``. The routing trial is the only use of
+the views in a chip that has been tried. It reaches the decoder pins but
+places no cells and times nothing.
