@@ -500,13 +500,26 @@ Lane links
 ----------
 
 The job, sample-request, sample-response, soft-bit and status ports are
-registered at both ends. A ready on these links is a permit: the receiver
-writes each beat from its input register into an 8-entry FIFO and loads its
-permit register from the fill that the FIFO will have in the next cycle, and
-the sender launches a beat only in a cycle in which its permit input register
-is high.
+registered at both ends. A ready on these links is a permit: the sender
+launches a beat only in a cycle in which its permit input register is high.
+On the sample-request, soft-bit and status links the receiver writes each beat
+from its input register into an 8-entry FIFO and loads its permit register
+from the fill that the FIFO will have in the next cycle.
 
-A beat reaches the FIFO four cycles after the sender launches it (sender
+The job link has one holding register in the lane instead of a FIFO, and its
+permit is that register's emptiness in the next cycle. A lane never has a job
+waiting behind another: the scheduler dispatches only while its descriptor
+register is free, it dispatches to a carrier's two lanes in turn, and the
+combiner takes a descriptor only when idle, that is, after the last soft value
+of the burst before. So the job after lane ``A``'s job ``N`` waits until the
+combiner has taken lane ``B``'s descriptor ``N + 1``, which follows the last
+soft value of job ``N``; by then lane ``A`` is idle. An aborted job empties the
+register with everything else. An assertion in the lane fails on a job that
+arrives while one waits, and holds in every testbench run. An
+earlier RTL gave the job link an 8-entry FIFO whose second entry was never
+filled; it was removed for that reason.
+
+On the FIFO links, a beat reaches the FIFO four cycles after the sender launches it (sender
 output register, pipeline register, receiver input register, FIFO write),
 and the permit reaches the sender two cycles after the permit register
 (pipeline register, sender permit input register). Up to 6 beats therefore

@@ -149,11 +149,12 @@ allows, so no test is written for them:
 ================================================ =====================================================
 Mutant                                           Why the ports cannot show it
 ================================================ =====================================================
-``link_fifo.sv``: job FIFO pops while the lane   The scheduler offers a job only once the combiner
-is busy; ``lane_ctl.sv``: a queued job is taken  has taken the descriptor of the step before, so the
-while the lane is busy                           combiner has already taken the last soft value of
+``lane_ctl.sv``: a held job is taken while the  The scheduler offers a job only once the combiner
+lane is busy                                     has taken the descriptor of the step before, so the
+                                                 combiner has already taken the last soft value of
                                                  the lane's previous job. The lane is then idle, and
-                                                 no job waits in its FIFO while it is busy.
+                                                 no job waits in its holding register while it is
+                                                 busy (specification, Lane links).
 ``lane_ctl.sv``: ``released`` inverted           The flag then toggles while it holds, so the lane
                                                  returns to idle at most one cycle late. Its next job
                                                  comes several cycles after that, as above.

@@ -71,20 +71,34 @@ module lane_ctl (
   logic [3:0]  owner_read;
   logic        owner;
 
-  // Queue jobs behind the link
-  link_fifo #(
-    .WIDTH(19)
-  ) u_job_fifo (
-    .clk(clk),
-    .rst_n(rst_n),
-    .flush(job_abort),
-    .in_valid(job_valid),
-    .in_data(job_data),
-    .permit(job_permit),
-    .out_valid(queued),
-    .out_data(queued_data),
-    .out_ready(take_job)
-  );
+  // Hold the next job. The scheduler offers a lane its next job only after the combiner has taken
+  // the other lane's descriptor, which it does only once this lane's last soft value has reached
+  // it, so a lane is idle before its next job arrives and one register holds every job
+  // (doc/spec.rst, Lane links). The permit is the register's emptiness.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued <= 1'b0;
+      queued_data <= '0;
+    end else if (job_abort) begin
+      queued <= 1'b0;
+    end else if (job_valid) begin
+      queued <= 1'b1;
+      queued_data <= job_data;
+    end else if (take_job) begin
+      queued <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_permit <= 1'b0;
+    end else begin
+      job_permit <= job_abort || (!job_valid && (!queued || take_job));
+    end
+  end
+
+  // A job that arrives while one waits would be lost
+  assert property (@(posedge clk) disable iff (!rst_n) !(job_valid && queued && !take_job && !job_abort));
 
   // Start a job once the responses of an aborted one are drained
   // Clamp the window into the burst's range
