@@ -239,9 +239,10 @@ File                                Read by                               Use
 ``izar_dem.v``, ``eq_lane.v``       simulation, timing with the SPEF      gate netlists; the top instantiates
                                                                           ``eq_lane`` four times
 ``izar_dem.pg.v``, ``eq_lane.pg.v`` LVS, simulation with supplies         the same netlists with supply pins
-``izar_dem_CORNER.spef``,           flat timing                           parasitics of each level's own nets
-``eq_lane_CORNER.spef``
-``izar_dem_MODE.sdc``               timing of the block's netlist         the block's constraints of one mode
+``izar_dem_CORNER.spef``,           flat timing                           parasitics of each level's own nets,
+``eq_lane_CORNER.spef``                                                   as sign-off extracted them
+``izar_dem_MODE.sdc``,              timing of the block's netlist         the constraints of one mode
+``eq_lane_MODE.sdc``
 ``izar_dem_scan.stil``              pattern generation, tester            scan chains and test setup
 ``izar_dem_bist.svf``               tester                                memory BIST access sequence
 ``izar_dem_feed_currents.tsv``      power grid design                     current at each feed point
@@ -253,10 +254,12 @@ File                                Read by                               Use
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 The lane's folder holds the same kinds of file for ``eq_lane``, with the modes
 ``func``, ``shift``, ``capture`` and ``bist`` and one timing view a corner
-(``eq_lane_CORNER.lib``), which the top was built with. The lane's views are
-written without case analysis, so they hold the arcs of every mode. You need
-it for flat timing of the whole block, for which each ``u_laneN`` takes the
-lane's netlist and SPEF, and for gate-level simulation.
+(``eq_lane_CORNER.lib``). These views are the ones that the top was built and
+signed off with. The flow wrote them from its own extraction with the same
+rules, and without case analysis, so they hold the arcs of every mode. You
+need the lane's folder for flat timing of the whole block, for which each
+``u_laneN`` takes the lane's netlist and SPEF, and for gate-level
+simulation.
 
 ``make handoff`` checks what it writes. The streams must hold every block and
 cell that they place with a layout of its own. The abstracts must match the
@@ -282,13 +285,14 @@ without driving cells and derates. Case analysis of the mode is in the view,
 so ``func`` has test mode, scan and BIST off, and ``shift`` has test mode and
 scan enable on. Apply your own on-chip variation, driving cells and loads.
 
-``izar_dem_MODE.sdc`` holds one mode's constraints with every sourced file
+``izar_dem_MODE.sdc`` holds one mode's constraints with each sourced file
 inlined and its comments kept, for timing the block's netlist with its SPEF.
 Its port delays count from one register near each clock's mean arrival, named
-by ``-reference_pin``, as sign-off took them at the slow corner. At the lane's
-typical and fast corners sign-off took other registers, and the lane's port
-slack there reads up to 15 ps apart from sign-off's by this file. At the top's
-fast corner the worst slack of the functional mode moves by less than 1 ps.
+by ``-reference_pin``, as sign-off took them at the slow corner. At the
+typical and fast corners sign-off took other registers. For the lane, this
+file then gives port slack up to 15 ps apart from sign-off's. At the top, the
+worst slack of the functional mode at the fast corner moves by less than
+1 ps.
 
 Your chip constraints must carry these up from the block's:
 
