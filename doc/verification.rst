@@ -198,12 +198,12 @@ The run also fails in these cases:
 
 On the sign-off netlists of commit 8029ef7 both levels pass:
 
-======= ======= ============= ======================= ===============
-Level   Chains  Cells a chain Cells unloaded, total   Unknown
-======= ======= ============= ======================= ===============
-lane    4       959 to 960    3,839 x 8 patterns      0
+======= ======= ============== ======================= ===============
+Level   Chains  Cells a chain  Cells unloaded, total   Unknown
+======= ======= ============== ======================= ===============
+lane    4       959 to 960     3,839 x 8 patterns      0
 top     8       2,728 to 2,729 21,826 x 8 patterns     0
-======= ======= ============= ======================= ===============
+======= ======= ============== ======================= ===============
 
 ``make check-capture-bad`` shows that the run can fail. ``tests/capture/break_wrapper.py``
 copies a netlist and ties every test-mode input in front of one wrapper's capture registers to
