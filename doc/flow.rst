@@ -11,7 +11,7 @@ Running it
 ----------
 
 You run the flow from the repository's root. ``THREADS`` sets the thread count of every tool
-(8 by default); a run repeats exactly at a fixed count.
+(8 by default), and a run repeats exactly at a fixed count.
 
 ======================== ================================================================
 Target                   Result
@@ -20,13 +20,48 @@ Target                   Result
 ``lane-place``           lane through detailed placement, then the floorplan and scan check
 ``lane-modes``           placed lane timing in each mode
 ``lane-views``           lane abstract and one timing view a corner, for the top
-``lane-equivalence``         equivalence of the placed lane netlist with the RTL
+``lane-equivalence``     equivalence of the placed lane netlist with the RTL
 ``lane-early``           sign-off's early checks on the placed lane
 ``check-floorplan-bad``  shows that the floorplan check fails on a bad layout
 ``clean``                removes the levels' build folders
 ======================== ================================================================
 
 The top's stages are described in ``top.mk``.
+
+The project's own checks, the files for the test team and the hand-off views have targets of
+their own, which read what the flow or ``make signoff`` has built. ``CHECK_THREADS`` (4 by
+default) sets the threads of the capture, BIST and flat timing simulations.
+
+===================== ================================================== ==================================
+Target                Result                                             Needs
+===================== ================================================== ==================================
+``test-files``        STIL chain description of each level               chains and netlist of both levels
+                      (``build/handoff/LEVEL/LEVEL_scan.stil``) and a
+                      table of each chain's segments
+                      (``build/checks/scan_segments_LEVEL.rst``)
+``bist-svf``          memory BIST access sequence in SVF                 nothing built
+                      (``build/handoff/izar_dem/izar_dem_bist.svf``)
+``checks``            scan shift and four-state capture of each level,   placed levels, and sign-off runs
+                      unknown control outputs after reset, hold buffer   of both levels for the IR-drop
+                      share, IR-drop shares, flat timing of the top and  shares and flat timing
+                      memory BIST through the TAP
+``checks-bad``        every check that has bad inputs, run on them; it   placed levels
+                      passes only when each check fails for its planted
+                      fault (``tests/checks/README.rst``)
+``handoff``           hand-off views of both levels, checked, with the   a finished ``make signoff``
+                      STIL and SVF files and a manifest, in
+                      ``build/handoff/LEVEL/`` (``integration.rst``)
+``handoff-check-bad`` the abstract, routing trial, stream and            ``make handoff``
+                      constraint checks of the hand-off, each on a bad
+                      copy of the top's view, which must fail
+===================== ================================================== ==================================
+
+Outside ``make signoff`` each check reads sign-off's final netlist and DEF of a level
+(``build/signoff/LEVEL/layout/``) when they exist, and else the placed ones. The BIST check tries
+the flow's routed netlist (``build/LEVEL/final.v``) before the placed one. The scan shift checks
+write the STIL files first, and the BIST checks the SVF file, so that they play the files that
+are delivered. ``make handoff`` names every input that is missing and stops before it writes
+anything.
 
 A stage reruns only when the content of its inputs changes. Each stage has a key file that holds
 a hash of its scripts, of the settings sections it reads, of the key of the stage before and of
@@ -233,34 +268,45 @@ level and then the project's own checks on the final layouts. It runs outside CI
 long as both flows and both whole sign-off runs together. The steps run one after another, so
 that no two whole sign-off runs overlap:
 
-================= ============================================ =============== ======================================
-Step              Command                                      Needs           Report
-================= ============================================ =============== ======================================
-lane-build        ``make lane-gds lane-views``                 -               ``build/eq_lane/``
-lane-signoff      ``signoff run signoff/eq_lane.toml``         lane-build      ``build/signoff/eq_lane/report.json``
-top-build         ``make top-gds``                             lane-build      ``build/izar_dem/``
-top-signoff       ``signoff run signoff/izar_dem.toml``        top-build       ``build/signoff/izar_dem/report.json``
-check-scan-lane   scan shift of the lane's final netlist       -               ``build/checks/scan_eq_lane/``
-check-scan-top    scan shift of the top's final netlist        -               ``build/checks/scan_izar_dem/``
-check-xcheck      unknown control outputs after reset          -               ``build/checks/xcheck_*/``
-check-hold-share  hold buffer share of each final DEF          -               step log
-check-ir-share    IR-drop shares from the sign-off reports     -               step log
-check-flat-timing flat timing of the top with the lanes        -               ``build/checks/flat_izar_dem/``
-floorplan-lane    floorplan and scan check of the lane's       -               step log
-                  ``final.def``
-floorplan-top     floorplan and scan check of the top's        -               step log
-                  ``final.def``
-check-bist-tap    memory BIST through the TAP on the final     -               ``build/checks/bist_tap/``
-                  netlists
-================= ============================================ =============== ======================================
+================== ============================================ ========== ==========================================
+Step               Command                                      Needs      Report
+================== ============================================ ========== ==========================================
+lane-build         ``make lane-gds lane-views``                 none       ``build/eq_lane/``
+lane-signoff       ``signoff run signoff/eq_lane.toml``         lane-build ``build/signoff/eq_lane/report.json``
+top-build          ``make top-gds``                             lane-build ``build/izar_dem/``
+top-signoff        ``signoff run signoff/izar_dem.toml``        top-build  ``build/signoff/izar_dem/report.json``
+check-scan-lane    ``make FINAL_ONLY=1 check-scan-lane``        none       ``build/checks/scan_eq_lane/run.log``
+check-scan-top     ``make FINAL_ONLY=1 check-scan-top``         none       ``build/checks/scan_izar_dem/run.log``
+check-capture-lane ``make FINAL_ONLY=1 check-capture-lane``     none       ``build/checks/capture_eq_lane/run.log``
+check-capture-top  ``make FINAL_ONLY=1 check-capture-top``      none       ``build/checks/capture_izar_dem/run.log``
+check-xcheck       ``make FINAL_ONLY=1 check-xcheck``           none       ``build/checks/xcheck_*/run.log``
+check-hold-share   ``make FINAL_ONLY=1 check-hold-share``       none       ``build/signoff_steps/check-hold-share.log``
+check-ir-share     ``make FINAL_ONLY=1 check-ir-share``         none       ``build/signoff_steps/check-ir-share.log``
+check-flat-timing  ``make FINAL_ONLY=1 check-flat-timing``      none       ``build/checks/flat_izar_dem/*.rpt``
+floorplan-lane     ``python3 scripts/check_floorplan.py``       none       ``build/signoff_steps/floorplan-lane.log``
+                   ``--level eq_lane``
+                   ``--def build/eq_lane/final.def``, with the
+                   lane's settings, outline and chains
+floorplan-top      ``python3 scripts/check_floorplan.py``       none       ``build/signoff_steps/floorplan-top.log``
+                   ``--level izar_dem``
+                   ``--def build/izar_dem/final.def``, with the
+                   top's settings, outline and chains and the
+                   lane's abstract
+check-bist-tap     ``make FINAL_ONLY=1 check-bist-tap``         none       ``build/checks/bist_tap/*/run.log``
+check-bist-tap-bad ``make FINAL_ONLY=1 check-bist-tap-bad``     none       ``build/checks/bist_tap_bad/*.log``
+================== ============================================ ========== ==========================================
 
 The two build steps make the same files as ``make all`` and ``make top-gds top-route``, without
 the floorplan checks that those targets print, which run later as their own steps. A stage
 whose inputs have not changed is kept, as in any other run, so you run ``make clean signoff``
-to rebuild from nothing. The check steps are the targets of ``make checks`` run with
-``FINAL_ONLY=1``, which makes them read the netlists and DEFs of the sign-off runs
-(``build/signoff/LEVEL/layout/``) and fail where those are missing, in place of falling back
-to the placed netlist.
+to rebuild from nothing. ``SIGNOFF_JOBS`` passes a core count to both sign-off runs (``-j``).
+
+The check steps need no other step to pass. ``FINAL_ONLY=1`` makes each of them read the
+netlists and DEFs of the sign-off runs (``build/signoff/LEVEL/layout/``) and fail where those
+are missing, in place of falling back to a routed or placed netlist. The floorplan steps read
+the flow's ``final.def`` of each level. The capture steps show that no unknown reaches a scan
+cell (``verification.rst``), and ``check-bist-tap-bad`` shows on the final netlists that the
+delivered BIST sequence reports a failing macro and address.
 
 Each step's output is shown as it runs and kept in ``build/signoff_steps/STEP.log``. A step
 that fails does not stop the run. A step whose needed step did not pass is not run and counts
@@ -277,62 +323,41 @@ FAIL    anything else, a step that was not run included
 
 The last line reads ``make signoff: SIGNED OFF`` only when every step passed, and make then
 exits 0. Any FAIL or OPEN gives ``make signoff: NOT SIGNED OFF`` and a non-zero exit.
-``SIGNOFF_JOBS`` passes a core count to the sign-off runs. ``make -n signoff`` lists the steps
-in their order without running any of them.
+``make -n signoff`` lists the steps in their order without running any of them.
 
 Memory BIST through the TAP
 ---------------------------
 
-``make check-bist-tap`` runs the memory BIST on the top's netlist, with the lane's netlist at
-each of the four lane instances, in the four-state simulator. The cells are the kit's Verilog
-models without timing, and the SRAMs are the testbench's models (``tb/models/``), which plant
-stuck bits given as ``+bist_fault``. The bench (``tb/bist_tap_tb.sv``) drives only the TAP, with
-the testbench's own TAP driver, and follows the access sequence of ``doc/interface.rst``:
+``make check-bist-tap`` plays the delivered memory BIST access sequence
+(``build/handoff/izar_dem/izar_dem_bist.svf``, which the target writes first, as
+``make bist-svf`` does) on the top's netlist, with the lane's netlist at each of the four lane instances, in the four-state
+simulator. The cells are the kit's Verilog models without timing, and the SRAMs are the
+testbench's models (``tb/models/``), which plant stuck bits given as ``+bist_fault``.
+``scripts/bist_tap.py`` turns the SVF into one vector a TCK period, with ``trst_n``, ``tms`` and
+``tdi`` and the ``tdo`` and ``tdo_en`` expected. The bench (``tb/bist_tap_tb.sv``) resets the
+functional domains, runs ``clk_core`` at 106 MHz and ``tck`` at 20 MHz, and applies and compares
+the vectors on the falling edge of ``tck``. The script then reports the SVF's compare statement by
+statement and decodes the two status reads, the one after the run and the one held after
+``bist_en`` is cleared.
 
-#. Reset every domain, then read IDCODE (``0x1A3DE001``).
-#. Load MBIST_CTRL and shift 1, which starts the run.
-#. Load MBIST_STATUS and shift one bit at a time until done reads 1.
-#. Shift the 17-bit status and take fail, macro and address from it.
-#. Load MBIST_CTRL, shift 0, and read MBIST_STATUS again. The result must hold.
+A part without faults passes only by the SVF's own compare. A part with planted faults passes the
+check only when the compare fails at the status reads and both reads decode to the expected macro
+and address. The script fails when an input is missing, when a netlist lacks its module, SRAMs or
+lanes, on an SVF statement that it does not play, when a planted fault matches no SRAM instance,
+and when the simulation stops early or runs past 10 minutes.
 
-``scripts/bist_tap.py`` runs the bench and compares what it read with the expected result. The
-run length, from the update of MBIST_CTRL to the capture of the first status that shows done,
-must be under the specification's 15,000 core cycles and at least the 10,240 cycles of March
-C- on a bank. The script fails when an input is missing, when a planted fault matches no SRAM
-instance, when the simulation stops early or runs past 10 minutes, and on any other mismatch.
+Before it simulates, the script checks that the SVF captures the status fewer than the
+specification's 15,000 core cycles after the Update-DR that sets ``bist_en``. The delivered file
+captures it 2,830 TCK (14,999 core cycles) after. The check does not measure how long the March
+test runs. It shows only that every macro has finished by that capture, because a run that has
+not reads ``done`` as 0 and fails the compare.
 
-The check makes three runs:
-
-=================================================== ================== ==================
-Faults planted                                      Expected           Read through the
-                                                                       TAP
-=================================================== ================== ==================
-none                                                pass               pass
-``u_lane2`` ``u_mdiff`` word 77, bit 40 stuck at 1  macro 15, word 77  macro 15, word 77
-``u_buf1`` word 2, ``u_lane1`` ``u_surv`` word      macro 9, word 2    macro 9, word 2
-255, ``u_bank6`` word 1000
-=================================================== ================== ==================
-
-Each run took 10,288 core cycles and 2 to 3 s of simulation, and the whole target about 12 s.
-The check reads sign-off's final netlists once they exist, else the flow's routed netlist
-(``build/LEVEL/final.v``), else the placed one. The figures above come from the placed top
-(``build/izar_dem/placed.v``, which has no clock tree yet) with the routed lane, as the script
-prints. They have not been taken on a routed top.
-
-``make check-bist-tap-bad`` passes only when the check fails on each of three bad inputs, and
-only for the planted fault. The problems that the script reports must be exactly the expected
-lines:
-
-=============================================== ==================================================
-Bad input                                       Reported problems
-=============================================== ==================================================
-no top netlist                                  the netlist is missing
-the lane fault above, with a pass expected      fail, macro and address differ, at the end of the
-                                                run and after MBIST_CTRL is cleared
-a copy of the top netlist in which lane 2's     the address reads 78 where 77 is expected, at the
-failing-address bits 1 and 0 are swapped        end of the run and after MBIST_CTRL is cleared
-(``tests/checks/break_bist.py``)
-=============================================== ==================================================
+``make check-bist-tap`` makes the run without faults. ``make check-bist-tap-bad`` makes two runs
+with planted faults, one in lane 2's metric-difference SRAM (macro 15, word 77) and one in three
+macros of which buffer 1 fails first (macro 9, word 2), and then must see the check fail on five
+bad inputs, each for its own cause alone. They are listed in ``tests/checks/README.rst``, and the
+access sequence, the status register, the TDO read in each run and the failing-part signature are
+in ``bist_access.rst``.
 
 The simulation has no cell or wire delays, so the check tests the connections and the
 sequence through the TAP, not timing at speed, which the bist mode of sign-off's timing
@@ -342,7 +367,11 @@ State of these targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` has run end to end from clean checkouts of commits b7d85ae and 8029ef7, in
-about an hour each on 8 threads, with every step, the BIST check on the final netlists
-included. Their verdicts and figures are in ``runs/make_signoff_1.rst`` and
-``runs/make_signoff_2.rst``. ``make check-bist-tap-bad`` was run on the placed top and the
-routed lane, with the results above.
+about an hour each on 8 threads, with the steps that it had then. Their verdicts and figures are
+in ``runs/make_signoff_1.rst`` and ``runs/make_signoff_2.rst``. Since then the scan shift checks
+read the STIL files, the BIST check plays the SVF file, and the steps ``check-capture-lane``,
+``check-capture-top`` and ``check-bist-tap-bad`` and the targets ``test-files``, ``bist-svf``,
+``handoff`` and ``handoff-check-bad`` were added. These have run only on the netlists and layouts
+of the 8029ef7 build, which is where the results in ``test_access.rst``, ``verification.rst``,
+``bist_access.rst`` and ``integration.rst`` come from. They have not yet run in
+``make signoff`` on the current commit.
