@@ -41,6 +41,14 @@ lef = "build/eq_lane/views/eq_lane.lef"
 gds = "build/eq_lane/final.gds"
 lib = { slow = "build/eq_lane/views/eq_lane_slow_1p08V_125C.lib", typical = "build/eq_lane/views/eq_lane_typ_1p20V_25C.lib", fast = "build/eq_lane/views/eq_lane_fast_1p32V_m40C.lib" }
 
+# Functional ports in the scan modes, at the tester's timing (interface document, Test timing); the
+# limits give their budgets in the other modes
+[[timing.port]]
+name = ["fe*", "dec_*", "s_axi_*", "irq"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
 # Memories, with the testbench's own models
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

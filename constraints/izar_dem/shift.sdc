@@ -15,10 +15,10 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/izar_dem/boundary.sdc
 source constraints/izar_dem/test_access.sdc
 
-# Scan ports at the tester's budget
+# Scan and functional ports at the tester's budget
 set scan_delay 18.0
 source constraints/izar_dem/scan.sdc
-source constraints/izar_dem/function_bounds.sdc
+source constraints/izar_dem/scan_functional.sdc
 
 source constraints/izar_dem/resets.sdc
 source constraints/izar_dem/crossings_tck.sdc
