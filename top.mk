@@ -75,7 +75,7 @@ $(eval $(call top_stage,cts,detail_place,flow/izar_dem/cts.tcl,Design Routing Ti
 $(eval $(call top_stage,repair,cts,flow/izar_dem/repair.tcl,Design Routing Timing,$(TOP_BACKEND)))
 $(eval $(call top_stage,global_route,repair,flow/izar_dem/global_route.tcl,Design Routing Timing Route Lanes,$(TOP_BACKEND)))
 $(eval $(call top_stage,route,global_route,flow/izar_dem/route.tcl,Design Routing Timing Route,$(TOP_BACKEND)))
-$(eval $(call top_stage,eco,route,flow/izar_dem/eco.tcl,Design Routing Timing Route ECO,$(TOP_BACKEND)))
+$(eval $(call top_stage,eco,route,flow/izar_dem/eco.tcl,Design Routing Timing Route ECO,$(TOP_BACKEND) flow/izar_dem/eco_limits.tcl))
 $(eval $(call top_stage,final,eco,flow/izar_dem/finish.tcl,Design Routing Timing Route Finish,$(TOP_BACKEND)))
 
 # Routed top: layout stream with the cells', SRAMs' and lanes' layouts, its picture and the scan check

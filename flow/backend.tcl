@@ -21,7 +21,7 @@ proc open_scenes {stage {tree_built 1}} {
         }
     }
     read_db $::build/$stage.odb
-    source $::platform/setRC.tcl
+    set_wire_models
 
     # Keep the logic as synthesized, so that the routed netlist stays provable against the RTL
     set_opt_config -keep_logic 1

@@ -62,12 +62,38 @@ proc read_corner_libraries {corner} {
     }
 }
 
+# Wire models: the platform's layer values for estimates, and each cut's resistance from the
+# technology LEF for extraction. The platform sets the cuts about ten times lower than the LEF,
+# which sign-off's extraction uses, so that long routed nets with many vias read faster than they
+# are (a 4.3 mm net read 1.05 ns of slew here against 2.96 ns at sign-off).
+proc set_wire_models {} {
+    source $::platform/setRC.tcl
+    set file [open $::tech_lef]
+    set layer ""
+    set cut 0
+    set tech [ord::get_db_tech]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+        } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*\$" $line]} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $file
+}
+
 # Open the database of a stage with timing
 proc open_stage {stage} {
     read_corner_libraries $::corner
     read_db $::build/$stage.odb
     read_sdc $::flow_sdc
-    source $::platform/setRC.tcl
+    set_wire_models
 }
 
 # Save a stage's database

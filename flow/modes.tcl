@@ -5,7 +5,7 @@ set mode $::env(MODE)
 read_corner_libraries $corner
 read_db $build/detail_place.odb
 read_sdc constraints/$level/$mode.sdc
-source $platform/setRC.tcl
+set_wire_models
 estimate_parasitics -placement
 
 # Worst setup paths and slack of this mode, with ideal clocks

@@ -3,7 +3,7 @@
 source flow/backend.tcl
 read_corner_libraries $corner
 read_db $build/final.odb
-source $platform/setRC.tcl
+set_wire_models
 
 # Routed wires, with sign-off's capacitance at this corner
 file mkdir $build/views
