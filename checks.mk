@@ -159,7 +159,7 @@ check-xcheck-bad:
 	@patch -s -p1 -d $(CHECKS)/xcheck_bad/src < tests/checks/xcheck_bad.patch
 	@if $(call xcheck,eq_lane) --files $(SRAM_MODELS) $(addprefix $(CHECKS)/xcheck_bad/src/,$(LANE_RTL)) \
 		--out $(CHECKS)/xcheck_bad > $(CHECKS)/xcheck_bad.log 2>&1; then \
-		cat $(CHECKS)/xcheck_bad.log; echo "the check passed the unreset FIFO"; exit 1; fi
+		cat $(CHECKS)/xcheck_bad.log; echo "the check passed the unreset job register"; exit 1; fi
 	@cat $(CHECKS)/xcheck_bad.log
 	@grep -q "^xcheck: job_ready is unknown" $(CHECKS)/xcheck_bad.log || { echo "the check missed job_ready"; exit 1; }
 	@echo "the check failed on job_ready, as it must"

@@ -149,8 +149,8 @@ allows, so no test is written for them:
 ================================================ =====================================================
 Mutant                                           Why the ports cannot show it
 ================================================ =====================================================
-``lane_ctl.sv``: a held job is taken while the  The scheduler offers a job only once the combiner
-lane is busy                                     has taken the descriptor of the step before, so the
+``lane_ctl.sv``: a held job is taken while       The scheduler offers a job only once the combiner
+the lane is busy                                 has taken the descriptor of the step before, so the
                                                  combiner has already taken the last soft value of
                                                  the lane's previous job. The lane is then idle, and
                                                  no job waits in its holding register while it is
