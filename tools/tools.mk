@@ -53,7 +53,7 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && cd $(realpath $(dir $(2)))/$(no
 	$(call logged,gatesyn ref --top $(1) --lib $(call CELL_LIB,slow_1p08V_125C) \
 		$(foreach m,$(6),--lib $(call MACRO_LIB,$(m),slow_1p08V_125C)) \
 		--remove-port scan_out --findings in/ref.findings -o in/ref.v $(addprefix $(CURDIR)/,$(3)),reference.log) && \
-	python3 $(CURDIR)/tools/drop_ports.py $(CURDIR)/$(4) in/net.v scan_out && \
+	python3 $(CURDIR)/tools/drop_ports.py --tie-scan-data $(CURDIR)/$(4) in/net.v scan_out && \
 	cp -r $(CURDIR)/$(5) in/stages && \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
