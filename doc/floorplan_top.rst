@@ -104,14 +104,13 @@ bank slice           each bank's capture registers          along the bank's pin
                      and its BIST engine
 buffer BIST          March engines of both buffers          east of the buffer pair, at the mouth of its
                                                             pin channel
-buffer capture       ``u_buf0``'s capture registers of read the west 245.76 um of the buffers' pin
-                     bits 0 to 8                            channel, two rows clear of each macro's edge
 ==================== ====================================== ============================================
 
-The buffer capture region (a keep-in region, not a band) holds the nine
-registers that the placer otherwise leaves about 213 um from every other
-scan flop, which no chain order can reach within the 200 um hop limit
-(``runs/top_scan_hops.rst``).
+No region holds ``u_buf0``'s read-data capture registers of bits 0 to 8,
+which the placer leaves about 213 um from every other scan flop. A region in
+the buffers' pin channel brought the longest hop to 165 um but missed setup
+at those registers by up to 0.68 ns after routing (``runs/top_scan_hops.rst``),
+so the hop into them stays open.
 
 The slices also need their bands for timing. The bank's read path leaves
 about 1.4 ns after its clock-to-output and the add sits in the same cycle.

@@ -69,3 +69,16 @@ same order gave a longest hop of 140 um and the floorplan check passed, with 55 
 latches, because the channel mixes ``clk_fe`` and ``clk_core`` flops. That region is not in
 the flow. The trial went no further than detailed placement (WNS -2.685 ns against -2.687 ns
 without it, before the clock tree), so its routing and timing are unchecked.
+
+Buffer capture region
+---------------------
+
+Commit 9b6c985 put the trial's region into the flow, derived from the floorplan: the west
+245.76 um of the buffers' pin channel, two rows clear of each macro's edge, for
+``u_buf0.dout[0]`` to ``u_buf0.dout[8]``. In the clean ``make signoff`` of 5b5c115 (THREADS=8)
+the placed top passed the floorplan check with a longest hop of 165 um and chains of 2,653 and
+2,652 flops. After routing, though, three of those registers missed setup
+(``u_buf0.dout[2]`` by 0.68 ns, ``dout[5]`` by 0.20 ns, ``dout[1]`` by 0.12 ns), and the top's
+ECO could not mend them in three rounds, so the top's build failed there. The region was taken
+out again (commit after 5b5c115; see ``git log -- flow/izar_dem/global_place.tcl``), and the
+one hop of about 213 um into these registers stays open in ``signoff/pending``.

@@ -183,7 +183,11 @@ proc remove_buffer_runs {} {
 proc mend_and_route {round slews} {
     global_route -start_incremental
     split_slow_nets $slews
-    remove_buffer_runs
+    # Runs are taken apart in the first round only: later rounds mend what is left, and taking
+    # runs apart again there traded one miss for others
+    if {$round == 1} {
+        remove_buffer_runs
+    }
     free_scan_enable 1
     repair_design -slew_margin $::eco_limit_margin -cap_margin $::eco_limit_margin
     free_scan_enable 0

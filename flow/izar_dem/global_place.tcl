@@ -114,12 +114,6 @@ foreach macro [instances_of $bank] {
 # read-data registers are otherwise over 200 um from any other scan flop.
 keep_in_region buffer_bist $buffer_mouth_box [lindex [registers_named $buffer_bist_registers] 0]
 
-# Keep u_buf0's low read-data capture registers in the west of the buffers' pin channel, beside the
-# channel's other flops, instead of on an island over 200 um from any other scan flop
-set west [lindex $core_area 0]
-set half [expr {$buffer_channel / 2.0 - $buffer_capture_clear_rows * $row_height}]
-keep_in_region buffer_capture [list $west [expr {$buffer_channel_y - $half}] [expr {$west + $buffer_capture_width}] \
-    [expr {$buffer_channel_y + $half}]] [lindex [registers_named $buffer_capture_registers] 0]
 
 # Buffer the ports so the top sees one known driver and load, and keep those buffers, which the
 # repairs would otherwise take out where they lengthen a path

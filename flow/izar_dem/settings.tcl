@@ -101,14 +101,6 @@ set slice_depth 60.48
 set buffer_bist_registers {
     {^u_mbist\.g_buf\[[01]\]\.}
 }
-# Placement region in the west of the buffer pair's pin channel for the capture registers of
-# u_buf0's low read-data bits, which the placer otherwise leaves about 213 um from every other scan
-# flop (runs/top_scan_hops.rst): width from the west core edge, and rows kept clear at each side
-set buffer_capture_registers {
-    {^u_buf0\.dout\[[0-8]\]}
-}
-set buffer_capture_width 245.76
-set buffer_capture_clear_rows 2
 
 # Scan chains
 set scan_chains 8
@@ -146,11 +138,11 @@ set capacitance_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.
 set eco_hold_margin 0.02
 set eco_setup_margin 0.05 ;# ns of setup kept in hand, as the sign-off timer reads long wires slower
 set eco_limit_margin 25 ;# percent of slew and load limits kept in hand, as the rerouted wires can add to them
-set eco_rounds 3 ;# rounds of repair, reroute and extraction before the ECO gives up
+set eco_rounds 5 ;# rounds of repair, reroute and extraction before the ECO gives up
 set eco_slew_modes {func shift} ;# modes in which the open timer reads the routed slews
 set eco_slew_buffer sg13g2_buf_4 ;# buffer that splits a net too slow at its loads
 set eco_run_buffers sg13g2_buf_* ;# buffers that count in a run on a path that misses setup
-set eco_run_length 4 ;# buffers in a row on such a path that are removed and built again as a tree
+set eco_run_length 4 ;# buffers in a row on such a path that are removed and built again as a tree, in the first round only
 set eco_run_keep {clkbuf* clkload* input* output* lane_reset*} ;# buffers never taken as part of a run
 set scan_enable_case {func 0 shift 1 capture 0 bist 0 tap 0}
 
