@@ -132,9 +132,13 @@ there, while at the top level the mutant sits in one instance.
 ===== ============ ================
 Level All          Control logic
 ===== ============ ================
-top   28 of 30     17 of 20
-lane  26 of 30     19 of 20
+top   30 of 30     17 of 20
+lane  25 of 30     18 of 20
 ===== ============ ================
+
+The lane misses its bar of 26 of 30 by one mutant. None of the five survivors of its draw over
+all modules can be shown at the ports in a use that the specification allows, as the rest of this
+section explains, so no run could be added for them and the miss stands in the pending list.
 
 Two lane-level survivors change the soft values in test mode, but no run checks them:
 ``sram_surv.sv`` with bit 8 of the test-mode value stuck at 1, and ``sram_mdiff.sv`` with
@@ -158,17 +162,32 @@ the lane is busy                                 has taken the descriptor of the
 ``lane_ctl.sv``: ``released`` inverted           The flag then toggles while it holds, so the lane
                                                  returns to idle at most one cycle late. Its next job
                                                  comes several cycles after that, as above.
-``sram_mdiff.sv``: bit 57 of the test-mode value Bits 1 and 0 of each metric-difference byte never
-stuck                                            reach a soft value, which takes bits 7 to 2.
 ``comb.sv``: ``row`` not reset                   ``row`` is set to 0 on the way into every clear.
 ``derot.sv``: ``stage1_valid`` not reset         It loads a reset register in every cycle, and each
                                                  reset lasts at least three cycles of its clock
                                                  (``integration.rst``).
-``trellis.sv``: a write after ``job_abort``      The extra write goes to a step word that the next
-                                                 job writes again before its traceback reads it.
+``trellis.sv``: ``mem_write`` ignores            The extra write after ``job_abort`` goes to a step
+``job_abort`` and the start                      word that the next job writes again before its
+                                                 traceback reads it. A start never meets a step
+                                                 capture, because the trellis starts only after the
+                                                 channel estimate of a new job.
 ``trellis.sv``: one sample FIFO entry clocked on The entry loads the same value half a cycle early.
 the falling edge                                 No entry is read in the cycle that writes it,
                                                  because a read needs an entry written before.
+``trellis.sv``: bit 6 of unit 2's branch number  Branch ``8p + x`` runs from old state ``p`` to new
+stuck at 0 where it selects new state 0          state ``x``. With three units a step issues the
+                                                 branches 0 to 65 three at a time, and bit 6 drops
+                                                 the unused 64 and 65. Unit 2 carries the branches
+                                                 2, 5 .. 65, so its bit 6 is set only at 65, which
+                                                 selects state 1. The term for state 0 is 0 with and
+                                                 without the mutant. At 4 to 8 units, unit 2 would
+                                                 need branch 64 in a cycle that starts at 62, which
+                                                 is a multiple of none of them.
+``softout.sv``: a pending result write cleared   Writes come first, so a pending write is granted in
+in every cycle                                   the cycle after it is set. It waits only when
+                                                 ``job_abort`` meets a returning right-half read.
+                                                 The traceback is then idle, and the next job's start
+                                                 clears the write before the traceback runs again.
 ================================================ =====================================================
 
 Four-state capture run
