@@ -150,6 +150,7 @@ clean:
 include checks.mk
 include signoff.mk
 include handoff.mk
+include formal.mk
 
 # Combiner ordering models, outside CI
 .PHONY: model cases

@@ -183,6 +183,12 @@ stuck at 0 where it selects new state 0          state ``x``. With three units a
                                                  without the mutant. At 4 to 8 units, unit 2 would
                                                  need branch 64 in a cycle that starts at 62, which
                                                  is a multiple of none of them.
+                                                 ``make formal-mutant32`` proves this by induction
+                                                 on the trellis with every input free after reset,
+                                                 at 3 units and at 4 to 8 (21 s). The same proof on
+                                                 unit 1's term, which reaches branch 64, fails at
+                                                 the 43rd clock edge (``make formal-mutant32-bad``,
+                                                 55 s).
 ``softout.sv``: a pending result write cleared   Writes come first, so a pending write is granted in
 in every cycle                                   the cycle after it is set. It waits only when
                                                  ``job_abort`` meets a returning right-half read.

@@ -1,0 +1,21 @@
+// Clock gate cell model for the prover
+
+// The kit's own model is built from primitives that the formal reader does not take.
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE || SCE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
+
+endmodule
