@@ -97,6 +97,8 @@ jobs_started="$jobs_started $!"
 # Run the short steps meanwhile
 step model python3 -m pytest -q tests/model
 step floorplan-check-fails make check-floorplan-bad
+step formal-mutant32 make formal-mutant32
+step formal-mutant32-bad make formal-mutant32-bad
 
 # Wait for every background job and note any that failed
 jobs_failed=0
@@ -108,7 +110,8 @@ done
 passed=0
 failed=0
 echo "== summary after $((SECONDS - begin)) s"
-for name in model lane-function top-function lane-place lane-equivalence lane-early lane-views top-synth top-early floorplan-check-fails; do
+for name in model lane-function top-function lane-place lane-equivalence lane-early lane-views top-synth top-early floorplan-check-fails \
+    formal-mutant32 formal-mutant32-bad; do
   if [ -f "$logs/$name.result" ]; then
     read -r verdict seconds <"$logs/$name.result"
     printf '   %-22s %s (%s s)\n' "$name" "$verdict" "$seconds"
