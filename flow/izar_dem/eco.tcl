@@ -177,6 +177,17 @@ proc remove_buffer_runs {} {
     return [llength $names]
 }
 
+# The top's port buffers, which placement keeps from the repairs
+proc port_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch] && [regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 # Mend what misses on the routed database and route the changes. Limits are repaired with the scan
 # enable free and $eco_limit_margin percent of each limit in hand, timing with every mode's case
 # analysis.
@@ -189,7 +200,17 @@ proc mend_and_route {round slews} {
         remove_buffer_runs
     }
     free_scan_enable 1
+    # The port buffers are kept from the repairs, which would otherwise take them out where they
+    # lengthen a path, but a port buffer that drives its pin over a limit must be resized or
+    # buffered: free them for the limit repair alone
+    set kept [port_buffers]
+    foreach inst $kept {
+        $inst setDoNotTouch 0
+    }
     repair_design -slew_margin $::eco_limit_margin -cap_margin $::eco_limit_margin
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
     free_scan_enable 0
     repair_timing -setup -setup_margin $::eco_setup_margin
     repair_timing -hold -hold_margin $::eco_hold_margin
