@@ -130,8 +130,17 @@ and repairs setup and hold in every mode at the slow and fast corners, with 0.1 
 margin, 0.03 ns of hold margin and 0.1 ns more at the SRAM inputs. It keeps the logic as
 synthesized, and after each repair it moves any scan input that a repair hung on a buffer or
 inverter pair back behind its flop. Routing uses Metal1 to Metal5, with antenna cells added
-where the checker asks. The ECO stage repairs hold again against parasitics extracted with the
-kit's rules and scaled as sign-off scales them (1.12 slow, 0.88 fast). The final stage adds fill
+where the checker asks. Extraction takes each cut's resistance from the technology LEF, as
+sign-off's does, in place of the platform's values, which are about ten times lower. The ECO
+stage repairs against parasitics extracted with the kit's rules and scaled as sign-off scales
+them (1.12 slow, 0.88 fast). At the top it works in rounds of at most five: each repairs limits
+with 25% in hand and timing with 0.05 ns of setup in hand (the port buffers freed for the limit
+repair alone), takes apart runs of four or more repair buffers on a path that misses setup (first
+round only), splits nets that the open timer finds slow at their loads, routes the changes,
+extracts again and counts every miss in the router's timer and every slew over 75% of its limit
+in the open timer (``flow/izar_dem/eco_limits.tcl``; the router's timer leaves out a wire's own
+spread of the edge, ``tools/README.rst``). The stage fails if a limit or timing miss is left
+after the last round (``runs/top_electrical.rst``). The final stage adds fill
 cells without decap, because decap breaks rule M1.b, and writes the database and DEF before any
 extraction. The SRAMs carry a 0.22 um Metal1 keep-out so that no wire runs beside their wide
 edge metal (rule M1.e). ``make all`` builds the lane from RTL to GDS and views in about two and

@@ -179,3 +179,33 @@ is in the file named in the last column.
      - 0 at both levels
      - 430,241 lane, 745,339 top
      - ``make_signoff_2.rst``
+   * - izar_dem
+     - db248a8 (with the flow of 9b6c985)
+     - ECO on the routed top, by hand
+     - +0.023 (flow, after ECO)
+     - 0
+     - +0.040
+     - 0
+     - not run
+     - not read
+     - ``top_electrical.rst``
+   * - both
+     - 5b5c115
+     - clean make signoff (lane 28 passed; the top's ECO failed)
+     - +1.538 lane (sign-off); top not reached
+     - 0
+     - +0.052 lane (sign-off)
+     - 0
+     - lane 0
+     - 415,679 lane
+     - ``top_scan_hops.rst``, ``make_signoff_3.rst``
+   * - both
+     - 838d7a2
+     - rebuild of the top (the lane of 5b5c115), partial sign-off with --record
+     - +1.538 lane, +0.219 top (sign-off)
+     - 0
+     - +0.052 lane, +0.035 top (sign-off)
+     - 0
+     - not run
+     - 415,679 lane, 761,876 top
+     - ``make_signoff_3.rst``
