@@ -6,7 +6,7 @@ levels is a mux-D scan flop (``sg13g2_sdfrbpq``) that captures on the rising
 edge of its clock, except the 51 flops of the TAP, which set test mode and
 must keep it while you shift. The top has eight chains and each lane has
 four. Every top chain starts with two chains of one lane, passes a lockup
-latch and ends on flops of the top, so you load and unload all 21,826 scan
+latch and ends on flops of the top, so you load and unload all 21,222 scan
 flops of the block through the top's eight chains.
 
 For each level ``make test-files`` writes the chain description in STIL
@@ -118,18 +118,18 @@ Chains
 Level Chain   Scan-in      Scan-out     Cells Lane chains                Lockup
                                                                          latches
 ===== ======= ============ ============ ===== ========================== =======
-top   0       scan_in[0]   scan_out[0]  2,729 u_lane0 chains 0 and 1     1
-top   1       scan_in[1]   scan_out[1]  2,729 u_lane0 chains 2 and 3     1
-top   2       scan_in[2]   scan_out[2]  2,728 u_lane1 chains 0 and 1     1
-top   3       scan_in[3]   scan_out[3]  2,728 u_lane1 chains 2 and 3     1
-top   4       scan_in[4]   scan_out[4]  2,728 u_lane2 chains 0 and 1     11
-top   5       scan_in[5]   scan_out[5]  2,728 u_lane2 chains 2 and 3     10
-top   6       scan_in[6]   scan_out[6]  2,728 u_lane3 chains 0 and 1     11
-top   7       scan_in[7]   scan_out[7]  2,728 u_lane3 chains 2 and 3     11
-lane  0       scan_in[0]   scan_out[0]  960   -                          0
-lane  1       scan_in[1]   scan_out[1]  960   -                          0
-lane  2       scan_in[2]   scan_out[2]  960   -                          0
-lane  3       scan_in[3]   scan_out[3]  959   -                          0
+top   0       scan_in[0]   scan_out[0]  2,653 u_lane0 chains 0 and 1     1
+top   1       scan_in[1]   scan_out[1]  2,653 u_lane0 chains 2 and 3     1
+top   2       scan_in[2]   scan_out[2]  2,653 u_lane1 chains 0 and 1     1
+top   3       scan_in[3]   scan_out[3]  2,653 u_lane1 chains 2 and 3     1
+top   4       scan_in[4]   scan_out[4]  2,653 u_lane2 chains 0 and 1     10
+top   5       scan_in[5]   scan_out[5]  2,653 u_lane2 chains 2 and 3     7
+top   6       scan_in[6]   scan_out[6]  2,652 u_lane3 chains 0 and 1     5
+top   7       scan_in[7]   scan_out[7]  2,652 u_lane3 chains 2 and 3     10
+lane  0       scan_in[0]   scan_out[0]  922   -                          0
+lane  1       scan_in[1]   scan_out[1]  922   -                          0
+lane  2       scan_in[2]   scan_out[2]  922   -                          0
+lane  3       scan_in[3]   scan_out[3]  922   -                          0
 ===== ======= ============ ============ ===== ========================== =======
 
 Every lane chain runs on ``clk_core`` inside the lane, which has a clock tree
@@ -144,121 +144,100 @@ at 1, and every flop captures on the rising edge.
 ===== ============ ======== ====== =================================
 Chain Cells        Clock    Edge   Element
 ===== ============ ======== ====== =================================
-0     1 to 960     clk_core rising u_lane0 chain 0
-0     961 to 1920  clk_core rising u_lane0 chain 1
-0     after 1920   clk_core low    lockup latch ``u_lockup0.u_cell``
-0     1921 to 2729 clk_core rising izar_dem flops
-1     1 to 960     clk_core rising u_lane0 chain 2
-1     961 to 1919  clk_core rising u_lane0 chain 3
-1     after 1919   clk_core low    lockup latch ``u_lockup1.u_cell``
-1     1920 to 2729 clk_core rising izar_dem flops
-2     1 to 960     clk_core rising u_lane1 chain 0
-2     961 to 1920  clk_core rising u_lane1 chain 1
-2     after 1920   clk_core low    lockup latch ``u_lockup2.u_cell``
-2     1921 to 2728 clk_core rising izar_dem flops
-3     1 to 960     clk_core rising u_lane1 chain 2
-3     961 to 1919  clk_core rising u_lane1 chain 3
-3     after 1919   clk_core low    lockup latch ``u_lockup3.u_cell``
-3     1920 to 2728 clk_core rising izar_dem flops
-4     1 to 960     clk_core rising u_lane2 chain 0
-4     961 to 1920  clk_core rising u_lane2 chain 1
-4     after 1920   clk_core low    lockup latch ``u_lockup4.u_cell``
-4     1921 to 2047 clk_core rising izar_dem flops
-4     after 2047   clk_core low    lockup latch ``scan_lockup_4_1``
-4     2048 to 2070 clk_fe   rising izar_dem flops
-4     after 2070   clk_fe   low    lockup latch ``scan_lockup_4_2``
-4     2071 to 2294 clk_core rising izar_dem flops
-4     after 2294   clk_core low    lockup latch ``scan_lockup_4_3``
-4     2295 to 2308 clk_fe   rising izar_dem flops
-4     after 2308   clk_fe   low    lockup latch ``scan_lockup_4_4``
-4     2309 to 2310 clk_core rising izar_dem flops
-4     after 2310   clk_core low    lockup latch ``scan_lockup_4_5``
-4     2311 to 2326 clk_fe   rising izar_dem flops
-4     after 2326   clk_fe   low    lockup latch ``scan_lockup_4_6``
-4     2327 to 2391 clk_core rising izar_dem flops
-4     after 2391   clk_core low    lockup latch ``scan_lockup_4_7``
-4     2392 to 2418 clk_fe   rising izar_dem flops
-4     after 2418   clk_fe   low    lockup latch ``scan_lockup_4_8``
-4     2419 to 2419 clk_core rising izar_dem flops
-4     after 2419   clk_core low    lockup latch ``scan_lockup_4_9``
-4     2420 to 2492 clk_axi  rising izar_dem flops
-4     after 2492   clk_axi  low    lockup latch ``scan_lockup_4_10``
-4     2493 to 2728 clk_core rising izar_dem flops
-5     1 to 960     clk_core rising u_lane2 chain 2
-5     961 to 1919  clk_core rising u_lane2 chain 3
-5     after 1919   clk_core low    lockup latch ``u_lockup5.u_cell``
-5     1920 to 2031 clk_core rising izar_dem flops
-5     after 2031   clk_core low    lockup latch ``scan_lockup_5_11``
-5     2032 to 2058 clk_fe   rising izar_dem flops
-5     after 2058   clk_fe   low    lockup latch ``scan_lockup_5_12``
-5     2059 to 2280 clk_core rising izar_dem flops
-5     after 2280   clk_core low    lockup latch ``scan_lockup_5_13``
-5     2281 to 2353 clk_axi  rising izar_dem flops
-5     after 2353   clk_axi  low    lockup latch ``scan_lockup_5_14``
-5     2354 to 2385 clk_fe   rising izar_dem flops
-5     after 2385   clk_fe   low    lockup latch ``scan_lockup_5_15``
-5     2386 to 2440 clk_core rising izar_dem flops
-5     after 2440   clk_core low    lockup latch ``scan_lockup_5_16``
-5     2441 to 2457 clk_fe   rising izar_dem flops
-5     after 2457   clk_fe   low    lockup latch ``scan_lockup_5_17``
-5     2458 to 2460 clk_core rising izar_dem flops
-5     after 2460   clk_core low    lockup latch ``scan_lockup_5_18``
-5     2461 to 2471 clk_fe   rising izar_dem flops
-5     after 2471   clk_fe   low    lockup latch ``scan_lockup_5_19``
-5     2472 to 2728 clk_core rising izar_dem flops
-6     1 to 960     clk_core rising u_lane3 chain 0
-6     961 to 1920  clk_core rising u_lane3 chain 1
-6     after 1920   clk_core low    lockup latch ``u_lockup6.u_cell``
-6     1921 to 2167 clk_core rising izar_dem flops
-6     after 2167   clk_core low    lockup latch ``scan_lockup_6_20``
-6     2168 to 2188 clk_fe   rising izar_dem flops
-6     after 2188   clk_fe   low    lockup latch ``scan_lockup_6_21``
-6     2189 to 2368 clk_core rising izar_dem flops
-6     after 2368   clk_core low    lockup latch ``scan_lockup_6_22``
-6     2369 to 2394 clk_fe   rising izar_dem flops
-6     after 2394   clk_fe   low    lockup latch ``scan_lockup_6_23``
-6     2395 to 2440 clk_core rising izar_dem flops
-6     after 2440   clk_core low    lockup latch ``scan_lockup_6_24``
-6     2441 to 2454 clk_fe   rising izar_dem flops
-6     after 2454   clk_fe   low    lockup latch ``scan_lockup_6_25``
-6     2455 to 2462 clk_core rising izar_dem flops
-6     after 2462   clk_core low    lockup latch ``scan_lockup_6_26``
-6     2463 to 2474 clk_fe   rising izar_dem flops
-6     after 2474   clk_fe   low    lockup latch ``scan_lockup_6_27``
-6     2475 to 2486 clk_core rising izar_dem flops
-6     after 2486   clk_core low    lockup latch ``scan_lockup_6_28``
-6     2487 to 2547 clk_axi  rising izar_dem flops
-6     after 2547   clk_axi  low    lockup latch ``scan_lockup_6_29``
-6     2548 to 2728 clk_core rising izar_dem flops
-7     1 to 960     clk_core rising u_lane3 chain 2
-7     961 to 1919  clk_core rising u_lane3 chain 3
-7     after 1919   clk_core low    lockup latch ``u_lockup7.u_cell``
-7     1920 to 2139 clk_core rising izar_dem flops
-7     after 2139   clk_core low    lockup latch ``scan_lockup_7_30``
-7     2140 to 2160 clk_fe   rising izar_dem flops
-7     after 2160   clk_fe   low    lockup latch ``scan_lockup_7_31``
-7     2161 to 2322 clk_core rising izar_dem flops
-7     after 2322   clk_core low    lockup latch ``scan_lockup_7_32``
-7     2323 to 2382 clk_axi  rising izar_dem flops
-7     after 2382   clk_axi  low    lockup latch ``scan_lockup_7_33``
-7     2383 to 2398 clk_core rising izar_dem flops
-7     after 2398   clk_core low    lockup latch ``scan_lockup_7_34``
-7     2399 to 2401 clk_fe   rising izar_dem flops
-7     after 2401   clk_fe   low    lockup latch ``scan_lockup_7_35``
-7     2402 to 2404 clk_core rising izar_dem flops
-7     after 2404   clk_core low    lockup latch ``scan_lockup_7_36``
-7     2405 to 2423 clk_fe   rising izar_dem flops
-7     after 2423   clk_fe   low    lockup latch ``scan_lockup_7_37``
-7     2424 to 2477 clk_core rising izar_dem flops
-7     after 2477   clk_core low    lockup latch ``scan_lockup_7_38``
-7     2478 to 2504 clk_fe   rising izar_dem flops
-7     after 2504   clk_fe   low    lockup latch ``scan_lockup_7_39``
-7     2505 to 2728 clk_core rising izar_dem flops
+0     1 to 922     clk_core rising u_lane0 chain 0
+0     923 to 1844  clk_core rising u_lane0 chain 1
+0     after 1844   clk_core low    lockup latch ``u_lockup0.u_cell``
+0     1845 to 2653 clk_core rising izar_dem flops
+1     1 to 922     clk_core rising u_lane0 chain 2
+1     923 to 1844  clk_core rising u_lane0 chain 3
+1     after 1844   clk_core low    lockup latch ``u_lockup1.u_cell``
+1     1845 to 2653 clk_core rising izar_dem flops
+2     1 to 922     clk_core rising u_lane1 chain 0
+2     923 to 1844  clk_core rising u_lane1 chain 1
+2     after 1844   clk_core low    lockup latch ``u_lockup2.u_cell``
+2     1845 to 2653 clk_core rising izar_dem flops
+3     1 to 922     clk_core rising u_lane1 chain 2
+3     923 to 1844  clk_core rising u_lane1 chain 3
+3     after 1844   clk_core low    lockup latch ``u_lockup3.u_cell``
+3     1845 to 2653 clk_core rising izar_dem flops
+4     1 to 922     clk_core rising u_lane2 chain 0
+4     923 to 1844  clk_core rising u_lane2 chain 1
+4     after 1844   clk_core low    lockup latch ``u_lockup4.u_cell``
+4     1845 to 2108 clk_core rising izar_dem flops
+4     after 2108   clk_core low    lockup latch ``scan_lockup_4_1``
+4     2109 to 2167 clk_fe   rising izar_dem flops
+4     after 2167   clk_fe   low    lockup latch ``scan_lockup_4_2``
+4     2168 to 2228 clk_core rising izar_dem flops
+4     after 2228   clk_core low    lockup latch ``scan_lockup_4_3``
+4     2229 to 2260 clk_fe   rising izar_dem flops
+4     after 2260   clk_fe   low    lockup latch ``scan_lockup_4_4``
+4     2261 to 2374 clk_core rising izar_dem flops
+4     after 2374   clk_core low    lockup latch ``scan_lockup_4_5``
+4     2375 to 2458 clk_fe   rising izar_dem flops
+4     after 2458   clk_fe   low    lockup latch ``scan_lockup_4_6``
+4     2459 to 2465 clk_core rising izar_dem flops
+4     after 2465   clk_core low    lockup latch ``scan_lockup_4_7``
+4     2466 to 2492 clk_fe   rising izar_dem flops
+4     after 2492   clk_fe   low    lockup latch ``scan_lockup_4_8``
+4     2493 to 2652 clk_core rising izar_dem flops
+4     after 2652   clk_core low    lockup latch ``scan_lockup_4_9``
+4     2653 to 2653 clk_axi  rising izar_dem flops
+5     1 to 922     clk_core rising u_lane2 chain 2
+5     923 to 1844  clk_core rising u_lane2 chain 3
+5     after 1844   clk_core low    lockup latch ``u_lockup5.u_cell``
+5     1845 to 2184 clk_core rising izar_dem flops
+5     after 2184   clk_core low    lockup latch ``scan_lockup_5_10``
+5     2185 to 2228 clk_axi  rising izar_dem flops
+5     after 2228   clk_axi  low    lockup latch ``scan_lockup_5_11``
+5     2229 to 2235 clk_fe   rising izar_dem flops
+5     after 2235   clk_fe   low    lockup latch ``scan_lockup_5_12``
+5     2236 to 2248 clk_core rising izar_dem flops
+5     after 2248   clk_core low    lockup latch ``scan_lockup_5_13``
+5     2249 to 2345 clk_axi  rising izar_dem flops
+5     after 2345   clk_axi  low    lockup latch ``scan_lockup_5_14``
+5     2346 to 2613 clk_core rising izar_dem flops
+5     after 2613   clk_core low    lockup latch ``scan_lockup_5_15``
+5     2614 to 2653 clk_fe   rising izar_dem flops
+6     1 to 922     clk_core rising u_lane3 chain 0
+6     923 to 1844  clk_core rising u_lane3 chain 1
+6     after 1844   clk_core low    lockup latch ``u_lockup6.u_cell``
+6     1845 to 2090 clk_core rising izar_dem flops
+6     after 2090   clk_core low    lockup latch ``scan_lockup_6_16``
+6     2091 to 2140 clk_fe   rising izar_dem flops
+6     after 2140   clk_fe   low    lockup latch ``scan_lockup_6_17``
+6     2141 to 2167 clk_core rising izar_dem flops
+6     after 2167   clk_core low    lockup latch ``scan_lockup_6_18``
+6     2168 to 2171 clk_axi  rising izar_dem flops
+6     after 2171   clk_axi  low    lockup latch ``scan_lockup_6_19``
+6     2172 to 2652 clk_core rising izar_dem flops
+7     1 to 922     clk_core rising u_lane3 chain 2
+7     923 to 1844  clk_core rising u_lane3 chain 3
+7     after 1844   clk_core low    lockup latch ``u_lockup7.u_cell``
+7     1845 to 2161 clk_core rising izar_dem flops
+7     after 2161   clk_core low    lockup latch ``scan_lockup_7_20``
+7     2162 to 2169 clk_axi  rising izar_dem flops
+7     after 2169   clk_axi  low    lockup latch ``scan_lockup_7_21``
+7     2170 to 2244 clk_core rising izar_dem flops
+7     after 2244   clk_core low    lockup latch ``scan_lockup_7_22``
+7     2245 to 2356 clk_axi  rising izar_dem flops
+7     after 2356   clk_axi  low    lockup latch ``scan_lockup_7_23``
+7     2357 to 2413 clk_core rising izar_dem flops
+7     after 2413   clk_core low    lockup latch ``scan_lockup_7_24``
+7     2414 to 2422 clk_fe   rising izar_dem flops
+7     after 2422   clk_fe   low    lockup latch ``scan_lockup_7_25``
+7     2423 to 2423 clk_axi  rising izar_dem flops
+7     after 2423   clk_axi  low    lockup latch ``scan_lockup_7_26``
+7     2424 to 2513 clk_core rising izar_dem flops
+7     after 2513   clk_core low    lockup latch ``scan_lockup_7_27``
+7     2514 to 2515 clk_fe   rising izar_dem flops
+7     after 2515   clk_fe   low    lockup latch ``scan_lockup_7_28``
+7     2516 to 2652 clk_core rising izar_dem flops
 ===== ============ ======== ====== =================================
 
-The table is that of the layout of commit 8029ef7. ``make test-files`` writes
-the table of your build to ``build/checks/scan_segments_LEVEL.rst``. The lane
-chains are ``clk_core`` flops from cell 1 to their end, with no latch.
+``make test-files`` generates this table for your build in
+``build/checks/scan_segments_LEVEL.rst``, and the one above is copied from the
+build of commit b721610. The lane chains are ``clk_core`` flops from cell 1 to
+922, with no latch.
 
 The STIL file
 -------------
@@ -276,8 +255,8 @@ belong to the flattened instance names of the netlist. ``ScanCells`` lists
 scan flops only, so its length equals ``ScanLength``. Each lockup latch and
 each segment is given in an ``Ann`` of the chain in this form::
 
-    Ann {* cells 1 to 960, clk_core, rising edge, u_lane2 chain 0 *}
-    Ann {* lockup latch "u_lockup4.u_cell" after cell 1920, clk_core, transparent low *}
+    Ann {* cells 1 to 922, clk_core, rising edge, u_lane2 chain 0 *}
+    Ann {* lockup latch "u_lockup4.u_cell" after cell 1844, clk_core, transparent low *}
 
 The procedures give every input a value. Inputs that test does not use are
 held at 0 in the group ``held_inputs``, and outputs other than the scan
@@ -309,13 +288,22 @@ cell late (each of those chains must fail), one whose ``test_setup`` and
 ``test_exit`` set test mode the wrong way (both must fail), and one cut off
 after 2,000 lines, which must fail to read.
 
-On the final netlists of commit 8029ef7 both levels pass: every chain's
-scan output matches for the 2,733 to 2,734 shifts after its length at the
-top (964 to 965 at the lane), with no mismatch among 1.4 million element
-probes at the top and 246,000 at the lane. Test mode reads 1 after
-``test_setup`` and 0 after ``test_exit``. Each broken copy fails as it must.
-Without test mode every chain of the top fails, so the top's shift depends on
-``test_setup``. No ATPG tool has read the files.
+The results below are from the final netlists of commit b721610, where both
+levels pass. Test mode reads 1 after ``test_setup`` and 0 after ``test_exit``
+at both levels.
+
+===== ====== ============== ================ ============== ==========
+Level Chains Cells a chain  Shifts compared  Element probes Mismatches
+                            after the length
+===== ====== ============== ================ ============== ==========
+lane  4      922            926              236,032        0
+top   8      2,652 to 2,653 2,657 to 2,658   1,360,512      0
+===== ====== ============== ================ ============== ==========
+
+The broken copies were not run on that build. On the layout of commit 8029ef7,
+where the lane chains had 959 to 960 cells, each broken copy failed as it must,
+and every chain of the top failed without test mode, so the top's shift
+depends on ``test_setup``. No ATPG tool has read the files.
 
 Memory BIST access
 ------------------
