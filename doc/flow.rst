@@ -375,12 +375,12 @@ covers.
 State of these targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` has run end to end from clean checkouts of commits b7d85ae and 8029ef7, in
-about an hour each on 8 threads, with the steps that it had then. Their verdicts and figures are
-in ``runs/make_signoff_1.rst`` and ``runs/make_signoff_2.rst``. Since then the scan shift checks
-read the STIL files, the BIST check plays the SVF file, and the steps ``check-capture-lane``,
-``check-capture-top`` and ``check-bist-tap-bad`` and the targets ``test-files``, ``bist-svf``,
-``handoff`` and ``handoff-check-bad`` were added. These have run only on the netlists and layouts
-of the 8029ef7 build, which is where the results in ``test_access.rst``, ``verification.rst``,
-``bist_access.rst`` and ``integration.rst`` come from. They have not yet run in
-``make signoff`` on the current commit.
+``make signoff`` has run end to end from clean checkouts of commits b7d85ae, 8029ef7, 5b5c115
+(stopped after the top's ECO failed) and b721610, the release, in about 75 minutes on 8 threads
+with every step in the table above. Their verdicts and figures are in ``runs/make_signoff_1.rst``
+to ``runs/make_signoff_3.rst``. ``make handoff`` and the release runs of the sign-off command
+followed the last one (``runs/release_1_0.rst``). The bad-input targets (``checks-bad``,
+``handoff-check-bad``, ``check-capture-bad``) are not part of ``make signoff`` and ran on the
+8029ef7 build; ``check-bist-tap-bad`` is, and passed on b721610. The figures in
+``test_access.rst`` and ``verification.rst`` come from b721610; those in ``bist_access.rst`` and
+``integration.rst`` from the 8029ef7 build, unless they say otherwise.

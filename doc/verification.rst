@@ -221,17 +221,20 @@ The run also fails in these cases:
 - A chain misses part of the marker, a random tail shifted in behind the unload, which must come
   out after exactly the chain's length.
 
-On the sign-off netlists of commit 8029ef7 both levels pass:
+On the sign-off netlists of commit b721610 (release 1.0, ``runs/make_signoff_3.rst``) both
+levels pass:
 
 ======= ======= ============== ======================= ===============
 Level   Chains  Cells a chain  Cells unloaded, total   Unknown
 ======= ======= ============== ======================= ===============
-lane    4       959 to 960     3,839 x 8 patterns      0
-top     8       2,728 to 2,729 21,826 x 8 patterns     0
+lane    4       922            3,688 x 8 patterns      0
+top     8       2,652 to 2,653 21,222 x 8 patterns     0
 ======= ======= ============== ======================= ===============
 
 ``make check-capture-bad`` shows that the run can fail. ``tests/capture/break_wrapper.py``
 copies a netlist and ties every test-mode input in front of one wrapper's capture registers to
 its functional value, so those registers take the macro's output in test mode. The check passes
 only if the capture run then fails and names exactly those registers. These are the 32 of
-``u_surv`` in the lane and the 64 of ``u_bank5`` at the top, in all eight patterns.
+``u_surv`` in the lane and the 64 of ``u_bank5`` at the top, in all eight patterns, on the
+netlists of 8029ef7; ``make signoff`` does not run this bad input, so it has not run on those
+of b721610.
