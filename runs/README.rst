@@ -209,3 +209,13 @@ is in the file named in the last column.
      - not run
      - 415,679 lane, 761,876 top
      - ``make_signoff_3.rst``
+   * - both
+     - b721610
+     - clean make signoff, release 1.0 (lane 29 passed, mutants open; top 30 passed, levels open)
+     - +1.538 lane, +0.219 top (sign-off)
+     - 0
+     - +0.052 lane, +0.035 top (sign-off)
+     - 0
+     - 0 at both levels
+     - 415,679 lane, 761,876 top
+     - ``make_signoff_3.rst``, ``release_1_0.rst``

@@ -60,4 +60,10 @@ with the flow's worst setup slack +0.023 ns and hold +0.040 ns. The setup margin
 After
 -----
 
-From the clean ``make signoff`` in ``runs/make_signoff_3.rst``.
+In the clean ``make signoff`` of b721610 (``runs/make_signoff_3.rst``) the top's ECO was clean
+after two rounds, the open timer's worst input pin at 0.748 of its slew limit, and the top's
+sign-off passed ``electrical`` with all 46 items: no pin over a slew, capacitance or fanout
+limit in any mode or corner (worst slew 0.268 ns against 0.595 ns at an SRAM address pin, worst
+load 45.6 fF against 64 fF at an SRAM output, fanout 8 of 8). Timing kept its margin: setup
++0.219 ns and hold +0.035 ns at sign-off, against +0.188 ns and +0.029 ns at 8029ef7, with hold
+buffers at 4.68% of cell area.

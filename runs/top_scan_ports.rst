@@ -34,4 +34,8 @@ then gave.
 After
 -----
 
-From the clean ``make signoff`` in ``runs/make_signoff_3.rst``.
+In the clean ``make signoff`` of b721610 (``runs/make_signoff_3.rst``) flat timing found no
+unconstrained endpoint in any mode and corner and met them all (hold +0.031 ns at the fast
+corner in shift and func), and the top's sign-off passed ``sdc`` (50 items, these budgets among
+them), ``constrained`` (40) and ``slack`` (114). The two timers now agree on every endpoint
+being constrained.
