@@ -106,11 +106,13 @@ buffer BIST          March engines of both buffers          east of the buffer p
                                                             pin channel
 ==================== ====================================== ============================================
 
-No region holds ``u_buf0``'s read-data capture registers of bits 0 to 8,
-which the placer leaves about 213 um from every other scan flop. A region in
-the buffers' pin channel brought the longest hop to 165 um but missed setup
-at those registers by up to 0.68 ns after routing (``runs/top_scan_hops.rst``),
-so the hop into them stays open.
+No region holds ``u_buf0``'s read-data capture registers. In the placements
+of 8029ef7 and b681d37 the registers of bits 0 to 8 lay 213 um from every
+other scan flop. A region in the buffers' pin channel brought the longest hop
+to 165 um but missed setup at those registers by up to 0.68 ns after routing
+(``runs/top_scan_hops.rst``), so it was taken out. The placements since
+b721610 put them above ``u_buf1`` with the rest of the buffer's capture
+registers, 107 um from the nearest flop of another unit.
 
 The slices also need their bands for timing. The bank's read path leaves
 about 1.4 ns after its clock-to-output and the add sits in the same cycle.
@@ -127,7 +129,17 @@ Scan chains
 
 The head latch of top chain ``k`` (``u_lockup<k>``) is placed on the row
 beside the scan-out pin of lane ``k / 2``'s second chain and locked there
-before the flops are legalized. Both latches of a lane sit side by side.
+before the flops are legalized. Both latches of a lane sit side by side while
+the order is made, and the walk below starts from their places.
+
+Once the order is made, each head latch moves to the free row site between
+its lane's scan-out pin and its segment's first flop that makes the longer of
+its two hops shortest, and is locked there. Rows are tried from the best
+levelled cost up, each at the nearest site that overlaps no macro, held cell,
+scan flop or head latch, and the latch stays beside the pin unless a free site
+beats that place. Beside the pin the latch left the whole gap to the hop into
+the first flop: north of bank 1 no top flop lies within 150 um of lane 1's
+latches, and that hop was 203 um.
 
 The order starts from a walk over the minimum spanning tree of all top flops,
 from the flop nearest lane 3's latches to the flop nearest lane 1's latches.
@@ -170,12 +182,12 @@ last flop to ``scan_out[k]`` end at the level's own ports and are not counted.
 Hops inside a lane belong to the lane's own check.
 
 No order can reach a group of flops that the placement leaves more than 200 um
-from all others. The nine capture registers ``u_buf0.dout[0]`` to
-``u_buf0.dout[8]`` are placed above ``u_buf1``, 213 um from the nearest other
-flop. The chain that holds them ends there and crosses that gap once, and the
-floorplan check fails on this hop until the placement keeps these registers at
-the buffer's pins. The lengths and the longest hop of each run are in
-``runs/``.
+from all others, and in the placement of the run in ``runs/top_scan_hops.rst``
+none is left: the longest edge of the minimum spanning tree of the placed top
+flops is 191 um, north of bank 1, and the next 107 um. The longest hops cross
+that edge (191 um) or join branches of the walk (193 um); the hop into a
+segment's first flop is shared with the head latch. The lengths and the
+longest hop of each run are in ``runs/``.
 
 Clock tree and routing
 ----------------------

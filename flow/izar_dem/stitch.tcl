@@ -80,6 +80,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     lassign $best cost x y orient
+    set lane_exit($chain) [list $pin_x $pin_y]
     $latch setOrient $orient
     $latch setLocation $x $y
     $latch setPlacementStatus LOCKED
@@ -135,6 +136,112 @@ foreach line [split [string trim [read $file]] "\n"] {
     }
 }
 close $file
+
+# Move each head latch onto the free row site between its lane's scan-out pin and its segment's first
+# flop that makes the longer of its two hops shortest. Beside the pin, the latch left the whole gap
+# to one hop: the flop nearest lane 1's latches lies above bank 1, 203 um from them. The walk above
+# starts from the latches' places beside the pins, so they move only once the order is made.
+proc overlaps {box boxes} {
+    lassign $box x0 y0 x1 y1
+    foreach other $boxes {
+        lassign $other a0 b0 a1 b1
+        if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set window {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign $lane_exit($chain) px py
+    lassign [lrange [lindex $segment($chain) 0] 3 4] fx fy
+    set margin [expr {20 * $dbu}]
+    lappend window [list [expr {min($px, $fx) - $margin}] [expr {min($py, $fy) - $margin}] \
+        [expr {max($px, $fx) + $margin}] [expr {max($py, $fy) + $margin}]]
+}
+# Cells that the latch must not overlap: macros, cells already held and every top scan flop
+set held {}
+dict for {name element} $elements {
+    set box [[lindex $element 1] getBBox]
+    lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach limits $window {
+        if {[overlaps $area [list $limits]]} {
+            lappend held $area
+            break
+        }
+    }
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set latch [$block findInst "u_lockup${chain}.u_cell"]
+    set width [[$latch getMaster] getWidth]
+    set height [[$latch getMaster] getHeight]
+    lassign $lane_exit($chain) px py
+    lassign [lrange [lindex $segment($chain) 0] 3 4] fx fy
+    set before [expr {abs([lindex [centre $latch] 0] - $fx) + abs([lindex [centre $latch] 1] - $fy)}]
+    set candidates {}
+    foreach row $rows {
+        set area [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set cy [expr {([$area yMin] + [$area yMax]) / 2}]
+        # The x that levels both hops on this row, within the span between pin and flop
+        set level [expr {($px + $fx + abs($cy - $fy) - abs($cy - $py)) / 2}]
+        set level [expr {min(max($level, min($px, $fx)), max($px, $fx))}]
+        set x [expr {[$area xMin] + ($level - $width / 2 - [$area xMin]) / $site * $site}]
+        set x [expr {min(max($x, [$area xMin]), [$area xMax] - $width)}]
+        set cx [expr {$x + $width / 2}]
+        set cost [expr {max(abs($cx - $px) + abs($cy - $py), abs($cx - $fx) + abs($cy - $fy))}]
+        lappend candidates [list $cost $x [$area yMin] [$row getOrient] $site [$area xMin] [$area xMax]]
+    }
+    # Try the rows from the best levelled cost up, each at its nearest free site, until no row can
+    # beat the best place found; the place beside the pin stands unless a free site beats it
+    lassign [centre $latch] cx cy
+    set best [list [expr {max(abs($cx - $px) + abs($cy - $py), abs($cx - $fx) + abs($cy - $fy))}] {}]
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate cost x y orient site low high
+        if {$cost >= [lindex $best 0]} {
+            break
+        }
+        foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 15 -15 20 -20} {
+            set sx [expr {$x + $step * $site}]
+            if {$sx < $low || $sx + $width > $high} {
+                continue
+            }
+            set box [list $sx $y [expr {$sx + $width}] [expr {$y + $height}]]
+            if {![overlaps $box $held]} {
+                set cx [expr {$sx + $width / 2}]
+                set cy [expr {$y + $height / 2}]
+                set actual [expr {max(abs($cx - $px) + abs($cy - $py), abs($cx - $fx) + abs($cy - $fy))}]
+                if {$actual < [lindex $best 0]} {
+                    set best [list $actual [list $sx $y $orient $box]]
+                }
+                break
+            }
+        }
+    }
+    if {[lindex $best 1] ne {}} {
+        lassign [lindex $best 1] sx y orient box
+        $latch setPlacementStatus PLACED
+        $latch setOrient $orient
+        $latch setLocation $sx $y
+        $latch setPlacementStatus LOCKED
+    } else {
+        set area [$latch getBBox]
+        set box [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+    }
+    lappend held $box
+    lassign [centre $latch] cx cy
+    puts [format "stitch: u_lockup%d at %.2f %.2f, %.0f um from lane %d's scan-out pin and %.0f um from\
+        its first flop (%.0f um beside the pin)" $chain [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] \
+        [expr {double(abs($cx - $px) + abs($cy - $py)) / $dbu}] [expr {$chain / 2}] \
+        [expr {double(abs($cx - $fx) + abs($cy - $fy)) / $dbu}] [expr {double($before) / $dbu}]]
+}
 
 # Lockup latch between two elements on different clock trees, transparent while the launching clock is low
 set lockups 0
