@@ -145,8 +145,9 @@ check-floorplan-bad:
 		grep -q "^FAIL  $$rule" build/floorplan_bad.log || { echo "the check missed the broken rule $$rule"; exit 1; }; done
 	@echo "the check failed on each broken rule, as it must"
 
+# Everything that the make files write; build/ itself may be a link, which stays
 clean:
-	rm -rf build/eq_lane build/izar_dem build/floorplan_bad.log
+	rm -rf $(LANE) $(TOP) $(CHECKS) $(SIGNOFF_OUT) $(STEPS) $(HANDOFF) $(FORMAL) build/floorplan_bad.log
 include checks.mk
 include signoff.mk
 include handoff.mk
