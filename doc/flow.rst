@@ -139,8 +139,13 @@ repair alone), takes apart runs of four or more repair buffers on a path that mi
 round only), splits nets that the open timer finds slow at their loads, routes the changes,
 extracts again and counts every miss in the router's timer and every slew over 75% of its limit
 in the open timer (``flow/izar_dem/eco_limits.tcl``; the router's timer leaves out a wire's own
-spread of the edge, ``tools/README.rst``). The stage fails if a limit or timing miss is left
-after the last round (``runs/top_electrical.rst``). The final stage adds fill
+spread of the edge, ``tools/README.rst``). The open timer also reads every register clock pin
+against the tree's own bound of 0.20 ns at the slow corner: the tree builder clusters sinks by
+distance alone, so a leaf can take sinks on both sides of an SRAM, and its routed wire round the
+macro then slows the whole leaf. Such a clock net is split, the far half of its slow sinks moving
+to a buffer at their centre (``runs/top_scan_hops.rst``, Head latches). The stage fails if a limit
+or timing miss, or a clock pin over the bound, is left after the last round
+(``runs/top_electrical.rst``). The final stage adds fill
 cells without decap, because decap breaks rule M1.b, and writes the database and DEF before any
 extraction. The SRAMs carry a 0.22 um Metal1 keep-out so that no wire runs beside their wide
 edge metal (rule M1.e). ``make all`` builds the lane from RTL to GDS and views in about two and

@@ -53,15 +53,17 @@ read_extraction route
 report_scenes eco_start
 
 # Slews by the open timer on this extraction, in each mode of eco_slew_modes (eco_limits.tcl). Returns
-# a dictionary from each input pin over (1 - margin) of its limit to {slew limit dx dy lx ly}.
+# a dictionary from each input pin over (1 - margin) of its limit to {slew limit dx dy lx ly}, and sets
+# ::clock_slews to the same for each register clock pin over the tree's bound.
 proc open_timer_slews {name} {
     write_def $::build/eco/$name.def
     set scaled [scaled_spef $::build/eco/$name.spef slow_1p08V_125C]
     set found [dict create]
+    set clock_found [dict create]
     foreach mode $::eco_slew_modes {
         set out $::build/eco/${name}_$mode.slews
         exec env ECO_DEF=$::build/eco/$name.def ECO_SPEF=$scaled ECO_MODE=$mode \
-            ECO_MARGIN=$::eco_limit_margin ECO_OUT=$out \
+            ECO_MARGIN=$::eco_limit_margin ECO_CLOCK_SLEW=$::cts_max_slew ECO_OUT=$out \
             openroad -no_splash -no_init -threads $::env(THREADS) -exit flow/izar_dem/eco_limits.tcl \
             > $::build/eco/${name}_$mode.log 2>@1
         set file [open $::build/eco/${name}_$mode.log]
@@ -70,7 +72,18 @@ proc open_timer_slews {name} {
         if {![regexp {eco limits: (\S+ \d+ pins read.*)} $log -> summary]} {
             error "eco: the open timer's slew check of $name in $mode gave no summary"
         }
+        if {![regexp {eco limits: (\S+ \d+ register clock pins read.*)} $log -> clock_summary]} {
+            error "eco: the open timer's clock slew check of $name in $mode gave no summary"
+        }
         puts "eco: open timer, $summary"
+        puts "eco: open timer, $clock_summary"
+        set file [open $out.clock]
+        foreach line [split [read $file] "\n"] {
+            if {[llength $line] == 7} {
+                dict set clock_found [lindex $line 0] [lrange $line 1 end]
+            }
+        }
+        close $file
         set file [open $out]
         foreach line [split [read $file] "\n"] {
             if {[llength $line] == 7} {
@@ -79,6 +92,7 @@ proc open_timer_slews {name} {
         }
         close $file
     }
+    set ::clock_slews $clock_found
     return $found
 }
 
@@ -119,6 +133,43 @@ proc split_slow_nets {slews} {
         insert_buffer -buffer_cell $::eco_slew_buffer -load_pins $pins -location [list $x $y] \
             -buffer_name eco_slew -net_name eco_slew
         puts "eco: split $net before $n loads at [format {%.1f %.1f} $x $y]"
+        incr split
+    }
+    return $split
+}
+
+# Split each clock net whose routed wire slows register clock pins past the tree's bound. The far
+# half of those pins (beyond half the distance of the farthest from the driver) moves to a buffer at
+# their centre, so that the long wire ends at one buffer input and the sinks at either end get short
+# wires. Where the tree builder put a leaf's sinks on both sides of an SRAM, that takes the sinks
+# beyond it off the leaf.
+proc split_clock_nets {slews} {
+    set groups [dict create]
+    dict for {pin values} $slews {
+        lassign $values slew limit dx dy lx ly
+        set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        dict lappend groups $net [list $pin $dx $dy $lx $ly [expr {abs($lx - $dx) + abs($ly - $dy)}]]
+    }
+    set split 0
+    dict for {net loads} $groups {
+        set reach [expr {[tcl::mathfunc::max {*}[lmap load $loads { lindex $load 5 }]] / 2.0}]
+        set pins {}
+        set x 0.0
+        set y 0.0
+        foreach load $loads {
+            lassign $load pin dx dy lx ly distance
+            if {$distance > $reach} {
+                lappend pins [get_pins $pin]
+                set x [expr {$x + $lx}]
+                set y [expr {$y + $ly}]
+            }
+        }
+        set n [llength $pins]
+        set x [expr {$x / $n}]
+        set y [expr {$y / $n}]
+        insert_buffer -buffer_cell $::eco_slew_buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name eco_clock -net_name eco_clock
+        puts "eco: split clock net $net before $n of its sinks at [format {%.1f %.1f} $x $y]"
         incr split
     }
     return $split
@@ -194,6 +245,7 @@ proc port_buffers {} {
 proc mend_and_route {round slews} {
     global_route -start_incremental
     split_slow_nets $slews
+    split_clock_nets $::clock_slews
     # Runs are taken apart in the first round only: later rounds mend what is left, and taking
     # runs apart again there traded one miss for others
     if {$round == 1} {
@@ -232,17 +284,19 @@ proc mend_and_route {round slews} {
 set round 0
 set left [misses]
 set slews [open_timer_slews route]
-while {($left > 0 || [dict size $slews] > 0) && $round < $eco_rounds} {
+while {($left > 0 || [dict size $slews] > 0 || [dict size $clock_slews] > 0) && $round < $eco_rounds} {
     incr round
-    puts "eco: round $round of at most $eco_rounds, $left misses, [dict size $slews] slews over the margin"
+    puts "eco: round $round of at most $eco_rounds, $left misses, [dict size $slews] slews over the margin,\
+        [dict size $clock_slews] clock pins over the tree's bound"
     mend_and_route $round $slews
     read_extraction eco$round
     set left [misses]
     set slews [open_timer_slews eco$round]
 }
 set over [over_limit $slews]
-if {$left > 0 || $over > 0} {
-    error "eco: $left misses and $over slews over their limit left after $round rounds"
+if {$left > 0 || $over > 0 || [dict size $clock_slews] > 0} {
+    error "eco: $left misses, $over slews over their limit and [dict size $clock_slews] clock pins over the\
+        tree's bound left after $round rounds"
 }
 puts "eco: clean after $round rounds, [dict size $slews] slews left within the margin but over [expr {100 - $eco_limit_margin}]% of their limit"
 

@@ -6,8 +6,9 @@
 # of the open timer, with the ECO's own extraction at the slow corner and one mode's constraints.
 # Each input pin whose slew passes (1 - margin) of its limit is written as
 #   PIN SLEW LIMIT DRIVER_X DRIVER_Y LOAD_X LOAD_Y
-# into ECO_OUT, locations in microns. Environment: LEVEL, THREADS, ECO_DEF, ECO_SPEF, ECO_MODE,
-# ECO_MARGIN (percent), ECO_OUT.
+# into ECO_OUT, locations in microns, and each register clock pin over the tree's bound into
+# ECO_OUT.clock. Environment: LEVEL, THREADS, ECO_DEF, ECO_SPEF, ECO_MODE, ECO_MARGIN (percent),
+# ECO_CLOCK_SLEW (ns), ECO_OUT.
 
 source flow/common.tcl
 set slow slow_1p08V_125C
@@ -78,4 +79,35 @@ set last [lindex [regexp -all -inline {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)} [join
 if {$read >= 20000 && $last < (1.0 - $keep) * 3.0} {
     error "eco limits: the report stops at a slack of $last, short of the pins near their limits"
 }
+# Clock pins of the registers whose slew passes the tree's own bound (ECO_CLOCK_SLEW, ns at the slow
+# corner), written as above into ECO_OUT.clock. The tree builder clusters sinks by distance alone, so a
+# leaf can take sinks on both sides of an SRAM, and the routed wire round the macro then slows the
+# whole leaf; only the extracted tree shows it.
+set clock_out [open $::env(ECO_OUT).clock w]
+set clock_pins 0
+set clock_flagged 0
+set clock_worst 0.0
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+        error "eco limits: no slew at clock pin [get_full_name $pin]"
+    }
+    incr clock_pins
+    set clock_worst [expr {max($clock_worst, $slew)}]
+    if {$slew <= $::env(ECO_CLOCK_SLEW)} {
+        continue
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        error "eco limits: clock pin [get_full_name $pin] has [llength $drivers] drivers"
+    }
+    puts $clock_out "[get_full_name $pin] $slew $::env(ECO_CLOCK_SLEW) [place_of [lindex $drivers 0]] [place_of $pin]"
+    incr clock_flagged
+}
+close $clock_out
+if {$clock_pins == 0} {
+    error "eco limits: no register clock pin found"
+}
+puts "eco limits: $::env(ECO_MODE) $clock_pins register clock pins read, $clock_flagged over $::env(ECO_CLOCK_SLEW) ns, worst [format %.3f $clock_worst] ns"
+
 puts "eco limits: $::env(ECO_MODE) $read pins read, $flagged input pins over [expr {100 - $::env(ECO_MARGIN)}]% of their slew limit, worst [format %.3f $worst] of its limit"
