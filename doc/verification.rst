@@ -39,7 +39,7 @@ bist_fault (two)  stuck bits planted in SRAM models; the failing macro and addre
                   first in time, the lowest number winning a tie
 access            TAP register lengths, pauses, Test-Logic-Reset, a Capture left through Exit1;
                   register reset values, strobes, unmapped addresses, a write and a read in one
-                  cycle, a queue overflow, ``DESC0`` and ``DESC1`` read as 0; the two test-mode
+                  cycle, a queue overflow, ``DESC0`` and ``DESC1`` read as 0; the three test-mode
                   comparisons below; a descriptor with a wrong number; the ``gmsk`` and ``forced``
                   cases
 ================= ===============================================================================
@@ -58,6 +58,16 @@ gives. The testbench therefore compares the carriers, whose logic is the same:
   cycles. Their soft values add into IR slots 36 and 37. Test mode then ends, and a burst that is
   dropped because the carrier is disabled passes its position-3 descriptor, which streams both
   slots. The two streams must be equal but for the header's carrier bit.
+- The same comparison is made a second time with each carrier's run started from a core reset
+  asserted and released while every functional clock is stopped, as a tester pulses it to test
+  the flops' asynchronous resets with the synchronizers bypassed. Before it, the carrier's first
+  burst is started as above and its clocks stopped 450 core cycles after ``clk_fe`` restarts,
+  while the burst's lane fetches samples from the buffer; after the release the clocks start
+  with no other reset. A register that the reset misses, or a sample left in a pipeline, then
+  shows as a lane that does not finish or a run that differs from the other carrier's. In a run
+  of the RTL with the design's registers read from outside the bench (not part of the bench),
+  the first derotation stage of lane 0, and of lane 2 for carrier 1, held a valid sample at that
+  stop.
 
 The second comparison reaches the survivor and metric-difference reads of every lane, since a
 wrong bit in a value read during the traceback changes the soft values, and each bank write in
@@ -133,12 +143,17 @@ there, while at the top level the mutant sits in one instance.
 Level All          Control logic
 ===== ============ ================
 top   30 of 30     17 of 20
-lane  25 of 30     18 of 20
+lane  26 of 30     18 of 20
 ===== ============ ================
 
-The lane misses its bar of 26 of 30 by one mutant. None of the five survivors of its draw over
-all modules can be shown at the ports in a use that the specification allows, as the rest of this
-section explains, so no run could be added for them and the miss stands in the pending list.
+The lane figures are from a run of the mutants check alone, at the commit that added the
+third test-mode comparison; the top figures are from the clean ``make signoff`` of b721610. Before that comparison the lane missed its bar of 26 of 30 by one
+mutant: ``derot.sv`` with ``stage1_valid`` not reset survived, because every reset with the
+clocks running loads it from a register that is itself held in reset. A reset pulsed in test
+mode with the clocks stopped, which the specification allows, leaves it set in the mutant, and
+the lane then counts one more response than it requested and never finishes (the third
+comparison, above). The sign-off command's own equivalence proof does not settle survivor 32
+below, which ``make formal-mutant32`` proves equivalent.
 
 Two lane-level survivors change the soft values in test mode, but no run checks them:
 ``sram_surv.sv`` with bit 8 of the test-mode value stuck at 1, and ``sram_mdiff.sv`` with
@@ -163,9 +178,6 @@ the lane is busy                                 has taken the descriptor of the
                                                  returns to idle at most one cycle late. Its next job
                                                  comes several cycles after that, as above.
 ``comb.sv``: ``row`` not reset                   ``row`` is set to 0 on the way into every clear.
-``derot.sv``: ``stage1_valid`` not reset         It loads a reset register in every cycle, and each
-                                                 reset lasts at least three cycles of its clock
-                                                 (``integration.rst``).
 ``trellis.sv``: ``mem_write`` ignores            The extra write after ``job_abort`` goes to a step
 ``job_abort`` and the start                      word that the next job writes again before its
                                                  traceback reads it. A start never meets a step

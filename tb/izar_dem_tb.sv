@@ -39,6 +39,8 @@ module izar_dem_tb;
 
   localparam realtime FE_PERIOD = 19.231;
   localparam realtime TCK_PERIOD = 50.0;
+  // Core cycles after clk_fe restarts at which test_mode_interrupt stops a carrier's first burst
+  localparam int TEST_MODE_STOP_CYCLES = 450;
 
   realtime period_ns = 9.434;
   string test_name = "";
@@ -1785,19 +1787,22 @@ module izar_dem_tb;
   // both carriers' runs see the same cycles. Two 8PSK bursts in test mode go to the carrier's two
   // lanes and add into IR slots 36 and 37. Test mode then ends, and a third burst, dropped because
   // the carrier is disabled, passes its position-3 descriptor empty, which streams both slots.
+  // With reset_first clear, the caller has already reset the core (test_mode_interrupt).
   task automatic test_mode_run(int carrier, logic [23:0] samples[$], int window, output logic [64:0] beats[$],
-                               output logic [31:0] status[2]);
+                               output logic [31:0] status[2], input bit reset_first = 1);
     logic [31:0] word;
     longint released;
     realtime start;
 
     // core reset
-    @(posedge clk_core);
-    #(period_ns / 4);
-    rst_core_n = 0;
-    core_cycles(4);
-    #(period_ns / 4);
-    rst_core_n = 1;
+    if (reset_first) begin
+      @(posedge clk_core);
+      #(period_ns / 4);
+      rst_core_n = 0;
+      core_cycles(4);
+      #(period_ns / 4);
+      rst_core_n = 1;
+    end
     released = core_edges;
     $display("[%0t] test mode: carrier %0d's run starts after a core reset", $time, carrier);
 
@@ -1851,12 +1856,67 @@ module izar_dem_tb;
     beats = u_dec.recorded;
   endtask
 
+  // A core reset in test mode with every functional clock stopped, as a tester pulses it to test the
+  // flops' asynchronous resets with the synchronizers bypassed (specification, Clocks, modes and
+  // resets). The carrier's first burst is started as in test_mode_run and stopped stop_cycles core
+  // cycles after clk_fe restarts, while its lane fetches and derotates samples; the reset is then
+  // asserted and released with the clocks stopped, and the clocks start again with no other reset.
+  task automatic test_mode_interrupt(int carrier, logic [23:0] samples[$], int window, int stop_cycles);
+    logic [31:0] word;
+    longint released;
+
+    @(posedge clk_core);
+    #(period_ns / 4);
+    rst_core_n = 0;
+    core_cycles(4);
+    #(period_ns / 4);
+    rst_core_n = 1;
+    released = core_edges;
+    write_register(carrier == 0 ? WIN0 : WIN1, 32'(window));
+    write_register(CTRL, 32'(1) << carrier);
+    word = {2'b00, 4'd0, 2'd0, 1'b1, 6'd37, 6'd36, 2'd1, 4'd9, 2'd2, 3'd1};
+    write_register(carrier == 0 ? DESC0 : DESC1, word);
+    repeat (20) @(posedge clk_fe);
+    fe_pause = 1;
+    while (core_edges < released + 2000) begin
+      @(posedge clk_core);
+      #(period_ns * 0.3);
+    end
+    fe_pause = 0;
+    for (int i = 0; i < window; i++) begin
+      stream_beat(carrier, 1, i == 0, samples[i]);
+    end
+    stream_beat(carrier, 0, 0, 24'd0);
+    while (core_edges < released + 2000 + stop_cycles) begin
+      @(posedge clk_core);
+    end
+
+    // stop the clocks, reset, start them again
+    core_pause = 1;
+    fe_pause = 1;
+    wait (core_stopped && fe_stopped);
+    #(period_ns);
+    rst_core_n = 0;
+    #(period_ns);
+    rst_core_n = 1;
+    #(period_ns);
+    $display("[%0t] test mode: carrier %0d stopped %0d core cycles into its burst, core reset pulsed with the clocks stopped",
+             $time, carrier, stop_cycles);
+    core_pause = 0;
+    fe_pause = 0;
+  endtask
+
   // In test mode the lanes' memory reads return the values that the specification builds from the
   // macro pins, and the lanes' soft values still reach the banks. Each carrier runs the same bursts
   // from a core reset with the same cycle timing, so the streams of the two carriers' IR slots must be
   // equal but for the header's carrier bit, and so must the status of lanes 0 and 2 and of lanes 1
   // and 3.
-  task automatic test_mode_soft();
+  //
+  // With interrupted set, each carrier's run starts from test_mode_interrupt instead of its own core
+  // reset, so a register that the reset misses, or a value left in a pipeline, shows as a run that
+  // differs from the other carrier's or does not complete.
+  task automatic test_mode_soft(bit interrupted = 0);
+    string name;
     logic [23:0] samples[$];
     logic [64:0] beats[2][$];
     logic [31:0] status[2][2];
@@ -1869,22 +1929,26 @@ module izar_dem_tb;
     for (int i = 0; i < 2 * window; i++) begin
       samples.push_back(24'($urandom));
     end
+    name = interrupted ? "test mode after a reset with the clocks stopped" : "test mode";
     for (int c = 0; c < 2; c++) begin
       set_test_mode(1);
-      test_mode_run(c, samples, window, beats[c], status[c]);
+      if (interrupted) begin
+        test_mode_interrupt(c, samples, window, TEST_MODE_STOP_CYCLES);
+      end
+      test_mode_run(c, samples, window, beats[c], status[c], !interrupted);
     end
 
     // compare the lanes
     for (int k = 0; k < 2; k++) begin
-      expect_equal($sformatf("test mode: LANE%0d_STAT valid and tag", k),
+      expect_equal($sformatf("%s: LANE%0d_STAT valid and tag", name, k),
                    64'({status[0][k][31], status[0][k][25:22]}), 64'({1'b1, 4'(k)}));
-      expect_equal($sformatf("test mode: LANE%0d_STAT against LANE%0d_STAT", k + 2, k), 64'(status[1][k]),
+      expect_equal($sformatf("%s: LANE%0d_STAT against LANE%0d_STAT", name, k + 2, k), 64'(status[1][k]),
                    64'(status[0][k]));
     end
 
     // compare the streams
     for (int c = 0; c < 2; c++) begin
-      expect_equal($sformatf("test mode: beats streamed for carrier %0d", c), 64'(beats[c].size()),
+      expect_equal($sformatf("%s: beats streamed for carrier %0d", name, c), 64'(beats[c].size()),
                    64'(2 * 185));
     end
     differences = 0;
@@ -1892,7 +1956,7 @@ module izar_dem_tb;
     for (int i = 0; i < beats[0].size() && i < beats[1].size(); i++) begin
       other = beats[1][i];
       if (i % 185 == 0) begin
-        expect_equal($sformatf("test mode: carrier bit of header %0d", i / 185),
+        expect_equal($sformatf("%s: carrier bit of header %0d", name, i / 185),
                      64'({beats[0][i][36], other[36]}), 64'(2'b01));
         other[36] = 1'b0;
       end else if (beats[0][i][59:0] != 0) begin
@@ -1901,18 +1965,18 @@ module izar_dem_tb;
       if (other !== beats[0][i]) begin
         differences++;
         if (differences <= 4) begin
-          fail($sformatf("test mode: beat %0d of carrier 1 %h differs from carrier 0's %h", i, beats[1][i],
+          fail($sformatf("%s: beat %0d of carrier 1 %h differs from carrier 0's %h", name, i, beats[1][i],
                          beats[0][i]));
         end
       end
     end
-    $display("[%0t] test mode: %0d beats differ, %0d of carrier 0's word beats are not zero", $time,
+    $display("[%0t] %s: %0d beats differ, %0d of carrier 0's word beats are not zero", $time, name,
              differences, nonzero);
     if (differences == 0) begin
       pass();
     end
     if (nonzero == 0) begin
-      fail("test mode: the streamed slots hold only zeros, so the comparison shows nothing");
+      fail($sformatf("%s: the streamed slots hold only zeros, so the comparison shows nothing", name));
     end
 
     // restore the registers
@@ -2000,6 +2064,7 @@ module izar_dem_tb;
     // compare both carriers in test mode
     test_mode_status();
     test_mode_soft();
+    test_mode_soft(1);
 
     // write and read back
     write_register(WIN0, 170);
@@ -2096,7 +2161,8 @@ module izar_dem_tb;
     $display("izar_dem_tb: test %s, clk_core period %0.3f ns", test_name, period_ns);
 
     case (test_name)
-      "workload", "overflow", "access": limit = 900_000;
+      "workload", "overflow": limit = 900_000;
+      "access": limit = 1_300_000;
       "bist", "bist_fault": limit = 600_000;
       default: limit = 700_000;
     endcase
