@@ -219,3 +219,35 @@ is in the file named in the last column.
      - 0 at both levels
      - 415,679 lane, 761,876 top
      - ``make_signoff_3.rst``, ``release_1_0.rst``
+   * - izar_dem
+     - c9222b2
+     - rebuild of the top from the stitch (the rest from b721610), whole top sign-off (29 passed;
+       clocks failed on one leaf's slew, levels open)
+     - +0.109 eco, sign-off slack passed
+     - 0
+     - +0.035 eco
+     - 0
+     - 0
+     - 756,325 top
+     - ``top_scan_hops.rst``
+   * - izar_dem
+     - 09cc71c
+     - rebuild of the top from the ECO, whole top sign-off (29 passed; record failed on one
+       count, levels open), then partial runs with --record
+     - +0.122 eco, +0.260 top (sign-off)
+     - 0
+     - +0.035 eco, +0.050 top (sign-off)
+     - 0
+     - 0
+     - 756,425 top
+     - ``top_scan_hops.rst``
+   * - eq_lane
+     - ef7f7ba
+     - mutants check alone with the third test-mode comparison (26 of 30, bar 26)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``../doc/verification.rst``
