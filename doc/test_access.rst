@@ -288,8 +288,8 @@ cell late (each of those chains must fail), one whose ``test_setup`` and
 ``test_exit`` set test mode the wrong way (both must fail), and one cut off
 after 2,000 lines, which must fail to read.
 
-The results below are from the final netlists of commit b721610, where both
-levels pass. Test mode reads 1 after ``test_setup`` and 0 after ``test_exit``
+The results below are from the final netlists of commit c587764, where both
+levels pass (the same figures as on those of b721610). Test mode reads 1 after ``test_setup`` and 0 after ``test_exit``
 at both levels.
 
 ===== ====== ============== ================ ============== ==========
@@ -300,10 +300,10 @@ lane  4      922            926              236,032        0
 top   8      2,652 to 2,653 2,657 to 2,658   1,360,512      0
 ===== ====== ============== ================ ============== ==========
 
-The broken copies were not run on that build. On the layout of commit 8029ef7,
-where the lane chains had 959 to 960 cells, each broken copy failed as it must,
-and every chain of the top failed without test mode, so the top's shift
-depends on ``test_setup``. No ATPG tool has read the files.
+On that build (``make checks-bad`` after the clean ``make signoff`` of
+c587764) each broken copy failed as it must at both levels, and every chain of
+the top failed without test mode, so the top's shift depends on
+``test_setup``; the same held on the layout of 8029ef7. No ATPG tool has read the files.
 
 Memory BIST access
 ------------------

@@ -9,7 +9,8 @@ can give its value, the testbench compares two runs that must agree, such as the
 test mode. The lane's sign-off uses the same testbench with ``dut.u_lane0`` as its instance.
 
 You run it with ``make bench``, which builds it once and makes the twelve runs that
-``design.json`` lists. Together they take about 15 seconds of simulation.
+``design.json`` lists. Together they take about 15 to 18 seconds of simulation (the sign-off
+runs of c587764).
 
 Runs
 ----
@@ -146,8 +147,7 @@ top   30 of 30     17 of 20
 lane  26 of 30     18 of 20
 ===== ============ ================
 
-The lane figures are from a run of the mutants check alone, at the commit that added the
-third test-mode comparison; the top figures are from the clean ``make signoff`` of b721610. Before that comparison the lane missed its bar of 26 of 30 by one
+The figures are from the clean ``make signoff`` of c587764 (``runs/make_signoff_4.rst``). Before that comparison the lane missed its bar of 26 of 30 by one
 mutant: ``derot.sv`` with ``stage1_valid`` not reset survived, because every reset with the
 clocks running loads it from a register that is itself held in reset. A reset pulsed in test
 mode with the clocks stopped, which the specification allows, leaves it set in the mutant, and
@@ -233,8 +233,8 @@ The run also fails in these cases:
 - A chain misses part of the marker, a random tail shifted in behind the unload, which must come
   out after exactly the chain's length.
 
-On the sign-off netlists of commit b721610 (release 1.0, ``runs/make_signoff_3.rst``) both
-levels pass:
+On the sign-off netlists of commit c587764 (``runs/make_signoff_4.rst``) both levels pass, with
+the same figures as on those of b721610 (release 1.0):
 
 ======= ======= ============== ======================= ===============
 Level   Chains  Cells a chain  Cells unloaded, total   Unknown
@@ -248,5 +248,5 @@ copies a netlist and ties every test-mode input in front of one wrapper's captur
 its functional value, so those registers take the macro's output in test mode. The check passes
 only if the capture run then fails and names exactly those registers. These are the 32 of
 ``u_surv`` in the lane and the 64 of ``u_bank5`` at the top, in all eight patterns, on the
-netlists of 8029ef7; ``make signoff`` does not run this bad input, so it has not run on those
-of b721610.
+netlists of 8029ef7 and of c587764 (``make checks-bad`` after its clean ``make signoff``);
+``make signoff`` itself does not run this bad input.
