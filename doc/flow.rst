@@ -381,11 +381,13 @@ State of these targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` has run end to end from clean checkouts of commits b7d85ae, 8029ef7, 5b5c115
-(stopped after the top's ECO failed) and b721610, the release, in about 75 minutes on 8 threads
-with every step in the table above. Their verdicts and figures are in ``runs/make_signoff_1.rst``
-to ``runs/make_signoff_3.rst``. ``make handoff`` and the release runs of the sign-off command
-followed the last one (``runs/release_1_0.rst``). The bad-input targets (``checks-bad``,
-``handoff-check-bad``, ``check-capture-bad``) are not part of ``make signoff`` and ran on the
-8029ef7 build; ``check-bist-tap-bad`` is, and passed on b721610. The figures in
-``test_access.rst`` and ``verification.rst`` come from b721610; those in ``bist_access.rst`` and
-``integration.rst`` from the 8029ef7 build, unless they say otherwise.
+(stopped after the top's ECO failed), b721610 (release 1.0) and c587764, in 68 to 75 minutes on
+8 threads with every step in the table above. Their verdicts and figures are in
+``runs/make_signoff_1.rst`` to ``runs/make_signoff_4.rst``; c587764 is the first whose every
+step passed, both levels with SIGNOFF PASS. ``make handoff`` and the release runs of the
+sign-off command followed b721610 (``runs/release_1_0.rst``) and c587764. The bad-input targets
+(``checks-bad``, ``check-floorplan-bad``, ``handoff-check-bad``) are not part of ``make
+signoff``; they ran on the builds of 8029ef7 and c587764, and ``check-bist-tap-bad``, which is,
+passed on b721610 and c587764. The figures in ``test_access.rst`` and ``verification.rst`` come
+from c587764; those in ``bist_access.rst`` and ``integration.rst`` from the 8029ef7 build,
+unless they say otherwise.

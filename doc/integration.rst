@@ -76,35 +76,35 @@ nearest that edge, and the west and east points at the end of a wire on the
 edge.
 
 The currents below come from sign-off's static IR analysis at the workload's
-power (95.85 mW at the typical corner, clk_core at 106 MHz, all lanes
+power (93.84 mW at the typical corner, clk_core at 106 MHz, all lanes
 equalizing while both combiners update) and at 1.25 times it, the
 specification's peak. They are summed by ``scripts/handoff/feed_currents.py``
 from sign-off's segment currents, and each rail's five feeds add up to the
-79.87 mA that the power gives at 1.2 V. The largest, 32.2 mA, is a quarter of
+78.20 mA that the power gives at 1.2 V. The largest, 31.8 mA, is a quarter of
 the 128 mA that an 8 um TopMetal2 wire carries by the kit's DC limit of
 16 mA/um.
 
 ====== ========== ===================== ============ ==============
 Rail   Edge       Point (um)            Workload     1.25 x
 ====== ========== ===================== ============ ==============
-VDD    north      916.80, 3,573.78      14.44 mA     18.05 mA
-VDD    west       1.00, 2,573.78        7.26 mA      9.08 mA
-VDD    south      1,100.16, 73.78       22.32 mA     27.90 mA
-VDD    south      2,933.76, 73.78       25.72 mA     32.15 mA
-VDD    east       3,666.20, 873.78      10.13 mA     12.66 mA
-VSS    north      916.80, 3,623.78      19.73 mA     24.66 mA
-VSS    west       1.00, 2,523.78        9.40 mA      11.74 mA
-VSS    south      1,100.16, 23.78       17.76 mA     22.21 mA
-VSS    south      2,933.76, 23.78       24.31 mA     30.39 mA
-VSS    east       3,666.20, 923.78      8.68 mA      10.85 mA
+VDD    north      916.80, 3,573.78      13.43 mA     16.79 mA
+VDD    west       1.00, 2,573.78        6.78 mA      8.48 mA
+VDD    south      1,100.16, 73.78       22.52 mA     28.15 mA
+VDD    south      2,933.76, 73.78       25.44 mA     31.80 mA
+VDD    east       3,666.20, 873.78      10.03 mA     12.54 mA
+VSS    north      916.80, 3,623.78      18.81 mA     23.51 mA
+VSS    west       1.00, 2,523.78        9.11 mA      11.39 mA
+VSS    south      1,100.16, 23.78       17.85 mA     22.31 mA
+VSS    south      2,933.76, 23.78       23.88 mA     29.85 mA
+VSS    east       3,666.20, 923.78      8.55 mA      10.69 mA
 ====== ========== ===================== ============ ==============
 
 The specification allows the block a static drop of 2% of the supply on each
 rail at 1.25 times the peak workload's power, counted from ideal supplies at
 these ten points. At the workload's own power that is 1.6%, which the two
 levels share because their drops add: 0.6% for a lane's own grid and 1.0% for
-the top. The signed-off layout uses 1.00% on VDD and 0.90% on VSS at 1.25
-times the workload (top 0.78% and 0.70%, lane 0.026% and 0.020%, at the
+the top. The signed-off layout uses 0.96% on VDD and 0.97% on VSS at 1.25
+times the workload (top 0.75% and 0.76%, lane 0.016% on each rail, at the
 workload). The block's 2% is its share of the chip's budget. The drop of your
 grid and package up to the feed points comes on top of it and must fit in the
 rest.
@@ -115,10 +115,10 @@ Clocks
 ========== ============================ ========================================= =========================
 Clock      func, bist and tap modes     Relation                                  Insertion, slow/typ/fast
 ========== ============================ ========================================= =========================
-clk_core   9.434 ns (106 MHz)           reference                                 2.59 / 1.62 / 1.07 ns
-clk_axi    18.868 ns (53 MHz)           synchronous half of clk_core              2.73 / 1.69 / 1.14 ns
-clk_fe     19.231 ns (52 MHz)           asynchronous                              0.94 / 0.60 / 0.41 ns
-tck        50 ns (20 MHz)               asynchronous                              0.47 / 0.30 / 0.20 ns
+clk_core   9.434 ns (106 MHz)           reference                                 2.55 / 1.63 / 1.11 ns
+clk_axi    18.868 ns (53 MHz)           synchronous half of clk_core              2.91 / 1.80 / 1.22 ns
+clk_fe     19.231 ns (52 MHz)           asynchronous                              0.91 / 0.59 / 0.40 ns
+tck        50 ns (20 MHz)               asynchronous                              0.59 / 0.37 / 0.24 ns
 ========== ============================ ========================================= =========================
 
 The insertion delay is sign-off's mean clock arrival at the block's registers.
@@ -126,7 +126,8 @@ The insertion delay is sign-off's mean clock arrival at the block's registers.
 with its rising edges on every second rising edge of ``clk_core`` at the block
 pins. The block times the paths between the two as synchronous and has no
 synchronizer between them. Its hold margins between them at the fast corner
-are 0.23 ns with ``clk_axi`` late and 0.41 ns with ``clk_axi`` early, so keep
+were 0.23 ns with ``clk_axi`` late and 0.41 ns with ``clk_axi`` early on the
+layout of 8029ef7 (not measured again since), so keep
 the two pins' edges within 0.2 ns of each other at every corner. In your
 constraints, make ``clk_axi`` a clock generated from ``clk_core``'s source, so
 that your timer relates the two as the block does. ``clk_fe`` and ``tck`` are
@@ -343,7 +344,9 @@ What the views leave out
   estimate. The SRAMs' power and timing come from the kit's Liberty models,
   which exist at every corner.
 
-The hand-off figures above come from ``make handoff`` on the build of commit
-8029ef7, the last clean ``make signoff``. The routing trial is the only use of
+The currents, drops and insertion delays above come from the clean ``make
+signoff`` and ``make handoff`` of commit c587764; the other hand-off figures
+from ``make handoff`` on the build of commit 8029ef7, unless they say
+otherwise. The routing trial is the only use of
 the views in a chip that has been tried. It reaches the decoder pins but
 places no cells and times nothing.

@@ -251,3 +251,14 @@ is in the file named in the last column.
      - n/a
      - n/a
      - ``../doc/verification.rst``
+   * - both
+     - c587764
+     - clean make signoff, all 16 steps passed (SIGNOFF PASS: lane 30 checks, top 31), then
+       make handoff and the release runs (SIGNOFF PASS at both levels), release 1.1
+     - +1.538 lane, +0.260 top (sign-off)
+     - 0
+     - +0.052 lane, +0.050 top (sign-off)
+     - 0
+     - 0 at both levels
+     - 415,679 lane, 756,425 top
+     - ``make_signoff_4.rst``

@@ -50,3 +50,30 @@ Same layout as the rebuild
 The final DEFs of this run have the same MD5 as those of the rebuild in which the figures were
 recorded (lane ``c2af8a32...``, the lane of b721610 unchanged; top ``45e9bb34...``, the rebuild of
 09cc71c), so ``record`` passed at both levels with the renewed figures.
+
+Bad inputs, hand-off and release runs
+-------------------------------------
+
+In the same clone, after ``make signoff``:
+
+- ``make checks-bad`` (exit 0): the scan shift failed on each broken chain, the wrong test mode
+  and the cut description at both levels; the capture run failed on the capture registers of
+  ``u_surv`` (lane) and ``u_bank5`` (top) alone; the unknown-output check failed on
+  ``job_ready`` of the broken lane; the hold-share, IR-share and flat-timing checks failed on
+  their bad inputs; BIST through the TAP failed without a top netlist, with a fault planted and
+  none expected, on a broken lane connection and with the wait cut or stretched.
+- ``make check-floorplan-bad`` (exit 0): the floorplan check failed on each broken rule.
+- ``make handoff`` (8 minutes, exit 0): 15 files for the lane and 30 for the top in their
+  ``MANIFEST.tsv``, with commit c587764. The top's stream has 476 cells; its LEF matched the
+  final DEF (the L as one ``OVERLAP`` polygon, 269 pins on their edges, the 67 notch pins
+  reachable, the ten feed points on the supply pins); the routing trial routed all 67 decoder
+  pins with no router violation; the delivered constraints gave sign-off's slack within 5 ps in
+  24 of 24 lane figures and 30 of 30 top figures.
+- ``make handoff-check-bad`` (exit 0): the stream and abstract checks failed on each bad copy.
+- ``signoff run signoff/eq_lane.toml --release --out build/release/eq_lane``: SIGNOFF PASS, 30
+  checks passed.
+- ``signoff run signoff/izar_dem.toml --release --out build/release/izar_dem``: SIGNOFF PASS, 31
+  checks passed.
+
+With nothing open at either level under the release bars, commit c587764 is release 1.1. Its
+RTL is that of release 1.0 (b721610).
