@@ -68,7 +68,8 @@ gives. The testbench therefore compares the carriers, whose logic is the same:
   shows as a lane that does not finish or a run that differs from the other carrier's. In a run
   of the RTL with the design's registers read from outside the bench (not part of the bench),
   the first derotation stage of lane 0, and of lane 2 for carrier 1, held a valid sample at that
-  stop.
+  stop. The ``access`` run with this comparison passes in Verilator and in the four-state
+  simulator (``make bench-4state``'s run alone, 2,013 checks, at commit b5fed90).
 
 The second comparison reaches the survivor and metric-difference reads of every lane, since a
 wrong bit in a value read during the traceback changes the soft values, and each bank write in
