@@ -177,7 +177,9 @@ the table above. The SRAMs are the testbench's models, which plant stuck bits
 check covers the connections and the sequence, while the bist mode of
 sign-off's timing covers speed.
 
-Results on sign-off's final netlists of both levels:
+Results on sign-off's final netlists of both levels, the same on those of
+8029ef7 and of c587764 (``make signoff`` and ``make checks-bad`` of that
+commit, ``runs/make_signoff_4.rst``):
 
 =============================================== ============= =============== ============== ========
 Part                                            Expected      TDO read at     SVF compare    Check

@@ -389,5 +389,5 @@ sign-off command followed b721610 (``runs/release_1_0.rst``) and c587764. The ba
 (``checks-bad``, ``check-floorplan-bad``, ``handoff-check-bad``) are not part of ``make
 signoff``; they ran on the builds of 8029ef7 and c587764, and ``check-bist-tap-bad``, which is,
 passed on b721610 and c587764. The figures in ``test_access.rst`` and ``verification.rst`` come
-from c587764; those in ``bist_access.rst`` and ``integration.rst`` from the 8029ef7 build,
-unless they say otherwise.
+from c587764, as do the results in ``bist_access.rst``; the other figures in ``integration.rst``
+come from the 8029ef7 build unless they say otherwise.
