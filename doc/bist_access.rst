@@ -59,6 +59,11 @@ Test-Logic-Reset, ``TRST OFF``                            clears ``test_mode`` a
 Every compare has a mask of all ones. Values are in SVF hexadecimal, whose
 least significant bit is the first shifted out of ``tdo``.
 
+The table gives the SVF of release 1.1. Release 1.2 changes the IDCODE to
+``2A3DE001`` (*izar-dem specification*, Window lock, release 1.2), so the SVF
+written for its netlist expects that value at the IDCODE read and is
+otherwise the same.
+
 The wait
 ~~~~~~~~
 
@@ -146,8 +151,9 @@ TDO seen                                Cause
 ======================================= ===============================================
 status ``00000`` at both reads          the run did not finish: ``clk_core`` stopped or
                                         too slow, or the core reset asserted
-IR capture other than ``1`` or IDCODE   the TAP connection, not the memories
-other than ``1A3DE001``
+a wrong IR capture or IDCODE            the TAP connection, not the memories. The IR
+                                        captures ``1``, and the IDCODE is ``1A3DE001``
+                                        in release 1.1 and ``2A3DE001`` in release 1.2
 MBIST_CTRL capture of 0 before          ``bist_en`` was cleared during the wait (a TAP
 clearing ``bist_en``                    reset)
 ======================================= ===============================================

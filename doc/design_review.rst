@@ -7,8 +7,8 @@ and reported only faults that they could show. A second reading of the plan
 added the cases R-1 to R-6, and checks of the placed and routed top added R-7
 and R-8. The table gives each failing case, its severity,
 the fix now in the specification and the test or run that must show it closed.
-A test named here that does not exist yet, or does not pass yet, is listed in
-``signoff/pending`` or ``tb/pending``.
+A test named in it that does not exist yet, or does not pass yet, is listed
+in ``signoff/pending`` or ``tb/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +164,98 @@ A test named here that does not exist yet, or does not pass yet, is listed in
      - ``sched`` registers the AND in ``clk_core`` as ``core_idle``, and each
        front end synchronizes that register.
      - Sign-off crossings check of the top; testbench run ``reset_fe``.
+
+Window lock, release 1.2
+------------------------
+
+The window lock of release 1.2 was reviewed in the same way before its RTL
+patch, by a reader who had no part in it and had the requirements, the change
+as first written and the released design. The first form gated ``WINn``
+writes on the front end's synchronized enable returned to ``clk_axi``, and
+the items EC-1 to EC-3 are against that form. The reading also confirmed that
+in release 1.1 only the cycle that accepts a marker reads ``WINn``, and that
+the rest of a burst uses the length stored with its slot, so a copy that
+serves that cycle closes the hazard. The runs named below are those of the
+testbench on the patched copy and of the ECO level's sign-off. The table
+names them as the tests that must show each case closed, and records no
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - The returned flag goes stale. With ``CTRL`` written 1, then 0, then
+       ``WINn`` written, back to back, the front end's second synchronizer
+       stage is high from 39.5 to 78.0 ns while the flag still reads 0, so the
+       ``WINn`` write lands at 75.5 ns and a marker at 78.0 ns takes a length
+       of neither value. ``rst_fe_n`` or ``rst_core_n`` alone holds the flag
+       low with the same result.
+     - serious
+     - No flag is returned. Each front end keeps its own window copy on
+       ``clk_fe``, loaded only while its synchronized enable is low, and a
+       ``WINn`` write while ``CTRL`` bit n is set is refused with SLVERR.
+     - Testbench runs ``win_lock``, ``win_enable_pulse`` and ``win_disable``
+       (each a write at once after the pulse or the disable, with a marker in
+       every cycle of the synchronizer's latency), ``win_reset_fe`` and
+       ``win_reset_core``; the bench assertion that a copy never changes
+       while its synchronized enable is high.
+   * - EC-2
+     - ``rst_axi_n`` alone sets ``WINn`` to 156 and clears ``CTRL`` together,
+       and a marker at the next ``clk_fe`` edge can take 170 torn into 138,
+       below the range.
+     - serious
+     - The copy of EC-1 holds while the synchronized enable is high, so that
+       marker takes the old length in full.
+     - Testbench run ``win_reset_axi`` with a carrier enabled and a marker
+       arriving; the copy assertion.
+   * - EC-3
+     - The returned flag is a new crossing from ``clk_fe`` to ``clk_axi``.
+       It would be timed as a synchronous path between the 19.231 ns and
+       18.868 ns clocks and has no crossing entry.
+     - serious
+     - The copy needs no return path. ``WINn`` into the copy is a qualified
+       crossing, listed in the ECO level's sign-off configuration and bounded
+       by the released constraint of one ``clk_fe`` period, so the released
+       constraint files stay as they are.
+     - The ECO level's sign-off crossings and constraint checks.
+   * - EC-4
+     - The top's chains hold 2,653 and 2,652 flops and the floorplan check
+       allows a spread of one. Four new flops on one chain make it 2,657.
+     - serious
+     - The 16 new flops are spread over all eight chains, two each, with
+       registers moved between chains where they meet, so the spread stays
+       at one.
+     - The floorplan and scan check on the ECO layout.
+   * - EC-5
+     - The test-mode status run sets ``CTRL`` to 3 and restores ``WINn``
+       before clearing it, and expects OKAY, which the lock answers with
+       SLVERR. The change did not say whether the strobe rule or the lock
+       wins.
+     - minor
+     - The patched bench restores ``WINn`` after clearing ``CTRL``. The
+       interface document gives the outcome of every combination of the lock
+       and the strobes.
+     - The patched bench, whose test-mode status run restores ``WINn`` after
+       clearing ``CTRL``.
+   * - EC-6
+     - The SVF writer and the TAP and register unit benches hold the release
+       1.1 values 0x1A3DE001 and 0x1A3D0001.
+     - minor
+     - The SVF written for the ECO netlist expects the release 1.2 IDCODE,
+       0x2A3DE001, and the patched benches expect it and ``ID`` 0x1A3D0002.
+     - BIST through the TAP from the SVF written for the ECO netlist; the ID
+       and IDCODE checks of the existing runs and unit benches, updated.
+   * - EC-7
+     - The released top's ECO loop takes buffer runs apart, repairs every net
+       and legalizes the whole block, which moves placed cells that the ECO
+       must keep.
+     - minor
+     - Every released instance is fixed in place, and only new and touched
+       nets are repaired.
+     - The ECO level's frozen check, with zero cells moved.

@@ -3,7 +3,9 @@ izar-dem interface
 
 This document gives every port and register of ``izar_dem`` and ``eq_lane``,
 and the outcome wherever two requests can meet on one address or resource.
-Formats and algorithms are in ``spec.rst``.
+Formats and algorithms are in ``spec.rst``. The document describes release
+1.2, and names release 1.1 where that differs. The two differ only in the
+window lock and the identification values.
 
 Top ports
 ---------
@@ -38,10 +40,10 @@ s_axi_awprot      in    3      clk_axi   ignored
 s_axi_wvalid      in    1      clk_axi   write data
 s_axi_wready      out   1      clk_axi
 s_axi_wdata       in    32     clk_axi
-s_axi_wstrb       in    4      clk_axi   a write with any strobe low is ignored and answered OKAY
+s_axi_wstrb       in    4      clk_axi   a write with any strobe low is ignored (Registers gives its response)
 s_axi_bvalid      out   1      clk_axi   write response
 s_axi_bready      in    1      clk_axi
-s_axi_bresp       out   2      clk_axi   OKAY, or SLVERR for an unmapped address
+s_axi_bresp       out   2      clk_axi   OKAY, or SLVERR for an unmapped address or a locked ``WINn``
 s_axi_arvalid     in    1      clk_axi   read address
 s_axi_arready     out   1      clk_axi
 s_axi_araddr      in    16     clk_axi
@@ -112,19 +114,23 @@ Registers
 
 Addresses are byte addresses on the AXI4-Lite port. Reads of unmapped or
 misaligned addresses return 0 with SLVERR, and writes to them are ignored with
-SLVERR whatever their strobes. Writes to read-only registers are ignored and
-answered OKAY. Reads of ``DESC0`` and ``DESC1`` return 0 with OKAY. An
-interrupt event wins over a write-1-to-clear of the same bit in the same
-cycle. ``DROPS0``, ``DROPS1``, ``BLOCKS`` and the ``LANEx_STAT`` registers
-are cleared by ``rst_core_n``.
+SLVERR whatever their strobes. Any other write with a strobe low is ignored
+and answered OKAY, except a write to a locked ``WINn`` in release 1.2
+(*Window lock* below). Writes to read-only registers are ignored and answered
+OKAY. Reads of ``DESC0`` and ``DESC1`` return 0 with OKAY. An interrupt event
+wins over a write-1-to-clear of the same bit in the same cycle. ``DROPS0``,
+``DROPS1``, ``BLOCKS`` and the ``LANEx_STAT`` registers are cleared by
+``rst_core_n``.
 
 ====== ============ ==== ==================================================================
 Offset Name         Acc  Fields
 ====== ============ ==== ==================================================================
-0x000  ID           RO   0x1A3D0001
+0x000  ID           RO   0x1A3D0002 in release 1.2, 0x1A3D0001 in release 1.1
 0x004  CTRL         RW   bit 0 carrier 0 enable, bit 1 carrier 1 enable; reset 0
-0x008  WIN0         RW   7:0 samples a burst on carrier 0, 148 to 170; reset 156
-0x00C  WIN1         RW   7:0 samples a burst on carrier 1; reset 156
+0x008  WIN0         RW   7:0 samples a burst on carrier 0, 148 to 170; reset 156; locked while
+                         CTRL bit 0 is set (release 1.2)
+0x00C  WIN1         RW   7:0 samples a burst on carrier 1; reset 156; locked while CTRL bit 1
+                         is set (release 1.2)
 0x010  IRQ_STATUS   W1C  bit 0 drop c0, bit 1 drop c1, bit 2 mismatch c0, bit 3 mismatch c1,
                          bit 4 block streamed, bit 5 descriptor queue overflow c0,
                          bit 6 overflow c1
@@ -145,6 +151,32 @@ A descriptor written into a full queue is discarded and sets the overflow
 bit. While ``rst_core_n`` is asserted (or its synchronized release has not
 reached the AXI logic) ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` stay low.
+
+Window lock
+~~~~~~~~~~~
+
+In release 1.2 ``WINn`` is locked while ``CTRL`` bit n is set: a write to it
+leaves it unchanged and is answered SLVERR, whatever its strobes. The bit is
+the one in the register when the write is taken. Each front end uses its own
+copy of ``WINn``, loaded only while its synchronized carrier enable is low
+(*izar-dem specification*, Window lock, release 1.2). Reads of ``WINn``
+return the register, not that copy. The rules combine as follows.
+
+====================================== ============== ======== ==========================
+Write                                  Strobes        Response Effect
+====================================== ============== ======== ==========================
+unmapped or misaligned address         any            SLVERR   nothing written
+``WINn``, ``CTRL`` bit n set           any            SLVERR   ``WINn`` unchanged
+``WINn``, ``CTRL`` bit n clear         all four       OKAY     ``WINn`` written
+``WINn``, ``CTRL`` bit n clear         any one low    OKAY     ``WINn`` unchanged
+any other register                     all four       OKAY     as in the register table
+any other register                     any one low    OKAY     nothing written
+====================================== ============== ======== ==========================
+
+In release 1.1 nothing locks ``WINn``, so a ``WINn`` write with ``CTRL`` bit
+n set behaves as one with the bit clear. The front end then reads ``WINn`` at
+a burst's first sample, so you must change it only while the carrier is
+disabled.
 
 Test timing
 -----------
@@ -172,7 +204,7 @@ The instruction register has 4 bits and captures ``0001`` in Capture-IR.
 ====== ============== ===== ===========================================================
 Code   Instruction    DR    Meaning
 ====== ============== ===== ===========================================================
-0001   IDCODE         32    0x1A3DE001
+0001   IDCODE         32    0x2A3DE001 in release 1.2, 0x1A3DE001 in release 1.1
 1000   TEST_MODE      1     update sets test_mode
 1001   MBIST_CTRL     1     update sets bist_en; a rise starts a run
 1010   MBIST_STATUS   17    capture: 0 done, 1 fail, 6:2 macro, 16:7 address (bit 0 first out)
@@ -201,4 +233,19 @@ The TAP against a running BIST                  MBIST_STATUS reads done = 0 unti
 A descriptor write and a queue pop in one cycle Both take effect.
 An AXI write and read in one cycle              Both are served; the read returns the value
                                                 before the write.
+``CTRL`` bit n cleared, then ``WINn`` written   In release 1.2 the ``WINn`` write is
+                                                accepted, since the bit is already clear in
+                                                the register. The front end keeps its copy
+                                                until its synchronized enable falls and then
+                                                loads the new value, so a burst accepted in
+                                                between takes the old length in full.
+``WINn`` written, then ``CTRL`` bit n set       ``WINn`` is written, and in release 1.2 the
+                                                front end's copy takes it before the
+                                                carrier can accept a burst.
+``rst_axi_n`` and a marker, carrier enabled     In release 1.2 a marker accepted before the
+                                                front end's synchronized enable falls takes
+                                                the front end's copy in full. In release
+                                                1.1 it reads ``WINn`` as the reset sets it
+                                                to 156, and can take a length of neither
+                                                value.
 =============================================== ============================================

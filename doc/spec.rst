@@ -18,6 +18,12 @@ corner. Ports and registers are specified in ``interface.rst``. This document
 gives the data formats, the algorithms that the reference model in
 ``model/`` implements bit for bit, the floorplan and the clocking.
 
+The document describes release 1.2. Release 1.1 (commit c587764) is the RTL
+in ``rtl/`` and the layout that ``make`` builds from it. Release 1.2 adds a
+lock on each carrier's burst length, made as an ECO on that layout
+(*Window lock, release 1.2*). Where the two releases differ, the text names
+the release that it describes.
+
 Levels
 ------
 
@@ -125,15 +131,20 @@ rst_core_n  Resets the lanes, the scheduler, both combiners, the bank pipelines,
             buffers empty and burst numbers restart at 0. Queued descriptors are flushed.
             Bank contents are kept but undefined: software starts every IR slot again with
             a new-block descriptor. The AXI ready outputs stay low and ``dec_valid`` stays
-            low while it is asserted.
+            low while it is asserted. In release 1.2 the front ends' window copies are
+            cleared with the rest of ``fe_wr`` and loaded again before a burst is accepted.
 rst_axi_n   Resets the AXI slave, the configuration and interrupt registers. Both carriers
             are disabled by the reset, so new bursts are dropped and counted until software
-            enables them again. Jobs and blocks already accepted complete.
+            enables them again. Jobs and blocks already accepted complete. In release 1.2
+            a marker that a front end accepts before its synchronized enable falls takes
+            the window that the front end held before the reset. In release 1.1 that burst
+            reads ``WIN`` while the reset changes it.
 rst_fe_n    Resets both ``fe_wr`` units. A synchronized copy in the core domain cancels
             every lane job (``job_abort``), discards the soft bits of the cancelled bursts,
             flushes both descriptor queues and restarts burst numbers on both sides.
             ``fe_wr`` accepts samples again only after the core reports both carriers idle,
-            and then only from the next first-sample marker.
+            and then only from the next first-sample marker. In release 1.2 both window
+            copies are cleared and loaded again before a burst is accepted.
 trst_n      Resets the TAP. ``test_mode`` and ``bist_en`` fall, which stops a running BIST.
 =========== ================================================================================
 
@@ -148,12 +159,16 @@ Sample input and burst framing
 Each carrier's stream carries 24-bit samples (I in [23:12], Q in [11:0],
 two's complement) with ``fe*_valid`` and a first-sample marker
 ``fe*_first``. A burst is the sample marked first and the ``win - 1`` valid
-samples that follow it, where ``win`` is the carrier's ``WIN`` register
-(148 to 170). Valid samples after the burst's last and before the next marker
-are ignored. A marker that arrives before ``win`` samples are written cuts
-the burst short: that burst is dropped and counted, and a new burst starts at
-the marker. After any reset ``fe_wr`` discards samples until a marker arrives.
-This realigns framing at the next burst whatever happened before.
+samples that follow it, where ``win`` is the carrier's window (148 to 170),
+set in its ``WIN`` register. In release 1.2 ``fe_wr`` takes the window from
+its own copy of ``WIN``, which it loads only while the carrier is disabled
+(*Window lock, release 1.2*). In release 1.1 it reads ``WIN`` at the marker,
+so you must change ``WIN`` only while the carrier is disabled. Valid samples
+after the burst's last and before the next marker are ignored. A marker that
+arrives before ``win`` samples are written cuts the burst short: that burst is
+dropped and counted, and a new burst starts at the marker. After any reset
+``fe_wr`` discards samples until a marker arrives. This realigns framing at
+the next burst whatever happened before.
 
 ``fe_wr`` writes a burst into the next free slot (slot ``s`` holds word
 addresses ``170 s`` to ``170 s + 169``). When the last sample is written it
@@ -707,3 +722,155 @@ different synthesis settings (flat or hierarchical mapping, the mapping script,
 buffer removal, kept registers), and a ceiling at the estimate would judge the
 settings rather than the design. The size against the estimates is judged in
 the table above, which gives each level's departure and its cause.
+
+Window lock, release 1.2
+------------------------
+
+In release 1.2 a burst's length can no longer change under an enabled
+carrier. Each front end (``fe_wr``, one for each carrier, on ``clk_fe``)
+keeps its own 8-bit copy of its carrier's window, ``win_copy``, and the
+registers refuse a write to ``WINn`` while ``CTRL`` bit n is set.
+
+Front-end copy
+~~~~~~~~~~~~~~
+
+``win_copy`` is cleared by the front end's reset. At every ``clk_fe`` edge at
+which the carrier's synchronized enable ``enable_sync`` (the output of the
+two-flop synchronizer of ``CTRL`` bit n) is low, it is loaded from ``WINn``.
+While ``enable_sync`` is high it holds. A burst's first sample is accepted
+only while ``enable_sync`` is high, and both the length that ends the burst and
+the length stored with its slot (``slot_win``, which the lane gets as
+``job_win``) come from the copy. A burst therefore takes the value that
+``WINn`` held when the carrier's synchronized enable last rose, and keeps it to
+its last sample.
+
+The copy may be loaded while ``WINn`` is being written, because the carrier is
+disabled then. Such a load is never used: the copy is read only while
+``enable_sync`` is high, that is, after its last load, which the timing below
+places on a settled ``WINn``.
+
+Register rule
+~~~~~~~~~~~~~
+
+A write to ``WINn`` while ``CTRL`` bit n is set leaves ``WINn`` unchanged and
+is answered SLVERR, whatever its strobes. With the bit clear, the write
+follows the strobe rule of release 1.1. The interface document (*izar-dem
+interface*, Registers) gives the outcome of every combination. Reads of
+``WINn`` return the register, not the front end's copy.
+
+The bit is the one held in the registers when the write is taken, and the
+registers take one write at a time. A ``WINn`` write right after a write that
+clears ``CTRL`` bit n is therefore accepted. The front end keeps its frozen
+copy until its synchronized enable falls, two or three ``clk_fe`` edges after
+the clear, and then loads the new value. A burst accepted in between takes the
+old length in full.
+
+Why the lock
+~~~~~~~~~~~~
+
+In release 1.1 the front end read ``WINn`` directly, without a synchronizer,
+in the cycle that accepted a burst's first sample, and relied on software to
+change ``WINn`` only while the carrier was disabled. Nothing enforced that. A
+``WINn`` write that lands as a marker is accepted on an enabled carrier can
+give the burst a length made of bits of both values. So can ``rst_axi_n``
+alone, which sets ``WINn`` to 156 and clears ``CTRL`` at once while the front
+end still sees the carrier enabled for two or three ``clk_fe`` edges. A change
+from 170 to 156 can give 138, for example, which is below the range.
+
+Gating ``WINn`` writes on a flag returned from the front end to the AXI side
+would not close the hazard. After an enable pulse, or after ``rst_fe_n`` or
+``rst_core_n`` alone, the returned flag is stale while the front end's own
+enable is already high, and the flag would add a crossing from ``clk_fe`` to
+``clk_axi``. The copy needs nothing returned.
+
+Resets
+~~~~~~
+
+``win_copy`` is reset with the rest of ``fe_wr`` by the front end's reset,
+``rst_core_n`` AND ``rst_fe_n`` synchronized to ``clk_fe``. The enable
+synchronizer is reset by it too, so after either reset ends ``enable_sync``
+is low at the first two ``clk_fe`` edges and the copy is loaded from ``WINn``
+at both, before the carrier can accept a burst. If the carrier is enabled,
+``WINn`` cannot change in that time, so the copy takes a settled value.
+
+``rst_axi_n`` alone sets ``WINn`` to 156 and clears ``CTRL`` but does not
+reach the copy. A marker that the front end accepts before its synchronized
+enable falls takes the old length in full. Once the enable falls the copy
+loads 156, and later markers are refused as on any disabled carrier until
+software enables it again.
+
+Crossing
+~~~~~~~~
+
+``WINn`` (``clk_axi``) into ``win_copy`` (``clk_fe``) is a qualified
+crossing. ``WINn`` is held while the carrier is enabled, and the copy's load
+enable follows from the two-flop synchronizer of ``CTRL`` bit n, a signal of
+the same ``clk_axi`` domain. Release 1.1 listed ``WINn`` as static. The
+argument below rests on two facts of the registers and one constraint:
+
+- ``WINn`` changes only while ``CTRL`` bit n is clear (or at ``rst_axi_n``,
+  which clears the bit too).
+- The registers take at most one write every two ``clk_axi`` cycles
+  (37.736 ns), because a write waits until the previous response is taken.
+- The released constraints (``constraints/izar_dem/crossings_fe.sdc``) bound
+  every path from ``clk_axi`` to ``clk_fe`` to one ``clk_fe`` period
+  (19.231 ns).
+
+The copy's last load before it is used is at the ``clk_fe`` edge at which the
+synchronizer's second stage rises. That edge is at least one ``clk_fe``
+period after the first stage saw the enable, so at least 19.231 ns after the
+``CTRL`` write. The last ``WINn`` write lands at least 37.736 ns before the
+``CTRL`` write and has settled at the copy's input at least 18.505 ns before
+it. So ``WINn`` has been stable for at least 37.736 ns, about two ``clk_fe``
+periods, at that edge. A single ``clk_axi`` cycle between the two writes
+would still leave 18.868 ns.
+
+An enable pulse followed by a write (``CTRL`` bit n set, cleared, then
+``WINn`` written) is the other case. The ``WINn`` write lands at least four
+``clk_axi`` cycles (75.472 ns) after the enable was set. The enable reaches
+the first stage within 19.231 ns of the set and stays there at least
+37.736 ns, so the first stage has taken it by its second edge, and the second
+stage rises at most two ``clk_fe`` periods after it arrived. The last load is
+therefore at most 57.693 ns after the set, 17.779 ns before the new ``WINn``
+can leave its register.
+
+Around any change of ``WINn`` the enable stays low at the synchronizer's
+input for at least four ``clk_axi`` cycles, longer than three ``clk_fe``
+periods, so the synchronized enable always falls and the copy takes the new
+value before the carrier runs again.
+
+No new crossing is added: the path from ``WINn`` into the front end existed in
+release 1.1 and is already bounded to one ``clk_fe`` period. The released
+constraint files stay as they are, so release 1.1 still builds from them. The
+ECO level's own sign-off configuration lists the crossing as qualified.
+
+Identification
+~~~~~~~~~~~~~~
+
+============================= ============= =============
+Value                         Release 1.1   Release 1.2
+============================= ============= =============
+``ID`` register               0x1A3D0001    0x1A3D0002
+TAP IDCODE                    0x1A3DE001    0x2A3DE001
+============================= ============= =============
+
+The IDCODE's version field (bits 31:28) goes from 1 to 2, and the rest of it
+is unchanged.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The RTL in ``rtl/`` stays at release 1.1, so that ``make`` rebuilds the
+released database. Release 1.2 is that RTL with ``eco/izar_dem_eco1/rtl.patch``
+applied to a copy, and is made as an ECO on the routed top of release 1.1,
+the level ``izar_dem_eco1`` with its own sign-off configuration and the same
+limits. The ECO adds 16 scan flops (eight for each carrier) and the gates of
+the write lock, its response and the two identification values. No cell of
+release 1.1 moves or is removed. The new flops are spread over the top's
+eight chains so that each chain grows by exactly two: the chains that pass
+the front ends take them, and where two chains meet registers move from one
+to the other, so the chains stay within one flop of each other.
+
+Everything else is as in release 1.1: the outline, the pins, the power grid,
+the lane partition, the clocks and modes, the constraint files, the memory
+BIST, and every other port and register.
