@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import re
 import sys
 from pathlib import Path
 
@@ -10,7 +11,6 @@ from pathlib import Path
 IR_LENGTH = 4
 IR_CAPTURE = 0b0001
 IDCODE_LENGTH = 32
-IDCODE_VALUE = 0x1A3DE001
 MBIST_CTRL = 0b1001
 MBIST_STATUS = 0b1010
 STATUS_LENGTH = 17
@@ -29,8 +29,18 @@ STATUS_CAPTURE_TCK = 10 + 3
 
 def main():
     parser = argparse.ArgumentParser(description="Write the memory BIST access sequence as SVF")
+    parser.add_argument("--tap-rtl", required=True, help="the level's TAP, whose IDCODE_VALUE the sequence checks")
     parser.add_argument("--out", required=True, help="SVF file to write")
     args = parser.parse_args()
+
+    # IDCODE of the level
+    try:
+        idcode = read_idcode(args.tap_rtl)
+    except ValueError as error:
+        print("bist_svf: %s" % error)
+        print("bist_svf: FAIL")
+        return 1
+    print("bist_svf: IDCODE %08X from %s" % (idcode, args.tap_rtl))
 
     # Derive the wait
     limit_ns = RUN_LIMIT_CYCLES * CORE_PERIOD_NS
@@ -71,7 +81,7 @@ def main():
         "STATE IDLE;",
         "",
         "! Check IDCODE",
-        "SDR %d TDI (%08X) TDO (%08X) MASK (%08X);" % (IDCODE_LENGTH, 0, IDCODE_VALUE, (1 << IDCODE_LENGTH) - 1),
+        "SDR %d TDI (%08X) TDO (%08X) MASK (%08X);" % (IDCODE_LENGTH, 0, idcode, (1 << IDCODE_LENGTH) - 1),
         "",
         "! Start the run: bist_en from 0 to 1",
         instruction(MBIST_CTRL),
@@ -104,6 +114,36 @@ def main():
     statements = sum(1 for line in lines if line.endswith(";"))
     print("bist_svf: wrote %s, %d statements" % (path, statements))
     return 0
+
+
+def read_idcode(path):
+    """The one IDCODE_VALUE localparam of a TAP's RTL, as a number of IDCODE_LENGTH bits."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise ValueError("can't read the TAP RTL %s (%s)" % (path, error.strerror))
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    found = re.findall(r"\blocalparam\b[^;=]*\bIDCODE_VALUE\s*=\s*([^;]+);", text)
+    if len(found) != 1:
+        raise ValueError("%s declares the localparam IDCODE_VALUE %d times, not exactly once" % (path, len(found)))
+    literal = found[0].strip()
+    match = re.fullmatch(r"(\d+)?\s*'\s*([hHdDbBoO])\s*([0-9a-fA-F_]+)", literal)
+    if not match:
+        raise ValueError("%s: IDCODE_VALUE = %s is not a sized or based number" % (path, literal))
+    width = int(match.group(1)) if match.group(1) else None
+    base = {"h": 16, "d": 10, "b": 2, "o": 8}[match.group(2).lower()]
+    try:
+        value = int(match.group(3).replace("_", ""), base)
+    except ValueError:
+        raise ValueError("%s: IDCODE_VALUE = %s is not a number" % (path, literal))
+    if width != IDCODE_LENGTH or value >> IDCODE_LENGTH:
+        raise ValueError("%s: IDCODE_VALUE = %s is not %d bits wide" % (path, literal, IDCODE_LENGTH))
+
+    # IEEE 1149.1 fixes bit 0 of every IDCODE at 1
+    if not value & 1:
+        raise ValueError("%s: IDCODE_VALUE = %s has bit 0 clear" % (path, literal))
+    return value
 
 
 if __name__ == "__main__":
