@@ -253,8 +253,8 @@ BIST_SVF := build/handoff/izar_dem/izar_dem_bist.svf
 .PHONY: bist-svf
 bist-svf: $(BIST_SVF)
 
-$(BIST_SVF): scripts/bist_svf.py
-	@python3 scripts/bist_svf.py --out $@
+$(BIST_SVF): scripts/bist_svf.py rtl/top/tap.sv
+	@python3 scripts/bist_svf.py --tap-rtl rtl/top/tap.sv --out $@
 
 # Memory BIST started and read through the TAP by that sequence, on the top's final netlist with the
 # lane's at every lane instance: sign-off's final layout once it has run, else the flow's routed netlist,
