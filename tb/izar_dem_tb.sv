@@ -1924,6 +1924,11 @@ module izar_dem_tb;
     int window;
     int differences;
     int nonzero;
+    int stop_cycles;
+
+    // take a stop moved outside the derotation, which must fail the run
+    stop_cycles = TEST_MODE_STOP_CYCLES;
+    void'($value$plusargs("test_mode_stop_cycles=%d", stop_cycles));
 
     window = 156;
     for (int i = 0; i < 2 * window; i++) begin
@@ -1933,7 +1938,7 @@ module izar_dem_tb;
     for (int c = 0; c < 2; c++) begin
       set_test_mode(1);
       if (interrupted) begin
-        test_mode_interrupt(c, samples, window, TEST_MODE_STOP_CYCLES);
+        test_mode_interrupt(c, samples, window, stop_cycles);
       end
       test_mode_run(c, samples, window, beats[c], status[c], !interrupted);
     end

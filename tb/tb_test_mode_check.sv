@@ -6,10 +6,14 @@ module tb_test_mode_check #(
   parameter real AXI_HALF_NS = 9.434,
   parameter real FE_HALF_NS = 9.615
 ) (
-  input logic test_mode,
-  input logic clk_core,
-  input logic clk_axi,
-  input logic clk_fe
+  input logic       test_mode,
+  input logic       clk_core,
+  input logic       clk_axi,
+  input logic       clk_fe,
+  input logic       rst_core_n,
+  input logic [3:0] derot_stage1,
+  input logic [3:0] derot_stage2,
+  input logic [3:0] derot_out
 );
 
   import tb_report_pkg::*;
@@ -69,16 +73,35 @@ module tb_test_mode_check #(
     last_mode = test_mode;
   end
 
+  // The access run pulses the core reset in test mode with the clocks stopped, so that the pulse
+  // clears a sample in a lane's first derotation stage, where no reset with the clocks running finds
+  // one. A pulse that finds no lane derotating tests nothing there, so it fails.
+  always @(negedge rst_core_n) begin
+    if (test_mode === 1'b1 && clk_core === 1'b0 && $realtime - last_edge[0] >= 1.5 * CORE_HALF_NS) begin
+      $display("[%0t] test mode: core reset with the clocks stopped, derotation stages of lanes 3 to 0 %b %b %b",
+               $time, derot_stage1, derot_stage2, derot_out);
+      assert (derot_stage1 !== 4'b0000) pass();
+      else fail("test mode: the core reset with the clocks stopped finds no lane derotating");
+    end
+  end
+
 endmodule
 
-// Watch the TAP's test_mode register output inside the design. This file is built only by the
-// project's own bench script, because a netlist has no such net and the sign-off bench drives
-// ports alone.
+// Watch the TAP's test_mode register output and the lanes' derotators inside the design. This file
+// is built only by the project's own bench script, because a netlist has no such net and the
+// sign-off bench drives ports alone.
 bind izar_dem tb_test_mode_check #(
   .WINDOW_NS(50.0)
 ) u_test_mode_check (
   .test_mode(test_mode),
   .clk_core(clk_core),
   .clk_axi(clk_axi),
-  .clk_fe(clk_fe)
+  .clk_fe(clk_fe),
+  .rst_core_n(rst_core_n),
+  .derot_stage1({u_lane3.u_derot.stage1_valid, u_lane2.u_derot.stage1_valid, u_lane1.u_derot.stage1_valid,
+                 u_lane0.u_derot.stage1_valid}),
+  .derot_stage2({u_lane3.u_derot.stage2_valid, u_lane2.u_derot.stage2_valid, u_lane1.u_derot.stage2_valid,
+                 u_lane0.u_derot.stage2_valid}),
+  .derot_out({u_lane3.u_derot.out_valid, u_lane2.u_derot.out_valid, u_lane1.u_derot.out_valid,
+              u_lane0.u_derot.out_valid})
 );
