@@ -37,31 +37,29 @@ router can reach it.
 Pins
 ----
 
-Signal pins are 0.24 um wide and 1 um deep, on Metal4 along horizontal edges
-and on Metal3 along vertical edges, 1.92 um apart. They are grouped by
-interface.
+Signal pins are 0.24 um wide and 1 um deep. Along horizontal edges they are on
+Metal4, 1.92 um apart. Along vertical edges they are on Metal3, 1.68 or 2.10 um
+apart. They are grouped by interface, and the places below are pin centres.
 
-=========================================== ===================== ======= ================================
-Ports                                       Edge                  Layer   Place (um)
-=========================================== ===================== ======= ================================
-``fe0_*``, ``fe1_*`` (52)                   west                  Metal3  y 417.3 to 515.5
-``clk_fe``, ``rst_fe_n``                    west                  Metal3  y 530.2 and 532.4
-``s_axi_*``, ``irq`` (121)                  south                 Metal4  x 752.4 to 982.8
-``clk_core``, ``rst_core_n``, ``clk_axi``,  south                 Metal4  x 997.7 to 1,003.4
-``rst_axi_n``
-``tck``, ``trst_n``, ``tms``, ``tdi``,      south                 Metal4  x 1,018.3 to 1,027.9
-``tdo``, ``tdo_en``
-``scan_en``, ``scan_in[7:0]``,              south                 Metal4  x 1,042.8 to 1,073.5
-``scan_out[7:0]``
-``dec_data[33:0]``                          notch, facing north   Metal4  x 1,848.6 to 1,912.2
-                                            (y = 1,833.30)
-``dec_data[63:34]``, ``dec_last``,          notch, facing east    Metal3  y 1,848.1 to 1,909.7
-``dec_ready``, ``dec_valid``                (x = 1,833.60)
-=========================================== ===================== ======= ================================
+=============================================================== ==================== ======= ========================
+Ports                                                           Edge                 Layer   Place (um)
+=============================================================== ==================== ======= ========================
+``fe0_*``, ``fe1_*`` (52)                                       west                 Metal3  y 417.3 to 515.5
+``clk_fe``, ``rst_fe_n``                                        west                 Metal3  y 530.2 and 532.4
+``s_axi_*``, ``irq`` (121)                                      south                Metal4  x 752.4 to 982.8
+``clk_core``, ``rst_core_n``, ``clk_axi``, ``rst_axi_n``        south                Metal4  x 997.7 to 1,003.4
+``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``      south                Metal4  x 1,018.3 to 1,027.9
+``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                south                Metal4  x 1,042.8 to 1,073.5
+``dec_data[33:0]``                                              notch, facing north  Metal4  x 1,848.7 to 1,912.1
+                                                                (y = 1,833.30)
+``dec_data[63:34]``, ``dec_last``, ``dec_ready``, ``dec_valid`` notch, facing east   Metal3  y 1,848.2 to 1,909.5
+                                                                (x = 1,833.60)
+=============================================================== ==================== ======= ========================
 
-The decoder pins start 15 um from the inner corner of the notch on both
-edges. Port meanings and widths
-are in the interface document (*izar-dem interface*, Top ports).
+The decoder pins start about 15 um from the inner corner of the notch (the
+first pin centre is 15.12 um from it on the north-facing edge and 14.91 um on
+the east-facing edge). Port meanings and widths are in the interface document
+(*izar-dem interface*, Top ports).
 
 Power
 -----
@@ -112,23 +110,34 @@ rest.
 Clocks
 ------
 
-========== ============================ ========================================= =========================
-Clock      func, bist and tap modes     Relation                                  Insertion, slow/typ/fast
-========== ============================ ========================================= =========================
-clk_core   9.434 ns (106 MHz)           reference                                 2.55 / 1.63 / 1.11 ns
-clk_axi    18.868 ns (53 MHz)           synchronous half of clk_core              2.91 / 1.80 / 1.22 ns
-clk_fe     19.231 ns (52 MHz)           asynchronous                              0.91 / 0.59 / 0.40 ns
-tck        50 ns (20 MHz)               asynchronous                              0.59 / 0.37 / 0.24 ns
-========== ============================ ========================================= =========================
+======== ============================ ========================================= =========================
+Clock    func, bist and tap modes     Relation                                  Insertion, slow/typ/fast
+======== ============================ ========================================= =========================
+clk_core 9.434 ns (106 MHz)           reference                                 2.55 / 1.63 / 1.11 ns
+clk_axi  18.868 ns (53 MHz)           synchronous half of clk_core              2.91 / 1.80 / 1.22 ns
+clk_fe   19.231 ns (52 MHz)           asynchronous                              0.91 / 0.59 / 0.40 ns
+tck      50 ns (20 MHz)               asynchronous                              0.59 / 0.37 / 0.24 ns
+======== ============================ ========================================= =========================
 
 The insertion delay is sign-off's mean clock arrival at the block's registers.
 ``clk_axi`` must come from the same source as ``clk_core``, divided by two,
 with its rising edges on every second rising edge of ``clk_core`` at the block
 pins. The block times the paths between the two as synchronous and has no
-synchronizer between them. Its hold margins between them at the fast corner
-were 0.23 ns with ``clk_axi`` late and 0.41 ns with ``clk_axi`` early on the
-layout of 8029ef7 (not measured again since), so keep
-the two pins' edges within 0.2 ns of each other at every corner. In your
+synchronizer between them. The table gives the worst hold slack of the paths
+each way between them in the functional mode, after the 50 ps hold
+uncertainty, which is how far ``clk_axi`` may arrive late or early against
+``clk_core`` at the block pins.
+
+=========================================== =========== ===========
+Hold paths                                  Slow corner Fast corner
+=========================================== =========== ===========
+``clk_core`` to ``clk_axi`` (clk_axi late)  0.420 ns    0.152 ns
+``clk_axi`` to ``clk_core`` (clk_axi early) 1.417 ns    0.497 ns
+=========================================== =========== ===========
+
+The smallest margin, 0.152 ns at the fast corner with ``clk_axi`` late, is on
+the path from ``u_dec_out.block_toggle`` to ``u_regs.event_seen[4]``, so keep
+the two pins' edges within 0.15 ns of each other at every corner. In your
 constraints, make ``clk_axi`` a clock generated from ``clk_core``'s source, so
 that your timer relates the two as the block does. ``clk_fe`` and ``tck`` are
 asynchronous to the core clocks and to each other. Every crossing from them
@@ -150,21 +159,20 @@ edge at the latest and stays until that edge. If you balance your clock tree
 to the insertion delays above, so that your port registers are clocked with
 the block's, the budgets apply as they stand.
 
-===================================== ========= ============================ ====================
-Ports                                 Clock     Budget outside the block     Period
-===================================== ========= ============================ ====================
-``fe0_*``, ``fe1_*``                  clk_fe    8.7 ns, inputs               19.231 ns
-``dec_valid``, ``dec_data``,          clk_core  3.8 ns, each way             9.434 ns
-``dec_last``, ``dec_ready``
-``s_axi_*``, ``irq``                  clk_axi   9.4 ns, each way             18.868 ns
-``tms``, ``tdi``, ``tdo``, ``tdo_en`` tck       25 ns, each way              50 ns
-``scan_in``, ``scan_out``             clk_core  18 ns in shift and capture   40 ns
-``rst_core_n``, ``rst_axi_n``,        none      asynchronous, the wire       -
-``rst_fe_n``, ``trst_n``                        inside bounded to one core
-                                                period
-``scan_en``                           none      static, changed only with    -
-                                                the clocks stopped
-===================================== ========= ============================ ====================
+======================================================== ========= ============================ =========
+Ports                                                    Clock     Budget outside the block     Period
+======================================================== ========= ============================ =========
+``fe0_*``, ``fe1_*``                                     clk_fe    8.7 ns, inputs               19.231 ns
+``dec_valid``, ``dec_data``, ``dec_last``, ``dec_ready`` clk_core  3.8 ns, each way             9.434 ns
+``s_axi_*``, ``irq``                                     clk_axi   9.4 ns, each way             18.868 ns
+``tms``, ``tdi``, ``tdo``, ``tdo_en``                    tck       25 ns, each way              50 ns
+``scan_in``, ``scan_out``                                clk_core  18 ns in shift and capture   40 ns
+``rst_core_n``, ``rst_axi_n``, ``rst_fe_n``, ``trst_n``  none      asynchronous, the wire       -
+                                                                   inside bounded to one
+                                                                   clk_core period
+``scan_en``                                              none      static, changed only with    -
+                                                                   the clocks stopped
+======================================================== ========= ============================ =========
 
 ``tdo`` and ``tdo_en`` are launched on the rising edge of ``tck`` to meet the
 25 ns budget. IEEE 1149.1 wants TDO to change on the falling edge at a chip
@@ -344,9 +352,17 @@ What the views leave out
   estimate. The SRAMs' power and timing come from the kit's Liberty models,
   which exist at every corner.
 
-The currents, drops and insertion delays above come from the clean ``make
-signoff`` and ``make handoff`` of commit c587764; the other hand-off figures
-from ``make handoff`` on the build of commit 8029ef7, unless they say
-otherwise. The routing trial is the only use of
-the views in a chip that has been tried. It reaches the decoder pins but
-places no cells and times nothing.
+The outline, pin, clock, clock margin and port budget tables come from the
+clean ``make signoff`` of commit c587764 (release 1.1), printed by this command
+on that run's build and sign-off folders::
+
+    python3 scripts/integration_figures.py --signoff build/signoff/izar_dem \
+        --build build/izar_dem --out build/integration
+
+The currents and drops come from the same run and its ``make handoff``, as do
+the 67 decoder pins of the routing trial and the 57 pins without an access
+point in ``make handoff-check-bad``. The slack differences of the delivered
+constraints and views (15 ps, less than 1 ps, 35 ps and 13 ps) and the time
+that ``make handoff`` takes come from the build of commit 8029ef7. The routing
+trial is the only use of the views in a chip that has been tried. It reaches
+the decoder pins but places no cells and times nothing.
