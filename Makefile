@@ -147,8 +147,9 @@ check-floorplan-bad:
 
 # Everything that the make files write; build/ itself may be a link, which stays
 clean:
-	rm -rf $(LANE) $(TOP) $(CHECKS) $(SIGNOFF_OUT) $(STEPS) $(HANDOFF) $(FORMAL) build/floorplan_bad.log
+	rm -rf $(LANE) $(TOP) $(ECO) $(CHECKS) $(SIGNOFF_OUT) $(STEPS) $(HANDOFF) $(FORMAL) build/floorplan_bad.log
 include checks.mk
+include eco.mk
 include signoff.mk
 include handoff.mk
 include formal.mk
