@@ -32,6 +32,7 @@ Level          Module      Placed                           Sign-off configurati
 ============== =========== ================================ =======================
 top            izar_dem    once, L-shaped                   signoff/izar_dem.toml
 lane partition eq_lane     four times (u_lane0 to u_lane3)  signoff/eq_lane.toml
+top, ECO       izar_dem    release 1.2, on the 1.1 top      signoff/izar_dem_eco1.toml
 ============== =========== ================================ =======================
 
 Lanes 0 and 1 serve carrier 0 and sit in the north arm. Lanes 2 and 3 serve

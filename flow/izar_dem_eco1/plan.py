@@ -76,13 +76,14 @@ class Plan:
         self.lines.append("eco_connect {%s} %s {%s}" % (instance, pin, net))
 
     def gate(self, name, master, inputs, place):
-        """A new gate with its inputs connected and a new output net of its own name."""
+        """A new gate with its inputs connected, driving a new net named after it. Returns the net."""
         self.cell(name, master, place)
         for pin, net in inputs.items():
             self.connect(name, pin, net)
         out_pin = next(iter(self.netlist.cells[master]["functions"]))
-        self.connect(name, out_pin, self.net(name))
-        return name
+        out = self.net(name + "_" + out_pin.lower())
+        self.connect(name, out_pin, out)
+        return out
 
     def centre(self, names):
         points = [self.places[n] for n in names if n in self.places]
@@ -327,10 +328,11 @@ def main():
     # Window registers: a write is taken only while the carrier is disabled
     for carrier in range(2):
         decode = win_decode[carrier]
-        gated = plan.gate("eco_win_write_%d" % carrier, "sg13g2_nor2b_1", {"A": enable[carrier], "B_N": decode},
+        gate = "eco_win_write_%d" % carrier
+        gated = plan.gate(gate, "sg13g2_nor2b_1", {"A": enable[carrier], "B_N": decode},
                           plan.centre([netlist.driver[decode][0]]))
         for instance, pin in list(netlist.loads[decode]):
-            if instance == gated:
+            if instance == gate:
                 continue
             registers = set()
             for out_pin in cells[netlist.master(instance)]["functions"]:
@@ -439,7 +441,7 @@ def main():
             plan.connect(flop, "CLK", leaf)
             plan.connect(flop, "RESET_B", netlist.pin_net(nearest, "RESET_B"))
             plan.connect(flop, "SCE", netlist.pin_net(nearest, "SCE"))
-        report.append("front end %d: copies on leaf %s (twin of %s on %s), reset and scan enable of %s" % (
+        report.append("front end %d: copies on the new leaf net %s (its buffer a twin of %s on %s), reset and scan enable of %s" % (
             carrier, leaf, twin, parent, nearest))
 
     # Scan: each copy goes into the chain hop between two front-end registers of the same clock that
