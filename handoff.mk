@@ -10,23 +10,39 @@ HANDOFF_TOP_MODES := func shift capture bist tap
 HANDOFF_LIB_MODES := $(HANDOFF_TOP_MODES)
 SLOW := slow_1p08V_125C
 
-# The test team's files, written into the level folders on the final netlists before the manifests
-HANDOFF_TEST_FILES := test-files bist-svf
+# Level handed off as the top: the ECO level of release 1.2, or izar_dem for release 1.1. Its build
+# and sign-off folders, chains, TAP and the names of the top's files follow from it. An ECO level is
+# the same design, so its top cell is still izar_dem and it is timed by constraints/izar_dem.
+HANDOFF_TOP := izar_dem_eco1
+handoff_release_izar_dem := 1.1
+handoff_release_izar_dem_eco1 := 1.2
+HANDOFF_RELEASE = $(handoff_release_$(HANDOFF_TOP))
+HANDOFF_TOP_BUILD = build/$(HANDOFF_TOP)
+HANDOFF_TOP_SIGNOFF = $(SIGNOFF_OUT)/$(HANDOFF_TOP)
+HANDOFF_TOP_OUT = $(HANDOFF)/$(HANDOFF_TOP)
 
-.PHONY: handoff handoff-inputs handoff-eq_lane handoff-izar_dem handoff-manifests handoff-check-bad
+# The released top's TAP is in the tree, an ECO level's in its patched copy of the RTL
+HANDOFF_TOP_TAP = $(if $(filter izar_dem,$(HANDOFF_TOP)),,$(HANDOFF_TOP_BUILD)/src/)rtl/top/tap.sv
+
+.PHONY: handoff handoff-inputs handoff-eq_lane handoff-top handoff-test-files handoff-manifests handoff-check-bad
 
 # Inputs of each level
-handoff_needs_eq_lane = $(LANE)/final.def $(LANE)/final.gds $(LANE)/views/eq_lane.lef \
+handoff_needs_eq_lane = $(LANE)/final.def $(LANE)/final.gds $(LANE)/views/eq_lane.lef $(LANE)/scan_chains.txt \
 	$(foreach corner,$(CORNERS),$(LANE)/views/eq_lane_$(corner).lib $(SIGNOFF_OUT)/eq_lane/parasitics/$(corner).spef) \
 	$(SIGNOFF_OUT)/eq_lane/layout/final.odb $(SIGNOFF_OUT)/eq_lane/layout/final.v $(SIGNOFF_OUT)/eq_lane/layout/final.pg.v \
 	$(SIGNOFF_OUT)/eq_lane/report.json \
 	$(foreach mode,$(HANDOFF_LANE_MODES),$(foreach corner,$(CORNERS),$(SIGNOFF_OUT)/eq_lane/timing/$(mode)/$(corner)/effective.sdc))
-handoff_needs_izar_dem = $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds \
-	$(foreach corner,$(CORNERS),$(TOP)/lane/eq_lane_$(corner).lib $(SIGNOFF_OUT)/izar_dem/parasitics/$(corner).spef) \
-	$(SIGNOFF_OUT)/izar_dem/layout/final.odb $(SIGNOFF_OUT)/izar_dem/layout/final.v $(SIGNOFF_OUT)/izar_dem/layout/final.pg.v \
-	$(SIGNOFF_OUT)/izar_dem/report.json \
-	$(SIGNOFF_OUT)/izar_dem/ir/VDD.current.csv $(SIGNOFF_OUT)/izar_dem/ir/VSS.current.csv \
-	$(foreach mode,$(HANDOFF_TOP_MODES),$(foreach corner,$(CORNERS),$(SIGNOFF_OUT)/izar_dem/timing/$(mode)/$(corner)/effective.sdc))
+handoff_needs_top = $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds \
+	$(HANDOFF_TOP_BUILD)/scan_chains.txt $(HANDOFF_TOP_TAP) signoff/$(HANDOFF_TOP).toml \
+	$(foreach corner,$(CORNERS),$(TOP)/lane/eq_lane_$(corner).lib $(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef) \
+	$(HANDOFF_TOP_SIGNOFF)/layout/final.odb $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_TOP_SIGNOFF)/layout/final.pg.v \
+	$(HANDOFF_TOP_SIGNOFF)/report.json \
+	$(HANDOFF_TOP_SIGNOFF)/ir/VDD.current.csv $(HANDOFF_TOP_SIGNOFF)/ir/VSS.current.csv \
+	$(foreach mode,$(HANDOFF_TOP_MODES),$(foreach corner,$(CORNERS),$(HANDOFF_TOP_SIGNOFF)/timing/$(mode)/$(corner)/effective.sdc))
+
+# Sign-off folder and constraints folder of a level
+handoff_signoff = $(if $(filter eq_lane,$(1)),$(SIGNOFF_OUT)/eq_lane,$(HANDOFF_TOP_SIGNOFF))
+handoff_constraints = constraints/$(if $(filter eq_lane,$(1)),eq_lane,izar_dem)
 
 # Worst slack of each mode and corner by the delivered constraints, which must equal sign-off's.
 # The delivered file names the registers that sign-off took for the port budgets at the slow
@@ -35,30 +51,31 @@ handoff_needs_izar_dem = $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds \
 # because sign-off times in OpenROAD and the layout tool's timer reads the lane up to 35 ps apart
 # from it. A constraint that matches nothing stops the step. Sessions run in parallel under make -j.
 # $(call handoff_session,level,mode,corner,constraints,log)
-handoff_session = LEVEL=$(1) THREADS=$(THREADS) CORNER=$(3) MODE=$(2) HANDOFF_SDC=$(4) HANDOFF_DB=$(SIGNOFF_OUT)/$(1)/layout/final.odb \
-	HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef openroad -no_splash -threads $(THREADS) -exit flow/handoff/timing.tcl > $(5) 2>&1 || \
+handoff_session = LEVEL=$(1) THREADS=$(THREADS) CORNER=$(3) MODE=$(2) HANDOFF_SDC=$(4) HANDOFF_DB=$(call handoff_signoff,$(1))/layout/final.odb \
+	HANDOFF_SPEF=$(call handoff_signoff,$(1))/parasitics/$(3).spef openroad -no_splash -threads $(THREADS) -exit flow/handoff/timing.tcl > $(5) 2>&1 || \
 	{ tail -n 20 $(5); echo "failed, see $(5)"; exit 1; }; \
 	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(5); then echo "constraints that match nothing, see $(5)"; exit 1; fi
 
 # One session: build/handoff/work/timing/LEVEL/MODE/CORNER.log
+handoff_part = $(word $(1),$(subst /, ,$*))
 $(HANDOFF_WORK)/timing/%.log: FORCE
 	@mkdir -p $(@D)
-	@level=$(word 1,$(subst /, ,$*)); mode=$(word 2,$(subst /, ,$*)); corner=$(word 3,$(subst /, ,$*)); \
+	@level=$(call handoff_part,1); mode=$(call handoff_part,2); corner=$(call handoff_part,3); \
 	sdc=$(HANDOFF)/$$level/$${level}_$$mode.sdc; \
 	if [ $$corner != $(SLOW) ]; then \
 		sdc=$(basename $@).sdc; \
-		python3 scripts/handoff/flatten_sdc.py --sdc constraints/$$level/$$mode.sdc \
-			--effective $(SIGNOFF_OUT)/$$level/timing/$$mode/$$corner/effective.sdc --out $$sdc > $(basename $@).flatten.log || \
-			{ cat $(basename $@).flatten.log; exit 1; }; \
+		python3 scripts/handoff/flatten_sdc.py --sdc $(call handoff_constraints,$(call handoff_part,1))/$$mode.sdc \
+			--effective $(call handoff_signoff,$(call handoff_part,1))/timing/$$mode/$$corner/effective.sdc --out $$sdc \
+			> $(basename $@).flatten.log || { cat $(basename $@).flatten.log; exit 1; }; \
 	fi; \
-	$(call handoff_session,$$level,$$mode,$$corner,$$sdc,$@)
+	$(call handoff_session,$(call handoff_part,1),$$mode,$$corner,$$sdc,$@)
 
 handoff_logs = $(foreach mode,$(2),$(foreach corner,$(CORNERS),$(HANDOFF_WORK)/timing/$(1)/$(mode)/$(corner).log))
 
 # $(call handoff_timing,level,modes)
 define handoff_timing
 	@$(MAKE) --no-print-directory $(call handoff_logs,$(1),$(2))
-	@python3 scripts/handoff/compare_timing.py --report $(SIGNOFF_OUT)/$(1)/report.json $(call handoff_logs,$(1),$(2))
+	@python3 scripts/handoff/compare_timing.py --report $(call handoff_signoff,$(1))/report.json $(call handoff_logs,$(1),$(2))
 endef
 
 # Whole hand-off, from an empty folder
@@ -66,19 +83,20 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-inputs
 	@rm -rf $(HANDOFF)
 	@$(MAKE) --no-print-directory handoff-eq_lane
-	@$(MAKE) --no-print-directory handoff-izar_dem
-	@$(MAKE) --no-print-directory FINAL_ONLY=1 $(HANDOFF_TEST_FILES)
+	@$(MAKE) --no-print-directory handoff-top
+	@$(MAKE) --no-print-directory handoff-test-files
 	@$(MAKE) --no-print-directory handoff-manifests
-	@echo "handoff: views of both levels in $(HANDOFF)/eq_lane and $(HANDOFF)/izar_dem"
+	@echo "handoff: release $(HANDOFF_RELEASE), views of eq_lane in $(HANDOFF)/eq_lane and of $(HANDOFF_TOP) in $(HANDOFF_TOP_OUT)"
 
-# Stop on a missing input, naming each
+# Stop on a top level without a release or on a missing input, naming each
 handoff-inputs:
-	@echo "== hand-off inputs"
+	@echo "== hand-off inputs of eq_lane and $(HANDOFF_TOP)"
+	@[ -n "$(HANDOFF_RELEASE)" ] || { echo "handoff: HANDOFF_TOP=$(HANDOFF_TOP) names no released level, use izar_dem_eco1 (release 1.2) or izar_dem (release 1.1)"; exit 1; }
 	@missing=0; \
-	for file in $(handoff_needs_eq_lane) $(handoff_needs_izar_dem); do \
+	for file in $(handoff_needs_eq_lane) $(handoff_needs_top); do \
 		[ -f $$file ] || { echo "handoff: $$file is missing"; missing=1; }; \
 	done; \
-	if [ $$missing = 1 ]; then echo "handoff: run make signoff first, which builds and signs off both levels"; exit 1; fi; \
+	if [ $$missing = 1 ]; then echo "handoff: run make signoff first, which builds and signs off every level"; exit 1; fi; \
 	echo "handoff: every input of both levels is there"
 
 # Lane: stream, abstract and timing views of the flow, sign-off's netlists and parasitics, and the
@@ -105,75 +123,90 @@ handoff-eq_lane:
 
 # Top: merged stream, an abstract of the L with a routing trial of its notch pins, timing views of
 # each mode and corner, sign-off's netlists and parasitics, the constraints of each mode and the
-# feed currents
-handoff-izar_dem:
-	@echo "== izar_dem hand-off"
-	@mkdir -p $(HANDOFF)/izar_dem $(HANDOFF_WORK)
-	@cp $(TOP)/final.gds $(HANDOFF)/izar_dem/izar_dem.gds
-	@python3 scripts/handoff/check_gds.py $(HANDOFF)/izar_dem/izar_dem.gds --top izar_dem --block eq_lane:4
-	@export HANDOFF_LEF=$(HANDOFF_WORK)/izar_dem_abstract.lef; \
-	$(call layout,izar_dem,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
-	@python3 scripts/handoff/shape_lef.py --lef $(HANDOFF_WORK)/izar_dem_abstract.lef --def $(TOP)/final.def \
-		--tech $(PLATFORM)/lef/sg13g2_tech.lef --out $(HANDOFF)/izar_dem/izar_dem.lef
-	@python3 scripts/handoff/check_lef.py --level izar_dem --lef $(HANDOFF)/izar_dem/izar_dem.lef --def $(TOP)/final.def \
-		--settings flow/izar_dem/settings.tcl --signoff signoff/izar_dem.toml
-	@export HANDOFF_LEF=$(HANDOFF)/izar_dem/izar_dem.lef HANDOFF_TRIAL=$(HANDOFF_WORK)/route_trial; \
-	$(call layout,izar_dem,flow/handoff/route_trial.tcl,$(HANDOFF_WORK)/route_trial.log)
-	@cp $(SIGNOFF_OUT)/izar_dem/layout/final.v $(HANDOFF)/izar_dem/izar_dem.v
-	@cp $(SIGNOFF_OUT)/izar_dem/layout/final.pg.v $(HANDOFF)/izar_dem/izar_dem.pg.v
+# feed currents, all from the top level's own database and sign-off
+handoff-top:
+	@echo "== $(HANDOFF_TOP) hand-off, release $(HANDOFF_RELEASE)"
+	@mkdir -p $(HANDOFF_TOP_OUT) $(HANDOFF_WORK)
+	@cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP).gds
+	@python3 scripts/handoff/check_gds.py $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP).gds --top izar_dem --block eq_lane:4
+	@export HANDOFF_LEF=$(HANDOFF_WORK)/$(HANDOFF_TOP)_abstract.lef; \
+	$(call layout,$(HANDOFF_TOP),flow/handoff/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+	@python3 scripts/handoff/shape_lef.py --lef $(HANDOFF_WORK)/$(HANDOFF_TOP)_abstract.lef --def $(HANDOFF_TOP_BUILD)/final.def \
+		--tech $(PLATFORM)/lef/sg13g2_tech.lef --out $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP).lef
+	@python3 scripts/handoff/check_lef.py --level izar_dem --lef $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP).lef --def $(HANDOFF_TOP_BUILD)/final.def \
+		--settings flow/izar_dem/settings.tcl --signoff signoff/$(HANDOFF_TOP).toml
+	@export HANDOFF_LEF=$(HANDOFF_TOP_OUT)/$(HANDOFF_TOP).lef HANDOFF_TRIAL=$(HANDOFF_WORK)/route_trial; \
+	$(call layout,$(HANDOFF_TOP),flow/handoff/route_trial.tcl,$(HANDOFF_WORK)/route_trial.log)
+	@cp $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP).v
+	@cp $(HANDOFF_TOP_SIGNOFF)/layout/final.pg.v $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP).pg.v
 	@for corner in $(CORNERS); do \
-		cp $(SIGNOFF_OUT)/izar_dem/parasitics/$$corner.spef $(HANDOFF)/izar_dem/izar_dem_$$corner.spef; \
+		cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP)_$$corner.spef; \
 	done
 	@for mode in $(HANDOFF_TOP_MODES); do \
-		python3 scripts/handoff/flatten_sdc.py --sdc constraints/izar_dem/$$mode.sdc \
-			--effective $(SIGNOFF_OUT)/izar_dem/timing/$$mode/$(SLOW)/effective.sdc --out $(HANDOFF)/izar_dem/izar_dem_$$mode.sdc \
-			--view $(HANDOFF_WORK)/izar_dem_$${mode}_view.sdc || exit 1; \
+		python3 scripts/handoff/flatten_sdc.py --sdc $(call handoff_constraints,$(HANDOFF_TOP))/$$mode.sdc \
+			--effective $(HANDOFF_TOP_SIGNOFF)/timing/$$mode/$(SLOW)/effective.sdc --out $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP)_$$mode.sdc \
+			--view $(HANDOFF_WORK)/$(HANDOFF_TOP)_$${mode}_view.sdc || exit 1; \
 	done
-	$(call handoff_timing,izar_dem,$(HANDOFF_TOP_MODES))
+	$(call handoff_timing,$(HANDOFF_TOP),$(HANDOFF_TOP_MODES))
 	@for mode in $(HANDOFF_LIB_MODES); do \
 		for corner in $(CORNERS); do \
-			export MODE=$$mode HANDOFF_FOLDER=$(HANDOFF)/izar_dem HANDOFF_SDC=$(HANDOFF_WORK)/izar_dem_$${mode}_view.sdc \
-				HANDOFF_SPEF=$(SIGNOFF_OUT)/izar_dem/parasitics/$$corner.spef; \
-			$(call layout,izar_dem,flow/handoff/liberty.tcl,$(HANDOFF_WORK)/liberty_$${mode}_$$corner.log,$$corner) || exit 1; \
+			export MODE=$$mode HANDOFF_NAME=$(HANDOFF_TOP) HANDOFF_FOLDER=$(HANDOFF_TOP_OUT) \
+				HANDOFF_SDC=$(HANDOFF_WORK)/$(HANDOFF_TOP)_$${mode}_view.sdc HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef; \
+			$(call layout,$(HANDOFF_TOP),flow/handoff/liberty.tcl,$(HANDOFF_WORK)/liberty_$${mode}_$$corner.log,$$corner) || exit 1; \
 		done; \
 	done
-	@python3 scripts/handoff/feed_currents.py --signoff signoff/izar_dem.toml --out-folder $(SIGNOFF_OUT)/izar_dem \
-		--out $(HANDOFF)/izar_dem/izar_dem_feed_currents.tsv
+	@python3 scripts/handoff/feed_currents.py --signoff signoff/$(HANDOFF_TOP).toml --out-folder $(HANDOFF_TOP_SIGNOFF) \
+		--out $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP)_feed_currents.tsv
 
-# Manifest of each level's folder
+# The test team's files on sign-off's netlists: the lane's chain description, and the top's from its
+# level's chains, with the memory BIST access sequence from its level's TAP
+handoff-test-files:
+	@$(MAKE) --no-print-directory FINAL_ONLY=1 test-files-lane
+	@echo "== scan description of $(HANDOFF_TOP)"
+	@mkdir -p $(CHECKS)
+	@python3 scripts/scan_stil.py --level izar_dem --out $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP)_scan.stil \
+		--table $(CHECKS)/scan_segments_$(HANDOFF_TOP).rst --chains $(HANDOFF_TOP_BUILD)/scan_chains.txt \
+		--lane-chains $(LANE)/scan_chains.txt --netlist $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(SIGNOFF_OUT)/eq_lane/layout/final.v
+	@echo "== memory BIST access sequence of $(HANDOFF_TOP)"
+	@python3 scripts/bist_svf.py --tap-rtl $(HANDOFF_TOP_TAP) --out $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP)_bist.svf
+
+# Manifest of each level's folder, with the level and the release
 handoff-manifests:
-	@for level in eq_lane izar_dem; do \
-		python3 scripts/handoff/manifest.py $(HANDOFF)/$$level --target "make handoff" || exit 1; \
+	@for level in eq_lane $(HANDOFF_TOP); do \
+		python3 scripts/handoff/manifest.py $(HANDOFF)/$$level --level $$level --release $(HANDOFF_RELEASE) \
+			--target "make handoff HANDOFF_TOP=$(HANDOFF_TOP)" || exit 1; \
 	done
 
 # The abstract, routing, stream and constraint checks must fail on bad copies of the top's views
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
 handoff-check-bad:
-	@echo "== hand-off checks on bad copies of the top's views, which must fail"
-	@[ -f $(HANDOFF)/izar_dem/izar_dem.lef ] && [ -f $(HANDOFF)/izar_dem/izar_dem.gds ] || { echo "handoff: run make handoff first"; exit 1; }
-	@mkdir -p $(HANDOFF_WORK)/bad
-	@python3 scripts/handoff/break_views.py lef $(HANDOFF)/izar_dem/izar_dem.lef $(HANDOFF_WORK)/bad/izar_dem.lef
-	@if python3 scripts/handoff/check_lef.py --level izar_dem --lef $(HANDOFF_WORK)/bad/izar_dem.lef --def $(TOP)/final.def \
-		--settings flow/izar_dem/settings.tcl --signoff signoff/izar_dem.toml > $(HANDOFF_WORK)/bad/lef.log; then \
-		cat $(HANDOFF_WORK)/bad/lef.log; echo "the abstract check passed a bad copy"; exit 1; fi
-	@cat $(HANDOFF_WORK)/bad/lef.log
+	@echo "== hand-off checks on bad copies of the views of $(HANDOFF_TOP), which must fail"
+	@[ -f $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP).lef ] && [ -f $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP).gds ] || \
+		{ echo "handoff: run make handoff HANDOFF_TOP=$(HANDOFF_TOP) first"; exit 1; }
+	@mkdir -p $(HANDOFF_BAD)
+	@python3 scripts/handoff/break_views.py lef $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP).lef $(HANDOFF_BAD)/$(HANDOFF_TOP).lef
+	@if python3 scripts/handoff/check_lef.py --level izar_dem --lef $(HANDOFF_BAD)/$(HANDOFF_TOP).lef --def $(HANDOFF_TOP_BUILD)/final.def \
+		--settings flow/izar_dem/settings.tcl --signoff signoff/$(HANDOFF_TOP).toml > $(HANDOFF_BAD)/lef.log; then \
+		cat $(HANDOFF_BAD)/lef.log; echo "the abstract check passed a bad copy"; exit 1; fi
+	@cat $(HANDOFF_BAD)/lef.log
 	@for rule in outline notch_obs pin_sides pin_access; do \
-		grep -q "^FAIL  $$rule" $(HANDOFF_WORK)/bad/lef.log || { echo "the abstract check missed the broken rule $$rule"; exit 1; }; done
-	@python3 scripts/handoff/shape_lef.py --lef $(HANDOFF_WORK)/izar_dem_abstract.lef --def $(TOP)/final.def \
-		--tech $(PLATFORM)/lef/sg13g2_tech.lef --reach 0 --out $(HANDOFF_WORK)/bad/izar_dem_shut.lef
-	@if ( export HANDOFF_LEF=$(HANDOFF_WORK)/bad/izar_dem_shut.lef HANDOFF_TRIAL=$(HANDOFF_WORK)/bad/route_trial; \
-		$(call layout,izar_dem,flow/handoff/route_trial.tcl,$(HANDOFF_WORK)/bad/route_trial.log) ) > $(HANDOFF_WORK)/bad/route.log 2>&1; then \
-		cat $(HANDOFF_WORK)/bad/route.log; echo "the routing trial reached pins that have no way free"; exit 1; fi
-	@grep -o "No access point for [^ ]* ([^)]*)\. [0-9]* pins have none" $(HANDOFF_WORK)/bad/route_trial.log || \
-		{ cat $(HANDOFF_WORK)/bad/route.log; echo "the routing trial failed for another reason"; exit 1; }
-	@python3 scripts/handoff/break_views.py gds $(HANDOFF)/izar_dem/izar_dem.gds $(HANDOFF_WORK)/bad/izar_dem.gds
-	@if python3 scripts/handoff/check_gds.py $(HANDOFF_WORK)/bad/izar_dem.gds --top izar_dem --block eq_lane:4 > $(HANDOFF_WORK)/bad/gds.log; then \
-		cat $(HANDOFF_WORK)/bad/gds.log; echo "the stream check passed a stream without the lanes' layout"; exit 1; fi
-	@cat $(HANDOFF_WORK)/bad/gds.log
-	@grep -q "eq_lane holds no cells" $(HANDOFF_WORK)/bad/gds.log || { echo "the stream check missed the empty lane"; exit 1; }
-	@python3 scripts/handoff/break_views.py sdc $(HANDOFF)/izar_dem/izar_dem_func.sdc $(HANDOFF_WORK)/bad/izar_dem_func.sdc
-	@$(call handoff_session,izar_dem,func,$(SLOW),$(HANDOFF_WORK)/bad/izar_dem_func.sdc,$(HANDOFF_WORK)/bad/timing_izar_dem_func_$(SLOW).log)
-	@if python3 scripts/handoff/compare_timing.py --report $(SIGNOFF_OUT)/izar_dem/report.json \
-		$(HANDOFF_WORK)/bad/timing_izar_dem_func_$(SLOW).log > $(HANDOFF_WORK)/bad/timing.log; then \
-		cat $(HANDOFF_WORK)/bad/timing.log; echo "the slack comparison passed constraints without reference pins"; exit 1; fi
-	@cat $(HANDOFF_WORK)/bad/timing.log
+		grep -q "^FAIL  $$rule" $(HANDOFF_BAD)/lef.log || { echo "the abstract check missed the broken rule $$rule"; exit 1; }; done
+	@python3 scripts/handoff/shape_lef.py --lef $(HANDOFF_WORK)/$(HANDOFF_TOP)_abstract.lef --def $(HANDOFF_TOP_BUILD)/final.def \
+		--tech $(PLATFORM)/lef/sg13g2_tech.lef --reach 0 --out $(HANDOFF_BAD)/$(HANDOFF_TOP)_shut.lef
+	@if ( export HANDOFF_LEF=$(HANDOFF_BAD)/$(HANDOFF_TOP)_shut.lef HANDOFF_TRIAL=$(HANDOFF_BAD)/route_trial; \
+		$(call layout,$(HANDOFF_TOP),flow/handoff/route_trial.tcl,$(HANDOFF_BAD)/route_trial.log) ) > $(HANDOFF_BAD)/route.log 2>&1; then \
+		cat $(HANDOFF_BAD)/route.log; echo "the routing trial reached pins that have no way free"; exit 1; fi
+	@grep -o "No access point for [^ ]* ([^)]*)\. [0-9]* pins have none" $(HANDOFF_BAD)/route_trial.log || \
+		{ cat $(HANDOFF_BAD)/route.log; echo "the routing trial failed for another reason"; exit 1; }
+	@python3 scripts/handoff/break_views.py gds $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP).gds $(HANDOFF_BAD)/$(HANDOFF_TOP).gds
+	@if python3 scripts/handoff/check_gds.py $(HANDOFF_BAD)/$(HANDOFF_TOP).gds --top izar_dem --block eq_lane:4 > $(HANDOFF_BAD)/gds.log; then \
+		cat $(HANDOFF_BAD)/gds.log; echo "the stream check passed a stream without the lanes' layout"; exit 1; fi
+	@cat $(HANDOFF_BAD)/gds.log
+	@grep -q "eq_lane holds no cells" $(HANDOFF_BAD)/gds.log || { echo "the stream check missed the empty lane"; exit 1; }
+	@python3 scripts/handoff/break_views.py sdc $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP)_func.sdc $(HANDOFF_BAD)/$(HANDOFF_TOP)_func.sdc
+	@$(call handoff_session,$(HANDOFF_TOP),func,$(SLOW),$(HANDOFF_BAD)/$(HANDOFF_TOP)_func.sdc,$(HANDOFF_BAD)/timing_$(HANDOFF_TOP)_func_$(SLOW).log)
+	@if python3 scripts/handoff/compare_timing.py --report $(HANDOFF_TOP_SIGNOFF)/report.json \
+		$(HANDOFF_BAD)/timing_$(HANDOFF_TOP)_func_$(SLOW).log > $(HANDOFF_BAD)/timing.log; then \
+		cat $(HANDOFF_BAD)/timing.log; echo "the slack comparison passed constraints without reference pins"; exit 1; fi
+	@cat $(HANDOFF_BAD)/timing.log
 	@echo "the checks failed on each bad copy, as they must"

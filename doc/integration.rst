@@ -216,10 +216,10 @@ Scan and memory BIST
 
 Test mode and the BIST are set through the block's TAP, which you reach
 through the chip's own TAP link. ``make handoff`` writes the chain description
-of each level in STIL (``izar_dem_scan.stil`` and ``eq_lane_scan.stil``), with
+of each level in STIL (``izar_dem_eco1_scan.stil`` and ``eq_lane_scan.stil``), with
 its signals, waveform tables, every chain and the procedures that enter, shift
 and leave test mode. It writes the memory BIST access sequence as SVF
-(``izar_dem_bist.svf``), whose TDO values are those of a passing part. The
+(``izar_dem_eco1_bist.svf``), whose TDO values are those of a passing part. The
 scan shift check and the BIST check of the project play these two files on the
 final netlists. The test access document (*Test access*) gives the modes, the
 TAP cycles that set and clear test mode with the functional clocks stopped,
@@ -229,34 +229,41 @@ the status register, the macro numbers and how a failing part reads.
 Hand-off files
 --------------
 
-``make handoff`` writes the views of both levels into
-``build/handoff/izar_dem`` and ``build/handoff/eq_lane``. It reads only what
-``make signoff`` leaves (each level's final database, DEF and layout stream,
-the lane's abstract and timing views, and sign-off's netlists, parasitics and
-constraints as read) and changes none of it, so you run ``make signoff``
-first. If an input is missing, it names every missing file and stops before it
-writes anything. With ``make -j4 handoff THREADS=1`` it takes about four
-minutes.
+``make handoff`` writes the views of release 1.2 into
+``build/handoff/izar_dem_eco1`` and ``build/handoff/eq_lane``. The top's
+views come from the ECO level ``izar_dem_eco1`` and are named after it, so
+that they cannot be taken for those of release 1.1. Their top cell is still
+``izar_dem``. ``make handoff HANDOFF_TOP=izar_dem`` writes the views of
+release 1.1 instead, into ``build/handoff/izar_dem`` with the names of that
+release. Each ``MANIFEST.tsv`` gives the level and the release. The hand-off
+reads only what ``make signoff`` leaves (each level's final database, DEF,
+layout stream and chains, the lane's abstract and timing views, and
+sign-off's netlists, parasitics and constraints as read) and changes none of
+it, so you run ``make signoff`` first. If an input is missing, it names every
+missing file and stops before it writes anything. With ``make -j4 handoff
+THREADS=1`` it takes about four minutes.
 
 =================================== ===================================== =========================================
 File                                Read by                               Use
 =================================== ===================================== =========================================
-``izar_dem.gds``                    layout assembly, DRC, LVS             the block's layout, with the lanes',
+``izar_dem_eco1.gds``               layout assembly, DRC, LVS             the block's layout, with the lanes',
                                                                           SRAMs' and cells' layouts merged
-``izar_dem.lef``                    floorplan, placement, routing         outline, pins and obstructions
-``izar_dem_MODE_CORNER.lib``        static timing, synthesis              the block as one cell in that mode
-``izar_dem.v``, ``eq_lane.v``       simulation, timing with the SPEF      gate netlists; the top instantiates
+``izar_dem_eco1.lef``               floorplan, placement, routing         outline, pins and obstructions
+``izar_dem_eco1_MODE_CORNER.lib``   static timing, synthesis              the block as one cell in that mode
+``izar_dem_eco1.v``, ``eq_lane.v``  simulation, timing with the SPEF      gate netlists; the top instantiates
                                                                           ``eq_lane`` four times
-``izar_dem.pg.v``, ``eq_lane.pg.v`` LVS, simulation with supplies         the same netlists with supply pins
-``izar_dem_CORNER.spef``,           flat timing                           parasitics of each level's own nets,
+``izar_dem_eco1.pg.v``,             LVS, simulation with supplies         the same netlists with supply pins
+``eq_lane.pg.v``
+``izar_dem_eco1_CORNER.spef``,      flat timing                           parasitics of each level's own nets,
 ``eq_lane_CORNER.spef``                                                   as sign-off extracted them
-``izar_dem_MODE.sdc``,              timing of the block's netlist         the constraints of one mode
+``izar_dem_eco1_MODE.sdc``,         timing of the block's netlist         the constraints of one mode
 ``eq_lane_MODE.sdc``
-``izar_dem_scan.stil``              pattern generation, tester            scan chains and test setup
-``izar_dem_bist.svf``               tester                                memory BIST access sequence
-``izar_dem_feed_currents.tsv``      power grid design                     current at each feed point
+``izar_dem_eco1_scan.stil``         pattern generation, tester            scan chains and test setup
+``izar_dem_eco1_bist.svf``          tester                                memory BIST access sequence
+``izar_dem_eco1_feed_currents.tsv`` power grid design                     current at each feed point
 ``MANIFEST.tsv``                    the receiving team                    size and SHA-256 of every file, the
-                                                                          commit and the run that built them
+                                                                          release, level, commit and the run
+                                                                          that built them
 =================================== ===================================== =========================================
 
 ``MODE`` is ``func``, ``shift``, ``capture``, ``bist`` or ``tap``, and
@@ -294,7 +301,7 @@ without driving cells and derates. Case analysis of the mode is in the view,
 so ``func`` has test mode, scan and BIST off, and ``shift`` has test mode and
 scan enable on. Apply your own on-chip variation, driving cells and loads.
 
-``izar_dem_MODE.sdc`` holds one mode's constraints with each sourced file
+``izar_dem_eco1_MODE.sdc`` holds one mode's constraints with each sourced file
 inlined and its comments kept, for timing the block's netlist with its SPEF.
 Its port delays count from one register near each clock's mean arrival, named
 by ``-reference_pin``, as sign-off took them at the slow corner. At the

@@ -45,7 +45,7 @@ puts "views: every loaded net annotated, $unloaded drivers without a load"
 # Report the worst paths without derates, as a check on the view's source
 puts [format "views: %s %s worst setup %.3f ns, hold %.3f ns, without derates" $mode $corner [worst_slack -max] [worst_slack -min]]
 
-# Write the timing view
-set name ${top}_${mode}_$corner
+# Write the timing view under the level's name, which also names its library
+set name $::env(HANDOFF_NAME)_${mode}_$corner
 write_timing_model -library_name $name $folder/$name.lib
 puts "views: wrote $folder/$name.lib"

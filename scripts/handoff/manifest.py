@@ -23,6 +23,8 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description="List every file of a hand-off folder with its size and checksum")
     parser.add_argument("folder")
+    parser.add_argument("--level", required=True, help="the level whose views the folder holds")
+    parser.add_argument("--release", required=True, help="the release that the views belong to")
     parser.add_argument("--target", required=True, help="the make target that built the folder")
     args = parser.parse_args()
 
@@ -46,6 +48,8 @@ def main():
 
     out = os.path.join(args.folder, NAME)
     with open(out, "w") as file:
+        file.write("# release\t%s\n" % args.release)
+        file.write("# level\t%s\n" % args.level)
         file.write("# commit\t%s\n" % commit)
         file.write("# built\t%s\n" % datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M:%S UTC"))
         file.write("# host\t%s\n" % socket.gethostname())
@@ -54,7 +58,7 @@ def main():
         for relative in sorted(files):
             path = os.path.join(args.folder, relative)
             file.write("%s\t%d\t%s\n" % (relative, os.path.getsize(path), sha256(path)))
-    print("manifest: wrote %s, %d files, commit %s" % (out, len(files), commit))
+    print("manifest: wrote %s, %d files of %s in release %s, commit %s" % (out, len(files), args.level, args.release, commit))
     return 0
 
 
