@@ -9,20 +9,20 @@ ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
 # Patched copy of the RTL, testbench and unit tests; the released tree stays as it is
 $(ECO)/src.key: FORCE
-	$(call stage_key,$(ECO_PATCHES) $(LANE_RTL) $(TOP_RTL) design.json $(shell git ls-files tb tests/unit),izar_dem,Design,)
+	$(call stage_key,$(ECO_PATCHES) $(LANE_RTL) $(TOP_RTL) design.json $(shell git ls-files tb tests/unit tests/cases),izar_dem,Design,)
 
 $(ECO_SRC)/design.json: $(ECO)/src.key
 	@echo "== izar_dem_eco1 patched sources"
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r --parents rtl tb tests/unit design.json $(ECO_SRC)/
+	@cp -r --parents rtl tb tests/unit tests/cases design.json $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 
 eco-src: $(ECO_SRC)/design.json
 
 # Synthesis of the patched top, as the released top is synthesized: the reference of the ECO's
 # equivalence and its registers' names
-$(ECO)/synth.key: $(ECO)/src.key $(TOP)/lane.key FORCE
-	$(call stage_key,$(ECO)/src.key tools/synth.tcl tools/tools.mk $(wildcard constraints/izar_dem/*.sdc) /opt/signoff/sdc.tcl $(TOP)/lane.key,izar_dem,Design,$(SYNTHESIS_VERSION))
+$(ECO)/synth.key: $(TOP)/lane.key FORCE
+	$(call stage_key,eco/izar_dem_eco1/rtl.patch $(TOP_RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/izar_dem/*.sdc) /opt/signoff/sdc.tcl $(TOP)/lane.key,izar_dem,Design,$(SYNTHESIS_VERSION))
 
 $(ECO)/synth.v: $(ECO)/synth.key | $(ECO_SRC)/design.json $(TOP)/lane/eq_lane.lef
 	@echo "== izar_dem_eco1 synthesis"

@@ -8,10 +8,11 @@ mkdir -p "$logs"
 rm -f "$logs"/*.result
 begin=$SECONDS
 
-# Pin the threads: 3 for the lane's function run, 4 for the top's, 2 for the flow and 1 for the
-# lane's early checks beside it, 10 in all
+# Pin the threads: 3 for the lane's function run, 4 for the top's, 4 for the ECO level's, 2 for the
+# flow and 1 for the lane's early checks beside it, 14 in all
 LANE_FUNCTION_JOBS=3
 TOP_FUNCTION_JOBS=4
+ECO_FUNCTION_JOBS=4
 FLOW_THREADS=2
 EARLY_JOBS=1
 
@@ -94,6 +95,14 @@ jobs_started="$jobs_started $!"
 flow_steps &
 jobs_started="$jobs_started $!"
 
+# The ECO level's function on the patched copy of the RTL and testbench
+eco_function() {
+  make --no-print-directory eco-src &&
+    signoff_partial signoff/izar_dem_eco1.toml --only lock,design,bench,coverage,mutants -j $ECO_FUNCTION_JOBS --out build/ci/so_eco
+}
+step eco-function eco_function &
+jobs_started="$jobs_started $!"
+
 # Run the short steps meanwhile
 step model python3 -m pytest -q tests/model
 step floorplan-check-fails make check-floorplan-bad
@@ -110,7 +119,7 @@ done
 passed=0
 failed=0
 echo "== summary after $((SECONDS - begin)) s"
-for name in model lane-function top-function lane-place lane-equivalence lane-early lane-views top-synth top-early floorplan-check-fails \
+for name in model lane-function top-function eco-function lane-place lane-equivalence lane-early lane-views top-synth top-early floorplan-check-fails \
     formal-mutant32 formal-mutant32-bad; do
   if [ -f "$logs/$name.result" ]; then
     read -r verdict seconds <"$logs/$name.result"

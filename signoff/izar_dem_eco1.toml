@@ -13,12 +13,10 @@ gds = "build/izar_dem_eco1/final.gds"
 # What the ECO keeps of the released top. The netlist, logic and clock tree change by the function's
 # registers and gates, the copies' clock leaves and the scan hops, and the routing layers change where
 # touched nets are routed again, so those are not kept. Fill cells are taken out before the new cells
-# are legalized and the rows are filled again after, so no released fill cell is kept.
+# are legalized and the rows are filled again after routing.
 [frozen]
 start = "build/izar_dem/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out for the new cells and the rows are filled again after routing"
 
 # ECO targets: the change's 16 copy registers and 31 gates with their clock leaves, and the buffers
 # that repair adds on touched nets; no released cell moves or goes; the touched nets, their neighbours
