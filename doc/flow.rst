@@ -39,7 +39,7 @@ Target                Result                                             Needs
                       (``build/handoff/LEVEL/LEVEL_scan.stil``) and a
                       table of each chain's segments
                       (``build/checks/scan_segments_LEVEL.rst``)
-``bist-svf``          memory BIST access sequence in SVF                 nothing built
+``bist-svf``          release 1.1's memory BIST access sequence in SVF   nothing built
                       (``build/handoff/izar_dem/izar_dem_bist.svf``)
 ``checks``            scan shift and four-state capture of each level,   placed levels, and sign-off runs
                       unknown control outputs after reset, hold buffer   of both levels for the IR-drop
@@ -48,12 +48,16 @@ Target                Result                                             Needs
 ``checks-bad``        every check that has bad inputs, run on them; it   placed levels
                       passes only when each check fails for its planted
                       fault (``tests/checks/README.rst``)
-``handoff``           hand-off views of both levels, checked, with the   a finished ``make signoff``
-                      STIL and SVF files and a manifest, in
-                      ``build/handoff/LEVEL/`` (``integration.rst``)
+``handoff``           hand-off views of the lane and of release 1.2's    a finished ``make signoff``
+                      top, checked, with the STIL and SVF files and a
+                      manifest, in ``build/handoff/eq_lane/`` and
+                      ``build/handoff/izar_dem_eco1/``
+                      (``integration.rst``); with
+                      ``HANDOFF_TOP=izar_dem``, release 1.1's top in
+                      ``build/handoff/izar_dem/``
 ``handoff-check-bad`` the abstract, routing trial, stream and            ``make handoff``
                       constraint checks of the hand-off, each on a bad
-                      copy of the top's view, which must fail
+                      copy of the chosen top's view, which must fail
 ===================== ================================================== ==================================
 
 Outside ``make signoff`` each check reads sign-off's final netlist and DEF of a level
@@ -274,13 +278,114 @@ chain_wiring   each element shifts from the one before, through buffers only
 ``tests/cases/floorplan_bad/`` holds a small placed lane that breaks seven of these rules, and
 ``make check-floorplan-bad`` passes only when the check fails on each of them.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the window lock (*izar-dem specification*, Window lock, release 1.2) as an ECO
+on the routed top of release 1.1, the level ``izar_dem_eco1``. ``rtl/`` and the released scripts
+stay as they are, so ``make`` still builds release 1.1 in ``build/izar_dem/``. The ECO's stages
+read that build's final database, DEF, netlist and chains and write into
+``build/izar_dem_eco1/``. Their settings are in ``flow/izar_dem_eco1/settings.tcl``, which takes
+the top's and adds the ECO's rounds, margins and fill cells.
+
+================ ================================== ===========================================
+Stage            Script                             Saves
+================ ================================== ===========================================
+patched sources  ``eco.mk``                         ``src/``, ``design.json``
+synthesis        ``tools/synth.tcl``                ``synth.v``, ``registers.tsv``
+plan             ``flow/izar_dem_eco1/plan.py``     ``edits.tcl``, ``scan_chains.txt``,
+                                                    ``plan.rpt``
+ECO              ``flow/izar_dem_eco1/eco.tcl``     ``start.odb``, ``eco.odb``, timing reports
+final            ``flow/izar_dem_eco1/finish.tcl``  ``final.odb``, ``final.def``, ``final.v``
+GDS              ``flow/gds.py``                    ``final.gds``, ``routed.png``
+================ ================================== ===========================================
+
+The patched sources are a copy of the RTL, the testbench with its cases and the unit tests with
+``eco/izar_dem_eco1/rtl.patch`` and then ``bench.patch`` applied, and ``design.json`` names the
+copy's files for sign-off. Synthesis runs on the patched top as on the released one. Its netlist
+is the reference of the ECO level's equivalence check and gives the new registers their names.
+
+The plan reads the released top's netlist, DEF, register record and chains, and edits a model of
+the netlist in Python. It finds the nets that it must tap by their values, not their names. It
+evaluates the logic on 1,024 random vectors, with the AXI address buffers' entries drawn nine
+times in ten from the mapped addresses and their one-bit neighbours so that every decode is
+exercised. In the fan-in of the registers concerned it then takes the one net whose value equals
+each wanted function: the write decodes of ``WIN0`` and ``WIN1``, the read decode of ``ID`` and
+the TAP's Capture-DR state. A function that no net or more than one net matches stops the plan.
+Each window bit then gets its copy register and load multiplexer, placed at the centre of the
+front-end loads that the copy takes over, so that the window register reaches its front end only
+through the copy. The gates of the write lock, the SLVERR response and the two identification
+values are placed beside the logic that they join. The plan evaluates the next-state
+functions of the 21 changed registers before and after the edits, and those of the 16 copies,
+on the same 1,024 values, and stops if any differs from the change.
+
+Every front-end leaf of the clock tree near the copies already drives eight sinks, the tree's
+fanout limit. Each front end's copies therefore get a leaf buffer of their own, a twin of the
+nearest front-end leaf buffer whose parent net has room, driven from that parent net. The
+copies take the reset and scan enable of the nearest front-end register. Each copy goes into the
+chain hop between two front-end registers on ``clk_fe`` that it lengthens least, with no new hop
+over 190 um. Single registers then move between chains where two chains meet, each into a hop of
+its own clock, along the shortest path from a chain that is too long to one that is too short,
+until every chain is within one flop of the others. The plan writes the edits as Tcl, the new
+chain file and a report. In the first run (commit 5198894) it planned 47 cells (16 scan flops,
+16 multiplexers and 15 other gates, 2 of them leaf buffers), touched 124 nets and moved 13
+registers between chains (*Test access*, Chains of release 1.2).
+
+The ECO stage opens a copy of the released top's final database with the released constraints.
+It records the place, orientation and status of every released instance, takes out the fill
+cells and locks every released cell. Inside an incremental global route it applies the edits and
+legalizes, so that only the new cells move, and a new cell left unplaced stops it. The touched
+nets lose their wires and are routed again. The stage then extracts the layout as the released
+top's ECO does and counts setup, hold and limit misses, open-timer slews over their limits and
+register clock pins over the tree's bound. While anything misses, the stage runs a round of
+repair on the new and touched nets alone, at most three rounds. In each round every released
+instance and every other net is marked don't-touch, the nets of the new cells (earlier rounds'
+buffers included) count as touched, and repair keeps 25% of the slew and load limits, 0.05 ns of
+setup and 0.02 ns of hold in hand before the changes are legalized, routed and extracted again.
+The stage fails if a miss is left after the last round, or if any released instance moved,
+turned or was removed. The final stage fills the rows again, checks the router's violations,
+antennas and wiring, and writes the database, DEF and netlist before extraction. In the first
+run repair added 8 fanout buffers in one round, and the layout ended with no setup, hold, limit
+or clock-slew miss, no router violation, and the floorplan and scan check passing.
+
+======================= ======================================================================
+Target                  Result
+======================= ======================================================================
+``eco-src``             patched sources in ``build/izar_dem_eco1/src/`` and the level's
+                        ``design.json``
+``eco-synth``           synthesis of the patched top
+``eco-plan``            the plan, from the released top's final build
+``eco-route``           ECO and final stages, then the floorplan and scan check of the final
+                        layout
+``eco-gds``             synthesis, stream and picture of the ECO level
+``test-files-eco``      STIL of release 1.2
+                        (``build/handoff/izar_dem_eco1/izar_dem_eco1_scan.stil``) and its
+                        segment table (``build/checks/scan_segments_izar_dem_eco1.rst``)
+``eco-checks``          the project's checks on the ECO level: scan shift, four-state capture,
+                        unknown control outputs on the patched RTL and the netlist, hold
+                        buffer share, IR-drop shares, flat timing, floorplan and scan check,
+                        and BIST through the TAP from release 1.2's SVF
+                        (``build/handoff/izar_dem_eco1/izar_dem_eco1_bist.svf``)
+======================= ======================================================================
+
+Each check reads sign-off's layout of the ECO level (``build/signoff/izar_dem_eco1/layout/``)
+when it exists, and else the flow's ``final.v`` and ``final.def``. The IR-drop and flat timing
+checks need the sign-off runs of the lane and of the ECO level. ``check-bist-tap-eco`` also
+plays a planted fault in ``u_lane2/u_mdiff`` word 77, and plays release 1.1's SVF, which must
+fail on its IDCODE alone.
+
+The level's sign-off configuration, ``signoff/izar_dem_eco1.toml``, takes the limits of the top
+and the released constraints. It keeps the ports, pins, pin order, outline and placement of the
+released DEF frozen, allows at most 200 added cells and 1,000 rerouted nets with none removed or
+moved, and lists the window crossing as qualified.
+
 Whole rebuild and sign-off
 --------------------------
 
-``make signoff`` takes every level from its RTL to GDS, runs the ``signoff`` command on each
-level and then the project's own checks on the final layouts. It runs outside CI, and takes as
-long as both flows and both whole sign-off runs together. The steps run one after another, so
-that no two whole sign-off runs overlap:
+``make signoff`` takes every level from its RTL to GDS, the ECO level of release 1.2 included,
+runs the ``signoff`` command on each level and then the project's own checks on the final
+layouts. It runs outside CI, and takes as long as the three flows and the three whole sign-off
+runs together. The steps run one after another, so that no two whole sign-off runs overlap:
 
 ================== ============================================ ========== ==========================================
 Step               Command                                      Needs      Report
@@ -289,6 +394,8 @@ lane-build         ``make lane-gds lane-views``                 none       ``bui
 lane-signoff       ``signoff run signoff/eq_lane.toml``         lane-build ``build/signoff/eq_lane/report.json``
 top-build          ``make top-gds``                             lane-build ``build/izar_dem/``
 top-signoff        ``signoff run signoff/izar_dem.toml``        top-build  ``build/signoff/izar_dem/report.json``
+eco-build          ``make eco-gds eco-src``                     top-build  ``build/izar_dem_eco1/``
+eco-signoff        ``signoff run signoff/izar_dem_eco1.toml``   eco-build  ``build/signoff/izar_dem_eco1/report.json``
 check-scan-lane    ``make FINAL_ONLY=1 check-scan-lane``        none       ``build/checks/scan_eq_lane/run.log``
 check-scan-top     ``make FINAL_ONLY=1 check-scan-top``         none       ``build/checks/scan_izar_dem/run.log``
 check-capture-lane ``make FINAL_ONLY=1 check-capture-lane``     none       ``build/checks/capture_eq_lane/run.log``
@@ -308,19 +415,27 @@ floorplan-top      ``python3 scripts/check_floorplan.py``       none       ``bui
                    lane's abstract
 check-bist-tap     ``make FINAL_ONLY=1 check-bist-tap``         none       ``build/checks/bist_tap/*/run.log``
 check-bist-tap-bad ``make FINAL_ONLY=1 check-bist-tap-bad``     none       ``build/checks/bist_tap_bad/*.log``
+ECO checks         ``make FINAL_ONLY=1 NAME`` for each of       none       ``build/checks/*izar_dem_eco1*/``,
+                   ``check-scan-eco``, ``check-capture-eco``,              ``build/checks/bist_tap_eco/``, or
+                   ``check-xcheck-eco``, ``check-hold-eco``,               ``build/signoff_steps/NAME.log``
+                   ``check-ir-eco``, ``check-flat-timing-eco``,
+                   ``floorplan-eco``, ``check-bist-tap-eco``
 ================== ============================================ ========== ==========================================
 
-The two build steps make the same files as ``make all`` and ``make top-gds top-route``, without
-the floorplan checks that those targets print, which run later as their own steps. A stage
-whose inputs have not changed is kept, as in any other run, so you run ``make clean signoff``
-to rebuild from nothing. ``SIGNOFF_JOBS`` passes a core count to both sign-off runs (``-j``).
+The lane and top build steps make the same files as ``make all`` and ``make top-gds
+top-route``, without the floorplan checks that those targets print, which run later as their
+own steps. The ECO build step makes the patched sources, the synthesis and the ECO level's
+layout, and its floorplan check is the step ``floorplan-eco``. A stage whose inputs have not
+changed is kept, as in any other run, so you run ``make clean signoff`` to rebuild from
+nothing. ``SIGNOFF_JOBS`` passes a core count to every sign-off run (``-j``).
 
 The check steps need no other step to pass. ``FINAL_ONLY=1`` makes each of them read the
 netlists and DEFs of the sign-off runs (``build/signoff/LEVEL/layout/``) and fail where those
-are missing, in place of falling back to a routed or placed netlist. The floorplan steps read
-the flow's ``final.def`` of each level. The capture steps show that no unknown reaches a scan
-cell (``verification.rst``), and ``check-bist-tap-bad`` shows on the final netlists that the
-delivered BIST sequence reports a failing macro and address.
+are missing, in place of falling back to a routed or placed netlist. The floorplan steps of the
+lane and the top read the flow's ``final.def`` of each level, and ``floorplan-eco`` reads the
+ECO level's sign-off DEF. The capture steps show that no unknown reaches a scan cell
+(``verification.rst``), and ``check-bist-tap-bad`` shows on the final netlists that the BIST
+sequence reports a failing macro and address.
 
 Each step's output is shown as it runs and kept in ``build/signoff_steps/STEP.log``. A step
 that fails does not stop the run. A step whose needed step did not pass is not run and counts
@@ -342,10 +457,10 @@ exits 0. Any FAIL or OPEN gives ``make signoff: NOT SIGNED OFF`` and a non-zero 
 Memory BIST through the TAP
 ---------------------------
 
-``make check-bist-tap`` plays the delivered memory BIST access sequence
+``make check-bist-tap`` plays release 1.1's memory BIST access sequence
 (``build/handoff/izar_dem/izar_dem_bist.svf``, which the target writes first, as
-``make bist-svf`` does) on the top's netlist, with the lane's netlist at each of the four lane instances, in the four-state
-simulator. The cells are the kit's Verilog models without timing, and the SRAMs are the
+``make bist-svf`` does) on the top's netlist, with the lane's netlist at each of the four lane
+instances, in the four-state simulator. The cells are the kit's Verilog models without timing, and the SRAMs are the
 testbench's models (``tb/models/``), which plant stuck bits given as ``+bist_fault``.
 ``scripts/bist_tap.py`` turns the SVF into one vector a TCK period, with ``trst_n``, ``tms`` and
 ``tdi`` and the ``tdo`` and ``tdo_en`` expected. The bench (``tb/bist_tap_tb.sv``) resets the
@@ -361,13 +476,14 @@ lanes, on an SVF statement that it does not play, when a planted fault matches n
 and when the simulation stops early or runs past 10 minutes.
 
 Before it simulates, the script checks that the SVF captures the status fewer than the
-specification's 15,000 core cycles after the Update-DR that sets ``bist_en``. The delivered file
-captures it 2,830 TCK (14,999 core cycles) after. The check does not measure how long the March
+specification's 15,000 core cycles after the Update-DR that sets ``bist_en``. The files of both
+releases capture it 2,830 TCK (14,999 core cycles) after. The check does not measure how long the March
 test runs. It shows only that every macro has finished by that capture, because a run that has
 not reads ``done`` as 0 and fails the compare.
 
-``make check-bist-tap`` makes the run without faults. ``make check-bist-tap-bad`` makes two runs
-with planted faults, one in lane 2's metric-difference SRAM (macro 15, word 77) and one in three
+``make check-bist-tap`` makes the run without faults. ``make check-bist-tap-eco`` plays release
+1.2's sequence on the ECO level's netlist in the same way (Release 1.2 ECO, above).
+``make check-bist-tap-bad`` makes two runs with planted faults, one in lane 2's metric-difference SRAM (macro 15, word 77) and one in three
 macros of which buffer 1 fails first (macro 9, word 2), and then must see the check fail on five
 bad inputs, each for its own cause alone. They are listed in ``tests/checks/README.rst``, and the
 access sequence, the status register, the TDO read in each run and the failing-part signature are
@@ -382,7 +498,7 @@ State of these targets
 
 ``make signoff`` has run end to end from clean checkouts of commits b7d85ae, 8029ef7, 5b5c115
 (stopped after the top's ECO failed), b721610 (release 1.0) and c587764, in 68 to 75 minutes on
-8 threads with every step in the table above. Their verdicts and figures are in
+8 threads with every step of the lane and the top in the table above. Their verdicts and figures are in
 ``runs/make_signoff_1.rst`` to ``runs/make_signoff_4.rst``; c587764 is the first whose every
 step passed, both levels with SIGNOFF PASS. ``make handoff`` and the release runs of the
 sign-off command followed b721610 (``runs/release_1_0.rst``) and c587764. The bad-input targets
@@ -391,3 +507,8 @@ signoff``; they ran on the builds of 8029ef7 and c587764, and ``check-bist-tap-b
 passed on b721610 and c587764. The figures in ``test_access.rst`` and ``verification.rst`` come
 from c587764, as do the results in ``bist_access.rst``; the other figures in ``integration.rst``
 come from the 8029ef7 build unless they say otherwise.
+
+The ECO steps have not yet run in ``make signoff``. The ECO level's stages ran in the flow at
+commit 5198894, where the scan shift, four-state capture and BIST checks passed on its flow
+netlist (``test_access.rst``). Release 1.2's sign-off figures, and the release figures of its
+checks, will come from the first ``make signoff`` with the ECO steps.

@@ -6,13 +6,18 @@ levels is a mux-D scan flop (``sg13g2_sdfrbpq``) that captures on the rising
 edge of its clock, except the 51 flops of the TAP, which set test mode and
 must keep it while you shift. The top has eight chains and each lane has
 four. Every top chain starts with two chains of one lane, passes a lockup
-latch and ends on flops of the top, so you load and unload all 21,222 scan
-flops of the block through the top's eight chains.
+latch and ends on flops of the top, so you load and unload every scan flop
+of the block through the top's eight chains: 21,222 in release 1.1 and 21,238
+in release 1.2, counting the lanes'.
 
 For each level ``make test-files`` writes the chain description in STIL
 (IEEE 1450) to ``build/handoff/LEVEL/LEVEL_scan.stil``, from the stitch's
-chain file and the final netlist. This document gives the same facts for
-reading. Where the two differ, the STIL file of your build is right.
+chain file and the final netlist. For release 1.2 ``make test-files-eco``
+writes ``build/handoff/izar_dem_eco1/izar_dem_eco1_scan.stil`` from the ECO's
+chain file (``build/izar_dem_eco1/scan_chains.txt``) and the ECO level's
+netlist, and ``make handoff`` writes the same file from sign-off's netlist of
+that level. This document gives the same facts for reading. Where the two
+differ, the STIL file of your build is right.
 
 Modes
 -----
@@ -113,6 +118,9 @@ of ``scan_en`` is not timed.
 
 Chains
 ------
+
+The table gives the chains of release 1.1. Release 1.2 changes only the top
+chains' lengths, as described in the next section.
 
 ===== ======= ============ ============ ===== ========================== =======
 Level Chain   Scan-in      Scan-out     Cells Lane chains                Lockup
@@ -236,8 +244,42 @@ Chain Cells        Clock    Edge   Element
 
 ``make test-files`` generates this table for your build in
 ``build/checks/scan_segments_LEVEL.rst``, and the one above is copied from the
-build of commit b721610. The lane chains are ``clk_core`` flops from cell 1 to
-922, with no latch.
+build of commit b721610 (release 1.0, whose chains release 1.1 keeps). The
+lane chains are ``clk_core`` flops from cell 1 to 922, with no latch.
+
+Chains of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds 16 scan flops at the top, the window copies
+``u_fe_wr0.win_copy[7:0]`` and ``u_fe_wr1.win_copy[7:0]`` (*izar-dem
+specification*, Window lock, release 1.2). The ECO places each copy in the
+chain hop between two front-end registers on ``clk_fe`` that it lengthens
+least, so carrier 0's copies go into chain 4 and carrier 1's into chain 6,
+both in existing ``clk_fe`` segments. It then moves 13 registers between
+chains where two chains meet, each into a hop between two registers of its
+own clock, until every chain holds 2,654 or 2,655 flops. No lockup latch is
+added, and every chain passes its latches and clocks in the same order as in
+release 1.1. Only the cell numbers change:
+
+===== ===== ==================================================================
+Chain Cells Lockup latches after cell
+===== ===== ==================================================================
+0     2,655 1844
+1     2,655 1844
+2     2,655 1844
+3     2,655 1844
+4     2,655 1844, 2102, 2162, 2223, 2262, 2376, 2460, 2467, 2494, 2654
+5     2,654 1844, 2185, 2229, 2236, 2249, 2346, 2614
+6     2,655 1844, 2087, 2145, 2172, 2176
+7     2,654 1844, 2161, 2169, 2244, 2356, 2413, 2422, 2423, 2515, 2517
+===== ===== ==================================================================
+
+The latches are those of the table above, in the same order. The lane chains
+are unchanged. ``make test-files-eco`` writes the full segment table of
+release 1.2 to ``build/checks/scan_segments_izar_dem_eco1.rst``, and the
+figures above come from it on the ECO level's flow netlist of commit
+5198894. On the ECO level's flow layout the floorplan and scan check passes,
+with the longest hop at 193 um as in release 1.1.
 
 The STIL file
 -------------
@@ -288,24 +330,45 @@ cell late (each of those chains must fail), one whose ``test_setup`` and
 ``test_exit`` set test mode the wrong way (both must fail), and one cut off
 after 2,000 lines, which must fail to read.
 
-The results below are from the final netlists of commit c587764, where both
-levels pass (the same figures as on those of b721610). Test mode reads 1 after ``test_setup`` and 0 after ``test_exit``
-at both levels.
+The release 1.1 results below are from the final netlists of commit
+c587764, where both levels pass (the same figures as on those of b721610).
+``make check-scan-eco`` runs the same check on release 1.2 from its own STIL
+file. Its row comes from the ECO level's flow netlist
+(``build/izar_dem_eco1/final.v``) of commit 5198894, not from sign-off's
+netlist. The release figures will come from the ECO steps of ``make
+signoff``, which have not run yet. Test mode reads 1 after
+``test_setup`` and 0 after ``test_exit`` in every run.
 
-===== ====== ============== ================ ============== ==========
-Level Chains Cells a chain  Shifts compared  Element probes Mismatches
-                            after the length
-===== ====== ============== ================ ============== ==========
-lane  4      922            926              236,032        0
-top   8      2,652 to 2,653 2,657 to 2,658   1,360,512      0
-===== ====== ============== ================ ============== ==========
+=========== ====== ============== ================ ============== ==========
+Level       Chains Cells a chain  Shifts compared  Element probes Mismatches
+                                  after the length
+=========== ====== ============== ================ ============== ==========
+lane        4      922            926              236,032        0
+top, 1.1    8      2,652 to 2,653 2,657 to 2,658   1,360,512      0
+top, 1.2    8      2,654 to 2,655 2,659 to 2,660   1,361,536      0
+=========== ====== ============== ================ ============== ==========
 
 On that build (``make checks-bad`` after the clean ``make signoff`` of
 c587764) each broken copy failed as it must at both levels, and every chain of
 the top failed without test mode, so the top's shift depends on
 ``test_setup``; the same held on the layout of 8029ef7. No ATPG tool has read the files.
 
+On the ECO level's flow netlist of commit 5198894 the four-state capture run
+of release 1.2 (``make check-capture-eco``) found no unknown among the 21,238
+cells unloaded in each of eight patterns (*Verification*, Four-state capture
+run).
+
 Memory BIST access
 ------------------
 
-Memory BIST access is described in ``bist_access.rst``.
+Memory BIST access is described in ``bist_access.rst``. The sequence of
+release 1.2, ``build/handoff/izar_dem_eco1/izar_dem_eco1_bist.svf``, takes its
+IDCODE (``2A3DE001``) from the patched TAP and is otherwise the sequence of
+release 1.1. ``make check-bist-tap-eco`` plays it on the ECO level's netlist
+with the lane's netlist at each lane instance. On the flow netlist of commit
+5198894 the part without faults passed, and the planted fault in
+``u_lane2/u_mdiff`` word 77 read as macro 15, word 77. The target also plays
+the release 1.1 sequence on the same netlist, which must fail on its IDCODE
+alone, and it did::
+
+    SVF line 20: SDR 32 of IDCODE read 2A3DE001, expected 1A3DE001

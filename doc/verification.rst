@@ -12,6 +12,14 @@ You run it with ``make bench``, which builds it once and makes the twelve runs t
 ``design.json`` lists. Together they take about 15 to 18 seconds of simulation (the sign-off
 runs of c587764).
 
+Release 1.2's testbench is ``eco/izar_dem_eco1/bench.patch``. ``make eco-src`` applies it after
+the RTL patch to a copy of the tree in ``build/izar_dem_eco1/src``, so that ``tb/`` stays at
+release 1.1. The patch adds six runs and one assertion for the window lock (Window lock runs,
+below), and the copy's ``design.json`` lists all 18 runs. You run them with the copy's own script,
+``build/izar_dem_eco1/src/tb/run.sh``, which takes ``--sim simulator`` for the four-state
+simulator with ``FOUR_STATE_SIM`` set as ``make bench-4state`` sets it. The ECO level's sign-off
+reads the same runs from ``build/izar_dem_eco1/design.json``.
+
 Runs
 ----
 
@@ -45,6 +53,93 @@ access            TAP register lengths, pauses, Test-Logic-Reset, a Capture left
                   cases
 ================= ===============================================================================
 
+Window lock runs (release 1.2)
+------------------------------
+
+Release 1.2 keeps a copy of each carrier's window in its front end and refuses a ``WINn`` write
+while ``CTRL`` bit n is set (*izar-dem specification*, Window lock, release 1.2). The bench patch
+tests this with six runs:
+
+==================== ==========================================================================
+Run                  Content
+==================== ==========================================================================
+win_lock             every line of the ``WINn`` write table (*izar-dem interface*, Registers)
+                     on both carriers, with ``CTRL`` at each of its four values and strobes
+                     ``1111``, ``1110``, ``0111``, ``0001`` and ``0000``; each response, both
+                     windows and ``CTRL`` are read back, and an unmapped write must stay SLVERR.
+                     Then a ``CTRL`` write and a ``WINn`` write posted back to back in both
+                     orders, and a ``WIN1`` write in the first cycle after ``rst_axi_n``
+win_enable_pulse     ``CTRL`` bit n set, cleared and ``WINn`` written, posted back to back; a
+                     marker at every ``clk_fe`` rise from the ``CTRL`` set to past the ``WINn``
+                     write (nine rises), with the clear landing about 19 ns, 9.6 ns and 3 ns
+                     before a ``clk_fe`` rise
+win_disable          ``CTRL`` bit n cleared and ``WINn`` written at once; a marker at every rise
+                     from the clear to past the write (seven rises), the clear placed as above
+win_reset_axi        ``rst_axi_n`` for three ``clk_axi`` cycles with both carriers enabled,
+                     asserted about 19 ns or 9.6 ns before a ``clk_fe`` rise; a marker at each
+                     of the ten rises from the assertion, and both windows written again in the
+                     first cycle after the release
+win_reset_fe         ``rst_fe_n`` for four ``clk_fe`` periods with both carriers enabled and a
+                     ``WINn`` write during the reset, which must be answered SLVERR; a marker
+                     at each rise from one before the assertion to 14 after it, and one 75
+                     after
+win_reset_core       the same with ``rst_core_n``
+==================== ==========================================================================
+
+Each trial of the five marker runs enables the carrier with 148 in ``WIN0`` or 170 in ``WIN1``,
+places one first-sample marker on a chosen ``clk_fe`` rise and tries to change the window to
+the other value. The two enable runs try each carrier alone, the reset runs both together. The
+bench records when each ``CTRL`` write lands and works out from that whether the synchronized
+enable at the marker's rise must be high, must be low, or may be either, since it follows
+``CTRL`` as sampled two or three rises before. Around ``rst_fe_n`` and ``rst_core_n`` a marker
+may also be lost to the reset. Every burst that is taken must have the length that ``WINn`` held
+when the carrier was enabled.
+
+The bench judges that length at the ports alone:
+
+- A refused marker adds one to the carrier's drop counter at once.
+- A burst that ends goes to a lane, whose status register then shows the burst's number.
+- After the trial the carrier is disabled and given one more marker. That marker is refused,
+  and it also cuts a burst that is still open, so the drop counter then grows by two instead of
+  one.
+
+Each marker position is tried with a full and a short burst. A full burst has as many samples
+as the expected length, so a longer length shows as a cut burst. A short burst has one sample
+fewer, so a burst of the expected length is cut and one with a shorter length shows as ended.
+A marker passes only with an outcome that its timing allows. Each run also fails if, on either
+carrier, no marker that must be taken came after the write or reset that changed or tried to
+change ``WINn``, since the run then missed the case that it is for.
+
+An assertion in ``tb/tb_win_copy_check.sv``, bound into ``fe_wr``, watches each front end's copy
+from inside. At every ``clk_fe`` edge it fails if ``win_copy`` differs from its value at the edge
+before while ``enable_sync`` was high there, and a front-end reset between the two edges ends the
+hold. The bench script builds it in with ``tb/tb_test_mode_check.sv`` (Test mode, below), and the
+sign-off's bench leaves it out, since that bench sees the ports alone and a netlist has no
+``fe_wr`` module to bind to. It was seen to fail in Verilator on a copy of the patched RTL whose
+front end loads the copy at every edge: in ``win_disable`` and ``win_reset_axi`` the copies of
+both front ends changed between 148 and 170 while ``enable_sync`` was high, and ``win_reset_axi``
+also found a burst that had to take 148 still open after 148 samples.
+
+Each of the six runs failed on the 1.1 RTL with the release 1.2 bench. On the patched RTL all 18
+runs pass in Verilator and in the four-state simulator (commit ac0c91f).
+
+The patch also changes runs of release 1.1:
+
+========================================= ==================================================
+Change                                    Reason
+========================================= ==================================================
+``ID`` 0x1A3D0002 and IDCODE 0x2A3DE001   the values of release 1.2, in the top bench and in
+                                          the TAP and register unit tests
+the register unit test's model answers    the write lock
+a ``WINn`` write with its ``CTRL`` bit
+set with SLVERR and keeps ``WINn``
+``CTRL`` cleared before a case's          these runs wrote ``WINn`` with a carrier enabled,
+configuration writes, before each         which release 1.2 refuses
+test-mode run writes its window, and
+before both windows are set back to 156
+after the test-mode status checks
+========================================= ==================================================
+
 Test mode
 ---------
 
@@ -65,15 +160,20 @@ gives. The testbench therefore compares the carriers, whose logic is the same:
   burst is started as above and its clocks stopped 450 core cycles after ``clk_fe`` restarts,
   while the burst's lane fetches samples from the buffer; after the release the clocks start
   with no other reset. A register that the reset misses, or a sample left in a pipeline, then
-  shows as a lane that does not finish or a run that differs from the other carrier's. In a run
-  of the RTL with the design's registers read from outside the bench (not part of the bench),
-  the first derotation stage of lane 0, and of lane 2 for carrier 1, held a valid sample at that
-  stop. The ``access`` run with this comparison passes in Verilator and in the four-state
-  simulator (``make bench-4state``'s run alone, 2,013 checks, at commit b5fed90).
+  shows as a lane that does not finish or a run that differs from the other carrier's.
 
 The second comparison reaches the survivor and metric-difference reads of every lane, since a
 wrong bit in a value read during the traceback changes the soft values, and each bank write in
 test mode carries the word of the write before it.
+
+The third comparison is there to reset a sample in a lane's first derotation stage, which no
+reset with the clocks running finds there. A check in ``tb/tb_test_mode_check.sv`` therefore
+reads the four lanes' derotators when the core reset falls in test mode with the clocks stopped,
+prints their stages and fails the run if no lane holds a sample in its first stage. At the stop
+of 450 core cycles that stage holds a sample in lane 0 for carrier 0 and in lane 2 for carrier 1.
+You can move the stop with ``+test_mode_stop_cycles=N`` to see the check fail (table below). The
+``access`` run with the check passes at 450 with 2,015 checks in Verilator and in the four-state
+simulator (commit 46acbde).
 
 Entering and leaving test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -90,25 +190,29 @@ The ``bist`` and ``access`` runs set and clear ``test_mode`` through one task,
    change at the earliest. Each clock starts with a full low phase, and ``clk_axi`` rises with
    ``clk_core`` as before.
 
-A check in ``tb/tb_test_mode_check.sv``, bound into ``izar_dem``, watches the TAP's ``test_mode``
+``tb/tb_test_mode_check.sv``, bound into ``izar_dem``, also watches the TAP's ``test_mode``
 output. It fails a change of ``test_mode`` while any functional clock is high or has had an edge
 in the TCK period before, and any functional clock edge in the TCK period after a change. It also
 fails any pulse of a functional clock shorter than 99% of its half period. ``make bench`` and
 ``make bench-4state`` build it in. The sign-off's bench check builds the testbench from
 ``design.json``, which leaves this file out, because that check lets a testbench see only the
-ports and a netlist has no ``test_mode`` net under that name.
+ports and a netlist has no ``test_mode`` net or derotator register under those names.
 
-The check was seen to fail in Verilator on a bad sequence and on a bad clock. Neither run below
-is in ``design.json``.
+These checks were seen to fail in Verilator on a bad sequence, a bad clock and a misplaced stop.
+None of the runs below is in ``design.json``.
 
-=========================================== ==============================================================
-Run                                         Result
-=========================================== ==============================================================
-``+test=access +test_mode_clocks_running``  The clock stop is left out. The first change of ``test_mode``
-                                            fails: edges of all three clocks 1.3 to 3.2 ns before it,
-                                            ``clk_core`` high, and clock edges in the 50 ns after it.
-``+test=access +period_ns=4``               Every ``clk_core`` pulse of 2 ns fails.
-=========================================== ==============================================================
+=============================================== ==========================================================
+Run                                             Result
+=============================================== ==========================================================
+``+test=access +test_mode_clocks_running``      The clock stop is left out. The first change of
+                                                ``test_mode`` fails: edges of all three clocks 1.3 to
+                                                3.2 ns before it, ``clk_core`` high, and clock edges in
+                                                the 50 ns after it.
+``+test=access +period_ns=4``                   Every ``clk_core`` pulse of 2 ns fails.
+``+test=access +test_mode_stop_cycles=1500``    The core reset of both carriers' runs finds no lane
+                                                with a sample in its first derotation stage.
+``+test=access +test_mode_stop_cycles=300``     The same failure on both carriers.
+=============================================== ==========================================================
 
 Coverage
 --------
@@ -122,7 +226,11 @@ top   2,210 of 2,214 (99.8%)   968 of 973 (99.5%)
 lane  1,171 of 1,175 (99.7%)   445 of 448 (99.3%)
 ===== ======================== ======================
 
-These branches are not reached:
+These are the figures of release 1.1. **Release 1.2 is not yet measured:** the ECO level's
+coverage, over the 18 runs on the patched RTL, will come from that level's sign-off run (the
+``eco-signoff`` step of ``make signoff``).
+
+These branches are not reached in release 1.1:
 
 ========================================== ===========================================================
 Branch                                     Why no run reaches it
@@ -148,12 +256,16 @@ top   30 of 30     17 of 20
 lane  26 of 30     18 of 20
 ===== ============ ================
 
-The figures are from the clean ``make signoff`` of c587764 (``runs/make_signoff_4.rst``). Before that comparison the lane missed its bar of 26 of 30 by one
+The figures are from the clean ``make signoff`` of c587764 (``runs/make_signoff_4.rst``), release
+1.1. **Release 1.2 is not yet measured:** the ECO level's mutant figures will come from that
+level's sign-off run (the ``eco-signoff`` step of ``make signoff``).
+
+Before the third test-mode comparison the lane missed its bar of 26 of 30 by one
 mutant: ``derot.sv`` with ``stage1_valid`` not reset survived, because every reset with the
 clocks running loads it from a register that is itself held in reset. A reset pulsed in test
 mode with the clocks stopped, which the specification allows, leaves it set in the mutant, and
-the lane then counts one more response than it requested and never finishes (the third
-comparison, above). The sign-off command's own equivalence proof does not settle survivor 32
+the lane then counts one more response than it requested and never finishes (Test mode,
+above). The sign-off command's own equivalence proof does not settle survivor 32
 below, which ``make formal-mutant32`` proves equivalent.
 
 Two lane-level survivors change the soft values in test mode, but no run checks them:
@@ -234,15 +346,19 @@ The run also fails in these cases:
 - A chain misses part of the marker, a random tail shifted in behind the unload, which must come
   out after exactly the chain's length.
 
-On the sign-off netlists of commit c587764 (``runs/make_signoff_4.rst``) both levels pass, with
-the same figures as on those of b721610 (release 1.0):
+On the sign-off netlists of commit c587764 (``runs/make_signoff_4.rst``) both levels of
+release 1.1 pass, with the same figures as on those of b721610 (release 1.0).
+``make check-capture-eco`` runs the same check on release 1.2. Its row comes from the ECO
+level's flow netlist of commit 5198894 (``build/izar_dem_eco1/final.v``), not from sign-off's.
+The release figures will come from the ECO steps of ``make signoff``, which have not run yet.
 
-======= ======= ============== ======================= ===============
-Level   Chains  Cells a chain  Cells unloaded, total   Unknown
-======= ======= ============== ======================= ===============
-lane    4       922            3,688 x 8 patterns      0
-top     8       2,652 to 2,653 21,222 x 8 patterns     0
-======= ======= ============== ======================= ===============
+=========== ======= ============== ======================= ===============
+Level       Chains  Cells a chain  Cells unloaded, total   Unknown
+=========== ======= ============== ======================= ===============
+lane        4       922            3,688 x 8 patterns      0
+top, 1.1    8       2,652 to 2,653 21,222 x 8 patterns     0
+top, 1.2    8       2,654 to 2,655 21,238 x 8 patterns     0
+=========== ======= ============== ======================= ===============
 
 ``make check-capture-bad`` shows that the run can fail. ``tests/capture/break_wrapper.py``
 copies a netlist and ties every test-mode input in front of one wrapper's capture registers to
