@@ -1,20 +1,25 @@
 --- a/design.json
 +++ b/design.json
-@@ -119,7 +119,13 @@
+@@ -109,13 +109,13 @@
+     "timescale": "1ns/1ps",
+     "plusargs": [
+       "+test=workload",
+-      "+test=reset_core",
+-      "+test=reset_axi",
+-      "+test=reset_fe",
+-      "+test=reset_tap",
+-      "+test=conflict",
++      "+test=reset_core +then=win_reset_core",
++      "+test=reset_axi +then=win_reset_axi",
++      "+test=reset_fe +then=win_reset_fe",
++      "+test=reset_tap +then=win_lock",
++      "+test=conflict +then=win_enable_pulse",
+       "+test=reuse",
+-      "+test=overflow",
++      "+test=overflow +then=win_disable",
        "+test=bist",
        "+test=bist_fault +bist_fault=u_buf1:2:5:1001,u_lane1*u_surv:255:9:1,u_bank6:1000:33:0 +bist_expect=9:2",
        "+test=bist_fault +bist_fault=u_lane0*u_mdiff:3:0:1001,u_lane1*u_surv:3:0:1001,u_lane1*u_mdiff:3:0:1001 +bist_expect=11:3",
--      "+test=access"
-+      "+test=access",
-+      "+test=win_lock",
-+      "+test=win_enable_pulse",
-+      "+test=win_disable",
-+      "+test=win_reset_axi",
-+      "+test=win_reset_fe",
-+      "+test=win_reset_core"
-     ]
-   },
-   "spec": "doc/spec.rst",
 --- a/tb/izar_dem_tb.sv
 +++ b/tb/izar_dem_tb.sv
 @@ -20,8 +20,8 @@
@@ -28,7 +33,15 @@
    localparam logic [1:0] OKAY = 2'b00;
    localparam logic [1:0] SLVERR = 2'b10;
    localparam logic [31:0] IRQ_ALL = 32'h7F;
-@@ -689,6 +689,7 @@
+@@ -44,6 +44,7 @@
+ 
+   realtime period_ns = 9.434;
+   string test_name = "";
++  string then_tests = "";
+ 
+   // ports
+   logic        clk_core;
+@@ -689,6 +690,7 @@
      read_register(DROPS0, drops_before[0]);
      read_register(DROPS1, drops_before[1]);
      write_register(IRQ_STATUS, IRQ_ALL);
@@ -36,7 +49,7 @@
      foreach (tc.config_writes[i]) begin
        write_register(address_of(tc.config_writes[i].name), tc.config_writes[i].value);
      end
-@@ -1776,9 +1777,9 @@
+@@ -1776,9 +1778,9 @@
        number_base[c] += 2;
      end
      lane_stat = value;
@@ -47,7 +60,7 @@
      write_register(IRQ_STATUS, IRQ_ALL);
    endtask
  
-@@ -1807,6 +1808,7 @@
+@@ -1807,6 +1809,7 @@
      $display("[%0t] test mode: carrier %0d's run starts after a core reset", $time, carrier);
  
      // positions 0 and 1, then position 3
@@ -55,7 +68,7 @@
      write_register(carrier == 0 ? WIN0 : WIN1, 32'(window));
      write_register(CTRL, 32'(1) << carrier);
      for (int burst = 0; burst < 3; burst++) begin
-@@ -2022,7 +2024,7 @@
+@@ -2022,7 +2025,7 @@
      u_tap.shift(1, 4, 64'(IDCODE), data, 1);
      expect_equal("tap: IR capture with a pause", data[3:0], 4'b0001);
      u_tap.shift(0, 48, 64'h9C3B, data, 15);
@@ -64,7 +77,7 @@
  
      // shift through BYPASS
      u_tap.load_instruction(BYPASS);
-@@ -2155,6 +2157,713 @@
+@@ -2155,6 +2158,739 @@
      test_cases(0);
    endtask
  
@@ -775,10 +788,43 @@
 +             late_accepts[0], late_accepts[1]);
 +  endtask
 +
++  // one named test
++  task automatic run_test(string name);
++    $display("[%0t] izar_dem_tb: running %s", $time, name);
++    case (name)
++      "workload": test_workload();
++      "reset_core": test_reset_core();
++      "reset_axi": test_reset_axi();
++      "reset_fe": test_reset_fe();
++      "reset_tap": test_reset_tap();
++      "overflow": test_overflow();
++      "conflict": test_conflict();
++      "reuse", "fresh", "gmsk", "forced": test_case_named(name);
++      "cases": test_cases(1);
++      "bist": test_bist();
++      "bist_fault": test_bist_fault();
++      "access": test_access();
++      "win_lock": test_win_lock();
++      "win_enable_pulse": test_window(name, WIN_PULSE);
++      "win_disable": test_window(name, WIN_DISABLE);
++      "win_reset_axi": test_window(name, WIN_RESET_AXI);
++      "win_reset_fe": test_window(name, WIN_RESET_FE);
++      "win_reset_core": test_window(name, WIN_RESET_CORE);
++      default: fail($sformatf("unknown test '%s'", name));
++    endcase
++  endtask
++
    // main
  
    initial begin
-@@ -2168,6 +2877,7 @@
+@@ -2162,15 +2898,20 @@
+ 
+     $timeformat(-9, 1, " ns", 12);
+     void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("then=%s", then_tests));
+     void'($value$plusargs("period_ns=%f", period_ns));
+     $display("izar_dem_tb: test %s, clk_core period %0.3f ns", test_name, period_ns);
+ 
      case (test_name)
        "workload", "overflow": limit = 900_000;
        "access": limit = 1_300_000;
@@ -786,35 +832,70 @@
        "bist", "bist_fault": limit = 600_000;
        default: limit = 700_000;
      endcase
-@@ -2195,6 +2905,12 @@
-       "bist": test_bist();
-       "bist_fault": test_bist_fault();
-       "access": test_access();
-+      "win_lock": test_win_lock();
-+      "win_enable_pulse": test_window(test_name, WIN_PULSE);
-+      "win_disable": test_window(test_name, WIN_DISABLE);
-+      "win_reset_axi": test_window(test_name, WIN_RESET_AXI);
-+      "win_reset_fe": test_window(test_name, WIN_RESET_FE);
-+      "win_reset_core": test_window(test_name, WIN_RESET_CORE);
-       default: fail($sformatf("unknown test '%s'", test_name));
-     endcase
++    if (then_tests != "") begin
++      limit += 3_000_000;
++    end
+     fork
+       watchdog(limit);
+     join_none
+@@ -2182,21 +2923,19 @@
+     power_up();
+     expect_register("ID", ID, ID_VALUE, '1);
  
+-    case (test_name)
+-      "workload": test_workload();
+-      "reset_core": test_reset_core();
+-      "reset_axi": test_reset_axi();
+-      "reset_fe": test_reset_fe();
+-      "reset_tap": test_reset_tap();
+-      "overflow": test_overflow();
+-      "conflict": test_conflict();
+-      "reuse", "fresh", "gmsk", "forced": test_case_named(test_name);
+-      "cases": test_cases(1);
+-      "bist": test_bist();
+-      "bist_fault": test_bist_fault();
+-      "access": test_access();
+-      default: fail($sformatf("unknown test '%s'", test_name));
+-    endcase
++    run_test(test_name);
++
++    // Window runs that follow in the same run after a fresh power-up, as the sign-off command takes at
++    // most 12 runs
++    for (int start = 0, index = 0; index <= then_tests.len(); index++) begin
++      if (index == then_tests.len() || then_tests[index] == ",") begin
++        if (index > start) begin
++          power_up();
++          run_test(then_tests.substr(start, index - 1));
++        end
++        start = index + 1;
++      end
++    end
+ 
+     // check for missing beats
+     if (u_dec.missing() > 0) begin
 --- a/tb/run.sh
 +++ b/tb/run.sh
-@@ -56,6 +56,12 @@
+@@ -45,13 +45,13 @@
+ if [ ${#runs[@]} -eq 0 ]; then
+   runs=(
+     "+test=workload"
+-    "+test=reset_core"
+-    "+test=reset_axi"
+-    "+test=reset_fe"
+-    "+test=reset_tap"
+-    "+test=conflict"
++    "+test=reset_core +then=win_reset_core"
++    "+test=reset_axi +then=win_reset_axi"
++    "+test=reset_fe +then=win_reset_fe"
++    "+test=reset_tap +then=win_lock"
++    "+test=conflict +then=win_enable_pulse"
+     "+test=reuse"
+-    "+test=overflow"
++    "+test=overflow +then=win_disable"
+     "+test=bist"
      "+test=bist_fault +bist_fault=u_buf1:2:5:1001,u_lane1*u_surv:255:9:1,u_bank6:1000:33:0 +bist_expect=9:2"
      "+test=bist_fault +bist_fault=u_lane0*u_mdiff:3:0:1001,u_lane1*u_surv:3:0:1001,u_lane1*u_mdiff:3:0:1001 +bist_expect=11:3"
-     "+test=access"
-+    "+test=win_lock"
-+    "+test=win_enable_pulse"
-+    "+test=win_disable"
-+    "+test=win_reset_axi"
-+    "+test=win_reset_fe"
-+    "+test=win_reset_core"
-   )
-   # Cases from the ordering models' counterexamples go into the access run, which runs after its own
-   # cases any given as +cases=NAME,NAME.
-@@ -66,7 +72,7 @@
+@@ -66,7 +66,7 @@
  cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
  
  # checks that watch nets inside the design, which the sign-off's bench leaves out
