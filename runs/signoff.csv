@@ -32,3 +32,19 @@ izar_dem,setup_slack_ns,0.259806
 izar_dem,synth_cells,30252
 izar_dem,timed_endpoints,106247
 izar_dem,wire_length_um,4.66651e+06
+izar_dem_eco1,bench_bist_cycles,10288
+izar_dem_eco1,bench_bmu_units,3
+izar_dem_eco1,bench_burst_cycles,3812
+izar_dem_eco1,cell_area_um2,757980
+izar_dem_eco1,core_area_um2,1.33903e+07
+izar_dem_eco1,die_area_um2,1.34462e+07
+izar_dem_eco1,excepted_endpoints,28008
+izar_dem_eco1,exceptions,32
+izar_dem_eco1,hold_slack_ns,0.049822
+izar_dem_eco1,max_delays_ns,118.665
+izar_dem_eco1,period_ns,9.434
+izar_dem_eco1,power_mw,93.8822
+izar_dem_eco1,setup_slack_ns,0.259807
+izar_dem_eco1,synth_cells,30173
+izar_dem_eco1,timed_endpoints,106490
+izar_dem_eco1,wire_length_um,4.67781e+06
