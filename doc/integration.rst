@@ -8,8 +8,37 @@ edge, the decoder stream leaves on the two notch edges, and the AXI4-Lite,
 clock, reset, TAP and scan ports sit on the south edge. Both supplies are a
 TopMetal2 mesh over the whole L, which you feed at five points a rail.
 
-The block is not signed off. The items still open are listed in
-``signoff/pending``, and the README gives the state of each target.
+The README gives the state of each target and the run that each figure comes
+from. Items still open would be listed in ``signoff/pending``.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the window lock (*izar-dem specification*,
+Window lock, release 1.2), made as an ECO on 1.1's routed top (level
+``izar_dem_eco1``). What changes for you:
+
+- ``ID`` reads 0x1A3D0002 and the TAP's IDCODE is 0x2A3DE001 (version 2), so
+  that firmware and the tester can tell the parts apart.
+- A write to ``WINn`` while ``CTRL`` bit n is set leaves ``WINn`` unchanged and
+  is answered SLVERR. Firmware that changes a window must clear the carrier's
+  ``CTRL`` bit first, as release 1.1 already required.
+- Each top scan chain is two flops longer (2,654 or 2,655 flops), and 13
+  registers sit in other chains than in 1.1. Use the STIL and the BIST
+  sequence of the release 1.2 hand-off, which are written from the ECO's own
+  database and patched RTL.
+
+What does not change: the ports and their order, the outline, every pin's
+shape and place, the power grid and its feed points, the lanes (the lane is
+release 1.1's, with the same views), the clocks and the port budgets. The
+ECO's sign-off compares ports, pins, pin order, outline and the placement of
+every release 1.1 cell with 1.1's final DEF and finds no change.
+
+The ECO adds 55 cells: 16 scan flops (the front ends' window copies), 29 gates
+of the function, two clock leaf buffers for the copies and eight buffers that
+repair put on touched nets over the fanout limit. It removes, moves and
+resizes no cell, and 246 nets were routed again. ``runs/eco_1_2.rst`` is its
+record.
 
 Outline
 -------

@@ -14,8 +14,13 @@ runs of c587764).
 
 Release 1.2's testbench is ``eco/izar_dem_eco1/bench.patch``. ``make eco-src`` applies it after
 the RTL patch to a copy of the tree in ``build/izar_dem_eco1/src``, so that ``tb/`` stays at
-release 1.1. The patch adds six runs and one assertion for the window lock (Window lock runs,
-below), and the copy's ``design.json`` lists all 18 runs. You run them with the copy's own script,
+release 1.1. The patch adds six window runs and one assertion for the window lock (Window lock runs,
+below). The sign-off command takes at most twelve runs, so each window run follows a release 1.1
+run in the same simulation after a fresh power-up (``+then=NAME``): ``win_reset_core``,
+``win_reset_axi`` and ``win_reset_fe`` behind the reset run of the same name, ``win_lock`` behind
+``reset_tap``, ``win_enable_pulse`` behind ``conflict`` and ``win_disable`` behind ``overflow``.
+The copy's ``design.json`` lists those twelve runs, and ``+test=NAME`` still runs a window run
+alone. You run them with the copy's own script,
 ``build/izar_dem_eco1/src/tb/run.sh``, which takes ``--sim simulator`` for the four-state
 simulator with ``FOUR_STATE_SIM`` set as ``make bench-4state`` sets it. The ECO level's sign-off
 reads the same runs from ``build/izar_dem_eco1/design.json``.
@@ -120,8 +125,11 @@ front end loads the copy at every edge: in ``win_disable`` and ``win_reset_axi``
 both front ends changed between 148 and 170 while ``enable_sync`` was high, and ``win_reset_axi``
 also found a burst that had to take 148 still open after 148 samples.
 
-Each of the six runs failed on the 1.1 RTL with the release 1.2 bench. On the patched RTL all 18
-runs pass in Verilator and in the four-state simulator (commit ac0c91f).
+Each of the six runs, alone, failed on the 1.1 RTL with the release 1.2 bench, and passed on the
+patched RTL in Verilator and in the four-state simulator (commit ac0c91f). In the twelve runs of
+commit 5664d55 they pass in both simulators too. Run in the same simulation without the fresh
+power-up, ``win_reset_axi``, ``win_enable_pulse`` and ``win_disable`` found no burst ended or
+refused after the earlier run's state, which is why each starts from one.
 
 The patch also changes runs of release 1.1:
 
@@ -227,7 +235,7 @@ lane  1,171 of 1,175 (99.7%)   445 of 448 (99.3%)
 ===== ======================== ======================
 
 These are the figures of release 1.1. **Release 1.2 is not yet measured:** the ECO level's
-coverage, over the 18 runs on the patched RTL, will come from that level's sign-off run (the
+coverage, over the twelve runs on the patched RTL, will come from that level's sign-off run (the
 ``eco-signoff`` step of ``make signoff``).
 
 These branches are not reached in release 1.1:
