@@ -142,7 +142,8 @@ check-hold-eco:
 
 check-ir-eco:
 	@echo "== IR-drop shares from the sign-off reports of eq_lane and izar_dem_eco1"
-	@python3 scripts/ir_share.py --lane $(SIGNOFF_OUT)/eq_lane/report.json --top $(ECO_OUT)/report.json
+	@python3 scripts/ir_share.py --lane $(SIGNOFF_OUT)/eq_lane/report.json --top $(ECO_OUT)/report.json \
+		--top-level izar_dem_eco1
 
 check-flat-timing-eco:
 	@echo "== flat timing of izar_dem_eco1"
