@@ -176,9 +176,14 @@ the items EC-1 to EC-3 are against that form. The reading also confirmed that
 in release 1.1 only the cycle that accepts a marker reads ``WINn``, and that
 the rest of a burst uses the length stored with its slot, so a copy that
 serves that cycle closes the hazard. The runs named below are those of the
-testbench on the patched copy and of the ECO level's sign-off. The table
-names them as the tests that must show each case closed, and records no
-result.
+testbench on the patched copy and of the ECO level's sign-off. Each has run.
+The window runs failed alone on the release 1.1 RTL and pass on the patched
+RTL in both simulators (commits ac0c91f and 5664d55, where they ride behind
+released runs). In the clean ``make signoff`` of 95c94d1
+(``runs/make_signoff_5.rst``) the ECO level's sign-off passed, crossings,
+constrained and frozen among its checks (55 cells added, none moved or
+removed), its floorplan check held chains of 2,654 and 2,655 flops, and BIST
+through the TAP passed from the ECO's own SVF.
 
 .. list-table::
    :header-rows: 1

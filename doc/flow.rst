@@ -508,7 +508,7 @@ passed on b721610 and c587764. The figures in ``test_access.rst`` and ``verifica
 from c587764, as do the results in ``bist_access.rst``; the other figures in ``integration.rst``
 come from the 8029ef7 build unless they say otherwise.
 
-The ECO steps have not yet run in ``make signoff``. The ECO level's stages ran in the flow at
-commit 5198894, where the scan shift, four-state capture and BIST checks passed on its flow
-netlist (``test_access.rst``). Release 1.2's sign-off figures, and the release figures of its
-checks, will come from the first ``make signoff`` with the ECO steps.
+The ECO steps first ran in the clean ``make signoff`` of 95c94d1 (``runs/make_signoff_5.rst``):
+``eco-build`` and ``eco-signoff`` passed (SIGNOFF PASS, 32 checks) and so did every ECO check but
+``check-ir-eco``, which refused the ECO level's report by its name. Commit 2f3ed46 gives that
+check the level's name, and the step then passed on the same build.

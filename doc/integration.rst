@@ -144,7 +144,7 @@ Clock    func, bist and tap modes     Relation                                  
 ======== ============================ ========================================= =========================
 clk_core 9.434 ns (106 MHz)           reference                                 2.55 / 1.63 / 1.11 ns
 clk_axi  18.868 ns (53 MHz)           synchronous half of clk_core              2.91 / 1.80 / 1.22 ns
-clk_fe   19.231 ns (52 MHz)           asynchronous                              0.91 / 0.59 / 0.40 ns
+clk_fe   19.231 ns (52 MHz)           asynchronous                              0.92 / 0.59 / 0.41 ns
 tck      50 ns (20 MHz)               asynchronous                              0.59 / 0.37 / 0.24 ns
 ======== ============================ ========================================= =========================
 
@@ -161,7 +161,7 @@ uncertainty, which is how far ``clk_axi`` may arrive late or early against
 Hold paths                                  Slow corner Fast corner
 =========================================== =========== ===========
 ``clk_core`` to ``clk_axi`` (clk_axi late)  0.420 ns    0.152 ns
-``clk_axi`` to ``clk_core`` (clk_axi early) 1.417 ns    0.497 ns
+``clk_axi`` to ``clk_core`` (clk_axi early) 1.417 ns    0.496 ns
 =========================================== =========== ===========
 
 The smallest margin, 0.152 ns at the fast corner with ``clk_axi`` late, is on
@@ -389,11 +389,17 @@ What the views leave out
   which exist at every corner.
 
 The outline, pin, clock, clock margin and port budget tables come from the
-clean ``make signoff`` of commit c587764 (release 1.1), printed by this command
-on that run's build and sign-off folders::
+clean ``make signoff`` of release 1.2 (commit 95c94d1, ``runs/make_signoff_5.rst``),
+printed by this command on that run's build and sign-off folders of the ECO
+level::
 
-    python3 scripts/integration_figures.py --signoff build/signoff/izar_dem \
-        --build build/izar_dem --out build/integration
+    python3 scripts/integration_figures.py --signoff build/signoff/izar_dem_eco1 \
+        --build build/izar_dem_eco1 --views build/izar_dem/lane --out build/integration
+
+Release 1.1's top (the same run's ``build/signoff/izar_dem``) gives the same
+tables but for the ``clk_fe`` insertion delay (0.91 / 0.59 / 0.40 ns) and the
+``clk_axi`` early hold margin at the fast corner (0.497 ns): the window copies'
+two clock leaves moved the mean ``clk_fe`` arrival by 2 to 4 ps (0.915 to 0.918 ns at the slow corner).
 
 The currents and drops come from the same run and its ``make handoff``, as do
 the 67 decoder pins of the routing trial and the 57 pins without an access

@@ -335,8 +335,8 @@ c587764, where both levels pass (the same figures as on those of b721610).
 ``make check-scan-eco`` runs the same check on release 1.2 from its own STIL
 file. Its row comes from the ECO level's flow netlist
 (``build/izar_dem_eco1/final.v``) of commit 5198894, not from sign-off's
-netlist. The release figures will come from the ECO steps of ``make
-signoff``, which have not run yet. Test mode reads 1 after
+netlist. On the sign-off netlists of the clean ``make signoff`` of 95c94d1
+(``runs/make_signoff_5.rst``) it passed with 0 mismatches in every chain. Test mode reads 1 after
 ``test_setup`` and 0 after ``test_exit`` in every run.
 
 =========== ====== ============== ================ ============== ==========

@@ -234,9 +234,10 @@ top   2,210 of 2,214 (99.8%)   968 of 973 (99.5%)
 lane  1,171 of 1,175 (99.7%)   445 of 448 (99.3%)
 ===== ======================== ======================
 
-These are the figures of release 1.1. **Release 1.2 is not yet measured:** the ECO level's
-coverage, over the twelve runs on the patched RTL, will come from that level's sign-off run (the
-``eco-signoff`` step of ``make signoff``).
+These are the figures of release 1.1. Release 1.2's ECO level, over the twelve runs on the
+patched RTL, covers 2,234 of 2,238 lines (99.8%) and 979 of 983 branches (99.6%) in the clean
+``make signoff`` of 95c94d1 (``runs/make_signoff_5.rst``). The branches that it leaves are in
+``lane_ctl.sv`` (lines 121 and 123), ``comb.sv`` (line 240) and ``sched_carrier.sv`` (line 331).
 
 These branches are not reached in release 1.1:
 
@@ -265,8 +266,10 @@ lane  26 of 30     18 of 20
 ===== ============ ================
 
 The figures are from the clean ``make signoff`` of c587764 (``runs/make_signoff_4.rst``), release
-1.1. **Release 1.2 is not yet measured:** the ECO level's mutant figures will come from that
-level's sign-off run (the ``eco-signoff`` step of ``make signoff``).
+1.1. Release 1.2's ECO level caught 30 of 30 and 17 of 20 in control logic in the clean ``make
+signoff`` of 95c94d1 (``runs/make_signoff_5.rst``). Its three control survivors are
+``comb.sv`` line 193 (``u_comb0.row`` never reset), ``lane_ctl.sv`` line 130 (``released``
+inverted) and ``lane_ctl.sv`` line 110 (``phase == IDLE`` stuck at 1 in ``take_job``).
 
 Before the third test-mode comparison the lane missed its bar of 26 of 30 by one
 mutant: ``derot.sv`` with ``stage1_valid`` not reset survived, because every reset with the
@@ -358,7 +361,8 @@ On the sign-off netlists of commit c587764 (``runs/make_signoff_4.rst``) both le
 release 1.1 pass, with the same figures as on those of b721610 (release 1.0).
 ``make check-capture-eco`` runs the same check on release 1.2. Its row comes from the ECO
 level's flow netlist of commit 5198894 (``build/izar_dem_eco1/final.v``), not from sign-off's.
-The release figures will come from the ECO steps of ``make signoff``, which have not run yet.
+On the sign-off netlist of the clean ``make signoff`` of 95c94d1 it passed too, with no unknown
+unloaded in 8 patterns (``runs/make_signoff_5.rst``).
 
 =========== ======= ============== ======================= ===============
 Level       Chains  Cells a chain  Cells unloaded, total   Unknown
