@@ -103,11 +103,11 @@ nearest that edge, and the west and east points at the end of a wire on the
 edge.
 
 The currents below come from sign-off's static IR analysis at the workload's
-power (93.84 mW at the typical corner, clk_core at 106 MHz, all lanes
+power (93.88 mW at the typical corner, clk_core at 106 MHz, all lanes
 equalizing while both combiners update) and at 1.25 times it, the
 specification's peak. They are summed by ``scripts/handoff/feed_currents.py``
 from sign-off's segment currents, and each rail's five feeds add up to the
-78.20 mA that the power gives at 1.2 V. The largest, 31.8 mA, is a quarter of
+78.24 mA that the power gives at 1.2 V. The largest, 31.8 mA, is a quarter of
 the 128 mA that an 8 um TopMetal2 wire carries by the kit's DC limit of
 16 mA/um.
 
@@ -116,13 +116,13 @@ Rail   Edge       Point (um)            Workload     1.25 x
 ====== ========== ===================== ============ ==============
 VDD    north      916.80, 3,573.78      13.43 mA     16.79 mA
 VDD    west       1.00, 2,573.78        6.78 mA      8.48 mA
-VDD    south      1,100.16, 73.78       22.52 mA     28.15 mA
-VDD    south      2,933.76, 73.78       25.44 mA     31.80 mA
+VDD    south      1,100.16, 73.78       22.53 mA     28.16 mA
+VDD    south      2,933.76, 73.78       25.46 mA     31.83 mA
 VDD    east       3,666.20, 873.78      10.03 mA     12.54 mA
 VSS    north      916.80, 3,623.78      18.81 mA     23.51 mA
-VSS    west       1.00, 2,523.78        9.11 mA      11.39 mA
-VSS    south      1,100.16, 23.78       17.85 mA     22.31 mA
-VSS    south      2,933.76, 23.78       23.88 mA     29.85 mA
+VSS    west       1.00, 2,523.78        9.12 mA      11.40 mA
+VSS    south      1,100.16, 23.78       17.86 mA     22.33 mA
+VSS    south      2,933.76, 23.78       23.90 mA     29.88 mA
 VSS    east       3,666.20, 923.78      8.55 mA      10.69 mA
 ====== ========== ===================== ============ ==============
 
@@ -269,8 +269,8 @@ reads only what ``make signoff`` leaves (each level's final database, DEF,
 layout stream and chains, the lane's abstract and timing views, and
 sign-off's netlists, parasitics and constraints as read) and changes none of
 it, so you run ``make signoff`` first. If an input is missing, it names every
-missing file and stops before it writes anything. With ``make -j4 handoff
-THREADS=1`` it takes about four minutes.
+missing file and stops before it writes anything. In the release 1.2 run
+``make handoff THREADS=8`` took five minutes.
 
 =================================== ===================================== =========================================
 File                                Read by                               Use
@@ -334,10 +334,10 @@ scan enable on. Apply your own on-chip variation, driving cells and loads.
 inlined and its comments kept, for timing the block's netlist with its SPEF.
 Its port delays count from one register near each clock's mean arrival, named
 by ``-reference_pin``, as sign-off took them at the slow corner. At the
-typical and fast corners sign-off took other registers. For the lane, this
-file then gives port slack up to 15 ps apart from sign-off's. At the top, the
-worst slack of the functional mode at the fast corner moves by less than
-1 ps.
+typical and fast corners sign-off took other registers. In the release 1.2
+hand-off, the worst setup and hold slack of every mode and corner, timed with
+these files, equalled sign-off's in all 24 lane figures and all 30 top
+figures. Port slack was not compared port by port.
 
 Your chip constraints must carry these up from the block's:
 
@@ -368,9 +368,13 @@ What the views leave out
   bound, such as the scan outputs in the functional modes, are timed as plain
   paths and can be tighter than the block's own timing.
 - The views carry no derates and no driving cells. Arcs through the lanes
-  come from the lane's own timing views, written by the layout tool's timer,
-  whose slack on the lane read up to 35 ps apart from sign-off's (13 ps at the
-  slow corner). Treat those arcs as estimates within that.
+  come from the lane's own timing views, written by the layout tool's timer.
+  In the release 1.2 run, flat timing of the top with the lane's netlist and
+  parasitics at each lane (``make check-flat-timing-eco``) and sign-off with
+  the views gave the same worst hold slack (+0.050 ns, fast corner) and the
+  same worst functional setup slack (+0.260 ns, slow corner), and were up to
+  75 ps apart elsewhere (tap mode at the slow corner: +0.185 ns flat, +0.260 ns
+  with the views). Treat the arcs through the lanes as estimates within that.
 - The LEF obstructs every layer over the whole L, TopMetal2 included, so no
   wire of yours can cross the block. It holds the layout tool's antenna
   figures for each pin.
@@ -402,9 +406,8 @@ tables but for the ``clk_fe`` insertion delay (0.91 / 0.59 / 0.40 ns) and the
 two clock leaves moved the mean ``clk_fe`` arrival by 2 to 4 ps (0.915 to 0.918 ns at the slow corner).
 
 The currents and drops come from the same run and its ``make handoff``, as do
-the 67 decoder pins of the routing trial and the 57 pins without an access
-point in ``make handoff-check-bad``. The slack differences of the delivered
-constraints and views (15 ps, less than 1 ps, 35 ps and 13 ps) and the time
-that ``make handoff`` takes come from the build of commit 8029ef7. The routing
+the 67 decoder pins of the routing trial, the 57 pins without an access point
+in ``make handoff-check-bad``, the slack comparisons of the delivered
+constraints and views, and the time that ``make handoff`` takes. The routing
 trial is the only use of the views in a chip that has been tried. It reaches
 the decoder pins but places no cells and times nothing.
