@@ -170,3 +170,8 @@ bench:
 
 bench-4state:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tb/run.sh --sim simulator
+
+# Unit tests of the released tree in the four-state simulator
+.PHONY: unit
+unit:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/unit_tests.sh --out build/unit/released

@@ -19,6 +19,18 @@ $(ECO_SRC)/design.json: $(ECO)/src.key
 
 eco-src: $(ECO_SRC)/design.json
 
+# Unit tests of the patched copy, and release 1.1's benches of the ID and the TAP on it, each of
+# which must fail on the new ID and IDCODE
+.PHONY: eco-unit eco-unit-bad
+eco-unit: $(ECO_SRC)/design.json
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/unit_tests.sh --root $(ECO_SRC) --out build/unit/eco
+
+eco-unit-bad: $(ECO_SRC)/design.json
+	@rm -rf build/unit/bad && mkdir -p build/unit/bad/tests
+	@cp tests/unit/regs_tb.sv tests/unit/tap_tb.sv build/unit/bad/tests/
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/unit_tests.sh --root $(ECO_SRC) --tests build/unit/bad/tests \
+	  --out build/unit/bad --expect-fail
+
 # Synthesis of the patched top, as the released top is synthesized: the reference of the ECO's
 # equivalence and its registers' names
 $(ECO)/synth.key: $(TOP)/lane.key FORCE

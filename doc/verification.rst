@@ -148,6 +148,21 @@ before both windows are set back to 156
 after the test-mode status checks
 ========================================= ==================================================
 
+Unit tests
+----------
+
+Ten benches in ``tests/unit/`` drive one unit each at its own ports (``regs``, ``tap``, ``mbist``,
+the March engine, the bank's read-modify-write, the burst buffer's read side, the combiner, the
+front-end scheduler, the scheduler queue and the link FIFO). ``make unit`` runs each in the
+four-state simulator on the released tree and ``make eco-unit`` on the patched copy, whose
+``regs_tb`` and ``tap_tb`` hold release 1.2's ``ID``, IDCODE and write lock. A bench passes
+only when the simulator exits 0 and the bench's own closing line reads ``N passed, 0 failed``
+with N above 0; ``scripts/unit_tests.sh`` fails a bench that ends without that line.
+``make eco-unit-bad`` runs release 1.1's ``regs_tb`` and ``tap_tb`` on the patched copy and
+passes only if both fail: they did, on ``ID`` 0x1A3D0002 and IDCODE 0x2A3DE001 against the
+values of 1.1. CI runs all three targets. All ten benches took about seven seconds at each
+tree.
+
 Test mode
 ---------
 

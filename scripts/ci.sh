@@ -95,16 +95,26 @@ jobs_started="$jobs_started $!"
 flow_steps &
 jobs_started="$jobs_started $!"
 
-# The ECO level's function on the patched copy of the RTL and testbench
-eco_function() {
-  make --no-print-directory eco-src &&
-    signoff_partial signoff/izar_dem_eco1.toml --only lock,design,bench,coverage,mutants -j $ECO_FUNCTION_JOBS --out build/ci/so_eco
+# The patched copy of the RTL and testbench, its unit tests, release 1.1's ID and TAP benches on it,
+# which must fail, and the ECO level's function on it
+eco_steps() {
+  if ! step eco-src make --no-print-directory eco-src; then
+    not_run "eco-src failed" eco-unit eco-unit-bad eco-function
+    return 1
+  fi
+  local status=0
+  step eco-unit make --no-print-directory eco-unit || status=1
+  step eco-unit-bad make --no-print-directory eco-unit-bad || status=1
+  step eco-function signoff_partial signoff/izar_dem_eco1.toml --only lock,design,bench,coverage,mutants -j $ECO_FUNCTION_JOBS \
+    --out build/ci/so_eco || status=1
+  return $status
 }
-step eco-function eco_function &
+eco_steps &
 jobs_started="$jobs_started $!"
 
 # Run the short steps meanwhile
 step model python3 -m pytest -q tests/model
+step unit make --no-print-directory unit
 step floorplan-check-fails make check-floorplan-bad
 step formal-mutant32 make formal-mutant32
 step formal-mutant32-bad make formal-mutant32-bad
@@ -119,7 +129,7 @@ done
 passed=0
 failed=0
 echo "== summary after $((SECONDS - begin)) s"
-for name in model lane-function top-function eco-function lane-place lane-equivalence lane-early lane-views top-synth top-early floorplan-check-fails \
+for name in model unit lane-function top-function eco-src eco-unit eco-unit-bad eco-function lane-place lane-equivalence lane-early lane-views top-synth top-early floorplan-check-fails \
     formal-mutant32 formal-mutant32-bad; do
   if [ -f "$logs/$name.result" ]; then
     read -r verdict seconds <"$logs/$name.result"
