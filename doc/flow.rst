@@ -245,6 +245,12 @@ gets half the period for the lane's reset tree, and the scan ports half the peri
 The lane's Liberty views are written from the functional constraints without driving cells,
 derates or case analysis: a driver would count into every arc, the top applies its own
 derates, and the top's modes need the scan arcs as well as the functional ones.
+Each corner's view is written in a session of its own with only that corner's Liberty loaded
+(``flow/views.tcl``, and ``flow/handoff/liberty.tcl`` for the hand-off views): with several
+corners loaded in one session, the fast view would take the slow corner's clock-to-output and
+hide hold misses at the top. In the lane views of the clean ``make signoff`` of 2f3ed46, the
+clock-to-output of ``bist_done`` at the smallest load is 1.569 ns in the slow view, 0.971 ns in
+the typical and 0.634 ns in the fast one.
 
 The platform's Liberty copies of the 256x64 and 1024x64 SRAMs limit the read-data load to
 6.4e-14 pF, a unit slip that no wire meets. The flow reads the kit's own copies, which give
