@@ -23,8 +23,9 @@ of the wrong level by its name, and it wanted ``izar_dem`` where the ECO level's
     ir share: FAIL
 
 Commit 2f3ed46 gives the check the level to expect (``--top-level``) and changes nothing else that
-``make`` reads for a build or a sign-off run. In the same clone, checked out at 2f3ed46, the step
-was run again on the same build by the step runner of ``make signoff``
+``make`` reads for a build or a sign-off run. The clone was moved to 2f3ed46 while the run's last
+three steps (flat timing, floorplan check and BIST through the TAP of the ECO) ran, whose commands
+it leaves as they are. In that clone the step was run again on the same build by the step runner of ``make signoff``
 (``scripts/signoff_steps.sh run build/signoff_steps check-ir-eco ...``) and passed, and the
 summary of all 26 steps then read ``make signoff: SIGNED OFF, all 26 steps passed``. The check
 still fails when the top's report is of another level than the one named, and on its bad input
@@ -77,6 +78,6 @@ Excerpts of the three sign-off reports are in ``runs/excerpts/``; ``runs/izar_de
 is the ECO's routed top from this run, reduced to 256 colours with ImageMagick's ``convert``.
 The worst paths of the top and the ECO level are in ``runs/worst_paths_1_2.rst``.
 
-Not run: a whole second ``make signoff`` from a clean checkout of 2f3ed46. Nothing that it builds
-or signs off differs from 95c94d1's, but the summary above joins 25 steps of 95c94d1 and one
-step of 2f3ed46 on one build.
+The summary above joins 25 steps of 95c94d1 and one step of 2f3ed46 on one build. A whole
+``make signoff`` from a clean checkout of 2f3ed46 ran later on another machine and passed all 26
+steps with the same final DEFs (``runs/make_signoff_6.rst``).
