@@ -262,3 +262,40 @@ is in the file named in the last column.
      - 0 at both levels
      - 415,679 lane, 756,425 top
      - ``make_signoff_4.rst``
+   * - izar_dem_eco1
+     - b4399a4
+     - release 1.2 ECO on the routed top of c587764, then whole sign-off with --record (29 passed;
+       design failed on the bench's 18 runs, levels open on a partial lane report)
+     - +0.117 eco, +0.260 (sign-off)
+     - 0
+     - +0.035 eco, +0.050 (sign-off)
+     - 0
+     - 0
+     - 757,980
+     - ``eco_1_2.rst``
+   * - all three
+     - 95c94d1
+     - clean make signoff with the ECO level, 25 of 26 steps passed (SIGNOFF PASS: lane 30
+       checks, top 31, ECO 32); check-ir-eco failed on the level's name, passed at 2f3ed46 on the
+       same build; then make handoff and the lane's release run (the machine stopped before the
+       other two ended)
+     - +1.538 lane, +0.260 top and ECO (sign-off)
+     - 0
+     - +0.052 lane, +0.050 top and ECO (sign-off)
+     - 0
+     - 0 at every level
+     - 415,679 lane, 756,425 top, 757,980 ECO
+     - ``make_signoff_5.rst``
+   * - all three
+     - 2f3ed46
+     - clean make signoff of the release 1.2 commit on a new machine, all 26 steps passed
+       (SIGNOFF PASS: lane 29 checks with lock not applicable, top 31, ECO 32), the same final
+       DEFs as 95c94d1's; then the bad-input targets, make handoff and the release runs at the
+       three levels, release 1.2
+     - +1.538 lane, +0.260 top and ECO (sign-off)
+     - 0
+     - +0.052 lane, +0.050 top and ECO (sign-off)
+     - 0
+     - 0 at every level
+     - 415,679 lane, 756,425 top, 757,980 ECO
+     - ``make_signoff_6.rst``, ``release_1_2.rst``
