@@ -41,22 +41,22 @@ abstract that breaks its rules, pins without access and constraints without thei
 Release runs
 ------------
 
-============== ============================================================ ======= ==========
-Level          Verdict                                                      Time    Excerpt
-============== ============================================================ ======= ==========
-eq_lane        SIGNOFF PASS eq_lane: 30 passed; not applicable: frozen,     982 s   ``excerpts/release_1_2_eq_lane.txt``
+============== ========================================================== ======= =========================================
+Level          Verdict                                                    Time    Excerpt
+============== ========================================================== ======= =========================================
+eq_lane        SIGNOFF PASS eq_lane: 30 passed; not applicable: frozen,   982 s   ``excerpts/release_1_2_eq_lane.txt``
                rebuilt, levels, faults
-izar_dem       SIGNOFF PASS izar_dem: 31 passed; not applicable: frozen,    3,288 s ``excerpts/release_1_2_izar_dem.txt``
+izar_dem       SIGNOFF PASS izar_dem: 31 passed; not applicable: frozen,  3,288 s ``excerpts/release_1_2_izar_dem.txt``
                rebuilt, faults
 izar_dem_eco1  SIGNOFF PASS izar_dem_eco1: 32 passed; not applicable:     3,517 s ``excerpts/release_1_2_izar_dem_eco1.txt``
                rebuilt, faults
-============== ============================================================ ======= ==========
+============== ========================================================== ======= =========================================
 
 Each passed ``lock`` (the locked limit files and their inclusion), which the lane's sign-off in
-``make signoff`` had not compared. Every figure equals that of the same level's sign-off run in ``make
-signoff`` but the RTL simulation's run time. By the sign-off command's own rule for a release of over 10,000 cells, the layout
-rule check ran the kit's main rules without its extra rules and without density, as
-``doc/integration.rst`` tells the chip team.
+``make signoff`` had not compared. Every figure equals that of the same level's sign-off run in
+``make signoff`` but the RTL simulation's run time. By the sign-off command's own rule for a
+release of over 10,000 cells, the layout rule check ran the kit's main rules without its extra
+rules and without density, as ``doc/integration.rst`` tells the chip team.
 
 With every level signed off under the release bars, every project check passed on the ECO's
 final netlist and the 1.2 views built, commit 2f3ed46 is release 1.2.
