@@ -232,7 +232,9 @@ check-flat-timing-placed: $(CHECKS)/flat_eq_lane/estimated.spef $(CHECKS)/flat_i
 		--netlists $(LANE)/placed.v $(TOP)/placed.v --spef .=$(CHECKS)/flat_izar_dem_placed/estimated.spef \
 		$(foreach lane,$(LANE_INSTANCES),$(lane)=$(CHECKS)/flat_eq_lane/estimated.spef)
 
-# A SPEF without one flop's net and a netlist with one flop's clock open must fail for those faults
+# A SPEF without one flop's net and a netlist with one flop's clock open must fail for those faults.
+# With spare flops named by --spare-pattern, the one whose clock is tied is left out in every session,
+# and the one whose clock hangs on a flop's output must still count.
 check-flat-timing-bad: $(CHECKS)/flat_eq_lane/estimated.spef
 	@echo "== flat timing of the placed eq_lane with a broken path, which must fail"
 	@mkdir -p $(CHECKS)/flat_bad
@@ -247,6 +249,19 @@ check-flat-timing-bad: $(CHECKS)/flat_eq_lane/estimated.spef
 		grep -q "$$fault" $(CHECKS)/flat_bad/$$case.log || { echo "flat timing missed the broken $$case"; exit 1; }; \
 	done
 	@echo "flat timing failed on the broken SPEF and the broken netlist, as it must"
+	@echo "== flat timing of the placed eq_lane with a spare flop on a live clock, which must fail"
+	@python3 tests/checks/break_path.py spare $(LANE)/placed.v $(CHECKS)/flat_bad/spare.v
+	@if $(call flat_timing,eq_lane) --top eq_lane --out $(CHECKS)/flat_bad/spare --clock-tree 0 --netlists $(CHECKS)/flat_bad/spare.v \
+		--spef .=$(CHECKS)/flat_eq_lane/estimated.spef --spare-pattern 'spare_*' > $(CHECKS)/flat_bad/spare.log 2>&1; then \
+		cat $(CHECKS)/flat_bad/spare.log; echo "flat timing passed the spare flop on a live clock"; exit 1; fi
+	@cat $(CHECKS)/flat_bad/spare.log
+	@sessions=$$(grep -c '^flat: [a-z]* [A-Za-z0-9_]* setup ' $(CHECKS)/flat_bad/spare.log); \
+		[ $$sessions -gt 0 ] && \
+		[ $$(grep -c ' leaves out 1 endpoints of tied spare flops$$' $(CHECKS)/flat_bad/spare.log) -eq $$sessions ] && \
+		[ $$(grep -c ' has 1 unconstrained endpoints$$' $(CHECKS)/flat_bad/spare.log) -eq $$sessions ] && \
+		grep -qx '  spare_regs_flop_1/D' $(CHECKS)/flat_bad/spare/func_$(SLOW_CORNER).log || \
+		{ echo "flat timing did not leave out the tied spare flop alone or missed the one on a live clock"; exit 1; }
+	@echo "flat timing left out the tied spare flop and failed on the one with a live clock, as it must"
 
 # Memory BIST access sequence for the test team, in SVF
 BIST_SVF := build/handoff/izar_dem/izar_dem_bist.svf

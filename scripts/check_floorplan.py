@@ -297,9 +297,12 @@ def check_chains(report, args, settings, spec, layout, sizes, directions):
                  "flops per chain %s (stated %s), within %d flop and %.0f%%" % (
                      " ".join(map(str, lengths)), " ".join(map(str, stated)), spec["balance_flops"], (MAX_BALANCE - 1) * 100))
 
-    # Every flop scanned once, none left plain
+    # Every flop but the spares scanned once, none left plain
     listed = [e[0] for c in chains for e in c["elements"] if e[2] != "lane"]
     scan_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")}
+    spare_patterns = kit.tcl_list(settings.get("spare_pattern", ""))
+    spares = {n for n in scan_flops if any(fnmatch.fnmatchcase(n, p) for p in spare_patterns)}
+    scan_flops -= spares
     plain = [n for n, c in components.items() if re.match(r"sg13g2_dfrbp", c["master"])
              and not any(fnmatch.fnmatchcase(n, p) for p in exclude)]
     missing = sorted(scan_flops - set(listed))
@@ -385,6 +388,23 @@ def check_chains(report, args, settings, spec, layout, sizes, directions):
             miswired.append("%s from %s" % (chain["out"], got))
     report.check("chain_wiring", not miswired, "each element shifts from the one before%s" % (
         (": " + "; ".join(miswired[:3])) if miswired else ""))
+
+    # Spare flops held still: clock and scan enable from a tie-low cell, reset from a tie-high cell
+    if spare_patterns:
+        untied = []
+        for name in sorted(spares):
+            for pin, tie in (("CLK", "sg13g2_tielo"), ("SCE", "sg13g2_tielo"), ("RESET_B", "sg13g2_tiehi")):
+                net = net_of.get((name, pin))
+                found = driver(net)
+                master = components[found[0]]["master"] if found and found[0] in components else None
+                if not master or not master.startswith(tie):
+                    source = "%s (%s)" % (found[0], master) if found else "nothing"
+                    untied.append("%s %s on %s from %s" % (name, pin, net, source))
+        chained = sorted(spares & set(listed))
+        report.check("spare_ties", spares and not untied and not chained,
+                     "%d spare flops (%s), %d outside the chains, %d in a chain, %d pins off their tie cell%s" % (
+                         len(spares), " ".join(spare_patterns), len(spares) - len(chained), len(chained), len(untied),
+                         (": " + "; ".join((chained + untied)[:3])) if chained or untied else ""))
 
 
 def finish(report):

@@ -11,6 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 RESULT = re.compile(r"^flat: (\S+) (\S+) setup (\S+) ns, hold (\S+) ns, (\d+) unannotated drivers, (\d+) unconstrained endpoints", re.M)
+SPARES = re.compile(r"^flat: \S+ \S+ leaves out (\d+) endpoints of tied spare flops$", re.M)
 
 
 def main():
@@ -22,6 +23,8 @@ def main():
     parser.add_argument("--mode", required=True, nargs="+", help="MODE=SDC")
     parser.add_argument("--corner", required=True, nargs="+", help="NAME=LIBERTY,LIBERTY,...")
     parser.add_argument("--clock-tree", type=int, default=1, help="1 once the clock tree is built")
+    parser.add_argument("--spare-pattern", default="",
+                        help="leaf names of spare cells, whose endpoints are left out where their clock is tied")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -38,8 +41,9 @@ def main():
         problems += ["%s is missing" % path for path in needed if not Path(path).is_file()]
     if problems:
         return finish(sorted(set(problems)))
-    print("flat: %s from %s; %s; modes %s; corners %s" % (
-        args.top, " ".join(args.netlists), " ".join("%s=%s" % tuple(pair) for pair in spefs), " ".join(modes), " ".join(corners)))
+    print("flat: %s from %s; %s; modes %s; corners %s%s" % (
+        args.top, " ".join(args.netlists), " ".join("%s=%s" % tuple(pair) for pair in spefs), " ".join(modes), " ".join(corners),
+        "; spare cells %s" % args.spare_pattern if args.spare_pattern else ""))
 
     # One session a mode and corner
     def session(job):
@@ -47,6 +51,7 @@ def main():
         name = "%s_%s" % (mode, corner)
         environment = dict(os.environ, FLAT_TOP=args.top, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_SDC=modes[mode],
                            FLAT_CLOCK_TREE=str(args.clock_tree), FLAT_REPORT=str(out / ("%s.rpt" % name)),
+                           FLAT_SPARE_PATTERN=args.spare_pattern,
                            FLAT_LIBERTY=" ".join(corners[corner]), FLAT_NETLISTS=" ".join(args.netlists),
                            FLAT_SPEF=" ".join("%s %s" % (path, spef.format(corner=corner)) for path, spef in spefs))
         with open(out / ("%s.log" % name), "w") as log:
@@ -65,8 +70,9 @@ def main():
     # Judge each session
     for (mode, corner), status, text in results:
         found = RESULT.search(text)
+        spares = SPARES.search(text)
         errors = re.findall(r"^Error.*$", text, re.M)
-        if status or not found or errors:
+        if status or not found or errors or (args.spare_pattern and not spares):
             problems.append("%s %s did not finish (exit %d%s), see %s" % (
                 mode, corner, status, ", " + errors[0] if errors else "", out / ("%s_%s.log" % (mode, corner))))
             continue

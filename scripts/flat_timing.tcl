@@ -40,7 +40,7 @@ proc has_load {name} {
     } else {
         set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
     }
-    if {[llength $net] == 0} {
+    if {[llength $net] == 0 || $net eq "NULL"} {
         return 0
     }
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -57,10 +57,42 @@ foreach name [split [string trim $listing] "\n"] {
 }
 set unannotated [llength $missing]
 
-# Endpoints without a check
+# Endpoints without a check. The timer lists an endpoint whose only paths come from an unclocked
+# input too, though a set_max_delay bounds them, as the reset ports' wires in the test modes: such
+# an endpoint has a slack, and counts as constrained, as in sign-off.
 with_output_to_variable endpoints {check_setup -verbose -unconstrained_endpoints}
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $endpoints -> unconstrained
+regexp {There (?:are|is) (\d+) unconstrained endpoint} $endpoints -> unconstrained
+set listed {}
+set bounded 0
+foreach line [split $endpoints "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    set slack [expr {[llength $pin] == 1 ? [get_property $pin slack_max] : "none"}]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        incr bounded
+    } else {
+        lappend listed $name
+    }
+}
+if {[llength $listed] + $bounded != $unconstrained} {
+    error "flat: the timer counts $unconstrained unconstrained endpoints and lists [expr {[llength $listed] + $bounded}]"
+}
+set unconstrained [llength $listed]
+set endpoints [join [lmap name $listed {string cat "  " $name}] "\n"]
+puts "flat: $mode $corner has $bounded endpoints bounded by a maximum delay alone"
+
+# Leave out the endpoints of spare flops whose clock is tied
+set spare_pattern $env(FLAT_SPARE_PATTERN)
+if {$spare_pattern ne ""} {
+    source flow/spare_rules.tcl
+    lassign [split_spare_endpoints $endpoints $spare_pattern] counted left_out
+    set unconstrained [llength $counted]
+    set endpoints [join [lmap name $counted {string cat "  " $name}] "\n"]
+    puts "flat: $mode $corner leaves out $left_out endpoints of tied spare flops"
+}
 
 # Worst setup and hold slack
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
