@@ -26,7 +26,7 @@ export FOUR_STATE_SIM
 CHECK_TARGETS := check-scan-lane check-scan-top check-capture-lane check-capture-top check-xcheck check-hold-share check-ir-share \
 	check-flat-timing check-bist-tap
 checks: $(CHECK_TARGETS)
-checks-bad: check-scan-bad check-scan-bad-top check-capture-bad check-xcheck-bad check-hold-bad check-ir-bad check-flat-timing-bad \
+checks-bad: check-scan-bad check-scan-bad-top check-capture-bad check-xcheck-bad check-hold-bad check-ir-bad check-flat-timing-bad check-current-density-bad \
 	check-bist-tap-bad
 
 # Scan descriptions in STIL for the test team, from the level's chains and latest netlist, and a table
@@ -339,3 +339,66 @@ check-bist-tap-bad: $(BIST_SVF)
 	@echo "bist_tap: problem: the SVF reads the status 15969 core cycles after bist_en rises, limit 15000" > $(BIST_BAD)/long.wanted
 	@$(call bist_must_fail,long,--netlist $(BIST_NETLISTS) --svf $(BIST_BAD)/long.svf --expect pass)
 	@echo "the planted faults read as documented, and the check failed on each bad input for its fault alone"
+
+# Supply-grid current density of a level at 1.25 times the workload's power, from sign-off's currents
+# and the final DEF of the same run, against the technology LEF's limits. The top also needs the
+# lane's LEF.
+DENSITY_LANE_LEVEL ?= eq_lane
+DENSITY_LANE_DEF ?= $(SIGNOFF_OUT)/$(DENSITY_LANE_LEVEL)/layout/final.def
+DENSITY_TOP_LEVEL ?= izar_dem_eco1
+DENSITY_TOP_DEF ?= $(SIGNOFF_OUT)/$(DENSITY_TOP_LEVEL)/layout/final.def
+DENSITY_BLOCK_LEF ?= $(LANE)/views/eq_lane.lef
+DENSITY_LEVEL ?= $(DENSITY_LANE_LEVEL)
+DENSITY_DEF ?= $(SIGNOFF_OUT)/$(DENSITY_LEVEL)/layout/final.def
+DENSITY_TECHNOLOGY := $(PLATFORM)/lef/sg13g2_tech.lef
+DENSITY_BAD := $(CHECKS)/current_density_bad
+current_density = python3 scripts/current_density.py --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(LANE_MACROS) $(TOP_MACROS),$(call MACRO_LEF,$(macro)))
+
+# $(call density,level,DEF,more LEFs)
+density = echo "== supply current density of $(1)"; mkdir -p $(CHECKS)/current_density_$(1) && \
+	{ $(current_density) $(3) --technology $(DENSITY_TECHNOLOGY) --ir $(SIGNOFF_OUT)/$(1)/ir \
+		--report $(SIGNOFF_OUT)/$(1)/report.json --def $(2); echo $$? > $(CHECKS)/current_density_$(1)/status; } | \
+		tee $(CHECKS)/current_density_$(1)/density.log; \
+	exit $$(cat $(CHECKS)/current_density_$(1)/status)
+
+.PHONY: check-current-density check-current-density-lane check-current-density-top check-current-density-bad
+
+check-current-density:
+	@$(call density,$(DENSITY_LEVEL),$(DENSITY_DEF),$(wildcard $(DENSITY_BLOCK_LEF)))
+
+check-current-density-lane:
+	@$(call density,$(DENSITY_LANE_LEVEL),$(DENSITY_LANE_DEF))
+
+check-current-density-top:
+	@$(call density,$(DENSITY_TOP_LEVEL),$(DENSITY_TOP_DEF),$(DENSITY_BLOCK_LEF))
+
+# The lane's currents with one Metal5 segment at 10 mA must fail on that segment alone, and the
+# technology LEF without Via4's limit must fail on Via4 alone, for both rails
+density_bad = $(current_density) --ir $(1) --report $(SIGNOFF_OUT)/$(DENSITY_LANE_LEVEL)/report.json \
+	--def $(DENSITY_LANE_DEF) --technology $(2) > $(DENSITY_BAD)/$(3).log 2>&1
+
+check-current-density-bad:
+	@rm -rf $(DENSITY_BAD) && mkdir -p $(DENSITY_BAD)
+	@echo "== supply current density of $(DENSITY_LANE_LEVEL) with one Metal5 segment at 10 mA, which must fail"
+	@python3 tests/checks/raise_current.py $(SIGNOFF_OUT)/$(DENSITY_LANE_LEVEL)/ir $(DENSITY_BAD)/raised --amperes 1.000e-02 | \
+		tee $(DENSITY_BAD)/raise.log
+	@place=$$(sed -n 's/^raise_current: VDD Metal5 \(.*\) from .*/\1/p' $(DENSITY_BAD)/raise.log); \
+	if $(call density_bad,$(DENSITY_BAD)/raised,$(DENSITY_TECHNOLOGY),raised); then \
+		cat $(DENSITY_BAD)/raised.log; echo "the check passed a segment over its limit"; exit 1; fi; \
+	cat $(DENSITY_BAD)/raised.log; \
+	grep '^density: problem: ' $(DENSITY_BAD)/raised.log > $(DENSITY_BAD)/raised.problems; \
+	[ -n "$$place" ] && [ $$(wc -l < $(DENSITY_BAD)/raised.problems) -eq 1 ] && \
+		grep -qF "density: problem: VDD Metal5 at $$place carries 12.5000 mA, " $(DENSITY_BAD)/raised.problems || \
+		{ echo "the check did not fail on the raised segment alone"; exit 1; }
+	@echo "== supply current density of $(DENSITY_LANE_LEVEL) with no limit for Via4, which must fail"
+	@sed '/^LAYER Via4/,/^END Via4/{/DCCURRENTDENSITY/d;}' $(DENSITY_TECHNOLOGY) > $(DENSITY_BAD)/technology.lef
+	@if $(call density_bad,$(SIGNOFF_OUT)/$(DENSITY_LANE_LEVEL)/ir,$(DENSITY_BAD)/technology.lef,unlimited); then \
+		cat $(DENSITY_BAD)/unlimited.log; echo "the check passed a layer without a limit"; exit 1; fi; \
+	cat $(DENSITY_BAD)/unlimited.log; \
+	for net in VDD VSS; do \
+		echo "density: problem: $(SIGNOFF_OUT)/$(DENSITY_LANE_LEVEL)/ir/$$net.current.csv: Via4 carries current, and the technology LEF gives it no limit"; \
+	done > $(DENSITY_BAD)/unlimited.wanted; \
+	grep '^density: problem: ' $(DENSITY_BAD)/unlimited.log | diff $(DENSITY_BAD)/unlimited.wanted - || \
+		{ echo "the check did not fail on Via4 alone"; exit 1; }
+	@echo "the check failed on the raised segment and on the layer without a limit, as it must"
