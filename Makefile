@@ -162,9 +162,10 @@ check-floorplan-spare-bad:
 
 # Everything that the make files write; build/ itself may be a link, which stays
 clean:
-	rm -rf $(LANE) $(TOP) $(ECO) $(CHECKS) $(SIGNOFF_OUT) $(STEPS) $(HANDOFF) $(FORMAL) build/floorplan_bad.log
+	rm -rf $(LANE) $(TOP) $(ECO) $(LANE_SPARE) $(TOP_SPARE) $(CHECKS) $(SIGNOFF_OUT) $(STEPS) $(HANDOFF) $(FORMAL) build/floorplan_bad.log
 include checks.mk
 include eco.mk
+include spares.mk
 include signoff.mk
 include handoff.mk
 include formal.mk

@@ -18,6 +18,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the lane's and the top's static IR drop to their shares")
     parser.add_argument("--lane", required=True, help="the lane's sign-off report.json")
     parser.add_argument("--top", required=True, help="the top's sign-off report.json")
+    parser.add_argument("--lane-level", default="eq_lane",
+                        help="the level that the lane's report must be of, such as eq_lane_eco1 for release 1.3")
     parser.add_argument("--top-level", default="izar_dem",
                         help="the level that the top's report must be of, such as izar_dem_eco1 for release 1.2")
     args = parser.parse_args()
@@ -29,7 +31,7 @@ def main():
 
     # Drop per net at each level
     drops = {}
-    for level, path, name in (("eq_lane", args.lane, "eq_lane"), ("izar_dem", args.top, args.top_level)):
+    for level, path, name in (("eq_lane", args.lane, args.lane_level), ("izar_dem", args.top, args.top_level)):
         drops[level] = read_drops(path, name, problems)
         for net, value in sorted(drops[level].items()):
             share = SHARES_PCT[level]
