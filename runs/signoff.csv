@@ -16,6 +16,23 @@ eq_lane,setup_slack_ns,1.53787
 eq_lane,synth_cells,20136
 eq_lane,timed_endpoints,45600
 eq_lane,wire_length_um,1.0945e+06
+eq_lane_eco1,bench_bist_cycles,10288
+eq_lane_eco1,bench_bmu_units,3
+eq_lane_eco1,bench_burst_cycles,3812
+eq_lane_eco1,burst_cycle_margin,621.333
+eq_lane_eco1,cell_area_um2,422684
+eq_lane_eco1,core_area_um2,1.02534e+06
+eq_lane_eco1,die_area_um2,1.04105e+06
+eq_lane_eco1,excepted_endpoints,14764
+eq_lane_eco1,exceptions,12
+eq_lane_eco1,hold_slack_ns,0.052302
+eq_lane_eco1,max_delays_ns,49.434
+eq_lane_eco1,period_ns,9.434
+eq_lane_eco1,power_mw,11.7396
+eq_lane_eco1,setup_slack_ns,1.53774
+eq_lane_eco1,synth_cells,20136
+eq_lane_eco1,timed_endpoints,45600
+eq_lane_eco1,wire_length_um,1.09863e+06
 izar_dem,bench_bist_cycles,10288
 izar_dem,bench_bmu_units,3
 izar_dem,bench_burst_cycles,3812
