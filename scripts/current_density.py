@@ -340,6 +340,21 @@ class Layout:
             across = (lambda box: box[3] - box[1]) if y0 == y1 else (lambda box: box[2] - box[0]) if x0 == x1 else narrow
             return max((across(box), item) for box, item in common)
 
+        # A straight run of abutting shapes of one width, as a strap and its extension, is one wire
+        if x0 == x1 or y0 == y1:
+            vertical = x0 == x1
+            low, high = sorted((y0, y1) if vertical else (x0, x1))
+            line = (x0, low, x0, high) if vertical else (low, y0, high, y0)
+            run = sorted(net.wires[layer].find(line), key=lambda found: found[0][1] if vertical else found[0][0])
+            widths = {round(box[2] - box[0] if vertical else box[3] - box[1], 4) for box, _ in run}
+            reach = low
+            for box, _ in run:
+                start, end = (box[1], box[3]) if vertical else (box[0], box[2])
+                if start <= reach + TOLERANCE_UM:
+                    reach = max(reach, end)
+            if run and len(widths) == 1 and reach >= high - TOLERANCE_UM:
+                return max((narrow(box), item) for box, item in run)
+
         # The solver puts a node on each cell's supply pin, off the rail, and chains these nodes
         # along the rail. A segment to such a node stands for the rail that the pin touches, and
         # takes the rail's narrow side; one within the pin alone takes the pin's.
