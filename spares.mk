@@ -64,7 +64,16 @@ lane-spare-route: $(LANE_SPARE)/final.odb
 	@python3 scripts/check_floorplan.py --level eq_lane --def $(LANE_SPARE)/final.def --settings flow/eq_lane_eco1/settings.tcl \
 		--outline $(LANE)/outline.tcl --chains $(LANE)/scan_chains.txt
 
-lane-spare-gds: $(LANE_SPARE)/final.gds $(LANE_SPARE)/routed.png lane-spare-views
+# Spare maps drawn over the released cells and macros: pools red, grid clusters yellow
+$(LANE_SPARE)/spare_map.png: $(LANE_SPARE)/final.key flow/spare_picture.py | $(LANE_SPARE)/final.odb
+	@python3 flow/spare_picture.py --def $(LANE_SPARE)/final.def --map $(LANE_SPARE)/spare_map.tsv --png $@ \
+		--lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(LANE_MACROS),$(call MACRO_LEF,$(m)))
+
+$(TOP_SPARE)/spare_map.png: $(TOP_SPARE)/final.key flow/spare_picture.py | $(TOP_SPARE)/final.odb
+	@python3 flow/spare_picture.py --def $(TOP_SPARE)/final.def --map $(TOP_SPARE)/spare_map.tsv --png $@ \
+		--lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(TOP_MACROS),$(call MACRO_LEF,$(m))) $(TOP_SPARE)/lane/eq_lane.lef
+
+lane-spare-gds: $(LANE_SPARE)/final.gds $(LANE_SPARE)/routed.png $(LANE_SPARE)/spare_map.png lane-spare-views
 
 # The top takes the spare lane's views and the released chains, copied together
 $(TOP_SPARE)/lane.key: FORCE
@@ -99,7 +108,7 @@ top-spare-route: $(TOP_SPARE)/final.odb
 	@python3 scripts/check_floorplan.py --level izar_dem --def $(TOP_SPARE)/final.def --settings flow/izar_dem_eco2/settings.tcl \
 		--outline $(TOP)/outline.tcl --chains $(TOP_SPARE)/scan_chains.txt --lef $(TOP_SPARE)/lane/eq_lane.lef
 
-top-spare-gds: $(TOP_SPARE)/final.gds $(TOP_SPARE)/routed.png
+top-spare-gds: $(TOP_SPARE)/final.gds $(TOP_SPARE)/routed.png $(TOP_SPARE)/spare_map.png
 
 spares-gds: lane-spare-gds top-spare-gds
 
