@@ -27,11 +27,11 @@ $(STEPS)/$(1).verdict: $(foreach before,$(5),$(STEPS)/$(before).verdict)
 endef
 
 # Which step waits for which. A sign-off run waits for the builds that it reads and for the lane
-# run that its levels check reads. At most two sign-off runs go side by side, as memory allows:
-# the lane's, then the spare top's in one line, and the spare lane's, the released top's and
-# release 1.2's in the other. Builds of one level's stages never run side by side, since they would
-# race on its stage keys. The checks run one after another, the lane's once its spare level is
-# signed off and the rest after the spare top.
+# run that its levels check reads. At most two sign-off runs go side by side, as memory allows: the
+# two lanes', then release 1.1's and release 1.2's tops. The spare top's runs alone, after them,
+# since the kit's extra DRC rules that it runs take over 30 GB in their tiles. Builds of one level's
+# stages never run side by side, since they would race on its stage keys. The checks run one after
+# another, the lane's once its spare level is signed off and the rest after the spare top.
 $(eval $(call step,lane-build,-,$(LANE),make --no-print-directory lane-gds lane-views,))
 $(eval $(call step,lane-signoff,lane-build,$(SIGNOFF_OUT)/eq_lane/report.json,$(call signoff_run,eq_lane),lane-build))
 $(eval $(call step,top-build,lane-build,$(TOP),make --no-print-directory top-gds,lane-build))
@@ -39,9 +39,9 @@ $(eval $(call step,lane-spare-build,lane-build,$(LANE_SPARE),make --no-print-dir
 $(eval $(call step,lane-spare-signoff,lane-spare-build,$(SIGNOFF_OUT)/eq_lane_eco1/report.json,$(call signoff_run,eq_lane_eco1),lane-spare-build))
 $(eval $(call step,eco-build,top-build,$(ECO),make --no-print-directory eco-gds eco-src,top-build))
 $(eval $(call step,top-signoff,top-build$(comma)lane-signoff,$(SIGNOFF_OUT)/izar_dem/report.json,$(call signoff_run,izar_dem),top-build lane-signoff lane-spare-signoff))
+$(eval $(call step,eco-signoff,eco-build$(comma)lane-signoff,$(SIGNOFF_OUT)/izar_dem_eco1/report.json,$(call signoff_run,izar_dem_eco1),eco-build lane-signoff lane-spare-signoff))
 $(eval $(call step,top-spare-build,eco-build$(comma)lane-spare-build,$(TOP_SPARE),make --no-print-directory top-spare-gds,eco-build lane-spare-build))
-$(eval $(call step,top-spare-signoff,top-spare-build$(comma)lane-spare-signoff,$(SIGNOFF_OUT)/izar_dem_eco2/report.json,$(call signoff_run,izar_dem_eco2),top-spare-build lane-spare-signoff lane-signoff))
-$(eval $(call step,eco-signoff,eco-build$(comma)lane-signoff,$(SIGNOFF_OUT)/izar_dem_eco1/report.json,$(call signoff_run,izar_dem_eco1),eco-build top-signoff))
+$(eval $(call step,top-spare-signoff,top-spare-build$(comma)lane-spare-signoff,$(SIGNOFF_OUT)/izar_dem_eco2/report.json,$(call signoff_run,izar_dem_eco2),top-spare-build lane-spare-signoff top-signoff eco-signoff))
 SPARE_LANE_CHECKS := check-scan-lane-spare check-capture-lane-spare floorplan-lane-spare check-current-density-lane-spare
 SPARE_TOP_CHECKS := $(filter-out $(SPARE_LANE_CHECKS),$(SPARE_CHECKS))
 
