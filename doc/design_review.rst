@@ -264,3 +264,83 @@ through the TAP passed from the ECO's own SVF.
      - Every released instance is fixed in place, and only new and touched
        nets are repaired.
      - The ECO level's frozen check, with zero cells moved.
+
+Spare cells, release 1.3
+------------------------
+
+The spare-cell plan of release 1.3 was reviewed in the same way, by a reader
+who had no part in it and had the requirements, the plan and release 1.2's
+design. The reading found the following sound. Sign-off's constrained,
+crossings and structure checks accept tied spares whose outputs are open. A
+tie that drives at most eight inputs meets the kit's fanout limit. The top's
+levels check finds the lane's sign-off run by its GDS, so the lane's cell can
+keep the name ``eq_lane``. For the current-density check, the current file
+is in amperes and the LEF's limits are in mA per um of width and per cut. The
+extra DRC rules fit within the time-out that sign-off allows a large die. In the first build of both
+levels the floorplan check of the final layout passed, with 39 spare flops in
+the lane and 96 at the top outside the chains and every tied pin on its tie
+cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - A tied spare flop has no clock, so the project's own timing scripts
+       take its ``D``, ``SCD`` and ``SCE`` as unconstrained endpoints. The
+       final stage's rule check and flat timing then fail on every spare
+       flop.
+     - serious
+     - Both leave out the endpoints of cells under the spare prefix whose
+       every clock pin holds a constant, print how many they left out, and
+       still fail on any other unconstrained endpoint, a spare flop with a
+       live clock included. No false path is added, and the constraints stay
+       as released.
+     - The final stage's rule check and flat timing on the 1.3 layouts; flat
+       timing's bad input (``check-flat-timing-bad``), which must leave out a
+       tied spare flop and fail on one with a live clock.
+   * - SP-2
+     - The frozen check of sign-off keeps ``clock_tree`` and ``logic`` of the
+       start level, and counts every tied spare flop as an added clock sink
+       and register, so both fail.
+     - serious
+     - Every spare and tie cell carries the prefix ``spare_``, which each
+       level's frozen table lists under ``except`` with its reason.
+       ``clock_tree`` and ``logic`` stay kept for every other cell.
+     - The frozen check of ``eq_lane_eco1`` and ``izar_dem_eco2``.
+   * - SP-3
+     - The floorplan check fails every scan flop that is in no chain, so it
+       fails on each spare flop.
+     - serious
+     - The settings name the spare pattern. The check leaves those flops out
+       of the chains, counts them, and checks that their scan enable and
+       clock are tied low and their reset high.
+     - The floorplan check of both 1.3 layouts; its bad input
+       (``check-floorplan-spare-bad``), a spare lane with one spare clock on
+       a flop's clock net, which must fail.
+   * - SP-4
+     - An even grid at about 2% of the top's cells (some 60 clusters of 12,
+       at a pitch near 235 um) leaves a front end at the west edge 0 or 1
+       spare flop within 150 um. Its sixteenth nearest spare flop is about
+       750 um away, past the 200 um scan hop, so a change of release 1.2's
+       size cannot be made there.
+     - serious
+     - Dense pools beside the register block and each front end, each
+       holding a change of release 1.2's size, and a sparse grid over the
+       rest (*izar-dem specification*, Spare cells).
+     - The spare map's pool table in the specification against these
+       counts; the floorplan check of the top.
+   * - SP-5
+     - The plan said that only the GDS changes. The netlists gain every spare
+       and tie instance, the SPEF their nets, and the Liberty views move by a
+       few ps, so a chip LVS against release 1.2's netlists fails.
+     - moderate
+     - The integration notes say that GDS, netlists, SPEF and Liberty change,
+       and that LEF, SDC, STIL and SVF do not.
+     - The comparison of release 1.3's hand-off views with release 1.2's
+       (``make handoff-compare``).

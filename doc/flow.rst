@@ -67,6 +67,23 @@ write the STIL files first, and the BIST checks the SVF file, so that they play 
 are delivered. ``make handoff`` names every input that is missing and stops before it writes
 anything.
 
+``make check-current-density-lane-spare`` and ``make check-current-density-top-spare`` hold each
+rail of release 1.3's lane and top to the technology LEF's DC current limits, in mA per um of wire
+width and per via cut, and ``check-current-density-lane`` and ``-top`` do the same for release
+1.2's levels. ``scripts/current_density.py`` reads the current in every wire segment and via
+that sign-off's IR run wrote (``build/signoff/LEVEL/ir/NET.current.csv``), checks that the run
+was solved at the workload's power and scales the currents by 1.25, as the specification's IR
+target does. A segment takes its width from the shape that it lies on in the run's final DEF, or in
+an SRAM's or the lane's LEF, and the solver's nodes on cell supply pins count as on the rail that
+the pin touches, and a straight run of abutting shapes of one width, such as a strap and its
+extension, counts as one wire. The solver gives one via segment for a whole array (two for the widest arrays on
+SRAM pins), and the array's cuts share their current. The check prints the worst ratio of current
+to limit for each layer and rail with its place, and fails above 1.0, on a segment on no shape, on
+a layer with current and no limit, and on a file or line that it can't read. You point ``make
+check-current-density`` at another level with ``DENSITY_LEVEL`` and ``DENSITY_DEF``, and ``make
+check-current-density-bad`` must see the check fail on a Metal5 segment raised to 10 mA and on a
+LEF copy without Via4's limit.
+
 A stage reruns only when the content of its inputs changes. Each stage has a key file that holds
 a hash of its scripts, of the settings sections it reads, of the key of the stage before and of
 the tool's version. The key is rewritten only when the hash changes, so an edit to the placement
@@ -385,67 +402,200 @@ and the released constraints. It keeps the ports, pins, pin order, outline and p
 released DEF frozen, allows at most 200 added cells and 1,000 rerouted nets with none removed or
 moved, and lists the window crossing as qualified.
 
+Release 1.3 spares
+------------------
+
+Release 1.3 adds spare cells (*izar-dem specification*, Spare cells) as ECOs on the routed
+databases of release 1.2. The level ``eq_lane_eco1`` starts from the lane's final build in
+``build/eq_lane/``, and ``izar_dem_eco2`` starts from release 1.2's top in ``build/izar_dem_eco1/``
+and takes the views of ``eq_lane_eco1`` at its lanes. Neither level is synthesized, and sign-off
+takes release 1.2's RTL and netlists as the reference. The stages are in ``spares.mk`` and write
+into ``build/LEVEL/``.
+
+============ ==================================== ==================================================
+Stage        Script                               Saves
+============ ==================================== ==================================================
+lane views   ``spares.mk`` (top only)             ``lane/``, with the spare lane's views and chains,
+                                                  and release 1.2's ``scan_chains.txt``
+plan         ``flow/spares.py``                   ``spares_plan.tcl``, ``spares_plan.rpt``
+spares       ``flow/spares.tcl``                  ``start.odb``, ``spares.odb``, ``spare_map.tsv``
+final        ``flow/spares_finish.tcl``,          ``final.odb``, ``final.def``, ``final.v``, timing
+             ``flow/spare_rules.tcl``             reports
+GDS          ``flow/gds.py``                      ``final.gds``, ``routed.png``
+views        ``flow/views.tcl`` (lane only)       ``views/eq_lane.lef``, ``views/eq_lane_CORNER.lib``
+============ ==================================== ==================================================
+
+The plan reads the start level's final DEF, the cell LEF, the LEFs of the level's macros and the
+settings. It counts the released standard cells without fill, finds each pool's centre from the
+registers that match the pool's pattern and the grid points by the specification's rules, and sets
+the cells of each pool or cluster on a serpentine lattice round its centre. Tied inputs are grouped
+at most eight to a tie cell, which is placed at the centre of its group. The plan writes the edits
+as Tcl, and a report of every pool and grid point with its place, label and cells by kind. It stops
+when a cell named with the spare prefix exists already, a master has no LEF view, a pool matches
+fewer than 8 registers or no pitch gives enough grid points.
+
+At the top the plan also joins supply straps to the mesh. It reads the start DEF's TopMetal1
+straps and TopMetal2 wires of each supply net, and extends a strap that ends short of its net's
+nearest TopMetal2 wire beyond its end, by at most 80 um, where no macro and no other metal lies
+within 2.5 um of the extension (the layer's 1.64 um spacing and half a signal wire, whose centre
+line the DEF gives). The extension and a copy of the grid's own TopMetal1 to TopMetal2 via at the
+wire join the strap to the mesh. In the first build it joined three channel straps, VDD at x 6.2
+and 1805.12 um and VSS at x 1846.16 um, and found every other strap end blocked by a lane.
+
+The spares stage opens a copy of the start level's final database with the released constraints.
+It records the place, orientation and status of every released instance, takes out the fill and
+locks every released instance. Inside an incremental global route it creates the spares at their
+targets, connects the tie nets and legalizes, so that only the spares move, each into the free
+sites nearest its target. It stops when a name exists already, a pin is missing or connected
+already, or a tie would drive more than eight inputs. Every spare must then be placed, lie within
+``spare_max_displacement`` of its target and have no input open, and it is marked don't-touch. The
+stage writes the spare map and routes the tie nets, and the router moves other wires only where
+they must give way. It fails if any released instance moved, turned or was removed.
+
+The final stage fills the rows again with plain fill cells, checks the placement and reports the
+router's violations, antennas and wiring faults. It then applies the released stages' rules with
+the endpoints of tied spare flops left out (``flow/spare_rules.tcl``). An endpoint is left out only
+when its cell matches ``spare_pattern`` and every clock pin of that cell holds a constant. The
+stage prints how many endpoints it left out, and fails on any other unconstrained endpoint, a
+loose or turned macro, or a cell pin off its supply, as the released stages do. It writes the
+database, DEF and netlist before extraction, and then times every mode and corner.
+
+Each level's ``flow/LEVEL/settings.tcl`` sources the start level's settings and adds a section for
+the spares:
+
+============================ ================= ================= ====================================
+Setting                      Lane              Top               Use
+============================ ================= ================= ====================================
+``spare_prefix``,            ``spare_``,       as the lane       names of spare and tie cells, and
+``spare_pattern``            ``spare_*``                         the pattern by which the checks
+                                                                 find them
+``spare_share``              0.02              0.02              spare and tie cells over the
+                                                                 released standard cells
+``spare_masters``            as specified      as specified      cell of each kind
+``spare_cluster``            one of each kind  one of each kind  cells of a grid cluster
+``spare_pool_cells``         none              16 flops, 16      cells of a pool
+                                               muxes, 6 of each
+                                               gate, 10 buffers
+``spare_pools``              none              ``regs``,         pool names and the registers that
+                                               ``fe0``, ``fe1``  each pool is centred on
+``spare_tie_fanout``         8                 8                 inputs that a tie cell drives at
+                                                                 most
+``spare_clearance``          10 um             20 um             kept beyond each macro's halo
+``spare_grid_min_registers`` 8                 8                 registers near a grid point
+``spare_lattice``            5 um              5 um              between the targets of one
+                                                                 cluster's or pool's cells
+``spare_max_displacement``   40 um             60 um             from a spare's target after
+                                                                 legalization
+``spare_join_nets``,         none              VDD, VSS;         the supply straps that are joined
+``spare_join_layers``                          TopMetal1 to      to the mesh, and how
+                                               TopMetal2
+``spare_join_space``,        none              2.5 um, 80 um     clearance of an extension from
+``spare_join_max_gap``                                           other metal, and its longest reach
+============================ ================= ================= ====================================
+
+The spare map, ``build/LEVEL/spare_map.tsv``, has one line for each spare and tie cell with its
+name, cell, pool, place, target and the distance that legalization moved it. The specification
+sums it by pool (*izar-dem specification*, Spare cells). In the first build the spares stage added
+468 cells and 156 tie nets in the lane and 870 cells and 270 tie nets at the top, none farther than
+28.2 um and 48.5 um from its target, and no released instance moved. The final stage found no
+router or antenna violation at either level. Its wiring check listed loops of wire on five tie nets
+in the lane and two at the top, beside the one and three loops of release 1.2's levels.
+
+==================== ========================================================================
+Target               Result
+==================== ========================================================================
+``lane-spare-gds``   lane with spares to GDS, its picture and timing views
+``lane-spare-route`` lane with spares through the final stage, then the floorplan and scan
+                     check of the final layout
+``top-spare-gds``    top with spares to GDS and its picture, after the lane's views
+``top-spare-route``  top with spares through the final stage, then the floorplan and scan
+                     check of the final layout
+``spares-gds``       both levels to GDS
+``spare-checks``     the project's checks on the final layouts of release 1.3 (Whole rebuild
+                     and sign-off, below)
+==================== ========================================================================
+
+Each level's sign-off configuration (``signoff/eq_lane_eco1.toml``, ``signoff/izar_dem_eco2.toml``)
+takes the limits and released constraints of its level and release 1.2's netlist as the reference.
+Its frozen table, taken from the start level's final DEF, keeps the ports, pins, pin order,
+outline, placement, clock tree and logic, except the cells named ``spare_*``. The goals allow
+exactly the plan's cells to be added, 468 in the lane and 870 at the top, none removed or moved,
+and a bounded number of rerouted nets: the tie nets and the neighbours that the router moves
+beside them. The top's configuration takes its lanes' views and GDS from
+``build/eq_lane_eco1/``.
+
 Whole rebuild and sign-off
 --------------------------
 
-``make signoff`` takes every level from its RTL to GDS, the ECO level of release 1.2 included,
-runs the ``signoff`` command on each level and then the project's own checks on the final
-layouts. It runs outside CI, and takes as long as the three flows and the three whole sign-off
-runs together. The steps run one after another, so that no two whole sign-off runs overlap:
+``make signoff`` takes every level from its RTL to GDS, the ECO level of release 1.2 and the two
+spare levels of release 1.3 included, runs the ``signoff`` command on each of the five levels and
+then the project's own checks on the final layouts of release 1.3. It runs outside CI. The steps
+run side by side as far as the order below allows, up to four at a time, and at most two whole
+sign-off runs overlap. ``SIGNOFF_JOBS`` passes a core count to every sign-off run (``-j``, 5 by
+default).
 
-================== ============================================ ========== ==========================================
-Step               Command                                      Needs      Report
-================== ============================================ ========== ==========================================
-lane-build         ``make lane-gds lane-views``                 none       ``build/eq_lane/``
-lane-signoff       ``signoff run signoff/eq_lane.toml``         lane-build ``build/signoff/eq_lane/report.json``
-top-build          ``make top-gds``                             lane-build ``build/izar_dem/``
-top-signoff        ``signoff run signoff/izar_dem.toml``        top-build  ``build/signoff/izar_dem/report.json``
-eco-build          ``make eco-gds eco-src``                     top-build  ``build/izar_dem_eco1/``
-eco-signoff        ``signoff run signoff/izar_dem_eco1.toml``   eco-build  ``build/signoff/izar_dem_eco1/report.json``
-check-scan-lane    ``make FINAL_ONLY=1 check-scan-lane``        none       ``build/checks/scan_eq_lane/run.log``
-check-scan-top     ``make FINAL_ONLY=1 check-scan-top``         none       ``build/checks/scan_izar_dem/run.log``
-check-capture-lane ``make FINAL_ONLY=1 check-capture-lane``     none       ``build/checks/capture_eq_lane/run.log``
-check-capture-top  ``make FINAL_ONLY=1 check-capture-top``      none       ``build/checks/capture_izar_dem/run.log``
-check-xcheck       ``make FINAL_ONLY=1 check-xcheck``           none       ``build/checks/xcheck_*/run.log``
-check-hold-share   ``make FINAL_ONLY=1 check-hold-share``       none       ``build/signoff_steps/check-hold-share.log``
-check-ir-share     ``make FINAL_ONLY=1 check-ir-share``         none       ``build/signoff_steps/check-ir-share.log``
-check-flat-timing  ``make FINAL_ONLY=1 check-flat-timing``      none       ``build/checks/flat_izar_dem/*.rpt``
-floorplan-lane     ``python3 scripts/check_floorplan.py``       none       ``build/signoff_steps/floorplan-lane.log``
-                   ``--level eq_lane``
-                   ``--def build/eq_lane/final.def``, with the
-                   lane's settings, outline and chains
-floorplan-top      ``python3 scripts/check_floorplan.py``       none       ``build/signoff_steps/floorplan-top.log``
-                   ``--level izar_dem``
-                   ``--def build/izar_dem/final.def``, with the
-                   top's settings, outline and chains and the
-                   lane's abstract
-check-bist-tap     ``make FINAL_ONLY=1 check-bist-tap``         none       ``build/checks/bist_tap/*/run.log``
-check-bist-tap-bad ``make FINAL_ONLY=1 check-bist-tap-bad``     none       ``build/checks/bist_tap_bad/*.log``
-ECO checks         ``make FINAL_ONLY=1 NAME`` for each of       none       ``build/checks/*izar_dem_eco1*/``,
-                   ``check-scan-eco``, ``check-capture-eco``,              ``build/checks/bist_tap_eco/``, or
-                   ``check-xcheck-eco``, ``check-hold-eco``,               ``build/signoff_steps/NAME.log``
-                   ``check-ir-eco``, ``check-flat-timing-eco``,
-                   ``floorplan-eco``, ``check-bist-tap-eco``
-================== ============================================ ========== ==========================================
+=================== ========================================== ============================ ==================
+Step                Command                                    Needs                        Waits also for
+=================== ========================================== ============================ ==================
+lane-build          ``make lane-gds lane-views``               none
+lane-signoff        ``signoff run signoff/eq_lane.toml``       lane-build
+top-build           ``make top-gds``                           lane-build
+lane-spare-build    ``make lane-spare-gds``                    lane-build
+lane-spare-signoff  ``signoff run signoff/eq_lane_eco1.toml``  lane-spare-build
+eco-build           ``make eco-gds eco-src``                   top-build
+top-signoff         ``signoff run signoff/izar_dem.toml``      top-build, lane-signoff      lane-spare-signoff
+eco-signoff         ``signoff run signoff/izar_dem_eco1.toml`` eco-build, lane-signoff      lane-spare-signoff
+top-spare-build     ``make top-spare-gds``                     eco-build, lane-spare-build
+top-spare-signoff   ``signoff run signoff/izar_dem_eco2.toml`` top-spare-build,             top-signoff,
+                                                               lane-spare-signoff           eco-signoff
+=================== ========================================== ============================ ==================
 
-The lane and top build steps make the same files as ``make all`` and ``make top-gds
-top-route``, without the floorplan checks that those targets print, which run later as their
-own steps. The ECO build step makes the patched sources, the synthesis and the ECO level's
-layout, and its floorplan check is the step ``floorplan-eco``. A stage whose inputs have not
-changed is kept, as in any other run, so you run ``make clean signoff`` to rebuild from
-nothing. ``SIGNOFF_JOBS`` passes a core count to every sign-off run (``-j``).
+A step starts once the steps in both columns have ended. It is not run, and counts as failed, when
+a step that it needs did not pass. The two lanes are signed off side by side, then release 1.1's
+and release 1.2's tops, and the spare top last and alone: the kit's extra DRC rules, which only
+its run takes, ran six tiled decks four at a time and held 37 GB with the sign-off's own 9 GB in
+its first run, so a second run beside it would exhaust the machine's 48 GB. Each sign-off run
+writes ``build/signoff/LEVEL/report.json``, and each build step works in its level's build folder.
+No two builds of one level's stages run side by side.
 
-The check steps need no other step to pass. ``FINAL_ONLY=1`` makes each of them read the
-netlists and DEFs of the sign-off runs (``build/signoff/LEVEL/layout/``) and fail where those
-are missing, in place of falling back to a routed or placed netlist. The floorplan steps of the
-lane and the top read the flow's ``final.def`` of each level, and ``floorplan-eco`` reads the
-ECO level's sign-off DEF. The capture steps show that no unknown reaches a scan cell
-(``verification.rst``), and ``check-bist-tap-bad`` shows on the final netlists that the BIST
-sequence reports a failing macro and address.
+The checks form two more lines, each running one check after another. The lane's line starts once
+the spare lane is signed off, the top's once the spare top is signed off, and a check whose line's
+sign-off did not pass is not run and counts as failed. Each check is
+``make FINAL_ONLY=1 NAME``:
 
-Each step's output is shown as it runs and kept in ``build/signoff_steps/STEP.log``. A step
-that fails does not stop the run. A step whose needed step did not pass is not run and counts
-as failed. At the end a table gives each step's verdict, time, report and exit status:
+==================================== ====================================================================
+Check                                Report
+==================================== ====================================================================
+``check-scan-lane-spare``            ``build/checks/scan_eq_lane_eco1/run.log``
+``check-capture-lane-spare``         ``build/checks/capture_eq_lane_eco1/run.log``
+``floorplan-lane-spare``             ``build/signoff_steps/floorplan-lane-spare.log``
+``check-current-density-lane-spare`` ``build/signoff_steps/check-current-density-lane-spare.log``
+``check-scan-top-spare``             ``build/checks/scan_izar_dem_eco2/run.log``
+``check-capture-top-spare``          ``build/checks/capture_izar_dem_eco2/run.log``
+``check-xcheck-spare``               ``build/checks/xcheck_*_eco*_netlist/run.log``
+``check-hold-spare``                 ``build/signoff_steps/check-hold-spare.log``
+``check-ir-spare``                   ``build/signoff_steps/check-ir-spare.log``
+``check-flat-timing-spare``          ``build/checks/flat_izar_dem_eco2/*.rpt``
+``floorplan-top-spare``              ``build/signoff_steps/floorplan-top-spare.log``
+``check-bist-tap-spare``             ``build/checks/bist_tap_spare/*/run.log``
+``check-current-density-top-spare``  ``build/signoff_steps/check-current-density-top-spare.log``
+==================================== ====================================================================
+
+``FINAL_ONLY=1`` makes each check read the netlists and DEFs of the sign-off runs
+(``build/signoff/LEVEL/layout/``) and fail where those are missing, in place of falling back to
+the flow's files. The scan shift checks write the STIL description of each 1.3 level from
+release 1.2's chains first. The spare flops are in none of the chains. The unknown-output check
+runs on both 1.3 netlists, since the RTL is release 1.2's. The IR-drop shares come from the
+sign-off reports of both 1.3 levels. Flat timing runs with the tied spare flops' endpoints left
+out and counted, as in the final stage. The BIST check plays release 1.2's SVF, whose IDCODE the
+spares leave as it is, once without a fault and once with a stuck bit in ``u_lane2`` ``u_mdiff``
+word 77. The levels of releases 1.1 and 1.2 are built and signed off, and their own checks are not
+part of the run.
+
+A stage whose inputs have not changed is kept, as in any other run, so a rebuild from nothing
+starts from a clean checkout. Each step's output is shown as it runs and kept in
+``build/signoff_steps/STEP.log``. A step that fails does not stop the run. At the end a table gives
+each step's verdict, time, report and exit status:
 
 ======= ======================================================================
 Verdict Meaning
@@ -457,8 +607,9 @@ FAIL    anything else, a step that was not run included
 ======= ======================================================================
 
 The last line reads ``make signoff: SIGNED OFF`` only when every step passed, and make then
-exits 0. Any FAIL or OPEN gives ``make signoff: NOT SIGNED OFF`` and a non-zero exit.
-``make -n signoff`` lists the steps in their order without running any of them.
+exits 0. Any FAIL or OPEN gives ``make signoff: NOT SIGNED OFF`` and a non-zero exit. With
+``build/signoff_steps/`` removed, ``make -n signoff-steps`` lists every step's command without
+running it.
 
 Memory BIST through the TAP
 ---------------------------

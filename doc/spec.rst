@@ -18,11 +18,13 @@ corner. Ports and registers are specified in ``interface.rst``. This document
 gives the data formats, the algorithms that the reference model in
 ``model/`` implements bit for bit, the floorplan and the clocking.
 
-The document describes release 1.2. Release 1.1 (commit c587764) is the RTL
+The document describes release 1.3. Release 1.1 (commit c587764) is the RTL
 in ``rtl/`` and the layout that ``make`` builds from it. Release 1.2 adds a
 lock on each carrier's burst length, made as an ECO on that layout
-(*Window lock, release 1.2*). Where the two releases differ, the text names
-the release that it describes.
+(*Window lock, release 1.2*). Release 1.3 keeps release 1.2's function and
+adds spare cells to the routed lane and top, so that a later fix needs new
+metal and via masks alone (*Floorplan*, Spare cells). Where the releases
+differ, the text names the release that it describes.
 
 Levels
 ------
@@ -33,6 +35,8 @@ Level          Module      Placed                           Sign-off configurati
 top            izar_dem    once, L-shaped                   signoff/izar_dem.toml
 lane partition eq_lane     four times (u_lane0 to u_lane3)  signoff/eq_lane.toml
 top, ECO       izar_dem    release 1.2, on the 1.1 top      signoff/izar_dem_eco1.toml
+lane, spares   eq_lane     release 1.3, on the 1.2 lane     signoff/eq_lane_eco1.toml
+top, spares    izar_dem    release 1.3, on the 1.2 top      signoff/izar_dem_eco2.toml
 ============== =========== ================================ =======================
 
 Lanes 0 and 1 serve carrier 0 and sit in the north arm. Lanes 2 and 3 serve
@@ -723,6 +727,155 @@ different synthesis settings (flat or hierarchical mapping, the mapping script,
 buffer removal, kept registers), and a ceiling at the estimate would judge the
 settings rather than the design. The size against the estimates is judged in
 the table above, which gives each level's departure and its cause.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 adds spare cells to the routed lane and to release 1.2's routed
+top, so that a later fix can be made in the metal and via layers alone. The
+lane with spares is the level ``eq_lane_eco1``, whose cell keeps the name
+``eq_lane``. The top with spares is ``izar_dem_eco2``, release 1.2's top
+(``izar_dem_eco1``) with the lanes of ``eq_lane_eco1``. Function, ports, pins,
+outline, the place of every released cell, the clock trees, the scan chains
+and the constraints stay as in release 1.2.
+
+A spare cluster holds one cell of each kind in the table, and a pool holds
+enough for a change of release 1.2's size. That change added 16 scan flops,
+16 multiplexers, 13 other gates, two clock-leaf buffers and, in repair, eight
+fanout buffers (*Implementation flow*, Release 1.2 ECO). A pool therefore
+holds 16 flops, 16 multiplexers, 30 gates in five kinds and 10 buffers.
+
+====================== ==================== ====== ======= ====
+Kind                   Cell                 Inputs Cluster Pool
+====================== ==================== ====== ======= ====
+scan flop with reset   ``sg13g2_sdfrbpq_1`` 5      1       16
+2:1 multiplexer        ``sg13g2_mux2_1``    3      1       16
+NAND2                  ``sg13g2_nand2_1``   2      1       6
+NOR2                   ``sg13g2_nor2_1``    2      1       6
+inverter               ``sg13g2_inv_1``     1      1       6
+AOI22                  ``sg13g2_a22oi_1``   4      1       6
+XOR2                   ``sg13g2_xor2_1``    2      1       6
+buffer                 ``sg13g2_buf_8``     1      1       10
+tie-high               ``sg13g2_tiehi``            1       2
+tie-low                ``sg13g2_tielo``            3       24
+all                                                12      98
+====================== ==================== ====== ======= ====
+
+The flop is the scan flop with reset that the chains use, so a spare can
+replace any released register. The buffer is strong enough to drive a clock
+leaf of eight sinks, and the released trees' leaves use ``sg13g2_buf_2`` to
+``sg13g2_buf_16``. A tie cell drives at most eight inputs, the kit's fanout
+limit. A cluster has one reset input and 19 other inputs, so it needs one
+tie-high and three tie-lows. A pool has 16 reset inputs and 188 others, so it
+needs 2 tie-highs and 24 tie-lows.
+
+Every spare input is tied. The flop's ``RESET_B`` is tied high, so the reset
+is inactive, and its clock and scan enable are tied low, as is every other
+input. Outputs are left open, and spare and tie cells are marked don't-touch.
+A spare flop with a tied clock is no clock sink, so the clock trees, their
+skew and their clock power stay as released. Spare flops are in no chain, so
+the chains, the STIL description and the SVF of release 1.2 stay valid. Every
+spare and tie cell is named ``spare_*``, which is how the frozen check, the
+floorplan check and the layout and flat timing checks tell spares from
+released cells.
+
+Spare and tie cells take 2% of a level's released standard cells, fill
+excluded. At the top the three pools are counted first, and the grid takes
+the rest in clusters of 12, rounded to the nearest cluster. The lane gets
+464 / 12 = 38.7, so 39 clusters, and the top gets (865 - 294) / 12 = 47.6, so
+48. The counts and the pitch below are those of the plan reports of the first
+build of both levels.
+
+=================================== ============== ==============
+Item                                Lane           Top
+=================================== ============== ==============
+released standard cells             23,212         43,256
+2% of them                          464            865
+pools of 98 cells                   none           3 (294 cells)
+grid clusters of 12 cells           39             48
+spare and tie cells                 468            870
+share of the released cells         2.02%          2.01%
+grid pitch                          138 um         169 um
+spare and tie cell area             7,005 um2      14,631 um2
+utilization of release 1.2          0.545          0.541
+utilization with spares             0.551          0.543
+=================================== ============== ==============
+
+Utilization with spares is measured by the floorplan check on the final DEF
+of each level, and that of release 1.2 in the same way on its final DEFs. Both
+levels stay within the check's 3 points of the specified 54% and 52%.
+
+The top's pools sit beside the register block (``u_regs``) and each front end
+(``u_fe_wr0``, ``u_fe_wr1``). Each pool is centred on the median place of its
+block's registers. A change like release 1.2's falls in these blocks, and
+its new flops join the chains that pass them, so every pool flop must lie well
+within a 200 um scan hop of its block. The farthest pool flop lies 34.4 um
+from the nearest register of its block (``u_fe_wr0``), measured against
+release 1.2's final DEF. An even grid over the whole top would leave the
+front ends without enough spare flops in reach (*Design review*, Spare cells,
+release 1.3).
+
+A sparse grid of clusters covers the rest of each level. A grid point is kept
+only if it lies on a row, at least the clearance beyond every macro's halo
+(10 um in the lane and 20 um at the top, so that pin access and channels stay
+free) and at least half a pitch from a pool. At least 8 registers must lie
+within about 30 um of it in x and y, so that points fall in the logic and not
+in channels. The pitch is the widest, in whole micrometres, that gives at least
+as many points as clusters. Of those points, the ones with the fewest cells
+round them are dropped. Each point is labelled with the module that has the
+most registers round it.
+
+The flow writes the place of every spare into ``build/LEVEL/spare_map.tsv``,
+with its name, cell, pool, target and the distance that legalization moved it.
+The tables below sum the maps of the first build of both levels. Grid points
+are grouped by their label, and gates are the five gate kinds together, the
+same number of each.
+
+================= ====== ===== ===== ===== ======= ==== ===== ==========
+Lane place        Points Flops Muxes Gates Buffers Ties Cells Farthest
+                                                              moved (um)
+================= ====== ===== ===== ===== ======= ==== ===== ==========
+grid u_trellis    18     18    18    90    18      72   216   28.2
+grid u_chest      10     10    10    50    10      40   120   22.6
+grid u_derot      3      3     3     15    3       12   36    14.2
+grid u_softout    3      3     3     15    3       12   36    14.5
+grid u_lane_ctl   2      2     2     10    2       8    24    22.4
+grid u_surv       2      2     2     10    2       8    24    16.5
+grid smp_rdata_in 1      1     1     5     1       4    12    8.5
+all               39     39    39    195   39      156  468   28.2
+================= ====== ===== ===== ===== ======= ==== ===== ==========
+
+================= ====== ===== ===== ===== ======= ==== ===== ==========
+Top place         Points Flops Muxes Gates Buffers Ties Cells Farthest
+                                                              moved (um)
+================= ====== ===== ===== ===== ======= ==== ===== ==========
+pool u_regs       1      16    16    30    10      26   98    27.6
+pool u_fe_wr0     1      16    16    30    10      26   98    48.5
+pool u_fe_wr1     1      16    16    30    10      26   98    40.5
+grid u_rmw*       16     16    16    80    16      64   192   19.7
+grid u_sched      12     12    12    60    12      48   144   15.2
+grid u_mbist      9      9     9     45    9       36   108   11.9
+grid u_comb*      5      5     5     25    5       20   60    16.4
+grid g_lane       3      3     3     15    3       12   36    5.1
+grid u_dec_out    2      2     2     10    2       8    24    17.7
+grid u_regs       1      1     1     5     1       4    12    9.0
+all               51     96    96    330   78      270  870   48.5
+================= ====== ===== ===== ===== ======= ==== ===== ==========
+
+Release 1.3 also mends the top's supply grid where it breaks the kit's current
+limits. The specification's IR target holds at 1.25 times the peak workload,
+and at that power the DC current in every supply wire and via must stay within
+the technology's limits (SG13G2 process specification, Maximum Current
+Densities: 1 mA per um of width on Metal1, 0.4 mA a via on Via1 to Via4). In
+release 1.2 the VDD strap of the west channel beside the north lanes ended
+one row above the core's straps, so a single 0.44 um Metal1 rail at
+y 2441.88 um carried the current between the north arm's grid and the rest,
+0.506 mA against its 0.44 mA limit. The spare top extends each TopMetal1
+strap that ends short of its net's next TopMetal2 wire, where no other metal
+or macro is in the way, and joins it there with the grid's own via. Three
+straps qualify, the two VDD channel straps beside the north lanes and one VSS
+strap west of the east lanes. The rail's current then falls to 0.524 of its
+limit in the first sign-off of ``izar_dem_eco2``.
 
 Window lock, release 1.2
 ------------------------

@@ -281,6 +281,18 @@ figures above come from it on the ECO level's flow netlist of commit
 5198894. On the ECO level's flow layout the floorplan and scan check passes,
 with the longest hop at 193 um as in release 1.1.
 
+Spare flops of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds spare scan flops (``spare_*``, 39 in each lane and 96 at the
+top) for a later metal-only fix (*izar-dem specification*, Spare cells). They
+are in no chain: their clock and scan enable are tied low and their reset
+high, so they never capture or shift, and the chains, the STIL file and the
+BIST sequence are release 1.2's, cell for cell. The floorplan and scan check
+leaves them out of the chains, counts them, and fails if one is in a chain or
+has a pin off its tie cell. A fix that uses a spare flop changes the chains
+and needs new test files.
+
 The STIL file
 -------------
 
