@@ -4,45 +4,63 @@
 # lane's views, and sign-off's netlists, parasitics and constraints as read) and writes only into
 # build/handoff. Run make signoff first: a missing input stops it before anything is written.
 HANDOFF := build/handoff
-HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LANE_MODES := $(LANE_MODES)
 HANDOFF_TOP_MODES := func shift capture bist tap
 HANDOFF_LIB_MODES := $(HANDOFF_TOP_MODES)
 SLOW := slow_1p08V_125C
 
-# Level handed off as the top: the ECO level of release 1.2, or izar_dem for release 1.1. Its build
-# and sign-off folders, chains, TAP and the names of the top's files follow from it. An ECO level is
-# the same design, so its top cell is still izar_dem and it is timed by constraints/izar_dem.
-HANDOFF_TOP := izar_dem_eco1
+# Levels handed off. The top level names the release (izar_dem_eco2 for 1.3, izar_dem_eco1 for 1.2,
+# izar_dem for 1.1) and gives the lane level that it was built with, its copy of the lane's views and
+# its TAP. Each level's folders and file names follow from its name. The ECO levels are the same
+# design, so their cells are still eq_lane and izar_dem, timed by constraints/eq_lane and /izar_dem.
+HANDOFF_TOP := izar_dem_eco2
 handoff_release_izar_dem := 1.1
 handoff_release_izar_dem_eco1 := 1.2
+handoff_release_izar_dem_eco2 := 1.3
+handoff_lane_izar_dem := eq_lane
+handoff_lane_izar_dem_eco1 := eq_lane
+handoff_lane_izar_dem_eco2 := eq_lane_eco1
+handoff_lane_views_izar_dem := $(TOP)/lane
+handoff_lane_views_izar_dem_eco1 := $(TOP)/lane
+handoff_lane_views_izar_dem_eco2 := build/izar_dem_eco2/lane
+handoff_tap_izar_dem := rtl/top/tap.sv
+handoff_tap_izar_dem_eco1 := $(ECO)/src/rtl/top/tap.sv
+handoff_tap_izar_dem_eco2 := $(ECO)/src/rtl/top/tap.sv
 HANDOFF_RELEASE = $(handoff_release_$(HANDOFF_TOP))
+HANDOFF_LANE = $(handoff_lane_$(HANDOFF_TOP))
+HANDOFF_TOP_TAP = $(handoff_tap_$(HANDOFF_TOP))
 HANDOFF_TOP_BUILD = build/$(HANDOFF_TOP)
 HANDOFF_TOP_SIGNOFF = $(SIGNOFF_OUT)/$(HANDOFF_TOP)
 HANDOFF_TOP_OUT = $(HANDOFF)/$(HANDOFF_TOP)
+HANDOFF_LANE_BUILD = build/$(HANDOFF_LANE)
+HANDOFF_LANE_SIGNOFF = $(SIGNOFF_OUT)/$(HANDOFF_LANE)
+HANDOFF_LANE_OUT = $(HANDOFF)/$(HANDOFF_LANE)
+HANDOFF_WORK = $(HANDOFF)/work/$(HANDOFF_TOP)
 
-# The released top's TAP is in the tree, an ECO level's in its patched copy of the RTL
-HANDOFF_TOP_TAP = $(if $(filter izar_dem,$(HANDOFF_TOP)),,$(HANDOFF_TOP_BUILD)/src/)rtl/top/tap.sv
+# The lane's ECO levels add no scan cells, so every lane level keeps the lane's chains
+HANDOFF_LANE_CHAINS := $(LANE)/scan_chains.txt
 
-.PHONY: handoff handoff-inputs handoff-eq_lane handoff-top handoff-test-files handoff-manifests handoff-check-bad
+.PHONY: handoff handoff-inputs handoff-lane handoff-top handoff-test-files handoff-manifests handoff-check-bad \
+	handoff-compare handoff-compare-bad
 
 # Inputs of each level
-handoff_needs_eq_lane = $(LANE)/final.def $(LANE)/final.gds $(LANE)/views/eq_lane.lef $(LANE)/scan_chains.txt \
-	$(foreach corner,$(CORNERS),$(LANE)/views/eq_lane_$(corner).lib $(SIGNOFF_OUT)/eq_lane/parasitics/$(corner).spef) \
-	$(SIGNOFF_OUT)/eq_lane/layout/final.odb $(SIGNOFF_OUT)/eq_lane/layout/final.v $(SIGNOFF_OUT)/eq_lane/layout/final.pg.v \
-	$(SIGNOFF_OUT)/eq_lane/report.json \
-	$(foreach mode,$(HANDOFF_LANE_MODES),$(foreach corner,$(CORNERS),$(SIGNOFF_OUT)/eq_lane/timing/$(mode)/$(corner)/effective.sdc))
+handoff_needs_lane = $(HANDOFF_LANE_BUILD)/final.def $(HANDOFF_LANE_BUILD)/final.gds $(HANDOFF_LANE_BUILD)/views/eq_lane.lef \
+	$(HANDOFF_LANE_CHAINS) \
+	$(foreach corner,$(CORNERS),$(HANDOFF_LANE_BUILD)/views/eq_lane_$(corner).lib $(HANDOFF_LANE_SIGNOFF)/parasitics/$(corner).spef) \
+	$(HANDOFF_LANE_SIGNOFF)/layout/final.odb $(HANDOFF_LANE_SIGNOFF)/layout/final.v $(HANDOFF_LANE_SIGNOFF)/layout/final.pg.v \
+	$(HANDOFF_LANE_SIGNOFF)/report.json \
+	$(foreach mode,$(HANDOFF_LANE_MODES),$(foreach corner,$(CORNERS),$(HANDOFF_LANE_SIGNOFF)/timing/$(mode)/$(corner)/effective.sdc))
 handoff_needs_top = $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds \
 	$(HANDOFF_TOP_BUILD)/scan_chains.txt $(HANDOFF_TOP_TAP) signoff/$(HANDOFF_TOP).toml \
-	$(foreach corner,$(CORNERS),$(TOP)/lane/eq_lane_$(corner).lib $(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef) \
+	$(foreach corner,$(CORNERS),$(handoff_lane_views_$(HANDOFF_TOP))/eq_lane_$(corner).lib $(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef) \
 	$(HANDOFF_TOP_SIGNOFF)/layout/final.odb $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_TOP_SIGNOFF)/layout/final.pg.v \
 	$(HANDOFF_TOP_SIGNOFF)/report.json \
 	$(HANDOFF_TOP_SIGNOFF)/ir/VDD.current.csv $(HANDOFF_TOP_SIGNOFF)/ir/VSS.current.csv \
 	$(foreach mode,$(HANDOFF_TOP_MODES),$(foreach corner,$(CORNERS),$(HANDOFF_TOP_SIGNOFF)/timing/$(mode)/$(corner)/effective.sdc))
 
 # Sign-off folder and constraints folder of a level
-handoff_signoff = $(if $(filter eq_lane,$(1)),$(SIGNOFF_OUT)/eq_lane,$(HANDOFF_TOP_SIGNOFF))
-handoff_constraints = constraints/$(if $(filter eq_lane,$(1)),eq_lane,izar_dem)
+handoff_signoff = $(SIGNOFF_OUT)/$(1)
+handoff_constraints = constraints/$(if $(filter $(HANDOFF_LANE),$(1)),eq_lane,izar_dem)
 
 # Worst slack of each mode and corner by the delivered constraints, which must equal sign-off's.
 # The delivered file names the registers that sign-off took for the port budgets at the slow
@@ -56,7 +74,7 @@ handoff_session = LEVEL=$(1) THREADS=$(THREADS) CORNER=$(3) MODE=$(2) HANDOFF_SD
 	{ tail -n 20 $(5); echo "failed, see $(5)"; exit 1; }; \
 	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(5); then echo "constraints that match nothing, see $(5)"; exit 1; fi
 
-# One session: build/handoff/work/timing/LEVEL/MODE/CORNER.log
+# One session: build/handoff/work/TOP/timing/LEVEL/MODE/CORNER.log
 handoff_part = $(word $(1),$(subst /, ,$*))
 $(HANDOFF_WORK)/timing/%.log: FORCE
 	@mkdir -p $(@D)
@@ -78,48 +96,50 @@ define handoff_timing
 	@python3 scripts/handoff/compare_timing.py --report $(call handoff_signoff,$(1))/report.json $(call handoff_logs,$(1),$(2))
 endef
 
-# Whole hand-off, from an empty folder
+# Whole hand-off of one release, from empty folders of its levels. Other releases' folders stay.
 handoff:
 	@$(MAKE) --no-print-directory handoff-inputs
-	@rm -rf $(HANDOFF)
-	@$(MAKE) --no-print-directory handoff-eq_lane
+	@rm -rf $(HANDOFF_LANE_OUT) $(HANDOFF_TOP_OUT) $(HANDOFF_WORK)
+	@$(MAKE) --no-print-directory handoff-lane
 	@$(MAKE) --no-print-directory handoff-top
 	@$(MAKE) --no-print-directory handoff-test-files
 	@$(MAKE) --no-print-directory handoff-manifests
-	@echo "handoff: release $(HANDOFF_RELEASE), views of eq_lane in $(HANDOFF)/eq_lane and of $(HANDOFF_TOP) in $(HANDOFF_TOP_OUT)"
+	@echo "handoff: release $(HANDOFF_RELEASE), views of $(HANDOFF_LANE) in $(HANDOFF_LANE_OUT) and of $(HANDOFF_TOP) in $(HANDOFF_TOP_OUT)"
 
-# Stop on a top level without a release or on a missing input, naming each
+# Stop on a top level without a release, a lane level that the top was not built with, or a
+# missing input, naming each
 handoff-inputs:
-	@echo "== hand-off inputs of eq_lane and $(HANDOFF_TOP)"
-	@[ -n "$(HANDOFF_RELEASE)" ] || { echo "handoff: HANDOFF_TOP=$(HANDOFF_TOP) names no released level, use izar_dem_eco1 (release 1.2) or izar_dem (release 1.1)"; exit 1; }
+	@echo "== hand-off inputs of $(HANDOFF_LANE) and $(HANDOFF_TOP)"
+	@[ -n "$(HANDOFF_RELEASE)" ] || { echo "handoff: HANDOFF_TOP=$(HANDOFF_TOP) names no released level, use izar_dem_eco2 (release 1.3), izar_dem_eco1 (release 1.2) or izar_dem (release 1.1)"; exit 1; }
+	@[ "$(HANDOFF_LANE)" = "$(handoff_lane_$(HANDOFF_TOP))" ] || { echo "handoff: HANDOFF_LANE=$(HANDOFF_LANE), but $(HANDOFF_TOP) was built with the lanes of $(handoff_lane_$(HANDOFF_TOP))"; exit 1; }
 	@missing=0; \
-	for file in $(handoff_needs_eq_lane) $(handoff_needs_top); do \
+	for file in $(handoff_needs_lane) $(handoff_needs_top); do \
 		[ -f $$file ] || { echo "handoff: $$file is missing"; missing=1; }; \
 	done; \
 	if [ $$missing = 1 ]; then echo "handoff: run make signoff first, which builds and signs off every level"; exit 1; fi; \
 	echo "handoff: every input of both levels is there"
 
 # Lane: stream, abstract and timing views of the flow, sign-off's netlists and parasitics, and the
-# constraints of each mode
-handoff-eq_lane:
-	@echo "== eq_lane hand-off"
-	@mkdir -p $(HANDOFF)/eq_lane $(HANDOFF_WORK)
-	@cp $(LANE)/final.gds $(HANDOFF)/eq_lane/eq_lane.gds
-	@python3 scripts/handoff/check_gds.py $(HANDOFF)/eq_lane/eq_lane.gds --top eq_lane
-	@cp $(LANE)/views/eq_lane.lef $(HANDOFF)/eq_lane/eq_lane.lef
-	@python3 scripts/handoff/check_lef.py --level eq_lane --lef $(HANDOFF)/eq_lane/eq_lane.lef --def $(LANE)/final.def \
+# constraints of each mode, in files named after the lane level
+handoff-lane:
+	@echo "== $(HANDOFF_LANE) hand-off, release $(HANDOFF_RELEASE)"
+	@mkdir -p $(HANDOFF_LANE_OUT) $(HANDOFF_WORK)
+	@cp $(HANDOFF_LANE_BUILD)/final.gds $(HANDOFF_LANE_OUT)/$(HANDOFF_LANE).gds
+	@python3 scripts/handoff/check_gds.py $(HANDOFF_LANE_OUT)/$(HANDOFF_LANE).gds --top eq_lane
+	@cp $(HANDOFF_LANE_BUILD)/views/eq_lane.lef $(HANDOFF_LANE_OUT)/$(HANDOFF_LANE).lef
+	@python3 scripts/handoff/check_lef.py --level eq_lane --lef $(HANDOFF_LANE_OUT)/$(HANDOFF_LANE).lef --def $(HANDOFF_LANE_BUILD)/final.def \
 		--settings flow/eq_lane/settings.tcl
-	@cp $(SIGNOFF_OUT)/eq_lane/layout/final.v $(HANDOFF)/eq_lane/eq_lane.v
-	@cp $(SIGNOFF_OUT)/eq_lane/layout/final.pg.v $(HANDOFF)/eq_lane/eq_lane.pg.v
+	@cp $(HANDOFF_LANE_SIGNOFF)/layout/final.v $(HANDOFF_LANE_OUT)/$(HANDOFF_LANE).v
+	@cp $(HANDOFF_LANE_SIGNOFF)/layout/final.pg.v $(HANDOFF_LANE_OUT)/$(HANDOFF_LANE).pg.v
 	@for corner in $(CORNERS); do \
-		cp $(LANE)/views/eq_lane_$$corner.lib $(HANDOFF)/eq_lane/eq_lane_$$corner.lib; \
-		cp $(SIGNOFF_OUT)/eq_lane/parasitics/$$corner.spef $(HANDOFF)/eq_lane/eq_lane_$$corner.spef; \
+		cp $(HANDOFF_LANE_BUILD)/views/eq_lane_$$corner.lib $(HANDOFF_LANE_OUT)/$(HANDOFF_LANE)_$$corner.lib; \
+		cp $(HANDOFF_LANE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_LANE_OUT)/$(HANDOFF_LANE)_$$corner.spef; \
 	done
 	@for mode in $(HANDOFF_LANE_MODES); do \
 		python3 scripts/handoff/flatten_sdc.py --sdc constraints/eq_lane/$$mode.sdc \
-			--effective $(SIGNOFF_OUT)/eq_lane/timing/$$mode/$(SLOW)/effective.sdc --out $(HANDOFF)/eq_lane/eq_lane_$$mode.sdc || exit 1; \
+			--effective $(HANDOFF_LANE_SIGNOFF)/timing/$$mode/$(SLOW)/effective.sdc --out $(HANDOFF_LANE_OUT)/$(HANDOFF_LANE)_$$mode.sdc || exit 1; \
 	done
-	$(call handoff_timing,eq_lane,$(HANDOFF_LANE_MODES))
+	$(call handoff_timing,$(HANDOFF_LANE),$(HANDOFF_LANE_MODES))
 
 # Top: merged stream, an abstract of the L with a routing trial of its notch pins, timing views of
 # each mode and corner, sign-off's netlists and parasitics, the constraints of each mode and the
@@ -158,23 +178,25 @@ handoff-top:
 	@python3 scripts/handoff/feed_currents.py --signoff signoff/$(HANDOFF_TOP).toml --out-folder $(HANDOFF_TOP_SIGNOFF) \
 		--out $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP)_feed_currents.tsv
 
-# The test team's files on sign-off's netlists: the lane's chain description, and the top's from its
-# level's chains, with the memory BIST access sequence from its level's TAP
+# The test team's files on sign-off's netlists: each level's chain description from its chains, and
+# the memory BIST access sequence from the top level's TAP
 handoff-test-files:
-	@$(MAKE) --no-print-directory FINAL_ONLY=1 test-files-lane
+	@echo "== scan description of $(HANDOFF_LANE)"
+	@python3 scripts/scan_stil.py --level eq_lane --out $(HANDOFF_LANE_OUT)/$(HANDOFF_LANE)_scan.stil \
+		--table $(HANDOFF_WORK)/scan_segments_$(HANDOFF_LANE).rst --chains $(HANDOFF_LANE_CHAINS) \
+		--netlist $(HANDOFF_LANE_SIGNOFF)/layout/final.v
 	@echo "== scan description of $(HANDOFF_TOP)"
-	@mkdir -p $(CHECKS)
 	@python3 scripts/scan_stil.py --level izar_dem --out $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP)_scan.stil \
-		--table $(CHECKS)/scan_segments_$(HANDOFF_TOP).rst --chains $(HANDOFF_TOP_BUILD)/scan_chains.txt \
-		--lane-chains $(LANE)/scan_chains.txt --netlist $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(SIGNOFF_OUT)/eq_lane/layout/final.v
+		--table $(HANDOFF_WORK)/scan_segments_$(HANDOFF_TOP).rst --chains $(HANDOFF_TOP_BUILD)/scan_chains.txt \
+		--lane-chains $(HANDOFF_LANE_CHAINS) --netlist $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_LANE_SIGNOFF)/layout/final.v
 	@echo "== memory BIST access sequence of $(HANDOFF_TOP)"
 	@python3 scripts/bist_svf.py --tap-rtl $(HANDOFF_TOP_TAP) --out $(HANDOFF_TOP_OUT)/$(HANDOFF_TOP)_bist.svf
 
 # Manifest of each level's folder, with the level and the release
 handoff-manifests:
-	@for level in eq_lane $(HANDOFF_TOP); do \
+	@for level in $(HANDOFF_LANE) $(HANDOFF_TOP); do \
 		python3 scripts/handoff/manifest.py $(HANDOFF)/$$level --level $$level --release $(HANDOFF_RELEASE) \
-			--target "make handoff HANDOFF_TOP=$(HANDOFF_TOP)" || exit 1; \
+			--target "make handoff HANDOFF_LANE=$(HANDOFF_LANE) HANDOFF_TOP=$(HANDOFF_TOP)" || exit 1; \
 	done
 
 # The abstract, routing, stream and constraint checks must fail on bad copies of the top's views
@@ -210,3 +232,48 @@ handoff-check-bad:
 		cat $(HANDOFF_BAD)/timing.log; echo "the slack comparison passed constraints without reference pins"; exit 1; fi
 	@cat $(HANDOFF_BAD)/timing.log
 	@echo "the checks failed on each bad copy, as they must"
+
+# Release 1.2's views against release 1.3's. LEF, constraints, STIL and SVF must be the same, and the
+# spares must show in the stream, netlists, parasitics and timing views and nowhere else.
+HANDOFF_COMPARE := $(HANDOFF)/work/compare
+handoff_pairs = --pair $(HANDOFF)/$(1) $(HANDOFF)/$(2) --pair $(HANDOFF)/$(3) $(HANDOFF)/$(4)
+handoff_both_releases = for level in eq_lane izar_dem_eco1 eq_lane_eco1 izar_dem_eco2; do [ -f $(HANDOFF)/$$level/MANIFEST.tsv ] || \
+	{ echo "handoff: $(HANDOFF)/$$level is not complete; run make handoff for releases 1.2 and 1.3 first"; exit 1; }; done
+handoff-compare:
+	@echo "== hand-off views of release 1.2 against release 1.3"
+	@$(handoff_both_releases)
+	@mkdir -p $(HANDOFF_COMPARE)
+	@{ python3 scripts/handoff/compare_releases.py $(call handoff_pairs,eq_lane,eq_lane_eco1,izar_dem_eco1,izar_dem_eco2); \
+		echo $$? > $(HANDOFF_COMPARE)/status; } | tee $(HANDOFF_COMPARE)/compare.log
+	@exit $$(cat $(HANDOFF_COMPARE)/status)
+
+# The comparison must fail on a release against itself, on the releases swapped and on a changed LEF
+HANDOFF_COMPARE_BAD := $(HANDOFF_COMPARE)/bad
+handoff-compare-bad:
+	@echo "== release comparison on bad inputs, which must fail"
+	@rm -rf $(HANDOFF_COMPARE_BAD)
+	@mkdir -p $(HANDOFF_COMPARE_BAD)/eq_lane_eco1
+	@$(handoff_both_releases)
+	@echo "== release 1.2 against itself"
+	@if python3 scripts/handoff/compare_releases.py $(call handoff_pairs,eq_lane,eq_lane,izar_dem_eco1,izar_dem_eco1) \
+		> $(HANDOFF_COMPARE_BAD)/same.log; then \
+		cat $(HANDOFF_COMPARE_BAD)/same.log; echo "the comparison passed a release against itself"; exit 1; fi
+	@grep "the same netlist as" $(HANDOFF_COMPARE_BAD)/same.log || \
+		{ cat $(HANDOFF_COMPARE_BAD)/same.log; echo "the comparison failed for another reason"; exit 1; }
+	@echo "== release 1.3 as the older release"
+	@if python3 scripts/handoff/compare_releases.py $(call handoff_pairs,eq_lane_eco1,eq_lane,izar_dem_eco2,izar_dem_eco1) \
+		> $(HANDOFF_COMPARE_BAD)/swapped.log; then \
+		cat $(HANDOFF_COMPARE_BAD)/swapped.log; echo "the comparison passed the releases swapped"; exit 1; fi
+	@grep -c "instance spare_[^ ]* of the older release is gone" $(HANDOFF_COMPARE_BAD)/swapped.log || \
+		{ cat $(HANDOFF_COMPARE_BAD)/swapped.log; echo "the comparison missed the spares gone"; exit 1; }
+	@echo "== release 1.3 with a pin of the lane's LEF moved"
+	@for file in $(HANDOFF)/eq_lane_eco1/*; do ln -s $$(readlink -f $$file) $(HANDOFF_COMPARE_BAD)/eq_lane_eco1/; done
+	@rm $(HANDOFF_COMPARE_BAD)/eq_lane_eco1/eq_lane_eco1.lef
+	@python3 scripts/handoff/break_views.py lef $(HANDOFF)/eq_lane_eco1/eq_lane_eco1.lef $(HANDOFF_COMPARE_BAD)/eq_lane_eco1/eq_lane_eco1.lef \
+		--pin bist_done
+	@if python3 scripts/handoff/compare_releases.py --pair $(HANDOFF)/eq_lane $(HANDOFF_COMPARE_BAD)/eq_lane_eco1 \
+		--pair $(HANDOFF)/izar_dem_eco1 $(HANDOFF)/izar_dem_eco2 > $(HANDOFF_COMPARE_BAD)/lef.log; then \
+		cat $(HANDOFF_COMPARE_BAD)/lef.log; echo "the comparison passed a changed LEF"; exit 1; fi
+	@grep "eq_lane_eco1.lef differs from" $(HANDOFF_COMPARE_BAD)/lef.log && grep -x "compare: FAIL, 1 problem" $(HANDOFF_COMPARE_BAD)/lef.log || \
+		{ cat $(HANDOFF_COMPARE_BAD)/lef.log; echo "the comparison missed the changed LEF or failed for another reason too"; exit 1; }
+	@echo "the comparison failed on each bad input, as it must"
