@@ -299,3 +299,26 @@ is in the file named in the last column.
      - 0 at every level
      - 415,679 lane, 756,425 top, 757,980 ECO
      - ``make_signoff_6.rst``, ``release_1_2.rst``
+   * - eq_lane_eco1
+     - 518cc5a
+     - release 1.3 spares on the routed lane of 2f3ed46, then whole sign-off with --record in the
+       working build: SIGNOFF PASS, 30 checks
+     - +1.538 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0
+     - 422,684
+     - ``spares_1_3.rst``
+   * - izar_dem_eco2
+     - 518cc5a
+     - release 1.3 spares and strap joins on the routed top of 2f3ed46, then whole sign-off with
+       --record in the working build beside the lane's; lvs failed there on the lane's run, which
+       the lane's own rerun was rewriting, and passed with levels in a run of its own
+     - +0.260 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0 (router); see the record for the kit's decks
+     - 772,611
+     - ``spares_1_3.rst``
