@@ -140,4 +140,53 @@ falls short is under a lane. The check first read each extension and its strap a
 failed on the solver's segment across them; it now takes a straight run of abutting shapes of one
 width as one wire.
 
-0.524ENSTABLE
+On the spare top's first sign-off currents the worst VDD Metal1 segment is the same rail, now at
+0.524 of its limit (0.231 mA), and no other layer or rail exceeds 0.227 (VSS Metal1):
+
+============ ============ ============ ============ ============
+Rail, layer  lane 1.2     lane 1.3     top 1.2      top 1.3
+============ ============ ============ ============ ============
+VDD Metal1   0.057        0.057        1.149        0.524
+VSS Metal1   0.056        0.055        0.257        0.227
+TopVia2      none         none         0.118        0.080
+TopMetal2    none         none         0.130        0.084
+============ ============ ============ ============ ============
+
+The top's figures were read from the run's currents with the check's power cross-check still
+waiting for the run's report, which the check needs before it can pass.
+
+Project checks
+--------------
+
+The project's own checks ran on both final layouts, sign-off's netlists where its runs had
+written them: scan shift through every chain from each level's STIL, the four-state capture with
+the SRAMs unknown, the unknown-output check of both netlists, the hold share (0.79% and 4.49%),
+the floorplan and scan check (39 and 96 spare flops outside the chains, every tied pin on its tie
+cell), BIST through the TAP with and without a planted fault, and flat timing of the top with the
+lanes' netlists and parasitics. All passed. Flat timing met every mode and corner (worst setup
++0.186 ns in tap mode at the slow corner, hold +0.050 ns), left out no spare endpoint, and found
+no unconstrained endpoint; in shift and capture ``u_sched.u_slot_sync.stage1``'s D pin is bounded
+by the reset ports' maximum delay alone, as in release 1.2, where the check's old reading of the
+timer's count had hidden it.
+
+What failed on the way
+----------------------
+
+- The first plan at the top put 53 grid points where a window held 20 cells of any kind, so
+  points fell in the channels between the east lanes and the banks, among repair buffers alone,
+  and the share came to 2.15%. Points now need 8 registers near them, and the pitch is the widest
+  that gives enough points, less those with the fewest cells round them: 48 points, 2.01%.
+- The first plan took 96 s at the top, testing every row for every point; rows are now indexed
+  by height (6 s).
+- A make run of the top's spare stage was stopped and started again while its first stage was
+  still running, and the two wrote the same files for a minute; the stage was run again from
+  the start database.
+- The spare lane's first sign-off failed ``record`` alone, as the level had no row; its second,
+  with ``--record``, passed.
+
+Not yet run
+-----------
+
+The clean ``make signoff`` of release 1.3's commit (all five levels from a clean checkout), the
+spare top's IR share and current density with the run's report, ``make handoff`` of release 1.3
+and its comparison with 1.2's views, and the release runs.
