@@ -86,8 +86,9 @@ top starts.
 
 The top's drc check runs the kit's extra rules as well, in six tiled decks beside the main ones;
 together they held 37 GB, which is why ``make signoff`` now runs this level's sign-off alone. Four
-of the six extra decks (1, 2, 4 and 5) ended with no marker. The main deck's back-end rules, which
-in release 1.2's top found nothing, found 6,144 markers of one rule in this run::
+of the six extra decks (1, 2, 4 and 5) ended with no marker, and so did the main deck's front-end
+and well rules. Its back-end rules, which in release 1.2's top found nothing, found 6,144 markers
+of one rule in this run::
 
     metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)
 
