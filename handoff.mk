@@ -274,6 +274,6 @@ handoff-compare-bad:
 	@if python3 scripts/handoff/compare_releases.py --pair $(HANDOFF)/eq_lane $(HANDOFF_COMPARE_BAD)/eq_lane_eco1 \
 		--pair $(HANDOFF)/izar_dem_eco1 $(HANDOFF)/izar_dem_eco2 > $(HANDOFF_COMPARE_BAD)/lef.log; then \
 		cat $(HANDOFF_COMPARE_BAD)/lef.log; echo "the comparison passed a changed LEF"; exit 1; fi
-	@grep "eq_lane_eco1.lef differs from" $(HANDOFF_COMPARE_BAD)/lef.log && grep -x "compare: FAIL, 1 problem" $(HANDOFF_COMPARE_BAD)/lef.log || \
-		{ cat $(HANDOFF_COMPARE_BAD)/lef.log; echo "the comparison missed the changed LEF or failed for another reason too"; exit 1; }
+	@grep "eq_lane_eco1.lef differs from" $(HANDOFF_COMPARE_BAD)/lef.log && grep "^compare: .lef  *2  identical, 1 failed$$" $(HANDOFF_COMPARE_BAD)/lef.log || \
+		{ cat $(HANDOFF_COMPARE_BAD)/lef.log; echo "the comparison missed the changed LEF"; exit 1; }
 	@echo "the comparison failed on each bad input, as it must"

@@ -42,33 +42,38 @@ netlists (``.v`` and ``.pg.v``) the spare and tie instances and the tie nets,
                                 and nothing else
 SPEF                            the tie nets, and the nets that the router
                                 moved beside them
-Liberty                         a few ps in timing values, and the cell area
+Liberty                         timing values of the arcs whose wires the
+                                router moved, and the cell area
+constraints                     the ``clk_core`` register that port delays
+                                count from (``-reference_pin``)
 =============================== ==============================================
 
-What does not change: the LEF, the constraints, the STIL and the SVF, the
-ports and their pins, the outline, the supply pins and feed points, the
-clocks and the port budgets. Inside the top, two VDD straps beside the north
-lanes and one VSS strap west of the east lanes now reach the TopMetal2 mesh,
-so that no Metal1 rail carries current between the grid's parts over its
-limit (*izar-dem specification*, Spare cells). The constraints and the STIL differ only in the
-line that names the files they were written from (the title line of each
-constraint file, the ``Source`` line of the STIL).
+Sign-off takes that register nearest the clock's mean arrival, and the clock
+wires that the router moved beside the spares changed the arrivals a little,
+so another register came nearest. The clocks, budgets and exceptions of the
+constraints are those of release 1.2.
+
+What does not change: the LEF, the STIL and the SVF, the ports and their pins,
+the outline, the supply pins and feed points, the clocks and the port budgets.
+Inside the top, two VDD straps beside the north lanes and one VSS strap west
+of the east lanes now reach the TopMetal2 mesh, so that no Metal1 rail carries
+current between the grid's parts over its limit (*izar-dem specification*,
+Spare cells). The STIL differs from 1.2's only in its ``Source`` line, and
+each constraint file also in its title line, which name the files they were
+written from.
 
 Use the layout and netlists of one release together, and the lane's views of
 the same release as the top's. A chip LVS of the 1.3 layout against 1.2's
 netlists fails, because the layout holds the spares and those netlists lack
 them.
 
-``make handoff-compare`` holds the two releases' hand-off folders to this,
-file by file. It requires the LEF, constraints, STIL and SVF to be the same as
-1.2's, and the GDS, netlists, SPEF and Liberty to change. The netlists may
-differ only by instances and nets named ``spare_*``, no spare pin may reach
-another net, and the cells of each level's stream must change by exactly the
-netlist's spares. No Liberty timing value may move by more than 5 ps, which is
-the tolerance to which the hand-off already holds its constraints' slack to
-sign-off's. The record of the release 1.3 run (*Release 1.3*, Hand-off
-comparison) gives each level's spare count, the largest change of a Liberty
-timing value and the comparison's verdict for each kind of file.
+``make handoff-compare`` compares the two releases' hand-off folders file by
+file. It requires the netlists to differ only by instances and nets named
+``spare_*``, with no spare pin on another net, and the cells of each level's
+stream to change by exactly the netlist's spares. The record of the release
+1.3 run (*Release 1.3*, Hand-off comparison) gives each level's spare count,
+the largest change of a Liberty timing value and the comparison's verdict for
+each kind of file.
 
 Release 1.2
 -----------

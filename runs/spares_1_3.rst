@@ -98,8 +98,12 @@ Each lies on a Metal1 pin shape inside the kit's own SRAM layouts that the lanes
 ``u_lane1``), read by locating every marker of the marker file in the checked stream. The same
 SRAMs are kit black boxes in the lane's own run, whose full deck found nothing, and so are the
 top's own banks and buffers. The rule is listed in ``signoff/pending`` with a ``tool:`` reason.
-The extra decks 0 and 3 had not ended when this record was written, so the drc verdict, the
-goals and the top's record row are still to come.
+The run ended after 277 minutes (the drc check alone 16,589 s) with ``SIGNOFF FAIL``: 28 checks
+passed (goals among them: 870 cells added, none removed or moved), and drc, lvs and levels
+failed. drc failed on ``rule/metal1_pin_Offgrid`` alone; every extra deck ended with no marker.
+levels failed for the reason lvs did ("no run of its own has judged this GDS"), and for the same
+reason the power check counted each lane by its Liberty alone and gave 46.94 mW against release
+1.2's 93.88 mW, so the figures that this run wrote were not committed as the top's record row.
 
 Before and after
 ----------------
@@ -189,5 +193,20 @@ Not yet run
 -----------
 
 The clean ``make signoff`` of release 1.3's commit (all five levels from a clean checkout), the
-spare top's IR share and current density with the run's report, ``make handoff`` of release 1.3
-and its comparison with 1.2's views, and the release runs.
+spare top's IR share and current density with a run's report, the top's record row, and the
+release runs.
+
+Hand-off comparison
+-------------------
+
+``make handoff`` of release 1.3 (10 minutes on 4 threads, on this working build) passed its own
+checks (slack 24 of 24 and 30 of 30 within 5 ps, 67 decoder pins routed), and
+``handoff-check-bad`` and ``handoff-compare-bad`` failed on their bad inputs as they must.
+``make handoff-compare`` failed with 25 problems. LEF, STIL and SVF are identical to 1.2's, the
+netlists differ by the spares alone (lane 468 instances and 156 nets, top 870 and 270), the GDS
+by exactly those cells, and the SPEF by the spare nets and small capacitance changes (at most
+5.22 fF). All nine SDC files differ: the register that ``-reference_pin`` names for clk_core's
+mean arrival moved, since rerouted clock nets shift the arrivals. 16 of 18 Liberty views move a
+timing value by more than 5 ps: at most 7.4 ps in the lane (``scan_out[1]`` clock to output, slow
+corner) and 36.2 ps at the top (``clk_fe`` minimum period, slow corner; ``s_axi_wdata[26]`` setup
+27 ps, ``irq`` 20.6 ps). The cause of the top's changes has not been traced.
