@@ -109,13 +109,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_fe",
-      "+test=reset_tap",
-      "+test=conflict",
+      "+test=reset_core +then=win_reset_core",
+      "+test=reset_axi +then=win_reset_axi",
+      "+test=reset_fe +then=win_reset_fe",
+      "+test=reset_tap +then=win_lock",
+      "+test=conflict +then=win_enable_pulse",
       "+test=reuse",
-      "+test=overflow",
+      "+test=overflow +then=win_disable",
       "+test=bist",
       "+test=bist_fault +bist_fault=u_buf1:2:5:1001,u_lane1*u_surv:255:9:1,u_bank6:1000:33:0 +bist_expect=9:2",
       "+test=bist_fault +bist_fault=u_lane0*u_mdiff:3:0:1001,u_lane1*u_surv:3:0:1001,u_lane1*u_mdiff:3:0:1001 +bist_expect=11:3",

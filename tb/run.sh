@@ -45,13 +45,13 @@ fi
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(
     "+test=workload"
-    "+test=reset_core"
-    "+test=reset_axi"
-    "+test=reset_fe"
-    "+test=reset_tap"
-    "+test=conflict"
+    "+test=reset_core +then=win_reset_core"
+    "+test=reset_axi +then=win_reset_axi"
+    "+test=reset_fe +then=win_reset_fe"
+    "+test=reset_tap +then=win_lock"
+    "+test=conflict +then=win_enable_pulse"
     "+test=reuse"
-    "+test=overflow"
+    "+test=overflow +then=win_disable"
     "+test=bist"
     "+test=bist_fault +bist_fault=u_buf1:2:5:1001,u_lane1*u_surv:255:9:1,u_bank6:1000:33:0 +bist_expect=9:2"
     "+test=bist_fault +bist_fault=u_lane0*u_mdiff:3:0:1001,u_lane1*u_surv:3:0:1001,u_lane1*u_mdiff:3:0:1001 +bist_expect=11:3"
@@ -66,7 +66,7 @@ ls tb/models/*_pkg.sv tb/models/*_model.sv tb/models/RM_*.v > "$out/models.f"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # checks that watch nets inside the design, which the sign-off's bench leaves out
-echo tb/tb_test_mode_check.sv > "$out/inside.f"
+printf '%s\n' tb/tb_test_mode_check.sv tb/tb_win_copy_check.sv > "$out/inside.f"
 
 # build
 period=9.434

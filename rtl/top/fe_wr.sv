@@ -29,6 +29,7 @@ module fe_wr (
   logic [23:0] sample_data;
 
   logic        enable_sync;
+  logic [7:0]  win_copy;
   logic        bist_sync;
   logic        bist_last;
   logic        idle_sync;
@@ -121,6 +122,16 @@ module fe_wr (
     .q(ack_sync)
   );
 
+  // Copy the window only while the synchronized enable is low, so that neither a write nor a reset
+  // of the AXI domain can change it under an enabled carrier
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_copy <= '0;
+    end else if (!enable_sync) begin
+      win_copy <= win;
+    end
+  end
+
   // Keep port A idle from the BIST copy's change until one cycle after it
   assign bist_block = bist_sync || bist_last;
 
@@ -145,7 +156,7 @@ module fe_wr (
   // Place the sample
   assign write_slot = accept ? free_slot : burst_slot;
   assign write_count = accept ? 8'd0 : burst_count;
-  assign write_win = accept ? win : slot_win[burst_slot];
+  assign write_win = accept ? win_copy : slot_win[burst_slot];
   assign count_next = write_count + 8'd1;
 
   // The slot bound stops a WIN above 170 from writing into the next slot
@@ -218,7 +229,7 @@ module fe_wr (
         end
         if (accept && free_slot == 2'(slot)) begin
           slot_num[slot] <= next_num;
-          slot_win[slot] <= win;
+          slot_win[slot] <= win_copy;
         end
       end
     end

@@ -58,7 +58,7 @@ module regs (
   localparam logic [15:0] ADDR_LANE2_STAT = 16'h048;
   localparam logic [15:0] ADDR_LANE3_STAT = 16'h04C;
 
-  localparam logic [31:0] ID_VALUE = 32'h1A3D0001;
+  localparam logic [31:0] ID_VALUE = 32'h1A3D0002;
   localparam logic [7:0] WIN_RESET = 8'd156;
 
   logic        accept_rst_n;
@@ -73,6 +73,7 @@ module regs (
   logic        write_full;
   logic        write_mapped;
   logic        read_mapped;
+  logic        win_locked;
   logic [31:0] read_value;
   logic [6:0]  event_toggle;
   logic [6:0]  event_seen;
@@ -143,6 +144,10 @@ module regs (
     endcase
   end
 
+  // A window is locked while its carrier is enabled
+  assign win_locked = (aw_addr == ADDR_WIN0 && carrier_enable[0])
+                   || (aw_addr == ADDR_WIN1 && carrier_enable[1]);
+
   // Configuration registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,8 +159,16 @@ module regs (
     end else if (write_go && write_full) begin
       case (aw_addr)
         ADDR_CTRL: carrier_enable <= w_beat[1:0];
-        ADDR_WIN0: win0 <= w_beat[7:0];
-        ADDR_WIN1: win1 <= w_beat[7:0];
+        ADDR_WIN0: begin
+          if (!carrier_enable[0]) begin
+            win0 <= w_beat[7:0];
+          end
+        end
+        ADDR_WIN1: begin
+          if (!carrier_enable[1]) begin
+            win1 <= w_beat[7:0];
+          end
+        end
         ADDR_IRQ_ENABLE: irq_enable <= w_beat[6:0];
         ADDR_DESC0, ADDR_DESC1: desc_wdata <= w_beat[29:0];
         default: ;
@@ -212,14 +225,15 @@ module regs (
     end
   end
 
-  // Write response, OKAY or SLVERR, so only bit 1 is stored
+  // Write response, OKAY or SLVERR, so only bit 1 is stored; a locked window answers SLVERR whatever
+  // its strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp[1] <= 1'b0;
     end else if (!s_axi_bvalid) begin
       s_axi_bvalid <= write_go;
-      s_axi_bresp[1] <= !write_mapped;
+      s_axi_bresp[1] <= !write_mapped || win_locked;
     end else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
     end

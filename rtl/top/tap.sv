@@ -41,7 +41,7 @@ module tap (
   localparam logic [3:0] MBIST_CTRL = 4'b1001;
   localparam logic [3:0] MBIST_STATUS = 4'b1010;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1A3DE001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2A3DE001;
 
   tap_state_t        state;
   tap_state_t        next_state;

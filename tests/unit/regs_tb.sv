@@ -112,7 +112,7 @@ module regs_tb;
   // Reset the model to the register reset values
   task automatic model_reset();
     model.delete();
-    model[16'h000] = 32'h1A3D0001;
+    model[16'h000] = 32'h1A3D0002;
     model[16'h004] = 0;
     model[16'h008] = 156;
     model[16'h00C] = 156;
@@ -135,6 +135,10 @@ module regs_tb;
     bit mapped;
     mapped = model.exists(addr) || addr == 16'h010;
     resp = mapped ? 2'b00 : 2'b10;
+    if ((addr == 16'h008 && model[16'h004][0]) || (addr == 16'h00C && model[16'h004][1])) begin
+      resp = 2'b10;
+      return;
+    end
     if (!mapped || strb != 4'hF) begin
       return;
     end

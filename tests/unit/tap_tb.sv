@@ -127,9 +127,9 @@ module tap_tb;
 
     // IDCODE after reset, without an instruction scan
     scan(1'b0, 32, 32'hFFFF_FFFF, captured);
-    expect_value("IDCODE after trst_n", captured, 32'h1A3DE001);
+    expect_value("IDCODE after trst_n", captured, 32'h2A3DE001);
     scan(1'b0, 32, 32'h0, captured);
-    expect_value("IDCODE again", captured, 32'h1A3DE001);
+    expect_value("IDCODE again", captured, 32'h2A3DE001);
 
     // BYPASS delays TDI by one bit after a captured 0
     load_instruction(4'b1111);
@@ -142,11 +142,11 @@ module tap_tb;
     // IDCODE by instruction, then Test-Logic-Reset reloads it
     load_instruction(4'b0001);
     scan(1'b0, 32, '0, captured);
-    expect_value("IDCODE", captured, 32'h1A3DE001);
+    expect_value("IDCODE", captured, 32'h2A3DE001);
     load_instruction(4'b1111);
     reset_by_tms();
     scan(1'b0, 32, '0, captured);
-    expect_value("IDCODE after Test-Logic-Reset", captured, 32'h1A3DE001);
+    expect_value("IDCODE after Test-Logic-Reset", captured, 32'h2A3DE001);
     $display("identification and bypass: %0d checks, %0d errors", checks, errors);
 
     // TEST_MODE sets and reads back
