@@ -118,12 +118,25 @@ what = "unread_input"
 names = ["s_axi_arprot*", "s_axi_awprot*", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "the protection bits are ignored, and no register has a bit 30 or 31 that software writes"
 
-# Scan capture: one tester clock on all three clock ports
+# Scan capture: the TAP's crossings with tck, which stays a clock of its own, checked as in the
+# other modes; then one tester clock on clk_core, clk_axi and clk_fe
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_en*", "u_mbist*.result_done*"]
+modes = ["capture"]
+reason = "the BIST enable into clk_core and the done level into tck, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist*.result_*"]
+modes = ["capture"]
+reason = "the failing macro and address are held while the done level is up, and captured into tck once it is synchronized"
+
 [[crossing]]
 scheme = "other"
 from = ["*"]
 modes = ["capture"]
-reason = "in capture the tester drives one 25 MHz clock into clk_core, clk_axi and clk_fe and applies every input in step with it, so no path crosses between unrelated clocks"
+reason = "in capture the tester drives one 25 MHz clock into clk_core, clk_axi and clk_fe and applies every input in step with it, so no path among these three clocks crosses between unrelated clocks; the crossings with tck match the two entries above, which come first"
 
 # Scan inputs outside the scan modes
 [[crossing]]
@@ -136,14 +149,14 @@ reason = "the scan inputs are shifted in only while scan_en is high, which these
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n", "rst_fe_n"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "tap"]
 reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_axi_n", "rst_fe_n"]
-modes = ["shift", "capture", "tap"]
-reason = "in test mode the synchronizers are bypassed and the tester drives the reset ports, held inactive during shift; tap mode leaves test mode free, so the bypass is there too"
+modes = ["shift", "capture"]
+reason = "in test mode the synchronizers are bypassed and the tester drives the reset ports, held inactive during shift"
 
 [[crossing]]
 scheme = "other"
