@@ -145,27 +145,10 @@ check-floorplan-bad:
 		grep -q "^FAIL  $$rule" build/floorplan_bad.log || { echo "the check missed the broken rule $$rule"; exit 1; }; done
 	@echo "the check failed on each broken rule, as it must"
 
-# And on a spare lane whose first spare flop takes its clock from another flop's clock net
-SPARE_LANE ?= build/eq_lane_eco1
-SPARE_LANE_SETTINGS ?= flow/eq_lane_eco1/settings.tcl
-check-floorplan-spare-bad:
-	@echo "== floorplan check on $(SPARE_LANE)/final.def with one spare clock untied, which must fail"
-	@mkdir -p $(CHECKS)/floorplan_spare_bad
-	@python3 tests/checks/untie_spare.py $(SPARE_LANE)/final.def $(CHECKS)/floorplan_spare_bad/final.def --settings $(SPARE_LANE_SETTINGS)
-	@if python3 scripts/check_floorplan.py --level eq_lane --def $(CHECKS)/floorplan_spare_bad/final.def --settings $(SPARE_LANE_SETTINGS) \
-		--outline $(LANE)/outline.tcl --chains $(LANE)/scan_chains.txt > $(CHECKS)/floorplan_spare_bad.log; then \
-		cat $(CHECKS)/floorplan_spare_bad.log; echo "the check passed an untied spare clock"; exit 1; fi
-	@cat $(CHECKS)/floorplan_spare_bad.log
-	@grep -q "^FAIL  spare_ties .* 1 pins off their tie cell" $(CHECKS)/floorplan_spare_bad.log || { echo "the check missed the untied spare clock"; exit 1; }
-	@if grep "^FAIL" $(CHECKS)/floorplan_spare_bad.log | grep -v "^FAIL  spare_ties "; then echo "the check failed for another reason too"; exit 1; fi
-	@echo "the check failed on the untied spare clock alone, as it must"
-
 # Everything that the make files write; build/ itself may be a link, which stays
 clean:
-	rm -rf $(LANE) $(TOP) $(ECO) $(LANE_SPARE) $(TOP_SPARE) $(CHECKS) $(SIGNOFF_OUT) $(STEPS) $(HANDOFF) $(FORMAL) build/floorplan_bad.log
+	rm -rf $(LANE) $(TOP) $(CHECKS) $(SIGNOFF_OUT) $(STEPS) $(HANDOFF) $(FORMAL) build/floorplan_bad.log
 include checks.mk
-include eco.mk
-include spares.mk
 include signoff.mk
 include handoff.mk
 include formal.mk

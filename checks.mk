@@ -345,7 +345,7 @@ check-bist-tap-bad: $(BIST_SVF)
 # lane's LEF.
 DENSITY_LANE_LEVEL ?= eq_lane
 DENSITY_LANE_DEF ?= $(SIGNOFF_OUT)/$(DENSITY_LANE_LEVEL)/layout/final.def
-DENSITY_TOP_LEVEL ?= izar_dem_eco1
+DENSITY_TOP_LEVEL ?= izar_dem
 DENSITY_TOP_DEF ?= $(SIGNOFF_OUT)/$(DENSITY_TOP_LEVEL)/layout/final.def
 DENSITY_BLOCK_LEF ?= $(LANE)/views/eq_lane.lef
 DENSITY_LEVEL ?= $(DENSITY_LANE_LEVEL)

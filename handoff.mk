@@ -9,23 +9,14 @@ HANDOFF_TOP_MODES := func shift capture bist tap
 HANDOFF_LIB_MODES := $(HANDOFF_TOP_MODES)
 SLOW := slow_1p08V_125C
 
-# Levels handed off. The top level names the release (izar_dem_eco2 for 1.3, izar_dem_eco1 for 1.2,
-# izar_dem for 1.1) and gives the lane level that it was built with, its copy of the lane's views and
-# its TAP. Each level's folders and file names follow from its name. The ECO levels are the same
-# design, so their cells are still eq_lane and izar_dem, timed by constraints/eq_lane and /izar_dem.
-HANDOFF_TOP := izar_dem_eco2
-handoff_release_izar_dem := 1.1
-handoff_release_izar_dem_eco1 := 1.2
-handoff_release_izar_dem_eco2 := 1.3
+# Levels handed off. The top level names the release and gives the lane level that it was built
+# with, its copy of the lane's views and its TAP. Each level's folders and file names follow from its
+# name.
+HANDOFF_TOP := izar_dem
+handoff_release_izar_dem := 1.4
 handoff_lane_izar_dem := eq_lane
-handoff_lane_izar_dem_eco1 := eq_lane
-handoff_lane_izar_dem_eco2 := eq_lane_eco1
 handoff_lane_views_izar_dem := $(TOP)/lane
-handoff_lane_views_izar_dem_eco1 := $(TOP)/lane
-handoff_lane_views_izar_dem_eco2 := build/izar_dem_eco2/lane
 handoff_tap_izar_dem := rtl/top/tap.sv
-handoff_tap_izar_dem_eco1 := $(ECO)/src/rtl/top/tap.sv
-handoff_tap_izar_dem_eco2 := $(ECO)/src/rtl/top/tap.sv
 HANDOFF_RELEASE = $(handoff_release_$(HANDOFF_TOP))
 HANDOFF_LANE = $(handoff_lane_$(HANDOFF_TOP))
 HANDOFF_TOP_TAP = $(handoff_tap_$(HANDOFF_TOP))
@@ -37,11 +28,10 @@ HANDOFF_LANE_SIGNOFF = $(SIGNOFF_OUT)/$(HANDOFF_LANE)
 HANDOFF_LANE_OUT = $(HANDOFF)/$(HANDOFF_LANE)
 HANDOFF_WORK = $(HANDOFF)/work/$(HANDOFF_TOP)
 
-# The lane's ECO levels add no scan cells, so every lane level keeps the lane's chains
+# The lane's chains
 HANDOFF_LANE_CHAINS := $(LANE)/scan_chains.txt
 
-.PHONY: handoff handoff-inputs handoff-lane handoff-top handoff-test-files handoff-manifests handoff-check-bad \
-	handoff-compare handoff-compare-bad
+.PHONY: handoff handoff-inputs handoff-lane handoff-top handoff-test-files handoff-manifests handoff-check-bad
 
 # Inputs of each level
 handoff_needs_lane = $(HANDOFF_LANE_BUILD)/final.def $(HANDOFF_LANE_BUILD)/final.gds $(HANDOFF_LANE_BUILD)/views/eq_lane.lef \
@@ -232,48 +222,3 @@ handoff-check-bad:
 		cat $(HANDOFF_BAD)/timing.log; echo "the slack comparison passed constraints without reference pins"; exit 1; fi
 	@cat $(HANDOFF_BAD)/timing.log
 	@echo "the checks failed on each bad copy, as they must"
-
-# Release 1.2's views against release 1.3's. LEF, constraints, STIL and SVF must be the same, and the
-# spares must show in the stream, netlists, parasitics and timing views and nowhere else.
-HANDOFF_COMPARE := $(HANDOFF)/work/compare
-handoff_pairs = --pair $(HANDOFF)/$(1) $(HANDOFF)/$(2) --pair $(HANDOFF)/$(3) $(HANDOFF)/$(4)
-handoff_both_releases = for level in eq_lane izar_dem_eco1 eq_lane_eco1 izar_dem_eco2; do [ -f $(HANDOFF)/$$level/MANIFEST.tsv ] || \
-	{ echo "handoff: $(HANDOFF)/$$level is not complete; run make handoff for releases 1.2 and 1.3 first"; exit 1; }; done
-handoff-compare:
-	@echo "== hand-off views of release 1.2 against release 1.3"
-	@$(handoff_both_releases)
-	@mkdir -p $(HANDOFF_COMPARE)
-	@{ python3 scripts/handoff/compare_releases.py $(call handoff_pairs,eq_lane,eq_lane_eco1,izar_dem_eco1,izar_dem_eco2); \
-		echo $$? > $(HANDOFF_COMPARE)/status; } | tee $(HANDOFF_COMPARE)/compare.log
-	@exit $$(cat $(HANDOFF_COMPARE)/status)
-
-# The comparison must fail on a release against itself, on the releases swapped and on a changed LEF
-HANDOFF_COMPARE_BAD := $(HANDOFF_COMPARE)/bad
-handoff-compare-bad:
-	@echo "== release comparison on bad inputs, which must fail"
-	@rm -rf $(HANDOFF_COMPARE_BAD)
-	@mkdir -p $(HANDOFF_COMPARE_BAD)/eq_lane_eco1
-	@$(handoff_both_releases)
-	@echo "== release 1.2 against itself"
-	@if python3 scripts/handoff/compare_releases.py $(call handoff_pairs,eq_lane,eq_lane,izar_dem_eco1,izar_dem_eco1) \
-		> $(HANDOFF_COMPARE_BAD)/same.log; then \
-		cat $(HANDOFF_COMPARE_BAD)/same.log; echo "the comparison passed a release against itself"; exit 1; fi
-	@grep "the same netlist as" $(HANDOFF_COMPARE_BAD)/same.log || \
-		{ cat $(HANDOFF_COMPARE_BAD)/same.log; echo "the comparison failed for another reason"; exit 1; }
-	@echo "== release 1.3 as the older release"
-	@if python3 scripts/handoff/compare_releases.py $(call handoff_pairs,eq_lane_eco1,eq_lane,izar_dem_eco2,izar_dem_eco1) \
-		> $(HANDOFF_COMPARE_BAD)/swapped.log; then \
-		cat $(HANDOFF_COMPARE_BAD)/swapped.log; echo "the comparison passed the releases swapped"; exit 1; fi
-	@grep -c "instance spare_[^ ]* of the older release is gone" $(HANDOFF_COMPARE_BAD)/swapped.log || \
-		{ cat $(HANDOFF_COMPARE_BAD)/swapped.log; echo "the comparison missed the spares gone"; exit 1; }
-	@echo "== release 1.3 with a pin of the lane's LEF moved"
-	@for file in $(HANDOFF)/eq_lane_eco1/*; do ln -s $$(readlink -f $$file) $(HANDOFF_COMPARE_BAD)/eq_lane_eco1/; done
-	@rm $(HANDOFF_COMPARE_BAD)/eq_lane_eco1/eq_lane_eco1.lef
-	@python3 scripts/handoff/break_views.py lef $(HANDOFF)/eq_lane_eco1/eq_lane_eco1.lef $(HANDOFF_COMPARE_BAD)/eq_lane_eco1/eq_lane_eco1.lef \
-		--pin bist_done
-	@if python3 scripts/handoff/compare_releases.py --pair $(HANDOFF)/eq_lane $(HANDOFF_COMPARE_BAD)/eq_lane_eco1 \
-		--pair $(HANDOFF)/izar_dem_eco1 $(HANDOFF)/izar_dem_eco2 > $(HANDOFF_COMPARE_BAD)/lef.log; then \
-		cat $(HANDOFF_COMPARE_BAD)/lef.log; echo "the comparison passed a changed LEF"; exit 1; fi
-	@grep "eq_lane_eco1.lef differs from" $(HANDOFF_COMPARE_BAD)/lef.log && grep "^compare: .lef  *2  identical, 1 failed$$" $(HANDOFF_COMPARE_BAD)/lef.log || \
-		{ cat $(HANDOFF_COMPARE_BAD)/lef.log; echo "the comparison missed the changed LEF"; exit 1; }
-	@echo "the comparison failed on each bad input, as it must"

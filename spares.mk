@@ -213,3 +213,65 @@ check-current-density-lane-spare:
 
 check-current-density-top-spare:
 	@$(call density,izar_dem_eco2,$(TOP_SPARE_OUT)/layout/final.def,$(TOP_SPARE)/lane/eq_lane.lef)
+
+# And on a spare lane whose first spare flop takes its clock from another flop's clock net
+SPARE_LANE ?= build/eq_lane_eco1
+SPARE_LANE_SETTINGS ?= flow/eq_lane_eco1/settings.tcl
+check-floorplan-spare-bad:
+	@echo "== floorplan check on $(SPARE_LANE)/final.def with one spare clock untied, which must fail"
+	@mkdir -p $(CHECKS)/floorplan_spare_bad
+	@python3 tests/checks/untie_spare.py $(SPARE_LANE)/final.def $(CHECKS)/floorplan_spare_bad/final.def --settings $(SPARE_LANE_SETTINGS)
+	@if python3 scripts/check_floorplan.py --level eq_lane --def $(CHECKS)/floorplan_spare_bad/final.def --settings $(SPARE_LANE_SETTINGS) \
+		--outline $(LANE)/outline.tcl --chains $(LANE)/scan_chains.txt > $(CHECKS)/floorplan_spare_bad.log; then \
+		cat $(CHECKS)/floorplan_spare_bad.log; echo "the check passed an untied spare clock"; exit 1; fi
+	@cat $(CHECKS)/floorplan_spare_bad.log
+	@grep -q "^FAIL  spare_ties .* 1 pins off their tie cell" $(CHECKS)/floorplan_spare_bad.log || { echo "the check missed the untied spare clock"; exit 1; }
+	@if grep "^FAIL" $(CHECKS)/floorplan_spare_bad.log | grep -v "^FAIL  spare_ties "; then echo "the check failed for another reason too"; exit 1; fi
+	@echo "the check failed on the untied spare clock alone, as it must"
+
+# Release 1.2's views against release 1.3's. LEF, constraints, STIL and SVF must be the same, and the
+# spares must show in the stream, netlists, parasitics and timing views and nowhere else.
+HANDOFF_COMPARE := $(HANDOFF)/work/compare
+handoff_pairs = --pair $(HANDOFF)/$(1) $(HANDOFF)/$(2) --pair $(HANDOFF)/$(3) $(HANDOFF)/$(4)
+handoff_both_releases = for level in eq_lane izar_dem_eco1 eq_lane_eco1 izar_dem_eco2; do [ -f $(HANDOFF)/$$level/MANIFEST.tsv ] || \
+	{ echo "handoff: $(HANDOFF)/$$level is not complete; run make handoff for releases 1.2 and 1.3 first"; exit 1; }; done
+handoff-compare:
+	@echo "== hand-off views of release 1.2 against release 1.3"
+	@$(handoff_both_releases)
+	@mkdir -p $(HANDOFF_COMPARE)
+	@{ python3 scripts/handoff/compare_releases.py $(call handoff_pairs,eq_lane,eq_lane_eco1,izar_dem_eco1,izar_dem_eco2); \
+		echo $$? > $(HANDOFF_COMPARE)/status; } | tee $(HANDOFF_COMPARE)/compare.log
+	@exit $$(cat $(HANDOFF_COMPARE)/status)
+
+# The comparison must fail on a release against itself, on the releases swapped and on a changed LEF
+HANDOFF_COMPARE_BAD := $(HANDOFF_COMPARE)/bad
+handoff-compare-bad:
+	@echo "== release comparison on bad inputs, which must fail"
+	@rm -rf $(HANDOFF_COMPARE_BAD)
+	@mkdir -p $(HANDOFF_COMPARE_BAD)/eq_lane_eco1
+	@$(handoff_both_releases)
+	@echo "== release 1.2 against itself"
+	@if python3 scripts/handoff/compare_releases.py $(call handoff_pairs,eq_lane,eq_lane,izar_dem_eco1,izar_dem_eco1) \
+		> $(HANDOFF_COMPARE_BAD)/same.log; then \
+		cat $(HANDOFF_COMPARE_BAD)/same.log; echo "the comparison passed a release against itself"; exit 1; fi
+	@grep "the same netlist as" $(HANDOFF_COMPARE_BAD)/same.log || \
+		{ cat $(HANDOFF_COMPARE_BAD)/same.log; echo "the comparison failed for another reason"; exit 1; }
+	@echo "== release 1.3 as the older release"
+	@if python3 scripts/handoff/compare_releases.py $(call handoff_pairs,eq_lane_eco1,eq_lane,izar_dem_eco2,izar_dem_eco1) \
+		> $(HANDOFF_COMPARE_BAD)/swapped.log; then \
+		cat $(HANDOFF_COMPARE_BAD)/swapped.log; echo "the comparison passed the releases swapped"; exit 1; fi
+	@grep -c "instance spare_[^ ]* of the older release is gone" $(HANDOFF_COMPARE_BAD)/swapped.log || \
+		{ cat $(HANDOFF_COMPARE_BAD)/swapped.log; echo "the comparison missed the spares gone"; exit 1; }
+	@echo "== release 1.3 with a pin of the lane's LEF moved"
+	@for file in $(HANDOFF)/eq_lane_eco1/*; do ln -s $$(readlink -f $$file) $(HANDOFF_COMPARE_BAD)/eq_lane_eco1/; done
+	@rm $(HANDOFF_COMPARE_BAD)/eq_lane_eco1/eq_lane_eco1.lef
+	@python3 scripts/handoff/break_views.py lef $(HANDOFF)/eq_lane_eco1/eq_lane_eco1.lef $(HANDOFF_COMPARE_BAD)/eq_lane_eco1/eq_lane_eco1.lef \
+		--pin bist_done
+	@if python3 scripts/handoff/compare_releases.py --pair $(HANDOFF)/eq_lane $(HANDOFF_COMPARE_BAD)/eq_lane_eco1 \
+		--pair $(HANDOFF)/izar_dem_eco1 $(HANDOFF)/izar_dem_eco2 > $(HANDOFF_COMPARE_BAD)/lef.log; then \
+		cat $(HANDOFF_COMPARE_BAD)/lef.log; echo "the comparison passed a changed LEF"; exit 1; fi
+	@grep "eq_lane_eco1.lef differs from" $(HANDOFF_COMPARE_BAD)/lef.log && grep "^compare: .lef  *2  identical, 1 failed$$" $(HANDOFF_COMPARE_BAD)/lef.log || \
+		{ cat $(HANDOFF_COMPARE_BAD)/lef.log; echo "the comparison missed the changed LEF"; exit 1; }
+	@echo "the comparison failed on each bad input, as it must"
+
+.PHONY: handoff-compare handoff-compare-bad

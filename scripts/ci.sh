@@ -8,11 +8,10 @@ mkdir -p "$logs"
 rm -f "$logs"/*.result
 begin=$SECONDS
 
-# Pin the threads: 3 for the lane's function run, 4 for the top's, 4 for the ECO level's, 2 for the
-# flow and 1 for the lane's early checks beside it, 14 in all
+# Pin the threads: 3 for the lane's function run, 6 for the top's, 2 for the flow and 1 for the
+# lane's early checks beside it, 12 in all, with the short steps on the rest
 LANE_FUNCTION_JOBS=3
-TOP_FUNCTION_JOBS=4
-ECO_FUNCTION_JOBS=4
+TOP_FUNCTION_JOBS=6
 FLOW_THREADS=2
 EARLY_JOBS=1
 
@@ -88,39 +87,15 @@ flow_steps() {
 }
 
 # Start the long steps side by side
-# The spare lane level of release 1.3 keeps the lane's RTL, so its lock and design checks follow the
-# lane's function run on the same threads
 lane_steps() {
-  local status=0
   step lane-function signoff_partial signoff/eq_lane.toml --only lock,design,bench,coverage,mutants -j $LANE_FUNCTION_JOBS \
-    --out build/ci/so_lane || status=1
-  step lane-spare-design signoff_partial signoff/eq_lane_eco1.toml --only lock,design -j 1 --out build/ci/so_lane_spare || status=1
-  return $status
+    --out build/ci/so_lane
 }
 lane_steps &
 jobs_started="$!"
 step top-function signoff_partial signoff/izar_dem.toml --only lock,design,bench,coverage,mutants -j $TOP_FUNCTION_JOBS --out build/ci/so_top &
 jobs_started="$jobs_started $!"
 flow_steps &
-jobs_started="$jobs_started $!"
-
-# The patched copy of the RTL and testbench, its unit tests, release 1.1's ID and TAP benches on it,
-# which must fail, the ECO level's function on it, and the lock and design checks of release 1.3's
-# top, which keeps that RTL
-eco_steps() {
-  if ! step eco-src make --no-print-directory eco-src; then
-    not_run "eco-src failed" eco-unit eco-unit-bad eco-function top-spare-design
-    return 1
-  fi
-  local status=0
-  step eco-unit make --no-print-directory eco-unit || status=1
-  step eco-unit-bad make --no-print-directory eco-unit-bad || status=1
-  step eco-function signoff_partial signoff/izar_dem_eco1.toml --only lock,design,bench,coverage,mutants -j $ECO_FUNCTION_JOBS \
-    --out build/ci/so_eco || status=1
-  step top-spare-design signoff_partial signoff/izar_dem_eco2.toml --only lock,design -j 1 --out build/ci/so_top_spare || status=1
-  return $status
-}
-eco_steps &
 jobs_started="$jobs_started $!"
 
 # Run the short steps meanwhile
@@ -140,7 +115,7 @@ done
 passed=0
 failed=0
 echo "== summary after $((SECONDS - begin)) s"
-for name in model unit lane-function lane-spare-design top-function eco-src eco-unit eco-unit-bad eco-function top-spare-design lane-place lane-equivalence lane-early lane-views top-synth top-early floorplan-check-fails \
+for name in model unit lane-function top-function lane-place lane-equivalence lane-early lane-views top-synth top-early floorplan-check-fails \
     formal-mutant32 formal-mutant32-bad; do
   if [ -f "$logs/$name.result" ]; then
     read -r verdict seconds <"$logs/$name.result"
