@@ -63,7 +63,7 @@ $(TOP)/$(1).odb: $(TOP)/$(1).key | $(TOP)/$(2).odb
 	@$$(call layout,izar_dem,$(3),$(TOP)/$(1).log)
 endef
 $(eval $(call top_stage,macros,pins,flow/izar_dem/macros.tcl,Design Lanes SRAMs))
-$(eval $(call top_stage,pdn,macros,flow/izar_dem/pdn.tcl,Design SRAMs Power))
+$(eval $(call top_stage,pdn,macros,flow/izar_dem/pdn.tcl,Design SRAMs Power,flow/izar_dem/pdn_joins.tcl))
 $(eval $(call top_stage,scan_swap,pdn,flow/scan_swap.tcl,Design Placement Scan))
 $(eval $(call top_stage,global_place,scan_swap,flow/izar_dem/global_place.tcl,Design Routing Placement))
 $(eval $(call top_stage,stitch,global_place,flow/izar_dem/stitch.tcl,Design Scan,flow/izar_dem/scan_order.py flow/scan_order_lane.py))

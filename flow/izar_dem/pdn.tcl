@@ -32,6 +32,11 @@ define_pdn_grid -name lanes -macro -cells $lane_master
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# Straps that end short of their net's next mesh wire, joined to it where the way is clear: at most
+# 80 um, 2.5 um from other supply metal and macros (TopMetal1's 1.64 um spacing and half a wire)
+source flow/izar_dem/pdn_joins.tcl
+puts "pdn: [join_short_straps {VDD VSS} 80.0 2.5] strap ends joined to their mesh"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
