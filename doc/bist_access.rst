@@ -23,9 +23,6 @@ compares ``tdo``. While it runs you must:
   the decoder stream idle), as ``integration.rst`` describes,
 - run ``tck`` at 20 MHz (50 ns) or slower, as the SVF's ``FREQUENCY`` states.
 
-The sequence overwrites every word of all 18 SRAMs. After it, software starts
-every IR slot with a new-block descriptor.
-
 ``tdo`` and ``tdo_en`` are launched on the rising edge of ``tck`` at the
 block's pins, and the chip's TAP link retimes them to the falling edge
 (``integration.rst``, TAP). The SVF is written for the block's TAP alone
@@ -63,6 +60,9 @@ The table gives the SVF of release 1.1. Release 1.2 changes the IDCODE to
 ``2A3DE001`` (*izar-dem specification*, Window lock, release 1.2), so the SVF
 written for its netlist expects that value at the IDCODE read and is
 otherwise the same.
+
+The sequence overwrites every word of all 18 SRAMs. After it, software starts
+every IR slot with a new-block descriptor, and no reset is needed.
 
 The wait
 ~~~~~~~~

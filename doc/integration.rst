@@ -293,8 +293,9 @@ rst_core_n  Resets the lanes, scheduler, combiners, stream output and BIST engin
             contents are kept but undefined, so software starts every IR slot
             again with a new block. The AXI ready outputs and ``dec_valid`` stay
             low until the release.
-rst_axi_n   Resets the AXI slave and the registers. Both carriers are disabled, so
-            new bursts are dropped and counted until software enables them again.
+rst_axi_n   Resets the AXI slave and the configuration and interrupt registers.
+            Both carriers are disabled, so new bursts are dropped and counted until
+            software enables them again.
 rst_fe_n    Resets both front-end writers, aborts every lane job and flushes both
             descriptor queues. Samples are taken again from the next first-sample
             marker once both carriers are idle.

@@ -24,10 +24,12 @@ rst_axi_n         in    1      async     AXI reset, active low
 clk_fe            in    1      -         front-end clock, 52 MHz
 rst_fe_n          in    1      async     front-end reset, active low
 fe0_valid         in    1      clk_fe    carrier 0 sample valid
-fe0_first         in    1      clk_fe    carrier 0 first sample of a burst
+fe0_first         in    1      clk_fe    carrier 0 first sample of a burst, ignored while
+                                         fe0_valid is low
 fe0_data          in    24     clk_fe    carrier 0 sample, I in 23:12, Q in 11:0
 fe1_valid         in    1      clk_fe    carrier 1 sample valid
-fe1_first         in    1      clk_fe    carrier 1 first sample of a burst
+fe1_first         in    1      clk_fe    carrier 1 first sample of a burst, ignored while
+                                         fe1_valid is low
 fe1_data          in    24     clk_fe    carrier 1 sample
 dec_valid         out   1      clk_core  decoder beat valid
 dec_data          out   64     clk_core  header or word beat
@@ -119,8 +121,9 @@ and answered OKAY, except a write to a locked ``WINn`` in release 1.2
 (*Window lock* below). Writes to read-only registers are ignored and answered
 OKAY. Reads of ``DESC0`` and ``DESC1`` return 0 with OKAY. An interrupt event
 wins over a write-1-to-clear of the same bit in the same cycle. ``DROPS0``,
-``DROPS1``, ``BLOCKS`` and the ``LANEx_STAT`` registers are cleared by
-``rst_core_n``.
+``DROPS1``, ``BLOCKS`` and the ``LANEx_STAT`` registers are cleared only by
+``rst_core_n``. Bits outside the listed fields read as 0, and writes to them
+are ignored.
 
 ====== ============ ==== ==================================================================
 Offset Name         Acc  Fields
@@ -139,9 +142,13 @@ Offset Name         Acc  Fields
 0x01C  DROPS1       RO   15:0 bursts dropped on carrier 1
 0x020  DESC0        WO   descriptor for carrier 0 (spec.rst, Descriptors); a write pushes it
 0x024  DESC1        WO   descriptor for carrier 1
-0x028  QLEVEL       RO   4:0 carrier 0 queue entries, 12:8 carrier 1 queue entries
+0x028  QLEVEL       RO   4:0 carrier 0 queue entries, 12:8 carrier 1 queue entries. A
+                         descriptor stays in its queue until the scheduler pairs it, that
+                         is until its burst is dispatched to the carrier's lane in turn or
+                         a drop or a mismatch passes it on
 0x02C  BLOCKS       RO   15:0 RLC blocks streamed, wrapping
-0x040  LANE0_STAT   RO   0 mod, 5:1 tau*, 21:6 energy, 25:22 tag, 31 valid (latest job)
+0x040  LANE0_STAT   RO   0 mod (1 for 8PSK), 5:1 tau*, 21:6 energy, 25:22 tag (the burst
+                         number), 31 valid, all of the latest job
 0x044  LANE1_STAT   RO   as lane 0
 0x048  LANE2_STAT   RO   as lane 0
 0x04C  LANE3_STAT   RO   as lane 0
@@ -205,8 +212,8 @@ The instruction register has 4 bits and captures ``0001`` in Capture-IR.
 Code   Instruction    DR    Meaning
 ====== ============== ===== ===========================================================
 0001   IDCODE         32    0x2A3DE001 in release 1.2, 0x1A3DE001 in release 1.1
-1000   TEST_MODE      1     update sets test_mode
-1001   MBIST_CTRL     1     update sets bist_en; a rise starts a run
+1000   TEST_MODE      1     capture: test_mode, update sets it
+1001   MBIST_CTRL     1     capture: bist_en, update sets it, and a rise starts a run
 1010   MBIST_STATUS   17    capture: 0 done, 1 fail, 6:2 macro, 16:7 address (bit 0 first out)
 1111   BYPASS         1     and every other code
 ====== ============== ===== ===========================================================
@@ -217,9 +224,9 @@ Where requests meet
 =============================================== ============================================
 Case                                            Outcome
 =============================================== ============================================
-Two updates to one IR word                      Both are added, in the order they win the
-                                                bank. Within a carrier that is reception
-                                                order.
+Two updates to one IR word                      Both are added, in reception order. Only
+                                                one carrier writes a slot, because the
+                                                carriers must use disjoint IR slots.
 Both combiners and the stream-out on one bank   Round robin on each even cycle; losers retry
                                                 at the next even cycle.
 Two lanes on one buffer read port               Round robin each cycle; responses return in
@@ -227,12 +234,16 @@ Two lanes on one buffer read port               Round robin each cycle; response
 A dropped burst against its descriptor          The descriptor with the dropped number goes
                                                 to the combiner marked empty.
 A clear and a stream-out of one slot            The clear waits for the stream-out to end.
+Both combiners' stream-out requests             Served in turn. The two blocks of a request
+                                                leave back to back.
 The TAP against a running BIST                  MBIST_STATUS reads done = 0 until the end;
                                                 MBIST_CTRL = 0 stops the run and leaves the
                                                 result undefined.
 A descriptor write and a queue pop in one cycle Both take effect.
-An AXI write and read in one cycle              Both are served; the read returns the value
-                                                before the write.
+An AXI write and read in one cycle              Both are served. The read returns the value
+                                                before the write, unless an earlier read
+                                                still waits for its response. Then the
+                                                order is free.
 ``CTRL`` bit n cleared, then ``WINn`` written   In release 1.2 the ``WINn`` write is
                                                 accepted, since the bit is already clear in
                                                 the register. The front end keeps its copy

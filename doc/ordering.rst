@@ -111,9 +111,11 @@ The drain assumes that a lane sends no value of a cancelled burst later than
 lane sooner, because the front end is re-armed only after the core is idle and
 then has to write a whole burst.
 
-The stream-out issues one read at a time, so a block leaves at most one beat
-every two cycles (a request of two blocks, 370 beats, takes at least 740
-cycles).
+The stream-out issues its word reads one at a time, at most one every two
+cycles, into a four-entry buffer in front of the decoder port. The last of
+the 368 word reads of a request of two blocks (370 beats) is therefore granted
+at least 734 cycles after the first, while beats can leave the buffer back to
+back (*izar-dem specification*, Stream-out).
 
 Counterexamples and tests
 -------------------------

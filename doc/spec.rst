@@ -149,14 +149,43 @@ rst_fe_n    Resets both ``fe_wr`` units. A synchronized copy in the core domain 
             flushes both descriptor queues and restarts burst numbers on both sides.
             ``fe_wr`` accepts samples again only after the core reports both carriers idle,
             and then only from the next first-sample marker. In release 1.2 both window
-            copies are cleared and loaded again before a burst is accepted.
+            copies are cleared and loaded again before a burst is accepted. A stream-out
+            already requested is completed.
 trst_n      Resets the TAP. ``test_mode`` and ``bist_en`` fall, which stops a running BIST.
 =========== ================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Samples
 that arrive while the ``clk_fe`` or ``clk_core`` logic is in reset, or before
-``fe_wr`` is re-armed, are dropped. A burst cut short by a reset is not
-handed to a lane.
+``fe_wr`` is re-armed, are discarded. They take no burst number and are not
+counted. A burst cut short by a reset is not handed to a lane and is not
+counted as a drop.
+
+After ``rst_fe_n`` or ``rst_core_n`` ends, ``fe_wr`` is re-armed by the eighth
+rising edge of ``clk_fe`` at the latest, the first edge after the release
+counting as the first. A marker that the sample port holds at that edge or
+later is taken, that is accepted, or refused and counted (*Sample input and
+burst framing*). The bound adds up the stages on the way at the rated clocks,
+with each crossing's wire at its constrained limit and the worst phase at each
+synchronizer:
+
+- The release reaches the slot reset synchronizers within one ``clk_core``
+  period (9.434 ns, the limit on the reset ports' wire), and the first stage
+  in the core domain takes it within one more period.
+- Five more ``clk_core`` edges follow: the second stage, the two stages of
+  the flush synchronizer in ``sched`` (``u_slot_sync``), ``carrier_idle`` and
+  ``core_idle``. ``core_idle`` rises at most 7 x 9.434 = 66.04 ns after the
+  release.
+- ``core_idle`` reaches the idle synchronizer in ``fe_wr`` within one
+  ``clk_fe`` period (19.231 ns, the limit on the wire from ``clk_core`` to
+  ``clk_fe``), and its first stage takes it within one more period. Its
+  second stage and ``armed`` take two more edges, 4 x 19.231 = 76.92 ns in
+  all.
+
+``armed`` is therefore set at most 142.96 ns (7.43 ``clk_fe`` periods) after
+the release, at the eighth edge at the latest. The front end's own reset
+synchronizer releases ``fe_wr`` within 47.90 ns, and its enable, BIST and
+busy synchronizers settle before ``armed`` is set. With no wire delay the same
+count gives 114.30 ns and the sixth edge.
 
 Sample input and burst framing
 ------------------------------
@@ -225,9 +254,9 @@ the head descriptor is passed to the combiner marked empty, and the next head
 is tried. If the queue is empty the slot waits for a descriptor. A drop event
 with number ``b`` passes the head descriptor with ``num = b`` to the combiner
 marked empty (waiting for it in the same way), so pairing never slips. After
-a reset each carrier's first burst goes to its even lane (0 or 2), and a
-dropped burst takes no turn. A slot is freed when its lane releases
-it (``smp_release``) or its job is aborted.
+``rst_core_n`` or ``rst_fe_n`` each carrier's first burst goes to its even lane
+(0 or 2), and a dropped burst takes no turn. A slot is freed when its lane
+releases it (``smp_release``) or its job is aborted.
 
 The combiner of a carrier takes descriptors and bursts strictly in reception
 order. ``slot_a`` may equal ``slot_b``: both RLC blocks then add into that
@@ -480,17 +509,19 @@ Losers stall and retry.
 Order
 ~~~~~
 
-Bursts of one carrier are combined in reception order. Software gives the two
-carriers disjoint IR slots; updates of the two carriers to one word are
-combined in the order they win the bank, which is free. A clear or an update
-of a slot that a pending stream-out names starts only after the last read of
-that stream-out has been granted.
+Bursts of one carrier are combined in reception order. A clear or an update
+of a slot that the carrier's pending stream-out names starts only after the
+last read of that stream-out has been granted. You must give the two carriers
+disjoint IR slots. A slot that both use gives undefined blocks, because each
+combiner waits only for its own carrier's stream-out.
 
 After ``job_abort`` the combiner drops its current descriptor and discards
 every value that arrives on either lane link for 32 cycles. A lane sends
 nothing later than that, so no value of a cancelled burst is combined into the
-next one. A front-end reset that arrives while a combiner waits to start a
-stream-out cancels that stream-out.
+next one. A front-end reset cancels the stream-out of a combiner that has
+finished its position-3 burst but has not made its request yet, because its
+previous request still stands. A stream-out already requested is streamed in
+full, and so is a block on the port.
 
 Stream-out
 ~~~~~~~~~~
@@ -512,9 +543,13 @@ Bits      Header field
 
 Header bits not listed are 0.
 
-Word beats carry the bank word (bits 59:0, ten fields). The stream-out issues
-one bank read at a time, so the decoder port carries at most one beat every
-two cycles.
+Word beats carry the bank word (bits 59:0, ten fields). Word reads are issued
+one at a time, at most one every two cycles, into a four-entry buffer in front
+of the decoder port. A header can follow a block's last word in the next
+cycle. After ``dec_ready`` has been low, up to six beats can leave back to
+back: the beat held at the port, the four buffered beats and a header that
+enters behind them. A decoder that cannot take a beat in every cycle must
+pace the port with ``dec_ready``.
 
 Lane links
 ----------
@@ -570,7 +605,9 @@ March C- (10 operations a word) runs on every macro in parallel when
 ``bist_en`` rises: 10,240 cycles for a bank, 5,120 for a buffer and 2,560 in
 a lane. A buffer is written through ``A_BIST_*`` and read through
 ``B_BIST_*``, both on ``clk_core``. ``fe_wr`` holds port A idle around each
-change of ``bist_en``. Results hold until the next rise of ``bist_en``.
+change of ``bist_en``. Results hold until the next rise of ``bist_en``. A
+core reset, during a run or after it, resets the engines and the result. If
+``bist_en`` is still set when the reset ends, the run starts again.
 
 ========== ======================================
 Macro      Number
