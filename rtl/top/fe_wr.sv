@@ -23,6 +23,8 @@ module fe_wr (
 );
 
   localparam logic [7:0] LAST_INDEX = 8'd169;
+  localparam int RUNS = 4;
+  localparam logic [15:0] DROP_LIMIT = 16'hFFFF;
 
   logic        sample_valid;
   logic        sample_first;
@@ -43,9 +45,17 @@ module fe_wr (
   logic [3:0]  next_num;
   logic        last_write;
   logic [1:0]  last_slot;
-  logic [15:0] drop_pending;
+  logic [2:0]  done_wait;
+  logic [2:0][2:0] done_mark;
+
+  logic [RUNS-1:0][3:0]  run_start;
+  logic [RUNS-1:0][15:0] run_length;
+  logic [2:0]            run_write;
+  logic [2:0]            run_read;
+  logic [15:0]           drop_total;
 
   logic        bist_block;
+  logic        marker_seen;
   logic        marker;
   logic        more;
   logic [2:0]  slot_free;
@@ -61,9 +71,23 @@ module fe_wr (
   logic [7:0]  count_next;
   logic        last;
   logic [8:0]  slot_base;
-  logic [15:0] drop_new;
-  logic        drop_start;
-  logic [3:0]  drop_pick;
+
+  logic [2:0]            run_count;
+  logic [1:0]            run_head;
+  logic [1:0]            run_tail;
+  logic [RUNS-1:0][3:0]  run_start_next;
+  logic [RUNS-1:0][15:0] run_length_next;
+  logic [RUNS-1:0]       run_pop;
+  logic [RUNS-1:0]       run_add;
+  logic [RUNS-1:0]       run_new;
+  logic                  run_open;
+  logic                  run_close;
+  logic [1:0]            drop_new;
+  logic [3:0]            drop_first;
+  logic                  drop_extend;
+  logic                  drop_room;
+  logic                  drop_start;
+  logic                  drop_unacked;
 
   // Register the sample port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -138,15 +162,18 @@ module fe_wr (
   // Find the lowest free slot
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
-      slot_free[slot] = !slot_full[slot] && !busy_sync[slot] && !(last_write && last_slot == 2'(slot));
+      slot_free[slot] = !slot_full[slot] && !busy_sync[slot] && !done_wait[slot]
+                     && !(last_write && last_slot == 2'(slot));
     end
   end
 
   assign free_any = |slot_free;
   assign free_slot = slot_free[0] ? 2'd0 : (slot_free[1] ? 2'd1 : 2'd2);
 
-  // Frame the burst
-  assign marker = armed && sample_valid && sample_first;
+  // Frame the burst. A marker that the drop store could not take is ignored with its sample, so that
+  // no numbered burst goes unreported.
+  assign marker_seen = armed && sample_valid && sample_first;
+  assign marker = marker_seen && drop_room;
   assign more = armed && sample_valid && !sample_first && in_burst;
   assign accept = marker && enable_sync && free_any && !bist_block;
   assign refuse = marker && !accept;
@@ -214,18 +241,29 @@ module fe_wr (
     end
   end
 
-  // Hold the slot data and levels
+  // Hold the slot data and levels. A burst's full rises only once every older drop is acknowledged,
+  // so that the core never sees a burst ahead of a drop that precedes it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_full <= '0;
       slot_num <= '0;
       slot_win <= '0;
+      done_wait <= '0;
+      done_mark <= '0;
     end else begin
       for (int slot = 0; slot < 3; slot++) begin
         if (busy_sync[slot]) begin
           slot_full[slot] <= 1'b0;
         end else if (last_write && last_slot == 2'(slot)) begin
+          if (run_count != 3'd0 || drop_unacked) begin
+            done_wait[slot] <= 1'b1;
+            done_mark[slot] <= run_write;
+          end else begin
+            slot_full[slot] <= 1'b1;
+          end
+        end else if (done_wait[slot] && run_read == done_mark[slot] && !drop_unacked) begin
           slot_full[slot] <= 1'b1;
+          done_wait[slot] <= 1'b0;
         end
         if (accept && free_slot == 2'(slot)) begin
           slot_num[slot] <= next_num;
@@ -235,40 +273,64 @@ module fe_wr (
     end
   end
 
-  // Collect dropped burst numbers
-  always_comb begin
-    drop_new = '0;
-    if (cut) begin
-      drop_new[slot_num[burst_slot]] = 1'b1;
-    end
-    if (refuse) begin
-      drop_new[next_num] = 1'b1;
-    end
-  end
+  // Drops of this cycle: a cut burst and a refused marker, consecutive numbers in marker order
+  assign drop_new = {1'b0, cut} + {1'b0, refuse};
+  assign drop_first = in_burst ? slot_num[burst_slot] : next_num;
 
-  // Pick the lowest pending number
+  // Waiting drops as runs of consecutive numbers, oldest first. A slot between two runs stays taken
+  // until the core has passed the older run, so at most four runs wait and a new drop continues the
+  // newest run exactly when its number follows that run's last.
+  assign run_count = run_write - run_read;
+  assign run_head = run_read[1:0];
+  assign run_tail = run_write[1:0] - 2'd1;
+  assign drop_extend = run_count != 3'd0 && run_start[run_tail] + run_length[run_tail][3:0] == drop_first;
+  assign drop_room = drop_total <= DROP_LIMIT - 16'd2;
+  assign run_open = drop_new != 2'd0 && !drop_extend;
+  assign run_close = drop_start && run_length[run_head] == 16'd1
+                  && !(drop_new != 2'd0 && drop_extend && run_tail == run_head);
+
+  // Take one drop from the oldest run and add this cycle's drops to the newest, or open a run with them
   always_comb begin
-    drop_pick = '0;
-    for (int number = 15; number >= 0; number--) begin
-      if (drop_pending[number]) begin
-        drop_pick = 4'(number);
+    for (int run = 0; run < RUNS; run++) begin
+      run_pop[run] = drop_start && run_head == 2'(run);
+      run_add[run] = drop_new != 2'd0 && drop_extend && run_tail == 2'(run);
+      run_new[run] = run_open && run_write[1:0] == 2'(run);
+      if (run_new[run]) begin
+        run_start_next[run] = drop_first;
+        run_length_next[run] = {14'd0, drop_new};
+      end else begin
+        run_start_next[run] = run_start[run] + {3'd0, run_pop[run]};
+        run_length_next[run] = run_length[run] + {14'd0, run_add[run] ? drop_new : 2'd0} - {15'd0, run_pop[run]};
       end
     end
   end
 
-  assign drop_start = !drop_req && !ack_sync && (drop_pending != '0);
+  assign drop_start = !drop_req && !ack_sync && run_count != 3'd0;
+  assign drop_unacked = drop_req && !ack_sync;
 
   // Send one drop at a time as a four-phase level with its number held
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_pending <= '0;
+      run_start <= '0;
+      run_length <= '0;
+      run_write <= '0;
+      run_read <= '0;
+      drop_total <= '0;
       drop_req <= 1'b0;
       drop_num <= '0;
     end else begin
-      drop_pending <= (drop_pending & ~((drop_start ? 16'd1 : 16'd0) << drop_pick)) | drop_new;
+      run_start <= run_start_next;
+      run_length <= run_length_next;
+      if (run_open) begin
+        run_write <= run_write + 3'd1;
+      end
+      if (run_close) begin
+        run_read <= run_read + 3'd1;
+      end
+      drop_total <= drop_total + {14'd0, drop_new} - {15'd0, drop_start};
       if (drop_start) begin
         drop_req <= 1'b1;
-        drop_num <= drop_pick;
+        drop_num <= run_start[run_head];
       end else if (ack_sync) begin
         drop_req <= 1'b0;
       end

@@ -36,6 +36,9 @@ module sched_carrier (
   input  logic            desc_ready
 );
 
+  localparam int RUNS = 4;
+  localparam logic [15:0] DROP_LIMIT = 16'hFFFF;
+
   logic [2:0]       full_sync;
   logic             req_sync;
 
@@ -46,7 +49,7 @@ module sched_carrier (
   logic [2:0]       released;
   logic [2:0][3:0]  taken_num;
   logic [2:0][7:0]  taken_win;
-  logic [15:0]      drop_bits;
+  logic [2:0]       taken_order;
   logic [3:0]       expect_num;
   logic             turn;
   logic             plan_valid;
@@ -76,6 +79,26 @@ module sched_carrier (
   logic [1:0]       lane_pop;
   logic [1:0]       lane_push;
   logic [1:0][1:0]  lane_fill;
+  logic [2:0]       take;
+  logic [2:0]       oldest;
+
+  logic [RUNS-1:0][3:0]  run_start;
+  logic [RUNS-1:0][15:0] run_length;
+  logic [RUNS-1:0][3:0]  run_start_next;
+  logic [RUNS-1:0][15:0] run_length_next;
+  logic [2:0]            run_write;
+  logic [2:0]            run_read;
+  logic [2:0]            run_count;
+  logic [1:0]            run_head;
+  logic [1:0]            run_tail;
+  logic [RUNS-1:0]       run_pop;
+  logic [RUNS-1:0]       run_add;
+  logic [RUNS-1:0]       run_new;
+  logic                  run_open;
+  logic                  run_close;
+  logic [15:0]           drop_total;
+  logic                  drop_extend;
+  logic                  drop_room;
 
   // Synchronize the front-end levels
   cdc_sync #(
@@ -126,10 +149,18 @@ module sched_carrier (
     end
   end
 
+  // Of two slots with the expected number, sixteen or more bursts apart, the one taken first is the burst
+  assign oldest[0] = match[0] && !(match[1] && !taken_order[0]) && !(match[2] && !taken_order[1]);
+  assign oldest[1] = match[1] && !(match[0] && taken_order[0]) && !(match[2] && !taken_order[2]);
+  assign oldest[2] = match[2] && !(match[0] && taken_order[1]) && !(match[1] && taken_order[2]);
+
   assign slot_hit = |match;
-  assign hit_slot = match[0] ? 2'd0 : (match[1] ? 2'd1 : 2'd2);
-  assign drop_hit = drop_bits[expect_num];
+  assign hit_slot = oldest[0] ? 2'd0 : (oldest[1] ? 2'd1 : 2'd2);
   assign head_match = head[29:26] == expect_num;
+
+  // Only slots wait before the oldest waiting run, at most three, so a run that starts with the expected
+  // number starts at the expected burst, and it comes before any slot of that number
+  assign drop_hit = run_count != 3'd0 && run_start[run_head] == expect_num;
 
   // Plan the pairing in one cycle and carry it out in the next
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,7 +172,7 @@ module sched_carrier (
     end else begin
       plan_valid <= !flush && head_valid && (slot_hit || drop_hit);
       plan_match <= head_match;
-      plan_slot_hit <= slot_hit;
+      plan_slot_hit <= slot_hit && !drop_hit;
       plan_slot <= hit_slot;
     end
   end
@@ -263,6 +294,8 @@ module sched_carrier (
   end
 
   // Take full slots and free released ones
+  assign take = ~slot_busy & full_sync;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_busy <= '0;
@@ -277,7 +310,7 @@ module sched_carrier (
     end else begin
       for (int slot = 0; slot < 3; slot++) begin
         if (!slot_busy[slot]) begin
-          if (full_sync[slot]) begin
+          if (take[slot]) begin
             slot_busy[slot] <= 1'b1;
             dispatched[slot] <= 1'b0;
             released[slot] <= 1'b0;
@@ -301,23 +334,90 @@ module sched_carrier (
     end
   end
 
-  // Record drop events and count them
-  assign drop_record = req_sync && !drop_ack && !flush;
+  // Order each pair of slots by when they were taken: bit 0 is set when slot 0 was taken before slot 1,
+  // bit 1 when slot 0 was taken before slot 2, bit 2 when slot 1 was taken before slot 2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_order <= '0;
+    end else begin
+      if (take[0]) begin
+        taken_order[0] <= !slot_busy[1];
+        taken_order[1] <= !slot_busy[2];
+      end
+      if (take[1]) begin
+        taken_order[0] <= slot_busy[0];
+        taken_order[2] <= !slot_busy[2];
+      end
+      if (take[2]) begin
+        taken_order[1] <= slot_busy[0];
+        taken_order[2] <= slot_busy[1];
+      end
+    end
+  end
+
+  // Record drop events as runs of consecutive numbers, oldest first, and pass them in order. Only the
+  // three slots can separate waiting runs, so four runs always suffice. A drop that finds 65,535
+  // waiting is acknowledged only once a descriptor has passed one.
+  assign run_count = run_write - run_read;
+  assign run_head = run_read[1:0];
+  assign run_tail = run_write[1:0] - 2'd1;
+  assign drop_extend = run_count != 3'd0 && run_start[run_tail] + run_length[run_tail][3:0] == drop_num;
+  assign drop_room = drop_total != DROP_LIMIT;
+  assign drop_record = req_sync && !drop_ack && !flush && drop_room;
+  assign run_open = drop_record && !drop_extend;
+  assign run_close = pass_drop && run_length[run_head] == 16'd1
+                  && !(drop_record && drop_extend && run_tail == run_head);
+
+  // Take one drop from the oldest run and add the recorded one to the newest, or open a run with it
+  always_comb begin
+    for (int run = 0; run < RUNS; run++) begin
+      run_pop[run] = pass_drop && run_head == 2'(run);
+      run_add[run] = drop_record && drop_extend && run_tail == 2'(run);
+      run_new[run] = run_open && run_write[1:0] == 2'(run);
+      if (run_new[run]) begin
+        run_start_next[run] = drop_num;
+        run_length_next[run] = 16'd1;
+      end else begin
+        run_start_next[run] = run_start[run] + {3'd0, run_pop[run]};
+        if (run_add[run] && !run_pop[run]) begin
+          run_length_next[run] = run_length[run] + 16'd1;
+        end else if (run_pop[run] && !run_add[run]) begin
+          run_length_next[run] = run_length[run] - 16'd1;
+        end else begin
+          run_length_next[run] = run_length[run];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_ack <= 1'b0;
-      drop_bits <= '0;
+      run_start <= '0;
+      run_length <= '0;
+      run_write <= '0;
+      run_read <= '0;
+      drop_total <= '0;
     end else if (flush) begin
       drop_ack <= 1'b0;
-      drop_bits <= '0;
+      run_write <= '0;
+      run_read <= '0;
+      drop_total <= '0;
     end else begin
       if (drop_record) begin
         drop_ack <= 1'b1;
       end else if (!req_sync) begin
         drop_ack <= 1'b0;
       end
-      drop_bits <= (drop_bits & ~((pass_drop ? 16'd1 : 16'd0) << expect_num)) | ((drop_record ? 16'd1 : 16'd0) << drop_num);
+      run_start <= run_start_next;
+      run_length <= run_length_next;
+      if (run_open) begin
+        run_write <= run_write + 3'd1;
+      end
+      if (run_close) begin
+        run_read <= run_read + 3'd1;
+      end
+      drop_total <= drop_total + {15'd0, drop_record} - {15'd0, pass_drop};
     end
   end
 
