@@ -18,7 +18,8 @@ module dec_out (
   output logic [63:0]      dec_data,
   output logic             dec_last,
   input  logic             dec_ready,
-  output logic             block_toggle
+  output logic             block_toggle,
+  output logic [15:0]      block_count
 );
 
   localparam int DEPTH = 4;
@@ -236,12 +237,14 @@ module dec_out (
 
   assign dec_data = {out_header, 1'b0, out_header, 1'b0, out_data};
 
-  // Count streamed blocks as a toggle
+  // Count streamed blocks, as a toggle for the interrupt and as a wrapping count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_toggle <= 1'b0;
+      block_count <= '0;
     end else if (dec_valid && dec_ready && dec_last) begin
       block_toggle <= !block_toggle;
+      block_count <= block_count + 16'd1;
     end
   end
 

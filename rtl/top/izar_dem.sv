@@ -75,6 +75,7 @@ module izar_dem (
   logic [1:0]       mismatch_toggle;
   logic [1:0]       overflow_toggle;
   logic             block_toggle;
+  logic [15:0]      block_count;
   logic [1:0][15:0] drop_count;
   logic [1:0][4:0]  queue_level;
   logic [3:0][31:0] lane_stat;
@@ -293,6 +294,7 @@ module izar_dem (
     .block_toggle(block_toggle),
     .overflow_toggle(overflow_toggle),
     .drop_count(drop_count),
+    .block_count(block_count),
     .queue_level(queue_level),
     .lane_stat(lane_stat)
   );
@@ -1102,7 +1104,8 @@ module izar_dem (
     .dec_data(dec_data),
     .dec_last(dec_last),
     .dec_ready(dec_ready),
-    .block_toggle(block_toggle)
+    .block_toggle(block_toggle),
+    .block_count(block_count)
   );
 
 endmodule

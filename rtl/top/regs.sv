@@ -36,6 +36,7 @@ module regs (
   input  logic                 block_toggle,
   input  logic [1:0]           overflow_toggle,
   input  logic [1:0][15:0]     drop_count,
+  input  logic [15:0]          block_count,
   input  logic [1:0][4:0]      queue_level,
   input  logic [3:0][31:0]     lane_stat
 );
@@ -61,7 +62,8 @@ module regs (
   localparam logic [31:0] ID_VALUE = 32'h1A3D0002;
   localparam logic [7:0] WIN_RESET = 8'd156;
 
-  logic        accept_rst_n;
+  logic        core_seen;
+  logic        core_run;
   logic        aw_valid;
   logic [15:0] aw_addr;
   logic        w_valid;
@@ -76,15 +78,31 @@ module regs (
   logic        win_locked;
   logic [31:0] read_value;
   logic [6:0]  event_toggle;
+  logic [6:0]  event_sync;
+  logic [6:0]  event_late;
   logic [6:0]  event_seen;
+  logic [3:0]  event_fill;
   logic [6:0]  irq_event;
   logic [6:0]  irq_status;
   logic [6:0]  irq_enable;
   logic [6:0]  irq_clear;
-  logic [15:0] block_count;
 
-  // Accept nothing while either domain is in reset
-  assign accept_rst_n = rst_n && core_rst_n;
+  // See the core reset at clk_axi edges. The first synchronizer is cleared by the core reset at once,
+  // so that no pulse is missed, and the second gives its state at an edge: core_run falls at the second
+  // or third edge after the core reset is asserted and rises at the fourth after its release.
+  cdc_sync u_core_seen (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .d(1'b1),
+    .q(core_seen)
+  );
+
+  cdc_sync u_core_run (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(core_seen),
+    .q(core_run)
+  );
 
   // Receive channels
   regs_skid #(
@@ -92,7 +110,7 @@ module regs (
   ) u_aw_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .accept_rst_n(accept_rst_n),
+    .accept(core_run),
     .in_valid(s_axi_awvalid),
     .in_ready(s_axi_awready),
     .in_data(s_axi_awaddr),
@@ -106,7 +124,7 @@ module regs (
   ) u_w_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .accept_rst_n(accept_rst_n),
+    .accept(core_run),
     .in_valid(s_axi_wvalid),
     .in_ready(s_axi_wready),
     .in_data({&s_axi_wstrb, s_axi_wdata[29:0]}),
@@ -120,7 +138,7 @@ module regs (
   ) u_ar_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .accept_rst_n(accept_rst_n),
+    .accept(core_run),
     .in_valid(s_axi_arvalid),
     .in_ready(s_axi_arready),
     .in_data(s_axi_araddr),
@@ -155,7 +173,6 @@ module regs (
       win0 <= WIN_RESET;
       win1 <= WIN_RESET;
       irq_enable <= '0;
-      desc_wdata <= '0;
     end else if (write_go && write_full) begin
       case (aw_addr)
         ADDR_CTRL: carrier_enable <= w_beat[1:0];
@@ -170,17 +187,22 @@ module regs (
           end
         end
         ADDR_IRQ_ENABLE: irq_enable <= w_beat[6:0];
-        ADDR_DESC0, ADDR_DESC1: desc_wdata <= w_beat[29:0];
         default: ;
       endcase
     end
   end
 
-  // Push descriptors as toggles; the core reset clears both ends together
+  // Hand descriptors to the core as data and push toggles. Only the core reset clears them, while the
+  // queues that read them are in reset too, so an AXI reset neither changes a descriptor that is being
+  // pushed nor makes a push. A descriptor write performed during the core reset pushes nothing.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       desc_push_toggle <= 2'b00;
+      desc_wdata <= '0;
     end else if (write_go && write_full) begin
+      if (aw_addr == ADDR_DESC0 || aw_addr == ADDR_DESC1) begin
+        desc_wdata <= w_beat[29:0];
+      end
       if (aw_addr == ADDR_DESC0) begin
         desc_push_toggle[0] <= !desc_push_toggle[0];
       end
@@ -190,27 +212,38 @@ module regs (
     end
   end
 
-  // Detect core events; the core reset clears both ends together
+  // Detect core events through three stages, one more than core_run takes, so that the toggles' fall
+  // in a core reset is masked. While core_run is low the events are masked and the last stage is
+  // compared with the toggles' reset value, so an event after the release is taken; for four edges
+  // after the AXI reset the stages refill and the comparison follows them.
   assign event_toggle = {overflow_toggle, block_toggle, mismatch_toggle, drop_toggle};
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  cdc_sync #(
+    .WIDTH(7)
+  ) u_event_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(event_toggle),
+    .q(event_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_late <= '0;
       event_seen <= '0;
+      event_fill <= '0;
     end else begin
-      event_seen <= event_toggle;
+      event_late <= event_sync;
+      event_fill <= {event_fill[2:0], 1'b1};
+      if (event_fill[3] && !core_run) begin
+        event_seen <= '0;
+      end else begin
+        event_seen <= event_late;
+      end
     end
   end
 
-  assign irq_event = event_toggle ^ event_seen;
-
-  // Count streamed blocks with the core's statistics
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      block_count <= '0;
-    end else if (irq_event[4]) begin
-      block_count <= block_count + 16'd1;
-    end
-  end
+  assign irq_event = (event_fill[3] && core_run) ? event_late ^ event_seen : '0;
 
   // Interrupt status, an event winning over a clear in the same cycle
   assign irq_clear = (write_go && write_full && aw_addr == ADDR_IRQ_STATUS) ? w_beat[6:0] : '0;

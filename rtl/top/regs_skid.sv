@@ -5,7 +5,7 @@ module regs_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             accept_rst_n,
+  input  logic             accept,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -20,6 +20,7 @@ module regs_skid #(
   logic [1:0]       count;
   logic [1:0]       next_count;
   logic             push;
+  logic             room;
 
   assign push = in_valid && in_ready;
   assign out_valid = (count != 2'd0);
@@ -55,13 +56,16 @@ module regs_skid #(
     end
   end
 
-  // Permit a beat in the next cycle only while an entry will be free
-  always_ff @(posedge clk or negedge accept_rst_n) begin
-    if (!accept_rst_n) begin
-      in_ready <= 1'b0;
+  // Permit a beat in the next cycle only while an entry will be free, and only while accept is high.
+  // Both are registers of this clock, so the ready changes only at its edges.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b0;
     end else begin
-      in_ready <= (next_count != 2'd2);
+      room <= (next_count != 2'd2);
     end
   end
+
+  assign in_ready = room && accept;
 
 endmodule
