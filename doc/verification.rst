@@ -163,6 +163,73 @@ passes only if both fail: they did, on ``ID`` 0x1A3D0002 and IDCODE 0x2A3DE001 a
 values of 1.1. CI runs all three targets. All ten benches took about seven seconds at each
 tree.
 
+Four more benches drive the whole block at its ports, for cases that pass through the front end,
+the scheduler and the registers together. They share ``tests/unit/block_harness.svh``: the
+clocks, an AXI4-Lite master that keeps its valid high from one transfer to the next, the sample
+inputs, and a decoder monitor that checks each block's header, its 184 words and ``dec_last``.
+Each bench prints ``NAME: PASS`` or ``NAME: FAIL`` before its closing line and ends with
+``$error`` when it fails. ``make unit`` runs them with the others, one to three seconds each.
+
+===================== ============================================================================
+Bench                 What it asserts
+===================== ============================================================================
+drops_sched_tb        Seventeen bursts dropped on a disabled carrier before any descriptor, then
+                      17 descriptors (num 0 to 15, then 0): ``DROPS0`` reads 17 and ``QLEVEL`` 0
+                      after 20,000 core cycles. Then 32 drops and their 32 descriptors, written as
+                      the queue makes room, the last 16 at position 3 with IR slot 8 as slot_a
+                      and slot_b: the queue empties, slot 8 streams 32 times as zeros and
+                      ``BLOCKS`` reads 32. A burst on the enabled carrier must then wait for its
+                      own descriptor (no block, no lane status, ``QLEVEL`` 0 for 15,000 cycles),
+                      and after it is written streams IR slots 20 and 21 from lane 0 with tag 0
+drops_fe_tb           40 markers on consecutive ``clk_fe`` cycles on a disabled carrier count 40
+                      in ``DROPS0``, and runs of 200 markers, one every 1, 2, 4, 6 and 8 cycles,
+                      200 each (a core reset before each run). On the enabled carrier, 24
+                      markers on consecutive cycles, a descriptor for each of their numbers and
+                      a radio block of four bursts: the block streams IR slots 30 and 31,
+                      ``QLEVEL`` reads 0, ``DROPS0`` 24, and lanes 0 and 1 show tags 10 and 11
+reset_axi_desc_tb     Both carriers enabled, four ``DESC0`` writes posted back to back and
+                      ``rst_axi_n`` for five AXI cycles, asserted 1 to 10 cycles after the writes,
+                      2 ns or 12 ns after the edge (20 trials). ``QLEVEL`` counts every answered
+                      write and at most the one taken but not answered, and every entry is the
+                      descriptor written: the dropped burst of its number streams its own two IR
+                      slots, with no mismatch. The trials follow one another, so ``DROPS0``,
+                      ``BLOCKS`` and the burst numbers must also survive each AXI reset
+reset_core_axi_tb     Every event toggle of the core left odd, ``IRQ_STATUS`` cleared and every
+                      interrupt enabled, then ``rst_core_n`` 1, 4, 8 or 12 ns before a ``clk_axi``
+                      edge while the master holds reads, or writes, back to back. The master sees
+                      each ready 9 ns after the port, within the AXI port budget (*Integration
+                      notes*, Port budgets). The readies change only at ``clk_axi`` edges and are
+                      low from the third edge of the reset, each transfer that the master saw
+                      taken is answered, ``irq`` stays low and ``IRQ_STATUS``, ``BLOCKS``,
+                      ``DROPS0``, ``DROPS1`` and ``QLEVEL`` read 0 after the reset
+===================== ============================================================================
+
+A ready that the core reset clears between two edges shows no lost handshake in a simulation
+without delays, because the master then sees it fall at once. The 9 ns view of the readies in
+``reset_core_axi_tb`` shows the lost transfer, and the check that the readies change only at edges
+shows the fault at any lead. The AXI slave takes the core reset's assertion at a ``clk_axi`` edge,
+so a handshake may still complete at the first edges after ``rst_core_n`` falls. The top-level
+testbench's check of the ports during a core reset, and ``regs_tb``, therefore accept a ready at
+the first two of them.
+
+On the RTL of commit 75f0a20 all four benches fail:
+
+===================== ============================================================================
+Bench                 Result
+===================== ============================================================================
+drops_sched_tb        ``QLEVEL`` 1 after the 17 descriptors. ``QLEVEL`` 16 after the 32, no block
+                      streamed. The burst on the enabled carrier takes the stale descriptor of
+                      number 0 and streams IR slot 8 twice, and ``QLEVEL`` reads 15
+drops_fe_tb           ``DROPS0`` 21 after 40 markers, and 41, 65, 113 and 157 after 200 markers one
+                      every 1, 2, 4 and 6 cycles (200 at 8). After the 24 markers, ``DROPS0`` 20,
+                      ``QLEVEL`` 10 and the radio block never streamed
+reset_axi_desc_tb     In the four trials whose reset fell 2 ns after a write was performed and
+                      before its response, the last entry holds zeros: no block for it, and a
+                      mismatch where it stands behind a written entry
+reset_core_axi_tb     In all eight trials the readies fall 1 to 12 ns before an edge. At leads of
+                      1, 4 and 8 ns the master's last read or write is never answered (13 of 14)
+===================== ============================================================================
+
 Test mode
 ---------
 

@@ -274,8 +274,14 @@ module izar_dem_tb;
   bit armed = 0;
 
   // check ports during resets
+
+  // The AXI slave takes the core reset's assertion at a clk_axi edge, so a handshake may still complete
+  // at the first two edges after rst_core_n falls
+  int core_reset_edges = 0;
+
   always @(posedge clk_axi) begin
-    if (armed && (rst_core_n === 1'b0 || rst_axi_n === 1'b0)) begin
+    core_reset_edges = rst_core_n === 1'b0 ? core_reset_edges + 1 : 0;
+    if (armed && (core_reset_edges > 2 || rst_axi_n === 1'b0)) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
         fail($sformatf("reset: AXI readies aw %b w %b ar %b while rst_core_n %b rst_axi_n %b", s_axi_awready,
                        s_axi_wready, s_axi_arready, rst_core_n, rst_axi_n));

@@ -35,6 +35,11 @@ module regs_tb;
   logic [1:0][15:0] drop_count;
   logic [1:0][4:0]  queue_level;
   int               model_blocks = 0;
+  logic [15:0]      block_count;
+
+  // The core's block counter, which the register block reads as BLOCKS: the blocks raised since the
+  // last core reset
+  assign block_count = 16'(model_blocks);
   logic [3:0][31:0] lane_stat;
 
   // Model state
@@ -89,6 +94,7 @@ module regs_tb;
     .block_toggle(block_toggle),
     .overflow_toggle(overflow_toggle),
     .drop_count(drop_count),
+    .block_count(block_count),
     .queue_level(queue_level),
     .lane_stat(lane_stat)
   );
@@ -336,8 +342,8 @@ module regs_tb;
         {overflow_toggle, block_toggle, mismatch_toggle, drop_toggle} ^ events;
     model_status = model_status | events;
     model_blocks += int'(events[4]);
-    tick();
-    tick();
+    // An event reaches IRQ_STATUS through the three synchronizer stages and the status register
+    repeat (4) tick();
   endtask
 
   // Read one address and check it at once
@@ -471,9 +477,11 @@ module regs_tb;
         mismatch_toggle = '0;
         block_toggle = 1'b0;
         overflow_toggle = '0;
-        tick();
+
+        // The readies fall at a clock edge after the assertion, so a beat may still be taken there
+        repeat (2) tick();
         check_ready_low = 1'b1;
-        repeat (10) tick();
+        repeat (9) tick();
         check_ready_low = 1'b0;
         core_rst_n = 1'b1;
       end
@@ -486,8 +494,9 @@ module regs_tb;
     @(negedge clk);
     core_rst_n = 1'b0;
     model_blocks = 0;
+    repeat (2) tick();
     check_ready_low = 1'b1;
-    repeat (4) tick();
+    repeat (3) tick();
     check_ready_low = 1'b0;
     core_rst_n = 1'b1;
     read_check(16'h000);
