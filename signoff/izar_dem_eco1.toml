@@ -118,26 +118,6 @@ what = "unread_input"
 names = ["s_axi_arprot*", "s_axi_awprot*", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "the protection bits are ignored, and no register has a bit 30 or 31 that software writes"
 
-# Scan capture: the TAP's crossings with tck, which stays a clock of its own, checked as in the
-# other modes; then one tester clock on clk_core, clk_axi and clk_fe
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap.bist_en*", "u_mbist*.result_done*"]
-modes = ["capture"]
-reason = "the BIST enable into clk_core and the done level into tck, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist*.result_*"]
-modes = ["capture"]
-reason = "the failing macro and address are held while the done level is up, and captured into tck once it is synchronized"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-modes = ["capture"]
-reason = "in capture the tester drives one 25 MHz clock into clk_core, clk_axi and clk_fe and applies every input in step with it, so no path among these three clocks crosses between unrelated clocks; the crossings with tck match the two entries above, which come first"
-
 # Scan inputs outside the scan modes
 [[crossing]]
 scheme = "static"
@@ -167,32 +147,32 @@ reason = "the TAP is reset asynchronously by its own reset pin, as IEEE 1149.1 d
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fe_wr*.slot_full*", "u_fe_wr*.drop_req*", "u_sched.*slot_busy*", "u_sched.*drop_ack*", "u_sched.core_idle*", "u_regs.carrier_enable*", "u_mbist.bist_run*"]
-modes = ["func", "bist", "tap"]
+modes = ["func", "bist", "tap", "capture"]
 reason = "levels of the slot and drop handshakes, the carrier enables and the BIST state, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_fe_wr*.slot_num*", "u_fe_wr*.slot_win*", "u_fe_wr*.drop_num*"]
-modes = ["func", "bist", "tap"]
+modes = ["func", "bist", "tap", "capture"]
 reason = "burst numbers and windows are held while their slot's full level or the drop request is up"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.win0*", "u_regs.win1*"]
-modes = ["func", "bist", "tap"]
+modes = ["func", "bist", "tap", "capture"]
 reason = "each front end's window copy loads only while its carrier enable's synchronizer output is low; a window register changes only while its CTRL bit is clear, and the registers take one write every two AXI cycles, so the window is settled at least 37.7 ns before the copy's last load, and a write after an enable pulse lands at least 17.8 ns after it (specification, Window lock, Crossing)"
 
 # TAP and core
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.bist_en*", "u_mbist*.result_done*"]
-modes = ["func", "bist", "tap"]
+modes = ["func", "bist", "tap", "capture"]
 reason = "the BIST enable and the done level, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist*.result_*"]
-modes = ["func", "bist", "tap"]
+modes = ["func", "bist", "tap", "capture"]
 reason = "the failing macro and address are held while the done level is up, and captured once it is synchronized"
 
 [[crossing]]
