@@ -291,8 +291,9 @@ Reset       Effect alone
 rst_core_n  Resets the lanes, scheduler, combiners, stream output and BIST engines,
             empties both burst buffers and flushes the descriptor queues. Bank
             contents are kept but undefined, so software starts every IR slot
-            again with a new block. The AXI ready outputs and ``dec_valid`` stay
-            low until the release.
+            again with a new block. The AXI ready outputs fall at the second or
+            third ``clk_axi`` edge after the assertion and rise at the fourth after
+            the synchronized release. ``dec_valid`` stays low until the release.
 rst_axi_n   Resets the AXI slave and the configuration and interrupt registers.
             Both carriers are disabled, so new bursts are dropped and counted until
             software enables them again.

@@ -119,10 +119,13 @@ misaligned addresses return 0 with SLVERR, and writes to them are ignored with
 SLVERR whatever their strobes. Any other write with a strobe low is ignored
 and answered OKAY, except a write to a locked ``WINn`` in release 1.2
 (*Window lock* below). Writes to read-only registers are ignored and answered
-OKAY. Reads of ``DESC0`` and ``DESC1`` return 0 with OKAY. An interrupt event
-wins over a write-1-to-clear of the same bit in the same cycle. ``DROPS0``,
-``DROPS1``, ``BLOCKS`` and the ``LANEx_STAT`` registers are cleared only by
-``rst_core_n``. Bits outside the listed fields read as 0, and writes to them
+OKAY. Reads of ``DESC0`` and ``DESC1`` return 0 with OKAY. A core event sets
+its ``IRQ_STATUS`` bit at the fourth rising edge of ``clk_axi`` after it, and
+``irq`` follows one cycle later; the event wins over a write-1-to-clear of the
+same bit at that edge. ``DROPS0``, ``DROPS1``, ``BLOCKS`` and the
+``LANEx_STAT`` registers are cleared only by ``rst_core_n``. A read of these
+registers or of ``QLEVEL`` taken as ``rst_core_n`` is asserted returns, in
+each bit, the old value or 0. Bits outside the listed fields read as 0, and writes to them
 are ignored.
 
 ====== ============ ==== ==================================================================
@@ -155,9 +158,11 @@ Offset Name         Acc  Fields
 ====== ============ ==== ==================================================================
 
 A descriptor written into a full queue is discarded and sets the overflow
-bit. While ``rst_core_n`` is asserted (or its synchronized release has not
-reached the AXI logic) ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` stay low.
+bit. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the
+second or third rising edge of ``clk_axi`` after ``rst_core_n`` falls, so
+that a transfer is taken whole or not at all, and rise at the fourth rising
+edge after the core reset's synchronized release. A descriptor write
+performed while the core is in reset is answered OKAY and not queued.
 
 Window lock
 ~~~~~~~~~~~
@@ -253,6 +258,13 @@ An AXI write and read in one cycle              Both are served. The read return
 ``WINn`` written, then ``CTRL`` bit n set       ``WINn`` is written, and in release 1.2 the
                                                 front end's copy takes it before the
                                                 carrier can accept a burst.
+``rst_axi_n`` and an unanswered DESCn write     The descriptor is queued, with the written
+                                                value, if the write was performed before
+                                                the reset.
+``rst_core_n`` and AXI transfers                Transfers taken before the readys fall
+                                                complete with their responses. Descriptor
+                                                writes performed during the core reset are
+                                                not queued.
 ``rst_axi_n`` and a marker, carrier enabled     In release 1.2 a marker accepted before the
                                                 front end's synchronized enable falls takes
                                                 the front end's copy in full. In release

@@ -135,12 +135,20 @@ rst_core_n  Resets the lanes, the scheduler, both combiners, the bank pipelines,
             front-end side of the handshakes is reset through a synchronized copy, so both
             buffers empty and burst numbers restart at 0. Queued descriptors are flushed.
             Bank contents are kept but undefined: software starts every IR slot again with
-            a new-block descriptor. The AXI ready outputs stay low and ``dec_valid`` stays
-            low while it is asserted. In release 1.2 the front ends' window copies are
-            cleared with the rest of ``fe_wr`` and loaded again before a burst is accepted.
+            a new-block descriptor. The AXI slave sees the reset at ``clk_axi`` edges: its
+            ready outputs fall at the second or third rising edge of ``clk_axi`` after the
+            assertion and rise at the fourth after the synchronized release, so a transfer
+            is taken whole or not at all. A descriptor write performed in between is
+            answered OKAY and not queued, and a core event in the last two ``clk_axi``
+            cycles before the assertion may set no interrupt status bit. ``dec_valid``
+            stays low while it is asserted. In release 1.2 the front ends' window copies
+            are cleared with the rest of ``fe_wr`` and loaded again before a burst is
+            accepted.
 rst_axi_n   Resets the AXI slave, the configuration and interrupt registers. Both carriers
             are disabled by the reset, so new bursts are dropped and counted until software
-            enables them again. Jobs and blocks already accepted complete. In release 1.2
+            enables them again. A descriptor write performed before the reset is queued
+            with the written value, whether or not it was answered, and a core event before
+            the first ``clk_axi`` edge after the synchronized release sets no status bit. Jobs and blocks already accepted complete. In release 1.2
             a marker that a front end accepts before its synchronized enable falls takes
             the window that the front end held before the reset. In release 1.1 that burst
             reads ``WIN`` while the reset changes it.
@@ -154,7 +162,9 @@ rst_fe_n    Resets both ``fe_wr`` units. A synchronized copy in the core domain 
 trst_n      Resets the TAP. ``test_mode`` and ``bist_en`` fall, which stops a running BIST.
 =========== ================================================================================
 
-No port accepts a transfer while the logic behind it is in reset. Samples
+No port accepts a transfer while the logic behind it is in reset. The AXI
+slave, which ``rst_core_n`` does not reset, takes the core reset at ``clk_axi``
+edges. Samples
 that arrive while the ``clk_fe`` or ``clk_core`` logic is in reset, or before
 ``fe_wr`` is re-armed, are discarded. They take no burst number and are not
 counted. A burst cut short by a reset is not handed to a lane and is not
@@ -210,14 +220,20 @@ sends the slot's full event, with the burst's 4-bit number, to the core. A
 burst that finds no free slot at its marker, whose carrier is disabled, or
 that an early marker cuts short, is dropped: its number still advances, the
 drop is sent to the core with its number, the carrier's drop counter counts it
-and the drop interrupt is raised.
+and the drop interrupt is raised. A front end sends its drops to the core one
+at a time in marker order, and the scheduler keeps each until its descriptor
+arrives. Up to 65,535 drops of a carrier wait in the scheduler, and further
+drops wait in the front end, which holds up to 65,535. While 65,534 wait
+there, a first-sample marker on that carrier is ignored with its sample: it
+starts or cuts no burst, takes no number and is not counted.
 
 Slot handshake
 ~~~~~~~~~~~~~~
 
 Each slot has a four-phase handshake between ``clk_fe`` and ``clk_core``
 made of levels, each through a two-flop synchronizer: ``fe_wr`` raises
-``full[s]`` when the slot is written, the core raises ``busy[s]`` when it
+``full[s]`` when the slot is written and the core has acknowledged every drop
+of an earlier burst, the core raises ``busy[s]`` when it
 has taken the slot, ``fe_wr`` then lowers ``full[s]``, and the core lowers
 ``busy[s]`` when the slot's lane has released it. ``fe_wr`` writes into slot
 ``s`` only while both ``full[s]`` and the synchronized ``busy[s]`` are low.
@@ -253,7 +269,9 @@ carrier 1, alternating). If it differs, the mismatch interrupt is raised and
 the head descriptor is passed to the combiner marked empty, and the next head
 is tried. If the queue is empty the slot waits for a descriptor. A drop event
 with number ``b`` passes the head descriptor with ``num = b`` to the combiner
-marked empty (waiting for it in the same way), so pairing never slips. After
+marked empty (waiting for it in the same way), so pairing never slips. The
+scheduler takes bursts and drops in marker order, so this holds however many
+wait, also when two of them carry the same number. After
 ``rst_core_n`` or ``rst_fe_n`` each carrier's first burst goes to its even lane
 (0 or 2), and a dropped burst takes no turn. A slot is freed when its lane
 releases it (``smp_release``) or its job is aborted.

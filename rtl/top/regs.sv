@@ -147,7 +147,8 @@ module regs (
     .out_pop(read_go)
   );
 
-  // Serve a read no later than a write that arrived with it, so the read sees the old value
+  // Let a write go no sooner than the oldest waiting read. A read that arrives with the write sees
+  // the old value unless an earlier read is still unanswered; then the order is free, as AXI allows.
   assign read_go = ar_valid && !s_axi_rvalid;
   assign write_go = aw_valid && w_valid && !s_axi_bvalid && (!ar_valid || read_go);
   assign write_full = w_beat[30];
