@@ -13,7 +13,7 @@ CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LANE_RTL := $(sort $(wildcard rtl/common/*_pkg.sv rtl/lane/*_pkg.sv)) \
 	$(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/lane/*.sv)))
 
-.PHONY: all lane-synth lane-place lane-route lane-gds lane-modes lane-views lane-equivalence lane-early check-floorplan-bad check-floorplan-spare-bad clean FORCE
+.PHONY: all lane-synth lane-place lane-route lane-gds lane-modes lane-views lane-equivalence lane-early check-floorplan-bad clean FORCE
 all: lane-place lane-route lane-gds lane-views
 
 # Stage keys hold a hash of a stage's inputs: files, the settings sections that the stage reads

@@ -100,7 +100,7 @@ handoff:
 # missing input, naming each
 handoff-inputs:
 	@echo "== hand-off inputs of $(HANDOFF_LANE) and $(HANDOFF_TOP)"
-	@[ -n "$(HANDOFF_RELEASE)" ] || { echo "handoff: HANDOFF_TOP=$(HANDOFF_TOP) names no released level, use izar_dem_eco2 (release 1.3), izar_dem_eco1 (release 1.2) or izar_dem (release 1.1)"; exit 1; }
+	@[ -n "$(HANDOFF_RELEASE)" ] || { echo "handoff: HANDOFF_TOP=$(HANDOFF_TOP) names no released level of this tree, use izar_dem (release 1.4)"; exit 1; }
 	@[ "$(HANDOFF_LANE)" = "$(handoff_lane_$(HANDOFF_TOP))" ] || { echo "handoff: HANDOFF_LANE=$(HANDOFF_LANE), but $(HANDOFF_TOP) was built with the lanes of $(handoff_lane_$(HANDOFF_TOP))"; exit 1; }
 	@missing=0; \
 	for file in $(handoff_needs_lane) $(handoff_needs_top); do \

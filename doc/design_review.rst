@@ -8,7 +8,7 @@ added the cases R-1 to R-6, and checks of the placed and routed top added R-7
 and R-8. The table gives each failing case, its severity,
 the fix now in the specification and the test or run that must show it closed.
 A test named in it that does not exist yet, or does not pass yet, is listed
-in ``signoff/pending`` or ``tb/pending``.
+in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +175,12 @@ writes on the front end's synchronized enable returned to ``clk_axi``, and
 the items EC-1 to EC-3 are against that form. The reading also confirmed that
 in release 1.1 only the cycle that accepts a marker reads ``WINn``, and that
 the rest of a burst uses the length stored with its slot, so a copy that
-serves that cycle closes the hazard. The runs named below are those of the
-testbench on the patched copy and of the ECO level's sign-off. Each has run.
-The window runs failed alone on the release 1.1 RTL and pass on the patched
-RTL in both simulators (commits ac0c91f and 5664d55, where they ride behind
-released runs). In the clean ``make signoff`` of 95c94d1
+serves that cycle closes the hazard. The window runs named below are in the
+tree's testbench, since ``rtl/`` and ``tb/`` hold release 1.2's patch, and
+run in the top's sign-off. They failed alone on the release 1.1 RTL and
+passed on the patched RTL in both simulators (commits ac0c91f and 5664d55,
+where they ride behind other runs). The ECO level's checks ran at release
+1.2's commits. In the clean ``make signoff`` of 95c94d1
 (``runs/make_signoff_5.rst``) the ECO level's sign-off passed, crossings,
 constrained and frozen among its checks (55 cells added, none moved or
 removed), its floorplan check held chains of 2,654 and 2,655 flops, and BIST
@@ -236,26 +237,29 @@ through the TAP passed from the ECO's own SVF.
      - The 16 new flops are spread over all eight chains, two each, with
        registers moved between chains where they meet, so the spread stays
        at one.
-     - The floorplan and scan check on the ECO layout.
+     - The floorplan and scan check on the ECO layout. Release 1.4's top is
+       stitched anew, and the floorplan and scan check of the top holds its
+       chains within one flop.
    * - EC-5
      - The test-mode status run sets ``CTRL`` to 3 and restores ``WINn``
        before clearing it, and expects OKAY, which the lock answers with
        SLVERR. The change did not say whether the strobe rule or the lock
        wins.
      - minor
-     - The patched bench restores ``WINn`` after clearing ``CTRL``. The
+     - The testbench restores ``WINn`` after clearing ``CTRL``. The
        interface document gives the outcome of every combination of the lock
        and the strobes.
-     - The patched bench, whose test-mode status run restores ``WINn`` after
+     - The testbench, whose test-mode status run restores ``WINn`` after
        clearing ``CTRL``.
    * - EC-6
      - The SVF writer and the TAP and register unit benches hold the release
        1.1 values 0x1A3DE001 and 0x1A3D0001.
      - minor
-     - The SVF written for the ECO netlist expects the release 1.2 IDCODE,
-       0x2A3DE001, and the patched benches expect it and ``ID`` 0x1A3D0002.
-     - BIST through the TAP from the SVF written for the ECO netlist; the ID
-       and IDCODE checks of the existing runs and unit benches, updated.
+     - The SVF written from the TAP's RTL expects the release 1.2 IDCODE,
+       0x2A3DE001, and the top bench and the unit benches expect it and
+       ``ID`` 0x1A3D0002.
+     - BIST through the TAP from that SVF (``check-bist-tap``); the ID and
+       IDCODE checks of the top bench's runs and the unit benches.
    * - EC-7
      - The released top's ECO loop takes buffer runs apart, repairs every net
        and legalizes the whole block, which moves placed cells that the ECO
@@ -270,7 +274,12 @@ Spare cells, release 1.3
 
 The spare-cell plan of release 1.3 was reviewed in the same way, by a reader
 who had no part in it and had the requirements, the plan and release 1.2's
-design. The reading found the following sound. Sign-off's constrained,
+design. Release 1.3's levels were built at commit e2a42e4 and never released,
+and release 1.4 holds no spare cells. The checks named below on the 1.3
+levels, ``check-floorplan-spare-bad`` and ``make handoff-compare`` among
+them, run at that commit, where the Makefile includes ``spares.mk``. The
+flat timing input of SP-1 (``check-flat-timing-bad``) still runs on the
+tree's placed lane. The reading found the following sound. Sign-off's constrained,
 crossings and structure checks accept tied spares whose outputs are open. A
 tie that drives at most eight inputs meets the kit's fanout limit. The top's
 levels check finds the lane's sign-off run by its GDS, so the lane's cell can

@@ -39,7 +39,8 @@ Target                Result                                             Needs
                       (``build/handoff/LEVEL/LEVEL_scan.stil``) and a
                       table of each chain's segments
                       (``build/checks/scan_segments_LEVEL.rst``)
-``bist-svf``          release 1.1's memory BIST access sequence in SVF   nothing built
+``bist-svf``          memory BIST access sequence in SVF, from the       nothing built
+                      TAP's RTL
                       (``build/handoff/izar_dem/izar_dem_bist.svf``)
 ``checks``            scan shift and four-state capture of each level,   placed levels, and sign-off runs
                       unknown control outputs after reset, hold buffer   of both levels for the IR-drop
@@ -48,16 +49,13 @@ Target                Result                                             Needs
 ``checks-bad``        every check that has bad inputs, run on them; it   placed levels
                       passes only when each check fails for its planted
                       fault (``tests/checks/README.rst``)
-``handoff``           hand-off views of the lane and of release 1.2's    a finished ``make signoff``
+``handoff``           release 1.4's hand-off views of the lane and the   a finished ``make signoff``
                       top, checked, with the STIL and SVF files and a
                       manifest, in ``build/handoff/eq_lane/`` and
-                      ``build/handoff/izar_dem_eco1/``
-                      (``integration.rst``); with
-                      ``HANDOFF_TOP=izar_dem``, release 1.1's top in
-                      ``build/handoff/izar_dem/``
+                      ``build/handoff/izar_dem/`` (``integration.rst``)
 ``handoff-check-bad`` the abstract, routing trial, stream and            ``make handoff``
                       constraint checks of the hand-off, each on a bad
-                      copy of the chosen top's view, which must fail
+                      copy of the top's view, which must fail
 ===================== ================================================== ==================================
 
 Outside ``make signoff`` each check reads sign-off's final netlist and DEF of a level
@@ -67,10 +65,9 @@ write the STIL files first, and the BIST checks the SVF file, so that they play 
 are delivered. ``make handoff`` names every input that is missing and stops before it writes
 anything.
 
-``make check-current-density-lane-spare`` and ``make check-current-density-top-spare`` hold each
-rail of release 1.3's lane and top to the technology LEF's DC current limits, in mA per um of wire
-width and per via cut, and ``check-current-density-lane`` and ``-top`` do the same for release
-1.2's levels. ``scripts/current_density.py`` reads the current in every wire segment and via
+``make check-current-density-lane`` and ``make check-current-density-top`` hold each rail of the
+lane and the top to the technology LEF's DC current limits, in mA per um of wire width and per via
+cut. ``scripts/current_density.py`` reads the current in every wire segment and via
 that sign-off's IR run wrote (``build/signoff/LEVEL/ir/NET.current.csv``), checks that the run
 was solved at the workload's power and scales the currents by 1.25, as the specification's IR
 target does. A segment takes its width from the shape that it lies on in the run's final DEF, or in
@@ -100,7 +97,9 @@ synthesis      ``tools/synth.tcl``              ``synth.v``, ``stages/``, area a
 floorplan      ``flow/floorplan.py``,           ``outline.tcl``, ``outline.rpt``,
                ``flow/pins.py``,                ``pins.tcl``, ``floorplan.odb``
                ``flow/LEVEL/floorplan.tcl``
-power grid     ``flow/LEVEL/pdn.tcl``           ``pdn.odb``
+power grid     ``flow/LEVEL/pdn.tcl``,          ``pdn.odb``
+               ``flow/izar_dem/pdn_joins.tcl``
+               (top)
 scan swap      ``flow/scan_swap.tcl``           ``scan_swap.odb``
 placement      ``flow/global_place.tcl``        ``global_place.odb``, timing reports
 stitch         ``flow/LEVEL/stitch.tcl``        ``stitch.odb``, ``scan_chains.txt``
@@ -121,6 +120,14 @@ Synthesis keeps every register under its RTL name and polarity, so that equivale
 sign-off can pair registers, and estimates wires from the technology LEF. Scan flops, latches and
 the test-enabled clock gate are kept out of synthesis; the clock gates and lockup latches come
 from their wrappers.
+
+At the top the grid stage also joins each TopMetal1 strap end that stops short of its net's next
+TopMetal2 wire to that wire. The grid generator cuts a strap where a lane or its halo stands, and
+the rows beyond such an end then take their current through the Metal1 rails alone. On release
+1.2's top one Metal1 rail beside the north lanes carried more than its current density limit for
+that reason. ``flow/izar_dem/pdn_joins.tcl`` extends the end along its own track, by at most
+80 um and 2.5 um clear of macros and of the other net's TopMetal1 straps, and puts the grid's own
+TopMetal1 to TopMetal2 via at the crossing. The stage prints each join and their number.
 
 The scan swap replaces every flop outside the excluded instances (the TAP at the top) with its
 scan twin under the same name, and connects the test enable to ``scan_en``. It runs on the
@@ -304,293 +311,119 @@ chain_wiring   each element shifts from the one before, through buffers only
 Release 1.2 ECO
 ---------------
 
-Release 1.2 adds the window lock (*izar-dem specification*, Window lock, release 1.2) as an ECO
-on the routed top of release 1.1, the level ``izar_dem_eco1``. ``rtl/`` and the released scripts
-stay as they are, so ``make`` still builds release 1.1 in ``build/izar_dem/``. The ECO's stages
-read that build's final database, DEF, netlist and chains and write into
-``build/izar_dem_eco1/``. Their settings are in ``flow/izar_dem_eco1/settings.tcl``, which takes
-the top's and adds the ECO's rounds, margins and fill cells.
+Release 1.2 made the window lock (*izar-dem specification*, Window lock, release 1.2) as an ECO
+on the routed top of release 1.1, the level ``izar_dem_eco1``. The ECO starts from release 1.1's
+routed top, which the tree no longer builds, so the Makefile does not include its make file,
+``eco.mk``. That file stays in the tree with the ECO's scripts (``flow/izar_dem_eco1/``), its
+patches (``eco/izar_dem_eco1/``) and its sign-off configuration (``signoff/izar_dem_eco1.toml``),
+and they run at commit 2f3ed46, where ``make eco-gds`` builds the level and ``make signoff`` signs
+it off with release 1.1's lane and top. ``runs/eco_1_2.rst`` records the build.
 
-================ ================================== ===========================================
-Stage            Script                             Saves
-================ ================================== ===========================================
-patched sources  ``eco.mk``                         ``src/``, ``design.json``
-synthesis        ``tools/synth.tcl``                ``synth.v``, ``registers.tsv``
-plan             ``flow/izar_dem_eco1/plan.py``     ``edits.tcl``, ``scan_chains.txt``,
-                                                    ``plan.rpt``
-ECO              ``flow/izar_dem_eco1/eco.tcl``     ``start.odb``, ``eco.odb``, timing reports
-final            ``flow/izar_dem_eco1/finish.tcl``  ``final.odb``, ``final.def``, ``final.v``
-GDS              ``flow/gds.py``                    ``final.gds``, ``routed.png``
-================ ================================== ===========================================
-
-The patched sources are a copy of the RTL, the testbench with its cases and the unit tests with
-``eco/izar_dem_eco1/rtl.patch`` and then ``bench.patch`` applied, and ``design.json`` names the
-copy's files for sign-off. Synthesis runs on the patched top as on the released one. Its netlist
-is the reference of the ECO level's equivalence check and gives the new registers their names.
-
-The plan reads the released top's netlist, DEF, register record and chains, and edits a model of
-the netlist in Python. It finds the nets that it must tap by their values, not their names. It
-evaluates the logic on 1,024 random vectors, with the AXI address buffers' entries drawn nine
-times in ten from the mapped addresses and their one-bit neighbours so that every decode is
-exercised. In the fan-in of the registers concerned it then takes the one net whose value equals
-each wanted function: the write decodes of ``WIN0`` and ``WIN1``, the read decode of ``ID`` and
-the TAP's Capture-DR state. A function that no net or more than one net matches stops the plan.
-Each window bit then gets its copy register and load multiplexer, placed at the centre of the
-front-end loads that the copy takes over, so that the window register reaches its front end only
-through the copy. The gates of the write lock, the SLVERR response and the two identification
-values are placed beside the logic that they join. The plan evaluates the next-state
-functions of the 21 changed registers before and after the edits, and those of the 16 copies,
-on the same 1,024 values, and stops if any differs from the change.
-
-Every front-end leaf of the clock tree near the copies already drives eight sinks, the tree's
-fanout limit. Each front end's copies therefore get a leaf buffer of their own, a twin of the
-nearest front-end leaf buffer whose parent net has room, driven from that parent net. The
-copies take the reset and scan enable of the nearest front-end register. Each copy goes into the
-chain hop between two front-end registers on ``clk_fe`` that it lengthens least, with no new hop
-over 190 um. Single registers then move between chains where two chains meet, each into a hop of
-its own clock, along the shortest path from a chain that is too long to one that is too short,
-until every chain is within one flop of the others. The plan writes the edits as Tcl, the new
-chain file and a report. In the first run (commit 5198894) it planned 47 cells (16 scan flops,
-16 multiplexers and 15 other gates, 2 of them leaf buffers), touched 124 nets and moved 13
-registers between chains (*Test access*, Chains of release 1.2).
-
-The ECO stage opens a copy of the released top's final database with the released constraints.
-It records the place, orientation and status of every released instance, takes out the fill
-cells and locks every released cell. Inside an incremental global route it applies the edits and
-legalizes, so that only the new cells move, and a new cell left unplaced stops it. The touched
-nets lose their wires and are routed again. The stage then extracts the layout as the released
-top's ECO does and counts setup, hold and limit misses, open-timer slews over their limits and
-register clock pins over the tree's bound. While anything misses, the stage runs a round of
-repair on the new and touched nets alone, at most three rounds. In each round every released
-instance and every other net is marked don't-touch, the nets of the new cells (earlier rounds'
-buffers included) count as touched, and repair keeps 25% of the slew and load limits, 0.05 ns of
-setup and 0.02 ns of hold in hand before the changes are legalized, routed and extracted again.
-The stage fails if a miss is left after the last round, or if any released instance moved,
-turned or was removed. The final stage fills the rows again, checks the router's violations,
-antennas and wiring, and writes the database, DEF and netlist before extraction. In the first
-run repair added 8 fanout buffers in one round, and the layout ended with no setup, hold, limit
-or clock-slew miss, no router violation, and the floorplan and scan check passing.
-
-======================= ======================================================================
-Target                  Result
-======================= ======================================================================
-``eco-src``             patched sources in ``build/izar_dem_eco1/src/`` and the level's
-                        ``design.json``
-``eco-synth``           synthesis of the patched top
-``eco-plan``            the plan, from the released top's final build
-``eco-route``           ECO and final stages, then the floorplan and scan check of the final
-                        layout
-``eco-gds``             synthesis, stream and picture of the ECO level
-``test-files-eco``      STIL of release 1.2
-                        (``build/handoff/izar_dem_eco1/izar_dem_eco1_scan.stil``) and its
-                        segment table (``build/checks/scan_segments_izar_dem_eco1.rst``)
-``eco-checks``          the project's checks on the ECO level: scan shift, four-state capture,
-                        unknown control outputs on the patched RTL and the netlist, hold
-                        buffer share, IR-drop shares, flat timing, floorplan and scan check,
-                        and BIST through the TAP from release 1.2's SVF
-                        (``build/handoff/izar_dem_eco1/izar_dem_eco1_bist.svf``)
-======================= ======================================================================
-
-Each check reads sign-off's layout of the ECO level (``build/signoff/izar_dem_eco1/layout/``)
-when it exists, and else the flow's ``final.v`` and ``final.def``. The IR-drop and flat timing
-checks need the sign-off runs of the lane and of the ECO level. ``check-bist-tap-eco`` also
-plays a planted fault in ``u_lane2/u_mdiff`` word 77, and plays release 1.1's SVF, which must
-fail on its IDCODE alone.
-
-The level's sign-off configuration, ``signoff/izar_dem_eco1.toml``, takes the limits of the top
-and the released constraints. It keeps the ports, pins, pin order, outline and placement of the
-released DEF frozen, allows at most 200 added cells and 1,000 rerouted nets with none removed or
-moved, and lists the window crossing as qualified.
+At that commit ``eco.mk`` applies ``rtl.patch`` and ``bench.patch`` to a copy of release 1.1's
+tree and synthesizes the patched top, the reference of the ECO's equivalence. The plan
+(``flow/izar_dem_eco1/plan.py``) reads the released top's netlist, DEF and chains, finds each net
+that the change taps by its values on 1,024 random vectors, and checks the next-state functions
+of the changed registers and of the window copies against the change. It places each copy at the
+centre of the front-end loads that it takes over and writes the edits and the new chains. In the
+first run (commit 5198894) it planned 47 cells (16 scan flops, 16 multiplexers and 15 other
+gates, 2 of them leaf buffers) and moved 13 registers between chains (*Test access*, Chains of
+release 1.2). The ECO stage applies the edits to a copy of the released database with every
+released cell locked, routes the touched nets again and repairs the new and touched nets alone,
+in at most three rounds. In the first run repair added 8 fanout buffers in one round. The level's
+sign-off configuration keeps the released DEF's ports, pins, pin order, outline and placement
+frozen and allows at most 200 added cells and 1,000 rerouted nets, with none removed or moved.
 
 Release 1.3 spares
 ------------------
 
-Release 1.3 adds spare cells (*izar-dem specification*, Spare cells) as ECOs on the routed
-databases of release 1.2. The level ``eq_lane_eco1`` starts from the lane's final build in
-``build/eq_lane/``, and ``izar_dem_eco2`` starts from release 1.2's top in ``build/izar_dem_eco1/``
-and takes the views of ``eq_lane_eco1`` at its lanes. Neither level is synthesized, and sign-off
-takes release 1.2's RTL and netlists as the reference. The stages are in ``spares.mk`` and write
-into ``build/LEVEL/``.
+Release 1.3 added spare cells (*izar-dem specification*, Spare cells) as ECOs on the routed
+databases of release 1.2: the level ``eq_lane_eco1`` on the lane, and ``izar_dem_eco2`` on
+release 1.2's top (``izar_dem_eco1``) with the lanes of ``eq_lane_eco1``. Its levels were built at
+commit e2a42e4 but never signed off nor released. Release 1.4 holds no spare cells, because the
+spare plan was made for release 1.2's layouts. ``spares.mk``, which the Makefile does not include,
+stays in the tree with the spare scripts (``flow/spares.py``, ``flow/spares.tcl``,
+``flow/spares_finish.tcl``, ``flow/spare_rules.tcl``, ``flow/spare_picture.py``,
+``flow/eq_lane_eco1/``, ``flow/izar_dem_eco2/``) and the levels' sign-off configurations
+(``signoff/eq_lane_eco1.toml``, ``signoff/izar_dem_eco2.toml``). They run at commit e2a42e4,
+where ``make spares-gds`` builds both levels from release 1.2's builds. ``runs/spares_1_3.rst``
+records the build and its sign-off.
 
-============ ==================================== ==================================================
-Stage        Script                               Saves
-============ ==================================== ==================================================
-lane views   ``spares.mk`` (top only)             ``lane/``, with the spare lane's views and chains,
-                                                  and release 1.2's ``scan_chains.txt``
-plan         ``flow/spares.py``                   ``spares_plan.tcl``, ``spares_plan.rpt``
-spares       ``flow/spares.tcl``                  ``start.odb``, ``spares.odb``, ``spare_map.tsv``
-final        ``flow/spares_finish.tcl``,          ``final.odb``, ``final.def``, ``final.v``, timing
-             ``flow/spare_rules.tcl``             reports
-GDS          ``flow/gds.py``                      ``final.gds``, ``routed.png``
-views        ``flow/views.tcl`` (lane only)       ``views/eq_lane.lef``, ``views/eq_lane_CORNER.lib``
-============ ==================================== ==================================================
+At that commit the plan reads each start level's final DEF and sets 2% of its released standard
+cells as spares, in pools beside the top's register block and front ends and in 12-cell clusters
+on a sparse grid, with every input tied: 468 cells in the lane and 870 at the top. The spares
+stage adds them to a copy of the start database with every released instance locked, routes the
+tie nets and fails if a released instance moved. The final stage fills the rows again and applies
+the released stages' rules with the endpoints of tied spare flops left out. At the top the plan
+also joins three TopMetal1 strap ends to the TopMetal2 mesh. Release 1.4's top makes such joins
+in its own power grid stage (Stages, above).
 
-The plan reads the start level's final DEF, the cell LEF, the LEFs of the level's macros and the
-settings. It counts the released standard cells without fill, finds each pool's centre from the
-registers that match the pool's pattern and the grid points by the specification's rules, and sets
-the cells of each pool or cluster on a serpentine lattice round its centre. Tied inputs are grouped
-at most eight to a tie cell, which is placed at the centre of its group. The plan writes the edits
-as Tcl, and a report of every pool and grid point with its place, label and cells by kind. It stops
-when a cell named with the spare prefix exists already, a master has no LEF view, a pool matches
-fewer than 8 registers or no pitch gives enough grid points.
+Continuous integration
+----------------------
 
-At the top the plan also joins supply straps to the mesh. It reads the start DEF's TopMetal1
-straps and TopMetal2 wires of each supply net, and extends a strap that ends short of its net's
-nearest TopMetal2 wire beyond its end, by at most 80 um, where no macro and no other metal lies
-within 2.5 um of the extension (the layer's 1.64 um spacing and half a signal wire, whose centre
-line the DEF gives). The extension and a copy of the grid's own TopMetal1 to TopMetal2 via at the
-wire join the strap to the mesh. In the first build it joined three channel straps, VDD at x 6.2
-and 1805.12 um and VSS at x 1846.16 um, and found every other strap end blocked by a lane.
-
-The spares stage opens a copy of the start level's final database with the released constraints.
-It records the place, orientation and status of every released instance, takes out the fill and
-locks every released instance. Inside an incremental global route it creates the spares at their
-targets, connects the tie nets and legalizes, so that only the spares move, each into the free
-sites nearest its target. It stops when a name exists already, a pin is missing or connected
-already, or a tie would drive more than eight inputs. Every spare must then be placed, lie within
-``spare_max_displacement`` of its target and have no input open, and it is marked don't-touch. The
-stage writes the spare map and routes the tie nets, and the router moves other wires only where
-they must give way. It fails if any released instance moved, turned or was removed.
-
-The final stage fills the rows again with plain fill cells, checks the placement and reports the
-router's violations, antennas and wiring faults. It then applies the released stages' rules with
-the endpoints of tied spare flops left out (``flow/spare_rules.tcl``). An endpoint is left out only
-when its cell matches ``spare_pattern`` and every clock pin of that cell holds a constant. The
-stage prints how many endpoints it left out, and fails on any other unconstrained endpoint, a
-loose or turned macro, or a cell pin off its supply, as the released stages do. It writes the
-database, DEF and netlist before extraction, and then times every mode and corner.
-
-Each level's ``flow/LEVEL/settings.tcl`` sources the start level's settings and adds a section for
-the spares:
-
-============================ ================= ================= ====================================
-Setting                      Lane              Top               Use
-============================ ================= ================= ====================================
-``spare_prefix``,            ``spare_``,       as the lane       names of spare and tie cells, and
-``spare_pattern``            ``spare_*``                         the pattern by which the checks
-                                                                 find them
-``spare_share``              0.02              0.02              spare and tie cells over the
-                                                                 released standard cells
-``spare_masters``            as specified      as specified      cell of each kind
-``spare_cluster``            one of each kind  one of each kind  cells of a grid cluster
-``spare_pool_cells``         none              16 flops, 16      cells of a pool
-                                               muxes, 6 of each
-                                               gate, 10 buffers
-``spare_pools``              none              ``regs``,         pool names and the registers that
-                                               ``fe0``, ``fe1``  each pool is centred on
-``spare_tie_fanout``         8                 8                 inputs that a tie cell drives at
-                                                                 most
-``spare_clearance``          10 um             20 um             kept beyond each macro's halo
-``spare_grid_min_registers`` 8                 8                 registers near a grid point
-``spare_lattice``            5 um              5 um              between the targets of one
-                                                                 cluster's or pool's cells
-``spare_max_displacement``   40 um             60 um             from a spare's target after
-                                                                 legalization
-``spare_join_nets``,         none              VDD, VSS;         the supply straps that are joined
-``spare_join_layers``                          TopMetal1 to      to the mesh, and how
-                                               TopMetal2
-``spare_join_space``,        none              2.5 um, 80 um     clearance of an extension from
-``spare_join_max_gap``                                           other metal, and its longest reach
-============================ ================= ================= ====================================
-
-The spare map, ``build/LEVEL/spare_map.tsv``, has one line for each spare and tie cell with its
-name, cell, pool, place, target and the distance that legalization moved it. The specification
-sums it by pool (*izar-dem specification*, Spare cells). In the first build the spares stage added
-468 cells and 156 tie nets in the lane and 870 cells and 270 tie nets at the top, none farther than
-28.2 um and 48.5 um from its target, and no released instance moved. The final stage found no
-router or antenna violation at either level. Its wiring check listed loops of wire on five tie nets
-in the lane and two at the top, beside the one and three loops of release 1.2's levels.
-
-==================== ========================================================================
-Target               Result
-==================== ========================================================================
-``lane-spare-gds``   lane with spares to GDS, its picture and timing views
-``lane-spare-route`` lane with spares through the final stage, then the floorplan and scan
-                     check of the final layout
-``top-spare-gds``    top with spares to GDS and its picture, after the lane's views
-``top-spare-route``  top with spares through the final stage, then the floorplan and scan
-                     check of the final layout
-``spares-gds``       both levels to GDS
-``spare-checks``     the project's checks on the final layouts of release 1.3 (Whole rebuild
-                     and sign-off, below)
-==================== ========================================================================
-
-Each level's sign-off configuration (``signoff/eq_lane_eco1.toml``, ``signoff/izar_dem_eco2.toml``)
-takes the limits and released constraints of its level and release 1.2's netlist as the reference.
-Its frozen table, taken from the start level's final DEF, keeps the ports, pins, pin order,
-outline, placement, clock tree and logic, except the cells named ``spare_*``. The goals allow
-exactly the plan's cells to be added, 468 in the lane and 870 at the top, none removed or moved,
-and a bounded number of rerouted nets: the tie nets and the neighbours that the router moves
-beside them. The top's configuration takes its lanes' views and GDS from
-``build/eq_lane_eco1/``.
+``scripts/ci.sh`` runs on every landing. It runs the sign-off command's lock, design, bench,
+coverage and mutant checks on the lane and on the top side by side, and beside them the flow: the
+lane through placement (``make lane-place``), its equivalence and views, the top's synthesis on
+those views, and sign-off's early checks on the placed lane and on the synthesized top. The short
+steps meanwhile are the reference model's tests, ``make unit``, ``make check-floorplan-bad``,
+``make formal-mutant32`` and ``make formal-mutant32-bad``. The ECO and spare levels take no part.
 
 Whole rebuild and sign-off
 --------------------------
 
-``make signoff`` takes every level from its RTL to GDS, the ECO level of release 1.2 and the two
-spare levels of release 1.3 included, runs the ``signoff`` command on each of the five levels and
-then the project's own checks on the final layouts of release 1.3. It runs outside CI. The steps
-run side by side as far as the order below allows, up to four at a time, and at most two whole
+``make signoff`` takes the lane and the top from their RTL to GDS, runs the ``signoff`` command on
+both levels and then the project's own checks on their final layouts. It runs outside CI. The
+steps run side by side as far as the order below allows, up to three at a time, and no two
 sign-off runs overlap. ``SIGNOFF_JOBS`` passes a core count to every sign-off run (``-j``, 5 by
 default).
 
-=================== ========================================== ============================ ==================
-Step                Command                                    Needs                        Waits also for
-=================== ========================================== ============================ ==================
-lane-build          ``make lane-gds lane-views``               none
-lane-signoff        ``signoff run signoff/eq_lane.toml``       lane-build
-top-build           ``make top-gds``                           lane-build
-lane-spare-build    ``make lane-spare-gds``                    lane-build
-lane-spare-signoff  ``signoff run signoff/eq_lane_eco1.toml``  lane-spare-build
-eco-build           ``make eco-gds eco-src``                   top-build
-top-signoff         ``signoff run signoff/izar_dem.toml``      top-build, lane-signoff      lane-spare-signoff
-eco-signoff         ``signoff run signoff/izar_dem_eco1.toml`` eco-build, lane-signoff      lane-spare-signoff
-top-spare-build     ``make top-spare-gds``                     eco-build, lane-spare-build
-top-spare-signoff   ``signoff run signoff/izar_dem_eco2.toml`` top-spare-build,             top-signoff,
-                                                               lane-spare-signoff           eco-signoff
-=================== ========================================== ============================ ==================
+============= ======================================= =======================
+Step          Command                                 Needs
+============= ======================================= =======================
+lane-build    ``make lane-gds lane-views``            none
+lane-signoff  ``signoff run signoff/eq_lane.toml``    lane-build
+top-build     ``make top-gds``                        lane-build
+top-signoff   ``signoff run signoff/izar_dem.toml``   top-build, lane-signoff
+============= ======================================= =======================
 
-A step starts once the steps in both columns have ended. It is not run, and counts as failed, when
-a step that it needs did not pass. The two lanes are signed off side by side, then release 1.1's
-and release 1.2's tops, and the spare top last and alone: the kit's extra DRC rules, which only
-its run takes, ran six tiled decks four at a time and held 37 GB with the sign-off's own 9 GB in
-its first run, so a second run beside it would exhaust the machine's 48 GB. Each sign-off run
-writes ``build/signoff/LEVEL/report.json``, and each build step works in its level's build folder.
-No two builds of one level's stages run side by side.
+A step starts once the steps that it needs have ended. It is not run, and counts as failed, when
+a step that it needs did not pass. The lane's sign-off runs beside the top's build, and the top's
+sign-off waits for the lane's, whose run its levels check reads. Each sign-off run writes
+``build/signoff/LEVEL/report.json``, and each build step works in its level's build folder. No
+two builds of one level's stages run side by side.
 
 The checks form two more lines, each running one check after another. The lane's line starts once
-the spare lane is signed off, the top's once the spare top is signed off, and a check whose line's
-sign-off did not pass is not run and counts as failed. Each check is
-``make FINAL_ONLY=1 NAME``:
+the lane is signed off, and the top's once the top is signed off and the lane's line has ended. A
+check whose line's sign-off did not pass is not run and counts as failed. Each check is ``make
+FINAL_ONLY=1 NAME``, except the two floorplan checks, which run ``scripts/check_floorplan.py`` on
+the final DEF of their level's sign-off run:
 
-==================================== ====================================================================
-Check                                Report
-==================================== ====================================================================
-``check-scan-lane-spare``            ``build/checks/scan_eq_lane_eco1/run.log``
-``check-capture-lane-spare``         ``build/checks/capture_eq_lane_eco1/run.log``
-``floorplan-lane-spare``             ``build/signoff_steps/floorplan-lane-spare.log``
-``check-current-density-lane-spare`` ``build/signoff_steps/check-current-density-lane-spare.log``
-``check-scan-top-spare``             ``build/checks/scan_izar_dem_eco2/run.log``
-``check-capture-top-spare``          ``build/checks/capture_izar_dem_eco2/run.log``
-``check-xcheck-spare``               ``build/checks/xcheck_*_eco*_netlist/run.log``
-``check-hold-spare``                 ``build/signoff_steps/check-hold-spare.log``
-``check-ir-spare``                   ``build/signoff_steps/check-ir-spare.log``
-``check-flat-timing-spare``          ``build/checks/flat_izar_dem_eco2/*.rpt``
-``floorplan-top-spare``              ``build/signoff_steps/floorplan-top-spare.log``
-``check-bist-tap-spare``             ``build/checks/bist_tap_spare/*/run.log``
-``check-current-density-top-spare``  ``build/signoff_steps/check-current-density-top-spare.log``
-==================================== ====================================================================
+============================== ==========================================================
+Check                          Report
+============================== ==========================================================
+``check-scan-lane``            ``build/checks/scan_eq_lane/run.log``
+``check-capture-lane``         ``build/checks/capture_eq_lane/run.log``
+``floorplan-lane``             ``build/signoff_steps/floorplan-lane.log``
+``check-current-density-lane`` ``build/checks/current_density_eq_lane/density.log``
+``check-scan-top``             ``build/checks/scan_izar_dem/run.log``
+``check-capture-top``          ``build/checks/capture_izar_dem/run.log``
+``check-xcheck``               ``build/checks/xcheck_*/run.log``
+``check-hold-share``           ``build/signoff_steps/check-hold-share.log``
+``check-ir-share``             ``build/signoff_steps/check-ir-share.log``
+``check-flat-timing``          ``build/checks/flat_izar_dem/*.rpt``
+``floorplan-top``              ``build/signoff_steps/floorplan-top.log``
+``check-current-density-top``  ``build/checks/current_density_izar_dem/density.log``
+``check-bist-tap``             ``build/checks/bist_tap/*/run.log``
+``check-bist-tap-bad``         ``build/checks/bist_tap_bad/*.log``
+============================== ==========================================================
 
 ``FINAL_ONLY=1`` makes each check read the netlists and DEFs of the sign-off runs
 (``build/signoff/LEVEL/layout/``) and fail where those are missing, in place of falling back to
-the flow's files. The scan shift checks write the STIL description of each 1.3 level from
-release 1.2's chains first. The spare flops are in none of the chains. The unknown-output check
-runs on both 1.3 netlists, since the RTL is release 1.2's. The IR-drop shares come from the
-sign-off reports of both 1.3 levels. Flat timing runs with the tied spare flops' endpoints left
-out and counted, as in the final stage. The BIST check plays release 1.2's SVF, whose IDCODE the
-spares leave as it is, once without a fault and once with a stuck bit in ``u_lane2`` ``u_mdiff``
-word 77. The levels of releases 1.1 and 1.2 are built and signed off, and their own checks are not
-part of the run.
+the flow's files. The scan shift checks write each level's STIL description from its chains
+first. The unknown-output check runs on the RTL and on the final netlists of both levels. The
+IR-drop shares come from the sign-off reports of both levels. The BIST checks play the SVF that
+``make bist-svf`` writes from the TAP's RTL (Memory BIST through the TAP, below). The ECO level of
+release 1.2 and the spare levels of release 1.3 are not part of the run (Release 1.2 ECO and
+Release 1.3 spares, above).
 
 A stage whose inputs have not changed is kept, as in any other run, so a rebuild from nothing
 starts from a clean checkout. Each step's output is shown as it runs and kept in
@@ -614,7 +447,7 @@ running it.
 Memory BIST through the TAP
 ---------------------------
 
-``make check-bist-tap`` plays release 1.1's memory BIST access sequence
+``make check-bist-tap`` plays the memory BIST access sequence
 (``build/handoff/izar_dem/izar_dem_bist.svf``, which the target writes first, as
 ``make bist-svf`` does) on the top's netlist, with the lane's netlist at each of the four lane
 instances, in the four-state simulator. The cells are the kit's Verilog models without timing, and the SRAMs are the
@@ -633,13 +466,14 @@ lanes, on an SVF statement that it does not play, when a planted fault matches n
 and when the simulation stops early or runs past 10 minutes.
 
 Before it simulates, the script checks that the SVF captures the status fewer than the
-specification's 15,000 core cycles after the Update-DR that sets ``bist_en``. The files of both
-releases capture it 2,830 TCK (14,999 core cycles) after. The check does not measure how long the March
-test runs. It shows only that every macro has finished by that capture, because a run that has
-not reads ``done`` as 0 and fails the compare.
+specification's 15,000 core cycles after the Update-DR that sets ``bist_en``. The file of the
+tree's TAP captures it 2,830 TCK (14,999 core cycles) after, as did those of releases 1.1 and
+1.2. The check does not measure how long the March test runs. It shows only that every macro
+has finished by that capture, because a run that has not reads ``done`` as 0 and fails the
+compare.
 
-``make check-bist-tap`` makes the run without faults. ``make check-bist-tap-eco`` plays release
-1.2's sequence on the ECO level's netlist in the same way (Release 1.2 ECO, above).
+``make check-bist-tap`` makes the run without faults. At commit 2f3ed46 ``make check-bist-tap-eco``
+played release 1.2's sequence on the ECO level's netlist in the same way.
 ``make check-bist-tap-bad`` makes two runs with planted faults, one in lane 2's metric-difference SRAM (macro 15, word 77) and one in three
 macros of which buffer 1 fails first (macro 9, word 2), and then must see the check fail on five
 bad inputs, each for its own cause alone. They are listed in ``tests/checks/README.rst``, and the
@@ -653,19 +487,17 @@ covers.
 State of these targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` has run end to end from clean checkouts of commits b7d85ae, 8029ef7, 5b5c115
-(stopped after the top's ECO failed), b721610 (release 1.0) and c587764, in 68 to 75 minutes on
-8 threads with every step of the lane and the top in the table above. Their verdicts and figures are in
+``make signoff`` ran end to end from clean checkouts of commits b7d85ae, 8029ef7, 5b5c115
+(stopped after the top's ECO failed), b721610 (release 1.0) and c587764 (release 1.1), in 68 to 75
+minutes on 8 threads with the steps of the lane and the top. Their verdicts and figures are in
 ``runs/make_signoff_1.rst`` to ``runs/make_signoff_4.rst``; c587764 is the first whose every
-step passed, both levels with SIGNOFF PASS. ``make handoff`` and the release runs of the
-sign-off command followed b721610 (``runs/release_1_0.rst``) and c587764. The bad-input targets
-(``checks-bad``, ``check-floorplan-bad``, ``handoff-check-bad``) are not part of ``make
-signoff``; they ran on the builds of 8029ef7 and c587764, and ``check-bist-tap-bad``, which is,
-passed on b721610 and c587764. The figures in ``test_access.rst`` and ``verification.rst`` come
-from c587764, as do the results in ``bist_access.rst``; the other figures in ``integration.rst``
-come from the 8029ef7 build unless they say otherwise.
-
-The ECO steps first ran in the clean ``make signoff`` of 95c94d1 (``runs/make_signoff_5.rst``):
-``eco-build`` and ``eco-signoff`` passed (SIGNOFF PASS, 32 checks) and so did every ECO check but
-``check-ir-eco``, which refused the ECO level's report by its name. Commit 2f3ed46 gives that
-check the level's name, and the step then passed on the same build.
+step passed, both levels with SIGNOFF PASS. At 95c94d1 and 2f3ed46 (release 1.2) it also built and
+signed off the ECO level, 26 steps in all, and every step of 2f3ed46's run passed
+(``runs/make_signoff_5.rst``, ``runs/make_signoff_6.rst``). ``make handoff`` and the release runs
+of the sign-off command followed b721610 (``runs/release_1_0.rst``), c587764 and 2f3ed46
+(``runs/release_1_2.rst``). The bad-input targets (``checks-bad``, ``check-floorplan-bad``,
+``handoff-check-bad``) are not part of ``make signoff``; they ran on the builds of 8029ef7 and
+c587764, and ``check-bist-tap-bad``, which is, passed on b721610 and c587764. The figures in
+``test_access.rst`` and ``verification.rst`` come from those runs of releases 1.1 and 1.2, each
+named with its commit, as do the results in ``bist_access.rst``. The run of ``make signoff`` and
+``make handoff`` on release 1.4's lane and top is recorded in ``runs/release_1_4.rst``.

@@ -18,13 +18,18 @@ corner. Ports and registers are specified in ``interface.rst``. This document
 gives the data formats, the algorithms that the reference model in
 ``model/`` implements bit for bit, the floorplan and the clocking.
 
-The document describes release 1.3. Release 1.1 (commit c587764) is the RTL
-in ``rtl/`` and the layout that ``make`` builds from it. Release 1.2 adds a
-lock on each carrier's burst length, made as an ECO on that layout
-(*Window lock, release 1.2*). Release 1.3 keeps release 1.2's function and
-adds spare cells to the routed lane and top, so that a later fix needs new
-metal and via masks alone (*Floorplan*, Spare cells). Where the releases
-differ, the text names the release that it describes.
+The document describes release 1.4. Release 1.1 (commit c587764) is the
+first signed-off release. Release 1.2 (commit 2f3ed46) adds a lock on each
+carrier's burst length, made as an ECO on release 1.1's routed top
+(*Window lock, release 1.2*). Release 1.3 (commit e2a42e4) added spare cells
+to release 1.2's routed lane and top (*Floorplan*, Spare cells), and was
+never signed off nor released. Release 1.4's RTL in ``rtl/`` is release 1.2's
+function with three repairs: waiting drops are kept in marker order,
+descriptor data survives ``rst_axi_n``, and the AXI slave sees the core reset
+at ``clk_axi`` edges. ``make`` builds the lane, whose layout is that of
+releases 1.1 and 1.2, and lays out the top anew from that RTL. Release 1.4
+holds no spare cells. Where the releases differ, the text names the release
+that it describes.
 
 Levels
 ------
@@ -34,10 +39,13 @@ Level          Module      Placed                           Sign-off configurati
 ============== =========== ================================ =======================
 top            izar_dem    once, L-shaped                   signoff/izar_dem.toml
 lane partition eq_lane     four times (u_lane0 to u_lane3)  signoff/eq_lane.toml
-top, ECO       izar_dem    release 1.2, on the 1.1 top      signoff/izar_dem_eco1.toml
-lane, spares   eq_lane     release 1.3, on the 1.2 lane     signoff/eq_lane_eco1.toml
-top, spares    izar_dem    release 1.3, on the 1.2 top      signoff/izar_dem_eco2.toml
 ============== =========== ================================ =======================
+
+``make signoff`` builds and signs off these two levels. Release 1.2's ECO
+level (``izar_dem_eco1``) and release 1.3's spare levels (``eq_lane_eco1``
+and ``izar_dem_eco2``) have their own sign-off configurations, and are built
+at their commits, 2f3ed46 and e2a42e4 (*Implementation flow*, Release 1.2 ECO
+and Release 1.3 spares).
 
 Lanes 0 and 1 serve carrier 0 and sit in the north arm. Lanes 2 and 3 serve
 carrier 1 and sit in the east arm.
@@ -786,13 +794,18 @@ the table above, which gives each level's departure and its cause.
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.3 adds spare cells to the routed lane and to release 1.2's routed
-top, so that a later fix can be made in the metal and via layers alone. The
-lane with spares is the level ``eq_lane_eco1``, whose cell keeps the name
+Release 1.3 added spare cells to the routed lane and to release 1.2's routed
+top, so that a later fix could be made in the metal and via layers alone. Its
+levels were built at commit e2a42e4 and never signed off nor released, and
+release 1.4 holds no spare cells, because the plan below was made for release
+1.2's layouts. The figures of this section are those of release 1.3's build.
+The lane with spares is the level ``eq_lane_eco1``, whose cell keeps the name
 ``eq_lane``. The top with spares is ``izar_dem_eco2``, release 1.2's top
 (``izar_dem_eco1``) with the lanes of ``eq_lane_eco1``. Function, ports, pins,
 outline, the place of every released cell, the clock trees, the scan chains
-and the constraints stay as in release 1.2.
+and the constraints stay as in release 1.2. The joins of short supply straps
+to the mesh that release 1.3 made with its spares are part of release 1.4's
+top grid (*Implementation flow*, Stages).
 
 A spare cluster holds one cell of each kind in the table, and a pool holds
 enough for a change of release 1.2's size. That change added 16 scan flops,
@@ -1049,9 +1062,9 @@ periods, so the synchronized enable always falls and the copy takes the new
 value before the carrier runs again.
 
 No new crossing is added: the path from ``WINn`` into the front end existed in
-release 1.1 and is already bounded to one ``clk_fe`` period. The released
-constraint files stay as they are, so release 1.1 still builds from them. The
-ECO level's own sign-off configuration lists the crossing as qualified.
+release 1.1 and is already bounded to one ``clk_fe`` period. The ECO kept
+release 1.1's constraint files, and the ECO level's own sign-off
+configuration lists the crossing as qualified.
 
 Identification
 ~~~~~~~~~~~~~~
@@ -1064,13 +1077,13 @@ TAP IDCODE                    0x1A3DE001    0x2A3DE001
 ============================= ============= =============
 
 The IDCODE's version field (bits 31:28) goes from 1 to 2, and the rest of it
-is unchanged.
+is unchanged. Release 1.4 keeps release 1.2's values, so neither register
+tells the two apart.
 
 Implementation
 ~~~~~~~~~~~~~~
 
-The RTL in ``rtl/`` stays at release 1.1, so that ``make`` rebuilds the
-released database. Release 1.2 is that RTL with ``eco/izar_dem_eco1/rtl.patch``
+Release 1.2 is release 1.1's RTL with ``eco/izar_dem_eco1/rtl.patch``
 applied to a copy, and is made as an ECO on the routed top of release 1.1,
 the level ``izar_dem_eco1`` with its own sign-off configuration and the same
 limits. The ECO adds 16 scan flops (eight for each carrier) and the gates of
@@ -1083,3 +1096,6 @@ to the other, so the chains stay within one flop of each other.
 Everything else is as in release 1.1: the outline, the pins, the power grid,
 the lane partition, the clocks and modes, the constraint files, the memory
 BIST, and every other port and register.
+
+Release 1.4's ``rtl/`` holds the patch, and its top is laid out anew, so
+there the window copies are synthesized and stitched like any other flop.

@@ -7,17 +7,15 @@ edge of its clock, except the 51 flops of the TAP, which set test mode and
 must keep it while you shift. The top has eight chains and each lane has
 four. Every top chain starts with two chains of one lane, passes a lockup
 latch and ends on flops of the top, so you load and unload every scan flop
-of the block through the top's eight chains: 21,222 in release 1.1 and 21,238
-in release 1.2, counting the lanes'.
+of the block through the top's eight chains. Counting the lanes', they held
+21,222 scan flops in release 1.1 and 21,238 in release 1.2. Release 1.4's top
+is laid out anew, and its count is given in ``runs/release_1_4.rst``.
 
 For each level ``make test-files`` writes the chain description in STIL
 (IEEE 1450) to ``build/handoff/LEVEL/LEVEL_scan.stil``, from the stitch's
-chain file and the final netlist. For release 1.2 ``make test-files-eco``
-writes ``build/handoff/izar_dem_eco1/izar_dem_eco1_scan.stil`` from the ECO's
-chain file (``build/izar_dem_eco1/scan_chains.txt``) and the ECO level's
-netlist, and ``make handoff`` writes the same file from sign-off's netlist of
-that level. This document gives the same facts for reading. Where the two
-differ, the STIL file of your build is right.
+chain file and the level's latest netlist, and ``make handoff`` writes the
+same file from sign-off's netlist. This document gives the same facts for
+reading. Where the two differ, the STIL file of your build is right.
 
 Modes
 -----
@@ -119,8 +117,13 @@ of ``scan_en`` is not timed.
 Chains
 ------
 
-The table gives the chains of release 1.1. Release 1.2 changes only the top
-chains' lengths, as described in the next section.
+The table gives the chains of release 1.1. Release 1.2 changed only the top
+chains' lengths, as described in the next section. The lane chains are the
+same in every release, since the lane's layout is. Release 1.4's top is
+stitched anew from its own placement, so its top chains keep the structure
+below (two lane chains, a lockup latch, then top flops with a latch at each
+change of clock) but not the cell numbers. Those of your build are in its
+segment table.
 
 ===== ======= ============ ============ ===== ========================== =======
 Level Chain   Scan-in      Scan-out     Cells Lane chains                Lockup
@@ -252,7 +255,8 @@ Chains of release 1.2
 
 Release 1.2 adds 16 scan flops at the top, the window copies
 ``u_fe_wr0.win_copy[7:0]`` and ``u_fe_wr1.win_copy[7:0]`` (*izar-dem
-specification*, Window lock, release 1.2). The ECO places each copy in the
+specification*, Window lock, release 1.2), made by the ECO level
+``izar_dem_eco1`` at commit 2f3ed46. The ECO places each copy in the
 chain hop between two front-end registers on ``clk_fe`` that it lengthens
 least, so carrier 0's copies go into chain 4 and carrier 1's into chain 6,
 both in existing ``clk_fe`` segments. It then moves 13 registers between
@@ -275,23 +279,25 @@ Chain Cells Lockup latches after cell
 ===== ===== ==================================================================
 
 The latches are those of the table above, in the same order. The lane chains
-are unchanged. ``make test-files-eco`` writes the full segment table of
-release 1.2 to ``build/checks/scan_segments_izar_dem_eco1.rst``, and the
-figures above come from it on the ECO level's flow netlist of commit
-5198894. On the ECO level's flow layout the floorplan and scan check passes,
-with the longest hop at 193 um as in release 1.1.
+are unchanged. At commit 5198894 the ECO's ``make test-files-eco`` wrote the
+full segment table of release 1.2 to
+``build/checks/scan_segments_izar_dem_eco1.rst``, and the figures above come
+from it on the ECO level's flow netlist. On the ECO level's flow layout the
+floorplan and scan check passed, with the longest hop at 193 um as in release
+1.1.
 
 Spare flops of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds spare scan flops (``spare_*``, 39 in each lane and 96 at the
-top) for a later metal-only fix (*izar-dem specification*, Spare cells). They
-are in no chain: their clock and scan enable are tied low and their reset
-high, so they never capture or shift, and the chains, the STIL file and the
-BIST sequence are release 1.2's, cell for cell. The floorplan and scan check
+Release 1.3's levels, built at commit e2a42e4 and never released, add spare
+scan flops (``spare_*``, 39 in each lane and 96 at the top) for a later
+metal-only fix (*izar-dem specification*, Spare cells). They are in no chain:
+their clock and scan enable are tied low and their reset high, so they never
+capture or shift, and the chains, the STIL file and the BIST sequence are
+release 1.2's, cell for cell. At that commit the floorplan and scan check
 leaves them out of the chains, counts them, and fails if one is in a chain or
 has a pin off its tie cell. A fix that uses a spare flop changes the chains
-and needs new test files.
+and needs new test files. Release 1.4 holds no spare flops.
 
 The STIL file
 -------------
@@ -344,12 +350,13 @@ after 2,000 lines, which must fail to read.
 
 The release 1.1 results below are from the final netlists of commit
 c587764, where both levels pass (the same figures as on those of b721610).
-``make check-scan-eco`` runs the same check on release 1.2 from its own STIL
-file. Its row comes from the ECO level's flow netlist
+The ECO's ``make check-scan-eco`` ran the same check on release 1.2 from its
+own STIL file. Its row comes from the ECO level's flow netlist
 (``build/izar_dem_eco1/final.v``) of commit 5198894, not from sign-off's
 netlist. On the sign-off netlists of the clean ``make signoff`` of 95c94d1
 (``runs/make_signoff_5.rst``) it passed with 0 mismatches in every chain. Test mode reads 1 after
-``test_setup`` and 0 after ``test_exit`` in every run.
+``test_setup`` and 0 after ``test_exit`` in every run. The results of
+release 1.4's top are in ``runs/release_1_4.rst``.
 
 =========== ====== ============== ================ ============== ==========
 Level       Chains Cells a chain  Shifts compared  Element probes Mismatches
@@ -366,21 +373,24 @@ the top failed without test mode, so the top's shift depends on
 ``test_setup``; the same held on the layout of 8029ef7. No ATPG tool has read the files.
 
 On the ECO level's flow netlist of commit 5198894 the four-state capture run
-of release 1.2 (``make check-capture-eco``) found no unknown among the 21,238
-cells unloaded in each of eight patterns (*Verification*, Four-state capture
-run).
+of release 1.2 (the ECO's ``make check-capture-eco``) found no unknown among
+the 21,238 cells unloaded in each of eight patterns (*Verification*,
+Four-state capture run).
 
 Memory BIST access
 ------------------
 
-Memory BIST access is described in ``bist_access.rst``. The sequence of
-release 1.2, ``build/handoff/izar_dem_eco1/izar_dem_eco1_bist.svf``, takes its
-IDCODE (``2A3DE001``) from the patched TAP and is otherwise the sequence of
-release 1.1. ``make check-bist-tap-eco`` plays it on the ECO level's netlist
-with the lane's netlist at each lane instance. On the flow netlist of commit
-5198894 the part without faults passed, and the planted fault in
-``u_lane2/u_mdiff`` word 77 read as macro 15, word 77. The target also plays
-the release 1.1 sequence on the same netlist, which must fail on its IDCODE
-alone, and it did::
+Memory BIST access is described in ``bist_access.rst``. The sequence that
+``make bist-svf`` writes from the TAP's RTL,
+``build/handoff/izar_dem/izar_dem_bist.svf``, expects the IDCODE of release
+1.2 (``2A3DE001``), which release 1.4 keeps, and is otherwise the sequence of
+release 1.1. ``make check-bist-tap`` plays it on the top's netlist with the
+lane's netlist at each lane instance. The ECO's ``make check-bist-tap-eco``
+played release 1.2's file,
+``build/handoff/izar_dem_eco1/izar_dem_eco1_bist.svf``, on the ECO level's
+netlist. On the flow netlist of commit 5198894 the part without faults
+passed, and the planted fault in ``u_lane2/u_mdiff`` word 77 read as macro 15,
+word 77. The target also played the release 1.1 sequence on the same netlist,
+which must fail on its IDCODE alone, and it did::
 
     SVF line 20: SDR 32 of IDCODE read 2A3DE001, expected 1A3DE001

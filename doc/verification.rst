@@ -9,21 +9,18 @@ can give its value, the testbench compares two runs that must agree, such as the
 test mode. The lane's sign-off uses the same testbench with ``dut.u_lane0`` as its instance.
 
 You run it with ``make bench``, which builds it once and makes the twelve runs that
-``design.json`` lists. Together they take about 15 to 18 seconds of simulation (the sign-off
-runs of c587764).
+``design.json`` lists, and ``make bench-4state`` makes them in the four-state simulator. Release
+1.1's twelve runs took about 15 to 18 seconds of simulation together (the sign-off runs of
+c587764).
 
-Release 1.2's testbench is ``eco/izar_dem_eco1/bench.patch``. ``make eco-src`` applies it after
-the RTL patch to a copy of the tree in ``build/izar_dem_eco1/src``, so that ``tb/`` stays at
-release 1.1. The patch adds six window runs and one assertion for the window lock (Window lock runs,
-below). The sign-off command takes at most twelve runs, so each window run follows a release 1.1
-run in the same simulation after a fresh power-up (``+then=NAME``): ``win_reset_core``,
+The testbench holds the six window runs and the assertion of release 1.2's window lock (Window
+lock runs, below). The sign-off command takes at most twelve runs, so each window run follows
+another run in the same simulation after a fresh power-up (``+then=NAME``): ``win_reset_core``,
 ``win_reset_axi`` and ``win_reset_fe`` behind the reset run of the same name, ``win_lock`` behind
 ``reset_tap``, ``win_enable_pulse`` behind ``conflict`` and ``win_disable`` behind ``overflow``.
-The copy's ``design.json`` lists those twelve runs, and ``+test=NAME`` still runs a window run
-alone. You run them with the copy's own script,
-``build/izar_dem_eco1/src/tb/run.sh``, which takes ``--sim simulator`` for the four-state
-simulator with ``FOUR_STATE_SIM`` set as ``make bench-4state`` sets it. The ECO level's sign-off
-reads the same runs from ``build/izar_dem_eco1/design.json``.
+``design.json`` lists those twelve runs, and ``+test=NAME`` still runs a window run alone.
+``eco/izar_dem_eco1/bench.patch`` keeps the same change as release 1.2's ECO applied it to release
+1.1's testbench.
 
 Runs
 ----
@@ -62,7 +59,7 @@ Window lock runs (release 1.2)
 ------------------------------
 
 Release 1.2 keeps a copy of each carrier's window in its front end and refuses a ``WINn`` write
-while ``CTRL`` bit n is set (*izar-dem specification*, Window lock, release 1.2). The bench patch
+while ``CTRL`` bit n is set (*izar-dem specification*, Window lock, release 1.2). The testbench
 tests this with six runs:
 
 ==================== ==========================================================================
@@ -127,11 +124,12 @@ also found a burst that had to take 148 still open after 148 samples.
 
 Each of the six runs, alone, failed on the 1.1 RTL with the release 1.2 bench, and passed on the
 patched RTL in Verilator and in the four-state simulator (commit ac0c91f). In the twelve runs of
-commit 5664d55 they pass in both simulators too. Run in the same simulation without the fresh
+commit 5664d55 they passed in both simulators too. Run in the same simulation without the fresh
 power-up, ``win_reset_axi``, ``win_enable_pulse`` and ``win_disable`` found no burst ended or
 refused after the earlier run's state, which is why each starts from one.
 
-The patch also changes runs of release 1.1:
+Release 1.2 also changed runs that release 1.1 had, in the top bench and the unit tests, and the
+tree keeps those changes:
 
 ========================================= ==================================================
 Change                                    Reason
@@ -154,14 +152,12 @@ Unit tests
 Ten benches in ``tests/unit/`` drive one unit each at its own ports (``regs``, ``tap``, ``mbist``,
 the March engine, the bank's read-modify-write, the burst buffer's read side, the combiner, the
 front-end scheduler, the scheduler queue and the link FIFO). ``make unit`` runs each in the
-four-state simulator on the released tree and ``make eco-unit`` on the patched copy, whose
-``regs_tb`` and ``tap_tb`` hold release 1.2's ``ID``, IDCODE and write lock. A bench passes
-only when the simulator exits 0 and the bench's own closing line reads ``N passed, 0 failed``
-with N above 0; ``scripts/unit_tests.sh`` fails a bench that ends without that line.
-``make eco-unit-bad`` runs release 1.1's ``regs_tb`` and ``tap_tb`` on the patched copy and
-passes only if both fail: they did, on ``ID`` 0x1A3D0002 and IDCODE 0x2A3DE001 against the
-values of 1.1. CI runs all three targets. All ten benches took about seven seconds at each
-tree.
+four-state simulator, and CI runs ``make unit``. ``regs_tb`` and ``tap_tb`` hold release 1.2's
+``ID``, IDCODE and write lock. A bench passes only when the simulator exits 0 and the bench's own
+closing line reads ``N passed, 0 failed`` with N above 0; ``scripts/unit_tests.sh`` fails a bench
+that ends without that line. The ten took about seven seconds. At commit c717d4c the ECO's
+``make eco-unit-bad`` ran release 1.1's ``regs_tb`` and ``tap_tb`` on release 1.2's patched copy,
+and both failed, on ``ID`` 0x1A3D0002 and IDCODE 0x2A3DE001 against the values of 1.1.
 
 Four more benches drive the whole block at its ports, for cases that pass through the front end,
 the scheduler and the registers together. They share ``tests/unit/block_harness.svh``: the
@@ -317,9 +313,10 @@ lane  1,171 of 1,175 (99.7%)   445 of 448 (99.3%)
 ===== ======================== ======================
 
 These are the figures of release 1.1. Release 1.2's ECO level, over the twelve runs on the
-patched RTL, covers 2,234 of 2,238 lines (99.8%) and 979 of 983 branches (99.6%) in the clean
-``make signoff`` of 95c94d1 (``runs/make_signoff_5.rst``). The branches that it leaves are in
+patched RTL, covered 2,234 of 2,238 lines (99.8%) and 979 of 983 branches (99.6%) in the clean
+``make signoff`` of 95c94d1 (``runs/make_signoff_5.rst``). The branches that it left are in
 ``lane_ctl.sv`` (lines 121 and 123), ``comb.sv`` (line 240) and ``sched_carrier.sv`` (line 331).
+The figures of release 1.4, whose RTL adds the three repairs, are in ``runs/release_1_4.rst``.
 
 These branches are not reached in release 1.1:
 
@@ -349,7 +346,8 @@ lane  26 of 30     18 of 20
 
 The figures are from the clean ``make signoff`` of c587764 (``runs/make_signoff_4.rst``), release
 1.1. Release 1.2's ECO level caught 30 of 30 and 17 of 20 in control logic in the clean ``make
-signoff`` of 95c94d1 (``runs/make_signoff_5.rst``). Its three control survivors are
+signoff`` of 95c94d1 (``runs/make_signoff_5.rst``), and release 1.4's figures are in
+``runs/release_1_4.rst``. Release 1.2's three control survivors are
 ``comb.sv`` line 193 (``u_comb0.row`` never reset), ``lane_ctl.sv`` line 130 (``released``
 inverted) and ``lane_ctl.sv`` line 110 (``phase == IDLE`` stuck at 1 in ``take_job``).
 
@@ -441,10 +439,11 @@ The run also fails in these cases:
 
 On the sign-off netlists of commit c587764 (``runs/make_signoff_4.rst``) both levels of
 release 1.1 pass, with the same figures as on those of b721610 (release 1.0).
-``make check-capture-eco`` runs the same check on release 1.2. Its row comes from the ECO
-level's flow netlist of commit 5198894 (``build/izar_dem_eco1/final.v``), not from sign-off's.
+The ECO's ``make check-capture-eco`` ran the same check on release 1.2. Its row comes from the
+ECO level's flow netlist of commit 5198894 (``build/izar_dem_eco1/final.v``), not from sign-off's.
 On the sign-off netlist of the clean ``make signoff`` of 95c94d1 it passed too, with no unknown
-unloaded in 8 patterns (``runs/make_signoff_5.rst``).
+unloaded in 8 patterns (``runs/make_signoff_5.rst``). Release 1.4's rows are in
+``runs/release_1_4.rst``.
 
 =========== ======= ============== ======================= ===============
 Level       Chains  Cells a chain  Cells unloaded, total   Unknown
