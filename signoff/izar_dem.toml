@@ -128,10 +128,10 @@ modes = ["func", "bist", "tap", "capture"]
 reason = "burst numbers and windows are held while their slot's full level or the drop request is up"
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from = ["u_regs.win0*", "u_regs.win1*"]
 modes = ["func", "bist", "tap", "capture"]
-reason = "a window register is written only while its carrier is disabled, and is captured at a burst's first sample"
+reason = "each front end's window copy loads only while its carrier enable's synchronizer output is low; a window register changes only while its CTRL bit is clear, and the registers take one write every two AXI cycles, so the window is settled at least 37.7 ns before the copy's last load, and a write after an enable pulse lands at least 17.8 ns after it (specification, Window lock, Crossing)"
 
 # TAP and core
 [[crossing]]
