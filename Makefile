@@ -138,10 +138,10 @@ check-floorplan-bad:
 	@mkdir -p build
 	@if python3 scripts/check_floorplan.py --level eq_lane --def tests/cases/floorplan_bad/placed.def \
 		--settings tests/cases/floorplan_bad/settings.tcl --outline tests/cases/floorplan_bad/outline.tcl \
-		--chains tests/cases/floorplan_bad/scan_chains.txt > build/floorplan_bad.log; then \
+		--chains tests/cases/floorplan_bad/scan_chains.txt --placed-def tests/cases/floorplan_bad/placed.def > build/floorplan_bad.log; then \
 		cat build/floorplan_bad.log; echo "the check passed a bad floorplan"; exit 1; fi
 	@cat build/floorplan_bad.log
-	@for rule in orientation keepout pin_sides layers chain_balance chain_hops chain_wiring; do \
+	@for rule in utilization orientation keepout pin_sides layers chain_balance chain_hops chain_wiring; do \
 		grep -q "^FAIL  $$rule" build/floorplan_bad.log || { echo "the check missed the broken rule $$rule"; exit 1; }; done
 	@echo "the check failed on each broken rule, as it must"
 

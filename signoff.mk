@@ -4,7 +4,8 @@ STEPS := build/signoff_steps
 SIGNOFF_JOBS ?= 5
 signoff_run = signoff run signoff/$(1).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
-# Project checks on the final layouts: each level's floorplan and scan check of its final DEF, and
+# Project checks on the final layouts: each level's floorplan and scan check of its final DEF, with
+# the utilization measured after placement and before the clock tree, as the specification defines it, and
 # the BIST check with planted faults, which shows that the delivered sequence reports the failing
 # macro and address on the final netlists
 LANE_SIGNOFF_CHECKS := check-scan-lane check-capture-lane floorplan-lane check-current-density-lane
@@ -25,9 +26,9 @@ report_check-capture-top = $(CHECKS)/capture_izar_dem/run.log
 report_check-current-density-lane = $(CHECKS)/current_density_eq_lane/density.log
 report_check-current-density-top = $(CHECKS)/current_density_izar_dem/density.log
 command_floorplan-lane = python3 scripts/check_floorplan.py --level eq_lane --def $(SIGNOFF_OUT)/eq_lane/layout/final.def \
-	--settings flow/eq_lane/settings.tcl --outline $(LANE)/outline.tcl --chains $(LANE)/scan_chains.txt
+	--placed-def $(LANE)/placed.def --settings flow/eq_lane/settings.tcl --outline $(LANE)/outline.tcl --chains $(LANE)/scan_chains.txt
 command_floorplan-top = python3 scripts/check_floorplan.py --level izar_dem --def $(SIGNOFF_OUT)/izar_dem/layout/final.def \
-	--settings flow/izar_dem/settings.tcl --outline $(TOP)/outline.tcl --chains $(TOP)/scan_chains.txt --lef $(TOP)/lane/eq_lane.lef
+	--placed-def $(TOP)/placed.def --settings flow/izar_dem/settings.tcl --outline $(TOP)/outline.tcl --chains $(TOP)/scan_chains.txt --lef $(TOP)/lane/eq_lane.lef
 
 # $(call step,name,needs,report,command,steps that must end first)
 define step

@@ -139,6 +139,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--outline", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--placed-def", help="DEF after placement and before the clock tree, on which utilization is "
+                        "measured as the specification defines it (default: --def)")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block placed at this level")
     parser.add_argument("--lane-chains", default="build/eq_lane/scan_chains.txt",
                         help="chain description of the lane, where the chains pass through lanes")
@@ -172,13 +174,21 @@ def main():
     lanes = {n: c for n, c in blocks.items() if c["master"].startswith("eq_lane")}
     srams = {n: c for n, c in blocks.items() if n not in lanes}
     cells = {n: c for n, c in components.items() if n not in blocks}
+    if args.placed_def:
+        print("check: reading", args.placed_def, "for the utilization after placement")
+        placed = read_def(args.placed_def)["components"]
+        cells = {n: c for n, c in placed.items() if n not in blocks}
+        unknown = sorted({c["master"] for c in cells.values() if c["master"] not in sizes})
+        if unknown:
+            report.check("utilization", False, "unknown masters in %s: %s" % (args.placed_def, " ".join(unknown)))
+            return finish(report)
     lane_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in lanes.values())
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values() if not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
     used += sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in srams.values())
     utilization = used / (polygon_area(core_points) - lane_area)
     tolerance = float(settings["utilization_tolerance"])
     report.check("utilization", abs(utilization - spec["utilization"]) <= tolerance and float(settings["utilization"]) == spec["utilization"],
-                 "%.3f measured, %.2f specified, %.2f set, within %.2f" % (utilization, spec["utilization"], float(settings["utilization"]), tolerance))
+                 "%.3f measured%s, %.2f specified, %.2f set, within %.2f" % (utilization, " after placement" if args.placed_def else "", spec["utilization"], float(settings["utilization"]), tolerance))
 
     # Macro orientations without a quarter turn
     turned = ["%s %s" % (n, c["orient"]) for n, c in blocks.items() if c["orient"] not in ORIENTATIONS]
