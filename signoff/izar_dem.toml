@@ -89,6 +89,15 @@ what = "unread_input"
 names = ["s_axi_arprot*", "s_axi_awprot*", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "the protection bits are ignored, and no register has a bit 30 or 31 that software writes"
 
+# Scan outputs in capture: a chain's last flop may be a clk_fe or clk_axi flop, while the SDC times
+# the scan outputs on clk_core
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out*"]
+modes = ["capture"]
+reason = "in capture the tester drives one 25 MHz clock into clk_core, clk_axi and clk_fe, so the last flop of a chain and the tester's strobe of its scan output, which the SDC times on clk_core, run on that one clock; only paths among these three clocks into the scan outputs match"
+
 # Scan inputs outside the scan modes
 [[crossing]]
 scheme = "static"
