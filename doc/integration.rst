@@ -11,69 +11,42 @@ TopMetal2 mesh over the whole L, which you feed at five points a rail.
 The README gives the state of each target and the run that each figure comes
 from. Items still open would be listed in ``signoff/pending``.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is release 1.2 with spare cells, added as ECOs on 1.2's routed
-lane and top (levels ``eq_lane_eco1`` and ``izar_dem_eco2``). The top places
-the lanes of ``eq_lane_eco1``, whose cell is still ``eq_lane``. The function,
-registers, clock trees and scan chains are those of release 1.2, so firmware,
-the tester and your constraints see no difference.
+Release 1.4 is release 1.2's function with three repairs, and a new layout of
+the top made from that RTL; the lane is release 1.2's, with the same layout and
+views. Release 1.3, release 1.2 with spare cells, was never released, and
+release 1.4 holds no spare cells. What changes for you:
 
-The spares stand in small clusters spread over each level's standard-cell
-area, and the top also has larger pools beside the register block and the two
-front ends. A cluster holds one scan flop, multiplexer, NAND, NOR, inverter,
-AND-OR-invert, XOR and buffer. Every spare input is tied to a tie cell of its
-own cluster and every spare output is left open, so no spare loads or drives a
-net of the function. The spares, their tie cells and the tie nets are all
-named ``spare_*``. Each level's spare map (``build/LEVEL/spare_map.tsv``) lists
-every spare with its master, cluster and place.
+- Drops never merge. A front end sends its drops in marker order and the
+  scheduler keeps every waiting drop until its descriptor arrives, so any
+  number of drops may wait (up to 65,535 a carrier in the scheduler, and as
+  many again in the front end, beyond which a marker is ignored with its
+  sample). Firmware writes one descriptor for each burst, dropped or not, as
+  before.
+- ``rst_axi_n`` keeps a descriptor write that was performed before it: the
+  queue holds the written descriptor, never a zero entry.
+- The AXI slave takes ``rst_core_n`` at ``clk_axi`` edges. Its readys fall at
+  the second or third ``clk_axi`` edge after the assertion and rise at the
+  fourth after the synchronized release, so a transfer is taken whole or not at
+  all; a descriptor write performed while the core is in reset is answered OKAY
+  and not queued. An ``IRQ_STATUS`` bit sets four ``clk_axi`` edges after its
+  core event, and ``irq`` one cycle later (*Interface*, Registers).
+- ``ID`` and the IDCODE keep release 1.2's values (0x1A3D0002, 0x2A3DE001), so
+  neither tells release 1.4 from 1.2; tell them apart by the hand-off's
+  manifest.
+- Every top view is new: GDS, LEF, netlists, SPEF, Liberty, constraints, STIL
+  and SVF come from the new layout, and the top's scan chains are stitched
+  anew (eight chains of 2,705 or 2,706 flops, ``runs/release_1_4.rst``). Use the
+  STIL and BIST sequence of the release 1.4 hand-off. Use the layout and
+  netlists of one release together.
 
-What changes for you:
-
-=============================== ==============================================
-View                            Change from release 1.2
-=============================== ==============================================
-GDS                             the spares and tie cells, placed where fill
-                                cells stood, the tie nets' wires, and at the
-                                top three TopMetal1 supply straps extended to
-                                their TopMetal2 wire
-netlists (``.v`` and ``.pg.v``) the spare and tie instances and the tie nets,
-                                and nothing else
-SPEF                            the tie nets, and the nets that the router
-                                moved beside them
-Liberty                         timing values of the arcs whose wires the
-                                router moved, and the cell area
-constraints                     the ``clk_core`` register that port delays
-                                count from (``-reference_pin``)
-=============================== ==============================================
-
-Sign-off takes that register nearest the clock's mean arrival, and the clock
-wires that the router moved beside the spares changed the arrivals a little,
-so another register came nearest. The clocks, budgets and exceptions of the
-constraints are those of release 1.2.
-
-What does not change: the LEF, the STIL and the SVF, the ports and their pins,
-the outline, the supply pins and feed points, the clocks and the port budgets.
-Inside the top, two VDD straps beside the north lanes and one VSS strap west
-of the east lanes now reach the TopMetal2 mesh, so that no Metal1 rail carries
-current between the grid's parts over its limit (*izar-dem specification*,
-Spare cells). The STIL differs from 1.2's only in its ``Source`` line, and
-each constraint file also in its title line, which name the files they were
-written from.
-
-Use the layout and netlists of one release together, and the lane's views of
-the same release as the top's. A chip LVS of the 1.3 layout against 1.2's
-netlists fails, because the layout holds the spares and those netlists lack
-them.
-
-``make handoff-compare`` compares the two releases' hand-off folders file by
-file. It requires the netlists to differ only by instances and nets named
-``spare_*``, with no spare pin on another net, and the cells of each level's
-stream to change by exactly the netlist's spares. The record of the release
-1.3 run (*Release 1.3*, Hand-off comparison) gives each level's spare count,
-the largest change of a Liberty timing value and the comparison's verdict for
-each kind of file.
+What does not change: the ports and their order, the outline, the supply pins
+and feed points, the clocks, the port budgets and the lane. Inside the top,
+three TopMetal1 supply straps beside the lanes reach the TopMetal2 mesh, so
+that no Metal1 rail carries current between the grid's parts over its limit
+(*Implementation flow*, Stages).
 
 Release 1.2
 -----------
@@ -311,10 +284,10 @@ Scan and memory BIST
 
 Test mode and the BIST are set through the block's TAP, which you reach
 through the chip's own TAP link. ``make handoff`` writes the chain description
-of each level in STIL (``izar_dem_eco2_scan.stil`` and
-``eq_lane_eco1_scan.stil``), with its signals, waveform tables, every chain and
+of each level in STIL (``izar_dem_scan.stil`` and
+``eq_lane_scan.stil``), with its signals, waveform tables, every chain and
 the procedures that enter, shift and leave test mode. It writes the memory
-BIST access sequence as SVF (``izar_dem_eco2_bist.svf``), whose TDO values are
+BIST access sequence as SVF (``izar_dem_bist.svf``), whose TDO values are
 those of a passing part. The
 scan shift check and the BIST check of the project play these two files on the
 final netlists. The test access document (*Test access*) gives the modes, the
@@ -325,15 +298,11 @@ the status register, the macro numbers and how a failing part reads.
 Hand-off files
 --------------
 
-``make handoff`` writes the views of release 1.3 into
-``build/handoff/izar_dem_eco2`` and ``build/handoff/eq_lane_eco1``. Each
-level's views come from its own database and sign-off and are named after the
-level, so that they cannot be taken for those of another release. Their cells
-are still ``izar_dem`` and ``eq_lane``. ``make handoff HANDOFF_TOP=izar_dem_eco1``
-writes the views of release 1.2 instead, into ``build/handoff/izar_dem_eco1``
-and ``build/handoff/eq_lane``, and ``HANDOFF_TOP=izar_dem`` those of release
-1.1. The top level chooses the lane level that it was built with
-(``HANDOFF_LANE``), and the hand-off stops if you name another. A run replaces
+``make handoff`` writes the views of release 1.4 into
+``build/handoff/izar_dem`` and ``build/handoff/eq_lane``. Each level's views
+come from its own database and sign-off and are named after the level; the
+manifest names the release. The top level chooses the lane level that it was
+built with (``HANDOFF_LANE``), and the hand-off stops if you name another. A run replaces
 only its own release's folders, so that two releases can be compared side by
 side. Each ``MANIFEST.tsv`` gives the level and the release. The hand-off
 reads only what ``make signoff`` leaves (each level's final database, DEF,
@@ -346,21 +315,21 @@ missing file and stops before it writes anything. In the release 1.2 run
 ======================================= ===================================== =========================================
 File                                    Read by                               Use
 ======================================= ===================================== =========================================
-``izar_dem_eco2.gds``                   layout assembly, DRC, LVS             the block's layout, with the lanes',
+``izar_dem.gds``                        layout assembly, DRC, LVS             the block's layout, with the lanes',
                                                                               SRAMs' and cells' layouts merged
-``izar_dem_eco2.lef``                   floorplan, placement, routing         outline, pins and obstructions
-``izar_dem_eco2_MODE_CORNER.lib``       static timing, synthesis              the block as one cell in that mode
-``izar_dem_eco2.v``,                    simulation, timing with the SPEF      gate netlists; the top instantiates
-``eq_lane_eco1.v``                                                            ``eq_lane`` four times
-``izar_dem_eco2.pg.v``,                 LVS, simulation with supplies         the same netlists with supply pins
-``eq_lane_eco1.pg.v``
-``izar_dem_eco2_CORNER.spef``,          flat timing                           parasitics of each level's own nets,
-``eq_lane_eco1_CORNER.spef``                                                  as sign-off extracted them
-``izar_dem_eco2_MODE.sdc``,             timing of the block's netlist         the constraints of one mode
-``eq_lane_eco1_MODE.sdc``
-``izar_dem_eco2_scan.stil``             pattern generation, tester            scan chains and test setup
-``izar_dem_eco2_bist.svf``              tester                                memory BIST access sequence
-``izar_dem_eco2_feed_currents.tsv``     power grid design                     current at each feed point
+``izar_dem.lef``                        floorplan, placement, routing         outline, pins and obstructions
+``izar_dem_MODE_CORNER.lib``            static timing, synthesis              the block as one cell in that mode
+``izar_dem.v``,                         simulation, timing with the SPEF      gate netlists; the top instantiates
+``eq_lane.v``                                                                 ``eq_lane`` four times
+``izar_dem.pg.v``,                      LVS, simulation with supplies         the same netlists with supply pins
+``eq_lane.pg.v``
+``izar_dem_CORNER.spef``,               flat timing                           parasitics of each level's own nets,
+``eq_lane_CORNER.spef``                                                       as sign-off extracted them
+``izar_dem_MODE.sdc``,                  timing of the block's netlist         the constraints of one mode
+``eq_lane_MODE.sdc``
+``izar_dem_scan.stil``                  pattern generation, tester            scan chains and test setup
+``izar_dem_bist.svf``                   tester                                memory BIST access sequence
+``izar_dem_feed_currents.tsv``          power grid design                     current at each feed point
 ``MANIFEST.tsv``                        the receiving team                    size and SHA-256 of every file, the
                                                                               release, level, commit and the run
                                                                               that built them
@@ -368,9 +337,9 @@ File                                    Read by                               Us
 
 ``MODE`` is ``func``, ``shift``, ``capture``, ``bist`` or ``tap``, and
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
-The lane's folder holds the same kinds of file for ``eq_lane_eco1``, with the
+The lane's folder holds the same kinds of file for ``eq_lane``, with the
 modes ``func``, ``shift``, ``capture`` and ``bist`` and one timing view a
-corner (``eq_lane_eco1_CORNER.lib``). Release 1.2's folders hold the same
+corner (``eq_lane_CORNER.lib``). Release 1.2's folders hold the same
 files under the names ``izar_dem_eco1`` and ``eq_lane``. These views are the
 ones that the top was built and signed off with. The flow wrote them from its
 own extraction with the same rules, and without case analysis, so they hold
@@ -402,7 +371,7 @@ without driving cells and derates. Case analysis of the mode is in the view,
 so ``func`` has test mode, scan and BIST off, and ``shift`` has test mode and
 scan enable on. Apply your own on-chip variation, driving cells and loads.
 
-``izar_dem_eco2_MODE.sdc`` holds one mode's constraints with each sourced file
+``izar_dem_MODE.sdc`` holds one mode's constraints with each sourced file
 inlined and its comments kept, for timing the block's netlist with its SPEF.
 Its port delays count from one register near each clock's mean arrival, named
 by ``-reference_pin``, as sign-off took them at the slow corner. At the
