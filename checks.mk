@@ -402,3 +402,36 @@ check-current-density-bad:
 	grep '^density: problem: ' $(DENSITY_BAD)/unlimited.log | diff $(DENSITY_BAD)/unlimited.wanted - || \
 		{ echo "the check did not fail on Via4 alone"; exit 1; }
 	@echo "the check failed on the raised segment and on the layer without a limit, as it must"
+
+# Reset crossings of the top's RTL: no register takes a value, through logic, from a register that a
+# reset clears which does not clear it, unless the crossing is a synchronizer's first stage or is listed
+# with its reason in constraints/izar_dem/reset_crossings.toml
+SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+RESET_CROSSING_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(sort $(LANE_MACROS) $(TOP_MACROS)),$(SRAM_LIB_DIR)/$(macro)_typ_1p20V_25C.lib)
+reset_crossings = python3 scripts/reset_crossings.py --top izar_dem --inc $(1)/rtl/common --liberty $(RESET_CROSSING_LIBS) \
+	--listed constraints/izar_dem/reset_crossings.toml --files $(addprefix $(1)/,$(CHECK_RTL)) --out $(2)
+
+.PHONY: check-reset-crossings check-reset-crossings-bad
+check-reset-crossings:
+	@echo "== reset crossings, izar_dem RTL"
+	@$(call reset_crossings,.,$(CHECKS)/reset_crossings)
+
+# The RTL with the AXI slave cleared asynchronously by its reset and the front ends' slot and drop data
+# cleared by theirs, as before release 1.4, must fail on the descriptor hand-off and the slot data
+check-reset-crossings-bad:
+	@echo "== reset crossings of RTL with the resets' assertions reaching the hand-off, which must fail"
+	@rm -rf $(CHECKS)/reset_crossings_bad && mkdir -p $(CHECKS)/reset_crossings_bad/src
+	@cp --parents $(CHECK_RTL) $(CHECKS)/reset_crossings_bad/src
+	@patch -s -p1 -d $(CHECKS)/reset_crossings_bad/src < tests/checks/reset_crossings_bad.patch
+	@if $(call reset_crossings,$(CHECKS)/reset_crossings_bad/src,$(CHECKS)/reset_crossings_bad/out) \
+		> $(CHECKS)/reset_crossings_bad.log 2>&1; then \
+		cat $(CHECKS)/reset_crossings_bad.log; echo "the check passed the asynchronous AXI slave"; exit 1; fi
+	@grep -v "^unlisted" $(CHECKS)/reset_crossings_bad.log; grep -c "^unlisted" $(CHECKS)/reset_crossings_bad.log | sed 's/$$/ unlisted lines/'
+	@grep -q "^unlisted reset crossing: desc_push_toggle .* rst_axi_n" $(CHECKS)/reset_crossings_bad.log \
+		|| { echo "the check missed desc_push_toggle"; exit 1; }
+	@grep -q "^unlisted reset crossing: desc_wdata .* rst_axi_n" $(CHECKS)/reset_crossings_bad.log \
+		|| { echo "the check missed desc_wdata"; exit 1; }
+	@grep -q "^unlisted reset crossing: u_sched.*taken_win .* rst_fe_n" $(CHECKS)/reset_crossings_bad.log \
+		|| { echo "the check missed the core's slot window"; exit 1; }
+	@echo "the check failed on the hand-off and the slot data, as it must"

@@ -14,7 +14,7 @@ from. Items still open would be listed in ``signoff/pending``.
 Release 1.4
 -----------
 
-Release 1.4 is release 1.2's function with three repairs, and a new layout of
+Release 1.4 is release 1.2's function with four repairs, and a new layout of
 the top made from that RTL; the lane is release 1.2's, with the same layout and
 views. Release 1.3, release 1.2 with spare cells, was never released, and
 release 1.4 holds no spare cells. What changes for you:
@@ -27,6 +27,14 @@ release 1.4 holds no spare cells. What changes for you:
   before.
 - ``rst_axi_n`` keeps a descriptor write that was performed before it: the
   queue holds the written descriptor, never a zero entry.
+- The AXI slave takes ``rst_axi_n`` at ``clk_axi`` edges too. Its readys fall
+  at the second or third ``clk_axi`` edge after the assertion, its registers
+  and its other outputs (``s_axi_bvalid``, ``s_axi_rvalid``, ``irq``) take
+  their reset values at the next edge, and the readys rise at the fourth edge
+  after the synchronized release. A descriptor write performed up to the edge
+  at which the readys fall is queued, whole, and a later one is not performed.
+  Keep ``clk_axi`` running while ``rst_axi_n`` is asserted, as the Resets
+  section asks for every reset.
 - The AXI slave takes ``rst_core_n`` at ``clk_axi`` edges. Its readys fall at
   the second or third ``clk_axi`` edge after the assertion and rise at the
   fourth after the synchronized release, so a transfer is taken whole or not at
@@ -267,7 +275,8 @@ rst_core_n  Resets the lanes, scheduler, combiners, stream output and BIST engin
             again with a new block. The AXI ready outputs fall at the second or
             third ``clk_axi`` edge after the assertion and rise at the fourth after
             the synchronized release. ``dec_valid`` stays low until the release.
-rst_axi_n   Resets the AXI slave and the configuration and interrupt registers.
+rst_axi_n   Resets the AXI slave and the configuration and interrupt registers, at
+            the second or third ``clk_axi`` edge after the assertion and the next.
             Both carriers are disabled, so new bursts are dropped and counted until
             software enables them again.
 rst_fe_n    Resets both front-end writers, aborts every lane job and flushes both

@@ -259,8 +259,12 @@ An AXI write and read in one cycle              Both are served. The read return
                                                 front end's copy takes it before the
                                                 carrier can accept a burst.
 ``rst_axi_n`` and an unanswered DESCn write     The descriptor is queued, with the written
-                                                value, if the write was performed before
-                                                the reset.
+                                                value, if the write was performed up to
+                                                the ``clk_axi`` edge at which the slave
+                                                sees the reset and its readys fall, the
+                                                second or third after the assertion. A
+                                                transfer not performed by then is dropped
+                                                without a response.
 ``rst_core_n`` and AXI transfers                Transfers taken before the readys fall
                                                 complete with their responses. Descriptor
                                                 writes performed during the core reset are

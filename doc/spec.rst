@@ -24,9 +24,10 @@ carrier's burst length, made as an ECO on release 1.1's routed top
 (*Window lock, release 1.2*). Release 1.3 (commit e2a42e4) added spare cells
 to release 1.2's routed lane and top (*Floorplan*, Spare cells), and was
 never signed off nor released. Release 1.4's RTL in ``rtl/`` is release 1.2's
-function with three repairs: waiting drops are kept in marker order,
-descriptor data survives ``rst_axi_n``, and the AXI slave sees the core reset
-at ``clk_axi`` edges. ``make`` builds the lane, whose layout is that of
+function with four repairs: waiting drops are kept in marker order,
+descriptor data survives ``rst_axi_n``, the AXI slave sees the core reset
+at ``clk_axi`` edges, and it sees its own reset at those edges too, while the
+front ends' slot and drop data is held through every reset. ``make`` builds the lane, whose layout is that of
 releases 1.1 and 1.2, and lays out the top anew from that RTL. Release 1.4
 holds no spare cells. Where the releases differ, the text names the release
 that it describes.
@@ -152,10 +153,15 @@ rst_core_n  Resets the lanes, the scheduler, both combiners, the bank pipelines,
             stays low while it is asserted. In release 1.2 the front ends' window copies
             are cleared with the rest of ``fe_wr`` and loaded again before a burst is
             accepted.
-rst_axi_n   Resets the AXI slave, the configuration and interrupt registers. Both carriers
+rst_axi_n   Resets the AXI slave, the configuration and interrupt registers. The slave
+            sees the reset at ``clk_axi`` edges, as it sees the core reset: its ready outputs
+            fall at the second or third rising edge of ``clk_axi`` after the assertion, its
+            registers and its other outputs take their reset values at the next edge, and
+            the readys rise at the fourth edge after the synchronized release. Both carriers
             are disabled by the reset, so new bursts are dropped and counted until software
-            enables them again. A descriptor write performed before the reset is queued
-            with the written value, whether or not it was answered, and a core event before
+            enables them again. A descriptor write performed up to the edge at which the
+            readys fall is queued with the written value, whether or not it was answered, and
+            a later one is not performed. A core event before
             the first ``clk_axi`` edge after the synchronized release sets no status bit. Jobs and blocks already accepted complete. In release 1.2
             a marker that a front end accepts before its synchronized enable falls takes
             the window that the front end held before the reset. In release 1.1 that burst
@@ -171,8 +177,13 @@ trst_n      Resets the TAP. ``test_mode`` and ``bist_en`` fall, which stops a ru
 =========== ================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
-slave, which ``rst_core_n`` does not reset, takes the core reset at ``clk_axi``
-edges. Samples
+slave takes both its own reset and the core reset, which does not reset it, at
+``clk_axi`` edges, so neither reset's assertion reaches the descriptor data
+and push toggles that the slave hands to the core between two edges. A read of
+``DROPS0``, ``DROPS1``, ``BLOCKS``, ``QLEVEL`` or a ``LANEn_STAT`` register
+that is performed between ``rst_core_n``'s assertion and the edge at which the
+readys fall may answer some bits of the value before the reset and some of the
+reset value. Samples
 that arrive while the ``clk_fe`` or ``clk_core`` logic is in reset, or before
 ``fe_wr`` is re-armed, are discarded. They take no burst number and are not
 counted. A burst cut short by a reset is not handed to a lane and is not
@@ -247,7 +258,12 @@ has taken the slot, ``fe_wr`` then lowers ``full[s]``, and the core lowers
 ``s`` only while both ``full[s]`` and the synchronized ``busy[s]`` are low.
 The burst number and drop events travel as data held stable while their
 level is up. A reset of either domain clears both sides, because each side
-also takes the other side's reset through a synchronizer.
+also takes the other side's reset through a synchronizer. The held data
+itself, each slot's burst number and window and the drop's number, has no
+reset: a reset clears the levels at once and leaves the data that the core
+may be taking at that moment as it is. ``fe_wr`` writes a slot's data only
+when it accepts a burst into the free slot, and the drop's number only when it
+raises the drop level, both while the core does not read them.
 
 Descriptors and scheduling
 --------------------------
@@ -633,7 +649,10 @@ a lane. A buffer is written through ``A_BIST_*`` and read through
 ``B_BIST_*``, both on ``clk_core``. ``fe_wr`` holds port A idle around each
 change of ``bist_en``. Results hold until the next rise of ``bist_en``. A
 core reset, during a run or after it, resets the engines and the result. If
-``bist_en`` is still set when the reset ends, the run starts again.
+``bist_en`` is still set when the reset ends, the run starts again. A
+Capture-DR of ``MBIST_STATUS`` in the two ``tck`` edges after ``rst_core_n``'s
+assertion, while the TAP still sees the done level high, may take some bits of
+the failure fields before the reset and some after it.
 
 ========== ======================================
 Macro      Number
@@ -1015,7 +1034,8 @@ is low at the first two ``clk_fe`` edges and the copy is loaded from ``WINn``
 at both, before the carrier can accept a burst. If the carrier is enabled,
 ``WINn`` cannot change in that time, so the copy takes a settled value.
 
-``rst_axi_n`` alone sets ``WINn`` to 156 and clears ``CTRL`` but does not
+``rst_axi_n`` alone sets ``WINn`` to 156 and clears ``CTRL`` at one
+``clk_axi`` edge, the edge after the slave sees the reset, but does not
 reach the copy. A marker that the front end accepts before its synchronized
 enable falls takes the old length in full. Once the enable falls the copy
 loads 156, and later markers are refused as on any disabled carrier until
@@ -1030,8 +1050,8 @@ enable follows from the two-flop synchronizer of ``CTRL`` bit n, a signal of
 the same ``clk_axi`` domain. Release 1.1 listed ``WINn`` as static. The
 argument below rests on two facts of the registers and one constraint:
 
-- ``WINn`` changes only while ``CTRL`` bit n is clear (or at ``rst_axi_n``,
-  which clears the bit too).
+- ``WINn`` changes only while ``CTRL`` bit n is clear (or at the edge where
+  the slave takes ``rst_axi_n``, which clears the bit at that edge too).
 - The registers take at most one write every two ``clk_axi`` cycles
   (37.736 ns), because a write waits until the previous response is taken.
 - The released constraints (``constraints/izar_dem/crossings_fe.sdc``) bound

@@ -159,7 +159,7 @@ that ends without that line. The ten took about seven seconds. At commit c717d4c
 ``make eco-unit-bad`` ran release 1.1's ``regs_tb`` and ``tap_tb`` on release 1.2's patched copy,
 and both failed, on ``ID`` 0x1A3D0002 and IDCODE 0x2A3DE001 against the values of 1.1.
 
-Four more benches drive the whole block at its ports, for cases that pass through the front end,
+Five more benches drive the whole block at its ports, for cases that pass through the front end,
 the scheduler and the registers together. They share ``tests/unit/block_harness.svh``: the
 clocks, an AXI4-Lite master that keeps its valid high from one transfer to the next, the sample
 inputs, and a decoder monitor that checks each block's header, its 184 words and ``dec_last``.
@@ -186,7 +186,8 @@ drops_fe_tb           40 markers on consecutive ``clk_fe`` cycles on a disabled 
 reset_axi_desc_tb     Both carriers enabled, four ``DESC0`` writes posted back to back and
                       ``rst_axi_n`` for five AXI cycles, asserted 1 to 10 cycles after the writes,
                       2 ns or 12 ns after the edge (20 trials). ``QLEVEL`` counts every answered
-                      write and at most the one taken but not answered, and every entry is the
+                      write and at most those taken but not answered when the reset was asserted,
+                      which the slave may perform until it sees the reset, and every entry is the
                       descriptor written: the dropped burst of its number streams its own two IR
                       slots, with no mismatch. The trials follow one another, so ``DROPS0``,
                       ``BLOCKS`` and the burst numbers must also survive each AXI reset
@@ -198,6 +199,15 @@ reset_core_axi_tb     Every event toggle of the core left odd, ``IRQ_STATUS`` cl
                       low from the third edge of the reset, each transfer that the master saw
                       taken is answered, ``irq`` stays low and ``IRQ_STATUS``, ``BLOCKS``,
                       ``DROPS0``, ``DROPS1`` and ``QLEVEL`` read 0 after the reset
+reset_edge_tb         ``rst_axi_n`` asserted 0.5, 6, 12 and 18.768 ns (0.1 ns before the next edge)
+                      after a ``clk_axi`` edge, 1 to 4 cycles after two ``DESC0`` writes (16
+                      trials), and ``rst_fe_n`` and ``rst_core_n`` 0.5, 9 and 19.131 ns after a
+                      ``clk_fe`` edge while both carriers write bursts (6 trials). The slave's
+                      ``write_go``, ``aw_addr`` and ``w_beat``, from which the descriptor hand-off
+                      takes its next state, change only at ``clk_axi`` edges, and the front ends'
+                      slot numbers, windows and drop numbers only at ``clk_fe`` edges; each must
+                      have changed at least once. ``QLEVEL`` after each AXI reset is at least the
+                      writes answered and at most two
 ===================== ============================================================================
 
 A ready that the core reset clears between two edges shows no lost handshake in a simulation
@@ -208,7 +218,17 @@ so a handshake may still complete at the first edges after ``rst_core_n`` falls.
 testbench's check of the ports during a core reset, and ``regs_tb``, therefore accept a ready at
 the first two of them.
 
-On the RTL of commit 75f0a20 all four benches fail:
+A value that a reset clears between two edges, and that a register of another reset takes,
+shows no fault in a simulation without delays either: each register takes the whole old value or
+the whole new one. In a layout the nets reach the registers with their own delays, so the taking
+register can get a mixture, or a push toggle without its data. ``reset_edge_tb`` therefore checks
+the cause, a change between edges, and the reset crossing check (*Reset crossings*) lists every
+such path in the RTL. On the RTL of commit e4865bb ``reset_edge_tb`` fails: the hand-off's inputs
+change between edges 16 times, once in each AXI trial, and the slot data 6 times, once in each
+front-end trial, 0.5 to 19.131 ns after an edge. On the RTL of this release it passes, having seen
+80 changes of the hand-off's inputs and 2 of the slot data, all at edges.
+
+On the RTL of commit 75f0a20 the first four benches fail:
 
 ===================== ============================================================================
 Bench                 Result
@@ -225,6 +245,35 @@ reset_axi_desc_tb     In the four trials whose reset fell 2 ns after a write was
 reset_core_axi_tb     In all eight trials the readies fall 1 to 12 ns before an edge. At leads of
                       1, 4 and 8 ns the master's last read or write is never answered (13 of 14)
 ===================== ============================================================================
+
+Reset crossings
+---------------
+
+``make check-reset-crossings`` reads the top's RTL with Yosys (``read_slang``, ``proc``,
+``flatten``; the kit's cells and the SRAMs as black boxes) and lists every register and macro
+input that takes a value, through logic, from a register that a reset clears which does not
+clear it (``scripts/reset_crossings.py``). Each register's resets are the reset ports whose
+assertion clears it asynchronously, traced through the reset synchronizers and gates, with the
+test bypass's select left out. A clock gate counts as a register with the resets common to all
+that it clocks. A synchronizer's first stage is built to take a change at any time and is
+sorted out as such. Every other crossing must match an entry with its reason in
+``constraints/izar_dem/reset_crossings.toml``, or the check fails; an entry that matches nothing
+fails it too. On the RTL of this release it lists 22,034 registers and macro pins and 12,082
+crossing bits in 490 groups: 17 synchronizer first stages and 473 listed, in eight entries:
+
+- reads of the core's counters and lane status, and the TAP's capture of the BIST result, as
+  the core reset clears them (read answers, which the specification states);
+- the front ends' slot and drop data, which no reset clears, written only while the core does not
+  read it;
+- ``test_mode`` into the macros' test paths (static);
+- the contents of the IR banks, the burst buffers and the lanes' path memories, which the
+  resets leave undefined or discard.
+
+``make check-reset-crossings-bad`` undoes this release's repair of the AXI slave and the front
+ends in a copy of the RTL (``tests/checks/reset_crossings_bad.patch``) and must fail with the
+descriptor hand-off and the core's slot window among the unlisted crossings; it does, with 34
+unlisted groups. The lane's RTL is read flat with the top's. The check follows the functional
+paths; the scan paths of the test modes are not judged. Each run takes about a minute.
 
 Test mode
 ---------

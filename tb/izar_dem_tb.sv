@@ -275,19 +275,22 @@ module izar_dem_tb;
 
   // check ports during resets
 
-  // The AXI slave takes the core reset's assertion at a clk_axi edge, so a handshake may still complete
-  // at the first two edges after rst_core_n falls
+  // The AXI slave takes the assertions of the core reset and of its own reset at clk_axi edges, so a
+  // handshake may still complete at the first two edges after rst_core_n or rst_axi_n falls, and irq
+  // falls one edge later
   int core_reset_edges = 0;
+  int axi_reset_edges = 0;
 
   always @(posedge clk_axi) begin
     core_reset_edges = rst_core_n === 1'b0 ? core_reset_edges + 1 : 0;
-    if (armed && (core_reset_edges > 2 || rst_axi_n === 1'b0)) begin
+    axi_reset_edges = rst_axi_n === 1'b0 ? axi_reset_edges + 1 : 0;
+    if (armed && (core_reset_edges > 2 || axi_reset_edges > 2)) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
         fail($sformatf("reset: AXI readies aw %b w %b ar %b while rst_core_n %b rst_axi_n %b", s_axi_awready,
                        s_axi_wready, s_axi_arready, rst_core_n, rst_axi_n));
       end
     end
-    if (armed && rst_axi_n === 1'b0 && irq !== 1'b0) begin
+    if (armed && axi_reset_edges > 3 && irq !== 1'b0) begin
       fail($sformatf("reset: irq %b during AXI reset", irq));
     end
     if (armed && rst_axi_n === 1'b1 && rst_core_n === 1'b1) begin
@@ -2349,15 +2352,17 @@ module izar_dem_tb;
   // CTRL history of the running trial
   bit ctrl_first[2];
   realtime ctrl_times[2][$];
+  realtime ctrl_spreads[2][$];
   bit ctrl_values[2][$];
 
-  // CTRL bit just before a clk_fe rise: 0, 1, or 2 when a change lands within 50 ps of it
+  // CTRL bit just before a clk_fe rise: 0, 1, or 2 when a change lands within 50 ps of it or may land
+  // at it. A change lands at its time, or anywhere up to its spread later.
   function automatic int ctrl_before(int carrier, realtime rise);
     int value;
 
     value = ctrl_first[carrier];
     foreach (ctrl_times[carrier][i]) begin
-      if (ctrl_times[carrier][i] < rise - 0.05) begin
+      if (ctrl_times[carrier][i] + ctrl_spreads[carrier][i] < rise - 0.05) begin
         value = ctrl_values[carrier][i];
       end else if (ctrl_times[carrier][i] <= rise + 0.05) begin
         return 2;
@@ -2572,6 +2577,7 @@ module izar_dem_tb;
       read_register(c == 0 ? DROPS0 : DROPS1, drops_before[c]);
       ctrl_first[c] = kind != WIN_PULSE && active[c];
       ctrl_times[c].delete();
+      ctrl_spreads[c].delete();
       ctrl_values[c].delete();
     end
     for (int l = 0; l < 4; l++) begin
@@ -2633,9 +2639,11 @@ module izar_dem_tb;
               if (active[c] && write_lands.size() == (kind == WIN_PULSE ? 3 : 2)) begin
                 if (kind == WIN_PULSE) begin
                   ctrl_times[c].push_back(write_lands[0]);
+                  ctrl_spreads[c].push_back(0.0);
                   ctrl_values[c].push_back(1);
                 end
                 ctrl_times[c].push_back(write_lands[write_lands.size() - 2]);
+                ctrl_spreads[c].push_back(0.0);
                 ctrl_values[c].push_back(0);
                 changed = write_lands[write_lands.size() - 1];
               end
@@ -2644,9 +2652,14 @@ module izar_dem_tb;
           WIN_RESET_AXI: begin
             #(reset_start - $realtime);
             rst_axi_n = 0;
-            changed = $realtime;
+
+            // The slave sees the reset at the second or third clk_axi edge after the assertion and
+            // clears CTRL and sets WINn at the next edge, the third or the fourth
+            repeat (3) @(posedge clk_axi);
+            changed = $realtime + axi_period;
             for (int c = 0; c < 2; c++) begin
               ctrl_times[c].push_back($realtime);
+              ctrl_spreads[c].push_back(axi_period);
               ctrl_values[c].push_back(0);
             end
             #(reset_end - $realtime);

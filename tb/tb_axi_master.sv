@@ -77,9 +77,14 @@ module tb_axi_master (
     rready = ($urandom_range(99) < ready_percent);
   end
 
+  // The slave takes the AXI reset's assertion at a clock edge and clears its responses at the next,
+  // the third edge after the assertion
+  int reset_edges = 0;
+
   // take and check responses
   always @(posedge clk) begin
     cycle++;
+    reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
     if (awvalid === 1'b1 && awready === 1'b1) begin
       address_cycle = cycle;
     end
@@ -90,7 +95,7 @@ module tb_axi_master (
       read_cycle = cycle;
     end
     if (!armed || !rst_n) begin
-      if (armed && (bvalid !== 1'b0 || rvalid !== 1'b0)) begin
+      if (armed && reset_edges > 3 && (bvalid !== 1'b0 || rvalid !== 1'b0)) begin
         fail($sformatf("axi: bvalid %b rvalid %b during AXI reset", bvalid, rvalid));
       end
       cut_transfers();

@@ -241,13 +241,11 @@ module fe_wr (
     end
   end
 
-  // Hold the slot data and levels. A burst's full rises only once every older drop is acknowledged,
-  // so that the core never sees a burst ahead of a drop that precedes it.
+  // Hold the slot levels. A burst's full rises only once every older drop is acknowledged, so that
+  // the core never sees a burst ahead of a drop that precedes it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_full <= '0;
-      slot_num <= '0;
-      slot_win <= '0;
       done_wait <= '0;
       done_mark <= '0;
     end else begin
@@ -265,10 +263,19 @@ module fe_wr (
           slot_full[slot] <= 1'b1;
           done_wait[slot] <= 1'b0;
         end
-        if (accept && free_slot == 2'(slot)) begin
-          slot_num[slot] <= next_num;
-          slot_win[slot] <= win_copy;
-        end
+      end
+    end
+  end
+
+  // Hold the slot data, which the core reads only while the slot's full level is up. No reset clears
+  // it, so a reset's assertion, which clears the full level at once, leaves the data that the core may
+  // be taking at that moment unchanged; a slot's data is written when its burst is accepted, before
+  // the burst's full level can rise.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      if (accept && free_slot == 2'(slot)) begin
+        slot_num[slot] <= next_num;
+        slot_win[slot] <= win_copy;
       end
     end
   end
@@ -317,7 +324,6 @@ module fe_wr (
       run_read <= '0;
       drop_total <= '0;
       drop_req <= 1'b0;
-      drop_num <= '0;
     end else begin
       run_start <= run_start_next;
       run_length <= run_length_next;
@@ -330,10 +336,17 @@ module fe_wr (
       drop_total <= drop_total + {14'd0, drop_new} - {15'd0, drop_start};
       if (drop_start) begin
         drop_req <= 1'b1;
-        drop_num <= run_start[run_head];
       end else if (ack_sync) begin
         drop_req <= 1'b0;
       end
+    end
+  end
+
+  // Hold the drop's number, which the core reads only while drop_req is up; like the slot data it has
+  // no reset, so a reset leaves it unchanged while drop_req falls
+  always_ff @(posedge clk) begin
+    if (drop_start) begin
+      drop_num <= run_start[run_head];
     end
   end
 

@@ -62,7 +62,9 @@ module regs (
   localparam logic [31:0] ID_VALUE = 32'h1A3D0002;
   localparam logic [7:0] WIN_RESET = 8'd156;
 
+  logic        axi_live;
   logic        core_seen;
+  logic        accept;
   logic        core_run;
   logic        aw_valid;
   logic [15:0] aw_addr;
@@ -87,6 +89,19 @@ module regs (
   logic [6:0]  irq_enable;
   logic [6:0]  irq_clear;
 
+  // See the AXI reset at clk_axi edges. Its synchronizer's output falls at once when rst_axi_n is
+  // asserted and stays low until the second edge after the release, so these two stages see every
+  // reset: axi_live falls at the second or third edge after the assertion and rises at the fourth after
+  // the release. The readys fall with it, and every register of the slave is cleared at the edges where
+  // axi_live is low. None is cleared asynchronously, so the reset's assertion reaches the descriptor
+  // hand-off, which only the core reset clears, at an edge, as timed logic.
+  cdc_sync u_axi_live (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(rst_n),
+    .q(axi_live)
+  );
+
   // See the core reset at clk_axi edges. The first synchronizer is cleared by the core reset at once,
   // so that no pulse is missed, and the second gives its state at an edge: core_run falls at the second
   // or third edge after the core reset is asserted and rises at the fourth after its release.
@@ -99,18 +114,21 @@ module regs (
 
   cdc_sync u_core_run (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(core_seen),
     .q(core_run)
   );
+
+  // Take beats only while both resets are seen inactive
+  assign accept = core_run && axi_live;
 
   // Receive channels
   regs_skid #(
     .WIDTH(16)
   ) u_aw_skid (
     .clk(clk),
-    .rst_n(rst_n),
-    .accept(core_run),
+    .live(axi_live),
+    .accept(accept),
     .in_valid(s_axi_awvalid),
     .in_ready(s_axi_awready),
     .in_data(s_axi_awaddr),
@@ -123,8 +141,8 @@ module regs (
     .WIDTH(31)
   ) u_w_skid (
     .clk(clk),
-    .rst_n(rst_n),
-    .accept(core_run),
+    .live(axi_live),
+    .accept(accept),
     .in_valid(s_axi_wvalid),
     .in_ready(s_axi_wready),
     .in_data({&s_axi_wstrb, s_axi_wdata[29:0]}),
@@ -137,8 +155,8 @@ module regs (
     .WIDTH(16)
   ) u_ar_skid (
     .clk(clk),
-    .rst_n(rst_n),
-    .accept(core_run),
+    .live(axi_live),
+    .accept(accept),
     .in_valid(s_axi_arvalid),
     .in_ready(s_axi_arready),
     .in_data(s_axi_araddr),
@@ -168,8 +186,8 @@ module regs (
                    || (aw_addr == ADDR_WIN1 && carrier_enable[1]);
 
   // Configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!axi_live) begin
       carrier_enable <= 2'b00;
       win0 <= WIN_RESET;
       win1 <= WIN_RESET;
@@ -195,12 +213,14 @@ module regs (
 
   // Hand descriptors to the core as data and push toggles. Only the core reset clears them, while the
   // queues that read them are in reset too, so an AXI reset neither changes a descriptor that is being
-  // pushed nor makes a push. A descriptor write performed during the core reset pushes nothing.
+  // pushed nor makes a push: a write performed before the edge at which the slave sees the AXI reset
+  // is pushed whole, and a later one is not performed. A descriptor write performed during the core
+  // reset pushes nothing.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       desc_push_toggle <= 2'b00;
       desc_wdata <= '0;
-    end else if (write_go && write_full) begin
+    end else if (axi_live && write_go && write_full) begin
       if (aw_addr == ADDR_DESC0 || aw_addr == ADDR_DESC1) begin
         desc_wdata <= w_beat[29:0];
       end
@@ -223,13 +243,13 @@ module regs (
     .WIDTH(7)
   ) u_event_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(event_toggle),
     .q(event_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!axi_live) begin
       event_late <= '0;
       event_seen <= '0;
       event_fill <= '0;
@@ -249,8 +269,8 @@ module regs (
   // Interrupt status, an event winning over a clear in the same cycle
   assign irq_clear = (write_go && write_full && aw_addr == ADDR_IRQ_STATUS) ? w_beat[6:0] : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!axi_live) begin
       irq_status <= '0;
       irq <= 1'b0;
     end else begin
@@ -261,8 +281,8 @@ module regs (
 
   // Write response, OKAY or SLVERR, so only bit 1 is stored; a locked window answers SLVERR whatever
   // its strobes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!axi_live) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp[1] <= 1'b0;
     end else if (!s_axi_bvalid) begin
@@ -300,8 +320,8 @@ module regs (
   end
 
   // Read response
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!axi_live) begin
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;
       s_axi_rresp[1] <= 1'b0;

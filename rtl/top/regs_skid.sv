@@ -4,7 +4,7 @@ module regs_skid #(
   parameter int WIDTH = 16
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             live,
   input  logic             accept,
   input  logic             in_valid,
   output logic             in_ready,
@@ -36,9 +36,9 @@ module regs_skid #(
     end
   end
 
-  // Store beats
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Store beats; everything is cleared at the edges where live is low
+  always_ff @(posedge clk) begin
+    if (!live) begin
       entry[0] <= '0;
       entry[1] <= '0;
       write_pointer <= 1'b0;
@@ -58,8 +58,8 @@ module regs_skid #(
 
   // Permit a beat in the next cycle only while an entry will be free, and only while accept is high.
   // Both are registers of this clock, so the ready changes only at its edges.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!live) begin
       room <= 1'b0;
     end else begin
       room <= (next_count != 2'd2);

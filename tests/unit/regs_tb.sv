@@ -506,9 +506,11 @@ module regs_tb;
     write_burst(4);
     $display("first access after core reset: %0d checks", checks);
 
-    // AXI reset returns the registers to their reset values
+    // AXI reset returns the registers to their reset values. The slave sees it at a clock edge, so the
+    // readies fall at the second or third edge after the assertion
     @(negedge clk);
     rst_n = 1'b0;
+    repeat (2) tick();
     check_ready_low = 1'b1;
     repeat (3) tick();
     check_ready_low = 1'b0;

@@ -70,11 +70,13 @@ module reset_axi_desc_tb;
                                                                  result.response, k));
     end
 
-    // The queue holds every answered descriptor and at most the one written but not yet answered
+    // The queue holds every answered descriptor and at most those taken but not answered when the reset
+    // was asserted: the slave, which sees the reset at the second or third AXI edge after the assertion,
+    // may perform them until then
     read_register(QLEVEL, value);
     level = int'(value[4:0]);
     $display("reset_axi_desc_tb: %s: %0d writes taken, %0d answered, QLEVEL %0d", name, taken, answered, level);
-    check(level >= answered && level <= answered + 1 && level <= taken,
+    check(level >= answered && level <= taken,
           $sformatf("%s: QLEVEL %0d with %0d writes taken and %0d answered", name, level, taken, answered));
     check_equal($sformatf("%s: QLEVEL carrier 1", name), value[12:8], 0);
 
