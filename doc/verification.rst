@@ -213,10 +213,14 @@ reset_edge_tb         ``rst_axi_n`` asserted 0.5, 6, 12 and 18.768 ns (0.1 ns be
 A ready that the core reset clears between two edges shows no lost handshake in a simulation
 without delays, because the master then sees it fall at once. The 9 ns view of the readies in
 ``reset_core_axi_tb`` shows the lost transfer, and the check that the readies change only at edges
-shows the fault at any lead. The AXI slave takes the core reset's assertion at a ``clk_axi`` edge,
-so a handshake may still complete at the first edges after ``rst_core_n`` falls. The top-level
-testbench's check of the ports during a core reset, and ``regs_tb``, therefore accept a ready at
-the first two of them.
+shows the fault at any lead. The AXI slave takes the assertions of the core reset and of its own
+reset at a ``clk_axi`` edge, so a handshake may still complete at the first edges after
+``rst_core_n`` or ``rst_axi_n`` falls. The top-level testbench's check of the ports during either
+reset, and ``regs_tb``, therefore accept a ready at the first two of them; the testbench's AXI
+master accepts ``s_axi_bvalid`` and ``s_axi_rvalid`` at the first three edges of an AXI reset, and
+``irq`` may stay high for three. The window run ``win_reset_axi`` takes ``CTRL`` and ``WINn`` as
+changing at the third or the fourth ``clk_axi`` edge after the reset's assertion, where release 1.2's
+bench took them at the assertion.
 
 A value that a reset clears between two edges, and that a register of another reset takes,
 shows no fault in a simulation without delays either: each register takes the whole old value or

@@ -90,6 +90,38 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($cost) / $dbu}] [expr {$chain / 2}]]
 }
 
+# Keep the 60.48 um gaps between the bank columns free of cells from here on. They are ways for
+# wires, and global placement, which spreads the cells with them open, leaves a few cells in them; a
+# flop there is reached by a scan chain only through the gap's ends (nine flops in the gap between
+# u_bank3 and u_bank5 left a 225 um hop in the first layout of release 1.4's RTL). The legalization
+# below moves those cells out to the gaps' mouths, and the blockages keep later buffers out.
+set bank_boxes {}
+foreach inst [instances_of $bank] {
+    set box [$inst getBBox]
+    lappend bank_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach left $bank_boxes {
+    lassign $left left_name lx0 ly0 lx1 ly1
+    foreach right $bank_boxes {
+        lassign $right right_name rx0 ry0 rx1 ry1
+        set gap [expr {$rx0 - $lx1}]
+        if {$gap <= 0 || $gap > round($bank_gap * $dbu) || $ly0 != $ry0 || $ly1 != $ry1} {
+            continue
+        }
+        set inside 0
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {![[$inst getMaster] isBlock] && [$box xMax] > $lx1 && [$box xMin] < $rx0 && [$box yMax] > $ly0 \
+                    && [$box yMin] < $ly1} {
+                incr inside
+            }
+        }
+        odb::dbBlockage_create $block $lx1 $ly0 $rx0 $ly1
+        puts [format "stitch: no cells in the %.2f um gap between %s and %s, %d cells moved out" \
+            [expr {double($gap) / $dbu}] $left_name $right_name $inside]
+    }
+}
+
 # Legalize, so the order follows the places that the flops keep and not those over macros
 detailed_placement
 
