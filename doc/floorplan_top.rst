@@ -70,7 +70,13 @@ the corner quarter share one 189 um channel, and the corner columns stand
 the north strip's channel. The east strip starts 75 um east of the inner
 corner, which leaves a passage from the bank channels to the decoder pins, and
 faces its pins down into the east channel, which runs on from the corner
-channel. Each bank's ``bank_rmw`` slice sits in the channel its pins face. The buffer pair is centred in the height below the
+channel. The 60.48 um gaps between the bank columns, in each strip and in the
+corner quarter, are ways for wires: global placement spreads the cells with
+them open, and the scan stitch then puts a placement blockage over each before
+it legalizes the placement, which moves the cells left there (1,175 in release
+1.4) to the gaps' mouths and keeps later buffers out. A flop in a gap is reached
+by a scan chain only through the gap's ends; in the first layout of release
+1.4's RTL nine flops there left a 225 um hop. Each bank's ``bank_rmw`` slice sits in the channel its pins face. The buffer pair is centred in the height below the
 banks and shares a 60.48 um channel beside the sample pins. The AXI, TAP, BIST
 and scan logic fills the corner quarter's south part.
 
@@ -80,9 +86,9 @@ Placement
 The top's own cells fill only about a fifth of the rows left between the
 macros, and the free rows run in channels that the banks close off. The north
 channel, between lanes 0 and 1 and the north strip, reaches the corner quarter
-through the rows west of the north strip and the upper corner banks and through
-the gap between the bank columns, and the east channel reaches it at the inner
-corner. The placer spreads cells
+through the rows west of the north strip and the upper corner banks, its wires
+also through the gap between the bank columns, and the east channel reaches it
+at the inner corner. The placer spreads cells
 to a target density of 0.45, about half the free rows, and keeps the registers
 below in placement regions, so that top logic runs without gaps along both
 ways. Each region is a band just deep enough for its registers at a density of
