@@ -369,7 +369,7 @@ These are the figures of release 1.1. Release 1.2's ECO level, over the twelve r
 patched RTL, covered 2,234 of 2,238 lines (99.8%) and 979 of 983 branches (99.6%) in the clean
 ``make signoff`` of 95c94d1 (``runs/make_signoff_5.rst``). The branches that it left are in
 ``lane_ctl.sv`` (lines 121 and 123), ``comb.sv`` (line 240) and ``sched_carrier.sv`` (line 331).
-The figures of release 1.4, whose RTL adds the three repairs, are in ``runs/release_1_4.rst``.
+The figures of release 1.4, whose RTL adds the four repairs, are in ``runs/release_1_4.rst``.
 
 These branches are not reached in release 1.1:
 
