@@ -26,7 +26,7 @@ export FOUR_STATE_SIM
 CHECK_TARGETS := check-scan-lane check-scan-top check-capture-lane check-capture-top check-xcheck check-hold-share check-ir-share \
 	check-flat-timing check-bist-tap
 checks: $(CHECK_TARGETS)
-checks-bad: check-scan-bad check-scan-bad-top check-capture-bad check-xcheck-bad check-hold-bad check-ir-bad check-flat-timing-bad check-current-density-bad \
+checks-bad: check-scan-bad check-scan-bad-top check-capture-bad check-xcheck-bad check-reset-crossings-bad check-hold-bad check-ir-bad check-flat-timing-bad check-current-density-bad \
 	check-bist-tap-bad
 
 # Scan descriptions in STIL for the test team, from the level's chains and latest netlist, and a table
