@@ -322,3 +322,39 @@ is in the file named in the last column.
      - 0 (router); see the record for the kit's decks
      - 772,611
      - ``spares_1_3.rst``
+   * - izar_dem
+     - 71ecabd
+     - release 1.4's RTL (four repairs), the top laid out anew with release 1.2's stitch, whole
+       sign-off with --record in the working build: SIGNOFF PASS, 30 checks; the floorplan check
+       failed on a 225 um scan hop
+     - +0.514 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0
+     - 808,232
+     - ``release_1_4.rst``
+   * - izar_dem
+     - (working tree)
+     - placement blockages over the gaps between side-by-side banks from the floorplan on; stopped
+       in detailed routing
+     - -6.344 (global route)
+     - -121.128
+     - +0.036
+     - not read
+     - not run
+     - not read
+     - ``release_1_4.rst``
+   * - both
+     - aa0efad
+     - the stitch blocks the 60.48 um gaps between the bank columns before it legalizes: top
+       SIGNOFF PASS, 30 checks, with --record in the working build, longest scan hop 191 um; then
+       the clean make signoff of aa0efad, all 18 steps passed, the same final DEFs; the bad-input
+       targets, the hand-off and the release runs, release 1.4
+     - +1.538 lane, +0.140 top (sign-off)
+     - 0
+     - +0.052 lane, +0.035 top (sign-off)
+     - 0
+     - 0 at both levels
+     - 415,679 lane, 805,802 top
+     - ``release_1_4.rst``

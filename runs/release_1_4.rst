@@ -117,3 +117,26 @@ In the clone, after ``make signoff``:
   currents add up to the sign-off power at each rail (78.39 mA over five feeds).
 - ``make handoff-check-bad`` (exit 0): each bad copy failed as it must, the last on constraints
   without their reference pins (hold off by 2.89 ns).
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL`` ran in the working tree at
+1ab5aff, side by side at ``-j 3`` (lane) and ``-j 6`` (top), on the working build, whose final
+DEFs have the same MD5 as the clean run's. They ran there rather than in the clone because the
+working tree has the locked limit files beside it, so ``lock`` is compared; the first attempt in
+the clone reported it not applicable and was stopped.
+
+============== ========================================================== ======= =========================================
+Level          Verdict                                                    Time    Excerpt
+============== ========================================================== ======= =========================================
+eq_lane        SIGNOFF PASS eq_lane: 30 passed; not applicable: frozen,   1,392 s ``excerpts/release_1_4_eq_lane.txt``
+               rebuilt, levels, faults
+izar_dem       SIGNOFF PASS izar_dem: 31 passed; not applicable: frozen,  1,569 s ``excerpts/release_1_4_izar_dem.txt``
+               rebuilt, faults
+============== ========================================================== ======= =========================================
+
+Each passed ``lock``. Every figure equals that of the same level's sign-off in the clean ``make
+signoff``. By the sign-off command's own rule for a release of over 10,000 cells, the layout rule
+check ran the kit's main rules without its extra rules and without density, as
+``doc/integration.rst`` tells the chip team.
