@@ -81,13 +81,20 @@ so a faster ``tck`` still waits as long. If your tester runs ``clk_core``
 slower than 106 MHz, the run takes proportionally longer, and the wait must
 be at least 15,000 core periods divided by the TCK period, less 13. A March
 C- run on the largest macro takes 10,240 core cycles, and the synchronizers
-between ``tck`` and ``clk_core`` add about 50.
+between ``tck`` and ``clk_core`` and the TAP's four-edge wait on the done
+level (*Status register*) add about 70.
 
 Status register
 ---------------
 
 MBIST_STATUS (instruction ``1010``) captures 17 bits. It reads all zeros
-until the run is done. The result holds until the next rise of ``bist_en``.
+until the run is done. The TAP samples the failure fields once it sees the
+done level, which crosses from ``clk_core`` through two ``tck`` flops, and
+shows done only after the level has stayed high for four more ``tck`` edges,
+so every capture that shows done holds the fields that go with it. The
+result holds until the next rise of ``bist_en`` or a core reset. A core reset
+clears it: a capture in the three ``tck`` edges after the reset's assertion
+reads the result before the reset or all zeros, and a later one all zeros.
 
 ====== ======= ==================================================================
 Bits   Field   Meaning

@@ -123,10 +123,14 @@ OKAY. Reads of ``DESC0`` and ``DESC1`` return 0 with OKAY. A core event sets
 its ``IRQ_STATUS`` bit at the fourth rising edge of ``clk_axi`` after it, and
 ``irq`` follows one cycle later; the event wins over a write-1-to-clear of the
 same bit at that edge. ``DROPS0``, ``DROPS1``, ``BLOCKS`` and the
-``LANEx_STAT`` registers are cleared only by ``rst_core_n``. A read of these
-registers or of ``QLEVEL`` taken as ``rst_core_n`` is asserted returns, in
-each bit, the old value or 0. Bits outside the listed fields read as 0, and writes to them
-are ignored.
+``LANEx_STAT`` registers are cleared only by ``rst_core_n``. The slave takes
+one read at a time: it samples the register at the ``clk_axi`` edge that
+performs the read and raises ``s_axi_rvalid`` at the fourth edge after that,
+so a read that finds the slave idle is answered at the fifth edge after its
+address handshake. A read of these registers or of ``QLEVEL`` taken as
+``rst_core_n`` is asserted returns the value before the reset or 0, never a
+mixture. Bits outside the listed fields read as 0, and writes to them are
+ignored.
 
 ====== ============ ==== ==================================================================
 Offset Name         Acc  Fields

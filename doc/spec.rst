@@ -18,7 +18,7 @@ corner. Ports and registers are specified in ``interface.rst``. This document
 gives the data formats, the algorithms that the reference model in
 ``model/`` implements bit for bit, the floorplan and the clocking.
 
-The document describes release 1.4. Release 1.1 (commit c587764) is the
+The document describes release 1.5. Release 1.1 (commit c587764) is the
 first signed-off release. Release 1.2 (commit 2f3ed46) adds a lock on each
 carrier's burst length, made as an ECO on release 1.1's routed top
 (*Window lock, release 1.2*). Release 1.3 (commit e2a42e4) added spare cells
@@ -27,10 +27,13 @@ never signed off nor released. Release 1.4's RTL in ``rtl/`` is release 1.2's
 function with four repairs: waiting drops are kept in marker order,
 descriptor data survives ``rst_axi_n``, the AXI slave sees the core reset
 at ``clk_axi`` edges, and it sees its own reset at those edges too, while the
-front ends' slot and drop data is held through every reset. ``make`` builds the lane, whose layout is that of
-releases 1.1 and 1.2, and lays out the top anew from that RTL. Release 1.4
-holds no spare cells. Where the releases differ, the text names the release
-that it describes.
+front ends' slot and drop data is held through every reset. Release 1.4 (commit aa0efad)
+lays out the top anew from that RTL. Release 1.5's RTL adds one repair: the AXI slave's
+answers to reads of the core's registers, and the TAP's MBIST_STATUS, give the value before a
+core reset or the reset value, never a mixture (*What each reset does alone*, *Memory BIST*).
+``make`` builds the lane, whose layout is that of releases 1.1 to 1.4, and lays out the top
+anew from that RTL. Releases 1.4 and 1.5 hold no spare cells. Where the releases differ, the
+text names the release that it describes.
 
 Levels
 ------
@@ -181,9 +184,11 @@ slave takes both its own reset and the core reset, which does not reset it, at
 ``clk_axi`` edges, so neither reset's assertion reaches the descriptor data
 and push toggles that the slave hands to the core between two edges. A read of
 ``DROPS0``, ``DROPS1``, ``BLOCKS``, ``QLEVEL`` or a ``LANEn_STAT`` register
-that is performed between ``rst_core_n``'s assertion and the edge at which the
-readys fall may answer some bits of the value before the reset and some of the
-reset value. Samples
+answers the value before the reset or the reset value, 0, never a mixture: the
+slave samples a read at the ``clk_axi`` edge that performs it and answers at
+the fourth edge after that, and it answers 0 for these registers if it saw
+the core reset at any of those five edges, which it does for every reset
+asserted before the edge after the sample. Samples
 that arrive while the ``clk_fe`` or ``clk_core`` logic is in reset, or before
 ``fe_wr`` is re-armed, are discarded. They take no burst number and are not
 counted. A burst cut short by a reset is not handed to a lane and is not
@@ -649,10 +654,11 @@ a lane. A buffer is written through ``A_BIST_*`` and read through
 ``B_BIST_*``, both on ``clk_core``. ``fe_wr`` holds port A idle around each
 change of ``bist_en``. Results hold until the next rise of ``bist_en``. A
 core reset, during a run or after it, resets the engines and the result. If
-``bist_en`` is still set when the reset ends, the run starts again. A
-Capture-DR of ``MBIST_STATUS`` in the two ``tck`` edges after ``rst_core_n``'s
-assertion, while the TAP still sees the done level high, may take some bits of
-the failure fields before the reset and some after it.
+``bist_en`` is still set when the reset ends, the run starts again. The TAP
+samples the failure fields once it sees the done level high, and shows done
+only after the level has stayed high for four more ``tck`` edges, so a
+Capture-DR of ``MBIST_STATUS`` after ``rst_core_n``'s assertion reads the
+result before the reset or all zeros, never a done bit without its fields.
 
 ========== ======================================
 Macro      Number

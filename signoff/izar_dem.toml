@@ -153,7 +153,7 @@ reason = "the BIST enable and the done level, each through a two-flop synchroniz
 scheme = "qualified"
 from = ["u_mbist*.result_*"]
 modes = ["func", "bist", "tap", "capture"]
-reason = "the failing macro and address are held while the done level is up, and captured once it is synchronized"
+reason = "the failing macro and address are held while the done level is up; the TAP samples them once the level is synchronized and uses the sample only after the level has stayed up for four more tck edges"
 
 [[crossing]]
 scheme = "static"

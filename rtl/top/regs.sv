@@ -73,6 +73,13 @@ module regs (
   logic        ar_valid;
   logic [15:0] ar_addr;
   logic        read_go;
+  logic        read_busy;
+  logic [1:0]  read_wait;
+  logic        read_clean;
+  logic        read_core;
+  logic        read_error;
+  logic [31:0] read_sample;
+  logic        core_value;
   logic        write_go;
   logic        write_full;
   logic        write_mapped;
@@ -167,7 +174,7 @@ module regs (
 
   // Let a write go no sooner than the oldest waiting read. A read that arrives with the write sees
   // the old value unless an earlier read is still unanswered; then the order is free, as AXI allows.
-  assign read_go = ar_valid && !s_axi_rvalid;
+  assign read_go = ar_valid && !read_busy && !s_axi_rvalid;
   assign write_go = aw_valid && w_valid && !s_axi_bvalid && (!ar_valid || read_go);
   assign write_full = w_beat[30];
 
@@ -295,10 +302,11 @@ module regs (
 
   assign s_axi_bresp[0] = 1'b0;
 
-  // Read multiplexer
+  // Read multiplexer. core_value marks the registers that the core reset clears.
   always_comb begin
     read_mapped = 1'b1;
     read_value = '0;
+    core_value = 1'b0;
     case (ar_addr)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CTRL: read_value[1:0] = carrier_enable;
@@ -306,17 +314,72 @@ module regs (
       ADDR_WIN1: read_value[7:0] = win1;
       ADDR_IRQ_STATUS: read_value[6:0] = irq_status;
       ADDR_IRQ_ENABLE: read_value[6:0] = irq_enable;
-      ADDR_DROPS0: read_value[15:0] = drop_count[0];
-      ADDR_DROPS1: read_value[15:0] = drop_count[1];
+      ADDR_DROPS0: begin
+        read_value[15:0] = drop_count[0];
+        core_value = 1'b1;
+      end
+      ADDR_DROPS1: begin
+        read_value[15:0] = drop_count[1];
+        core_value = 1'b1;
+      end
       ADDR_DESC0, ADDR_DESC1: read_value = '0;
-      ADDR_QLEVEL: read_value = {19'd0, queue_level[1], 3'd0, queue_level[0]};
-      ADDR_BLOCKS: read_value[15:0] = block_count;
-      ADDR_LANE0_STAT: read_value = lane_stat[0];
-      ADDR_LANE1_STAT: read_value = lane_stat[1];
-      ADDR_LANE2_STAT: read_value = lane_stat[2];
-      ADDR_LANE3_STAT: read_value = lane_stat[3];
+      ADDR_QLEVEL: begin
+        read_value = {19'd0, queue_level[1], 3'd0, queue_level[0]};
+        core_value = 1'b1;
+      end
+      ADDR_BLOCKS: begin
+        read_value[15:0] = block_count;
+        core_value = 1'b1;
+      end
+      ADDR_LANE0_STAT: begin
+        read_value = lane_stat[0];
+        core_value = 1'b1;
+      end
+      ADDR_LANE1_STAT: begin
+        read_value = lane_stat[1];
+        core_value = 1'b1;
+      end
+      ADDR_LANE2_STAT: begin
+        read_value = lane_stat[2];
+        core_value = 1'b1;
+      end
+      ADDR_LANE3_STAT: begin
+        read_value = lane_stat[3];
+        core_value = 1'b1;
+      end
       default: read_mapped = 1'b0;
     endcase
+  end
+
+  // Sample the read at the edge that performs it, and answer four edges later. The core reset clears
+  // the core's registers at once, at any point of a cycle, so a sample taken as it is asserted may
+  // hold some bits of the value before the reset and some of the reset value. core_run falls at the
+  // second or third edge after the assertion, so a reset asserted before the edge after the sample
+  // has brought it low by the fourth edge. A sample of a core register is answered only if core_run
+  // was high at the sampling edge and at each of the four after it, and otherwise the reset value, 0,
+  // is answered. Every read waits the same four edges.
+  always_ff @(posedge clk) begin
+    if (!axi_live) begin
+      read_busy <= 1'b0;
+      read_wait <= '0;
+      read_clean <= 1'b0;
+      read_core <= 1'b0;
+      read_error <= 1'b0;
+      read_sample <= '0;
+    end else if (read_go) begin
+      read_busy <= 1'b1;
+      read_wait <= '0;
+      read_clean <= core_run;
+      read_core <= core_value;
+      read_error <= !read_mapped;
+      read_sample <= read_value;
+    end else if (read_busy) begin
+      read_wait <= read_wait + 2'd1;
+      read_clean <= read_clean && core_run;
+      if (read_wait == 2'd3) begin
+        read_busy <= 1'b0;
+      end
+    end
   end
 
   // Read response
@@ -326,9 +389,11 @@ module regs (
       s_axi_rdata <= '0;
       s_axi_rresp[1] <= 1'b0;
     end else if (!s_axi_rvalid) begin
-      s_axi_rvalid <= read_go;
-      s_axi_rdata <= read_value;
-      s_axi_rresp[1] <= !read_mapped;
+      if (read_busy && read_wait == 2'd3) begin
+        s_axi_rvalid <= 1'b1;
+        s_axi_rdata <= (read_core && !(read_clean && core_run)) ? '0 : read_sample;
+        s_axi_rresp[1] <= read_error;
+      end
     end else if (s_axi_rready) begin
       s_axi_rvalid <= 1'b0;
     end

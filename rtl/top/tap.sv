@@ -55,6 +55,8 @@ module tap (
   logic              done_sync;
   logic              done_cleared;
   logic              status_done;
+  logic [2:0]        status_age;
+  logic [15:0]       status_sample;
 
   // Follow TMS
   always_comb begin
@@ -128,7 +130,32 @@ module tap (
     end
   end
 
-  assign status_done = done_sync && done_cleared;
+  // Sample the failure fields once the done level is seen high, and use the sample only after the level
+  // has stayed high for four more edges. The core reset clears the fields and the done level at once,
+  // at any point of a tck cycle, so a sample taken as it is asserted may hold some bits from before the
+  // reset and some from after. done_sync falls at the second or third edge after the assertion, so a
+  // reset asserted before the edge after the sample has brought it low by the fourth edge, and the
+  // sample is then dropped: the status reads as not done until done is seen high again and a new
+  // sample has aged.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_age <= '0;
+    end else if (!done_sync) begin
+      status_age <= '0;
+    end else if (status_age != 3'd4) begin
+      status_age <= status_age + 3'd1;
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_sample <= '0;
+    end else if (done_sync && status_age == 3'd0) begin
+      status_sample <= {mbist_addr, mbist_macro, mbist_fail};
+    end
+  end
+
+  assign status_done = done_sync && (status_age == 3'd4) && done_cleared;
 
   // Select the data register
   always_comb begin
@@ -147,7 +174,7 @@ module tap (
       end
       MBIST_STATUS: begin
         if (status_done) begin
-          dr_capture[16:0] = {mbist_addr, mbist_macro, mbist_fail, 1'b1};
+          dr_capture[16:0] = {status_sample, 1'b1};
         end
         dr_last = 5'd16;
       end
