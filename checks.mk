@@ -26,7 +26,7 @@ export FOUR_STATE_SIM
 CHECK_TARGETS := check-scan-lane check-scan-top check-capture-lane check-capture-top check-xcheck check-hold-share check-ir-share \
 	check-flat-timing check-bist-tap
 checks: $(CHECK_TARGETS)
-checks-bad: check-scan-bad check-scan-bad-top check-capture-bad check-xcheck-bad check-reset-crossings-bad check-hold-bad check-ir-bad check-flat-timing-bad check-current-density-bad \
+checks-bad: check-scan-bad check-scan-bad-top check-capture-bad check-xcheck-bad check-reset-crossings-bad check-reset-crossings-reads-bad check-hold-bad check-ir-bad check-flat-timing-bad check-current-density-bad \
 	check-bist-tap-bad
 
 # Scan descriptions in STIL for the test team, from the level's chains and latest netlist, and a table
@@ -412,7 +412,7 @@ RESET_CROSSING_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_
 reset_crossings = python3 scripts/reset_crossings.py --top izar_dem --inc $(1)/rtl/common --liberty $(RESET_CROSSING_LIBS) \
 	--listed constraints/izar_dem/reset_crossings.toml --files $(addprefix $(1)/,$(CHECK_RTL)) --out $(2)
 
-.PHONY: check-reset-crossings check-reset-crossings-bad
+.PHONY: check-reset-crossings check-reset-crossings-bad check-reset-crossings-reads-bad
 check-reset-crossings:
 	@echo "== reset crossings, izar_dem RTL"
 	@$(call reset_crossings,.,$(CHECKS)/reset_crossings)
@@ -435,3 +435,22 @@ check-reset-crossings-bad:
 	@grep -q "^unlisted reset crossing: u_sched.*taken_win .* rst_fe_n" $(CHECKS)/reset_crossings_bad.log \
 		|| { echo "the check missed the core's slot window"; exit 1; }
 	@echo "the check failed on the hand-off and the slot data, as it must"
+
+# The RTL whose AXI slave answers a read straight from the core's registers and whose TAP captures the
+# BIST failure fields straight from the core, as before release 1.5, must fail on both read answers
+check-reset-crossings-reads-bad:
+	@echo "== reset crossings of RTL with read answers that the core reset tears, which must fail"
+	@rm -rf $(CHECKS)/read_answers_bad && mkdir -p $(CHECKS)/read_answers_bad/src
+	@cp --parents $(CHECK_RTL) $(CHECKS)/read_answers_bad/src
+	@patch -s -p1 -d $(CHECKS)/read_answers_bad/src < tests/checks/read_answers_bad.patch
+	@if $(call reset_crossings,$(CHECKS)/read_answers_bad/src,$(CHECKS)/read_answers_bad/out) \
+		> $(CHECKS)/read_answers_bad.log 2>&1; then \
+		cat $(CHECKS)/read_answers_bad.log; echo "the check passed the torn read answers"; exit 1; fi
+	@cat $(CHECKS)/read_answers_bad.log
+	@for source in drop_count block_count lane_stat queue_level; do \
+		grep -q "^unlisted reset crossing: s_axi_rdata .*$$source rst_core_n" $(CHECKS)/read_answers_bad.log \
+			|| { echo "the check missed s_axi_rdata from $$source"; exit 1; }; done
+	@for source in mbist_addr mbist_fail mbist_macro; do \
+		grep -q "^unlisted reset crossing: u_tap.dr_shift .*$$source rst_core_n" $(CHECKS)/read_answers_bad.log \
+			|| { echo "the check missed u_tap.dr_shift from $$source"; exit 1; }; done
+	@echo "the check failed on the AXI read data and the TAP's data register, as it must"

@@ -118,7 +118,7 @@
       "+test=overflow +then=win_disable",
       "+test=bist",
       "+test=bist_fault +bist_fault=u_buf1:2:5:1001,u_lane1*u_surv:255:9:1,u_bank6:1000:33:0 +bist_expect=9:2",
-      "+test=bist_fault +bist_fault=u_lane0*u_mdiff:3:0:1001,u_lane1*u_surv:3:0:1001,u_lane1*u_mdiff:3:0:1001 +bist_expect=11:3",
+      "+test=bist_fault +bist_fault=u_lane0*u_mdiff:3:0:1001,u_lane1*u_surv:3:0:1001,u_lane1*u_mdiff:3:0:1001 +bist_expect=11:3 +then=bist_reset_read",
       "+test=access"
     ]
   },

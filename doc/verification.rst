@@ -47,7 +47,11 @@ overflow          a burst that finds no free slot; a burst cut short; three radi
 bist              ``fresh`` first, then the BIST through the TAP with its length; the result must
                   hold while test mode is set, and after ``bist_en`` falls
 bist_fault (two)  stuck bits planted in SRAM models; the failing macro and address must be the
-                  first in time, the lowest number winning a tie
+                  first in time, the lowest number winning a tie. The second then runs
+                  ``bist_reset_read``: five MBIST_STATUS reads, each after a new BIST run, with
+                  ``rst_core_n`` asserted 1 to 4 TCK rises before the capture and released 3 to
+                  20 core cycles later; each must read the failing result before the reset (a
+                  capture in the three rises after the assertion) or 0, and 0 at the next read
 access            TAP register lengths, pauses, Test-Logic-Reset, a Capture left through Exit1;
                   register reset values, strobes, unmapped addresses, a write and a read in one
                   cycle, a queue overflow, ``DESC0`` and ``DESC1`` read as 0; the three test-mode
@@ -149,13 +153,13 @@ after the test-mode status checks
 Unit tests
 ----------
 
-Ten benches in ``tests/unit/`` drive one unit each at its own ports (``regs``, ``tap``, ``mbist``,
+Eleven benches in ``tests/unit/`` drive one unit each at its own ports (``regs`` in two, ``tap``, ``mbist``,
 the March engine, the bank's read-modify-write, the burst buffer's read side, the combiner, the
 front-end scheduler, the scheduler queue and the link FIFO). ``make unit`` runs each in the
 four-state simulator, and CI runs ``make unit``. ``regs_tb`` and ``tap_tb`` hold release 1.2's
 ``ID``, IDCODE and write lock. A bench passes only when the simulator exits 0 and the bench's own
 closing line reads ``N passed, 0 failed`` with N above 0; ``scripts/unit_tests.sh`` fails a bench
-that ends without that line. The ten took about seven seconds. At commit c717d4c the ECO's
+that ends without that line. The eleven took about eight seconds. At commit c717d4c the ECO's
 ``make eco-unit-bad`` ran release 1.1's ``regs_tb`` and ``tap_tb`` on release 1.2's patched copy,
 and both failed, on ``ID`` 0x1A3D0002 and IDCODE 0x2A3DE001 against the values of 1.1.
 
@@ -232,6 +236,28 @@ change between edges 16 times, once in each AXI trial, and the slot data 6 times
 front-end trial, 0.5 to 19.131 ns after an edge. On the RTL of this release it passes, having seen
 80 changes of the hand-off's inputs and 2 of the slot data, all at edges.
 
+A read answer that the core reset tears shows no fault in such a simulation either. The AXI slave
+samples a read at the edge that performs it and answers four edges later, 0 for a core register if
+it saw the core reset in between, and the TAP captures the BIST failure fields only from a sample
+that has aged four ``tck`` edges with the done level high (*izar-dem specification*, What each
+reset does alone, Memory BIST). ``read_reset_tb`` drives ``regs`` alone, with the core's registers
+held in bench registers that the core reset clears, the bits of 0xA5A5A5A5 4 ns after the others,
+so that a ``clk_axi`` edge can find a register half cleared (``DROPS0`` 0x00FF reads 0x00A5 for
+4 ns). It reads each of the eight core registers and four of the slave's own (``ID``, ``CTRL``,
+``WIN0``, ``IRQ_ENABLE``) with ``rst_core_n`` asserted at 138 offsets, 1 ns apart, from 37 ns
+before to 100 ns after the edge that performs the read (1,656 trials). A core register must
+answer OKAY with the value before the reset or 0, and 0 when the reset came before the edge after
+the sample; each must have been sampled half cleared at least once; the slave's registers must
+answer their values throughout. On the RTL of commit 53a7970 it fails: every core register
+answers a mixture four times (``DROPS0`` 0x00A5, ``LANE0_STAT`` 0x81A5A5A5), and a read whose
+reset came 0.25 ns after the sample answers the old value. On the RTL of this release it passes
+with 3,371 checks; each core register answered its value 63 times, 0 75 times, and was sampled
+half cleared 4 times. The top-level run ``bist_reset_read`` (*Runs*) fails on the RTL of commit
+53a7970 in three of its five trials, each reading 0x00001 (done without the failure fields), and
+passes on this release's, with three reads of the result before the reset and two of 0. Run alone
+with the fault of a stuck bit at word 50 of macro 11, ``+test=bist_reset_read
++bist_fault=u_lane0*u_mdiff:50:0:1001 +bist_expect=11:50``, it behaves the same with 0x0192F.
+
 On the RTL of commit 75f0a20 the first four benches fail:
 
 ===================== ============================================================================
@@ -262,11 +288,12 @@ test bypass's select left out. A clock gate counts as a register with the resets
 that it clocks. A synchronizer's first stage is built to take a change at any time and is
 sorted out as such. Every other crossing must match an entry with its reason in
 ``constraints/izar_dem/reset_crossings.toml``, or the check fails; an entry that matches nothing
-fails it too. On the RTL of this release it lists 22,034 registers and macro pins and 12,082
-crossing bits in 490 groups: 17 synchronizer first stages and 473 listed, in eight entries:
+fails it too. On the RTL of this release it lists 22,091 registers and macro pins and 11,810
+crossing bits in 487 groups: 17 synchronizer first stages and 470 listed, in eight entries:
 
-- reads of the core's counters and lane status, and the TAP's capture of the BIST result, as
-  the core reset clears them (read answers, which the specification states);
+- the AXI slave's sample of a read of the core's counters and lane status, and the TAP's sample
+  of the BIST failure fields, each answered or captured only after the core reset has been seen
+  not to come for four edges (*izar-dem specification*, What each reset does alone, Memory BIST);
 - the front ends' slot and drop data, which no reset clears, written only while the core does not
   read it;
 - ``test_mode`` into the macros' test paths (static);
@@ -275,8 +302,13 @@ crossing bits in 490 groups: 17 synchronizer first stages and 473 listed, in eig
 
 ``make check-reset-crossings-bad`` undoes this release's repair of the AXI slave and the front
 ends in a copy of the RTL (``tests/checks/reset_crossings_bad.patch``) and must fail with the
-descriptor hand-off and the core's slot window among the unlisted crossings; it does, with 34
-unlisted groups. The lane's RTL is read flat with the top's. The check follows the functional
+descriptor hand-off and the core's slot window among the unlisted crossings; it does, with 36
+unlisted groups. ``make check-reset-crossings-reads-bad`` puts back release 1.4's read path
+(``tests/checks/read_answers_bad.patch``): the slave loads ``s_axi_rdata`` from the core's
+registers at the edge that performs the read, and the TAP captures the failure fields straight
+into its data register. The check must then fail with ``s_axi_rdata`` from each of the four
+counter groups and ``u_tap.dr_shift`` from the three failure fields among the unlisted
+crossings; it does, with 10 unlisted groups. The lane's RTL is read flat with the top's. The check follows the functional
 paths; the scan paths of the test modes are not judged. Each run takes about a minute.
 
 Test mode

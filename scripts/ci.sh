@@ -106,6 +106,7 @@ step formal-mutant32 make formal-mutant32
 step formal-mutant32-bad make formal-mutant32-bad
 step reset-crossings make --no-print-directory check-reset-crossings
 step reset-crossings-fails make --no-print-directory check-reset-crossings-bad
+step read-crossings-fails make --no-print-directory check-reset-crossings-reads-bad
 
 # Wait for every background job and note any that failed
 jobs_failed=0
@@ -118,7 +119,7 @@ passed=0
 failed=0
 echo "== summary after $((SECONDS - begin)) s"
 for name in model unit lane-function top-function lane-place lane-equivalence lane-early lane-views top-synth top-early floorplan-check-fails \
-    formal-mutant32 formal-mutant32-bad reset-crossings reset-crossings-fails; do
+    formal-mutant32 formal-mutant32-bad reset-crossings reset-crossings-fails read-crossings-fails; do
   if [ -f "$logs/$name.result" ]; then
     read -r verdict seconds <"$logs/$name.result"
     printf '   %-22s %s (%s s)\n' "$name" "$verdict" "$seconds"

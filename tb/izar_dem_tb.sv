@@ -1717,6 +1717,126 @@ module izar_dem_tb;
     end
   endtask
 
+  // Core reset in a status read. rst_core_n falls at a set time after a TCK rise or after TMS rises
+  // into Select-DR-Scan, which gives the TCK rises from the assertion to the capture.
+  typedef struct {
+    string where;
+    int rises;
+    realtime delay;
+    int hold_cycles;
+  } reset_trial_t;
+
+  reset_trial_t reset_trials[5] = '{
+    '{"1 ns after the rise into Select-DR-Scan", 2, 1.0, 3},
+    '{"1 ns after the rise into Capture-DR", 1, 1.0, 20},
+    '{"2 ns before the capture", 1, TCK_PERIOD - 2.0, 7},
+    '{"1 ns after TMS rises in Run-Test/Idle", 3, 1.0, 12},
+    '{"1 ns after a rise, before the read starts", 4, 1.0, 5}
+  };
+
+  task automatic status_read_with_reset(reset_trial_t trial, output logic [16:0] captured, output int rises);
+    logic [63:0] data;
+    realtime asserted;
+
+    @(posedge tck);
+    #(1.0);
+    fork
+      u_tap.shift_data(17, 64'd0, data);
+      begin
+        // The driver takes the read at the next rise and sets TMS at the falling edge after it
+        if (trial.rises < 4) begin
+          @(posedge tms);
+          if (trial.rises < 3) begin
+            @(posedge tck);
+          end
+          if (trial.rises < 2) begin
+            @(posedge tck);
+          end
+          #(trial.delay);
+        end
+        rst_core_n = 0;
+        asserted = $realtime;
+        core_cycles(trial.hold_cycles);
+        #(period_ns * 0.3);
+        rst_core_n = 1;
+      end
+    join
+    captured = data[16:0];
+    rises = $rtoi((u_tap.capture_time - asserted) / TCK_PERIOD) + 1;
+  endtask
+
+  task automatic test_bist_reset_read();
+    logic [16:0] expected;
+    logic [16:0] status;
+    logic [16:0] captured;
+    logic [63:0] data;
+    int cycles;
+    int rises;
+    int macro;
+    int address;
+    int outcomes[2] = '{0, 0};
+    string expect_text;
+    string outcome;
+    string allowed;
+
+    if (!$value$plusargs("bist_expect=%s", expect_text)) begin
+      fail("bist_reset_read: no +bist_expect=MACRO:ADDRESS given");
+      return;
+    end
+    void'($sscanf(expect_text, "%d:%d", macro, address));
+    expected = {10'(address), 5'(macro), 1'b1, 1'b1};
+    $display("bist_reset_read: failing result 0x%05h (macro %0d address %0d)", expected, macro, address);
+
+    foreach (reset_trials[index]) begin
+      // run the BIST and check the result twice with bist_en clear
+      run_bist(status, cycles);
+      expect_equal("bist_reset_read: MBIST_STATUS after the run", 64'(status), 64'(expected));
+      end_bist();
+      u_tap.load_instruction(MBIST_STATUS);
+      repeat (2) begin
+        u_tap.shift_data(17, 64'd0, data);
+        expect_equal("bist_reset_read: MBIST_STATUS with bist_en clear", 64'(data[16:0]), 64'(expected));
+      end
+
+      // read with the core reset
+      status_read_with_reset(reset_trials[index], captured, rises);
+      expect_equal($sformatf("bist_reset_read: TCK rise of the capture after the reset %s",
+                             reset_trials[index].where), 64'(rises), 64'(reset_trials[index].rises));
+      // Only a capture in the three rises after the assertion may still show the result
+      if (captured === expected && rises <= 3) begin
+        pass();
+        outcome = "the result before the reset";
+        outcomes[1]++;
+      end else if (captured === 17'd0) begin
+        pass();
+        outcome = "the reset value";
+        outcomes[0]++;
+      end else begin
+        outcome = "neither";
+        allowed = $sformatf("0x%05h or 0x00000", expected);
+        if (rises > 3) begin
+          allowed = "0x00000";
+        end
+        if (captured === expected) begin
+          outcome = "the result before the reset, too late";
+        end
+        fail($sformatf("bist_reset_read: reset %s: MBIST_STATUS 0x%05h (done %b fail %b macro %0d address %0d), expected %s",
+                       reset_trials[index].where, captured, captured[0], captured[1], captured[6:2],
+                       captured[16:7], allowed));
+      end
+      $display("[%0t] bist_reset_read: reset %s, capture at TCK rise %0d after it, held %0d core cycles", $time,
+               reset_trials[index].where, rises, reset_trials[index].hold_cycles);
+      $display("[%0t] bist_reset_read: MBIST_STATUS 0x%05h, %s", $time, captured, outcome);
+
+      // check the cleared result
+      u_tap.shift_data(17, 64'd0, data);
+      expect_equal($sformatf("bist_reset_read: MBIST_STATUS after the reset %s", reset_trials[index].where),
+                   64'(data[16:0]), 64'(0));
+    end
+    $display("bist_reset_read: %0d reads gave the result before the reset, %0d the reset value", outcomes[1],
+             outcomes[0]);
+  endtask
+
   // In test mode a buffer read returns a value built from the buffer's BIST inputs and read
   // address alone, so the samples that a lane sees do not depend on the stream. Both carriers
   // get the same bursts at the same clk_fe edges, so each buffer sees the same reads, and the
@@ -2899,6 +3019,7 @@ module izar_dem_tb;
       "cases": test_cases(1);
       "bist": test_bist();
       "bist_fault": test_bist_fault();
+      "bist_reset_read": test_bist_reset_read();
       "access": test_access();
       "win_lock": test_win_lock();
       "win_enable_pulse": test_window(name, WIN_PULSE);
@@ -2926,6 +3047,7 @@ module izar_dem_tb;
       "access": limit = 1_300_000;
       "win_enable_pulse", "win_disable", "win_reset_axi", "win_reset_fe", "win_reset_core": limit = 3_000_000;
       "bist", "bist_fault": limit = 600_000;
+      "bist_reset_read": limit = 900_000;
       default: limit = 700_000;
     endcase
     if (then_tests != "") begin
