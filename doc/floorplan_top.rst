@@ -172,9 +172,23 @@ moved to the chain's end, where the hop out goes to the scan-out port, if the
 chain's longest hop is then shorter. A chain that would end on a
 synchronizer's first stage ends on a flop before it, and a first stage that
 the chain would follow by a flop of another clock, and so by a lockup latch,
-gets the nearest flop of its own clock as its follower. Once ordered, the scan
-flops are held in place, because legalization otherwise moved some by up to
-300 um.
+gets the nearest flop of its own clock as its follower.
+
+All four east chains end in the southwest part of the top, below banks 2 and 4,
+which they reach through the 26 um channel between bank 4 and lane 2, since
+the stitch keeps the gaps between the bank columns free of cells. The channel
+holds about fifteen flops, a few tens of um apart. Sharing by region can leave
+one chain a hop over ``scan_long_hop`` across it while another chain holds the
+flop that would split that hop; in the first layout of release 1.5's RTL a
+chain jumped 215 um there. Last, therefore, a flop of another chain that lies
+within ``scan_long_hop`` of both ends of such a hop moves into it, and the
+chain that gave it takes back the receiving chain's flop that costs least to
+move, so that every chain keeps its length. A trade is made only if it lowers
+the chains' cost (each hop's length, each micron over ``scan_long_hop``
+weighted 32 times, and a change of clock ``scan_long_hop`` more), and a
+synchronizer's first stage and its follower stay together. Once ordered, the
+scan flops are held in place, because legalization otherwise moved some by up
+to 300 um.
 
 The floorplan check measures each hop between consecutive elements of a chain
 in ``scan_chains.txt`` as the Manhattan distance between their places. A flop

@@ -149,7 +149,8 @@ longer than three tree edges wherever the SRAMs leave gaps in the rows. Two-opt 
 over each flop's ten nearest neighbours then shorten it, with hops over ``scan_long_hop``
 weighted more and none allowed to grow past the walk's longest (``flow/scan_order_lane.py``). At the
 top the stitch first blocks the gaps between the bank columns and legalizes, so that no flop stays
-in a gap that a chain could enter only from its ends (*Top floorplan*, Macros). The order is written to
+in a gap that a chain could enter only from its ends (*Top floorplan*, Macros), and after ordering it
+trades flops between chains where a hop is still over ``scan_long_hop`` (*Top floorplan*, Scan chains). The order is written to
 ``scan_chains.txt``: a header line for each chain (index, scan-in port, scan-out port, number
 of flops), then one line for each element in shift order (instance, clock).
 

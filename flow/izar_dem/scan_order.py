@@ -297,6 +297,119 @@ def follow_synchronizers(xs, ys, names, clocks, order, patterns):
     raise SystemExit("stitch: the synchronizers' followers did not settle")
 
 
+def trade_flops(xs, ys, clocks, order, exits, long, barred):
+    """Mend hops over the long hop by trading flops between chains. Where several chains must cross
+    ground between macros that holds few flops, sharing the walk by region can leave one chain a hop
+    over the long hop while another holds a flop that would split it. Such a flop moves into the long
+    hop, and the chain that gave it takes back a flop of the receiving chain, the one that costs least
+    to move, so that every chain keeps its length. A hop costs its length, each micron over the long
+    hop weight times more, and a change of clock the long hop more; a trade is made only if it lowers
+    the total. A synchronizer's first stage and the flop that follows it stay, and no flop enters
+    between them. Returns the number of trades."""
+
+    def held(chain, position):
+        members = order[chain]
+        return barred(members[position]) or (position > 0 and barred(members[position - 1]))
+
+    def place(chain, position):
+        if position < 0:
+            return exits[chain // 2], None
+        point = order[chain][position]
+        return (xs[point], ys[point]), clocks[point]
+
+    def hop(a, b):
+        (pa, ca), (pb, cb) = a, b
+        length = abs(pa[0] - pb[0]) + abs(pa[1] - pb[1])
+        if length > long:
+            length += WEIGHT * (length - long)
+        if ca is not None and cb is not None and ca != cb:
+            length += long
+        return length
+
+    def at(point):
+        return (xs[point], ys[point]), clocks[point]
+
+    def removal(chain, position):
+        """Change of cost when the flop at a position leaves its chain."""
+        members = order[chain]
+        before = hop(place(chain, position - 1), place(chain, position))
+        if position + 1 < len(members):
+            before += hop(place(chain, position), place(chain, position + 1))
+            return hop(place(chain, position - 1), place(chain, position + 1)) - before
+        return -before
+
+    def insertion(chain, point, skip=None):
+        """Cheapest change of cost for a flop entering a chain, and the position it takes; a flop
+        that enters at the end leaves to the port, where no hop counts. skip is a position left out."""
+        members = order[chain]
+        best = None
+        for position in range(len(members) + 1):
+            if skip is not None and position in (skip, skip + 1):
+                continue
+            if position > 0 and barred(members[position - 1]):
+                continue
+            before = place(chain, position - 1)
+            change = hop(before, at(point))
+            if position < len(members):
+                after = place(chain, position)
+                change += hop(at(point), after) - hop(before, after)
+            if best is None or change < best[0]:
+                best = (change, position)
+        return best
+
+    trades = 0
+    while trades < 100:
+        long_hops = [(chain, position) for chain, members in order.items() for position in range(len(members))
+                     if abs(place(chain, position - 1)[0][0] - place(chain, position)[0][0])
+                     + abs(place(chain, position - 1)[0][1] - place(chain, position)[0][1]) > long]
+        best = None
+        for chain, position in long_hops:
+            if position > 0 and barred(order[chain][position - 1]):
+                continue
+            before, after = place(chain, position - 1), place(chain, position)
+            gap = hop(before, after)
+            for giver, members in order.items():
+                if giver == chain:
+                    continue
+                for index, point in enumerate(members):
+                    if held(giver, index):
+                        continue
+                    # the flop must lie within the long hop of both ends
+                    if (abs(xs[point] - before[0][0]) + abs(ys[point] - before[0][1]) > long
+                            or abs(xs[point] - after[0][0]) + abs(ys[point] - after[0][1]) > long):
+                        continue
+                    gain = hop(before, at(point)) + hop(at(point), after) - gap + removal(giver, index)
+                    if best is not None and gain >= best[0]:
+                        continue
+                    # the receiving chain gives back its cheapest flop to the giver
+                    back = None
+                    for other_index, other in enumerate(order[chain]):
+                        if other_index in (position - 1, position) or held(chain, other_index):
+                            continue
+                        if abs(xs[other] - xs[point]) + abs(ys[other] - ys[point]) > 2 * long:
+                            continue
+                        change = removal(chain, other_index)
+                        entry = insertion(giver, other, skip=index)
+                        if back is None or change + entry[0] < back[0]:
+                            back = (change + entry[0], other_index)
+                    if back is None:
+                        continue
+                    total = gain + back[0]
+                    if best is None or total < best[0]:
+                        best = (total, chain, position, giver, index, back[1])
+        if best is None or best[0] >= 0:
+            return trades
+        _, chain, position, giver, index, back_index = best
+        point = order[giver].pop(index)
+        other = order[chain][back_index]
+        order[chain].insert(position, point)
+        order[chain].remove(other)
+        entry = insertion(giver, other)
+        order[giver].insert(entry[1], other)
+        trades += 1
+    return trades
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--elements", required=True, help="lines of name, clock, x and y in microns")
@@ -362,6 +475,9 @@ def main():
     print("stitch: %d runs behind long hops moved to a chain's end" % parked)
     moved = follow_synchronizers(xs, ys, names, clocks, order, args.no_end.split())
     print("stitch: %d synchronizer first stages given a follower of their own clock" % moved)
+    barred = lambda index: any(fnmatch.fnmatchcase(names[index], pattern) for pattern in args.no_end.split())
+    traded = trade_flops(xs, ys, clocks, order, exits, args.long, barred)
+    print("stitch: %d trades between chains where a hop was over %.0f um" % (traded, args.long))
 
     with open(args.out, "w") as out:
         for chain in range(len(sizes)):
