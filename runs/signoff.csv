@@ -36,19 +36,19 @@ eq_lane_eco1,wire_length_um,1.09863e+06
 izar_dem,bench_bist_cycles,10288
 izar_dem,bench_bmu_units,3
 izar_dem,bench_burst_cycles,3812
-izar_dem,cell_area_um2,805802
+izar_dem,cell_area_um2,807996
 izar_dem,core_area_um2,1.33903e+07
 izar_dem,die_area_um2,1.34462e+07
-izar_dem,excepted_endpoints,29348
+izar_dem,excepted_endpoints,29502
 izar_dem,exceptions,32
-izar_dem,hold_slack_ns,0.03483
+izar_dem,hold_slack_ns,0.050871
 izar_dem,max_delays_ns,118.665
 izar_dem,period_ns,9.434
-izar_dem,power_mw,94.0661
-izar_dem,setup_slack_ns,0.13975
-izar_dem,synth_cells,33339
-izar_dem,timed_endpoints,111008
-izar_dem,wire_length_um,4.54814e+06
+izar_dem,power_mw,94.7529
+izar_dem,setup_slack_ns,0.15063
+izar_dem,synth_cells,33594
+izar_dem,timed_endpoints,111575
+izar_dem,wire_length_um,4.58004e+06
 izar_dem_eco1,bench_bist_cycles,10288
 izar_dem_eco1,bench_bmu_units,3
 izar_dem_eco1,bench_burst_cycles,3812
