@@ -17,8 +17,9 @@ The testbench holds the six window runs and the assertion of release 1.2's windo
 lock runs, below). The sign-off command takes at most twelve runs, so each window run follows
 another run in the same simulation after a fresh power-up (``+then=NAME``): ``win_reset_core``,
 ``win_reset_axi`` and ``win_reset_fe`` behind the reset run of the same name, ``win_lock`` behind
-``reset_tap``, ``win_enable_pulse`` behind ``conflict`` and ``win_disable`` behind ``overflow``.
-``design.json`` lists those twelve runs, and ``+test=NAME`` still runs a window run alone.
+``reset_tap``, ``win_enable_pulse`` behind ``conflict`` and ``win_disable`` behind ``overflow``. The
+``drop_runs`` run follows ``reuse`` in the same way. ``design.json`` lists those twelve runs, and
+``+test=NAME`` still runs a chained run alone.
 ``eco/izar_dem_eco1/bench.patch`` keeps the same change as release 1.2's ECO applied it to release
 1.1's testbench.
 
@@ -40,6 +41,11 @@ reset_tap         ``trst_n`` in an IDCODE shift during traffic and in a BIST run
 conflict          both combiners on the same banks with decoder ready 35%, then three bursts back
                   to back on each carrier
 reuse             a GMSK block cleared into a slot that an 8PSK block used
+drop_runs         ``fresh`` on both carriers with runs of dropped bursts before, between and after
+                  its first three bursts, sent before any descriptor, so that four runs of drops
+                  wait in the scheduler at once; the descriptors are then written in order, and
+                  the queues must empty with no mismatch and every drop counted. A fifth run and
+                  the last burst follow, with burst numbers past 15
 overflow          a burst that finds no free slot; a burst cut short; three radio blocks of dropped
                   bursts while the decoder holds ``dec_ready`` low, so that stream-out requests
                   queue; a burst cut short by a marker that the disabled carrier refuses, then

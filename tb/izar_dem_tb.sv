@@ -1578,6 +1578,249 @@ module izar_dem_tb;
     return copy;
   endfunction
 
+  // Drops ahead of each of the case's four bursts, by carrier. The first three runs are bursts cut short
+  // by the next marker, and the fourth are markers refused while the three accepted bursts hold every
+  // slot. The fifth come after those have passed. The second run has the most extensions.
+  localparam int DROP_RUNS[2][5] = '{'{2, 6, 2, 3, 2}, '{3, 5, 3, 2, 3}};
+
+  // Runs of waiting drops. On each carrier, bursts are dropped around three accepted ones while no
+  // descriptor is queued, so four runs of drops with non-consecutive numbers wait in the scheduler at
+  // once. Only then are their descriptors written, in order. Once they have passed, one more run is
+  // dropped ahead of the case's last burst, so the scheduler opens a fifth run. Every descriptor must be
+  // taken with no mismatch, every drop counted, and the accepted bursts stream the case's blocks.
+  task automatic test_drop_runs();
+    test_case tc;
+    test_case held;
+    logic [31:0] kept[$];
+    logic [31:0] blocks;
+    logic [31:0] drops_before[2];
+    logic [31:0] drops[2];
+    logic [31:0] value;
+    int fifth_start[2];
+    int last[2];
+    int markers_seen;
+    bit empty;
+
+    number_base = '{0, 0};
+    lane_turn = '{0, 0};
+    lane_stat = '{0, 0, 0, 0};
+    lane_stat_known = '{1, 1, 1, 1};
+    late_descriptors = 0;
+
+    // keep the descriptors and the fifth run back from the case
+    tc = drop_runs_case(load_case("fresh"));
+    held = new(tc.name);
+    for (int c = 0; c < 2; c++) begin
+      fifth_start[c] = 3;
+      for (int k = 0; k < 4; k++) begin
+        fifth_start[c] += DROP_RUNS[c][k];
+      end
+      read_register(c == 0 ? DROPS0 : DROPS1, drops_before[c]);
+      drops[c] = drops_before[c] + 32'(fifth_start[c] - 3);
+      held.descriptors[c] = tc.descriptors[c];
+      tc.descriptors[c].delete();
+      kept.delete();
+      markers_seen = 0;
+      for (int i = 0; i < tc.stream[c].size(); i++) begin
+        if (!tc.stream[c][i][31] && tc.stream[c][i][24]) begin
+          markers_seen++;
+        end
+        if (markers_seen > fifth_start[c]) begin
+          held.stream[c].push_back(tc.stream[c][i]);
+        end else begin
+          kept.push_back(tc.stream[c][i]);
+        end
+      end
+      tc.stream[c] = kept;
+    end
+    read_register(BLOCKS, blocks);
+    begin_case(tc);
+
+    // four runs wait on each carrier
+    wait_for_drops("with four runs of drops waiting", drops, 100_000);
+    expect_register("QLEVEL with four runs of drops waiting", QLEVEL, 0, 32'h1F1F);
+    expect_register("BLOCKS with four runs of drops waiting", BLOCKS, blocks, 32'hFFFF);
+    expect_register("IRQ_STATUS with four runs of drops waiting", IRQ_STATUS, 32'h3, IRQ_ALL);
+
+    // pass them
+    $display("[%0t] drop_runs: descriptors of the four runs and the three bursts between them", $time);
+    write_held_descriptors(held, '{0, 0}, fifth_start);
+    wait_for_empty_queue("after the four runs", 300_000, empty);
+    if (!empty) begin
+      stop_lane_polling();
+      abandon_case("descriptors left in the queue");
+      return;
+    end
+    read_register(IRQ_STATUS, value);
+    expect_equal("drop_runs: mismatch and overflow bits after the four runs", 64'(value & 32'h6C), 64'(0));
+
+    // a fifth run, in the first run's place, then the case's last burst
+    $display("[%0t] drop_runs: a fifth run and the last burst", $time);
+    fork
+      play_stream(held, 0);
+      play_stream(held, 1);
+    join
+    for (int c = 0; c < 2; c++) begin
+      last[c] = held.descriptors[c].size();
+      drops[c] = drops_before[c] + 32'(last[c] - 4);
+    end
+    wait_for_drops("with the fifth run waiting", drops, 100_000);
+    expect_register("QLEVEL with the fifth run waiting", QLEVEL, 0, 32'h1F1F);
+    write_held_descriptors(held, fifth_start, last);
+    end_case(tc);
+  endtask
+
+  // Build the case with the runs of drops around its bursts. Each burst number follows the stream, and
+  // each dropped burst gets an empty descriptor with unused IR slots and no new block.
+  function automatic test_case drop_runs_case(test_case tc);
+    test_case copy;
+    descriptor_t descriptor;
+    burst_result_t result;
+    logic [31:0] items[4][$];
+    logic [31:0] status[2];
+    register_t entry;
+    int burst;
+    int lane;
+
+    copy = new(tc.name);
+    copy.name = {tc.name, " with runs of waiting drops"};
+    copy.win = tc.win;
+    copy.config_writes = tc.config_writes;
+    for (int c = 0; c < 2; c++) begin
+      copy.beats[c] = tc.beats[c];
+
+      // take the case's bursts
+      for (int k = 0; k < 4; k++) begin
+        items[k].delete();
+      end
+      burst = -1;
+      for (int i = 0; i < tc.stream[c].size(); i++) begin
+        if (tc.stream[c][i][31]) begin
+          continue;
+        end
+        if (tc.stream[c][i][24]) begin
+          burst++;
+        end
+        if (burst >= 0 && burst < 4) begin
+          items[burst].push_back(tc.stream[c][i]);
+        end
+      end
+      if (burst != 3) begin
+        fail($sformatf("drop_runs: case %s has %0d bursts on carrier %0d, not 4", tc.name, burst + 1, c));
+      end
+
+      // lay out drops and bursts
+      burst = 0;
+      lane = 0;
+      status = '{0, 0};
+      copy.stream[c].push_back(IDLE | (20 + 40 * c));
+      for (int k = 0; k < 4; k++) begin
+        if (k == 3) begin
+          add_dropped_bursts(copy, c, DROP_RUNS[c][3], burst);
+          copy.stream[c].push_back(IDLE | 20);
+        end
+        add_dropped_bursts(copy, c, DROP_RUNS[c][k < 3 ? k : 4], burst);
+        for (int i = 0; i < items[k].size(); i++) begin
+          copy.stream[c].push_back(items[k][i]);
+        end
+        copy.stream[c].push_back(IDLE | 20);
+        descriptor.burst = burst;
+        descriptor.word = tc.descriptors[c][k].word;
+        descriptor.word[29:26] = 4'(burst);
+        copy.descriptors[c].push_back(descriptor);
+        result = tc.bursts[c][k];
+        result.burst = burst;
+        result.number = burst % 16;
+        copy.bursts[c].push_back(result);
+        status[lane] = lane_status(result, result.number);
+        lane = 1 - lane;
+        burst++;
+      end
+      copy.stream[c].push_back(IDLE | 200);
+
+      // counters and lane status at the end
+      entry.name = $sformatf("DROPS%0d", c);
+      entry.value = 32'(burst - 4);
+      copy.registers.push_back(entry);
+      for (int k = 0; k < 2; k++) begin
+        entry.name = $sformatf("LANE%0d_STAT", 2 * c + k);
+        entry.value = status[k];
+        copy.registers.push_back(entry);
+      end
+    end
+    copy.registers.push_back('{"BLOCKS", tc.register_value("BLOCKS")});
+    copy.registers.push_back('{"QLEVEL", 32'd0});
+    copy.registers.push_back('{"IRQ_STATUS", tc.register_value("IRQ_STATUS") | 32'h3});
+    return copy;
+  endfunction
+
+  // Add dropped bursts of eight samples. Each marker cuts the burst before it short, or finds no free
+  // slot.
+  function automatic void add_dropped_bursts(test_case tc, int carrier, int count, inout int burst);
+    descriptor_t descriptor;
+    burst_result_t result;
+
+    for (int d = 0; d < count; d++) begin
+      for (int i = 0; i < 8; i++) begin
+        tc.stream[carrier].push_back({7'd0, i == 0, 24'($urandom)});
+      end
+      descriptor.burst = burst;
+      descriptor.word = {2'b00, 4'(burst), 2'd0, 1'b0, 6'd43, 6'd42, 2'd1, 4'd0, 2'd0, 3'd0};
+      tc.descriptors[carrier].push_back(descriptor);
+      result = '{burst: burst, number: burst % 16, dropped: 1, mod: 0, tau: 0, energy: 0, count: 0};
+      tc.bursts[carrier].push_back(result);
+      burst++;
+    end
+  endfunction
+
+  // Write each carrier's descriptors from first up to last, in order on each carrier
+  task automatic write_held_descriptors(test_case held, int first[2], int last[2]);
+    int next[2];
+
+    next = first;
+    while (next[0] < last[0] || next[1] < last[1]) begin
+      for (int c = 0; c < 2; c++) begin
+        if (next[c] < last[c]) begin
+          write_register(c == 0 ? DESC0 : DESC1, numbered(held, c, next[c]));
+          next[c]++;
+        end
+      end
+    end
+  endtask
+
+  // Wait until both drop counters reach the given values, then check them
+  task automatic wait_for_drops(string when, logic [31:0] expected[2], realtime limit_ns);
+    logic [31:0] value[2];
+    realtime start;
+
+    start = $realtime;
+    forever begin
+      read_register(DROPS0, value[0]);
+      read_register(DROPS1, value[1]);
+      if ((value[0][15:0] >= expected[0][15:0] && value[1][15:0] >= expected[1][15:0]) ||
+          $realtime - start >= limit_ns) begin
+        break;
+      end
+      repeat (32) @(posedge clk_axi);
+    end
+    expect_equal($sformatf("DROPS0 %s", when), 64'(value[0][15:0]), 64'(expected[0][15:0]));
+    expect_equal($sformatf("DROPS1 %s", when), 64'(value[1][15:0]), 64'(expected[1][15:0]));
+  endtask
+
+  // Wait until both descriptor queues are empty
+  task automatic wait_for_empty_queue(string when, realtime limit_ns, output bit empty);
+    logic [31:0] value;
+    realtime start;
+
+    start = $realtime;
+    do begin
+      repeat (32) @(posedge clk_axi);
+      read_register(QLEVEL, value);
+    end while ((value & 32'h1F1F) != 0 && $realtime - start < limit_ns);
+    empty = (value & 32'h1F1F) == 0;
+    expect_equal($sformatf("QLEVEL %s", when), 64'(value & 32'h1F1F), 64'(0));
+  endtask
+
   // one case
   task automatic test_case_named(string name);
     run_case(load_case(name));
@@ -3015,6 +3258,7 @@ module izar_dem_tb;
       "reset_tap": test_reset_tap();
       "overflow": test_overflow();
       "conflict": test_conflict();
+      "drop_runs": test_drop_runs();
       "reuse", "fresh", "gmsk", "forced": test_case_named(name);
       "cases": test_cases(1);
       "bist": test_bist();

@@ -50,7 +50,7 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=reset_fe +then=win_reset_fe"
     "+test=reset_tap +then=win_lock"
     "+test=conflict +then=win_enable_pulse"
-    "+test=reuse"
+    "+test=reuse +then=drop_runs"
     "+test=overflow +then=win_disable"
     "+test=bist"
     "+test=bist_fault +bist_fault=u_buf1:2:5:1001,u_lane1*u_surv:255:9:1,u_bank6:1000:33:0 +bist_expect=9:2"
