@@ -13,7 +13,7 @@ SLOW := slow_1p08V_125C
 # with, its copy of the lane's views and its TAP. Each level's folders and file names follow from its
 # name.
 HANDOFF_TOP := izar_dem
-handoff_release_izar_dem := 1.4
+handoff_release_izar_dem := 1.5
 handoff_lane_izar_dem := eq_lane
 handoff_lane_views_izar_dem := $(TOP)/lane
 handoff_tap_izar_dem := rtl/top/tap.sv
@@ -100,7 +100,7 @@ handoff:
 # missing input, naming each
 handoff-inputs:
 	@echo "== hand-off inputs of $(HANDOFF_LANE) and $(HANDOFF_TOP)"
-	@[ -n "$(HANDOFF_RELEASE)" ] || { echo "handoff: HANDOFF_TOP=$(HANDOFF_TOP) names no released level of this tree, use izar_dem (release 1.4)"; exit 1; }
+	@[ -n "$(HANDOFF_RELEASE)" ] || { echo "handoff: HANDOFF_TOP=$(HANDOFF_TOP) names no released level of this tree, use izar_dem (release 1.5)"; exit 1; }
 	@[ "$(HANDOFF_LANE)" = "$(handoff_lane_$(HANDOFF_TOP))" ] || { echo "handoff: HANDOFF_LANE=$(HANDOFF_LANE), but $(HANDOFF_TOP) was built with the lanes of $(handoff_lane_$(HANDOFF_TOP))"; exit 1; }
 	@missing=0; \
 	for file in $(handoff_needs_lane) $(handoff_needs_top); do \

@@ -11,6 +11,34 @@ TopMetal2 mesh over the whole L, which you feed at five points a rail.
 The README gives the state of each target and the run that each figure comes
 from. Items still open would be listed in ``signoff/pending``.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with one repair, and a new layout of the top made
+from that RTL; the lane is release 1.2's, with the same layout and views. What
+changes for you:
+
+- The AXI slave takes one read at a time and answers it at the fifth
+  ``clk_axi`` edge after the address handshake, four cycles later than release
+  1.4 (*Interface*, Registers). A read of ``DROPS0``, ``DROPS1``, ``BLOCKS``,
+  ``QLEVEL`` or a ``LANEn_STAT`` register around a core reset answers the value
+  before the reset or 0, never a mixture of the two. Writes are unchanged.
+- MBIST_STATUS shows done four TCK periods later after a run (*Memory BIST
+  access sequence*, Status register). The delivered BIST sequence waits long
+  enough, as before. A capture just after a core reset reads the result before
+  the reset or all zeros, never done without the failing macro and address.
+- ``ID`` and the IDCODE keep release 1.2's values (0x1A3D0002, 0x2A3DE001);
+  tell the releases apart by the hand-off's manifest.
+- Every top view is new, as in release 1.4: GDS, LEF, netlists, SPEF,
+  Liberty, constraints, STIL and SVF come from the new layout, and the top's
+  scan chains are stitched anew (``runs/release_1_5.rst``). Use the STIL and
+  BIST sequence of the release 1.5 hand-off, and the layout and netlists of one
+  release together.
+
+What does not change: the ports and their order, the outline, the supply pins
+and feed points, the clocks, the port budgets, the lane and release 1.4's
+other behaviour.
+
 Release 1.4
 -----------
 
