@@ -192,7 +192,8 @@ sign-off's timing covers speed.
 
 Results on sign-off's final netlists of both levels, the same on those of
 8029ef7 and of c587764 (``make signoff`` and ``make checks-bad`` of that
-commit, ``runs/make_signoff_4.rst``):
+commit, ``runs/make_signoff_4.rst``) and on those of release 1.5 (the clean
+``make signoff`` of c41c2c5, ``runs/release_1_5.rst``):
 
 =============================================== ============= =============== ============== ========
 Part                                            Expected      TDO read at     SVF compare    Check

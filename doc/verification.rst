@@ -432,15 +432,21 @@ there, while at the top level the mutant sits in one instance.
 Level All          Control logic
 ===== ============ ================
 top   30 of 30     17 of 20
-lane  26 of 30     18 of 20
+lane  26 of 30     17 of 20
 ===== ============ ================
 
-The figures are from the clean ``make signoff`` of c587764 (``runs/make_signoff_4.rst``), release
-1.1. Release 1.2's ECO level caught 30 of 30 and 17 of 20 in control logic in the clean ``make
-signoff`` of 95c94d1 (``runs/make_signoff_5.rst``), and release 1.4's figures are in
-``runs/release_1_4.rst``. Release 1.2's three control survivors are
+The figures are from the clean ``make signoff`` of c41c2c5 (``runs/release_1_5.rst``), release
+1.5. The draw follows the RTL that a level's configuration reads, and the lane's reads the top's
+RTL too, so release 1.5's repair drew new mutants at both levels. Release 1.1 caught 30 and 17 at
+the top and 26 and 18 at the lane (clean ``make signoff`` of c587764, ``runs/make_signoff_4.rst``),
+release 1.2's ECO level 30 and 17 (``runs/make_signoff_5.rst``), and release 1.4's figures are in
+``runs/release_1_4.rst``. The top's three control survivors are those of release 1.2:
 ``comb.sv`` line 193 (``u_comb0.row`` never reset), ``lane_ctl.sv`` line 130 (``released``
-inverted) and ``lane_ctl.sv`` line 110 (``phase == IDLE`` stuck at 1 in ``take_job``).
+inverted) and ``lane_ctl.sv`` line 110 (``phase == IDLE`` stuck at 1 in ``take_job``). The first
+draw of release 1.5's RTL also left ``sched_carrier.sv`` line 377 (bit 2 of drop run 1's start
+number inverted), because no run left more than one run of drops waiting; the ``drop_runs`` run
+catches it (*Runs*). The lane's control survivors are ``trellis.sv`` line 824 and ``softout.sv``
+line 236, which the table below explains, and ``march_engine.sv`` line 115, new in this draw.
 
 Before the third test-mode comparison the lane missed its bar of 26 of 30 by one
 mutant: ``derot.sv`` with ``stage1_valid`` not reset survived, because every reset with the
@@ -473,6 +479,20 @@ the lane is busy                                 has taken the descriptor of the
                                                  returns to idle at most one cycle late. Its next job
                                                  comes several cycles after that, as above.
 ``comb.sv``: ``row`` not reset                   ``row`` is set to 0 on the way into every clear.
+``march_engine.sv``: ``run_end`` ignored in the  The engine keeps its read enable after its last
+read enable at the end of a run                  read and compares the held read data while
+                                                 ``bist_en`` stays set. In test mode the wrapper
+                                                 returns a value built from its pins, so the
+                                                 compares fail and the core's failure fields change
+                                                 after done (seen in a scratch run of ``bist`` with
+                                                 the mutant: ``result_fail`` rose in test mode).
+                                                 But the TAP shows the fields that it sampled when
+                                                 it first saw done, and the result holds until the
+                                                 next rise of ``bist_en`` (*Memory BIST access
+                                                 sequence*, Status register), which clears them, so
+                                                 no port shows the change. Release 1.4's TAP took
+                                                 the fields at each capture, and the ``bist`` run's
+                                                 read after test mode would have shown it.
 ``trellis.sv``: ``mem_write`` ignores            The extra write after ``job_abort`` goes to a step
 ``job_abort`` and the start                      word that the next job writes again before its
                                                  traceback reads it. A start never meets a step
