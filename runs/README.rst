@@ -358,3 +358,29 @@ is in the file named in the last column.
      - 0 at both levels
      - 415,679 lane, 805,802 top
      - ``release_1_4.rst``
+   * - izar_dem
+     - 0647f81
+     - RTL with the read-answer repair, stitch as in release 1.4: routed to GDS; the floorplan check
+       failed on a 215 um scan hop through the channel between bank 4 and lane 2, and its sign-off
+       run was stopped
+     - +0.325
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - not read
+     - ``release_1_5.rst``
+   * - both
+     - c41c2c5
+     - the stitch trades flops between chains where a hop is over scan_long_hop: top sign-off with
+       --record in the working build, every check passed but levels (the working lane's report
+       predated the RTL); then the clean make signoff of c41c2c5, all 18 steps passed, the same
+       final DEFs, longest scan hop 173 um; the bad-input targets, the hand-off and the release
+       runs, release 1.5
+     - +1.538 lane, +0.151 top (sign-off)
+     - 0
+     - +0.052 lane, +0.051 top (sign-off)
+     - 0
+     - 0 at both levels
+     - 415,679 lane, 807,996 top
+     - ``release_1_5.rst``
