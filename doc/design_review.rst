@@ -237,8 +237,8 @@ through the TAP passed from the ECO's own SVF.
      - The 16 new flops are spread over all eight chains, two each, with
        registers moved between chains where they meet, so the spread stays
        at one.
-     - The floorplan and scan check on the ECO layout. Release 1.4's top is
-       stitched anew, and the floorplan and scan check of the top holds its
+     - The floorplan and scan check on the ECO layout. The tops of releases
+       1.4 and 1.5 are stitched anew, and the floorplan and scan check of the top holds its
        chains within one flop.
    * - EC-5
      - The test-mode status run sets ``CTRL`` to 3 and restores ``WINn``
@@ -275,7 +275,7 @@ Spare cells, release 1.3
 The spare-cell plan of release 1.3 was reviewed in the same way, by a reader
 who had no part in it and had the requirements, the plan and release 1.2's
 design. Release 1.3's levels were built at commit e2a42e4 and never released,
-and release 1.4 holds no spare cells. The checks named below on the 1.3
+and releases 1.4 and 1.5 hold no spare cells. The checks named below on the 1.3
 levels, ``check-floorplan-spare-bad`` and ``make handoff-compare`` among
 them, run at that commit, where the Makefile includes ``spares.mk``. The
 flat timing input of SP-1 (``check-flat-timing-bad``) still runs on the

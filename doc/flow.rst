@@ -49,7 +49,7 @@ Target                Result                                             Needs
 ``checks-bad``        every check that has bad inputs, run on them; it   placed levels
                       passes only when each check fails for its planted
                       fault (``tests/checks/README.rst``)
-``handoff``           release 1.4's hand-off views of the lane and the   a finished ``make signoff``
+``handoff``           release 1.5's hand-off views of the lane and the   a finished ``make signoff``
                       top, checked, with the STIL and SVF files and a
                       manifest, in ``build/handoff/eq_lane/`` and
                       ``build/handoff/izar_dem/`` (``integration.rst``)
@@ -342,7 +342,7 @@ Release 1.3 spares
 Release 1.3 added spare cells (*izar-dem specification*, Spare cells) as ECOs on the routed
 databases of release 1.2: the level ``eq_lane_eco1`` on the lane, and ``izar_dem_eco2`` on
 release 1.2's top (``izar_dem_eco1``) with the lanes of ``eq_lane_eco1``. Its levels were built at
-commit e2a42e4 but never signed off nor released. Release 1.4 holds no spare cells, because the
+commit e2a42e4 but never signed off nor released. Releases 1.4 and 1.5 hold no spare cells, because the
 spare plan was made for release 1.2's layouts. ``spares.mk``, which the Makefile does not include,
 stays in the tree with the spare scripts (``flow/spares.py``, ``flow/spares.tcl``,
 ``flow/spares_finish.tcl``, ``flow/spare_rules.tcl``, ``flow/spare_picture.py``,
@@ -357,7 +357,7 @@ on a sparse grid, with every input tied: 468 cells in the lane and 870 at the to
 stage adds them to a copy of the start database with every released instance locked, routes the
 tie nets and fails if a released instance moved. The final stage fills the rows again and applies
 the released stages' rules with the endpoints of tied spare flops left out. At the top the plan
-also joins three TopMetal1 strap ends to the TopMetal2 mesh. Release 1.4's top makes such joins
+also joins three TopMetal1 strap ends to the TopMetal2 mesh. The tops of releases 1.4 and 1.5 make such joins
 in its own power grid stage (Stages, above).
 
 Continuous integration

@@ -335,7 +335,7 @@ the status register, the macro numbers and how a failing part reads.
 Hand-off files
 --------------
 
-``make handoff`` writes the views of release 1.4 into
+``make handoff`` writes the views of release 1.5 into
 ``build/handoff/izar_dem`` and ``build/handoff/eq_lane``. Each level's views
 come from its own database and sign-off and are named after the level; the
 manifest names the release. The top level chooses the lane level that it was

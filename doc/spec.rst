@@ -822,15 +822,15 @@ Spare cells
 Release 1.3 added spare cells to the routed lane and to release 1.2's routed
 top, so that a later fix could be made in the metal and via layers alone. Its
 levels were built at commit e2a42e4 and never signed off nor released, and
-release 1.4 holds no spare cells, because the plan below was made for release
+releases 1.4 and 1.5 hold no spare cells, because the plan below was made for release
 1.2's layouts. The figures of this section are those of release 1.3's build.
 The lane with spares is the level ``eq_lane_eco1``, whose cell keeps the name
 ``eq_lane``. The top with spares is ``izar_dem_eco2``, release 1.2's top
 (``izar_dem_eco1``) with the lanes of ``eq_lane_eco1``. Function, ports, pins,
 outline, the place of every released cell, the clock trees, the scan chains
 and the constraints stay as in release 1.2. The joins of short supply straps
-to the mesh that release 1.3 made with its spares are part of release 1.4's
-top grid (*Implementation flow*, Stages).
+to the mesh that release 1.3 made with its spares are part of the top grid of
+releases 1.4 and 1.5 (*Implementation flow*, Stages).
 
 A spare cluster holds one cell of each kind in the table, and a pool holds
 enough for a change of release 1.2's size. That change added 16 scan flops,
@@ -1103,8 +1103,8 @@ TAP IDCODE                    0x1A3DE001    0x2A3DE001
 ============================= ============= =============
 
 The IDCODE's version field (bits 31:28) goes from 1 to 2, and the rest of it
-is unchanged. Release 1.4 keeps release 1.2's values, so neither register
-tells the two apart.
+is unchanged. Releases 1.4 and 1.5 keep release 1.2's values, so neither
+register tells them apart.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -1123,5 +1123,5 @@ Everything else is as in release 1.1: the outline, the pins, the power grid,
 the lane partition, the clocks and modes, the constraint files, the memory
 BIST, and every other port and register.
 
-Release 1.4's ``rtl/`` holds the patch, and its top is laid out anew, so
-there the window copies are synthesized and stitched like any other flop.
+The ``rtl/`` of releases 1.4 and 1.5 holds the patch, and their tops are laid
+out anew, so there the window copies are synthesized and stitched like any other flop.

@@ -8,8 +8,9 @@ must keep it while you shift. The top has eight chains and each lane has
 four. Every top chain starts with two chains of one lane, passes a lockup
 latch and ends on flops of the top, so you load and unload every scan flop
 of the block through the top's eight chains. Counting the lanes', they held
-21,222 scan flops in release 1.1 and 21,238 in release 1.2. Release 1.4's top
-is laid out anew, and its count is given in ``runs/release_1_4.rst``.
+21,222 scan flops in release 1.1 and 21,238 in release 1.2. The tops of
+releases 1.4 and 1.5 are laid out anew, and their counts are given in
+``runs/release_1_4.rst`` and ``runs/release_1_5.rst``.
 
 For each level ``make test-files`` writes the chain description in STIL
 (IEEE 1450) to ``build/handoff/LEVEL/LEVEL_scan.stil``, from the stitch's

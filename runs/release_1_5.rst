@@ -105,7 +105,8 @@ check-scan-lane            PASS    four chains of 922 flops shifted, 0 mismatche
 check-capture-lane         PASS    no cell captured an unknown
 floorplan-lane             PASS    utilization 0.535 after placement, longest hop 78 um
 check-current-density-lane PASS    0.057 of the limit at most
-check-scan-top             PASS    eight chains of 2,710 or 2,711 flops, 0 mismatches
+check-scan-top             PASS    eight chains of 2,710 or 2,711 flops, 21,681 in all with the
+                                   lanes', 0 mismatches
 check-capture-top          PASS    21,681 cells unloaded in each of 8 patterns, no unknown
 check-xcheck               PASS    no control output unknown after reset, RTL and netlists
 check-hold-share           PASS    lane 0.80%, top 4.44% (2,514 hold buffers)
