@@ -179,8 +179,7 @@ which they reach through the 26 um channel between bank 4 and lane 2, since
 the stitch keeps the gaps between the bank columns free of cells. The channel
 holds about fifteen flops, a few tens of um apart. Sharing by region can leave
 one chain a hop over ``scan_long_hop`` across it while another chain holds the
-flop that would split that hop; in the first layout of release 1.5's RTL a
-chain jumped 215 um there. Last, therefore, a flop of another chain that lies
+flop that would split that hop. Last, therefore, a flop of another chain that lies
 within ``scan_long_hop`` of both ends of such a hop moves into it, and the
 chain that gave it takes back the receiving chain's flop that costs least to
 move, so that every chain keeps its length. A trade is made only if it lowers
